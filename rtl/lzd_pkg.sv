@@ -1,0 +1,49 @@
+// Shared sizes and message codes of the decoder.
+package lzd_pkg;
+
+  // SIZES
+  localparam int LANES = 4;                  // lanes per partition
+  localparam int SETS = LANES + 1;           // probability sets per partition
+  localparam int PARTS = 4;                  // partition copies at the top
+  localparam int STREAMS = 64;
+  localparam int STREAM_W = 6;
+  localparam int LANE_W = 2;
+  localparam int SET_W = 3;
+  localparam int POS_W = 48;                 // output positions and input offsets
+  localparam int WORD_W = 128;               // link and probability word
+  localparam int PROB_W = 11;
+  localparam int SLOTS = 11;                 // probabilities per word
+  localparam int PROB_WORDS = 727;
+  localparam int STATE_WORD0 = 727;          // first of the two state words
+  localparam int TAIL_WORDS = 128;           // 128-bit words of the window tail
+  localparam int SET_ADDR_W = 10;            // word address in a set, 0 to 767
+  localparam int LINK_ADDR_W = 11;           // bit 10 selects the tail
+
+  // SCAN
+  localparam int PART_CHAINS = 8;            // 7 on clk, 1 on ring_clk
+  localparam int TOP_CHAINS = 4;             // 3 on clk, 1 on ring_clk
+  localparam int SCAN_CHAINS = PARTS * PART_CHAINS + TOP_CHAINS;
+
+  // RING
+  localparam int RING_ADDR_W = 16;
+  localparam int RING_DATA_W = 32;
+
+  // RESTORE LINK OPCODES
+  localparam logic [1:0] RESTORE_OP_DATA = 2'd0;    // one word of a set image
+  localparam logic [1:0] RESTORE_OP_NEW = 2'd1;     // spare starts a new stream
+  localparam logic [1:0] RESTORE_OP_HEAD = 2'd2;    // spare takes a stored stream, image follows
+  localparam logic [1:0] RESTORE_OP_SWITCH = 2'd3;  // lane takes the spare at its next chunk boundary
+
+  // SPILL LINK OPCODES
+  localparam logic [1:0] SPILL_OP_DATA = 2'd0;      // one word of a set image
+  localparam logic [1:0] SPILL_OP_READY = 2'd1;     // spare holds a ready stream
+  localparam logic [1:0] SPILL_OP_SWITCHED = 2'd2;  // lane took the spare, old set spills next
+  localparam logic [1:0] SPILL_OP_END = 2'd3;       // lane ended its stream, report in data
+
+  // END STATUS
+  localparam logic [1:0] END_OK = 2'd0;
+  localparam logic [1:0] END_DATA_ERROR = 2'd1;
+  localparam logic [1:0] END_UNSUPPORTED = 2'd2;
+  localparam logic [1:0] END_ECC_ERROR = 2'd3;
+
+endpackage
