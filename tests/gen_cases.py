@@ -1,0 +1,671 @@
+#!/usr/bin/env python3
+import argparse
+import lzma
+import random
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+import lzd_ref  # noqa: E402
+from lzd_ref import MASK32, TOP, LzmaModel, STATUS_OK, STATUS_DATA_ERROR, STATUS_UNSUPPORTED  # noqa: E402
+
+CASES = ROOT / "tests" / "cases"
+README = "Written by python3 tests/gen_cases.py from the repository root.\n"
+
+
+# RANGE ENCODER
+
+class RangeEncoder:
+    def __init__(self):
+        self.low = 0
+        self.range = MASK32
+        self.cache = 0
+        self.cache_size = 1
+        self.out = bytearray()
+
+    def shift_low(self):
+        if self.low < 0xFF000000 or self.low >= 1 << 32:
+            carry = self.low >> 32
+            value = self.cache
+            while True:
+                self.out.append((value + carry) & 0xFF)
+                value = 0xFF
+                self.cache_size -= 1
+                if self.cache_size == 0:
+                    break
+            self.cache = (self.low >> 24) & 0xFF
+        self.cache_size += 1
+        self.low = (self.low & 0x00FFFFFF) << 8
+
+    def normalize(self):
+        if self.range < TOP:
+            self.range = (self.range << 8) & MASK32
+            self.shift_low()
+
+    def bit(self, probs, index, want):
+        probability = probs[index]
+        bound = (self.range >> 11) * probability
+        if want == 0:
+            self.range = bound
+            probs[index] = probability + ((2048 - probability) >> 5)
+        else:
+            self.low += bound
+            self.range -= bound
+            probs[index] = probability - (probability >> 5)
+        self.normalize()
+        return want
+
+    def direct(self, count, value):
+        for index in range(count - 1, -1, -1):
+            self.range >>= 1
+            if (value >> index) & 1:
+                self.low += self.range
+            self.normalize()
+        return value
+
+    def finish(self):
+        for _ in range(5):
+            self.shift_low()
+        return bytes(self.out)
+
+
+# MATCH FINDER
+
+class Matcher:
+    """Greedy hash-chain parser over one stream's plain data."""
+
+    def __init__(self, data, dict_size, depth=24):
+        self.data = data
+        self.dict_size = dict_size
+        self.depth = depth
+        self.chains = {}
+        self.inserted = 0
+        self.reps = [0, 0, 0, 0]
+
+    def insert_to(self, position):
+        data = self.data
+        while self.inserted < position:
+            key = data[self.inserted:self.inserted + 3]
+            self.chains.setdefault(key, []).append(self.inserted)
+            self.inserted += 1
+
+    def match_length(self, position, source, limit):
+        data = self.data
+        length = 0
+        while length < limit and data[source + length] == data[position + length]:
+            length += 1
+        return length
+
+    def parse(self, begin, end, window_start):
+        symbols = []
+        position = begin
+        data = self.data
+        while position < end:
+            self.insert_to(position)
+            limit = min(lzd_ref.MATCH_LEN_MAX, end - position)
+            oldest = max(window_start, position - self.dict_size)
+            best_length, best_distance = 0, 0
+
+            for rep in self.reps:
+                source = position - rep - 1
+                if source >= oldest:
+                    length = self.match_length(position, source, limit)
+                    if length > best_length:
+                        best_length, best_distance = length, rep
+
+            rep_length = best_length
+            if limit >= 3:
+                for source in reversed(self.chains.get(data[position:position + 3], [])[-self.depth:]):
+                    if source < oldest:
+                        break
+                    length = self.match_length(position, source, limit)
+                    if length > best_length + (1 if rep_length and best_length == rep_length else 0):
+                        best_length, best_distance = length, position - source - 1
+
+            if best_length >= 2 and (best_distance in self.reps or best_length >= 3):
+                symbols.append(("match", best_length, best_distance))
+                if best_distance in self.reps:
+                    self.reps.remove(best_distance)
+                else:
+                    self.reps.pop()
+                self.reps.insert(0, best_distance)
+                position += best_length
+            else:
+                symbols.append(("literal", data[position]))
+                position += 1
+        self.insert_to(end)
+        return symbols
+
+    def reset_reps(self):
+        self.reps = [0, 0, 0, 0]
+
+
+# LZMA2 WRITER
+
+def properties_byte(lc, lp, pb):
+    return lc + 9 * lp + 45 * pb
+
+
+class Lzma2Writer:
+    """Assembles LZMA2 chunks from symbols, with the chunk controls and corruptions a case asks for."""
+
+    def __init__(self):
+        self.out = bytearray()
+        self.history = bytearray()
+        self.dict_start = 0
+        self.model = None
+
+    def uncompressed(self, data, dict_reset=False):
+        if dict_reset:
+            self.dict_start = len(self.history)
+        self.out += bytes([1 if dict_reset else 2]) + (len(data) - 1).to_bytes(2, "big") + data
+        self.history += data
+
+    def lzma(self, symbols, reset, lc=3, lp=0, pb=2, unpacked=None, packed_change=0, first_byte=None,
+             last_byte_flip=0, properties=None):
+        if reset == 3:
+            self.dict_start = len(self.history)
+        if reset >= 2 or self.model is None:
+            self.model = LzmaModel(lc, lp, pb)
+        elif reset == 1:
+            self.model.reset()
+
+        coder = RangeEncoder()
+        model = self.model
+        history = self.history
+        size = 0
+        for symbol in symbols:
+            relative = len(history) - self.dict_start
+            pos_state = relative & ((1 << model.pb) - 1)
+            if symbol[0] == "literal":
+                model.symbol_kind(coder, pos_state, "literal")
+                previous = history[-1] if relative > 0 else 0
+                # past a deliberately bad distance the match byte is a stand-in
+                match_byte = 0
+                if model.state >= 7 and model.reps[0] < len(history):
+                    match_byte = history[-model.reps[0] - 1]
+                model.literal(coder, relative, previous, match_byte, symbol[1])
+                history.append(symbol[1])
+                size += 1
+                continue
+
+            length, distance = symbol[1], symbol[2]
+            if distance == model.reps[0]:
+                kind = "short" if length == 1 else "rep0"
+            elif distance in model.reps[1:]:
+                kind = "rep%d" % model.reps.index(distance)
+            else:
+                kind = "match"
+            model.symbol_kind(coder, pos_state, kind)
+            if kind == "match":
+                model.length(coder, model.match_len, pos_state, length)
+                model.distance(coder, length, distance)
+                model.reps = [distance] + model.reps[:3]
+            elif kind != "short":
+                model.take_rep(kind)
+                model.length(coder, model.rep_len, pos_state, length)
+            model.after_match(kind)
+            for _ in range(length):
+                history.append(history[-distance - 1] if distance < len(history) else 0)
+            size += length
+
+        # chunk body and its deliberate faults
+        body = bytearray(coder.finish())
+        if first_byte is not None:
+            body[0] = first_byte
+        body[-1] ^= last_byte_flip
+        if packed_change < 0:
+            del body[packed_change:]
+        else:
+            body += bytes(packed_change)
+
+        unpacked = size if unpacked is None else unpacked
+        assert 1 <= unpacked <= 1 << 21 and 1 <= len(body) <= 1 << 16
+        control = 0x80 | (reset << 5) | ((unpacked - 1) >> 16)
+        header = bytes([control]) + ((unpacked - 1) & 0xFFFF).to_bytes(2, "big") + (len(body) - 1).to_bytes(2, "big")
+        if reset >= 2:
+            header += bytes([properties_byte(lc, lp, pb) if properties is None else properties])
+        self.out += header + body
+
+    def raw(self, data):
+        self.out += data
+
+    def end(self):
+        self.out.append(0)
+        return bytes(self.out)
+
+
+def chunked_stream(data, dict_size, cuts, props=(3, 0, 2), reset_at=None):
+    """Encode data as LZMA chunks split at the given cut positions; reset_at maps a position to (reset, props)."""
+    reset_at = reset_at or {}
+    writer = Lzma2Writer()
+    matcher = Matcher(data, dict_size)
+    edges = [0] + sorted(cuts) + [len(data)]
+    lc, lp, pb = props
+    window_start = 0
+    for begin, end in zip(edges, edges[1:]):
+        reset = 3 if begin == 0 else 0
+        if begin in reset_at:
+            reset, new_props = reset_at[begin]
+            if new_props:
+                lc, lp, pb = new_props
+        if reset == 3:
+            window_start = begin
+        if reset >= 1:
+            matcher.reset_reps()
+        writer.lzma(matcher.parse(begin, end, window_start), reset, lc, lp, pb)
+    return writer.end()
+
+
+def xz_stream(data, dict_size, lc=3, lp=0, pb=2, preset=6, nice_len=None):
+    options = {"id": lzma.FILTER_LZMA2, "preset": preset, "dict_size": dict_size, "lc": lc, "lp": lp, "pb": pb}
+    if nice_len:
+        options["nice_len"] = nice_len
+    return lzma.compress(data, format=lzma.FORMAT_RAW, filters=[options])
+
+
+def xz_decompress(data, dict_size):
+    return lzma.decompress(data, format=lzma.FORMAT_RAW, filters=[{"id": lzma.FILTER_LZMA2, "dict_size": dict_size}])
+
+
+# CONTENT
+
+class Content:
+    def __init__(self, seed):
+        self.random = random.Random(seed)
+        letters = b"etaoinshrdlucmfwypvbgkjqxz"
+        self.words = [bytes(self.random.choice(letters[:12 + index % 14]) for _ in range(self.random.randint(1, 9)))
+                      for index in range(400)]
+
+    def text(self, size):
+        out = bytearray()
+        while len(out) < size:
+            word = self.random.choice(self.words[:self.random.choice((40, 120, 400))])
+            out += word + self.random.choice((b" ", b" ", b" ", b", ", b".\n"))
+        return bytes(out[:size])
+
+    def noise(self, size):
+        return bytes(self.random.getrandbits(8) for _ in range(size))
+
+    def runs(self, size):
+        out = bytearray()
+        while len(out) < size:
+            out += bytes([self.random.getrandbits(8)]) * self.random.choice((3, 40, 300, 1000))
+        return bytes(out[:size])
+
+
+# CASES
+
+def case_basic():
+    content = Content(101)
+    return [
+        (0, 1 << 16, xz_stream(content.text(2500), 1 << 16), STATUS_OK),
+        (1, 1 << 16, xz_stream(content.noise(1500), 1 << 16), STATUS_OK),
+        (2, 1 << 16, xz_stream(content.runs(12000), 1 << 16), STATUS_OK),
+        (3, 1 << 12, xz_stream(content.text(300), 1 << 12, lc=0, lp=2, pb=0, preset=1), STATUS_OK),
+    ]
+
+
+def case_chunks():
+    content = Content(202)
+    text = content.text(2300)
+    writer = Lzma2Writer()
+    matcher = Matcher(text, 1 << 16)
+
+    # dictionary reset by an uncompressed chunk, then LZMA chunks that copy from it
+    writer.uncompressed(text[0:200], dict_reset=True)
+    matcher.insert_to(200)
+    writer.lzma(matcher.parse(200, 500, 0), 2, 3, 0, 2)
+    writer.lzma(matcher.parse(500, 700, 0), 0, 3, 0, 2)
+
+    # uncompressed chunk inside the stream, state goes on past it
+    writer.uncompressed(text[700:760])
+    matcher.insert_to(760)
+    writer.lzma(matcher.parse(760, 950, 0), 0, 3, 0, 2)
+
+    # state reset without properties, then a properties reset
+    matcher.reset_reps()
+    writer.lzma(matcher.parse(950, 1150, 0), 1, 3, 0, 2)
+    matcher.reset_reps()
+    writer.lzma(matcher.parse(1150, 1350, 0), 2, 1, 1, 1)
+
+    # dictionary resets at positions that are not multiples of 16, by each kind of chunk
+    writer.uncompressed(text[1350:1383], dict_reset=True)
+    matcher.insert_to(1383)
+    matcher.reset_reps()
+    writer.lzma(matcher.parse(1383, 1700, 1350), 2, 3, 0, 2)
+    matcher.reset_reps()
+    writer.lzma(matcher.parse(1700, 2000, 1700), 3, 2, 0, 2)
+    writer.lzma(matcher.parse(2000, 2300, 1700), 0, 2, 0, 2)
+
+    # one chunk of more than 64 KiB of output, which sets the control byte's size bits
+    writer.lzma([("literal", 0)] + [("match", 273, 0)] * 260, 0)
+    stream0 = writer.end()
+
+    # one-byte chunks of each kind
+    small = Lzma2Writer()
+    small.uncompressed(b"Q", dict_reset=True)
+    small.lzma([("literal", 0x51)], 2)
+    small.uncompressed(b"R")
+    small.lzma([("match", 1, 0)], 0)
+    stream1 = small.end()
+
+    # a stream with the end byte alone
+    stream2 = bytes([0])
+
+    # the encoder's own uncompressed chunks for data that does not compress
+    stream3 = xz_stream(content.noise(700) + content.text(900), 1 << 16)
+    return [
+        (0, 1 << 16, stream0, STATUS_OK),
+        (1, 1 << 12, stream1, STATUS_OK),
+        (2, 1 << 12, stream2, STATUS_OK),
+        (3, 1 << 16, stream3, STATUS_OK),
+    ]
+
+
+def case_props():
+    content = Content(303)
+    text = content.text(3000)
+    changes = [(333, (0, 2, 0)), (800, (1, 1, 4)), (1250, (0, 0, 0)), (1777, (2, 1, 3)), (2210, (0, 3, 1)),
+               (2600, (3, 0, 2))]
+    stream0 = chunked_stream(text, 1 << 16, [position for position, _ in changes] + [600, 1000, 1500, 2400],
+                             reset_at={position: (2, props) for position, props in changes})
+    stream1 = xz_stream(content.text(1500), 1 << 16, lc=0, lp=3, pb=4)
+    return [(0, 1 << 16, stream0, STATUS_OK), (1, 1 << 16, stream1, STATUS_OK)]
+
+
+def case_unsupported():
+    content = Content(404)
+    text = content.text(3000)
+    matcher = Matcher(text, 1 << 16)
+
+    # lc=4 after three good chunks
+    writer = Lzma2Writer()
+    writer.lzma(matcher.parse(0, 500, 0), 3)
+    writer.lzma(matcher.parse(500, 900, 0), 0)
+    matcher.reset_reps()
+    writer.lzma(matcher.parse(900, 1300, 0), 1)
+    matcher.reset_reps()
+    writer.lzma(matcher.parse(1300, 2000, 0), 2, 4, 0, 2)
+    writer.lzma(matcher.parse(2000, 3000, 0), 0, 4, 0, 2)
+    stream0 = writer.end()
+
+    # lc+lp=4 on the first chunk
+    stream1 = chunked_stream(content.text(800), 1 << 16, [400], props=(2, 2, 0))
+
+    # lp=3 and lc=1 after an uncompressed chunk
+    writer = Lzma2Writer()
+    piece = content.text(900)
+    writer.uncompressed(piece[:300], dict_reset=True)
+    matcher = Matcher(piece, 1 << 16)
+    matcher.insert_to(300)
+    writer.lzma(matcher.parse(300, 900, 0), 2, 1, 3, 0)
+    stream2 = writer.end()
+
+    # lc+lp=3 at its limit, which runs
+    stream3 = chunked_stream(content.text(1200), 1 << 16, [500], props=(0, 3, 4))
+    return [
+        (0, 1 << 16, stream0, STATUS_UNSUPPORTED),
+        (1, 1 << 16, stream1, STATUS_UNSUPPORTED),
+        (2, 1 << 16, stream2, STATUS_UNSUPPORTED),
+        (3, 1 << 16, stream3, STATUS_OK),
+    ]
+
+
+def corrupt_stream(content, fault, dict_size):
+    """Two good chunks, then a chunk with the fault, then a good chunk and the end byte."""
+    # the dictionary-size fault needs more than 4 KiB of output before it, so that stream is made of cheap runs
+    unit = 1800 if fault == "distance beyond dictionary" else 600
+    text = content.runs(4 * unit) if unit > 600 else content.text(4 * unit)
+    writer = Lzma2Writer()
+    matcher = Matcher(text, dict_size)
+    if fault == "no dictionary reset":
+        writer.lzma(matcher.parse(0, unit, 0), 2)
+    elif fault == "uncompressed without dictionary reset":
+        writer.uncompressed(text[:unit])
+        matcher.insert_to(unit)
+    elif fault == "no properties after uncompressed":
+        writer.uncompressed(text[:unit], dict_reset=True)
+        matcher.insert_to(unit)
+        writer.lzma(matcher.parse(unit, 2 * unit, 0), 1)
+    else:
+        writer.lzma(matcher.parse(0, unit, 0), 3)
+    if len(writer.history) < 2 * unit:
+        writer.lzma(matcher.parse(unit, 2 * unit, 0), 0)
+
+    if fault == "distance before dictionary reset":
+        matcher.reset_reps()
+        symbols = matcher.parse(2 * unit, 3 * unit, 2 * unit)
+    else:
+        symbols = matcher.parse(2 * unit, 3 * unit, 0)
+    if fault == "overrun":
+        writer.lzma(symbols, 0, packed_change=-3)
+    elif fault == "left over":
+        writer.lzma(symbols, 0, packed_change=2)
+    elif fault == "distance beyond output":
+        writer.lzma(symbols[:40] + [("match", 4, 5000)] + symbols[40:], 0)
+    elif fault == "distance beyond dictionary":
+        writer.lzma(symbols[:40] + [("match", 5, 4499)] + symbols[40:], 0)
+    elif fault == "match past chunk end":
+        symbols = symbols + [("match", 6, 300)]
+        writer.lzma(symbols, 0, unpacked=sum(1 if symbol[0] == "literal" else symbol[1] for symbol in symbols) - 3)
+    elif fault == "reserved control":
+        writer.raw(bytes([0x05, 0x00, 0x10]))
+    elif fault == "reserved control 7F":
+        writer.raw(bytes([0x7F, 0x00, 0x10]))
+    elif fault == "nonzero code":
+        writer.lzma(symbols, 0, last_byte_flip=0x01)
+    elif fault == "first byte":
+        writer.lzma(symbols, 0, first_byte=0x01)
+    elif fault == "properties byte":
+        matcher.reset_reps()
+        writer.lzma(symbols, 2, properties=225)
+    elif fault == "distance before dictionary reset":
+        writer.lzma(symbols[:40] + [("match", 4, 1000)] + symbols[40:], 3)
+    elif fault == "mid-stream dictionary reset without properties":
+        writer.uncompressed(text[2 * unit:2 * unit + 100], dict_reset=True)
+        matcher.insert_to(2 * unit + 100)
+        writer.lzma(matcher.parse(2 * unit + 100, 3 * unit, 2 * unit), 0)
+    else:
+        writer.lzma(symbols, 0)
+
+    matcher.insert_to(3 * unit)
+    writer.lzma(matcher.parse(3 * unit, 4 * unit, 0), 0)
+    return writer.end()
+
+
+CORRUPT_FAULTS = [
+    "overrun", "left over", "distance beyond output", "distance beyond dictionary", "match past chunk end",
+    "reserved control", "reserved control 7F", "no dictionary reset", "uncompressed without dictionary reset",
+    "no properties after uncompressed", "mid-stream dictionary reset without properties", "nonzero code",
+    "first byte", "properties byte", "distance before dictionary reset",
+]
+
+
+def case_corrupt():
+    content = Content(505)
+    streams = []
+    for index, fault in enumerate(CORRUPT_FAULTS):
+        dict_size = 1 << 12 if fault == "distance beyond dictionary" else 1 << 16
+        streams.append((index, dict_size, corrupt_stream(content, fault, dict_size), STATUS_DATA_ERROR))
+    streams.append((len(streams), 1 << 16, corrupt_stream(content, "none", 1 << 16), STATUS_OK))
+    return streams
+
+
+def case_farmatch():
+    content = Content(606)
+    head = content.text(2300)
+    symbols = Matcher(head, 1 << 16).parse(0, len(head), 0)
+    data = bytearray(head)
+
+    # matches just beyond the 2 KiB tail, each followed by literals
+    for distance, length in ((2100, 12), (2250, 40), (2290, 7), (2049, 3), (2310, 30)):
+        symbols.append(("match", length, distance - 1))
+        for _ in range(length):
+            data.append(data[-distance])
+        for value in content.text(5):
+            symbols.append(("literal", value))
+            data.append(value)
+
+    # a long cheap gap, then matches at about 40,000 bytes
+    symbols.append(("literal", 0))
+    data.append(0)
+    while len(data) < 42000:
+        length = min(273, 42000 - len(data))
+        symbols.append(("match", length, 0))
+        data += bytes(length)
+    for distance, length in ((41000, 20), (40500, 2), (41900, 100)):
+        symbols.append(("match", length, distance - 1))
+        for _ in range(length):
+            data.append(data[-distance])
+        for value in content.text(3):
+            symbols.append(("literal", value))
+            data.append(value)
+    symbols.append(("match", 9, 41000 - 1))
+    symbols.append(("literal", 0x41))
+    for _ in range(9):
+        data.append(data[-41000])
+    data.append(0x41)
+
+    writer = Lzma2Writer()
+    cut = 0
+    while cut < len(symbols):
+        writer.lzma(symbols[cut:cut + 700], 3 if cut == 0 else 0)
+        cut += 700
+    stream0 = writer.end()
+    assert bytes(writer.history) == bytes(data)
+
+    paragraphs = [content.text(400) for _ in range(8)]
+    order = [0, 1, 2, 3, 4, 5, 6, 7, 0, 5, 2, 7]
+    stream1 = xz_stream(b"".join(paragraphs[index] for index in order), 1 << 16)
+    return [(0, 1 << 16, stream0, STATUS_OK), (1, 1 << 16, stream1, STATUS_OK)]
+
+
+def case_records():
+    content = Content(707)
+    record = bytearray(content.text(1000))
+    data = bytearray()
+    for index in range(12):
+        record[0:6] = b"%06d" % (index * 7919)
+        data += record
+
+    cuts = []
+    for index in range(1, 12):
+        cuts.append(index * 1000 if index % 2 else index * 1000 + 6 + 273)
+    stream0 = chunked_stream(bytes(data), 1 << 16, cuts)
+    stream1 = xz_stream(bytes(data[:8000]), 1 << 16, nice_len=273)
+    return [(0, 1 << 16, stream0, STATUS_OK), (1, 1 << 16, stream1, STATUS_OK)]
+
+
+def case_workload():
+    streams = []
+    for index in range(40):
+        content = Content(800 + index)
+        size = 1800 + 120 * (index % 7)
+        data = content.text(size)
+        generator = random.Random(900 + index)
+        cuts = []
+        position = generator.randint(150, 450)
+        while position < size - 100:
+            cuts.append(position)
+            position += generator.randint(150, 450)
+        streams.append((index, 1 << 16, chunked_stream(data, 1 << 16, cuts), STATUS_OK))
+    return streams
+
+
+def case_many():
+    streams = []
+    for index in range(36):
+        content = Content(1000 + index)
+        data = content.text(100 + 17 * index) if index % 5 else content.runs(200 + 9 * index)
+        stream = (index * 37) % 64
+        streams.append((stream, 1 << 12, xz_stream(data, 1 << 12, preset=index % 10), STATUS_OK))
+    return streams
+
+
+BUILDERS = {
+    "basic": case_basic,
+    "chunks": case_chunks,
+    "props": case_props,
+    "unsupported": case_unsupported,
+    "corrupt": case_corrupt,
+    "farmatch": case_farmatch,
+    "records": case_records,
+    "workload": case_workload,
+    "many": case_many,
+}
+
+
+# FILE WRITING
+
+def check_stream(name, stream, dict_size, data, status, result):
+    if result.status != status:
+        raise SystemExit("%s stream %d: status %d (%s), wanted %d" % (name, stream, result.status, result.reason,
+                                                                        status))
+    if status == STATUS_OK:
+        if bytes(result.output) != xz_decompress(data, dict_size):
+            raise SystemExit("%s stream %d: output differs from lzma.decompress" % (name, stream))
+        return
+    try:
+        xz_decompress(data, dict_size)
+    except lzma.LZMAError:
+        if status == STATUS_DATA_ERROR:
+            return
+        raise SystemExit("%s stream %d: lzma.decompress rejects a stream stopped as unsupported" % (name, stream))
+    if status == STATUS_DATA_ERROR:
+        raise SystemExit("%s stream %d: lzma.decompress accepts a corrupt stream" % (name, stream))
+
+
+def write_case(name, streams):
+    folder = CASES / name
+    folder.mkdir(parents=True, exist_ok=True)
+    stream_lines, input_lines, expect_lines, index_lines, figure_lines = [], [], [], [], []
+    summary = {"streams": len(streams), "input": 0, "output": 0, "items": 0, "decisions": 0, "direct": 0}
+    results = []
+    for stream, dict_size, data, status in streams:
+        result = lzd_ref.decode_stream(data, dict_size)
+        check_stream(name, stream, dict_size, data, status, result)
+        results.append(result)
+
+        stream_lines.append("%032x" % (stream | (dict_size << 8) | (len(input_lines) << 40) | (len(data) << 72)))
+        index_lines.append("%016x" % (len(expect_lines) | (len(result.items) << 32)))
+        figure_lines.append("%016x" % (result.decisions | (result.direct_bits << 32)))
+        input_lines += ["%02x" % value for value in data]
+        expect_lines += ["%016x" % lzd_ref.item_word(item) for item in result.items]
+
+        summary["input"] += len(data)
+        summary["output"] += len(result.output)
+        summary["items"] += len(result.items)
+        summary["decisions"] += result.decisions
+        summary["direct"] += result.direct_bits
+    stream_lines.append("%032x" % 0)
+
+    for file_name, lines in (("streams.hex", stream_lines), ("input.hex", input_lines),
+                             ("expect.hex", expect_lines), ("expindex.hex", index_lines),
+                             ("figures.hex", figure_lines)):
+        (folder / file_name).write_text("\n".join(lines) + "\n")
+    (folder / "README.txt").write_text(README)
+    summary.update(lzd_ref.estimate_block(results))
+    return summary
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the test cases and their expected results.")
+    parser.add_argument("cases", nargs="*", default=list(BUILDERS), help="case names (default: all)")
+    arguments = parser.parse_args()
+
+    for name in arguments.cases:
+        start = time.time()
+        summary = write_case(name, BUILDERS[name]())
+        print("%-12s streams %2d  in %7d  out %7d  items %6d  decisions %7d  direct %6d  "
+              "block estimate %7d cycles (round robin), %7d (balanced)  %.1f s"
+              % (name, summary["streams"], summary["input"], summary["output"], summary["items"],
+                 summary["decisions"], summary["direct"], summary["round_robin_cycles"],
+                 summary["balanced_cycles"], time.time() - start))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

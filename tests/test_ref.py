@@ -1,0 +1,163 @@
+#!/usr/bin/env python3
+import lzma
+import os
+import sys
+import traceback
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+import lzd_ref  # noqa: E402
+
+# LZD_CASES points the checks at another copy of the cases, for example one with a planted fault.
+CASES = Path(os.environ.get("LZD_CASES", ROOT / "tests" / "cases"))
+CASE_NAMES = ["basic", "chunks", "props", "unsupported", "corrupt", "farmatch", "records", "workload", "many"]
+
+CORRUPT_REASONS = [
+    "packed size overrun",
+    "packed bytes left over",
+    "distance beyond the output since the dictionary reset",
+    "distance beyond the dictionary size",
+    "match past the chunk's unpacked end",
+    "reserved control byte",
+    "reserved control byte",
+    "first chunk without dictionary reset",
+    "first chunk without dictionary reset",
+    "chunk without required properties reset",
+    "chunk without required properties reset",
+    "nonzero code at chunk end",
+    "first range coder byte not zero",
+    "properties byte above 224",
+    "distance beyond the output since the dictionary reset",
+]
+UNSUPPORTED_STATUS = [2, 2, 2, 0]
+
+
+def xz_decompress(data, dict_size):
+    filters = [{"id": lzma.FILTER_LZMA2, "dict_size": dict_size}]
+    return lzma.decompress(data, format=lzma.FORMAT_RAW, filters=filters)
+
+
+def load(name):
+    folder = CASES / name
+    streams = lzd_ref.read_case(folder)
+    expect = lzd_ref.read_hex(folder / "expect.hex")
+    index = lzd_ref.read_hex(folder / "expindex.hex")
+    figures = lzd_ref.read_hex(folder / "figures.hex")
+    assert len(index) == len(figures) == len(streams), name
+    cases = []
+    for number, (stream, dict_size, data) in enumerate(streams):
+        first, count = index[number] & lzd_ref.MASK32, index[number] >> 32
+        items = [lzd_ref.word_item(word) for word in expect[first:first + count]]
+        cases.append((stream, dict_size, data, items, figures[number]))
+    return cases
+
+
+def replay(items):
+    """Rebuild the output bytes from canonical items, without the model."""
+    out = bytearray()
+    for item in items[:-1]:
+        if item[0] == "literal":
+            out.append(item[1])
+        else:
+            assert item[0] == "match" and 1 <= item[1] <= lzd_ref.MATCH_LEN_MAX and item[2] < len(out)
+            for _ in range(item[1]):
+                out.append(out[-item[2] - 1])
+    return bytes(out)
+
+
+def check_case(name):
+    """Model and files agree, and every stream that ends OK matches lzma.decompress."""
+    cases = load(name)
+    for stream, dict_size, data, items, figure in cases:
+        label = "%s stream %d" % (name, stream)
+        result = lzd_ref.decode_stream(data, dict_size)
+        assert result.items == items, label + ": items differ from expect.hex"
+        assert figure == result.decisions | (result.direct_bits << 32), label + ": figures differ"
+        assert items[-1][0] == "end" and all(item[0] != "end" for item in items[:-1]), label
+        assert replay(items) == bytes(result.output), label
+        if result.status == lzd_ref.STATUS_OK:
+            assert items[-1][2] == len(data) - 1 and data[-1] == 0, label + ": end offset"
+            assert replay(items) == xz_decompress(data, dict_size), label + ": output differs from lzma"
+    return cases
+
+
+def test_basic():
+    check_case("basic")
+
+
+def test_chunks():
+    check_case("chunks")
+
+
+def test_props():
+    check_case("props")
+
+
+def test_farmatch():
+    check_case("farmatch")
+
+
+def test_records():
+    check_case("records")
+
+
+def test_workload():
+    cases = check_case("workload")
+    assert len(cases) > 28
+
+
+def test_many():
+    cases = check_case("many")
+    assert len(cases) > 28
+    assert len({stream for stream, *_ in cases}) == len(cases)
+
+
+def test_corrupt():
+    cases = check_case("corrupt")
+    assert len(cases) == len(CORRUPT_REASONS) + 1
+    for (stream, dict_size, data, items, _), reason in zip(cases, CORRUPT_REASONS + [""]):
+        label = "corrupt stream %d" % stream
+        result = lzd_ref.decode_stream(data, dict_size)
+        wanted = lzd_ref.STATUS_DATA_ERROR if reason else lzd_ref.STATUS_OK
+        assert items[-1][1] == wanted, label + ": status %d" % items[-1][1]
+        assert result.reason == reason, label + ": " + result.reason
+        if reason:
+            try:
+                xz_decompress(data, dict_size)
+            except lzma.LZMAError:
+                pass
+            else:
+                raise AssertionError(label + ": lzma.decompress accepts it")
+
+
+def test_unsupported():
+    cases = check_case("unsupported")
+    assert [items[-1][1] for *_, items, _ in cases] == UNSUPPORTED_STATUS
+    for stream, dict_size, data, items, _ in cases:
+        label = "unsupported stream %d" % stream
+        offset = items[-1][2]
+        full = lzd_ref.decode_stream(data, dict_size, max_lclp=4)
+        assert full.status == lzd_ref.STATUS_OK and bytes(full.output) == xz_decompress(data, dict_size), label
+        if items[-1][1] == lzd_ref.STATUS_UNSUPPORTED:
+            assert data[offset] >= 0xC0, label + ": offset is not a properties chunk"
+            assert full.output.startswith(replay(items)), label
+
+
+def main():
+    failures = 0
+    tests = [(name, function) for name, function in sorted(globals().items()) if name.startswith("test_")]
+    for name, function in tests:
+        try:
+            function()
+            print("PASS", name)
+        except Exception:
+            failures += 1
+            print("FAIL", name)
+            traceback.print_exc(limit=1)
+    print("%d passed, %d failed" % (len(tests) - failures, failures))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
