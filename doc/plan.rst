@@ -1,0 +1,806 @@
+======================
+Kholat-LZD design plan
+======================
+
+Kholat-LZD is the LZMA range-decoder context engine of the archival storage
+accelerator, which carries two of these blocks. It decodes the LZMA2 chunk
+data of up to 64 xz streams at once and sends literal and match tokens to the
+LZ copy unit, which keeps the dictionaries and writes the output. The host
+parses the xz container and programs each stream's descriptor (enable and
+dictionary size) over the register ring. We close the block on ASAP7 at
+1.05 GHz with the 256x128 SRAM withdrawn.
+
+The block has two hardened levels. The top, ``lzd_top``, holds the stream
+scheduler, the context store and its DMA, the input distributor, the token
+merger and the history arbiter. It places four copies of the decode
+partition, ``lzd_part``, each with four lanes and five probability sets.
+
+The ports, messages and registers are specified in the interface
+specification, the arrays in the memory map, and what the neighbouring units
+must do in the integration notes. This document gives the design and its
+budgets.
+
+Sizes
+=====
+
+``LANES`` is the sizing parameter. It is planned at 4 and accepted from 2 to
+4. We set it once, after the first synthesis, to the value whose partition
+comes nearest 65,000 cells, and lower if a partition exceeds what sign-off
+can take in one level (about 110,000 synthesized cells on ASAP7). The
+throughput goal below is stated at four lanes and restated with any other
+count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Item
+     - Planned
+     - Derivation
+   * - Lanes per partition
+     - 4
+     - ``LANES``
+   * - Probability sets per partition
+     - 5
+     - ``LANES`` + 1, one spare
+   * - 256x64 macros per partition
+     - 35
+     - 7 per set (three pairs and one window tail)
+   * - 256x256 macros at the top
+     - 16
+     - 8 store slots of 2
+   * - 64x64 two-port macros at the top
+     - 1
+     - stream table
+   * - Cells per partition
+     - 65,000
+     - ceiling 130,000, sign-off fit about 110,000
+   * - Cells of the top's own logic
+     - 30,000
+     - ceiling 60,000
+   * - Whole block
+     - 290,000 cells, 157 macros
+     - 4 x 65,000 + 30,000 cells, 4 x 35 + 16 + 1 macros
+   * - Streams in progress
+     - 24
+     - 4 x ``LANES`` lanes + 8 store slots
+
+.. list-table:: Cell estimate by unit, until the first synthesis gives its own
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - Unit
+     - Cells
+     - Main content
+   * - Lane (x4)
+     - 12,000
+     - multiplier, 64-bit coder state, four rep distances, three-beat feeder
+       FIFO, token beat, tail copier, 48-bit positions
+   * - Set logic (x5)
+     - 1,500
+     - word register, slot merge, bypass, initialization, meta register
+   * - Crossbar
+     - 5,500
+     - about 250 bits from lanes to sets and 240 from sets to lanes
+   * - Context engine, ring node and counters
+     - 4,000
+     - two 152-bit link registers, nine 32-bit counters
+   * - Partition
+     - 65,000
+     -
+   * - Scheduler and report queue
+     - 9,500
+     - table pipeline, held slots, 16 x 104-bit queue
+   * - Context DMA and store logic
+     - 11,000
+     - link registers for four partitions, 256-bit SEC-DED encoder and
+       corrector
+   * - Input distributor, token merger, history arbiter, ring node
+     - 7,500
+     - per-partition holding registers, 64 stream owners
+   * - Top's own logic
+     - 28,000
+     -
+
+A stream is in progress from the moment the scheduler prepares it in a spare
+until it ends. The limit follows from the held-slot rule in `Stream
+switching`_.
+
+Decode partition
+================
+
+Each lane is a four-cycle loop around one probability read. Without
+contention a lane retires one binary decision every four cycles, and the
+block retires four decisions a cycle at planned size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Work
+   * - D1
+     - The set's macros read the row registered at the clock edge. The set
+       selects the pair and the 11-bit slot, applies the read-after-write
+       bypass, and the crossbar returns the probability to the lane, which
+       registers it.
+   * - D2
+     - Partial products of (range >> 11) x probability, reduced in
+       carry-save form.
+   * - D3
+     - The final add gives the 32-bit bound. Both next addresses (for
+       decision 0 and decision 1) are formed as row, pair and slot.
+   * - D4
+     - Code is compared with the bound. The result selects the next address,
+       which goes through the crossbar to the macro pins, and the adapted
+       probability is computed (shift-by-5 adaptation).
+
+Range and code update and normalization finish in D4 and the following D1,
+because the next multiply needs them only in D2. Direct bits use the same
+four-cycle slot without a read. The lane writes the adapted probability back
+one or two cycles after the read, in a cycle in which it does not read. Both
+candidate addresses are formed in D1 to D3, with a constant multiply in place
+of the division by 33 that the probability-to-word mapping needs, so D4 only
+selects one (see the memory map).
+
+Units
+-----
+
+Every unit is one module in one file.
+
+- ``lzd_lane`` holds the four lane units below and the lane's control.
+- ``lzd_feeder`` requests compressed bytes through the top, keeps them in a
+  small FIFO, parses the LZMA2 chunk headers and never requests past the end
+  of the current chunk.
+- ``lzd_range_dec`` holds range and code, the bound multiply, compare,
+  adaptation, normalization, direct bits and the coder's initialization at
+  each LZMA chunk.
+- ``lzd_seq`` walks the literal, matched-literal, length and distance trees,
+  keeps the LZMA state and rotates the four rep distances.
+- ``lzd_tok_fmt`` packs tokens into beats, writes every output byte into the
+  set's window tail, runs the tail copier and issues history requests.
+- ``lzd_set`` is one probability set with its word register, write-back,
+  bypass, initialization engine, meta register and context-engine port.
+- ``lzd_xbar`` is the lane-to-set crossbar with a set pointer per lane and the
+  spare pointer.
+- ``lzd_ctx_engine`` fills the spare from the restore link, spills it onto
+  the spill link, initializes it for a new stream and sends the partition's
+  messages to the top.
+- ``lzd_ring_node`` and ``lzd_part_regs`` are the partition's ring stop and
+  its registers, with the crossing into ``clk``.
+
+Loop timing
+-----------
+
+We budget each lane cycle against the 0.952 ns period less the 3% setup
+uncertainty (28.6 ps), which leaves 923 ps. The macros have a typical view
+only and carry a 10% derate at sign-off, so their 218 ps clock-to-output
+counts as 240 ps and their 50 ps setup as 55 ps. For the lane's flops we take
+110 ps clock-to-output and 25 ps setup, read from the kit's slow RVT tables at
+40 ps clock slew and light load (estimates until the first placement).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 25 15 20
+
+   * - Cycle
+     - Path
+     - Fixed cost (ps)
+     - Left (ps)
+     - Left after 5% OCV (ps)
+   * - D1
+     - macro clock to lane register
+     - 240 + 25
+     - 658
+     - 627
+   * - D2
+     - lane register to lane register
+     - 110 + 25
+     - 788
+     - 750
+   * - D3
+     - lane register to lane register
+     - 110 + 25
+     - 788
+     - 750
+   * - D4
+     - lane register to macro address pins
+     - 110 + 55
+     - 758
+     - 722
+
+D1 and D4 carry the long wires between the set macros on the partition's
+flanks and the lanes in its middle band, about 100 um each way. D1 spends its
+time on the pair select, the 11-to-1 slot select, the bypass multiplexer and
+the 5-to-1 crossbar. D4 spends it on the 32-bit compare, the address select,
+the crossbar and the set's own address multiplexer, which takes the lane's
+address last because it arrives last. D2 and D3 hold the 21 x 11-bit multiply
+and have the most slack. These two paths set the lane's placement, and we
+check them at the first placement with scan, clock gates, OCV and uncertainty
+in.
+
+Probability sets and crossbar
+-----------------------------
+
+A set holds one stream's 7,990 probabilities, eleven 11-bit probabilities per
+128-bit word, in three pairs of 256x64 macros. All six macros are read at one
+row and the pair is selected after the read, so the set reads in one cycle as
+the 256x128 macro did. A write enables only the pair it writes. Each set also
+holds two state words, a meta register (live, stream, dictionary size) and the
+stream's 2 KB window tail in a seventh 256x64 macro. The layout is in the
+memory map.
+
+The set keeps the last word the lane read in a word register. A slot write
+merges the adapted probability into that register and writes all 128 bits, so
+no read is added for a write. A read of a word whose write is still pending
+returns the merged word.
+
+The crossbar holds one set pointer per lane and the spare pointer. After
+reset lane ``i`` has set ``i``, the spare is set 4 and every set is empty. A
+swap exchanges a lane's pointer with the spare pointer in one cycle. The
+context engine reaches only the spare.
+
+A chunk that resets state rewrites every probability word of its set to
+1024, three pairs per cycle, in 243 cycles, and the lane waits. The state
+words are not touched by that rewrite.
+
+Window tail and history
+-----------------------
+
+The window tail is a 2,048-byte circular buffer of the stream's output,
+written eight bytes at a time through one single-port macro without a write
+mask. The bytes from ``valid_from`` up to the current position are known, and
+state word A records how many there are.
+
+- Literals are always written.
+- Of a match whose source lies wholly in the known region, the tail copier
+  writes at most the last 64 bytes. It finishes within the match's own decode
+  time, and ``valid_from`` moves past the bytes it skipped.
+- Any other match moves ``valid_from`` to the match's end.
+
+A literal needs the previous byte for its lc context and, after a match, the
+match byte. Each comes from the tail when it is known there and otherwise from
+the history port. After a far match the lane asks for both at once, so a lane
+has at most two history requests outstanding.
+
+The literal that follows a match needs its bytes two cycles after the match's
+last decision, when D3 of the following ``is_match`` decision forms the
+literal's first address. The copier cannot deliver them by then, because the
+match length or distance is known only at that last decision. So the lane
+prefetches:
+
+- During the last decision of a match, the lane reads from the tail the words
+  that hold the previous byte and the match byte for both outcomes of that
+  decision. The outcomes differ by one in length or distance, so without
+  overlap the candidates lie within three bytes, in at most two tail rows.
+- These reads take priority over the tail copier, which waits.
+- Where the match overlaps its own output (distance below length), a byte at
+  position ``q`` of the match equals the byte at ``q`` less a whole number of
+  distances that falls before the match start, and the lane reads that one.
+- When the decision resolves, the lane selects the two bytes from the
+  prefetched words. A byte outside the known region is requested from the
+  history port as above.
+
+The token formatter flushes a partly filled beat before its lane waits on the
+history port and at every chunk boundary, so no token that the copy unit needs
+before it can answer is held inside the block.
+
+Stream switching
+================
+
+A stream switch happens only at a chunk boundary, before the lane asks for the
+next control byte. By then the lane has no input request outstanding, because
+the feeder never asks past the chunk, and it has waited for any history
+response.
+
+#. The tail copier drains and the token formatter flushes its partial beat.
+#. The lane writes state words A and B into its set.
+#. The crossbar swaps the lane's pointer with the spare pointer.
+#. The lane loads A and B from its new set and resumes.
+
+This takes at most 32 cycles from the boundary, waits on the token port
+aside. An idle lane swaps at once. The old set becomes the spare and is
+spilled if it holds a stream.
+
+Scheduling rules
+----------------
+
+The scheduler runs the stream table and decides which stream goes where.
+
+- A partition's spare is filled, by a restore or with a new stream, only when
+  a store slot is held for that partition's outgoing stream. A slot freed by a
+  restore becomes the held slot at once. A new stream needs a free slot, which is
+  then held.
+- When a spare is ready, the scheduler sends a switch to a lane of that
+  partition: an idle lane first, otherwise the lane that has held its stream
+  longest.
+- Candidates for a spare, waiting or stored streams, are taken round robin by
+  stream number, starting after the last one taken, so no stream waits for
+  ever while others rotate.
+- The scheduler runs one restore at a time. Each restore then has the store's
+  read port to itself and meets its bound under load.
+- A stream is restored only after its spill has ended and the token merger
+  holds no beat from the partition it left. This keeps its tokens in order
+  across a move between lanes.
+
+Because every filled spare has a held slot, the switch it serves can always
+spill. With all slots either holding streams or held, at most
+4 x ``LANES`` + 8 streams are in progress (24 at planned size), and the other
+enabled streams wait unstarted. Without the rule, 28 streams can fill every
+set and slot with no slot held, and no lane can switch until a stream ends.
+
+Restore and spill
+=================
+
+A restore moves 857 link words into the spare: 727 probability words, 2 state
+words and 128 tail words. Each 128-bit tail word takes two writes to the
+64-bit tail macro. The DMA therefore interleaves tail words with set words
+and never sends two tail words in consecutive cycles. The set writes the
+second half of a tail word into the tail macro in the cycle of the following
+set word, which goes to the pair macros, so the link runs at one word per
+cycle.
+
+The bound is one restore within 1,000 cycles of the scheduler's command,
+without contention.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Step
+     - Cycles
+   * - Command to the head message on the link
+     - 2
+   * - Store read, SEC-DED correction and link register before the first word
+     - 5
+   * - Link words at one per cycle
+     - 857
+   * - Link flight and the last write into the set
+     - 3
+   * - Ready message back to the scheduler
+     - 3
+   * - Total
+     - about 870
+
+That leaves about 130 cycles, 13%, for stalls. Sent without interleaving, the
+tail words alone would take 256 set cycles and the restore about 998 cycles.
+
+The store has one read and one write port for all slots. It gives two
+probability words per row, so a restore reads 493 rows in its 857 cycles, and
+two restores at once would need about 990 cycles of the read port. That is
+why restores run one at a time. A spill reads the spare
+in the same order at one link word per cycle and ends its image with the
+last word. A partition can thus switch at most once every 1,730 cycles or so
+(spill, then restore), which is far more often than chunk boundaries come in
+a sustained workload.
+
+Stream end and errors
+=====================
+
+A stream ends at control byte 0x00 with status OK, or stops with a data error
+or as unsupported. Before ending, the lane waits for every outstanding input
+and history response, discards what arrives for the stopped stream, flushes
+its tokens with the final beat marked, and then reports. Only then does it free
+its set. Until its input has arrived, the stream number stays bound to its
+lane, so bytes still in flight can never reach a new stream that the host has
+started with the same number.
+
+A chunk whose properties give lc+lp above 3 stops its stream as unsupported.
+The report gives the chunk's input offset and the stream's output position so
+that host software can resume the stream from there. lc, lp and pb come from
+each chunk that sets properties, since they can change at any such chunk.
+
+Corrupt input stops its stream with a data error in any of these cases:
+
+- a control byte from 0x03 to 0x7F (reserved)
+- a chunk without a dictionary reset while the output position is 0
+- an LZMA chunk without new properties after a dictionary reset or before any
+  properties were given
+- a properties byte above 224
+- a first range-coder byte that is not zero
+- a range decoder that needs a byte past the chunk's packed size
+- packed bytes left over, or a nonzero code, at the chunk's unpacked end
+- a distance beyond the output since the last dictionary reset, or beyond the
+  dictionary size
+- a match longer than the chunk's remaining unpacked size
+
+Every end, OK included, leaves an entry in the report queue at the top (16
+entries of stream, status, 48-bit input offset and 48-bit output position),
+which the host reads and pops over the ring. While the queue is full, an
+ending stream keeps its set and its lane waits.
+
+A double-bit error in a stored row stops the stream with the ECC status when
+it is restored. The DMA sends the state words last and marks state word A, and
+the lane that takes the set ends the stream at once. A single-bit error is
+corrected and counted.
+
+Top
+===
+
+- ``lzd_sched`` runs the 64-stream table in a 64x64 two-port macro, read and
+  written by one pipeline with a bypass. It binds streams to lanes, orders
+  restores and spills by the rules above, counts streams in progress and the
+  longest restore, and keeps the report queue.
+- ``lzd_ctx_dma`` moves set images between the four links and the store,
+  packing probability words two to a row.
+- ``lzd_ctx_store`` holds 8 slots of two 256x256 macros (512 rows of 256
+  bits) behind one read and one write port. Each row carries at most 247
+  data bits and 9 check bits (extended Hamming). A slot uses 493 rows. It
+  encodes and corrects, counts errors and applies the ring's error
+  injection.
+- ``lzd_in_dist`` forwards each lane's input request on ``in_req`` and steers
+  the returned beats to the lane by stream. It never deasserts
+  ``s_axis_tready`` for lack of lane space, because a lane asks only for what
+  it can hold, so one slow stream cannot block the others.
+- ``lzd_tok_merge`` merges the partitions' token beats round robin by whole
+  beats and reports when it holds no beat of a partition.
+- ``lzd_hist_arb`` forwards history requests with the partition added to the
+  tag and returns responses by tag, in any order.
+- ``lzd_ring_node`` and ``lzd_top_regs`` are the top's ring stop and
+  registers. The ring runs from ``ring_in`` through the top's node and the
+  four partitions to ``ring_out``.
+
+One 128-bit restore link and one 128-bit spill link with valid and ready
+connect the DMA to each partition.
+
+Floorplan
+=========
+
+Partition outline
+-----------------
+
+The partition outline comes from the cell count at 62% utilization, macros
+included, and a 3:2 aspect ratio. Until the first synthesis we assume an
+average ASAP7 cell area of 0.14 um2 (an estimate).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Area (um2)
+     - Share
+   * - 35 macros of 16.72 x 42.0 um (702.2 um2 each)
+     - 24,578
+     - 45%
+   * - 65,000 cells at 0.14 um2
+     - 9,100
+     - 17%
+   * - Instances in all
+     - 33,678
+     - 62%
+   * - Outline 285 x 190 um
+     - 54,150
+     - 100%
+
+Link and feed pins are on the west edge, token and history pins on the east
+edge, and clock, reset, ring and scan pins on the edge that faces the top's
+middle channel (north before mirroring). The five sets are each a block of
+2 x 4 macro sites (33.4 x 168 um) holding three pairs and the tail, one site
+empty. The two columns of a block stand back to back with their pins facing
+the channels beside them. Two blocks stand on the west side and three on the
+east. Lanes, crossbar and the context engine take the middle band, about
+50 um wide, and the channels between blocks.
+
+The middle third of the partition's height (63 um) is a band of M6 tracks
+reserved for the top. Partition routing uses M1 to M6 outside that band and
+M1 to M5 inside it.
+
+Top outline
+-----------
+
+The top is about 810 x 392 um (2.07:1).
+
+- Height: two partitions and the 12 um middle channel, 190 + 12 + 190 um.
+- Width: a west strip of 190 um, two partitions and the 12 um vertical
+  channel (582 um), and an east strip of about 38 um.
+- The west strip holds the context store, scheduler, DMA and input
+  distributor next to the input pins. The 16 store macros stand in four
+  columns of four (336 um tall, 133 um wide) as two facing pairs, mirrored
+  (MY) then unmirrored (R0), so each pair shares one pin channel of about
+  20 um. Their backs stand against the die edge and each other. The logic
+  takes the channels and the 56 um above the columns.
+- The partitions stand east of it, ``u_part0`` south-west (R0), ``u_part1``
+  south-east (R0), ``u_part2`` north-west (MX) and ``u_part3`` north-east
+  (MX), so every partition's pin edge for clock, reset and ring faces the
+  middle channel, where the clock trunk runs.
+- The east strip holds the token merger and the history arbiter next to
+  their pins.
+
+The top's own cells (about 4,200 um2 at 0.14 um2) and its 44,922 um2 of
+macros fill about 66% of the west strip.
+
+Top pins: compressed input and input requests (167 signals) on the west
+edge, tokens and history (231) on the east edge, ring, clocks, resets and scan
+(181) on the south edge under the west strip. Partition pins: 468 on the
+west edge (links and feed) and 227 on the east edge.
+
+Crossing the partitions
+-----------------------
+
+The links and feed wires of ``u_part1`` and ``u_part3`` cross ``u_part0`` and
+``u_part2`` in the reserved band on M6, and the token and history wires of the
+west column cross the east column the same way. The top routes M1 to M7, with
+M7 over the partitions, and keeps M8 and M9 for power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Band
+     - Wires
+     - M6 tracks (64 nm pitch)
+     - Use
+   * - Over ``u_part0`` and ``u_part2``
+     - 468
+     - 990
+     - 47%
+   * - Over ``u_part1`` and ``u_part3``
+     - 227
+     - 990
+     - 23%
+
+Spacing every crossing wire by an empty track takes 936 of the 990 tracks
+over the west column, so the partition's M6 power straps must stay out of the
+band or be narrow there.
+
+Each link carries 128 bits at 1.05 GHz (16.8 GB/s), so a 13.7 KB set image
+crosses in 857 cycles. The longest link wire runs about 285 um on M6 across
+the west partition and up to 95 um on M7 to the pin. From the kit's
+per-micron values (M6 11.9 ohm and 0.176 fF, M7 12.5 ohm and 0.147 fF) it has
+about 4.6 kohm and 64 fF, an Elmore delay near 150 ps. With a strong driver
+(about 100 ps at SS) and the top's flop (110 ps), the crossing takes about
+360 ps without a buffer, which the port budgets below allow.
+
+Port budgets
+------------
+
+Every port of both levels is registered next to its pin, with only buffers and
+the reset gating between pin and flop. The top's budgets are the
+requirements'. The partition's split the period between the top's wire and
+the partition's inside, so that the longest crossing (360 ps) keeps 240 ps
+for skew and OCV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 25 25
+
+   * - Ports
+     - Clock
+     - External delay, each way
+     - Edge
+   * - ``lzd_top``: ``s_axis``, ``in_req``
+     - ``clk``
+     - 430 ps
+     - west
+   * - ``lzd_top``: ``m_axis``
+     - ``clk``
+     - 380 ps
+     - east
+   * - ``lzd_top``: ``hist_req``, ``hist_rsp``
+     - ``clk``
+     - 500 ps
+     - east
+   * - ``lzd_top``: ``ring_in``, ``ring_out``
+     - ``ring_clk``
+     - 4 ns
+     - south
+   * - ``lzd_top``: ``scan_in``, ``scan_out`` (shift)
+     - ``clk`` and ``ring_clk``
+     - 4 ns
+     - south
+   * - ``lzd_part``: ``restore``, ``spill``, ``feed``
+     - ``clk``
+     - 600 ps
+     - west
+   * - ``lzd_part``: ``tok``, ``hist``
+     - ``clk``
+     - 600 ps
+     - east
+   * - ``lzd_part``: ``ring_in``, ``ring_out``
+     - ``ring_clk``
+     - 5 ns
+     - channel edge
+   * - ``lzd_part``: ``scan_in``, ``scan_out`` (shift)
+     - ``clk`` and ``ring_clk``
+     - 5 ns
+     - channel edge
+
+Minimum external delays are 0 at both levels. ``rst_n`` and ``ring_rst_n``
+reach only the reset synchronizers, so their paths from the ports are declared
+false, because the synchronizer, not timing, makes their release safe.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Clock
+     - Port
+     - Functional mode
+     - Shift mode
+   * - core
+     - ``clk``
+     - 0.952 ns (1.05 GHz)
+     - 10 ns
+   * - ring
+     - ``ring_clk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+
+The core clock enters on the south edge under the west strip and runs as a
+trunk along the middle channel, with taps to the west strip, to each
+partition's clock pin and to the east strip. The top's tree is built against
+each partition's own insertion delay, so flops at both ends of a link see the
+same clock edge, and we check timing flat across the hierarchy. The ring
+clock has its own small tree to the five ring nodes. The two clocks cross
+only inside the ring nodes, through ``lzd_sync``.
+
+Setup uncertainty is 3% of each period and hold uncertainty 8 ps. Setup is
+checked at SS (0.63 V, 100 C), hold at SS and FF, and power at TT.
+
+Modes are ``func`` and ``shift``. Shift holds ``scan_en`` at 1 by case
+analysis and ``func`` at 0. We use full scan with clock gating throughout.
+Every clock gate is an ``lzd_clock_gate`` and takes ``scan_en`` on its test
+enable. Scan flops are swapped in after the floorplan and stitched by location
+after the first global placement, in chains split by clock domain (7 on
+``clk`` and 1 on ``ring_clk`` per partition, 3 and 1 at the top).
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are
+active low and asynchronous, and each goes through an ``lzd_reset_sync`` at
+each level.
+
+- The first two stages assert at once and release on the second clock edge
+  (``rst_async_n``).
+- Two more stages without an asynchronous path give ``rst_sync_n``, which
+  asserts and releases on clock edges. It is the synchronous reset of every
+  other flop, because the kit's scan flops have no asynchronous reset.
+- Every ready and valid output of a domain is gated by both outputs, so no
+  port accepts or offers a transfer while its logic is in reset.
+
+The two extra stages keep an asynchronous assertion away from the
+synchronous-reset flops. Without them, a reset that falls just before a
+clock edge reaches those flops at different times, and a ring node may raise
+its request while some of its data flops load zero. The core side would then
+perform a partial register write. With the aligned reset, all of them enter
+reset on one edge. The minimum lengths and what each reset does alone are in
+the interface specification.
+
+``rst_n`` is also the interface reset of the input, token and history ports.
+The input source and the copy unit reset with it, so that no beat or answer
+from before the reset is taken as new.
+
+Power
+=====
+
+The supplies are VDD and VSS. The partition grid runs M1, M2, M5 and M6 with
+its M6 straps as pins. The top adds M7, M8 and M9, fed at M9 from the chip's
+bumps at 30 um pitch per rail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Macros at full rate (estimates)
+     - Each (mW)
+     - Count
+     - Total (mW)
+   * - 256x64, per partition
+     - 3.5
+     - 35
+     - 122.5
+   * - 256x256, top
+     - 9.0
+     - 16
+     - 144.0
+   * - 64x64 two-port, top
+     - 1.5
+     - 1
+     - 1.5
+   * - Whole block
+     -
+     - 157
+     - 635.5
+
+The macros alone draw 2.0 W/mm2 over the 0.318 mm2 die, and the logic may
+double that. The 3% static drop is shared as 1% in the partition and 2% at
+the top (7 mV and 14 mV of the 0.7 V supply at TT), because the drops add.
+A partition's macros alone draw 175 mA. A grid ending on M6 fed every 50 um
+dropped about 7% on this kit, which is why the top carries an M7 to M9 mesh
+and a 30 um feed.
+
+Cell thresholds
+===============
+
+SLVT cells are at most 25% of each level's cells, about 16,000 per partition
+and 7,500 at the top. We synthesize on RVT and LVT and allow SLVT only in
+repair. The D1 and D4 paths are where SLVT is expected to be spent.
+
+Verification
+============
+
+The specification and a cycle-level reference model (``model/lzd_ref.py``)
+come before the RTL. The model gives the tokens, the end reports and the
+decision counts of every case, and the bench checks all of them. The top
+testbench is written from this specification by someone other than the RTL's
+author. Every bench runs in Verilator and in the simulator we use for
+four-state runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Run
+     - What it covers
+   * - basic
+     - Single streams of literals and matches, one per lane, tokens and lane
+       cycles against the model.
+   * - chunks
+     - Every chunk type and reset level, uncompressed chunks, partial beats at
+       chunk boundaries.
+   * - props
+     - A change of lc, lp and pb at a chunk that sets properties in
+       mid-stream.
+   * - unsupported
+     - lc+lp above 3 at the first chunk and in mid-stream, with the reported
+       offset and position.
+   * - corrupt
+     - Every data error of the list above.
+   * - farmatch
+     - Far matches followed by literals, history bytes inside the last match,
+       and literals after tail matches with and without overlap.
+   * - records
+     - Repeated 1,000-byte records (long rep0 matches at distance 1,000), with
+       switches at the end of such matches.
+   * - workload
+     - The sustained workload with stream switches.
+   * - many
+     - More streams than can be in progress, a full store and held slots.
+   * - ecc
+     - Single and double flips injected over the ring, with the counters and
+       the ECC status.
+   * - resets
+     - Each reset alone and both together, in mid-traffic, at minimum length,
+       from a random start state, in each cycle of a ring transfer, and an
+       access in the first cycle after each reset.
+   * - slowsrc
+     - An input source and a copy unit with random delays, including a
+       stopped stream with input in flight whose number is reused at once.
+
+The workload run prints three figures from the ring's counters:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Figure
+     - Meaning
+     - Goal
+   * - ``decisions_per_kcycle``
+     - decisions of the whole block per 1,000 core cycles in the sustained
+       window
+     - at least 3,800
+   * - ``decision_interval_cycles``
+     - busy lane cycles per decision
+     - at most 4
+   * - ``restore_cycles``
+     - longest restore, scheduler command to spare ready
+     - at most 1,000
+
+Four decisions a cycle give 4,000 per 1,000 cycles, and the goal leaves 5%
+for chunk headers, state resets and switches. On the rebanked macros the
+workload must take exactly the model's cycle count. In every lane an
+assertion also fails when an uncontended decision takes more than four
+cycles.
+
+The spill and restore ownership protocol and the token and history ordering
+rules are model-checked in Murphi before their RTL (``make model``). The
+message model has the scheduler, the DMA, one partition with two lanes and a
+spare, two store slots, five streams, the token merger with partial beats and
+the history port. The cycle model covers the scheduler's table pipeline with
+its bypass.
