@@ -80,4 +80,915 @@ module lzd_part
   output logic [RING_DATA_W-1:0]   ring_out_data
 );
 
+  // RESETS
+  logic core_rst_async_n;
+  logic core_rst_n;                          // aligned, resets every core flop
+  logic core_up;
+  logic ring_rst_async_n;
+  logic ring_rst_sync_n;
+
+  lzd_reset_sync u_core_reset (
+    .clk         (clk),
+    .rst_in_n    (rst_n),
+    .rst_async_n (core_rst_async_n),
+    .rst_sync_n  (core_rst_n)
+  );
+
+  lzd_reset_sync u_ring_reset (
+    .clk         (ring_clk),
+    .rst_in_n    (ring_rst_n),
+    .rst_async_n (ring_rst_async_n),
+    .rst_sync_n  (ring_rst_sync_n)
+  );
+
+  assign core_up = core_rst_async_n && core_rst_n;
+
+  // LANE SIGNALS
+  logic [LANES-1:0]                   lane_rd_en;
+  logic [LANES-1:0][SET_ADDR_W-1:0]   lane_rd_addr;
+  logic [LANES-1:0][3:0]              lane_rd_slot;
+  logic [LANES-1:0][PROB_W-1:0]       lane_rd_prob;
+  logic [LANES-1:0][WORD_W-1:0]       lane_rd_word;
+  logic [LANES-1:0]                   lane_wr_en;
+  logic [LANES-1:0]                   lane_wr_full;
+  logic [LANES-1:0][SET_ADDR_W-1:0]   lane_wr_addr;
+  logic [LANES-1:0][3:0]              lane_wr_slot;
+  logic [LANES-1:0][PROB_W-1:0]       lane_wr_prob;
+  logic [LANES-1:0][WORD_W-1:0]       lane_wr_word;
+  logic [LANES-1:0]                   lane_init;
+  logic [LANES-1:0]                   lane_init_busy;
+  logic [LANES-1:0]                   lane_live;
+  logic [LANES-1:0][STREAM_W-1:0]     lane_stream;
+  logic [LANES-1:0][31:0]             lane_dict_size;
+  logic [LANES-1:0]                   lane_free;
+  logic [LANES-1:0]                   lane_tail_en;
+  logic [LANES-1:0]                   lane_tail_we;
+  logic [LANES-1:0][7:0]              lane_tail_addr;
+  logic [LANES-1:0][63:0]             lane_tail_wdata;
+  logic [LANES-1:0][63:0]             lane_tail_rdata;
+  logic [LANES-1:0]                   lane_switch_req;
+  logic [LANES-1:0]                   lane_swap;
+  logic [LANES-1:0]                   lane_switch_done;
+  logic [LANES-1:0]                   lane_end_valid;
+  logic [LANES-1:0]                   lane_end_ready;
+  logic [LANES-1:0][STREAM_W-1:0]     lane_end_stream;
+  logic [LANES-1:0][1:0]              lane_end_status;
+  logic [LANES-1:0][POS_W-1:0]        lane_end_offset;
+  logic [LANES-1:0][POS_W-1:0]        lane_end_position;
+  logic [LANES-1:0]                   lane_feed_req_valid;
+  logic [LANES-1:0]                   lane_feed_req_ready;
+  logic [LANES-1:0][STREAM_W-1:0]     lane_feed_req_stream;
+  logic [LANES-1:0][5:0]              lane_feed_req_bytes;
+  logic [LANES-1:0]                   lane_feed_valid;
+  logic [LANES-1:0]                   lane_tok_valid;
+  logic [LANES-1:0]                   lane_tok_ready;
+  logic [LANES-1:0][127:0]            lane_tok_data;
+  logic [LANES-1:0][15:0]             lane_tok_keep;
+  logic [LANES-1:0][STREAM_W-1:0]     lane_tok_stream;
+  logic [LANES-1:0][1:0]              lane_tok_user;
+  logic [LANES-1:0]                   lane_tok_last;
+  logic [LANES-1:0]                   lane_hist_req_valid;
+  logic [LANES-1:0]                   lane_hist_req_ready;
+  logic [LANES-1:0][STREAM_W-1:0]     lane_hist_req_stream;
+  logic [LANES-1:0][POS_W-1:0]        lane_hist_req_pos;
+  logic [LANES-1:0]                   lane_hist_req_tag;
+  logic [LANES-1:0]                   lane_hist_rsp_valid;
+  logic [LANES-1:0]                   lane_perf_decision;
+  logic [LANES-1:0]                   lane_perf_busy;
+  logic [LANES-1:0][7:0]              lane_status;
+
+  // LANES
+  lzd_lane u_lane0 (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .rst_async_n     (core_rst_async_n),
+    .set_rd_en       (lane_rd_en[0]),
+    .set_rd_addr     (lane_rd_addr[0]),
+    .set_rd_slot     (lane_rd_slot[0]),
+    .set_rd_prob     (lane_rd_prob[0]),
+    .set_rd_word     (lane_rd_word[0]),
+    .set_wr_en       (lane_wr_en[0]),
+    .set_wr_full     (lane_wr_full[0]),
+    .set_wr_addr     (lane_wr_addr[0]),
+    .set_wr_slot     (lane_wr_slot[0]),
+    .set_wr_prob     (lane_wr_prob[0]),
+    .set_wr_word     (lane_wr_word[0]),
+    .set_init        (lane_init[0]),
+    .set_init_busy   (lane_init_busy[0]),
+    .set_live        (lane_live[0]),
+    .set_stream      (lane_stream[0]),
+    .set_dict_size   (lane_dict_size[0]),
+    .set_free        (lane_free[0]),
+    .tail_en         (lane_tail_en[0]),
+    .tail_we         (lane_tail_we[0]),
+    .tail_addr       (lane_tail_addr[0]),
+    .tail_wdata      (lane_tail_wdata[0]),
+    .tail_rdata      (lane_tail_rdata[0]),
+    .switch_req      (lane_switch_req[0]),
+    .swap            (lane_swap[0]),
+    .switch_done     (lane_switch_done[0]),
+    .end_valid       (lane_end_valid[0]),
+    .end_ready       (lane_end_ready[0]),
+    .end_stream      (lane_end_stream[0]),
+    .end_status      (lane_end_status[0]),
+    .end_offset      (lane_end_offset[0]),
+    .end_position    (lane_end_position[0]),
+    .feed_req_valid  (lane_feed_req_valid[0]),
+    .feed_req_ready  (lane_feed_req_ready[0]),
+    .feed_req_stream (lane_feed_req_stream[0]),
+    .feed_req_bytes  (lane_feed_req_bytes[0]),
+    .feed_valid      (lane_feed_valid[0]),
+    .feed_data       (feed_data),
+    .feed_keep       (feed_keep),
+    .feed_last       (feed_last),
+    .tok_valid       (lane_tok_valid[0]),
+    .tok_ready       (lane_tok_ready[0]),
+    .tok_data        (lane_tok_data[0]),
+    .tok_keep        (lane_tok_keep[0]),
+    .tok_stream      (lane_tok_stream[0]),
+    .tok_user        (lane_tok_user[0]),
+    .tok_last        (lane_tok_last[0]),
+    .hist_req_valid  (lane_hist_req_valid[0]),
+    .hist_req_ready  (lane_hist_req_ready[0]),
+    .hist_req_stream (lane_hist_req_stream[0]),
+    .hist_req_pos    (lane_hist_req_pos[0]),
+    .hist_req_tag    (lane_hist_req_tag[0]),
+    .hist_rsp_valid  (lane_hist_rsp_valid[0]),
+    .hist_rsp_byte   (hist_rsp_byte),
+    .hist_rsp_tag    (hist_rsp_tag[0]),
+    .perf_decision   (lane_perf_decision[0]),
+    .perf_busy       (lane_perf_busy[0]),
+    .status          (lane_status[0])
+  );
+
+  lzd_lane u_lane1 (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .rst_async_n     (core_rst_async_n),
+    .set_rd_en       (lane_rd_en[1]),
+    .set_rd_addr     (lane_rd_addr[1]),
+    .set_rd_slot     (lane_rd_slot[1]),
+    .set_rd_prob     (lane_rd_prob[1]),
+    .set_rd_word     (lane_rd_word[1]),
+    .set_wr_en       (lane_wr_en[1]),
+    .set_wr_full     (lane_wr_full[1]),
+    .set_wr_addr     (lane_wr_addr[1]),
+    .set_wr_slot     (lane_wr_slot[1]),
+    .set_wr_prob     (lane_wr_prob[1]),
+    .set_wr_word     (lane_wr_word[1]),
+    .set_init        (lane_init[1]),
+    .set_init_busy   (lane_init_busy[1]),
+    .set_live        (lane_live[1]),
+    .set_stream      (lane_stream[1]),
+    .set_dict_size   (lane_dict_size[1]),
+    .set_free        (lane_free[1]),
+    .tail_en         (lane_tail_en[1]),
+    .tail_we         (lane_tail_we[1]),
+    .tail_addr       (lane_tail_addr[1]),
+    .tail_wdata      (lane_tail_wdata[1]),
+    .tail_rdata      (lane_tail_rdata[1]),
+    .switch_req      (lane_switch_req[1]),
+    .swap            (lane_swap[1]),
+    .switch_done     (lane_switch_done[1]),
+    .end_valid       (lane_end_valid[1]),
+    .end_ready       (lane_end_ready[1]),
+    .end_stream      (lane_end_stream[1]),
+    .end_status      (lane_end_status[1]),
+    .end_offset      (lane_end_offset[1]),
+    .end_position    (lane_end_position[1]),
+    .feed_req_valid  (lane_feed_req_valid[1]),
+    .feed_req_ready  (lane_feed_req_ready[1]),
+    .feed_req_stream (lane_feed_req_stream[1]),
+    .feed_req_bytes  (lane_feed_req_bytes[1]),
+    .feed_valid      (lane_feed_valid[1]),
+    .feed_data       (feed_data),
+    .feed_keep       (feed_keep),
+    .feed_last       (feed_last),
+    .tok_valid       (lane_tok_valid[1]),
+    .tok_ready       (lane_tok_ready[1]),
+    .tok_data        (lane_tok_data[1]),
+    .tok_keep        (lane_tok_keep[1]),
+    .tok_stream      (lane_tok_stream[1]),
+    .tok_user        (lane_tok_user[1]),
+    .tok_last        (lane_tok_last[1]),
+    .hist_req_valid  (lane_hist_req_valid[1]),
+    .hist_req_ready  (lane_hist_req_ready[1]),
+    .hist_req_stream (lane_hist_req_stream[1]),
+    .hist_req_pos    (lane_hist_req_pos[1]),
+    .hist_req_tag    (lane_hist_req_tag[1]),
+    .hist_rsp_valid  (lane_hist_rsp_valid[1]),
+    .hist_rsp_byte   (hist_rsp_byte),
+    .hist_rsp_tag    (hist_rsp_tag[0]),
+    .perf_decision   (lane_perf_decision[1]),
+    .perf_busy       (lane_perf_busy[1]),
+    .status          (lane_status[1])
+  );
+
+  lzd_lane u_lane2 (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .rst_async_n     (core_rst_async_n),
+    .set_rd_en       (lane_rd_en[2]),
+    .set_rd_addr     (lane_rd_addr[2]),
+    .set_rd_slot     (lane_rd_slot[2]),
+    .set_rd_prob     (lane_rd_prob[2]),
+    .set_rd_word     (lane_rd_word[2]),
+    .set_wr_en       (lane_wr_en[2]),
+    .set_wr_full     (lane_wr_full[2]),
+    .set_wr_addr     (lane_wr_addr[2]),
+    .set_wr_slot     (lane_wr_slot[2]),
+    .set_wr_prob     (lane_wr_prob[2]),
+    .set_wr_word     (lane_wr_word[2]),
+    .set_init        (lane_init[2]),
+    .set_init_busy   (lane_init_busy[2]),
+    .set_live        (lane_live[2]),
+    .set_stream      (lane_stream[2]),
+    .set_dict_size   (lane_dict_size[2]),
+    .set_free        (lane_free[2]),
+    .tail_en         (lane_tail_en[2]),
+    .tail_we         (lane_tail_we[2]),
+    .tail_addr       (lane_tail_addr[2]),
+    .tail_wdata      (lane_tail_wdata[2]),
+    .tail_rdata      (lane_tail_rdata[2]),
+    .switch_req      (lane_switch_req[2]),
+    .swap            (lane_swap[2]),
+    .switch_done     (lane_switch_done[2]),
+    .end_valid       (lane_end_valid[2]),
+    .end_ready       (lane_end_ready[2]),
+    .end_stream      (lane_end_stream[2]),
+    .end_status      (lane_end_status[2]),
+    .end_offset      (lane_end_offset[2]),
+    .end_position    (lane_end_position[2]),
+    .feed_req_valid  (lane_feed_req_valid[2]),
+    .feed_req_ready  (lane_feed_req_ready[2]),
+    .feed_req_stream (lane_feed_req_stream[2]),
+    .feed_req_bytes  (lane_feed_req_bytes[2]),
+    .feed_valid      (lane_feed_valid[2]),
+    .feed_data       (feed_data),
+    .feed_keep       (feed_keep),
+    .feed_last       (feed_last),
+    .tok_valid       (lane_tok_valid[2]),
+    .tok_ready       (lane_tok_ready[2]),
+    .tok_data        (lane_tok_data[2]),
+    .tok_keep        (lane_tok_keep[2]),
+    .tok_stream      (lane_tok_stream[2]),
+    .tok_user        (lane_tok_user[2]),
+    .tok_last        (lane_tok_last[2]),
+    .hist_req_valid  (lane_hist_req_valid[2]),
+    .hist_req_ready  (lane_hist_req_ready[2]),
+    .hist_req_stream (lane_hist_req_stream[2]),
+    .hist_req_pos    (lane_hist_req_pos[2]),
+    .hist_req_tag    (lane_hist_req_tag[2]),
+    .hist_rsp_valid  (lane_hist_rsp_valid[2]),
+    .hist_rsp_byte   (hist_rsp_byte),
+    .hist_rsp_tag    (hist_rsp_tag[0]),
+    .perf_decision   (lane_perf_decision[2]),
+    .perf_busy       (lane_perf_busy[2]),
+    .status          (lane_status[2])
+  );
+
+  lzd_lane u_lane3 (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .rst_async_n     (core_rst_async_n),
+    .set_rd_en       (lane_rd_en[3]),
+    .set_rd_addr     (lane_rd_addr[3]),
+    .set_rd_slot     (lane_rd_slot[3]),
+    .set_rd_prob     (lane_rd_prob[3]),
+    .set_rd_word     (lane_rd_word[3]),
+    .set_wr_en       (lane_wr_en[3]),
+    .set_wr_full     (lane_wr_full[3]),
+    .set_wr_addr     (lane_wr_addr[3]),
+    .set_wr_slot     (lane_wr_slot[3]),
+    .set_wr_prob     (lane_wr_prob[3]),
+    .set_wr_word     (lane_wr_word[3]),
+    .set_init        (lane_init[3]),
+    .set_init_busy   (lane_init_busy[3]),
+    .set_live        (lane_live[3]),
+    .set_stream      (lane_stream[3]),
+    .set_dict_size   (lane_dict_size[3]),
+    .set_free        (lane_free[3]),
+    .tail_en         (lane_tail_en[3]),
+    .tail_we         (lane_tail_we[3]),
+    .tail_addr       (lane_tail_addr[3]),
+    .tail_wdata      (lane_tail_wdata[3]),
+    .tail_rdata      (lane_tail_rdata[3]),
+    .switch_req      (lane_switch_req[3]),
+    .swap            (lane_swap[3]),
+    .switch_done     (lane_switch_done[3]),
+    .end_valid       (lane_end_valid[3]),
+    .end_ready       (lane_end_ready[3]),
+    .end_stream      (lane_end_stream[3]),
+    .end_status      (lane_end_status[3]),
+    .end_offset      (lane_end_offset[3]),
+    .end_position    (lane_end_position[3]),
+    .feed_req_valid  (lane_feed_req_valid[3]),
+    .feed_req_ready  (lane_feed_req_ready[3]),
+    .feed_req_stream (lane_feed_req_stream[3]),
+    .feed_req_bytes  (lane_feed_req_bytes[3]),
+    .feed_valid      (lane_feed_valid[3]),
+    .feed_data       (feed_data),
+    .feed_keep       (feed_keep),
+    .feed_last       (feed_last),
+    .tok_valid       (lane_tok_valid[3]),
+    .tok_ready       (lane_tok_ready[3]),
+    .tok_data        (lane_tok_data[3]),
+    .tok_keep        (lane_tok_keep[3]),
+    .tok_stream      (lane_tok_stream[3]),
+    .tok_user        (lane_tok_user[3]),
+    .tok_last        (lane_tok_last[3]),
+    .hist_req_valid  (lane_hist_req_valid[3]),
+    .hist_req_ready  (lane_hist_req_ready[3]),
+    .hist_req_stream (lane_hist_req_stream[3]),
+    .hist_req_pos    (lane_hist_req_pos[3]),
+    .hist_req_tag    (lane_hist_req_tag[3]),
+    .hist_rsp_valid  (lane_hist_rsp_valid[3]),
+    .hist_rsp_byte   (hist_rsp_byte),
+    .hist_rsp_tag    (hist_rsp_tag[0]),
+    .perf_decision   (lane_perf_decision[3]),
+    .perf_busy       (lane_perf_busy[3]),
+    .status          (lane_status[3])
+  );
+
+  // SET SIGNALS
+  logic [SETS-1:0]                    set_rd_en;
+  logic [SETS-1:0][SET_ADDR_W-1:0]    set_rd_addr;
+  logic [SETS-1:0][3:0]               set_rd_slot;
+  logic [SETS-1:0][PROB_W-1:0]        set_rd_prob;
+  logic [SETS-1:0][WORD_W-1:0]        set_rd_word;
+  logic [SETS-1:0]                    set_wr_en;
+  logic [SETS-1:0]                    set_wr_full;
+  logic [SETS-1:0][SET_ADDR_W-1:0]    set_wr_addr;
+  logic [SETS-1:0][3:0]               set_wr_slot;
+  logic [SETS-1:0][PROB_W-1:0]        set_wr_prob;
+  logic [SETS-1:0][WORD_W-1:0]        set_wr_word;
+  logic [SETS-1:0]                    set_init;
+  logic [SETS-1:0]                    set_init_busy;
+  logic [SETS-1:0]                    set_free;
+  logic [SETS-1:0]                    set_live;
+  logic [SETS-1:0][STREAM_W-1:0]      set_stream;
+  logic [SETS-1:0][31:0]              set_dict_size;
+  logic [SETS-1:0]                    set_tail_en;
+  logic [SETS-1:0]                    set_tail_we;
+  logic [SETS-1:0][7:0]               set_tail_addr;
+  logic [SETS-1:0][63:0]              set_tail_wdata;
+  logic [SETS-1:0][63:0]              set_tail_rdata;
+  logic [SETS-1:0]                    set_ctx_en;
+  logic [SETS-1:0][WORD_W-1:0]        set_ctx_rdata;
+  logic [SETS-1:0]                    set_ctx_tail_en;
+  logic [SETS-1:0]                    set_ctx_init;
+  logic [SETS-1:0]                    set_ctx_meta_we;
+
+  // CONTEXT ENGINE SIGNALS
+  logic                               ctx_en;
+  logic                               ctx_we;
+  logic [SET_ADDR_W-1:0]              ctx_addr;
+  logic [WORD_W-1:0]                  ctx_wdata;
+  logic [WORD_W-1:0]                  ctx_rdata;
+  logic                               ctx_tail_en;
+  logic                               ctx_tail_we;
+  logic [7:0]                         ctx_tail_addr;
+  logic [63:0]                        ctx_tail_wdata;
+  logic [63:0]                        ctx_tail_rdata;
+  logic                               ctx_init;
+  logic                               ctx_init_busy;
+  logic                               ctx_meta_we;
+  logic                               ctx_live;
+  logic [STREAM_W-1:0]                ctx_stream;
+  logic [31:0]                        ctx_dict_size;
+  logic                               spare_live;
+  logic [STREAM_W-1:0]                spare_stream;
+
+  // CROSSBAR
+  lzd_xbar u_xbar (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .lane_rd_en      (lane_rd_en),
+    .lane_rd_addr    (lane_rd_addr),
+    .lane_rd_slot    (lane_rd_slot),
+    .lane_rd_prob    (lane_rd_prob),
+    .lane_rd_word    (lane_rd_word),
+    .lane_wr_en      (lane_wr_en),
+    .lane_wr_full    (lane_wr_full),
+    .lane_wr_addr    (lane_wr_addr),
+    .lane_wr_slot    (lane_wr_slot),
+    .lane_wr_prob    (lane_wr_prob),
+    .lane_wr_word    (lane_wr_word),
+    .lane_init       (lane_init),
+    .lane_init_busy  (lane_init_busy),
+    .lane_free       (lane_free),
+    .lane_live       (lane_live),
+    .lane_stream     (lane_stream),
+    .lane_dict_size  (lane_dict_size),
+    .lane_tail_en    (lane_tail_en),
+    .lane_tail_we    (lane_tail_we),
+    .lane_tail_addr  (lane_tail_addr),
+    .lane_tail_wdata (lane_tail_wdata),
+    .lane_tail_rdata (lane_tail_rdata),
+    .lane_swap       (lane_swap),
+    .ctx_en          (ctx_en),
+    .ctx_rdata       (ctx_rdata),
+    .ctx_tail_en     (ctx_tail_en),
+    .ctx_tail_rdata  (ctx_tail_rdata),
+    .ctx_init        (ctx_init),
+    .ctx_init_busy   (ctx_init_busy),
+    .ctx_meta_we     (ctx_meta_we),
+    .spare_live      (spare_live),
+    .spare_stream    (spare_stream),
+    .set_rd_en       (set_rd_en),
+    .set_rd_addr     (set_rd_addr),
+    .set_rd_slot     (set_rd_slot),
+    .set_rd_prob     (set_rd_prob),
+    .set_rd_word     (set_rd_word),
+    .set_wr_en       (set_wr_en),
+    .set_wr_full     (set_wr_full),
+    .set_wr_addr     (set_wr_addr),
+    .set_wr_slot     (set_wr_slot),
+    .set_wr_prob     (set_wr_prob),
+    .set_wr_word     (set_wr_word),
+    .set_init        (set_init),
+    .set_init_busy   (set_init_busy),
+    .set_free        (set_free),
+    .set_live        (set_live),
+    .set_stream      (set_stream),
+    .set_dict_size   (set_dict_size),
+    .set_tail_en     (set_tail_en),
+    .set_tail_we     (set_tail_we),
+    .set_tail_addr   (set_tail_addr),
+    .set_tail_wdata  (set_tail_wdata),
+    .set_tail_rdata  (set_tail_rdata),
+    .set_ctx_en      (set_ctx_en),
+    .set_ctx_rdata   (set_ctx_rdata),
+    .set_ctx_tail_en (set_ctx_tail_en),
+    .set_ctx_init    (set_ctx_init),
+    .set_ctx_meta_we (set_ctx_meta_we)
+  );
+
+  // SETS
+  lzd_set u_set0 (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .rd_en          (set_rd_en[0]),
+    .rd_addr        (set_rd_addr[0]),
+    .rd_slot        (set_rd_slot[0]),
+    .rd_prob        (set_rd_prob[0]),
+    .rd_word        (set_rd_word[0]),
+    .wr_en          (set_wr_en[0]),
+    .wr_full        (set_wr_full[0]),
+    .wr_addr        (set_wr_addr[0]),
+    .wr_slot        (set_wr_slot[0]),
+    .wr_prob        (set_wr_prob[0]),
+    .wr_word        (set_wr_word[0]),
+    .init           (set_init[0]),
+    .init_busy      (set_init_busy[0]),
+    .free           (set_free[0]),
+    .live           (set_live[0]),
+    .stream         (set_stream[0]),
+    .dict_size      (set_dict_size[0]),
+    .tail_en        (set_tail_en[0]),
+    .tail_we        (set_tail_we[0]),
+    .tail_addr      (set_tail_addr[0]),
+    .tail_wdata     (set_tail_wdata[0]),
+    .tail_rdata     (set_tail_rdata[0]),
+    .ctx_en         (set_ctx_en[0]),
+    .ctx_we         (ctx_we),
+    .ctx_addr       (ctx_addr),
+    .ctx_wdata      (ctx_wdata),
+    .ctx_rdata      (set_ctx_rdata[0]),
+    .ctx_tail_en    (set_ctx_tail_en[0]),
+    .ctx_tail_we    (ctx_tail_we),
+    .ctx_tail_addr  (ctx_tail_addr),
+    .ctx_tail_wdata (ctx_tail_wdata),
+    .ctx_init       (set_ctx_init[0]),
+    .ctx_meta_we    (set_ctx_meta_we[0]),
+    .ctx_live       (ctx_live),
+    .ctx_stream     (ctx_stream),
+    .ctx_dict_size  (ctx_dict_size)
+  );
+
+  lzd_set u_set1 (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .rd_en          (set_rd_en[1]),
+    .rd_addr        (set_rd_addr[1]),
+    .rd_slot        (set_rd_slot[1]),
+    .rd_prob        (set_rd_prob[1]),
+    .rd_word        (set_rd_word[1]),
+    .wr_en          (set_wr_en[1]),
+    .wr_full        (set_wr_full[1]),
+    .wr_addr        (set_wr_addr[1]),
+    .wr_slot        (set_wr_slot[1]),
+    .wr_prob        (set_wr_prob[1]),
+    .wr_word        (set_wr_word[1]),
+    .init           (set_init[1]),
+    .init_busy      (set_init_busy[1]),
+    .free           (set_free[1]),
+    .live           (set_live[1]),
+    .stream         (set_stream[1]),
+    .dict_size      (set_dict_size[1]),
+    .tail_en        (set_tail_en[1]),
+    .tail_we        (set_tail_we[1]),
+    .tail_addr      (set_tail_addr[1]),
+    .tail_wdata     (set_tail_wdata[1]),
+    .tail_rdata     (set_tail_rdata[1]),
+    .ctx_en         (set_ctx_en[1]),
+    .ctx_we         (ctx_we),
+    .ctx_addr       (ctx_addr),
+    .ctx_wdata      (ctx_wdata),
+    .ctx_rdata      (set_ctx_rdata[1]),
+    .ctx_tail_en    (set_ctx_tail_en[1]),
+    .ctx_tail_we    (ctx_tail_we),
+    .ctx_tail_addr  (ctx_tail_addr),
+    .ctx_tail_wdata (ctx_tail_wdata),
+    .ctx_init       (set_ctx_init[1]),
+    .ctx_meta_we    (set_ctx_meta_we[1]),
+    .ctx_live       (ctx_live),
+    .ctx_stream     (ctx_stream),
+    .ctx_dict_size  (ctx_dict_size)
+  );
+
+  lzd_set u_set2 (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .rd_en          (set_rd_en[2]),
+    .rd_addr        (set_rd_addr[2]),
+    .rd_slot        (set_rd_slot[2]),
+    .rd_prob        (set_rd_prob[2]),
+    .rd_word        (set_rd_word[2]),
+    .wr_en          (set_wr_en[2]),
+    .wr_full        (set_wr_full[2]),
+    .wr_addr        (set_wr_addr[2]),
+    .wr_slot        (set_wr_slot[2]),
+    .wr_prob        (set_wr_prob[2]),
+    .wr_word        (set_wr_word[2]),
+    .init           (set_init[2]),
+    .init_busy      (set_init_busy[2]),
+    .free           (set_free[2]),
+    .live           (set_live[2]),
+    .stream         (set_stream[2]),
+    .dict_size      (set_dict_size[2]),
+    .tail_en        (set_tail_en[2]),
+    .tail_we        (set_tail_we[2]),
+    .tail_addr      (set_tail_addr[2]),
+    .tail_wdata     (set_tail_wdata[2]),
+    .tail_rdata     (set_tail_rdata[2]),
+    .ctx_en         (set_ctx_en[2]),
+    .ctx_we         (ctx_we),
+    .ctx_addr       (ctx_addr),
+    .ctx_wdata      (ctx_wdata),
+    .ctx_rdata      (set_ctx_rdata[2]),
+    .ctx_tail_en    (set_ctx_tail_en[2]),
+    .ctx_tail_we    (ctx_tail_we),
+    .ctx_tail_addr  (ctx_tail_addr),
+    .ctx_tail_wdata (ctx_tail_wdata),
+    .ctx_init       (set_ctx_init[2]),
+    .ctx_meta_we    (set_ctx_meta_we[2]),
+    .ctx_live       (ctx_live),
+    .ctx_stream     (ctx_stream),
+    .ctx_dict_size  (ctx_dict_size)
+  );
+
+  lzd_set u_set3 (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .rd_en          (set_rd_en[3]),
+    .rd_addr        (set_rd_addr[3]),
+    .rd_slot        (set_rd_slot[3]),
+    .rd_prob        (set_rd_prob[3]),
+    .rd_word        (set_rd_word[3]),
+    .wr_en          (set_wr_en[3]),
+    .wr_full        (set_wr_full[3]),
+    .wr_addr        (set_wr_addr[3]),
+    .wr_slot        (set_wr_slot[3]),
+    .wr_prob        (set_wr_prob[3]),
+    .wr_word        (set_wr_word[3]),
+    .init           (set_init[3]),
+    .init_busy      (set_init_busy[3]),
+    .free           (set_free[3]),
+    .live           (set_live[3]),
+    .stream         (set_stream[3]),
+    .dict_size      (set_dict_size[3]),
+    .tail_en        (set_tail_en[3]),
+    .tail_we        (set_tail_we[3]),
+    .tail_addr      (set_tail_addr[3]),
+    .tail_wdata     (set_tail_wdata[3]),
+    .tail_rdata     (set_tail_rdata[3]),
+    .ctx_en         (set_ctx_en[3]),
+    .ctx_we         (ctx_we),
+    .ctx_addr       (ctx_addr),
+    .ctx_wdata      (ctx_wdata),
+    .ctx_rdata      (set_ctx_rdata[3]),
+    .ctx_tail_en    (set_ctx_tail_en[3]),
+    .ctx_tail_we    (ctx_tail_we),
+    .ctx_tail_addr  (ctx_tail_addr),
+    .ctx_tail_wdata (ctx_tail_wdata),
+    .ctx_init       (set_ctx_init[3]),
+    .ctx_meta_we    (set_ctx_meta_we[3]),
+    .ctx_live       (ctx_live),
+    .ctx_stream     (ctx_stream),
+    .ctx_dict_size  (ctx_dict_size)
+  );
+
+  lzd_set u_set4 (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .rd_en          (set_rd_en[4]),
+    .rd_addr        (set_rd_addr[4]),
+    .rd_slot        (set_rd_slot[4]),
+    .rd_prob        (set_rd_prob[4]),
+    .rd_word        (set_rd_word[4]),
+    .wr_en          (set_wr_en[4]),
+    .wr_full        (set_wr_full[4]),
+    .wr_addr        (set_wr_addr[4]),
+    .wr_slot        (set_wr_slot[4]),
+    .wr_prob        (set_wr_prob[4]),
+    .wr_word        (set_wr_word[4]),
+    .init           (set_init[4]),
+    .init_busy      (set_init_busy[4]),
+    .free           (set_free[4]),
+    .live           (set_live[4]),
+    .stream         (set_stream[4]),
+    .dict_size      (set_dict_size[4]),
+    .tail_en        (set_tail_en[4]),
+    .tail_we        (set_tail_we[4]),
+    .tail_addr      (set_tail_addr[4]),
+    .tail_wdata     (set_tail_wdata[4]),
+    .tail_rdata     (set_tail_rdata[4]),
+    .ctx_en         (set_ctx_en[4]),
+    .ctx_we         (ctx_we),
+    .ctx_addr       (ctx_addr),
+    .ctx_wdata      (ctx_wdata),
+    .ctx_rdata      (set_ctx_rdata[4]),
+    .ctx_tail_en    (set_ctx_tail_en[4]),
+    .ctx_tail_we    (ctx_tail_we),
+    .ctx_tail_addr  (ctx_tail_addr),
+    .ctx_tail_wdata (ctx_tail_wdata),
+    .ctx_init       (set_ctx_init[4]),
+    .ctx_meta_we    (set_ctx_meta_we[4]),
+    .ctx_live       (ctx_live),
+    .ctx_stream     (ctx_stream),
+    .ctx_dict_size  (ctx_dict_size)
+  );
+
+  // CONTEXT ENGINE
+  logic [LANES-1:0] tok_pending;             // a beat of the lane waits in the token register
+  logic             ctx_restore_ready;
+  logic             ctx_spill_valid;
+
+  lzd_ctx_engine u_ctx_engine (
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .restore_valid     (restore_valid && core_up),
+    .restore_ready     (ctx_restore_ready),
+    .restore_op        (restore_op),
+    .restore_lane      (restore_lane),
+    .restore_stream    (restore_stream),
+    .restore_addr      (restore_addr),
+    .restore_last      (restore_last),
+    .restore_data      (restore_data),
+    .spill_valid       (ctx_spill_valid),
+    .spill_ready       (spill_ready && core_up),
+    .spill_op          (spill_op),
+    .spill_lane        (spill_lane),
+    .spill_stream      (spill_stream),
+    .spill_addr        (spill_addr),
+    .spill_last        (spill_last),
+    .spill_data        (spill_data),
+    .ctx_en            (ctx_en),
+    .ctx_we            (ctx_we),
+    .ctx_addr          (ctx_addr),
+    .ctx_wdata         (ctx_wdata),
+    .ctx_rdata         (ctx_rdata),
+    .ctx_tail_en       (ctx_tail_en),
+    .ctx_tail_we       (ctx_tail_we),
+    .ctx_tail_addr     (ctx_tail_addr),
+    .ctx_tail_wdata    (ctx_tail_wdata),
+    .ctx_tail_rdata    (ctx_tail_rdata),
+    .ctx_init          (ctx_init),
+    .ctx_init_busy     (ctx_init_busy),
+    .ctx_meta_we       (ctx_meta_we),
+    .ctx_live          (ctx_live),
+    .ctx_stream        (ctx_stream),
+    .ctx_dict_size     (ctx_dict_size),
+    .spare_live        (spare_live),
+    .spare_stream      (spare_stream),
+    .switch_req        (lane_switch_req),
+    .lane_swap         (lane_swap),
+    .tok_pending       (tok_pending),
+    .end_valid         (lane_end_valid),
+    .end_ready         (lane_end_ready),
+    .end_stream        (lane_end_stream),
+    .end_status        (lane_end_status),
+    .end_offset        (lane_end_offset),
+    .end_position      (lane_end_position)
+  );
+
+  assign restore_ready = ctx_restore_ready && core_up;
+  assign spill_valid = ctx_spill_valid && core_up;
+
+  // LANE ROUND ROBIN
+  function automatic logic [LANE_W-1:0] round_robin(input logic [LANES-1:0] request,
+                                                    input logic [LANE_W-1:0] last);
+    logic [2*LANES-1:0] rotated;
+    rotated = {request, request} >> (int'(last) + 1);
+    round_robin = last;
+    for (int index = LANES - 1; index >= 0; index--) begin
+      if (rotated[index])
+        round_robin = LANE_W'((int'(last) + 1 + index) % LANES);
+    end
+  endfunction
+
+  // COMPRESSED INPUT DEMULTIPLEXER
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_feed
+    assign lane_feed_valid[lane] = feed_valid && core_up && (feed_lane == LANE_W'(lane));
+  end
+
+  // INPUT REQUEST REGISTER
+  logic                feed_req_full;
+  logic                feed_req_take;
+  logic [LANE_W-1:0]   feed_req_grant;
+  logic [LANE_W-1:0]   feed_req_last_lane;
+  logic [LANE_W-1:0]   feed_req_lane_q;
+  logic [STREAM_W-1:0] feed_req_stream_q;
+  logic [5:0]          feed_req_bytes_q;
+
+  assign feed_req_grant = round_robin(lane_feed_req_valid, feed_req_last_lane);
+  assign feed_req_take = !feed_req_full || (feed_req_valid && feed_req_ready);
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_feed_req_ready
+    assign lane_feed_req_ready[lane] = feed_req_take && (feed_req_grant == LANE_W'(lane));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      feed_req_full <= 1'b0;
+      feed_req_last_lane <= '0;
+    end else if (feed_req_take) begin
+      feed_req_full <= |lane_feed_req_valid;
+      if (|lane_feed_req_valid)
+        feed_req_last_lane <= feed_req_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (feed_req_take && (|lane_feed_req_valid)) begin
+      feed_req_lane_q <= feed_req_grant;
+      feed_req_stream_q <= lane_feed_req_stream[feed_req_grant];
+      feed_req_bytes_q <= lane_feed_req_bytes[feed_req_grant];
+    end
+  end
+
+  assign feed_req_valid = feed_req_full && core_up;
+  assign feed_req_lane = feed_req_lane_q;
+  assign feed_req_stream = feed_req_stream_q;
+  assign feed_req_bytes = feed_req_bytes_q;
+
+  // TOKEN REGISTER
+  // Lanes take turns by whole beats. The register holds one beat, and tok_pending tells the
+  // context engine that a lane's beat has not yet left the partition.
+  logic                tok_full;
+  logic                tok_take;
+  logic [LANE_W-1:0]   tok_grant;
+  logic [LANE_W-1:0]   tok_last_lane;
+  logic [LANE_W-1:0]   tok_lane_q;
+  logic [127:0]        tok_data_q;
+  logic [15:0]         tok_keep_q;
+  logic [STREAM_W-1:0] tok_stream_q;
+  logic [1:0]          tok_user_q;
+  logic                tok_last_q;
+
+  assign tok_grant = round_robin(lane_tok_valid, tok_last_lane);
+  assign tok_take = !tok_full || (tok_valid && tok_ready);
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_tok_ready
+    assign lane_tok_ready[lane] = tok_take && (tok_grant == LANE_W'(lane));
+    assign tok_pending[lane] = tok_full && (tok_lane_q == LANE_W'(lane));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      tok_full <= 1'b0;
+      tok_last_lane <= '0;
+    end else if (tok_take) begin
+      tok_full <= |lane_tok_valid;
+      if (|lane_tok_valid)
+        tok_last_lane <= tok_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tok_take && (|lane_tok_valid)) begin
+      tok_lane_q <= tok_grant;
+      tok_data_q <= lane_tok_data[tok_grant];
+      tok_keep_q <= lane_tok_keep[tok_grant];
+      tok_stream_q <= lane_tok_stream[tok_grant];
+      tok_user_q <= lane_tok_user[tok_grant];
+      tok_last_q <= lane_tok_last[tok_grant];
+    end
+  end
+
+  assign tok_valid = tok_full && core_up;
+  assign tok_data = tok_data_q;
+  assign tok_keep = tok_keep_q;
+  assign tok_stream = tok_stream_q;
+  assign tok_user = tok_user_q;
+  assign tok_last = tok_last_q;
+
+  // HISTORY REQUEST REGISTER
+  logic                hist_req_full;
+  logic                hist_req_take;
+  logic [LANE_W-1:0]   hist_req_grant;
+  logic [LANE_W-1:0]   hist_req_last_lane;
+  logic [2:0]          hist_req_tag_q;
+  logic [STREAM_W-1:0] hist_req_stream_q;
+  logic [POS_W-1:0]    hist_req_pos_q;
+
+  assign hist_req_grant = round_robin(lane_hist_req_valid, hist_req_last_lane);
+  assign hist_req_take = !hist_req_full || (hist_req_valid && hist_req_ready);
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_hist_req_ready
+    assign lane_hist_req_ready[lane] = hist_req_take && (hist_req_grant == LANE_W'(lane));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      hist_req_full <= 1'b0;
+      hist_req_last_lane <= '0;
+    end else if (hist_req_take) begin
+      hist_req_full <= |lane_hist_req_valid;
+      if (|lane_hist_req_valid)
+        hist_req_last_lane <= hist_req_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hist_req_take && (|lane_hist_req_valid)) begin
+      hist_req_tag_q <= {hist_req_grant, lane_hist_req_tag[hist_req_grant]};
+      hist_req_stream_q <= lane_hist_req_stream[hist_req_grant];
+      hist_req_pos_q <= lane_hist_req_pos[hist_req_grant];
+    end
+  end
+
+  assign hist_req_valid = hist_req_full && core_up;
+  assign hist_req_tag = hist_req_tag_q;
+  assign hist_req_stream = hist_req_stream_q;
+  assign hist_req_pos = hist_req_pos_q;
+
+  // HISTORY RESPONSE DEMULTIPLEXER
+  assign hist_rsp_ready = core_up;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_hist_rsp
+    assign lane_hist_rsp_valid[lane] = hist_rsp_valid && core_up && (hist_rsp_tag[2:1] == LANE_W'(lane));
+  end
+
+  // REGISTER RING
+  logic        reg_valid;
+  logic        reg_write;
+  logic [11:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic [31:0] reg_rdata;
+
+  lzd_ring_node u_ring_node (
+    .ring_clk         (ring_clk),
+    .ring_rst_n       (ring_rst_sync_n),
+    .ring_rst_async_n (ring_rst_async_n),
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .rst_async_n      (core_rst_async_n),
+    .ring_in_valid    (ring_in_valid),
+    .ring_in_write    (ring_in_write),
+    .ring_in_resp     (ring_in_resp),
+    .ring_in_err      (ring_in_err),
+    .ring_in_addr     (ring_in_addr),
+    .ring_in_data     (ring_in_data),
+    .ring_out_valid   (ring_out_valid),
+    .ring_out_write   (ring_out_write),
+    .ring_out_resp    (ring_out_resp),
+    .ring_out_err     (ring_out_err),
+    .ring_out_addr    (ring_out_addr),
+    .ring_out_data    (ring_out_data),
+    .reg_valid        (reg_valid),
+    .reg_write        (reg_write),
+    .reg_addr         (reg_addr),
+    .reg_wdata        (reg_wdata),
+    .reg_rdata        (reg_rdata)
+  );
+
+  lzd_part_regs u_regs (
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .reg_valid     (reg_valid),
+    .reg_write     (reg_write),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_rdata     (reg_rdata),
+    .perf_decision (lane_perf_decision),
+    .perf_busy     (lane_perf_busy),
+    .lane_status   (lane_status)
+  );
+
+  // SCAN
+  // Chains are stitched in the layout.
+  assign scan_out = '0;
+
 endmodule

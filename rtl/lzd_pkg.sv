@@ -14,7 +14,9 @@ package lzd_pkg;
   localparam int PROB_W = 11;
   localparam int SLOTS = 11;                 // probabilities per word
   localparam int PROB_WORDS = 727;
-  localparam int STATE_WORD0 = 727;          // first of the two state words
+  localparam int STATE_WORD0 = 727;          // first of the three state words
+  localparam int STATE_WORDS = 3;
+  localparam int IMAGE_WORDS = 858;          // set image on a link: 730 set words and 128 tail words
   localparam int TAIL_WORDS = 128;           // 128-bit words of the window tail
   localparam int SET_ADDR_W = 10;            // word address in a set, 0 to 767
   localparam int LINK_ADDR_W = 11;           // bit 10 selects the tail

@@ -62,4 +62,633 @@ module lzd_top
   output logic [RING_DATA_W-1:0]   ring_out_data
 );
 
+  // RESETS
+  logic core_rst_async_n;
+  logic core_rst_n;                                   // aligned, resets every core flop
+  logic core_up;
+  logic ring_rst_async_n;
+  logic ring_rst_sync_n;
+  logic ring_up;
+
+  lzd_reset_sync u_core_reset (
+    .clk         (clk),
+    .rst_in_n    (rst_n),
+    .rst_async_n (core_rst_async_n),
+    .rst_sync_n  (core_rst_n)
+  );
+
+  lzd_reset_sync u_ring_reset (
+    .clk         (ring_clk),
+    .rst_in_n    (ring_rst_n),
+    .rst_async_n (ring_rst_async_n),
+    .rst_sync_n  (ring_rst_sync_n)
+  );
+
+  assign core_up = core_rst_async_n && core_rst_n;
+  assign ring_up = ring_rst_async_n && ring_rst_sync_n;
+
+  // PARTITION SIGNALS
+  logic [PARTS-1:0]                    restore_valid;
+  logic [PARTS-1:0]                    restore_ready;
+  logic [PARTS-1:0][1:0]               restore_op;
+  logic [PARTS-1:0][LANE_W-1:0]        restore_lane;
+  logic [PARTS-1:0][STREAM_W-1:0]      restore_stream;
+  logic [PARTS-1:0][LINK_ADDR_W-1:0]   restore_addr;
+  logic [PARTS-1:0]                    restore_last;
+  logic [PARTS-1:0][WORD_W-1:0]        restore_data;
+  logic [PARTS-1:0]                    spill_valid;
+  logic [PARTS-1:0]                    spill_ready;
+  logic [PARTS-1:0][1:0]               spill_op;
+  logic [PARTS-1:0][LANE_W-1:0]        spill_lane;
+  logic [PARTS-1:0][STREAM_W-1:0]      spill_stream;
+  logic [PARTS-1:0][LINK_ADDR_W-1:0]   spill_addr;
+  logic [PARTS-1:0]                    spill_last;
+  logic [PARTS-1:0][WORD_W-1:0]        spill_data;
+  logic [PARTS-1:0]                    feed_req_valid;
+  logic [PARTS-1:0]                    feed_req_ready;
+  logic [PARTS-1:0][LANE_W-1:0]        feed_req_lane;
+  logic [PARTS-1:0][STREAM_W-1:0]      feed_req_stream;
+  logic [PARTS-1:0][5:0]               feed_req_bytes;
+  logic [PARTS-1:0]                    feed_valid;
+  logic [LANE_W-1:0]                   feed_lane;
+  logic [127:0]                        feed_data;
+  logic [15:0]                         feed_keep;
+  logic                                feed_last;
+  logic [PARTS-1:0]                    tok_valid;
+  logic [PARTS-1:0]                    tok_ready;
+  logic [PARTS-1:0][127:0]             tok_data;
+  logic [PARTS-1:0][15:0]              tok_keep;
+  logic [PARTS-1:0][STREAM_W-1:0]      tok_stream;
+  logic [PARTS-1:0][1:0]               tok_user;
+  logic [PARTS-1:0]                    tok_last;
+  logic [PARTS-1:0]                    part_hist_req_valid;
+  logic [PARTS-1:0]                    part_hist_req_ready;
+  logic [PARTS-1:0][STREAM_W-1:0]      part_hist_req_stream;
+  logic [PARTS-1:0][POS_W-1:0]         part_hist_req_pos;
+  logic [PARTS-1:0][2:0]               part_hist_req_tag;
+  logic [PARTS-1:0]                    part_hist_rsp_valid;
+  logic [7:0]                          part_hist_rsp_byte;
+  logic [2:0]                          part_hist_rsp_tag;
+
+  // Ring segments: 0 leaves the top's node, p+1 leaves u_part(p).
+  logic [PARTS:0]                      ring_valid;
+  logic [PARTS:0]                      ring_write;
+  logic [PARTS:0]                      ring_resp;
+  logic [PARTS:0]                      ring_err;
+  logic [PARTS:0][RING_ADDR_W-1:0]     ring_addr;
+  logic [PARTS:0][RING_DATA_W-1:0]     ring_data;
+
+  // INPUT DISTRIBUTOR
+  logic                                dist_req_valid;
+  logic [15:0]                         dropped_beats;
+
+  lzd_in_dist u_in_dist (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .part_req_valid  (feed_req_valid),
+    .part_req_ready  (feed_req_ready),
+    .part_req_lane   (feed_req_lane),
+    .part_req_stream (feed_req_stream),
+    .part_req_bytes  (feed_req_bytes),
+    .in_req_valid    (dist_req_valid),
+    .in_req_ready    (in_req_ready),
+    .in_req_stream   (in_req_stream),
+    .in_req_bytes    (in_req_bytes),
+    .s_axis_tvalid   (s_axis_tvalid),
+    .s_axis_tdata    (s_axis_tdata),
+    .s_axis_tkeep    (s_axis_tkeep),
+    .s_axis_tid      (s_axis_tid),
+    .s_axis_tlast    (s_axis_tlast),
+    .feed_valid      (feed_valid),
+    .feed_lane       (feed_lane),
+    .feed_data       (feed_data),
+    .feed_keep       (feed_keep),
+    .feed_last       (feed_last),
+    .dropped_beats   (dropped_beats)
+  );
+
+  assign in_req_valid = dist_req_valid && core_up;
+  assign s_axis_tready = core_up;
+
+  // TOKEN MERGER
+  logic                                merge_valid;
+  logic [PARTS-1:0]                    part_drained;
+
+  lzd_tok_merge u_tok_merge (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .part_tok_valid  (tok_valid),
+    .part_tok_ready  (tok_ready),
+    .part_tok_data   (tok_data),
+    .part_tok_keep   (tok_keep),
+    .part_tok_stream (tok_stream),
+    .part_tok_user   (tok_user),
+    .part_tok_last   (tok_last),
+    .m_axis_tvalid   (merge_valid),
+    .m_axis_tready   (m_axis_tready),
+    .m_axis_tdata    (m_axis_tdata),
+    .m_axis_tkeep    (m_axis_tkeep),
+    .m_axis_tid      (m_axis_tid),
+    .m_axis_tuser    (m_axis_tuser),
+    .m_axis_tlast    (m_axis_tlast),
+    .part_drained    (part_drained)
+  );
+
+  assign m_axis_tvalid = merge_valid && core_up;
+
+  // HISTORY ARBITER
+  logic                                arb_req_valid;
+
+  lzd_hist_arb u_hist_arb (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .part_req_valid  (part_hist_req_valid),
+    .part_req_ready  (part_hist_req_ready),
+    .part_req_stream (part_hist_req_stream),
+    .part_req_pos    (part_hist_req_pos),
+    .part_req_tag    (part_hist_req_tag),
+    .hist_req_valid  (arb_req_valid),
+    .hist_req_ready  (hist_req_ready),
+    .hist_req_stream (hist_req_stream),
+    .hist_req_pos    (hist_req_pos),
+    .hist_req_tag    (hist_req_tag),
+    .hist_rsp_valid  (hist_rsp_valid),
+    .hist_rsp_byte   (hist_rsp_byte),
+    .hist_rsp_tag    (hist_rsp_tag),
+    .part_rsp_valid  (part_hist_rsp_valid),
+    .part_rsp_byte   (part_hist_rsp_byte),
+    .part_rsp_tag    (part_hist_rsp_tag)
+  );
+
+  assign hist_req_valid = arb_req_valid && core_up;
+  assign hist_rsp_ready = core_up;
+
+  // CONTEXT STORE
+  logic                                store_wr_en;
+  logic [2:0]                          store_wr_slot;
+  logic [8:0]                          store_wr_row;
+  logic [246:0]                        store_wr_data;
+  logic                                store_rd_en;
+  logic [2:0]                          store_rd_slot;
+  logic [8:0]                          store_rd_row;
+  logic                                store_rd_valid;
+  logic [246:0]                        store_rd_data;
+  logic                                store_rd_corrected;
+  logic                                store_rd_uncorrectable;
+  logic                                inject_valid;
+  logic [1:0]                          inject_flips;
+
+  lzd_ctx_store u_ctx_store (
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .wr_en            (store_wr_en),
+    .wr_slot          (store_wr_slot),
+    .wr_row           (store_wr_row),
+    .wr_data          (store_wr_data),
+    .rd_en            (store_rd_en),
+    .rd_slot          (store_rd_slot),
+    .rd_row           (store_rd_row),
+    .rd_valid         (store_rd_valid),
+    .rd_data          (store_rd_data),
+    .rd_corrected     (store_rd_corrected),
+    .rd_uncorrectable (store_rd_uncorrectable),
+    .inject_valid     (inject_valid),
+    .inject_flips     (inject_flips)
+  );
+
+  // CONTEXT DMA
+  logic                                cmd_valid;
+  logic                                cmd_ready;
+  logic [1:0]                          cmd_part;
+  logic [1:0]                          cmd_op;
+  logic [LANE_W-1:0]                   cmd_lane;
+  logic [STREAM_W-1:0]                 cmd_stream;
+  logic [31:0]                         cmd_dict;
+  logic [2:0]                          cmd_slot;
+  logic [PARTS-1:0]                    event_valid;
+  logic [PARTS-1:0]                    event_ready;
+  logic [PARTS-1:0][1:0]               event_op;
+  logic [PARTS-1:0][LANE_W-1:0]        event_lane;
+  logic [PARTS-1:0][STREAM_W-1:0]      event_stream;
+  logic [PARTS-1:0][97:0]              event_data;
+  logic                                spilled_valid;
+  logic [1:0]                          spilled_part;
+  logic                                restored_valid;
+  logic [1:0]                          restored_part;
+
+  lzd_ctx_dma u_ctx_dma (
+    .clk                    (clk),
+    .rst_n                  (core_rst_n),
+    .restore_valid          (restore_valid),
+    .restore_ready          (restore_ready),
+    .restore_op             (restore_op),
+    .restore_lane           (restore_lane),
+    .restore_stream         (restore_stream),
+    .restore_addr           (restore_addr),
+    .restore_last           (restore_last),
+    .restore_data           (restore_data),
+    .spill_valid            (spill_valid),
+    .spill_ready            (spill_ready),
+    .spill_op               (spill_op),
+    .spill_lane             (spill_lane),
+    .spill_stream           (spill_stream),
+    .spill_addr             (spill_addr),
+    .spill_last             (spill_last),
+    .spill_data             (spill_data),
+    .cmd_valid              (cmd_valid),
+    .cmd_ready              (cmd_ready),
+    .cmd_part               (cmd_part),
+    .cmd_op                 (cmd_op),
+    .cmd_lane               (cmd_lane),
+    .cmd_stream             (cmd_stream),
+    .cmd_dict               (cmd_dict),
+    .cmd_slot               (cmd_slot),
+    .event_valid            (event_valid),
+    .event_ready            (event_ready),
+    .event_op               (event_op),
+    .event_lane             (event_lane),
+    .event_stream           (event_stream),
+    .event_data             (event_data),
+    .spilled_valid          (spilled_valid),
+    .spilled_part           (spilled_part),
+    .restored_valid         (restored_valid),
+    .restored_part          (restored_part),
+    .store_wr_en            (store_wr_en),
+    .store_wr_slot          (store_wr_slot),
+    .store_wr_row           (store_wr_row),
+    .store_wr_data          (store_wr_data),
+    .store_rd_en            (store_rd_en),
+    .store_rd_slot          (store_rd_slot),
+    .store_rd_row           (store_rd_row),
+    .store_rd_valid         (store_rd_valid),
+    .store_rd_data          (store_rd_data),
+    .store_rd_uncorrectable (store_rd_uncorrectable)
+  );
+
+  // STREAM SCHEDULER
+  logic [5:0]                          streams_in_progress;
+  logic                                restore_done;
+  logic [15:0]                         restore_cycles;
+  logic [STREAMS-1:0][3:0]             desc_status;
+  logic                                desc_valid;
+  logic                                desc_ready;
+  logic [STREAM_W-1:0]                 desc_stream;
+  logic                                desc_dict;
+  logic [31:0]                         desc_data;
+  logic                                report_valid;
+  logic                                report_ready;
+  logic [STREAM_W-1:0]                 report_stream;
+  logic [1:0]                          report_status;
+  logic [POS_W-1:0]                    report_offset;
+  logic [POS_W-1:0]                    report_position;
+
+  lzd_sched u_sched (
+    .clk                 (clk),
+    .rst_n               (core_rst_n),
+    .cmd_valid           (cmd_valid),
+    .cmd_ready           (cmd_ready),
+    .cmd_part            (cmd_part),
+    .cmd_op              (cmd_op),
+    .cmd_lane            (cmd_lane),
+    .cmd_stream          (cmd_stream),
+    .cmd_dict            (cmd_dict),
+    .cmd_slot            (cmd_slot),
+    .event_valid         (event_valid),
+    .event_ready         (event_ready),
+    .event_op            (event_op),
+    .event_lane          (event_lane),
+    .event_stream        (event_stream),
+    .event_data          (event_data),
+    .spilled_valid       (spilled_valid),
+    .spilled_part        (spilled_part),
+    .restored_valid      (restored_valid),
+    .restored_part       (restored_part),
+    .part_drained        (part_drained),
+    .streams_in_progress (streams_in_progress),
+    .restore_done        (restore_done),
+    .restore_cycles      (restore_cycles),
+    .desc_status         (desc_status),
+    .desc_valid          (desc_valid),
+    .desc_ready          (desc_ready),
+    .desc_stream         (desc_stream),
+    .desc_dict           (desc_dict),
+    .desc_data           (desc_data),
+    .report_valid        (report_valid),
+    .report_ready        (report_ready),
+    .report_stream       (report_stream),
+    .report_status       (report_status),
+    .report_offset       (report_offset),
+    .report_position     (report_position)
+  );
+
+  // TOP REGISTERS AND RING NODE
+  lzd_top_regs u_regs (
+    .clk                 (clk),
+    .rst_n               (core_rst_n),
+    .rst_async_n         (core_rst_async_n),
+    .ring_clk            (ring_clk),
+    .ring_rst_n          (ring_rst_sync_n),
+    .ring_rst_async_n    (ring_rst_async_n),
+    .ring_in_valid       (ring_in_valid),
+    .ring_in_write       (ring_in_write),
+    .ring_in_resp        (ring_in_resp),
+    .ring_in_err         (ring_in_err),
+    .ring_in_addr        (ring_in_addr),
+    .ring_in_data        (ring_in_data),
+    .ring_out_valid      (ring_valid[0]),
+    .ring_out_write      (ring_write[0]),
+    .ring_out_resp       (ring_resp[0]),
+    .ring_out_err        (ring_err[0]),
+    .ring_out_addr       (ring_addr[0]),
+    .ring_out_data       (ring_data[0]),
+    .streams_in_progress (streams_in_progress),
+    .restore_done        (restore_done),
+    .restore_cycles      (restore_cycles),
+    .desc_status         (desc_status),
+    .desc_valid          (desc_valid),
+    .desc_ready          (desc_ready),
+    .desc_stream         (desc_stream),
+    .desc_dict           (desc_dict),
+    .desc_data           (desc_data),
+    .report_valid        (report_valid),
+    .report_ready        (report_ready),
+    .report_stream       (report_stream),
+    .report_status       (report_status),
+    .report_offset       (report_offset),
+    .report_position     (report_position),
+    .ecc_corrected       (store_rd_corrected),
+    .ecc_uncorrectable   (store_rd_uncorrectable),
+    .inject_valid        (inject_valid),
+    .inject_flips        (inject_flips),
+    .dropped_beats       (dropped_beats)
+  );
+
+  // PARTITIONS
+  lzd_part u_part0 (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .ring_clk        (ring_clk),
+    .ring_rst_n      (ring_rst_n),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in[7:0]),
+    .scan_out        (scan_out[7:0]),
+    .restore_valid   (restore_valid[0]),
+    .restore_ready   (restore_ready[0]),
+    .restore_op      (restore_op[0]),
+    .restore_lane    (restore_lane[0]),
+    .restore_stream  (restore_stream[0]),
+    .restore_addr    (restore_addr[0]),
+    .restore_last    (restore_last[0]),
+    .restore_data    (restore_data[0]),
+    .spill_valid     (spill_valid[0]),
+    .spill_ready     (spill_ready[0]),
+    .spill_op        (spill_op[0]),
+    .spill_lane      (spill_lane[0]),
+    .spill_stream    (spill_stream[0]),
+    .spill_addr      (spill_addr[0]),
+    .spill_last      (spill_last[0]),
+    .spill_data      (spill_data[0]),
+    .feed_req_valid  (feed_req_valid[0]),
+    .feed_req_ready  (feed_req_ready[0]),
+    .feed_req_lane   (feed_req_lane[0]),
+    .feed_req_stream (feed_req_stream[0]),
+    .feed_req_bytes  (feed_req_bytes[0]),
+    .feed_valid      (feed_valid[0]),
+    .feed_lane       (feed_lane),
+    .feed_data       (feed_data),
+    .feed_keep       (feed_keep),
+    .feed_last       (feed_last),
+    .tok_valid       (tok_valid[0]),
+    .tok_ready       (tok_ready[0]),
+    .tok_data        (tok_data[0]),
+    .tok_keep        (tok_keep[0]),
+    .tok_stream      (tok_stream[0]),
+    .tok_user        (tok_user[0]),
+    .tok_last        (tok_last[0]),
+    .hist_req_valid  (part_hist_req_valid[0]),
+    .hist_req_ready  (part_hist_req_ready[0]),
+    .hist_req_stream (part_hist_req_stream[0]),
+    .hist_req_pos    (part_hist_req_pos[0]),
+    .hist_req_tag    (part_hist_req_tag[0]),
+    .hist_rsp_valid  (part_hist_rsp_valid[0]),
+    .hist_rsp_ready  (),
+    .hist_rsp_byte   (part_hist_rsp_byte),
+    .hist_rsp_tag    (part_hist_rsp_tag),
+    .ring_in_valid   (ring_valid[0]),
+    .ring_in_write   (ring_write[0]),
+    .ring_in_resp    (ring_resp[0]),
+    .ring_in_err     (ring_err[0]),
+    .ring_in_addr    (ring_addr[0]),
+    .ring_in_data    (ring_data[0]),
+    .ring_out_valid  (ring_valid[1]),
+    .ring_out_write  (ring_write[1]),
+    .ring_out_resp   (ring_resp[1]),
+    .ring_out_err    (ring_err[1]),
+    .ring_out_addr   (ring_addr[1]),
+    .ring_out_data   (ring_data[1])
+  );
+
+  lzd_part u_part1 (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .ring_clk        (ring_clk),
+    .ring_rst_n      (ring_rst_n),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in[15:8]),
+    .scan_out        (scan_out[15:8]),
+    .restore_valid   (restore_valid[1]),
+    .restore_ready   (restore_ready[1]),
+    .restore_op      (restore_op[1]),
+    .restore_lane    (restore_lane[1]),
+    .restore_stream  (restore_stream[1]),
+    .restore_addr    (restore_addr[1]),
+    .restore_last    (restore_last[1]),
+    .restore_data    (restore_data[1]),
+    .spill_valid     (spill_valid[1]),
+    .spill_ready     (spill_ready[1]),
+    .spill_op        (spill_op[1]),
+    .spill_lane      (spill_lane[1]),
+    .spill_stream    (spill_stream[1]),
+    .spill_addr      (spill_addr[1]),
+    .spill_last      (spill_last[1]),
+    .spill_data      (spill_data[1]),
+    .feed_req_valid  (feed_req_valid[1]),
+    .feed_req_ready  (feed_req_ready[1]),
+    .feed_req_lane   (feed_req_lane[1]),
+    .feed_req_stream (feed_req_stream[1]),
+    .feed_req_bytes  (feed_req_bytes[1]),
+    .feed_valid      (feed_valid[1]),
+    .feed_lane       (feed_lane),
+    .feed_data       (feed_data),
+    .feed_keep       (feed_keep),
+    .feed_last       (feed_last),
+    .tok_valid       (tok_valid[1]),
+    .tok_ready       (tok_ready[1]),
+    .tok_data        (tok_data[1]),
+    .tok_keep        (tok_keep[1]),
+    .tok_stream      (tok_stream[1]),
+    .tok_user        (tok_user[1]),
+    .tok_last        (tok_last[1]),
+    .hist_req_valid  (part_hist_req_valid[1]),
+    .hist_req_ready  (part_hist_req_ready[1]),
+    .hist_req_stream (part_hist_req_stream[1]),
+    .hist_req_pos    (part_hist_req_pos[1]),
+    .hist_req_tag    (part_hist_req_tag[1]),
+    .hist_rsp_valid  (part_hist_rsp_valid[1]),
+    .hist_rsp_ready  (),
+    .hist_rsp_byte   (part_hist_rsp_byte),
+    .hist_rsp_tag    (part_hist_rsp_tag),
+    .ring_in_valid   (ring_valid[1]),
+    .ring_in_write   (ring_write[1]),
+    .ring_in_resp    (ring_resp[1]),
+    .ring_in_err     (ring_err[1]),
+    .ring_in_addr    (ring_addr[1]),
+    .ring_in_data    (ring_data[1]),
+    .ring_out_valid  (ring_valid[2]),
+    .ring_out_write  (ring_write[2]),
+    .ring_out_resp   (ring_resp[2]),
+    .ring_out_err    (ring_err[2]),
+    .ring_out_addr   (ring_addr[2]),
+    .ring_out_data   (ring_data[2])
+  );
+
+  lzd_part u_part2 (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .ring_clk        (ring_clk),
+    .ring_rst_n      (ring_rst_n),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in[23:16]),
+    .scan_out        (scan_out[23:16]),
+    .restore_valid   (restore_valid[2]),
+    .restore_ready   (restore_ready[2]),
+    .restore_op      (restore_op[2]),
+    .restore_lane    (restore_lane[2]),
+    .restore_stream  (restore_stream[2]),
+    .restore_addr    (restore_addr[2]),
+    .restore_last    (restore_last[2]),
+    .restore_data    (restore_data[2]),
+    .spill_valid     (spill_valid[2]),
+    .spill_ready     (spill_ready[2]),
+    .spill_op        (spill_op[2]),
+    .spill_lane      (spill_lane[2]),
+    .spill_stream    (spill_stream[2]),
+    .spill_addr      (spill_addr[2]),
+    .spill_last      (spill_last[2]),
+    .spill_data      (spill_data[2]),
+    .feed_req_valid  (feed_req_valid[2]),
+    .feed_req_ready  (feed_req_ready[2]),
+    .feed_req_lane   (feed_req_lane[2]),
+    .feed_req_stream (feed_req_stream[2]),
+    .feed_req_bytes  (feed_req_bytes[2]),
+    .feed_valid      (feed_valid[2]),
+    .feed_lane       (feed_lane),
+    .feed_data       (feed_data),
+    .feed_keep       (feed_keep),
+    .feed_last       (feed_last),
+    .tok_valid       (tok_valid[2]),
+    .tok_ready       (tok_ready[2]),
+    .tok_data        (tok_data[2]),
+    .tok_keep        (tok_keep[2]),
+    .tok_stream      (tok_stream[2]),
+    .tok_user        (tok_user[2]),
+    .tok_last        (tok_last[2]),
+    .hist_req_valid  (part_hist_req_valid[2]),
+    .hist_req_ready  (part_hist_req_ready[2]),
+    .hist_req_stream (part_hist_req_stream[2]),
+    .hist_req_pos    (part_hist_req_pos[2]),
+    .hist_req_tag    (part_hist_req_tag[2]),
+    .hist_rsp_valid  (part_hist_rsp_valid[2]),
+    .hist_rsp_ready  (),
+    .hist_rsp_byte   (part_hist_rsp_byte),
+    .hist_rsp_tag    (part_hist_rsp_tag),
+    .ring_in_valid   (ring_valid[2]),
+    .ring_in_write   (ring_write[2]),
+    .ring_in_resp    (ring_resp[2]),
+    .ring_in_err     (ring_err[2]),
+    .ring_in_addr    (ring_addr[2]),
+    .ring_in_data    (ring_data[2]),
+    .ring_out_valid  (ring_valid[3]),
+    .ring_out_write  (ring_write[3]),
+    .ring_out_resp   (ring_resp[3]),
+    .ring_out_err    (ring_err[3]),
+    .ring_out_addr   (ring_addr[3]),
+    .ring_out_data   (ring_data[3])
+  );
+
+  lzd_part u_part3 (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .ring_clk        (ring_clk),
+    .ring_rst_n      (ring_rst_n),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in[31:24]),
+    .scan_out        (scan_out[31:24]),
+    .restore_valid   (restore_valid[3]),
+    .restore_ready   (restore_ready[3]),
+    .restore_op      (restore_op[3]),
+    .restore_lane    (restore_lane[3]),
+    .restore_stream  (restore_stream[3]),
+    .restore_addr    (restore_addr[3]),
+    .restore_last    (restore_last[3]),
+    .restore_data    (restore_data[3]),
+    .spill_valid     (spill_valid[3]),
+    .spill_ready     (spill_ready[3]),
+    .spill_op        (spill_op[3]),
+    .spill_lane      (spill_lane[3]),
+    .spill_stream    (spill_stream[3]),
+    .spill_addr      (spill_addr[3]),
+    .spill_last      (spill_last[3]),
+    .spill_data      (spill_data[3]),
+    .feed_req_valid  (feed_req_valid[3]),
+    .feed_req_ready  (feed_req_ready[3]),
+    .feed_req_lane   (feed_req_lane[3]),
+    .feed_req_stream (feed_req_stream[3]),
+    .feed_req_bytes  (feed_req_bytes[3]),
+    .feed_valid      (feed_valid[3]),
+    .feed_lane       (feed_lane),
+    .feed_data       (feed_data),
+    .feed_keep       (feed_keep),
+    .feed_last       (feed_last),
+    .tok_valid       (tok_valid[3]),
+    .tok_ready       (tok_ready[3]),
+    .tok_data        (tok_data[3]),
+    .tok_keep        (tok_keep[3]),
+    .tok_stream      (tok_stream[3]),
+    .tok_user        (tok_user[3]),
+    .tok_last        (tok_last[3]),
+    .hist_req_valid  (part_hist_req_valid[3]),
+    .hist_req_ready  (part_hist_req_ready[3]),
+    .hist_req_stream (part_hist_req_stream[3]),
+    .hist_req_pos    (part_hist_req_pos[3]),
+    .hist_req_tag    (part_hist_req_tag[3]),
+    .hist_rsp_valid  (part_hist_rsp_valid[3]),
+    .hist_rsp_ready  (),
+    .hist_rsp_byte   (part_hist_rsp_byte),
+    .hist_rsp_tag    (part_hist_rsp_tag),
+    .ring_in_valid   (ring_valid[3]),
+    .ring_in_write   (ring_write[3]),
+    .ring_in_resp    (ring_resp[3]),
+    .ring_in_err     (ring_err[3]),
+    .ring_in_addr    (ring_addr[3]),
+    .ring_in_data    (ring_data[3]),
+    .ring_out_valid  (ring_valid[4]),
+    .ring_out_write  (ring_write[4]),
+    .ring_out_resp   (ring_resp[4]),
+    .ring_out_err    (ring_err[4]),
+    .ring_out_addr   (ring_addr[4]),
+    .ring_out_data   (ring_data[4])
+  );
+
+  // RING OUTPUT
+  assign ring_out_valid = ring_valid[PARTS] && ring_up;
+  assign ring_out_write = ring_write[PARTS];
+  assign ring_out_resp = ring_resp[PARTS];
+  assign ring_out_err = ring_err[PARTS];
+  assign ring_out_addr = ring_addr[PARTS];
+  assign ring_out_data = ring_data[PARTS];
+
+  // The top's own chains are stitched in the layout.
+  assign scan_out[SCAN_CHAINS-1:PARTS*PART_CHAINS] = '0;
+
 endmodule

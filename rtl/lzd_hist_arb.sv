@@ -1,0 +1,147 @@
+// History arbiter: partition requests onto the history port, responses back by tag.
+module lzd_hist_arb
+  import lzd_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst_n,
+
+  // REQUESTS FROM THE PARTITIONS
+  input  logic [PARTS-1:0]                    part_req_valid,
+  output logic [PARTS-1:0]                    part_req_ready,
+  input  logic [PARTS-1:0][STREAM_W-1:0]      part_req_stream,
+  input  logic [PARTS-1:0][POS_W-1:0]         part_req_pos,
+  input  logic [PARTS-1:0][2:0]               part_req_tag,
+
+  // HISTORY PORT
+  output logic                                hist_req_valid,
+  input  logic                                hist_req_ready,
+  output logic [STREAM_W-1:0]                 hist_req_stream,
+  output logic [POS_W-1:0]                    hist_req_pos,
+  output logic [4:0]                          hist_req_tag,
+  input  logic                                hist_rsp_valid,
+  input  logic [7:0]                          hist_rsp_byte,
+  input  logic [4:0]                          hist_rsp_tag,
+
+  // RESPONSES TO THE PARTITIONS
+  output logic [PARTS-1:0]                    part_rsp_valid,
+  output logic [7:0]                          part_rsp_byte,
+  output logic [2:0]                          part_rsp_tag
+);
+
+  localparam int PART_W = 2;   // partition index, PARTS = 4
+
+  // REQUEST HOLDING REGISTERS
+  logic [PARTS-1:0]                held;
+  logic [PARTS-1:0][STREAM_W-1:0]  held_stream;
+  logic [PARTS-1:0][POS_W-1:0]     held_pos;
+  logic [PARTS-1:0][2:0]           held_tag;
+  logic [PARTS-1:0]                grant;
+
+  assign part_req_ready = ~held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held <= '0;
+    end else begin
+      for (int p = 0; p < PARTS; p++) begin
+        if (part_req_valid[p] && !held[p])
+          held[p] <= 1'b1;
+        else if (grant[p])
+          held[p] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PARTS; p++) begin
+      if (part_req_valid[p] && !held[p]) begin
+        held_stream[p] <= part_req_stream[p];
+        held_pos[p] <= part_req_pos[p];
+        held_tag[p] <= part_req_tag[p];
+      end
+    end
+  end
+
+  // ROUND ROBIN PICK
+  logic [PART_W-1:0] turn;
+  logic [PART_W-1:0] pick;
+  logic              pick_found;
+  logic              out_load;
+
+  always_comb begin
+    pick = turn;
+    pick_found = 1'b0;
+    for (int k = PARTS - 1; k >= 0; k--) begin
+      if (held[PART_W'(turn + k)]) begin
+        pick = PART_W'(turn + k);
+        pick_found = 1'b1;
+      end
+    end
+  end
+
+  assign out_load = !hist_req_valid || hist_req_ready;
+
+  always_comb begin
+    grant = '0;
+    if (out_load && pick_found)
+      grant[pick] = 1'b1;
+  end
+
+  // OUTPUT REQUEST REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hist_req_valid <= 1'b0;
+      turn <= '0;
+    end else if (out_load) begin
+      hist_req_valid <= pick_found;
+      if (pick_found)
+        turn <= PART_W'(pick + 1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_load && pick_found) begin
+      hist_req_stream <= held_stream[pick];
+      hist_req_pos <= held_pos[pick];
+      hist_req_tag <= {pick, held_tag[pick]};
+    end
+  end
+
+  // RESPONSE INPUT REGISTER
+  logic        rsp_valid;
+  logic [7:0]  rsp_byte;
+  logic [4:0]  rsp_tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      rsp_valid <= 1'b0;
+    else
+      rsp_valid <= hist_rsp_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (hist_rsp_valid) begin
+      rsp_byte <= hist_rsp_byte;
+      rsp_tag <= hist_rsp_tag;
+    end
+  end
+
+  // RESPONSE ROUTING
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      part_rsp_valid <= '0;
+    end else begin
+      part_rsp_valid <= '0;
+      if (rsp_valid)
+        part_rsp_valid[rsp_tag[4:3]] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rsp_valid) begin
+      part_rsp_byte <= rsp_byte;
+      part_rsp_tag <= rsp_tag[2:0];
+    end
+  end
+
+endmodule

@@ -1,0 +1,124 @@
+// Token merger: whole beats of the four partitions, round robin, onto the token port.
+module lzd_tok_merge
+  import lzd_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst_n,
+
+  // TOKEN BEATS FROM THE PARTITIONS
+  input  logic [PARTS-1:0]                    part_tok_valid,
+  output logic [PARTS-1:0]                    part_tok_ready,
+  input  logic [PARTS-1:0][127:0]             part_tok_data,
+  input  logic [PARTS-1:0][15:0]              part_tok_keep,
+  input  logic [PARTS-1:0][STREAM_W-1:0]      part_tok_stream,
+  input  logic [PARTS-1:0][1:0]               part_tok_user,
+  input  logic [PARTS-1:0]                    part_tok_last,
+
+  // TOKEN PORT
+  output logic                                m_axis_tvalid,
+  input  logic                                m_axis_tready,
+  output logic [127:0]                        m_axis_tdata,
+  output logic [15:0]                         m_axis_tkeep,
+  output logic [STREAM_W-1:0]                 m_axis_tid,
+  output logic [1:0]                          m_axis_tuser,
+  output logic                                m_axis_tlast,
+
+  // NO BEAT OF THE PARTITION INSIDE THE MERGER
+  output logic [PARTS-1:0]                    part_drained
+);
+
+  localparam int PART_W = 2;   // partition index, PARTS = 4
+
+  // BEAT HOLDING REGISTERS
+  logic [PARTS-1:0]                held;
+  logic [PARTS-1:0][127:0]         held_data;
+  logic [PARTS-1:0][15:0]          held_keep;
+  logic [PARTS-1:0][STREAM_W-1:0]  held_stream;
+  logic [PARTS-1:0][1:0]           held_user;
+  logic [PARTS-1:0]                held_last;
+  logic [PARTS-1:0]                grant;
+
+  assign part_tok_ready = ~held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held <= '0;
+    end else begin
+      for (int p = 0; p < PARTS; p++) begin
+        if (part_tok_valid[p] && !held[p])
+          held[p] <= 1'b1;
+        else if (grant[p])
+          held[p] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PARTS; p++) begin
+      if (part_tok_valid[p] && !held[p]) begin
+        held_data[p] <= part_tok_data[p];
+        held_keep[p] <= part_tok_keep[p];
+        held_stream[p] <= part_tok_stream[p];
+        held_user[p] <= part_tok_user[p];
+        held_last[p] <= part_tok_last[p];
+      end
+    end
+  end
+
+  // ROUND ROBIN PICK
+  logic [PART_W-1:0] turn;
+  logic [PART_W-1:0] pick;
+  logic              pick_found;
+  logic              out_load;
+
+  always_comb begin
+    pick = turn;
+    pick_found = 1'b0;
+    for (int k = PARTS - 1; k >= 0; k--) begin
+      if (held[PART_W'(turn + k)]) begin
+        pick = PART_W'(turn + k);
+        pick_found = 1'b1;
+      end
+    end
+  end
+
+  assign out_load = !m_axis_tvalid || m_axis_tready;
+
+  always_comb begin
+    grant = '0;
+    if (out_load && pick_found)
+      grant[pick] = 1'b1;
+  end
+
+  // OUTPUT BEAT REGISTER
+  logic [PART_W-1:0] out_part;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m_axis_tvalid <= 1'b0;
+      turn <= '0;
+    end else if (out_load) begin
+      m_axis_tvalid <= pick_found;
+      if (pick_found)
+        turn <= PART_W'(pick + 1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_load && pick_found) begin
+      out_part <= pick;
+      m_axis_tdata <= held_data[pick];
+      m_axis_tkeep <= held_keep[pick];
+      m_axis_tid <= held_stream[pick];
+      m_axis_tuser <= held_user[pick];
+      m_axis_tlast <= held_last[pick];
+    end
+  end
+
+  // DRAINED FLAGS
+  always_comb begin
+    for (int p = 0; p < PARTS; p++)
+      part_drained[p] = !held[p] && !(m_axis_tvalid && out_part == PART_W'(p));
+  end
+
+endmodule
