@@ -106,15 +106,23 @@ module lzd_lane
   localparam logic [4:0] LANE_RESUME = 5'd22;
   localparam logic [4:0] LANE_STORED_END = 5'd23;
   localparam logic [4:0] LANE_CHECK = 5'd24;
+  localparam logic [4:0] LANE_SAVE_C = 5'd25;
+  localparam logic [4:0] LANE_READ_C = 5'd26;
 
   // STATE WORD ADDRESSES
   localparam logic [SET_ADDR_W-1:0] ADDR_STATE_A = {8'd242, 2'd1};
   localparam logic [SET_ADDR_W-1:0] ADDR_STATE_B = {8'd242, 2'd2};
+  localparam logic [SET_ADDR_W-1:0] ADDR_STATE_C = {8'd243, 2'd0};
 
   logic [4:0]             lane_state;
   logic [7:0]             properties_byte;    // 8'hFF until a chunk gives properties
   logic [1:0]             stop_status;
   logic [118:0]           word_a;             // state word A of the new set
+  logic [31:0]            word_c;             // state word C of the new set
+  logic [31:0]            window_fill;        // output since the dictionary reset, saturated
+  logic                   fill_add;
+  logic                   fill_match;
+  logic [8:0]             fill_length;
   logic                   ready_out;
 
   // UNIT WIRES
@@ -343,7 +351,7 @@ module lzd_lane
     .stream_load         (stream_load),
     .load_state          (word_a[99:96]),
     .load_reps           (set_rd_word),
-    .load_position       (word_a[47:0]),
+    .load_position       ({16'd0, word_c}),  // the sequencer counts from the dictionary reset
     .dict_size           (set_dict_size),
     .dict_reset          (dict_reset),
     .lzma_state          (lzma_state),
@@ -484,6 +492,17 @@ module lzd_lane
         set_wr_addr = ADDR_STATE_B;
         set_wr_word = reps;
       end
+      LANE_SAVE_C: begin
+        set_wr_en = 1'b1;
+        set_wr_full = 1'b1;
+        set_wr_addr = ADDR_STATE_C;
+        set_wr_word = {96'd0, window_fill};
+      end
+      LANE_READ_C: begin
+        set_rd_en = 1'b1;
+        set_rd_addr = ADDR_STATE_C;
+        set_rd_slot = 4'd0;
+      end
       LANE_READ_A: begin
         set_rd_en = 1'b1;
         set_rd_addr = ADDR_STATE_A;
@@ -522,6 +541,7 @@ module lzd_lane
       end_offset <= '0;
       end_position <= '0;
       word_a <= '0;
+      word_c <= '0;
     end else begin
       case (lane_state)
         LANE_IDLE: begin
@@ -657,6 +677,9 @@ module lzd_lane
           lane_state <= LANE_SAVE_B;
         end
         LANE_SAVE_B: begin
+          lane_state <= LANE_SAVE_C;
+        end
+        LANE_SAVE_C: begin
           lane_state <= LANE_SWAP;
         end
         LANE_SWAP: begin
@@ -664,9 +687,13 @@ module lzd_lane
           lane_state <= LANE_GAP;
         end
         LANE_GAP: begin
+          lane_state <= LANE_READ_C;
+        end
+        LANE_READ_C: begin
           lane_state <= LANE_READ_A;
         end
         LANE_READ_A: begin
+          word_c <= set_rd_word[31:0];
           lane_state <= LANE_READ_B;
         end
         LANE_READ_B: begin
@@ -687,6 +714,32 @@ module lzd_lane
           lane_state <= set_live ? LANE_BOUNDARY : LANE_IDLE;
         end
       endcase
+    end
+  end
+
+  // WINDOW FILL
+  // The lane keeps its own count of the output since the dictionary reset for state word C, from token
+  // events registered once so that the decision loop drives no extra adder. The sequencer's distance check
+  // keeps the same count, loaded from word C at a switch.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_add <= 1'b0;
+    end else begin
+      fill_add <= token_literal || token_match || stored_move;
+    end
+    fill_match <= token_match;
+    fill_length <= token_length;
+  end
+
+  always_ff @(posedge clk) begin
+    logic [32:0] grown;
+    grown = {1'b0, window_fill} + {24'd0, fill_match ? fill_length : 9'd1};
+    if (!rst_n || dict_reset) begin
+      window_fill <= '0;
+    end else if (stream_load) begin
+      window_fill <= word_c;
+    end else if (fill_add) begin
+      window_fill <= grown[32] ? '1 : grown[31:0];
     end
   end
 

@@ -10,6 +10,9 @@ import os
 import random
 import sys
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+import gen_cases  # noqa: E402
+
 OUT = sys.argv[1] if len(sys.argv) > 1 else "/var/cache/kholat-lzd/lane"
 
 # END STATUS
@@ -318,6 +321,32 @@ def spliced(rng):
     return bytes(stream), first + stored + second + third
 
 
+def reset_stream(seed, far):
+    """A dictionary reset after 1,203 bytes, then a chunk with one match that reaches back far.
+
+    The far match goes 50 bytes beyond the output since the reset but stays inside the stream's output when far
+    is set, and reaches 30 bytes short of the reset otherwise, which is beyond the 2 KiB tail.
+    """
+    content = gen_cases.Content(seed)
+    data = content.text(4400)
+    writer = gen_cases.Lzma2Writer()
+    matcher = gen_cases.Matcher(data, 1 << 16)
+    writer.lzma(matcher.parse(0, 1203, 0), 3)
+    matcher.reset_reps()
+    writer.lzma(matcher.parse(1203, 3800, 1203), 3)
+    symbols = matcher.parse(3800, 4400, 1203)
+    since_reset = len(writer.history) - writer.dict_start
+    for symbol in symbols[:40]:
+        since_reset += 1 if symbol[0] == "literal" else symbol[1]
+    distance = since_reset + 50 if far else since_reset - 30
+    writer.lzma(symbols[:40] + [("match", 20, distance - 1)] + [("literal", value) for value in b"end\n"], 0)
+    stream = writer.end()
+    if not far:
+        assert lzma.decompress(stream, format=lzma.FORMAT_RAW,
+                               filters=[{"id": lzma.FILTER_LZMA2, "dict_size": 1 << 16}]) == bytes(writer.history)
+    return stream, bytes(writer.history)
+
+
 def write_case(name, stream, dict_size, expected, status):
     with open(os.path.join(OUT, name + ".in.hex"), "w") as handle:
         handle.write("\n".join("%02x" % b for b in stream) + "\n")
@@ -368,6 +397,12 @@ def main():
     cases.append(("reserved", bytes(stream[:-1]) + b"\x05", 1 << 16, None))
     data = far_data(rng, 20000)
     cases.append(("smalldict", compress(data, 1 << 16), 4096, None))
+    stream, _ = reset_stream(11, True)
+    cases.append(("resetfar", stream, 1 << 16, None))
+
+    # DICTIONARY RESET, THEN A LEGAL FAR MATCH
+    stream, data = reset_stream(12, False)
+    cases.append(("resetmatch", stream, 1 << 16, data))
 
     names = []
     for name, stream, dict_size, original in cases:

@@ -318,6 +318,37 @@ module lane_tb;
     end
   end
 
+  // SWITCH TIME
+  // Counted from the cycle that takes the request, at a boundary or in idle, to switch_done, leaving out
+  // cycles with a token beat held back by the receiver.
+  int   switch_cycles;
+  int   switch_longest;
+  logic switch_timing;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      switch_timing <= 1'b0;
+      switch_longest <= 0;
+    end else if (switch_done) begin
+      if (switch_timing) begin
+        if (switch_cycles > 32) begin
+          $error("switch took %0d cycles", switch_cycles);
+        end
+        if (switch_cycles > switch_longest) begin
+          switch_longest <= switch_cycles;
+        end
+      end
+      switch_timing <= 1'b0;
+    end else if (switch_timing) begin
+      if (!(tok_valid && !tok_ready)) begin
+        switch_cycles <= switch_cycles + 1;
+      end
+    end else if (switch_req && status[4:0] <= 5'd1) begin
+      switch_timing <= 1'b1;
+      switch_cycles <= 1;
+    end
+  end
+
   // RUN
   initial begin
     int file;
@@ -387,6 +418,7 @@ module lane_tb;
     if (decisions != 0) begin
       $display("FIGURE busy_cycles_per_decision %0.3f", real'(busy_cycles) / real'(decisions));
     end
+    $display("FIGURE switch_cycles_longest %0d", switch_longest);
     if (errors == 0 && out_length == expected_length && ended && last_seen) begin
       $display("PASS %s", case_name);
     end else begin
