@@ -118,6 +118,7 @@ module lzd_lane
   logic [7:0]             properties_byte;    // 8'hFF until a chunk gives properties
   logic [1:0]             stop_status;
   logic [118:0]           word_a;             // state word A of the new set
+  logic                   store_error;        // bit 127 of the loaded word A
   logic [31:0]            word_c;             // state word C of the new set
   logic [31:0]            window_fill;        // output since the dictionary reset, saturated
   logic                   fill_add;
@@ -227,6 +228,8 @@ module lzd_lane
   logic                   gap_counts;
   logic                   history_late;      // history byte on its way from the formatter
   logic                   waiting_out;
+  logic                   loop_running;      // loop cycle not held by input, tokens or history
+  logic                   decision_pass;
 
   // CHUNK CHECKS
   assign chunk_dict_reset = control == 8'h01 || control >= 8'hE0;
@@ -541,6 +544,7 @@ module lzd_lane
       end_offset <= '0;
       end_position <= '0;
       word_a <= '0;
+      store_error <= 1'b0;
       word_c <= '0;
     end else begin
       case (lane_state)
@@ -698,6 +702,7 @@ module lzd_lane
         end
         LANE_READ_B: begin
           word_a <= set_rd_word[118:0];
+          store_error <= set_rd_word[127];
           lane_state <= LANE_TAKE_B;
         end
         LANE_TAKE_B: begin
@@ -705,13 +710,24 @@ module lzd_lane
           lane_state <= LANE_APPLY;
         end
         LANE_APPLY: begin
-          row_restore <= 1'b1;
-          refetch <= word_a[47:0] != '0;
+          // A set with a store error takes no tail row and asks for no history, since its position may
+          // be corrupt and the copy unit would then wait for bytes that never come.
+          row_restore <= !store_error;
+          refetch <= !store_error && word_a[47:0] != '0;
           lane_state <= LANE_RESUME;
         end
         default: begin
           switch_done <= 1'b1;
-          lane_state <= set_live ? LANE_BOUNDARY : LANE_IDLE;
+          if (!set_live) begin
+            lane_state <= LANE_IDLE;
+          end else if (store_error) begin
+            stop_status <= END_ECC_ERROR;
+            end_offset <= word_a[95:48];
+            end_position <= word_a[47:0];
+            lane_state <= LANE_STOP;
+          end else begin
+            lane_state <= LANE_BOUNDARY;
+          end
         end
       endcase
     end
@@ -747,20 +763,27 @@ module lzd_lane
   assign status = {set_live, 2'b00, lane_state};
   assign perf_decision = decision;
   assign waiting_out = d3 && loop_stall && (history_wait || history_late || !token_room);
-  assign perf_busy = !loop_idle && !(d1 && norm_wait) && !waiting_out;
+  assign loop_running = !loop_idle && !(d1 && norm_wait) && !waiting_out;
+
+  // The pass after a chunk start and the pass that finds the chunk end decide nothing, so only passes
+  // with a probability read or a direct bit count as busy. The count is registered to keep it off the
+  // loop's paths, which puts it one cycle behind perf_decision.
+  assign decision_pass = kind_read || kind_direct;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       history_late <= 1'b0;
+      perf_busy <= 1'b0;
     end else begin
       history_late <= history_wait;
+      perf_busy <= loop_running && decision_pass;
     end
   end
 
   // DECISION INTERVAL CHECK
   // Cycles spent waiting on input, tokens or the history port are not counted, so the check holds the loop
   // itself to four cycles a decision.
-  assign gap_counts = perf_busy;
+  assign gap_counts = loop_running;
 
   always_ff @(posedge clk) begin
     if (!rst_n || loop_idle || d4) begin

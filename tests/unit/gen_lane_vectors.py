@@ -2,7 +2,8 @@
 """Write LZMA2 test vectors for the lane testbench.
 
 Each case gives an input file (the raw LZMA2 stream), the expected output, the dictionary size and the
-expected end status. A small reference decoder with the lane's error rules gives the status and the
+expected end status, and for a store error the input offset from which a switch-in restores state word A
+with bit 127 set. A small reference decoder with the lane's error rules gives the status and the
 output up to a stop, and checks the compressor's output against the original data.
 """
 import lzma
@@ -16,7 +17,8 @@ import gen_cases  # noqa: E402
 OUT = sys.argv[1] if len(sys.argv) > 1 else "/var/cache/kholat-lzd/lane"
 
 # END STATUS
-OK, DATA_ERROR, UNSUPPORTED = 0, 1, 2
+OK, DATA_ERROR, UNSUPPORTED, ECC_ERROR = 0, 1, 2, 3
+NO_ECC = 0xFFFFFFFF
 
 # PROBABILITY LAYOUT
 IS_MATCH, IS_REP0_LONG, IS_REP, IS_REP_G0, IS_REP_G1, IS_REP_G2 = 0, 192, 384, 396, 408, 420
@@ -347,13 +349,13 @@ def reset_stream(seed, far):
     return stream, bytes(writer.history)
 
 
-def write_case(name, stream, dict_size, expected, status):
+def write_case(name, stream, dict_size, expected, status, ecc_offset=NO_ECC):
     with open(os.path.join(OUT, name + ".in.hex"), "w") as handle:
         handle.write("\n".join("%02x" % b for b in stream) + "\n")
     with open(os.path.join(OUT, name + ".out.hex"), "w") as handle:
         handle.write("\n".join("%02x" % b for b in expected) + "\n")
     with open(os.path.join(OUT, name + ".cfg"), "w") as handle:
-        handle.write("%x %x %x %x\n" % (len(stream), len(expected), dict_size, status))
+        handle.write("%x %x %x %x %x\n" % (len(stream), len(expected), dict_size, status, ecc_offset))
 
 
 def main():
@@ -413,6 +415,16 @@ def main():
         print("%-10s in %6d out %6d status %d decisions %7d chunks %s" %
               (name, len(stream), len(output), status, decisions, " ".join("%02x" % k for k in kinds)))
         write_case(name, stream, dict_size, output, status)
+        names.append(name)
+
+    # STORE ERRORS, AT THE START AND BEFORE THE THIRD CHUNK OF A SPLICED STREAM
+    # The lane stops at the switch-in, so the output is what the chunks before that offset give.
+    stream, _ = spliced(rng)
+    for name, offset in (("eccstart", 0), ("ecc", chunks(stream)[2][0])):
+        output, status, _ = decode(stream[:offset] + b"\0", 1 << 16)
+        assert status == OK or offset == 0, name
+        print("%-10s in %6d out %6d status %d at offset %d" % (name, len(stream), len(output), ECC_ERROR, offset))
+        write_case(name, stream, 1 << 16, output, ECC_ERROR, offset)
         names.append(name)
     with open(os.path.join(OUT, "cases.txt"), "w") as handle:
         handle.write("\n".join(names) + "\n")

@@ -80,6 +80,7 @@ module lane_tb;
   int          dict_size;
   int          switch_every;
   int          slow;
+  int          ecc_offset;       // switch-ins from this input offset on restore word A with bit 127, -1 for none
   string       case_name;
   string       folder;
 
@@ -91,6 +92,8 @@ module lane_tb;
   logic [9:0]   read_addr;
   logic [3:0]   read_slot;
   int           init_count;
+  logic         ecc_marked;
+  logic [127:0] ecc_word;
 
   function automatic logic [127:0] merged(input logic [127:0] word);
     logic [127:0] result;
@@ -137,6 +140,14 @@ module lane_tb;
     end
     if (swap) begin
       pointer <= 1 - pointer;
+    end
+
+    // store error on a switch-in
+    if (swap && live[1 - pointer] && ecc_offset >= 0 && !ecc_marked &&
+        int'(set_words[1 - pointer][{8'd242, 2'd1}][95:48]) >= ecc_offset) begin
+      set_words[1 - pointer][{8'd242, 2'd1}][127] <= 1'b1;
+      ecc_marked <= 1'b1;
+      ecc_word <= set_words[1 - pointer][{8'd242, 2'd1}];
     end
     if (set_free) begin
       live[pointer] <= 1'b0;
@@ -218,6 +229,9 @@ module lane_tb;
       if (tok_valid && tok_ready) begin
         int word_index;
         beats = beats + 1;
+        if (ecc_marked && (!tok_last || tok_keep != '0)) begin
+          $error("token beat after the store error");
+        end
         if (tok_stream != STREAM) begin
           $error("token beat of stream %0d", tok_stream);
         end
@@ -283,16 +297,18 @@ module lane_tb;
   assign end_ready = 1'b1;
 
   // SWITCHES
-  int decisions;
-  int busy_cycles;
-  int next_switch;
-  int switches;
+  int   decisions;
+  int   busy_cycles;
+  int   next_switch;
+  int   switches;
+  logic ecc_requested;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       switch_req <= 1'b0;
       decisions <= 0;
       busy_cycles <= 0;
+      ecc_requested <= 1'b0;
     end else begin
       if (perf_decision) begin
         decisions <= decisions + 1;
@@ -305,6 +321,10 @@ module lane_tb;
         switches <= switches + 1;
       end else if (!ended && !switch_req && !set_live) begin
         switch_req <= 1'b1;
+      end else if (!ended && !switch_req && ecc_offset >= 0 && !ecc_marked && !ecc_requested &&
+                   read_pointer >= ecc_offset) begin
+        switch_req <= 1'b1;
+        ecc_requested <= 1'b1;
       end else if (!ended && !switch_req && switch_every != 0 && decisions >= next_switch) begin
         switch_req <= 1'b1;
         next_switch <= next_switch + switch_every;
@@ -313,6 +333,10 @@ module lane_tb;
         ended <= 1'b1;
         if (end_stream != STREAM || int'(end_status) != expected_status) begin
           $error("end status %0d, expected %0d", end_status, expected_status);
+        end
+        if (ecc_marked && (end_offset != ecc_word[95:48] || end_position != ecc_word[47:0])) begin
+          $error("store error reported at offset %0d position %0d, expected %0d and %0d",
+                 end_offset, end_position, ecc_word[95:48], ecc_word[47:0]);
         end
       end
     end
@@ -351,8 +375,9 @@ module lane_tb;
 
   // RUN
   initial begin
-    int file;
-    int cycles;
+    int   file;
+    int   cycles;
+    logic busy_exact;
     if (!$value$plusargs("case=%s", case_name)) begin
       case_name = "text";
     end
@@ -369,7 +394,8 @@ module lane_tb;
     if (file == 0) begin
       $fatal(1, "no case file for %s", case_name);
     end
-    void'($fscanf(file, "%h %h %h %h", stream_length, expected_length, dict_size, expected_status));
+    ecc_offset = -1;
+    void'($fscanf(file, "%h %h %h %h %h", stream_length, expected_length, dict_size, expected_status, ecc_offset));
     $fclose(file);
     $readmemh({folder, "/", case_name, ".in.hex"}, stream_bytes, 0, stream_length - 1);
     if (expected_length > 0) begin
@@ -384,6 +410,7 @@ module lane_tb;
     end
     set_words[1][{8'd242, 2'd1}][107:100] = 8'hFF;
     init_count = 0;
+    ecc_marked = 1'b0;
     read_pointer = 0;
     out_length = 0;
     errors = 0;
@@ -413,13 +440,22 @@ module lane_tb;
     if (errors != 0) begin
       $error("%0d output bytes differ", errors);
     end
+    if (ecc_offset >= 0 && !ecc_marked) begin
+      $error("no switch-in restored the store error");
+    end
+
+    // Where input, tokens and history are answered at once, busy cycles come to exactly four a decision.
+    busy_exact = slow != 0 || busy_cycles == 4 * decisions;
+    if (!busy_exact) begin
+      $error("busy cycles %0d, expected 4 x %0d decisions", busy_cycles, decisions);
+    end
     $display("case %s status %0d bytes %0d decisions %0d busy %0d cycles %0d switches %0d history %0d beats %0d",
              case_name, end_status, out_length, decisions, busy_cycles, cycles, switches, history_requests, beats);
     if (decisions != 0) begin
       $display("FIGURE busy_cycles_per_decision %0.3f", real'(busy_cycles) / real'(decisions));
     end
     $display("FIGURE switch_cycles_longest %0d", switch_longest);
-    if (errors == 0 && out_length == expected_length && ended && last_seen) begin
+    if (errors == 0 && out_length == expected_length && ended && last_seen && busy_exact) begin
       $display("PASS %s", case_name);
     end else begin
       $display("FAIL %s", case_name);
