@@ -2,7 +2,9 @@
 package lzd_pkg;
 
   // SIZES
-  localparam int LANES = 4;                  // lanes per partition
+  // Set by the sizing rule at the first synthesis: about 70,000 cells at three lanes
+  // against 93,919 at four, so three comes nearest the planned 65,000.
+  localparam int LANES = 3;                  // lanes per partition
   localparam int SETS = LANES + 1;           // probability sets per partition
   localparam int PARTS = 4;                  // partition copies at the top
   localparam int STREAMS = 64;

@@ -51,7 +51,7 @@ module lzd_sched
 );
 
   localparam int SLOTS_IN_STORE = 8;
-  localparam int STREAM_LIMIT = 24;          // 20 sets and 8 slots, less one slot per partition
+  localparam int STREAM_LIMIT = PARTS * SETS + SLOTS_IN_STORE - PARTS;   // one slot held per partition
 
   // STREAM STATES
   localparam logic [2:0] STREAM_IDLE = 3'd0;
@@ -617,7 +617,10 @@ module lzd_sched
               // A busy lane goes out only with a slot for its stream.
               cmd_lane <= lane_turn[ready_part];
               switch_lane[ready_part] <= lane_turn[ready_part];
-              lane_turn[ready_part] <= lane_turn[ready_part] + 2'd1;
+              if (lane_turn[ready_part] == LANE_W'(LANES - 1))
+                lane_turn[ready_part] <= '0;
+              else
+                lane_turn[ready_part] <= lane_turn[ready_part] + LANE_W'(1);
               switch_reserved[ready_part] <= 1'b1;
               switch_was_held[ready_part] <= part_holds[ready_part];
               if (part_holds[ready_part]) begin

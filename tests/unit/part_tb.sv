@@ -23,7 +23,7 @@ module part_tb;
     end
   endtask
 
-  // SET CLUSTER: CROSSBAR AND FIVE SETS, LANES AND CONTEXT PORT DRIVEN BY THE BENCH
+  // SET CLUSTER: CROSSBAR AND SETS, LANES AND CONTEXT PORT DRIVEN BY THE BENCH
   logic                               cluster_rst_n = 1'b0;
 
   logic [LANES-1:0]                   lane_rd_en = '0;
@@ -411,22 +411,22 @@ module part_tb;
 
     // Write, then read in the next cycle, reaches the macro
     @(negedge clk);
-    lane_wr_en[2] = 1'b1;
-    lane_wr_full[2] = 1'b1;
-    lane_wr_addr[2] = word_addr(9, 1);
-    lane_wr_word[2] = pattern(3);
+    lane_wr_en[LANES-1] = 1'b1;
+    lane_wr_full[LANES-1] = 1'b1;
+    lane_wr_addr[LANES-1] = word_addr(9, 1);
+    lane_wr_word[LANES-1] = pattern(3);
     @(negedge clk);
-    lane_wr_en[2] = 1'b0;
-    lane_wr_full[2] = 1'b0;
-    lane_rd_en[2] = 1'b1;
-    lane_rd_addr[2] = word_addr(9, 1);
-    lane_rd_slot[2] = 4'd7;
+    lane_wr_en[LANES-1] = 1'b0;
+    lane_wr_full[LANES-1] = 1'b0;
+    lane_rd_en[LANES-1] = 1'b1;
+    lane_rd_addr[LANES-1] = word_addr(9, 1);
+    lane_rd_slot[LANES-1] = 4'd7;
     @(negedge clk);
-    lane_rd_en[2] = 1'b0;
+    lane_rd_en[LANES-1] = 1'b0;
     #0.01;
-    check(lane_rd_word[2] === pattern(3), "read in the cycle after a whole-word write");
+    check(lane_rd_word[LANES-1] === pattern(3), "read in the cycle after a whole-word write");
     word = pattern(3);
-    check(lane_rd_prob[2] === word[77 +: 11], "slot 7 of that word");
+    check(lane_rd_prob[LANES-1] === word[77 +: 11], "slot 7 of that word");
 
     // Decision loops on two lanes at once
     fork
@@ -434,30 +434,30 @@ module part_tb;
       decision_loop(1, 400, 23);
     join
 
-    // Window tail through the lane port
+    // Window tail through the last lane's port
     for (int row = 0; row < 4; row++) begin
       @(negedge clk);
-      lane_tail_en[3] = 1'b1;
-      lane_tail_we[3] = 1'b1;
-      lane_tail_addr[3] = 8'(row * 85);
+      lane_tail_en[LANES-1] = 1'b1;
+      lane_tail_we[LANES-1] = 1'b1;
+      lane_tail_addr[LANES-1] = 8'(row * 85);
       word = pattern(40 + row);
-      lane_tail_wdata[3] = word[63:0];
+      lane_tail_wdata[LANES-1] = word[63:0];
     end
     @(negedge clk);
-    lane_tail_en[3] = 1'b0;
+    lane_tail_en[LANES-1] = 1'b0;
     for (int row = 0; row < 4; row++) begin
       @(negedge clk);
-      lane_tail_en[3] = 1'b1;
-      lane_tail_we[3] = 1'b0;
-      lane_tail_addr[3] = 8'(row * 85);
+      lane_tail_en[LANES-1] = 1'b1;
+      lane_tail_we[LANES-1] = 1'b0;
+      lane_tail_addr[LANES-1] = 8'(row * 85);
       @(negedge clk);
-      lane_tail_en[3] = 1'b0;
+      lane_tail_en[LANES-1] = 1'b0;
       #0.01;
       word = pattern(40 + row);
-      check(lane_tail_rdata[3] === word[63:0], $sformatf("tail row %0d of lane 3", row * 85));
+      check(lane_tail_rdata[LANES-1] === word[63:0], $sformatf("tail row %0d of lane %0d", row * 85, LANES - 1));
     end
 
-    // Context port reaches the spare only: set 4 after reset
+    // Context port reaches the spare only: set LANES after reset
     ctx_access(1'b1, 1'b0, word_addr(5, 2), pattern(50), word);
     ctx_access(1'b1, 1'b1, 10'd77, pattern(51), word);
     ctx_access(1'b0, 1'b0, word_addr(5, 2), '0, word);
@@ -858,7 +858,7 @@ module part_tb;
     check(good && data == 32'h4C5A4402, "ID after both resets");
   endtask
 
-  // CONTEXT ENGINE CLUSTER: ENGINE, CROSSBAR AND FIVE SETS, LANES AND TOP DRIVEN BY THE BENCH
+  // CONTEXT ENGINE CLUSTER: ENGINE, CROSSBAR AND SETS, LANES AND TOP DRIVEN BY THE BENCH
   logic                               engine_rst_n = 1'b0;
 
   logic                               restore_valid = 1'b0;
@@ -1393,13 +1393,13 @@ module part_tb;
     check(cycles <= 1000, $sformatf("restore took %0d cycles", cycles));
     $display("HEAD to READY: %0d cycles", cycles);
 
-    // SWITCH lane 0 to stream 9; stream 7 spills, with an END of lane 2 held back until its beat left
-    e_end_valid[2] = 1'b1;
-    e_end_stream[2] = 6'd33;
-    e_end_status[2] = END_DATA_ERROR;
-    e_end_offset[2] = 48'h1234_5678_9ABC;
-    e_end_position[2] = 48'h0FED_CBA9_8765;
-    e_tok_pending[2] = 1'b1;
+    // SWITCH lane 0 to stream 9; stream 7 spills, with an END of the last lane held back until its beat left
+    e_end_valid[LANES-1] = 1'b1;
+    e_end_stream[LANES-1] = 6'd33;
+    e_end_status[LANES-1] = END_DATA_ERROR;
+    e_end_offset[LANES-1] = 48'h1234_5678_9ABC;
+    e_end_position[LANES-1] = 48'h0FED_CBA9_8765;
+    e_tok_pending[LANES-1] = 1'b1;
     spill_stall = 1'b1;
     fork
       restore_send(RESTORE_OP_SWITCH, 0, 0, '0, 1'b0, '0);
@@ -1412,12 +1412,12 @@ module part_tb;
     repeat (100) @(negedge clk);
     take_message(SPILL_OP_END, message, found);
     check(!found, "END sent while the lane's beat is in the token register");
-    e_tok_pending[2] = 1'b0;
+    e_tok_pending[LANES-1] = 1'b0;
     wait_message(SPILL_OP_END, 50);
     take_message(SPILL_OP_END, message, found);
-    check(found && message.lane == 2'd2 && message.stream == 6'd33
+    check(found && message.lane == LANE_W'(LANES - 1) && message.stream == 6'd33
           && message.data[97:0] == {48'h0FED_CBA9_8765, 48'h1234_5678_9ABC, END_DATA_ERROR},
-          "END report of lane 2 between the spill's DATA");
+          $sformatf("END report of lane %0d between the spill's DATA", LANES - 1));
 
     // The spilled image of stream 7 is the initial one with lane 0's changes
     begin
@@ -1488,8 +1488,8 @@ module part_tb;
       restore_send(RESTORE_OP_SWITCH, 1, 0, '0, 1'b0, '0);
       lane_swap_on_request(1);
     join
-    e_end_valid[3] = 1'b1;
-    e_end_stream[3] = 6'd40;
+    e_end_valid[LANES-1] = 1'b1;
+    e_end_stream[LANES-1] = 6'd40;
     repeat (20) @(negedge clk);
     check(spilled.size() == 0, "a message left while SWITCHED waits for the lane's beat");
     e_tok_pending[1] = 1'b0;
@@ -1497,7 +1497,7 @@ module part_tb;
     check(spilled.size() == 2 && spilled[0].op == SPILL_OP_SWITCHED && spilled[1].op == SPILL_OP_END,
           "SWITCHED leaves before the held END");
     check(spilled.size() >= 1 && spilled[0].data[0] == 1'b0 && spilled[0].last, "lane 1's set was empty");
-    check(e_end_valid[3] === 1'b0, "lane 3's END was taken");
+    check(e_end_valid[LANES-1] === 1'b0, $sformatf("lane %0d's END was taken", LANES - 1));
     spilled.delete();
   endtask
 

@@ -924,6 +924,8 @@ module top_units_tb;
   // ===========================================================================
   // SCHEDULER AND CONTEXT DMA
   // ===========================================================================
+  localparam int STREAM_LIMIT = PARTS * SETS + 8 - PARTS;   // every set and store slot, less one slot held per partition
+
   // The partitions are behavioural models of the link protocol. Each set image is a pattern
   // of its stream and a seed, so that a restored image can be checked against its spill.
   logic [PARTS-1:0]                    pm_restore_valid;
@@ -1306,7 +1308,9 @@ module top_units_tb;
           int l = int'(pm_restore_lane[p]);
           if (spare_phase[p] != 3)
             fail($sformatf("SWITCH to partition %0d whose spare is not ready", p));
-          if (lane_switch[p][l])
+          if (l >= LANES)
+            fail($sformatf("SWITCH to lane %0d of partition %0d, which has %0d lanes", l, p, LANES));
+          else if (lane_switch[p][l])
             fail($sformatf("second SWITCH to lane %0d of partition %0d", l, p));
           lane_switch[p][l] = 1'b1;
           lane_boundary[p][l] = lane_live[p][l] ? $urandom_range(0, 60) : 0;
@@ -1458,7 +1462,7 @@ module top_units_tb;
         end
         if (int'(sd_in_progress) > limit_seen)
           limit_seen = int'(sd_in_progress);
-        if (int'(sd_in_progress) > 24)
+        if (int'(sd_in_progress) > STREAM_LIMIT)
           fail($sformatf("%0d streams in progress", sd_in_progress));
         if (sd_restore_done && int'(sd_restore_cycles) > sched_restore_longest)
           sched_restore_longest = int'(sd_restore_cycles);
