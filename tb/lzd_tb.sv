@@ -10,8 +10,11 @@ module lzd_tb;
   localparam int HISTORY_DEPTH = 1 << 22;
   localparam int TOTAL_LANES = PARTS * LANES;
   localparam int MAX_HISTORY_WAITS = 2 * TOTAL_LANES;
-  localparam int MAX_IN_PROGRESS = 28;
+  localparam int STORE_SLOTS = 8;
+  localparam int MAX_IN_PROGRESS = PARTS * SETS + STORE_SLOTS - PARTS;   // one slot held per partition
   localparam int RESTORE_BOUND = 1000;
+  localparam int LANE_CYCLES_PER_DECISION = 4;
+  localparam int GOAL_PER_KCYCLE = 950 * TOTAL_LANES / LANE_CYCLES_PER_DECISION;
 
   // TOP NODE REGISTERS
   localparam int REG_ID = 'h000;
@@ -207,6 +210,8 @@ module lzd_tb;
   bit     reset_done = 1'b0;
   int     ecc_token_stream = -1;
   int     ecc_report_stream = -1;
+  longint ecc_token_position = -1;
+  int     stored_at_limit = -1;      // streams in the store when the limit was first reached
   int     source_last = 0;
   int     token_beats = 0;
   int     input_beats = 0;
@@ -254,10 +259,12 @@ module lzd_tb;
     if (finished)
       return;
     finished = 1'b1;
-    if (failures == 0)
+    if (failures == 0) begin
       $display("BENCH PASS");
-    else
+    end else begin
       $display("BENCH FAIL after %0d failures", failures);
+      $error("BENCH FAIL after %0d failures", failures);
+    end
     $finish;
   endfunction
 
@@ -287,6 +294,7 @@ module lzd_tb;
 
   // WATCHDOGS
   function automatic void show_waiting();
+    $display("NOTE %0d streams in progress at the last read of STREAMS_IN_PROGRESS", in_progress);
     for (int s = 0; s < STREAMS; s++)
       if (stream_known(s) && (reports_seen[s] < needed_runs[s] || tokens_ended[s] < needed_runs[s]))
         $display("NOTE stream %0d: item %0d of %0d, input %0d of %0d bytes%s, reports %0d, ends %0d of %0d", s,
@@ -362,6 +370,23 @@ module lzd_tb;
       end
     end
     return position;
+  endfunction
+
+  // Whether an input offset is a control byte of the stream
+  function automatic bit chunk_start(int id, longint offset);
+    int at;
+    int control;
+    at = 0;
+    while (longint'(at) < offset) begin
+      control = input_byte(id, at);
+      if (control == 8'h01 || control == 8'h02)
+        at += 3 + input_byte(id, at + 1) * 256 + input_byte(id, at + 2) + 1;
+      else if (control >= 8'h80)
+        at += (control >= 8'hC0 ? 6 : 5) + input_byte(id, at + 3) * 256 + input_byte(id, at + 4) + 1;
+      else
+        return 1'b0;
+    end
+    return longint'(at) == offset;
   endfunction
 
   // Chunk bounds of a request
@@ -537,9 +562,10 @@ module lzd_tb;
     logic [63:0] item;
     index = stream_index[id];
     item = expect_items[item_first[index] + item_next[id]];
-    if (ecc_test && status == END_ECC_ERROR && ecc_token_stream < 0 && item[63:62] != 2'd3) begin
+    if (ecc_test && status == END_ECC_ERROR && ecc_token_stream < 0) begin
       $display("NOTE stream %0d stopped by an uncorrectable context error after %0d items", id, item_next[id]);
       ecc_token_stream = id;
+      ecc_token_position = output_count[id];
     end else if (item[63:62] != 2'd3) begin
       fail($sformatf("stream %0d ended with status %0d at item %0d of %0d", id, status, item_next[id],
                      item_count[index]));
@@ -953,7 +979,7 @@ module lzd_tb;
     if (answer_open[id])
       fail($sformatf("stream %0d reported while its input is still in flight", id));
     if (ecc_test && status == END_ECC_ERROR && ecc_report_stream < 0) begin
-      ecc_report_stream = id;
+      check_ecc_report(id, offset, position);
     end else begin
       if (status != item[1:0])
         fail($sformatf("report of stream %0d: status %0d, expected %0d", id, status, item[1:0]));
@@ -970,6 +996,25 @@ module lzd_tb;
       reused_entries++;
       enable_stream(index);
     end
+  endtask
+
+  // Offset and position come from the restored state word A, written at a chunk boundary.
+  task automatic check_ecc_report(int id, longint offset, longint position);
+    int index;
+    logic [63:0] item;
+    index = stream_index[id];
+    item = expect_items[item_first[index] + item_count[index] - 1];
+    ecc_report_stream = id;
+    $display("NOTE stream %0d reported an uncorrectable context error at offset %0d, position %0d", id, offset,
+             position);
+    if (offset > longint'(item[55:8]) || !chunk_start(id, offset))
+      fail($sformatf("ECC report of stream %0d: input offset %0d is not a chunk start of the stream", id, offset));
+    else if (position != chunk_start_position(id, offset))
+      fail($sformatf("ECC report of stream %0d: output position %0d, expected %0d at offset %0d", id, position,
+                     chunk_start_position(id, offset), offset));
+    if (ecc_token_stream == id && position != ecc_token_position)
+      fail($sformatf("ECC report of stream %0d: output position %0d, its tokens gave %0d bytes", id, position,
+                     ecc_token_position));
   endtask
 
   task automatic service_reports();
@@ -1029,14 +1074,16 @@ module lzd_tb;
     for (int l = 0; l < TOTAL_LANES; l++) begin
       decisions += snap_decisions[l];
       busy += snap_busy[l];
-      if (snap_busy[l] != 4 * snap_decisions[l]) begin
+      if (snap_busy[l] != LANE_CYCLES_PER_DECISION * snap_decisions[l]) begin
         $display("NOTE lane %0d: BUSY_CYCLES %0d for %0d decisions", l, snap_busy[l], snap_decisions[l]);
         mismatched++;
       end
     end
+    $display("NOTE lane decisions %0d, busy cycles %0d, model decisions %0d", decisions, busy, model_decisions);
+    if (busy != LANE_CYCLES_PER_DECISION * decisions)
+      fail($sformatf("the lanes' BUSY_CYCLES add up to %0d for %0d decisions", busy, decisions));
     if (mismatched != 0)
       fail($sformatf("%0d lanes have BUSY_CYCLES other than four per decision", mismatched));
-    $display("NOTE lane decisions %0d, busy cycles %0d, model decisions %0d", decisions, busy, model_decisions);
     if (decisions != model_decisions)
       fail($sformatf("lanes made %0d decisions, the model %0d", decisions, model_decisions));
     counter_control(32'd0);
@@ -1106,6 +1153,10 @@ module lzd_tb;
     $display("FIGURE restore_cycles %0d", restore);
     if (restore == 0)
       fail("the workload ran no restore");
+    if (restore > RESTORE_BOUND)
+      fail($sformatf("a restore took %0d cycles, more than %0d", restore, RESTORE_BOUND));
+    if (rate < real'(GOAL_PER_KCYCLE))
+      fail($sformatf("%0d decisions per 1,000 cycles, below the goal of %0d", longint'(rate), GOAL_PER_KCYCLE));
   endtask
 
   // The double flip is armed once the single flip has come back corrected, so it lands in a later spill.
@@ -1124,6 +1175,16 @@ module lzd_tb;
     end
   endtask
 
+  task automatic count_stored_streams();
+    logic [31:0] value;
+    stored_at_limit = 0;
+    for (int i = 0; i < stream_count; i++) begin
+      reg_read(0, REG_DESC_CTRL + 2 * stream_id[i], value);
+      stored_at_limit += int'(value[3:1] == 3'd3);
+    end
+    $display("NOTE %0d streams in progress, %0d of them in the store", in_progress, stored_at_limit);
+  endtask
+
   task automatic run_round(string name);
     load_case(name);
     add_model_figures();
@@ -1137,6 +1198,8 @@ module lzd_tb;
           most_in_progress = in_progress;
         if (in_progress > MAX_IN_PROGRESS)
           fail($sformatf("%0d streams in progress, more than %0d", in_progress, MAX_IN_PROGRESS));
+        if (in_progress == MAX_IN_PROGRESS && stored_at_limit < 0)
+          count_stored_streams();
       end
       if (workload_test)
         workload_step();
@@ -1404,7 +1467,7 @@ module lzd_tb;
         history_random = 1'b1;
       end
       "ecc": begin
-        round_names = '{"many"};
+        round_names = '{"workload"};
         ecc_test = 1'b1;
         many_test = 1'b1;
       end
@@ -1469,6 +1532,15 @@ module lzd_tb;
              input_beats, token_beats, history_answers, reports_total, reused_entries);
     if (many_test)
       $display("NOTE at most %0d streams in progress", most_in_progress);
+
+    // Every stream that was in the full store has since finished, so switching went on.
+    if (many_test && !ecc_test) begin
+      if (most_in_progress != MAX_IN_PROGRESS)
+        fail($sformatf("at most %0d streams in progress, the store never filled to %0d", most_in_progress,
+                       MAX_IN_PROGRESS));
+      else if (stored_at_limit <= 0)
+        fail($sformatf("no stream was in the store with %0d streams in progress", MAX_IN_PROGRESS));
+    end
     $display("FIGURE cycles %0d", cycle - run_start_cycle);
     finish_run();
   end

@@ -2,6 +2,7 @@
 import argparse
 import lzma
 import random
+import re
 import sys
 import time
 from pathlib import Path
@@ -13,6 +14,15 @@ from lzd_ref import MASK32, TOP, LzmaModel, STATUS_OK, STATUS_DATA_ERROR, STATUS
 
 CASES = ROOT / "tests" / "cases"
 README = "Written by python3 tests/gen_cases.py from the repository root.\n"
+
+
+# The block estimate uses the lane count of the RTL package.
+def package_size(name):
+    text = (ROOT / "rtl" / "lzd_pkg.sv").read_text()
+    return int(re.search(r"localparam int %s = (\d+);" % name, text).group(1))
+
+
+BLOCK_LANES = package_size("LANES") * package_size("PARTS")
 
 
 # RANGE ENCODER
@@ -301,48 +311,50 @@ class Content:
 def case_basic():
     content = Content(101)
     return [
-        (0, 1 << 16, xz_stream(content.text(2500), 1 << 16), STATUS_OK),
+        (0, 1 << 16, xz_stream(content.text(600), 1 << 16), STATUS_OK),
         (1, 1 << 16, xz_stream(content.noise(1500), 1 << 16), STATUS_OK),
-        (2, 1 << 16, xz_stream(content.runs(12000), 1 << 16), STATUS_OK),
+        (2, 1 << 16, xz_stream(content.runs(6000), 1 << 16), STATUS_OK),
         (3, 1 << 12, xz_stream(content.text(300), 1 << 12, lc=0, lp=2, pb=0, preset=1), STATUS_OK),
     ]
 
 
 def case_chunks():
     content = Content(202)
-    text = content.text(2300)
+    text = content.text(920)
     writer = Lzma2Writer()
     matcher = Matcher(text, 1 << 16)
 
     # dictionary reset by an uncompressed chunk, then LZMA chunks that copy from it
     writer.uncompressed(text[0:200], dict_reset=True)
     matcher.insert_to(200)
-    writer.lzma(matcher.parse(200, 500, 0), 2, 3, 0, 2)
-    writer.lzma(matcher.parse(500, 700, 0), 0, 3, 0, 2)
+    writer.lzma(matcher.parse(200, 300, 0), 2, 3, 0, 2)
+    writer.lzma(matcher.parse(300, 370, 0), 0, 3, 0, 2)
 
     # uncompressed chunk inside the stream, state goes on past it
-    writer.uncompressed(text[700:760])
-    matcher.insert_to(760)
-    writer.lzma(matcher.parse(760, 950, 0), 0, 3, 0, 2)
+    writer.uncompressed(text[370:430])
+    matcher.insert_to(430)
+    writer.lzma(matcher.parse(430, 500, 0), 0, 3, 0, 2)
 
     # state reset without properties, then a properties reset
     matcher.reset_reps()
-    writer.lzma(matcher.parse(950, 1150, 0), 1, 3, 0, 2)
+    writer.lzma(matcher.parse(500, 570, 0), 1, 3, 0, 2)
     matcher.reset_reps()
-    writer.lzma(matcher.parse(1150, 1350, 0), 2, 1, 1, 1)
+    writer.lzma(matcher.parse(570, 650, 0), 2, 1, 1, 1)
 
     # dictionary resets at positions that are not multiples of 16, by each kind of chunk
-    writer.uncompressed(text[1350:1383], dict_reset=True)
-    matcher.insert_to(1383)
+    writer.uncompressed(text[650:683], dict_reset=True)
+    matcher.insert_to(683)
     matcher.reset_reps()
-    writer.lzma(matcher.parse(1383, 1700, 1350), 2, 3, 0, 2)
+    writer.lzma(matcher.parse(683, 760, 650), 2, 3, 0, 2)
     matcher.reset_reps()
-    writer.lzma(matcher.parse(1700, 2000, 1700), 3, 2, 0, 2)
-    writer.lzma(matcher.parse(2000, 2300, 1700), 0, 2, 0, 2)
+    writer.lzma(matcher.parse(760, 840, 760), 3, 2, 0, 2)
+    writer.lzma(matcher.parse(840, 920, 760), 0, 2, 0, 2)
+    stream0 = writer.end()
 
     # one chunk of more than 64 KiB of output, which sets the control byte's size bits
-    writer.lzma([("literal", 0)] + [("match", 273, 0)] * 260, 0)
-    stream0 = writer.end()
+    large = Lzma2Writer()
+    large.lzma([("literal", 0x5A)] + [("match", 273, 0)] * 241, 3)
+    stream4 = large.end()
 
     # one-byte chunks of each kind
     small = Lzma2Writer()
@@ -356,40 +368,41 @@ def case_chunks():
     stream2 = bytes([0])
 
     # the encoder's own uncompressed chunks for data that does not compress
-    stream3 = xz_stream(content.noise(700) + content.text(900), 1 << 16)
+    stream3 = xz_stream(content.noise(700), 1 << 16)
     return [
         (0, 1 << 16, stream0, STATUS_OK),
         (1, 1 << 12, stream1, STATUS_OK),
         (2, 1 << 12, stream2, STATUS_OK),
         (3, 1 << 16, stream3, STATUS_OK),
+        (4, 1 << 16, stream4, STATUS_OK),
     ]
 
 
 def case_props():
     content = Content(303)
-    text = content.text(3000)
-    changes = [(333, (0, 2, 0)), (800, (1, 1, 4)), (1250, (0, 0, 0)), (1777, (2, 1, 3)), (2210, (0, 3, 1)),
-               (2600, (3, 0, 2))]
-    stream0 = chunked_stream(text, 1 << 16, [position for position, _ in changes] + [600, 1000, 1500, 2400],
+    text = content.text(600)
+    changes = [(62, (0, 2, 0)), (150, (1, 1, 4)), (234, (0, 0, 0)), (333, (2, 1, 3)), (414, (0, 3, 1)),
+               (487, (3, 0, 2))]
+    stream0 = chunked_stream(text, 1 << 16, [position for position, _ in changes] + [112, 187, 281, 450],
                              reset_at={position: (2, props) for position, props in changes})
-    stream1 = xz_stream(content.text(1500), 1 << 16, lc=0, lp=3, pb=4)
+    stream1 = xz_stream(content.text(600), 1 << 16, lc=0, lp=3, pb=4)
     return [(0, 1 << 16, stream0, STATUS_OK), (1, 1 << 16, stream1, STATUS_OK)]
 
 
 def case_unsupported():
     content = Content(404)
-    text = content.text(3000)
+    text = content.text(850)
     matcher = Matcher(text, 1 << 16)
 
     # lc=4 after three good chunks
     writer = Lzma2Writer()
-    writer.lzma(matcher.parse(0, 500, 0), 3)
-    writer.lzma(matcher.parse(500, 900, 0), 0)
+    writer.lzma(matcher.parse(0, 200, 0), 3)
+    writer.lzma(matcher.parse(200, 350, 0), 0)
     matcher.reset_reps()
-    writer.lzma(matcher.parse(900, 1300, 0), 1)
+    writer.lzma(matcher.parse(350, 500, 0), 1)
     matcher.reset_reps()
-    writer.lzma(matcher.parse(1300, 2000, 0), 2, 4, 0, 2)
-    writer.lzma(matcher.parse(2000, 3000, 0), 0, 4, 0, 2)
+    writer.lzma(matcher.parse(500, 700, 0), 2, 4, 0, 2)
+    writer.lzma(matcher.parse(700, 850, 0), 0, 4, 0, 2)
     stream0 = writer.end()
 
     # lc+lp=4 on the first chunk
@@ -405,7 +418,7 @@ def case_unsupported():
     stream2 = writer.end()
 
     # lc+lp=3 at its limit, which runs
-    stream3 = chunked_stream(content.text(1200), 1 << 16, [500], props=(0, 3, 4))
+    stream3 = chunked_stream(content.text(600), 1 << 16, [300], props=(0, 3, 4))
     return [
         (0, 1 << 16, stream0, STATUS_UNSUPPORTED),
         (1, 1 << 16, stream1, STATUS_UNSUPPORTED),
@@ -417,7 +430,7 @@ def case_unsupported():
 def corrupt_stream(content, fault, dict_size):
     """Two good chunks, then a chunk with the fault, then a good chunk and the end byte."""
     # the dictionary-size fault needs more than 4 KiB of output before it, so that stream is made of cheap runs
-    unit = 1800 if fault == "distance beyond dictionary" else 600
+    unit = 1800 if fault == "distance beyond dictionary" else 160
     text = content.runs(4 * unit) if unit > 600 else content.text(4 * unit)
     writer = Lzma2Writer()
     matcher = Matcher(text, dict_size)
@@ -463,7 +476,9 @@ def corrupt_stream(content, fault, dict_size):
         matcher.reset_reps()
         writer.lzma(symbols, 2, properties=225)
     elif fault == "distance before dictionary reset":
-        writer.lzma(symbols[:40] + [("match", 4, 1000)] + symbols[40:], 3)
+        # the source lies before the reset and inside the output
+        before = sum(1 if symbol[0] == "literal" else symbol[1] for symbol in symbols[:40])
+        writer.lzma(symbols[:40] + [("match", 4, before + unit)] + symbols[40:], 3)
     elif fault == "mid-stream dictionary reset without properties":
         writer.uncompressed(text[2 * unit:2 * unit + 100], dict_reset=True)
         matcher.insert_to(2 * unit + 100)
@@ -496,9 +511,15 @@ def case_corrupt():
 
 def case_farmatch():
     content = Content(606)
-    head = content.text(2300)
-    symbols = Matcher(head, 1 << 16).parse(0, len(head), 0)
-    data = bytearray(head)
+    # a 2,300-byte head, mostly a cheap repeat of 250 bytes of text
+    text = content.text(250)
+    symbols = Matcher(text, 1 << 16).parse(0, len(text), 0)
+    data = bytearray(text)
+    while len(data) < 2300:
+        length = min(273, 2300 - len(data))
+        symbols.append(("match", length, len(text) - 1))
+        for _ in range(length):
+            data.append(data[-len(text)])
 
     # matches just beyond the 2 KiB tail, each followed by literals
     for distance, length in ((2100, 12), (2250, 40), (2290, 7), (2049, 3), (2310, 30)):
@@ -537,7 +558,7 @@ def case_farmatch():
     stream0 = writer.end()
     assert bytes(writer.history) == bytes(data)
 
-    paragraphs = [content.text(400) for _ in range(8)]
+    paragraphs = [content.text(70) for _ in range(8)]
     order = [0, 1, 2, 3, 4, 5, 6, 7, 0, 5, 2, 7]
     stream1 = xz_stream(b"".join(paragraphs[index] for index in order), 1 << 16)
     return [(0, 1 << 16, stream0, STATUS_OK), (1, 1 << 16, stream1, STATUS_OK)]
@@ -545,7 +566,7 @@ def case_farmatch():
 
 def case_records():
     content = Content(707)
-    record = bytearray(content.text(1000))
+    record = bytearray(content.text(300) + content.runs(700))
     data = bytearray()
     for index in range(12):
         record[0:6] = b"%06d" % (index * 7919)
@@ -555,33 +576,41 @@ def case_records():
     for index in range(1, 12):
         cuts.append(index * 1000 if index % 2 else index * 1000 + 6 + 273)
     stream0 = chunked_stream(bytes(data), 1 << 16, cuts)
-    stream1 = xz_stream(bytes(data[:8000]), 1 << 16, nice_len=273)
+    stream1 = xz_stream(bytes(data[:6000]), 1 << 16, nice_len=273)
     return [(0, 1 << 16, stream0, STATUS_OK), (1, 1 << 16, stream1, STATUS_OK)]
 
 
+def random_cuts(seed, size, shortest, longest):
+    generator = random.Random(seed)
+    cuts = []
+    position = generator.randint(shortest, longest)
+    while position < size - shortest // 2:
+        cuts.append(position)
+        position += generator.randint(shortest, longest)
+    return cuts
+
+
+# More streams than can be in progress, each with several chunk boundaries, so that lanes switch with a
+# full store while every lane has work.
 def case_workload():
     streams = []
-    for index in range(40):
+    for index in range(32):
         content = Content(800 + index)
-        size = 1800 + 120 * (index % 7)
+        size = 480 + 30 * (index % 7)
         data = content.text(size)
-        generator = random.Random(900 + index)
-        cuts = []
-        position = generator.randint(150, 450)
-        while position < size - 100:
-            cuts.append(position)
-            position += generator.randint(150, 450)
+        cuts = random_cuts(900 + index, size, 100, 220)
         streams.append((index, 1 << 16, chunked_stream(data, 1 << 16, cuts), STATUS_OK))
     return streams
 
 
 def case_many():
     streams = []
-    for index in range(36):
+    for index in range(30):
         content = Content(1000 + index)
-        data = content.text(100 + 17 * index) if index % 5 else content.runs(200 + 9 * index)
+        data = content.text(150 + 7 * index) if index % 5 else content.runs(300 + 9 * index)
+        cuts = random_cuts(1100 + index, len(data), 40, 90)
         stream = (index * 37) % 64
-        streams.append((stream, 1 << 12, xz_stream(data, 1 << 12, preset=index % 10), STATUS_OK))
+        streams.append((stream, 1 << 12, chunked_stream(data, 1 << 12, cuts), STATUS_OK))
     return streams
 
 
@@ -647,7 +676,7 @@ def write_case(name, streams):
                              ("figures.hex", figure_lines)):
         (folder / file_name).write_text("\n".join(lines) + "\n")
     (folder / "README.txt").write_text(README)
-    summary.update(lzd_ref.estimate_block(results))
+    summary.update(lzd_ref.estimate_block(results, BLOCK_LANES))
     return summary
 
 
