@@ -312,6 +312,7 @@ module lzd_lane
     .adapted_prob  (adapted_prob),
     .norm_wait     (norm_wait),
     .init_start    (coder_start),
+    .init_abort    (loop_abort),
     .init_busy     (coder_busy),
     .init_error    (coder_error),
     .code_zero     (code_zero),

@@ -20,6 +20,7 @@ module lzd_range_dec
 
   // CHUNK START AND END
   input  logic              init_start,     // load range and code from five bytes
+  input  logic              init_abort,     // stream stopped, end a pending load
   output logic              init_busy,
   output logic              init_error,     // first byte was not zero
   output logic              code_zero,
@@ -95,6 +96,9 @@ module lzd_range_dec
     end else if (init_start) begin
       init_count <= 3'd0;
       init_busy <= 1'b1;
+      init_error <= 1'b0;
+    end else if (init_abort) begin
+      init_busy <= 1'b0;
       init_error <= 1'b0;
     end else if (init_busy && byte_valid) begin
       init_count <= init_count + 3'd1;
