@@ -2,24 +2,30 @@
 Kholat-LZD design review
 ========================
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan. Each finding below is a failing case worked
-through the plan. The fixes are in the plan as it now stands, and each names
-the bench run, model or flow run that covers it. Bench runs are those listed
-in the plan's verification section. The Murphi models are the message model
-and the cycle model of the scheduler's table pipeline.
+The plan was reviewed twice before design work by reviewers who had only the
+requirements and the plan, and writing the specification and building the
+RTL found more cases. Each finding below is a failing case with its fix, its
+status now and what covers it. "Covered by" names the bench run, unit bench,
+model or flow run that exercises the case, not its result. Bench runs are
+those of the plan's verification section. The unit benches are the lane
+bench, the partition bench and the bench of the top's units. The Murphi
+models are the message model and the cycle model of the scheduler's table
+pipeline. Figures that rest on the abstract SRAM models are estimates.
+
+Status is "in the RTL" when the fix is built, "in part" or "open" otherwise.
 
 Plan review
 ===========
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 10 30 22
+   :widths: 5 30 9 28 10 18
 
    * - Case
      - Failing case
      - Severity
      - Fix
+     - Status
      - Covered by
    * - R1
      - A literal after a far match (distance 40,000) needs the byte before it
@@ -29,6 +35,7 @@ Plan review
      - A literal takes the previous byte and the match byte from the tail
        when known there, otherwise from the history port. After a match the
        lane asks for both at once, two requests outstanding per lane.
+     - in the RTL
      - farmatch
    * - R2
      - A match token waits in a partly filled beat while the next literal
@@ -37,16 +44,18 @@ Plan review
      - serious
      - The formatter flushes a partial beat before its lane waits on history
        and at every chunk boundary, and the merger forwards it at once.
+     - in the RTL
      - farmatch (history byte inside the last match), message model
    * - R3
      - Repeated rep0 matches of 273 bytes at distance 1,000 decode in 56
        cycles each but take about 70 tail port cycles to copy. The copier
        falls behind and a switch leaves tail writes pending.
      - serious
-     - The copier writes at most the last 64 bytes of a match whose source
-       is known, ``valid_from`` moves past the rest, and a switch waits for
-       the copier (at most 32 cycles in all).
-     - records, lane four-cycle assertion
+     - The copier writes at most the last bytes of a match whose source is
+       known (16 as built, see B2), ``valid_from`` moves past the rest, and a
+       switch waits for the copier (at most 32 cycles in all).
+     - in the RTL, 16 bytes
+     - records, lane four-cycle assertion, lane bench
    * - R4
      - Tail words sent after the probability words take two macro writes
        each, so a restore needs 985 cycles plus pipeline, about 10 from the
@@ -54,6 +63,7 @@ Plan review
      - moderate
      - The DMA interleaves tail words with set words, never two in a row, and
        the restore is measured from the scheduler's command to ready.
+     - in the RTL
      - workload (``restore_cycles``)
    * - R5
      - lc, lp and pb are not in the container and can change mid-stream,
@@ -62,13 +72,15 @@ Plan review
      - The descriptor holds only enable and dictionary size. lc, lp and pb
        come from each chunk that sets properties, and the unsupported report
        gives the chunk's offset and the output position.
-     - props, unsupported
+     - in the RTL
+     - props
    * - R6
      - Sixteen store macros in two columns stand 672 um tall in a 392 um
        die.
      - serious
      - Four columns of four (336 um) as two facing pairs sharing a pin
        channel, in a west strip about 190 um wide.
+     - in the top floorplan, placement not yet clean
      - top floorplan run with the floorplan check script
    * - R7
      - The macros alone draw 2.0 W/mm2, and scaling from a known grid puts the
@@ -76,6 +88,7 @@ Plan review
      - serious
      - The top is fed at M9 from bumps at 30 um pitch per rail, with an M7 to
        M9 mesh.
+     - open until the IR run
      - sign-off IR run at the top, with the bumps as sources
    * - R8
      - If the first synthesis gives 82,000 cells at four lanes and 62,000 at
@@ -84,7 +97,8 @@ Plan review
      - serious
      - The rule stands, and a partition above the sign-off fit goes lower.
        The throughput goal is stated at four lanes and restated with any
-       other count.
+       other count. The first synthesis did choose three lanes (B1).
+     - applied, three lanes
      - first synthesis record in runs/, with the count and ``LANES``
    * - R9
      - A corrupt chunk makes the decoder need byte 1,001 of a 1,000-byte
@@ -94,6 +108,7 @@ Plan review
      - serious
      - The feeder and the sequencer detect these cases and stop the stream
        with a data error, which frees its set.
+     - in the RTL
      - corrupt
    * - R10
      - ``rst_n`` falls with a history request and an input request
@@ -102,47 +117,55 @@ Plan review
      - serious
      - ``rst_n`` is the interface reset of the input, token and history
        ports, and the source and the copy unit reset with it.
-     - resets
+     - in the RTL
+     - reset
    * - R11
      - With 28 streams in progress and every slot full, a lane whose stream
        has no input cannot switch while ready streams wait.
      - moderate
      - The limit is stated, and a slot freed by a restore is held for the
-       partition's next outgoing stream. Case S2 below tightens this.
+       partition's next outgoing stream. Case 2 of the second review
+       tightens this.
+     - in the RTL
      - many, message model
 
 Second review
 =============
 
-A second reading of the plan found six more cases.
+A second reading of the plan found six more cases, numbered as that review
+numbers them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 10 30 22
+   :widths: 5 30 9 28 10 18
 
    * - Case
      - Failing case
      - Severity
      - Fix
+     - Status
      - Covered by
-   * - S1
+   * - 1
      - A stream stops with 32 requested bytes still in flight. The host
        restarts the same stream number, and the old bytes arrive first and
        are decoded as the new stream's chunk header.
      - serious
      - A stopped stream keeps its lane until every requested byte has arrived
        and been discarded, and reports its end only then.
-     - slowsrc
-   * - S2
+     - in the RTL
+     - slow
+   * - 2
      - Sixteen streams run, four new ones fill the spares, and eight
        switches spill eight more. At 28 streams no slot is free or held, so
        no lane can switch even beside a ready spare.
      - serious
      - A spare is filled, by a restore or with a new stream, only while a
        slot is held for that partition's outgoing stream. At most 24 streams
-       are in progress, and the message model has five streams.
+       are in progress at four lanes (20 at three), and the message model
+       has five streams.
+     - in the RTL
      - many, message model
-   * - S3
+   * - 3
      - ``ring_rst_n`` falls just before a ring clock edge. The request flop
        misses the reset while some data flops clear, and the core writes a
        half-cleared value.
@@ -150,19 +173,22 @@ A second reading of the plan found six more cases.
      - The synchronous resets come through two more flops, so they assert on
        a clock edge. Ready and valid outputs are gated by both synchronizer
        outputs.
-     - resets (ring reset in each cycle of a ring transfer), sign-off's
+     - in the RTL
+     - reset (ring reset in each cycle of a ring transfer), sign-off's
        clock-domain check
-   * - S4
+   * - 4
      - A literal follows a 64-byte rep0 match from the tail. Its first address
        needs the match's last byte two cycles after the match ends, but the
        copier writes that byte last, after 16 or more port cycles.
      - serious
-     - During the match's last decision the lane prefetches the tail words
+     - During the match's last decision the lane prefetches the two tail rows
        holding both candidate bytes, ahead of the copier, and selects them
-       when the decision resolves.
+       when the decision resolves. A byte outside those rows comes from the
+       history port as a contended wait (B2).
+     - in part (B2)
      - farmatch, lane four-cycle assertion, workload
        (``decision_interval_cycles``)
-   * - S5
+   * - 5
      - A chunk declares 10 bytes and ends with a 2-byte match after nine.
        None of the listed errors applies, so the block emits 11 bytes or
        cuts the match. Reserved control bytes and missing resets also pass.
@@ -170,30 +196,33 @@ A second reading of the plan found six more cases.
      - Data errors added for a match past the chunk's unpacked end, a
        reserved control byte, a missing dictionary or properties reset, a
        properties byte above 224 and a nonzero first coder byte.
+     - in the RTL
      - corrupt
-   * - S6
+   * - 6
      - Two streams on one lane stop as unsupported before the host reads
        anything, and the second overwrites the first's resume point.
      - serious
      - A report queue of 16 entries with stream, status and 48-bit offset and
        position, read over the ring. While it is full, an ending stream keeps
        its set.
-     - unsupported, many (queue filled)
+     - in the RTL
+     - props, many (queue filled)
 
-This milestone
-==============
+Specification
+=============
 
 Writing the specification found these cases. Their rules are in the plan and
 the interface specification.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 10 30 22
+   :widths: 5 30 9 28 10 18
 
    * - Case
      - Failing case
      - Severity
      - Fix
+     - Status
      - Covered by
    * - M1
      - The set's context port makes one access a cycle, so each tail word
@@ -202,12 +231,14 @@ the interface specification.
      - moderate
      - The set writes the second half of a tail word into the tail macro in
        the cycle of the following set word.
+     - in the RTL
      - workload (``restore_cycles``)
    * - M2
      - The store has one read port for all slots. Two restores at once need
        about 990 read cycles and miss the bound under load.
      - moderate
      - The scheduler runs one restore at a time.
+     - in the RTL
      - workload, many
    * - M3
      - A lane switches with a history request outstanding, and the late
@@ -215,7 +246,8 @@ the interface specification.
      - serious
      - The lane waits for its history answers before a chunk boundary. The
        wait is not part of the 32-cycle switch.
-     - slowsrc, message model
+     - in the RTL
+     - slow, message model
    * - M4
      - The copy unit stalls, a spilled stream's last beat stays in the token
        merger, and the stream is restored in another partition whose beats
@@ -223,13 +255,15 @@ the interface specification.
      - serious
      - A stream is restored only after the merger holds no beat of the
        partition it left.
-     - slowsrc, message model
+     - in the RTL
+     - slow, message model
    * - M5
      - A double error in a stored row has no way to end its stream with the
        ECC status.
      - moderate
      - The DMA sends the state words last and sets bit 127 of state word A.
-       The lane that takes the set ends the stream at once.
+       The lane that takes the set ends the stream at once (B7, B8).
+     - in the RTL
      - ecc
    * - M6
      - After reset the stream table's macro holds old entries, and a ring
@@ -237,17 +271,115 @@ the interface specification.
      - moderate
      - A valid flag per entry, cleared by reset, makes unwritten entries read
        idle.
-     - resets (first access after reset)
+     - in the RTL
+     - reset (first access after reset)
    * - M7
      - The crossing wires take 468 of the 990 M6 tracks in the band over the
        west partitions, and spacing them a track apart leaves 54.
      - moderate
      - The partition's M6 power straps stay out of the band or are narrow
        there.
+     - open until routing
      - partition floorplan run with the floorplan check script, top routing
    * - M8
      - A stream's data ends inside a chunk. The source cannot answer, and the
        lane waits for ever, where the reference model reports a data error.
      - moderate
      - None yet. The host enables only streams whose data reach the end byte.
+     - open
      - not covered
+
+This milestone
+==============
+
+Building and synthesizing the RTL found these cases. B2 and B3 stay open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 28 10 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+     - Covered by
+   * - B1
+     - The first synthesis gave 93,919 cells per partition at four lanes and
+       70,064 at three, because a lane takes about 16,400 cells against the
+       12,000 estimated.
+     - serious
+     - The sizing rule chose three lanes and four sets per partition, 129
+       macros in the block and at most 20 streams in progress. The
+       throughput goal is restated as 2,850 decisions per 1,000 cycles. The
+       four-lane goal of 3,800 cannot be met and stays open at sign-off.
+     - applied
+     - first synthesis record in runs/, workload
+       (``decisions_per_kcycle``)
+   * - B2
+     - A rep0 match of 273 bytes from the tail is followed by a literal nine
+       decisions later. A copier that writes 64 bytes is still writing the
+       last partial row when the literal writes into it.
+     - serious
+     - The copier writes at most the last 16 bytes of a match whose source
+       is known, so a longer match leaves 16 known tail bytes. A literal
+       whose previous or match byte is not in the two prefetched rows waits
+       on the history port, which counts as a contended wait. Second review
+       case 4 is thus met only in part.
+     - open
+     - records, farmatch, lane bench
+   * - B3
+     - The D4 path from the range decoder through the compare into the set
+       macros' address pins was 433 ps short before buffering at three
+       lanes (fan-outs of 40 and 69 on the compare result).
+     - serious
+     - Buffering meets the period with 19 ps to spare in the synthesis
+       estimate, and the first placement at three lanes showed 29 ps of
+       slack before routing. Both are estimates on the abstract SRAM models.
+     - open until routing
+     - first synthesis record, partition placement run
+   * - B4
+     - At three lanes the scheduler's lane round robin still wrapped at four
+       and could send a SWITCH to a lane that does not exist.
+     - serious
+     - The round robin wraps at ``LANES``, and the stream limit follows the
+       sizes.
+     - in the RTL
+     - partition bench, bench of the top's units (a SWITCH to a missing
+       lane fails them)
+   * - B5
+     - A switch after a mid-stream dictionary reset reloaded the stream's
+       output position as the bytes since the reset, which gave wrong
+       contexts and a lenient distance check.
+     - serious
+     - State word C at set row 243 pair 0 keeps the output bytes since the
+       last dictionary reset, saturating. An image is 858 words and a store
+       slot 494 rows.
+     - in the RTL
+     - lane bench (two vectors), chunks, records
+   * - B6
+     - ``BUSY_CYCLES`` counted the chunk's opening pass and the pass that
+       finds its end, 5 cycles per chunk beyond four per decision.
+     - moderate
+     - Only passes that read a probability or decode a direct bit count.
+       The busy count lags the decision count by one cycle, so a freeze in
+       the middle of a decision can split its busy cycles.
+     - in the RTL
+     - lane bench (stall-free runs), basic, chunks, workload
+   * - B7
+     - A restored state word A with bit 127 set had no stop of its own in the
+       lane.
+     - moderate
+     - The lane that loads such an A stops the stream at once with status 3
+       and the offset and position of A, and takes no tail row and asks for
+       no history.
+     - in the RTL
+     - lane bench, ecc
+   * - B8
+     - A double-bit error in row 493 (state word C) is found after row 492,
+       whose state word A has already been formed.
+     - moderate
+     - The DMA reads row 493 after A's row and holds A until that read is
+       back and its error counted.
+     - in the RTL
+     - ecc, which does not aim at row 493

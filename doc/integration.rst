@@ -58,10 +58,10 @@ Host software
 =============
 
 - Send one ring request at a time and wait for it to return. A request that
-  returns with ``err`` 1 was refused because the core was in reset, and
-  changed nothing.
+  returns with ``err`` 1 was refused because the core was in reset or had
+  left it less than 4 ``ring_clk`` cycles before, and changed nothing.
 - Start a stream by writing ``DESC_DICT`` and then ``DESC_CTRL`` with enable
-  set. Up to 24 streams are in progress at once. The others wait.
+  set. Up to 20 streams are in progress at once. The others wait.
 - Read and pop the report queue. Every stream end, OK included, leaves one
   entry, and while 16 entries wait, ending streams hold their lanes.
 - Pop a stream's report before restarting its number.
@@ -99,9 +99,8 @@ Resets
 ======
 
 ``rst_n`` and ``ring_rst_n`` may be asserted and released at any time,
-alone or together, without regard to the clocks. Hold ``rst_n`` low for at
-least 8 ``clk`` and 4 ``ring_clk`` cycles, and ``ring_rst_n`` for at least 8
-``ring_clk`` cycles. The input source and the copy unit must share ``rst_n``
+alone or together, without regard to the clocks, for at least the minimum
+lengths of the interface specification. The input source and the copy unit must share ``rst_n``
 as their interface reset. The register ring's driver resets with
 ``ring_rst_n`` and resends any request that was in flight.
 

@@ -170,7 +170,7 @@ Ports of lzd_top
    * - ``hist_req_tag``
      - out
      - 5
-     - ``{partition[1:0], lane[1:0], request}``
+     - ``{partition[1:0], lane[1:0], request}``, lane 0 to 2
    * - ``hist_rsp_valid``
      - in
      - 1
@@ -285,6 +285,8 @@ words.
   error. It may have ``tkeep`` all 0.
 - The formatter sends a partly filled beat before its lane waits on the
   history port and at every chunk boundary.
+- The partition's and the top's mergers forward a partly filled beat at
+  once, without waiting to fill it.
 - Beats of different streams interleave by whole beats. The tokens of one
   stream leave in order, also across a move between lanes and partitions.
 
@@ -294,7 +296,7 @@ History
 A lane asks for the previous byte of a literal, or the match byte of a
 literal after a match, when its window tail does not hold it. Request 0 is the
 previous byte and request 1 the match byte, and a lane has at most two
-requests outstanding, so the block has at most 32.
+requests outstanding, so the twelve lanes have at most 24.
 
 - ``hist_req_pos`` is the output position of the wanted byte, always below
   the stream's current output position.
@@ -349,7 +351,7 @@ Reset values apply after ``rst_n``.
      - ``STREAMS_IN_PROGRESS``
      - read
      - 0
-     - streams in a lane, a spare or the store, 0 to 24
+     - streams in a lane, a spare or the store, 0 to 20
    * - 0x002
      - ``RESTORE_MAX_CYCLES``
      - read, write 0
@@ -475,7 +477,7 @@ entries, an ending stream keeps its set and its lane waits.
      - ``[0]`` 1 clears every counter of the partition, ``[1]`` 1 freezes the
        counters and 0 lets them run. Reads 0.
    * - 0x010 + 4L
-     - ``DECISIONS`` of lane L
+     - ``DECISIONS`` of lane L (0 to 2)
      - read
      - 0
      - probability-coded decisions and direct bits retired
@@ -483,8 +485,7 @@ entries, an ending stream keeps its set and its lane waits.
      - ``BUSY_CYCLES`` of lane L
      - read
      - 0
-     - lane cycles with a decision in progress and not stalled by input,
-       tokens, the history port or a switch
+     - lane cycles in the decision loop, see below
    * - 0x012 + 4L
      - ``STATUS`` of lane L
      - read
@@ -492,10 +493,19 @@ entries, an ending stream keeps its set and its lane waits.
      - ``[7]`` the lane's set holds a stream, ``[4:0]`` lane state for
        diagnosis
 
-Counters are 32 bits and wrap. A clear and a count in one cycle give 0. A
-freeze or a clear takes effect on all counters of the partition in the same
-``clk`` cycle. ``BUSY_CYCLES`` is exactly four times ``DECISIONS`` as long as
-the lane's loop never loses a cycle of its own.
+Addresses of lanes 3 and above read 0. Counters are 32 bits and wrap. A
+clear and a count in one cycle give 0. A freeze or a clear takes effect on
+all counters of the partition in the same ``clk`` cycle.
+
+``BUSY_CYCLES`` counts only the lane's cycles in the decision loop, for
+probability-coded decisions and direct bits, that are not stalled by input,
+tokens, the history port or a switch. Chunk headers, the range coder's
+initialization, set initialization and the bytes of uncompressed chunks count
+in neither ``DECISIONS`` nor ``BUSY_CYCLES``. A lane whose loop never loses a
+cycle of its own therefore has exactly four busy cycles per decision. The
+busy count is registered one cycle behind the decision count, so a freeze or
+clear in the middle of a decision can split that decision's busy cycles
+between the two sides of it.
 
 Ports of lzd_part
 =================
@@ -524,7 +534,7 @@ the same meaning.
    * - ``restore_lane``
      - in
      - 2
-     - lane, SWITCH only
+     - lane 0 to 2, SWITCH only
    * - ``restore_stream``
      - in
      - 6
@@ -642,10 +652,11 @@ number above the partition's history tag and strips it from the answer.
 Link messages
 -------------
 
-Both links carry one message per accepted cycle. An image address with bit
-10 at 0 names set word ``{row[7:0], pair[1:0]}`` in bits 9 to 0 (729 words:
-727 probability words and state words A and B). With bit 10 at 1 it names tail
-word ``[6:0]``. The memory map gives the layout.
+Both links carry one message per accepted cycle. A set image is 858 words.
+An image address with bit 10 at 0 names set word ``{row[7:0], pair[1:0]}`` in
+bits 9 to 0 (730 words: 727 probability words and state words A, B and C).
+With bit 10 at 1 it names tail word ``[6:0]`` (128 words). The memory map
+gives the layout.
 
 .. list-table:: Restore link, top to partition
    :header-rows: 1
@@ -660,12 +671,12 @@ word ``[6:0]``. The memory map gives the layout.
        register, and then sends READY.
    * - HEAD
      - A stored stream comes into the spare, with the same fields as NEW. The
-       partition writes the meta register. 857 DATA messages follow.
+       partition records the stream. 858 DATA messages follow.
    * - DATA
-     - One image word. The top sends each of the 857 words once, in any order
-       but with the state words last and never two tail words in consecutive
-       messages. ``restore_last`` marks the final one. After writing it the
-       partition sends READY.
+     - One image word. The top sends each of the 858 words once, in any order
+       but with the state words last (A, B, C) and never two tail words in
+       consecutive messages. ``restore_last`` marks the final one. After
+       writing it the partition sets the meta register and sends READY.
    * - SWITCH
      - Lane ``restore_lane`` takes the spare at its next chunk boundary, or at
        once if it is idle.
@@ -681,7 +692,7 @@ word ``[6:0]``. The memory map gives the layout.
    * - SWITCHED
      - Lane ``spill_lane`` took the spare. ``spill_data[0]`` is 1 when the
        outgoing set held a stream (``spill_stream``), whose image follows as
-       857 DATA messages. When it is 0, ``spill_last`` is 1 on this message.
+       858 DATA messages. When it is 0, ``spill_last`` is 1 on this message.
        Sent only after every token beat of the outgoing stream has left the
        ``tok`` port.
    * - END
@@ -695,10 +706,12 @@ word ``[6:0]``. The memory map gives the layout.
        consecutive messages, and the state words last. ``spill_last`` marks
        the final one.
 
-The report's input offset is that of the chunk's control byte for an
-unsupported chunk, of the failing chunk for a data error, and of the end byte
-0x00 for OK. The output position is the stream's output position at that
-point. For an ECC error both come from the restored state word A.
+The report's input offset is that of the end byte 0x00 for OK and of the
+chunk's control byte for an unsupported chunk or a data error, even when the
+error is found in the middle of the chunk. The output position is the
+stream's output position at the start of that chunk, before any item of the
+chunk. For an ECC error both come from the restored state word A, which was
+written at a chunk boundary.
 
 Message order:
 
@@ -708,9 +721,25 @@ Message order:
 - The top sends SWITCH only while the spare is ready, and no other SWITCH
   until the SWITCHED that answers it.
 - An END may come between the DATA messages of a spill. READY never does.
+- An END never overtakes the SWITCHED that brought its stream into the lane.
+  The spill link gives SWITCHED priority and holds back every END while a
+  SWITCHED waits to be sent.
 - When the lane named by a pending SWITCH ends its stream, the partition sends
   END, the lane goes idle and takes the spare, and SWITCHED follows with
   ``spill_data[0]`` 0.
+
+A message that its receiver does not expect is a protocol error, and the
+receiver's assertions fail on it.
+
+- At the partition: NEW or HEAD while the spare is live or the context engine
+  is busy, DATA without HEAD, ``restore_last`` on any but the final word,
+  SWITCH while the spare is not ready, and a second SWITCH before SWITCHED.
+- At the top: READY when no stream is being prepared or for another stream,
+  SWITCHED without a pending SWITCH or from another lane, SWITCHED with
+  ``spill_data[0]`` 1 from a lane held idle or naming another stream,
+  SWITCHED with ``spill_data[0]`` 0 from a lane held busy, END from a lane
+  held idle or naming another stream, and spill DATA without a spill, out of
+  order or with ``spill_last`` on any but the final word.
 
 Where requests meet
 ===================
@@ -816,9 +845,11 @@ sixth when the synchronizer's first stage resolves late.
   request, answer and beat in flight. No answer from before the reset is
   accepted after it.
 - The ring keeps running. A request to a node whose ``clk`` domain is in
-  reset comes back with ``err`` 1 and changes nothing, and so may a request
-  that reaches the node up to 4 ``ring_clk`` cycles after ``rst_n`` rises.
-  Later requests are performed.
+  reset comes back with ``err`` 1 and changes nothing. The node learns of the
+  core's reset through a two-stage synchronizer on ``ring_clk``, so it goes
+  on refusing for up to 3 ``ring_clk`` cycles after the core leaves reset,
+  which is within 4 ``ring_clk`` cycles of ``rst_n`` rising. Later requests
+  are performed.
 
 ``ring_rst_n`` alone:
 

@@ -2,9 +2,9 @@
 Kholat-LZD memory map
 =====================
 
-Each partition keeps five probability sets, one per lane and a spare, and
-each set holds one stream's LZMA probabilities, two state words and a 2 KB
-window tail. The top keeps the stream table, the context store for eight
+Each partition keeps four probability sets, one for each of its three lanes
+and a spare, and each set holds one stream's LZMA probabilities, three state
+words and a 2 KB window tail. The top keeps the stream table, the context store for eight
 suspended streams, and the report queue. This map lists every logical array
 with its shape and count, as planned on the 256x128 macro and as built after
 that macro was withdrawn.
@@ -123,7 +123,7 @@ Set layout
      - After (three pairs of 256x64)
    * - Probability and state words
      - 729 of 768 words in three 256x128 macros, one macro read per access
-     - 729 of 768 words, three words per row, all six macros read at one row
+     - 730 of 768 words, three words per row, all six macros read at one row
    * - Word ``w``
      - macro ``w mod 3``, row ``w div 3``
      - pair ``w mod 3`` (macros ``2p`` low, ``2p+1`` high), row ``w div 3``
@@ -137,8 +137,8 @@ Set layout
      - one cycle, 218 ps clock to output (estimate)
      - the same
    * - Macros per partition
-     - 20
-     - 35
+     - 20 at four lanes
+     - 35 at four lanes, 28 at the three built
 
 A set address is ``{row[7:0], pair[1:0]}`` with pair 0 to 2, and the word
 index is ``w = 3 x row + pair``.
@@ -159,9 +159,12 @@ index is ``w = 3 x row + pair``.
    * - State word B
      - 728
      - row 242 pair 2
+   * - State word C
+     - 729
+     - row 243 pair 0
    * - Unused
-     - 729 to 767
-     - rows 243 to 255
+     - 730 to 767
+     - row 243 pairs 1 and 2, rows 244 to 255
 
 Probability-to-word mapping
 ---------------------------
@@ -274,7 +277,8 @@ State words
      - 0
    * - ``[127]``
      - store error, set by the DMA in a restored image when a row of the slot
-       had a double error, and 0 in the set otherwise
+       had a double-bit error, and 0 in the set otherwise. A lane that loads
+       A with this bit set stops the stream with status 3.
 
 .. list-table:: State word B
    :header-rows: 1
@@ -291,8 +295,23 @@ State words
    * - ``[127:96]``
      - rep3
 
-Rep distances are held in the LZMA form, distance less one. A new stream's
-state words are all 0 except the properties byte, which is 0xFF. A
+.. list-table:: State word C
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - ``[31:0]``
+     - output bytes since the last dictionary reset, held at 2^32 - 1 when
+       full
+   * - ``[127:32]``
+     - 0
+
+Rep distances are held in the LZMA form, distance less one. The distance
+check and the position bits of the literal and ``pos_state`` contexts count
+from the last dictionary reset, which state word C keeps across a move
+between sets. A new stream's state words are all 0 except the properties
+byte, which is 0xFF. A
 dictionary reset is needed while the output position is 0, and properties
 are needed while the properties byte is 0xFF.
 
@@ -361,15 +380,11 @@ pass after reset.
      - Field
    * - ``[31:0]``
      - dictionary size
-   * - ``[32]``
-     - enable
-   * - ``[35:33]``
+   * - ``[34:32]``
      - state: 0 idle, 1 waiting, 2 in a lane or spare, 3 in the store, 4 ended
-   * - ``[37:36]``
-     - partition the stream is in (state 2) or last left (state 3)
-   * - ``[40:38]``
-     - store slot, in state 3
-   * - ``[63:41]``
+   * - ``[37:35]``
+     - place: the partition in state 2, the store slot in state 3
+   * - ``[63:38]``
      - 0
 
 Context store
@@ -396,10 +411,12 @@ Data bits 0 and 1 are at positions 3 and 5.
    * - 492
      - state word A bits 118 to 0 in data bits 118 to 0, state word B in data
        bits 246 to 119
-   * - 493 to 511
+   * - 493
+     - state word C in data bits 127 to 0
+   * - 494 to 511
      - unused
 
-A slot thus uses 364 + 128 + 1 = 493 of its 512 rows. Only the 121 used bits
+A slot thus uses 364 + 128 + 2 = 494 of its 512 rows. Only the 121 used bits
 of a probability word and the 119 used bits of state word A are stored, so
 two probability words or both state words fit a row.
 
@@ -413,18 +430,23 @@ ring.
 Macro summary
 =============
 
+The first two columns count the block at four lanes, on the 256x128 macro
+and after its withdrawal. The others are the block as built at three lanes.
+
 .. list-table::
    :header-rows: 1
-   :widths: 24 14 14 16 16 16
+   :widths: 22 13 13 13 13 13 13
 
    * - Macro (size in um)
      - Before
-     - After
+     - After, 4 lanes
+     - Built, 3 lanes
      - Area each (um2)
-     - Area after (um2)
-     - Power after at full rate (mW)
+     - Area built (um2)
+     - Power built at full rate (mW)
    * - 256x128
      - 60
+     - 0
      - 0
      -
      -
@@ -432,10 +454,12 @@ Macro summary
    * - 256x64 (16.72 x 42.0)
      - 20
      - 140
+     - 112
      - 702
-     - 98,314
-     - 490.0
+     - 78,651
+     - 392.0
    * - 256x256 (33.25 x 84.0)
+     - 16
      - 16
      - 16
      - 2,793
@@ -444,15 +468,17 @@ Macro summary
    * - 64x64 two-port (8.36 x 28.0)
      - 1
      - 1
+     - 1
      - 234
      - 234
      - 1.5
    * - Total
      - 97
      - 157
+     - 129
      -
-     - 143,236
-     - 635.5
+     - 123,573
+     - 537.5
 
 Areas, timing and power in this table are those of the abstract macro
 models and are estimates.

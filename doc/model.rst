@@ -19,7 +19,9 @@ For each stream, given its input bytes and dictionary size, the model returns:
 
 Input offsets count from the stream's first input byte. Output positions count from the stream's first output
 byte and are not reset by a dictionary reset. The end position is printed by ``python3 model/lzd_ref.py CASE``
-but is not in the case files, whose formats carry only the status and offset.
+but is not in the case files, whose formats carry only the status and offset. For a data error found inside a
+chunk the model prints the position where it stopped, while the block reports the position at the start of the
+failing chunk. The testbench therefore adds that position up from the chunk sizes.
 
 Decisions and direct bits
 -------------------------
@@ -63,16 +65,15 @@ that resets state, waits on input, tokens and history, and stream switches.
 Block estimate
 --------------
 
-``estimate_block`` spreads a case's streams over sixteen lanes round robin (stream i on lane i mod 16). A lane's
-load is the sum of its streams' lane cycles plus 243 cycles for each chunk that resets state. The round-robin
-estimate is the largest load, and the balanced estimate is the total load divided by sixteen, which is what a
-scheduler that keeps every lane busy would reach. Both are estimates. They ignore switches, restores and every
-stall, and the real scheduler moves streams between lanes at chunk boundaries.
+``estimate_block`` spreads a case's streams over the block's twelve lanes round robin (stream i on lane
+i mod 12). A lane's load is the sum of its streams' lane cycles plus 243 cycles for each chunk that resets
+state. The round-robin estimate is the largest load, and the balanced estimate is the total load divided by
+twelve, which is what a scheduler that keeps every lane busy would reach. Both are estimates. They ignore
+switches, restores and every stall, and the real scheduler moves streams between lanes at chunk boundaries.
 
-For the sustained workload (40 streams) the model gives 481,478 counted decisions (452,762 decisions and 28,716
-direct bits), 1,925,912 lane cycles and 9,720 initialisation cycles. The round-robin estimate is 151,845 cycles
-(3,171 decisions per 1,000 cycles, since lanes 0 to 7 get three streams and the others two), and the balanced
-estimate is 120,977 cycles (3,980 per 1,000 cycles).
+For the sustained workload (32 streams, 130,256 counted decisions) the model gives 521,024 lane cycles and
+7,776 initialisation cycles. The round-robin estimate is 53,081 cycles (2,454 decisions per 1,000 cycles)
+and the balanced estimate 44,067 cycles (2,956 per 1,000 cycles).
 
 Stopping rules
 --------------

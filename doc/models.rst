@@ -25,7 +25,7 @@ slots. Five streams are enabled from reset, as many as the sets and slots can ho
      - 4
      - 1
    * - lanes, sets
-     - 4, 5 per partition
+     - 3, 4 per partition
      - 2, 3
    * - store slots
      - 8
@@ -34,10 +34,10 @@ slots. Five streams are enabled from reset, as many as the sets and slots can ho
      - 64
      - 5
    * - streams in progress at most
-     - 24
+     - 20
      - 4
    * - DATA messages in an image
-     - 857
+     - 858
      - 2 (state word, rest of the image)
    * - chunks in a stream
      - any
@@ -75,47 +75,25 @@ Checks
   flowing, every stream must be able to finish from every reachable state (a Rumur liveness property).
 - Streams in progress never exceed the limit.
 
-Rules that the model settled
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Rules that the message model settled
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each of these is a rule for the specification of the scheduler, the DMA or the partition.
-
-- The scheduler sends NEW to a partition only while a store slot is held for that partition's outgoing
-  stream. If the partition holds none, the scheduler takes a free slot and holds it when it sends NEW. A
-  partition holds at most one slot.
-- A slot that a restore reads out is held for the next outgoing stream of that partition when the DMA sends
-  the final DATA. If the partition already holds a slot, the freed slot becomes free.
-- At most 24 streams are in progress, which is the number of sets and slots less one slot per partition.
-- A SWITCH to a lane whose stream the scheduler holds as running reserves the partition's held slot, or a
-  free slot if there is none. A SWITCH to a lane that the scheduler holds as idle reserves nothing. When
-  SWITCHED reports an empty set because the stream ended meanwhile, the reserved slot goes back to held or
-  free as it was before.
-- The scheduler holds the spare as empty after reset, after SWITCHED with ``spill_data[0]`` = 0, and after
-  the final spill DATA. Only then does it send NEW or HEAD.
-- A restored spare belongs to the store slot until the final DATA is sent, and to the set once that word is
-  written. The context engine therefore sets the spare's live bit and stream at the final DATA, not at
-  HEAD. After NEW it sets them at once.
-- A spilled stream belongs to the spare until the context engine sends the final DATA, and the engine
-  clears the spare's live bit with that message. The scheduler marks the stream as stored when the final
-  DATA arrives.
-- A lane with a pending switch swaps at its chunk boundary before it asks for the next control byte, even
-  when that byte would end the stream. Before the swap its partial beat is flushed and every beat of the
-  outgoing stream has been accepted on the partition's token port, and the state words are written into
-  the old set.
-- END is sent only after the stream's final beat has left the token port and never while a SWITCHED is
-  still waiting to be sent. The spill link gives SWITCHED priority over END.
-- Unexpected messages are errors for an assertion in the receiver. These are NEW or HEAD into a spare that
-  is not empty, DATA without HEAD or with ``restore_last`` on any other word, SWITCH to a spare that is not
-  READY or to a lane that has one pending, READY for a stream that is not being prepared, SWITCHED without
-  a pending SWITCH or from another lane, SWITCHED naming a stream that the scheduler does not hold in that
-  lane, END from a lane that the scheduler holds as idle, and spill DATA out of order or without a spill.
+The model settled the scheduler's held-slot, reservation, ownership and
+stream-limit rules, the context engine's handling of the spare's live bit at
+NEW, HEAD and a spill, the lane's drain and swap at a chunk boundary, the
+priority of SWITCHED over END, and the list of unexpected messages. The
+plan states them under stream switching, scheduling rules and restore and
+spill, and the interface specification under link messages and tokens.
+Without the held slot for NEW the model deadlocks at once. Without the drain
+before a swap it finds tokens out of order, and with END allowed before
+SWITCHED the scheduler receives END from a lane that it holds as idle.
 
 With a single partition, either the held slot for NEW or the limit of streams in progress is enough to
 pass. The model has no other partition to take free slots, so it cannot tell the two apart, and we keep
 both.
 
-Left out
-~~~~~~~~
+Left out of the message model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Other partitions and their share of the store.
 - The input path. Feed requests, input answers, stopped streams and the restart of an ended stream are not
@@ -163,18 +141,18 @@ The model checks that every entry with no event in flight equals an atomic refer
 applied in full in the cycle it enters. The register file's data for a read whose address is registered at
 the edge that writes the same entry is taken as unknown, and Rumur reports any use of an unknown value.
 
-Rules that the model settled
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Rules that the pipeline model settled
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The bypass has two sources. The entry on the write port in this cycle takes priority, then the entry
-  written at the last edge. No stall is needed.
-- The pipeline never uses read data for a read registered at the edge that writes the same entry. We do not
-  rely on the register file's behaviour for a read during a write.
-- Every scheduler decision and every ring read of an entry is taken from the entry after the bypass.
-- Events take effect in the order in which they enter the pipeline.
+The two bypass sources and their order, the rule that no decision or ring
+read uses raw read data, and the order of events are stated with the
+scheduler in the plan's description of the top. Without the bypass from the
+write port, two events on one entry in consecutive cycles lose the first
+update. Without the bypass from the written register, an event two cycles
+after another uses an unknown read.
 
-Left out
-~~~~~~~~
+Left out of the pipeline model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The arbitration in front of the pipeline between the ring, the partitions' messages and the scheduler's
   own decisions. The specification states no stall for it, so the model admits one event per cycle.
@@ -261,7 +239,7 @@ store. No switch can find a slot and no restore can find an empty spare, so noth
 a lane ends.
 
 Testbench run: enable 40 long streams of many chunks each and check that restores continue while the store
-is full and before any stream ends, and that ``STREAMS_IN_PROGRESS`` never exceeds 24.
+is full and before any stream ends, and that ``STREAMS_IN_PROGRESS`` never exceeds 20.
 
 History byte held behind a partial beat
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

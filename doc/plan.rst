@@ -13,7 +13,7 @@ dictionary size) over the register ring. We close the block on ASAP7 at
 The block has two hardened levels. The top, ``lzd_top``, holds the stream
 scheduler, the context store and its DMA, the input distributor, the token
 merger and the history arbiter. It places four copies of the decode
-partition, ``lzd_part``, each with four lanes and five probability sets.
+partition, ``lzd_part``, each with three lanes and four probability sets.
 
 The ports, messages and registers are specified in the interface
 specification, the arrays in the memory map, and what the neighbouring units
@@ -23,49 +23,63 @@ budgets.
 Sizes
 =====
 
-``LANES`` is the sizing parameter. It is planned at 4 and accepted from 2 to
-4. We set it once, after the first synthesis, to the value whose partition
+``LANES`` is the sizing parameter. It was planned at 4 and is accepted from 2
+to 4. We set it once, after the first synthesis, to the value whose partition
 comes nearest 65,000 cells, and lower if a partition exceeds what sign-off
 can take in one level (about 110,000 synthesized cells on ASAP7). The
-throughput goal below is stated at four lanes and restated with any other
-count.
+throughput goal is stated at four lanes and restated with any other count.
+
+The first synthesis gave 93,919 cells per partition at four lanes and 70,064
+at three (runs record, first synthesis), so we set ``LANES`` to 3. Two lanes
+would give about 46,000. The sizes below are derived for three lanes, with
+the planned four-lane figures beside them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 28 18 18 36
 
    * - Item
-     - Planned
+     - Planned, 4 lanes
+     - Built, 3 lanes
      - Derivation
    * - Lanes per partition
      - 4
+     - 3
      - ``LANES``
    * - Probability sets per partition
      - 5
+     - 4
      - ``LANES`` + 1, one spare
    * - 256x64 macros per partition
      - 35
+     - 28
      - 7 per set (three pairs and one window tail)
    * - 256x256 macros at the top
+     - 16
      - 16
      - 8 store slots of 2
    * - 64x64 two-port macros at the top
      - 1
+     - 1
      - stream table
    * - Cells per partition
      - 65,000
+     - about 71,500 at synthesis
      - ceiling 130,000, sign-off fit about 110,000
    * - Cells of the top's own logic
      - 30,000
+     - 30,000 (estimate)
      - ceiling 60,000
-   * - Whole block
-     - 290,000 cells, 157 macros
-     - 4 x 65,000 + 30,000 cells, 4 x 35 + 16 + 1 macros
+   * - Whole block, macros
+     - 157
+     - 129
+     - 4 x (7 x ``SETS``) + 16 + 1
    * - Streams in progress
      - 24
-     - 4 x ``LANES`` lanes + 8 store slots
+     - 20
+     - 4 x ``SETS`` sets + 8 store slots - 4 held slots
 
-.. list-table:: Cell estimate by unit, until the first synthesis gives its own
+.. list-table:: Cell estimate by unit before the first synthesis (four lanes)
    :header-rows: 1
    :widths: 45 20 35
 
@@ -102,6 +116,11 @@ count.
      - 28,000
      -
 
+At synthesis a lane came to about 16,400 cells (formatter 6,200, sequencer
+4,400, feeder 2,300, range decoder 1,400, lane control 1,300) against the
+12,000 estimated, which is why four lanes alone exceed 65,000 cells. The
+partition at three lanes has 71,532 cells and 12,022 registers.
+
 A stream is in progress from the moment the scheduler prepares it in a spare
 until it ends. The limit follows from the held-slot rule in `Stream
 switching`_.
@@ -110,8 +129,9 @@ Decode partition
 ================
 
 Each lane is a four-cycle loop around one probability read. Without
-contention a lane retires one binary decision every four cycles, and the
-block retires four decisions a cycle at planned size.
+contention a lane retires one binary decision every four cycles, so the
+twelve lanes of the block retire at most three decisions a cycle (four with
+the sixteen lanes planned).
 
 .. list-table::
    :header-rows: 1
@@ -212,12 +232,19 @@ counts as 240 ps and their 50 ps setup as 55 ps. For the lane's flops we take
 D1 and D4 carry the long wires between the set macros on the partition's
 flanks and the lanes in its middle band, about 100 um each way. D1 spends its
 time on the pair select, the 11-to-1 slot select, the bypass multiplexer and
-the 5-to-1 crossbar. D4 spends it on the 32-bit compare, the address select,
+the crossbar's 4-to-1 set select (5-to-1 as planned). D4 spends it on the 32-bit compare, the address select,
 the crossbar and the set's own address multiplexer, which takes the lane's
 address last because it arrives last. D2 and D3 hold the 21 x 11-bit multiply
 and have the most slack. These two paths set the lane's placement, and we
 check them at the first placement with scan, clock gates, OCV and uncertainty
 in.
+
+At the first synthesis the worst path at both lane counts ran from the range
+decoder through the D4 compare into the set macros' address pins. At three
+lanes it was 433 ps short before buffering, because the compare result drives
+fan-outs of 40 and 69 and ends on six macro pins. The estimate after
+buffering meets the period with 19 ps to spare. These figures rest on the
+abstract macro models and are estimates until the first placement.
 
 Probability sets and crossbar
 -----------------------------
@@ -226,7 +253,7 @@ A set holds one stream's 7,990 probabilities, eleven 11-bit probabilities per
 128-bit word, in three pairs of 256x64 macros. All six macros are read at one
 row and the pair is selected after the read, so the set reads in one cycle as
 the 256x128 macro did. A write enables only the pair it writes. Each set also
-holds two state words, a meta register (live, stream, dictionary size) and the
+holds three state words, a meta register (live, stream, dictionary size) and the
 stream's 2 KB window tail in a seventh 256x64 macro. The layout is in the
 memory map.
 
@@ -236,7 +263,8 @@ no read is added for a write. A read of a word whose write is still pending
 returns the merged word.
 
 The crossbar holds one set pointer per lane and the spare pointer. After
-reset lane ``i`` has set ``i``, the spare is set 4 and every set is empty. A
+reset lane ``i`` has set ``i``, the spare is set 3 (set ``LANES``) and every
+set is empty. A
 swap exchanges a lane's pointer with the spare pointer in one cycle. The
 context engine reaches only the spare.
 
@@ -254,9 +282,14 @@ state word A records how many there are.
 
 - Literals are always written.
 - Of a match whose source lies wholly in the known region, the tail copier
-  writes at most the last 64 bytes. It finishes within the match's own decode
-  time, and ``valid_from`` moves past the bytes it skipped.
+  writes at most the last 16 bytes, and ``valid_from`` moves past the bytes
+  it skipped. A longer match therefore leaves 16 known bytes in the tail.
 - Any other match moves ``valid_from`` to the match's end.
+
+The plan allowed 64 copied bytes. We write 16 because the copier must finish
+before the earliest literal that can follow the match, nine decisions later,
+so that its last partial row reaches the row register before the literal
+writes into it.
 
 A literal needs the previous byte for its lc context and, after a match, the
 match byte. Each comes from the tail when it is known there and otherwise from
@@ -278,67 +311,102 @@ prefetches:
   position ``q`` of the match equals the byte at ``q`` less a whole number of
   distances that falls before the match start, and the lane reads that one.
 - When the decision resolves, the lane selects the two bytes from the
-  prefetched words. A byte outside the known region is requested from the
-  history port as above.
+  prefetched words.
 
-The token formatter flushes a partly filled beat before its lane waits on the
-history port and at every chunk boundary, so no token that the copy unit needs
-before it can answer is held inside the block.
+This meets the second review's case 4 only in part. Where the literal's
+previous byte or match byte is not in the two prefetched rows, the lane asks
+the history port for it, and the wait counts as a contended wait, outside the
+four-cycle loop.
+
+Before its lane waits on the history port and at every chunk boundary, the
+token formatter sends its partly filled beat, and the token mergers forward
+a partial beat at once. Without this the copy unit can wait for a token that
+sits behind the history request it must answer.
 
 Stream switching
 ================
 
 A stream switch happens only at a chunk boundary, before the lane asks for the
-next control byte. By then the lane has no input request outstanding, because
-the feeder never asks past the chunk, and it has waited for any history
-response.
+next control byte, even when that byte would end the stream. By then the lane
+has no input request outstanding, because the feeder never asks past the
+chunk, and it has waited for any history response.
 
-#. The tail copier drains and the token formatter flushes its partial beat.
-#. The lane writes state words A and B into its set.
+#. The tail copier drains and the token formatter sends its partial beat.
+   The lane waits until its token output is empty and every beat of the
+   outgoing stream has been taken on the partition's token port.
+#. The lane writes state words A, B and C into its set.
 #. The crossbar swaps the lane's pointer with the spare pointer.
-#. The lane loads A and B from its new set and resumes.
+#. The lane loads A, B and C from its new set and resumes.
 
 This takes at most 32 cycles from the boundary, waits on the token port
-aside. An idle lane swaps at once. The old set becomes the spare and is
-spilled if it holds a stream.
+aside (the lane bench's longest switch is 16). An idle lane swaps at once.
+The old set becomes the spare and is spilled if it holds a stream. Without
+the drain of step 1 a stream's tokens can leave out of order across the move.
 
 Scheduling rules
 ----------------
 
 The scheduler runs the stream table and decides which stream goes where.
+"Held" below means that a store slot is kept for a partition's next outgoing
+stream. A partition holds at most one slot.
 
-- A partition's spare is filled, by a restore or with a new stream, only when
-  a store slot is held for that partition's outgoing stream. A slot freed by a
-  restore becomes the held slot at once. A new stream needs a free slot, which is
-  then held.
+- The scheduler sends NEW or HEAD to a partition only while its spare is
+  empty and a slot is held for that partition. If the partition holds none,
+  the scheduler takes a free slot for a NEW and holds it when it sends the
+  message.
+- The spare counts as empty after reset, after SWITCHED with
+  ``spill_data[0]`` at 0, and once the final spill DATA has arrived. A SWITCH
+  goes to a partition only after READY for the prepared stream.
+- A slot read out by a restore becomes the partition's held slot when the
+  DMA sends the final DATA of the restore, or free if the partition already
+  holds one. Until then the slot owns the stream.
+- A SWITCH to a lane that the scheduler holds as busy reserves the held slot
+  for the outgoing stream, or a free slot if there is none. A SWITCH to an
+  idle lane (its END received) reserves nothing. If SWITCHED then reports an
+  empty set, the reserved slot returns to held or free as it was.
+- The spill is written into the reserved slot, and the scheduler marks the
+  stream as stored only when the final spill DATA arrives.
+- Streams in progress, in a set, a slot or a message on a link, never exceed
+  ``PARTS`` x ``SETS`` + 8 slots - ``PARTS`` held slots, 20 at three lanes.
 - When a spare is ready, the scheduler sends a switch to a lane of that
   partition: an idle lane first, otherwise the lane that has held its stream
-  longest.
+  longest. Its lane round robin wraps at ``LANES``.
 - Candidates for a spare, waiting or stored streams, are taken round robin by
   stream number, starting after the last one taken, so no stream waits for
   ever while others rotate.
 - The scheduler runs one restore at a time. Each restore then has the store's
   read port to itself and meets its bound under load.
 - A stream is restored only after its spill has ended and the token merger
-  holds no beat from the partition it left. This keeps its tokens in order
-  across a move between lanes.
+  holds no beat from the partition it left.
 
 Because every filled spare has a held slot, the switch it serves can always
-spill. With all slots either holding streams or held, at most
-4 x ``LANES`` + 8 streams are in progress (24 at planned size), and the other
-enabled streams wait unstarted. Without the rule, 28 streams can fill every
-set and slot with no slot held, and no lane can switch until a stream ends.
+spill, and the enabled streams beyond the limit wait unstarted. Without the
+held slot, all sets and slots fill with no slot held (28 streams at four
+lanes) and no lane can switch until a stream ends. The message model finds
+that deadlock at once and passes with these rules.
 
 Restore and spill
 =================
 
-A restore moves 857 link words into the spare: 727 probability words, 2 state
-words and 128 tail words. Each 128-bit tail word takes two writes to the
-64-bit tail macro. The DMA therefore interleaves tail words with set words
-and never sends two tail words in consecutive cycles. The set writes the
-second half of a tail word into the tail macro in the cycle of the following
-set word, which goes to the pair macros, so the link runs at one word per
-cycle.
+A restore moves 858 link words into the spare: 727 probability words, three
+state words and 128 tail words. The DMA sends HEAD, then the words with the
+state words last in the order A, B and C, and ``restore_last`` on the final
+one. It may send the scheduler's SWITCH between them. Each 128-bit tail word
+takes two writes to the 64-bit tail macro. The DMA therefore interleaves tail
+words with set words and never sends two tail words in consecutive cycles.
+The set writes the second half of a tail word into the tail macro in the
+cycle of the following set word, which goes to the pair macros, so the link
+runs at one word per cycle.
+
+For a NEW the context engine writes the spare's meta register (live and
+stream) at once, initializes the set and sends READY. For a HEAD it records
+the stream but keeps the live bit at 0 until it has written the final DATA,
+and then sets the meta register and sends READY. A partly restored spare
+belongs to its store slot.
+
+After a swap the context engine sends SWITCHED with ``spill_data[0]`` equal to
+the old set's live bit. If it is 1, the image follows as DATA, and the engine
+clears the spare's live bit when it sends the final word.
 
 The bound is one restore within 1,000 cycles of the scheduler's command,
 without contention.
@@ -354,23 +422,23 @@ without contention.
    * - Store read, SEC-DED correction and link register before the first word
      - 5
    * - Link words at one per cycle
-     - 857
+     - 858
    * - Link flight and the last write into the set
      - 3
    * - Ready message back to the scheduler
      - 3
    * - Total
-     - about 870
+     - about 871
 
 That leaves about 130 cycles, 13%, for stalls. Sent without interleaving, the
-tail words alone would take 256 set cycles and the restore about 998 cycles.
+tail words alone would take 256 set cycles and the restore about 999 cycles.
 
 The store has one read and one write port for all slots. It gives two
-probability words per row, so a restore reads 493 rows in its 857 cycles, and
+probability words per row, so a restore reads 494 rows in its 858 cycles, and
 two restores at once would need about 990 cycles of the read port. That is
 why restores run one at a time. A spill reads the spare
 in the same order at one link word per cycle and ends its image with the
-last word. A partition can thus switch at most once every 1,730 cycles or so
+last word. A partition can thus switch at most once every 1,740 cycles or so
 (spill, then restore), which is far more often than chunk boundaries come in
 a sustained workload.
 
@@ -410,22 +478,30 @@ which the host reads and pops over the ring. While the queue is full, an
 ending stream keeps its set and its lane waits.
 
 A double-bit error in a stored row stops the stream with the ECC status when
-it is restored. The DMA sends the state words last and marks state word A, and
-the lane that takes the set ends the stream at once. A single-bit error is
-corrected and counted.
+it is restored. The DMA sets bit 127 of state word A when any row of the slot
+had a double-bit error. Row 493, which holds state word C, is read after the
+row of A, so the DMA holds A until that read is back. The lane that loads
+such an A stops the stream at once with status 3, taking no tail row and
+asking for no history. A single-bit error is corrected and counted.
 
 Top
 ===
 
-- ``lzd_sched`` runs the 64-stream table in a 64x64 two-port macro, read and
-  written by one pipeline with a bypass. It binds streams to lanes, orders
-  restores and spills by the rules above, counts streams in progress and the
-  longest restore, and keeps the report queue.
+- ``lzd_sched`` runs the 64-stream table in a 64x64 two-port macro. It binds
+  streams to lanes, orders restores and spills by the rules above, counts
+  streams in progress and the longest restore, and keeps the report queue.
+  One event a cycle enters the table pipeline. Its read address is
+  registered at one edge, the new entry is formed in the next cycle and
+  written at the edge after. Each event takes the entry from the write port
+  when that port holds the same stream, else from a register holding the
+  entry written at the previous edge, else from the macro. No stall is
+  needed, and every decision and ring read uses the merged entry. The macro's
+  read during a write to the same row is never relied on.
 - ``lzd_ctx_dma`` moves set images between the four links and the store,
   packing probability words two to a row.
 - ``lzd_ctx_store`` holds 8 slots of two 256x256 macros (512 rows of 256
   bits) behind one read and one write port. Each row carries at most 247
-  data bits and 9 check bits (extended Hamming). A slot uses 493 rows. It
+  data bits and 9 check bits (extended Hamming). A slot uses 494 rows. It
   encodes and corrects, counts errors and applies the ring's error
   injection.
 - ``lzd_in_dist`` forwards each lane's input request on ``in_req`` and steers
@@ -449,9 +525,9 @@ Floorplan
 Partition outline
 -----------------
 
-The partition outline comes from the cell count at 62% utilization, macros
-included, and a 3:2 aspect ratio. Until the first synthesis we assume an
-average ASAP7 cell area of 0.14 um2 (an estimate).
+The partition outline was planned at four lanes from the cell count at 62%
+utilization, macros included, and a 3:2 aspect ratio, with an assumed
+average ASAP7 cell area of 0.14 um2.
 
 .. list-table::
    :header-rows: 1
@@ -473,9 +549,15 @@ average ASAP7 cell area of 0.14 um2 (an estimate).
      - 54,150
      - 100%
 
+At three lanes a partition holds four set blocks, 28 macros (19,662 um2). Its
+cells took 28,696 um2 at the first synthesis, about 0.41 um2 a cell rather
+than 0.14, so the instances take about 48,400 um2. The outline is therefore
+sized again from the netlist at the partition's floorplan run.
+
 Link and feed pins are on the west edge, token and history pins on the east
 edge, and clock, reset, ring and scan pins on the edge that faces the top's
-middle channel (north before mirroring). The five sets are each a block of
+middle channel (north before mirroring). The sets (five as planned, four
+built) are each a block of
 2 x 4 macro sites (33.4 x 168 um) holding three pairs and the tail, one site
 empty. The two columns of a block stand back to back with their pins facing
 the channels beside them. Two blocks stand on the west side and three on the
@@ -545,7 +627,7 @@ over the west column, so the partition's M6 power straps must stay out of the
 band or be narrow there.
 
 Each link carries 128 bits at 1.05 GHz (16.8 GB/s), so a 13.7 KB set image
-crosses in 857 cycles. The longest link wire runs about 285 um on M6 across
+crosses in 858 cycles. The longest link wire runs about 285 um on M6 across
 the west partition and up to 95 um on M7 to the pin. From the kit's
 per-micron values (M6 11.9 ohm and 0.176 fF, M7 12.5 ohm and 0.147 fF) it has
 about 4.6 kohm and 64 fF, an Elmore delay near 150 ps. With a strong driver
@@ -692,8 +774,8 @@ bumps at 30 um pitch per rail.
      - Total (mW)
    * - 256x64, per partition
      - 3.5
-     - 35
-     - 122.5
+     - 28
+     - 98.0
    * - 256x256, top
      - 9.0
      - 16
@@ -704,21 +786,21 @@ bumps at 30 um pitch per rail.
      - 1.5
    * - Whole block
      -
-     - 157
-     - 635.5
+     - 129
+     - 537.5
 
-The macros alone draw 2.0 W/mm2 over the 0.318 mm2 die, and the logic may
-double that. The 3% static drop is shared as 1% in the partition and 2% at
+The macros alone draw 1.7 W/mm2 over the 0.318 mm2 die (2.0 W/mm2 with the
+157 macros planned), and the logic may double that. The 3% static drop is shared as 1% in the partition and 2% at
 the top (7 mV and 14 mV of the 0.7 V supply at TT), because the drops add.
-A partition's macros alone draw 175 mA. A grid ending on M6 fed every 50 um
+A partition's macros alone draw 140 mA (175 mA as planned). A grid ending on M6 fed every 50 um
 dropped about 7% on this kit, which is why the top carries an M7 to M9 mesh
 and a 30 um feed.
 
 Cell thresholds
 ===============
 
-SLVT cells are at most 25% of each level's cells, about 16,000 per partition
-and 7,500 at the top. We synthesize on RVT and LVT and allow SLVT only in
+SLVT cells are at most 25% of each level's cells, about 17,900 per partition
+at three lanes and 7,500 at the top. We synthesize on RVT and LVT and allow SLVT only in
 repair. The D1 and D4 paths are where SLVT is expected to be spent.
 
 Verification
@@ -745,10 +827,8 @@ four-state runs.
        chunk boundaries.
    * - props
      - A change of lc, lp and pb at a chunk that sets properties in
-       mid-stream.
-   * - unsupported
-     - lc+lp above 3 at the first chunk and in mid-stream, with the reported
-       offset and position.
+       mid-stream, then lc+lp above 3 at the first chunk and in mid-stream,
+       with the reported offset and position.
    * - corrupt
      - Every data error of the list above.
    * - farmatch
@@ -764,11 +844,11 @@ four-state runs.
    * - ecc
      - Single and double flips injected over the ring, with the counters and
        the ECC status.
-   * - resets
+   * - reset
      - Each reset alone and both together, in mid-traffic, at minimum length,
        from a random start state, in each cycle of a ring transfer, and an
        access in the first cycle after each reset.
-   * - slowsrc
+   * - slow
      - An input source and a copy unit with random delays, including a
        stopped stream with input in flight whose number is reused at once.
 
@@ -784,7 +864,7 @@ The workload run prints three figures from the ring's counters:
    * - ``decisions_per_kcycle``
      - decisions of the whole block per 1,000 core cycles in the sustained
        window
-     - at least 3,800
+     - at least 2,850
    * - ``decision_interval_cycles``
      - busy lane cycles per decision
      - at most 4
@@ -792,8 +872,11 @@ The workload run prints three figures from the ring's counters:
      - longest restore, scheduler command to spare ready
      - at most 1,000
 
-Four decisions a cycle give 4,000 per 1,000 cycles, and the goal leaves 5%
-for chunk headers, state resets and switches. On the rebanked macros the
+The twelve lanes retire at most three decisions a cycle, 3,000 per 1,000
+cycles, and the goal leaves 5% for chunk headers, state resets and switches.
+The plan stated 3,800 for sixteen lanes, 95% of 4,000. The busy cycles and
+decisions come from the lanes' ``DECISIONS`` and ``BUSY_CYCLES`` counters,
+defined in the interface specification. On the rebanked macros the
 workload must take exactly the model's cycle count. In every lane an
 assertion also fails when an uncontended decision takes more than four
 cycles.
