@@ -1,0 +1,112 @@
+include tools/tools.mk
+
+BUILD    = build
+RTL_PKG  = rtl/lzd_pkg.sv
+RTL_FILES = $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*.sv)))
+export RTL_FILES SYNTH_LIBS SYNTH_DONT_USE
+
+.PHONY: all flow synth-part synth-top floorplan-part floorplan-top place-part place-top abstract-part \
+        check-floorplan check-floorplan-bad early early-part early-top picture model test signoff clean FORCE
+all: flow
+
+# CONTENT STAMPS
+# A stage depends on a stamp that holds the hash of its inputs' content. The stamp is
+# rewritten only when that hash changes, so a stage reruns on new content, never on a date.
+# $(1): stamp file, $(2): input files, $(3): settings that count too, $(4): inputs built by
+# an earlier stage, which must exist before they are hashed
+define stamp_rule
+$(1): FORCE $(4)
+	@mkdir -p $$(@D)
+	@{ echo '$(3)'; sha256sum $(2); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# SYNTHESIS
+SYNTH_SETTINGS = $(SYNTH_LIBS) $(MACRO_LIBS) $(SYNTH_DONT_USE) $(SYNTHESIS_VERSION)
+
+$(eval $(call stamp_rule,$(BUILD)/lzd_part/synth.stamp,$(RTL_FILES) constraints/lzd_part_func.sdc tools/synth.tcl tools/tools.mk,$(SYNTH_SETTINGS)))
+$(eval $(call stamp_rule,$(BUILD)/lzd_top/synth.stamp,$(RTL_FILES) constraints/lzd_top_func.sdc tools/synth.tcl tools/tools.mk,$(SYNTH_SETTINGS)))
+
+$(BUILD)/%/synth/synth.v: $(BUILD)/%/synth.stamp
+	$(SYNTHESIS) $* constraints/$*_func.sdc $(BUILD)/$*/synth > $(BUILD)/$*/synth.log 2>&1 || { tail -20 $(BUILD)/$*/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(BUILD)/$*/synth.log || true
+
+synth-part: $(BUILD)/lzd_part/synth/synth.v
+synth-top: $(BUILD)/lzd_top/synth/synth.v
+
+# LAYOUT STAGES
+# Each stage reads the database of the stage before and saves its own, as .odb for the
+# next stage and as DEF for pictures, checks and sign-off.
+PART_FLOW = flow/part
+TOP_FLOW  = flow/top
+SCAN_FLOW = flow/scan.tcl
+
+define layout_stage
+$(eval $(call stamp_rule,$(BUILD)/$(1)/$(2).stamp,$(3) $(4),$(LAYOUT_LIBS_SS) $(MACRO_LEFS),$(filter $(BUILD)/%,$(3) $(4))))
+$(BUILD)/$(1)/$(2)/$(2).odb: $(BUILD)/$(1)/$(2).stamp $(3)
+	@mkdir -p $$(@D)
+	cd $(BUILD)/$(1)/$(2) && LEVEL=$(1) STAGE=$(2) ROOT=$(CURDIR) IN_FILE=$(CURDIR)/$(firstword $(3)) \
+	  $(LAYOUT_RUN) $(CURDIR)/$(5) > $(2).log 2>&1 || { tail -30 $(2).log; exit 1; }
+endef
+
+$(eval $(call layout_stage,lzd_part,floorplan,$(BUILD)/lzd_part/synth/synth.v,$(PART_FLOW)/setup.tcl $(PART_FLOW)/settings.tcl $(PART_FLOW)/floorplan.tcl $(PART_FLOW)/pdn.tcl $(SCAN_FLOW) constraints/lzd_part_func.sdc,$(PART_FLOW)/floorplan.tcl))
+$(eval $(call layout_stage,lzd_part,place,$(BUILD)/lzd_part/floorplan/floorplan.odb,$(PART_FLOW)/setup.tcl $(PART_FLOW)/place.tcl $(SCAN_FLOW) constraints/lzd_part_func.sdc,$(PART_FLOW)/place.tcl))
+$(eval $(call layout_stage,lzd_part,abstract,$(BUILD)/lzd_part/place/place.odb,$(PART_FLOW)/setup.tcl $(PART_FLOW)/abstract.tcl $(PART_FLOW)/open_band.tcl $(PART_FLOW)/settings.tcl constraints/lzd_part_func.sdc,$(PART_FLOW)/abstract.tcl))
+
+PART_VIEWS = $(BUILD)/lzd_part/abstract/lzd_part.lef $(BUILD)/lzd_part/abstract/lzd_part_SS.lib
+$(BUILD)/lzd_part/abstract/lzd_part_SS.lib: $(BUILD)/lzd_part/abstract/abstract.odb
+
+# The fast and typical timing views, each from a session with that corner alone.
+PART_CORNER_VIEWS = $(BUILD)/lzd_part/abstract/lzd_part_FF.lib $(BUILD)/lzd_part/abstract/lzd_part_TT.lib
+$(PART_CORNER_VIEWS): $(BUILD)/lzd_part/abstract/lzd_part_%.lib: $(BUILD)/lzd_part/abstract/abstract.odb
+	cd $(@D) && CORNER=$* LEVEL=lzd_part STAGE=abstract ROOT=$(CURDIR) IN_FILE=$(CURDIR)/$(BUILD)/lzd_part/place/place.odb \
+	  $(LAYOUT_RUN) $(CURDIR)/$(PART_FLOW)/abstract.tcl > abstract_$*.log 2>&1 || { tail -30 abstract_$*.log; exit 1; }
+
+# The partition's layout view, with the M6 band opened for the top.
+$(BUILD)/lzd_part/abstract/lzd_part.lef: $(BUILD)/lzd_part/abstract/abstract.odb
+	cd $(@D) && $(TCLSH) $(CURDIR)/$(PART_FLOW)/open_band.tcl lzd_part_closed.lef lzd_part.lef
+
+$(eval $(call layout_stage,lzd_top,floorplan,$(BUILD)/lzd_top/synth/synth.v,$(PART_VIEWS) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pdn.tcl $(SCAN_FLOW) constraints/lzd_top_func.sdc,$(TOP_FLOW)/floorplan.tcl))
+$(eval $(call layout_stage,lzd_top,place,$(BUILD)/lzd_top/floorplan/floorplan.odb,$(PART_VIEWS) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/place.tcl $(SCAN_FLOW) constraints/lzd_top_func.sdc,$(TOP_FLOW)/place.tcl))
+
+floorplan-part: $(BUILD)/lzd_part/floorplan/floorplan.odb
+floorplan-top: $(BUILD)/lzd_top/floorplan/floorplan.odb
+place-part: $(BUILD)/lzd_part/place/place.odb
+abstract-part: $(PART_VIEWS) $(PART_CORNER_VIEWS)
+place-top: $(BUILD)/lzd_top/place/place.odb
+
+# Clock tree, routing and GDS follow as further stages of the same form.
+flow: place-part abstract-part place-top
+
+# FLOORPLAN AND SCAN CHECK
+check-floorplan: place-part place-top
+	CHECK_LEVEL=lzd_part CHECK_DEF=$(BUILD)/lzd_part/place/place.def $(CHECK_RUN) scripts/check_floorplan.tcl
+	CHECK_LEVEL=lzd_top CHECK_DEF=$(BUILD)/lzd_top/place/place.def $(CHECK_RUN) scripts/check_floorplan.tcl
+
+# A pin moved to the wrong edge must make the check fail.
+check-floorplan-bad: place-part
+	sed -f scripts/move_pin.sed $(BUILD)/lzd_part/place/place.def > $(BUILD)/lzd_part/bad_pin.def
+	! CHECK_LEVEL=lzd_part CHECK_DEF=$(BUILD)/lzd_part/bad_pin.def $(CHECK_RUN) scripts/check_floorplan.tcl
+
+# EARLY SIGN-OFF ON THE PLACED DEF
+early: early-part early-top
+early-part: place-part
+	$(SIGNOFF) run signoff/lzd_part.toml -j $(THREADS) --early $(BUILD)/lzd_part/place/place.def
+early-top: place-top abstract-part
+	$(SIGNOFF) run signoff/lzd_top.toml -j $(THREADS) --early $(BUILD)/lzd_top/place/place.def
+
+# PICTURE OF THE PLACED TOP
+picture: place-top
+	EXTRA_LEFS=$(BUILD)/lzd_part/abstract/lzd_part.lef PICTURE_DEF=$(BUILD)/lzd_top/place/place.def \
+	  PICTURE_PNG=doc/img/lzd_top_placed.png $(PICTURE_RUN) scripts/picture.tcl
+
+# LEFT FOR THE VERIFICATION AND SIGN-OFF TARGETS
+-include Makefile.model
+model:
+test:
+signoff:
+
+clean:
+	rm -rf $(BUILD)/lzd_part $(BUILD)/lzd_top
+
+FORCE:

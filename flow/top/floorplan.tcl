@@ -1,0 +1,205 @@
+source $env(ROOT)/flow/top/setup.tcl
+source $env(ROOT)/flow/top/settings.tcl
+source $env(ROOT)/flow/scan.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+proc snap_up {value grid} {
+  expr {$grid * ceil($value / $grid - 1e-9)}
+}
+
+proc master_size {name} {
+  set master [[ord::get_db] findMaster $name]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
+}
+
+# OUTLINE
+# Widths go on a grid of 0.432 um (sites and M5 tracks), heights on 2.16 um (rows and M4 tracks).
+lassign [master_size lzd_part] part_width part_height
+lassign [master_size fakeram7_256x256] store_width store_height
+set column_step [snap_up $store_width 0.432]
+set row_step [snap_up $store_height 2.16]
+set channel [snap_up $store_channel 0.432]
+set strip_width [expr {4 * $column_step + 2 * $channel}]
+
+set part_x0 [snap_up [expr {$strip_width + $strip_gap}] 0.432]
+set part_x1 [snap_up [expr {$part_x0 + $part_width + $part_channel}] 0.432]
+set part_y1 [snap_up [expr {$part_height + $part_channel}] 2.16]
+set width [snap_up [expr {$part_x1 + $part_width + $east_strip}] 0.432]
+set height [snap_up [expr {$part_y1 + $part_height}] 2.16]
+puts [format "OUTLINE die %.3f x %.3f um, ratio %.2f, partitions %.3f x %.3f um" \
+  $width $height [expr {$width / $height}] $part_width $part_height]
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site asap7sc7p5t
+source $env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# PARTITIONS
+dict for {name spot} $partitions {
+  lassign $spot column row orientation
+  set x [expr {$column ? $part_x1 : $part_x0}]
+  set y [expr {$row ? $part_y1 : 0.0}]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# CONTEXT STORE
+# Slot s takes row s mod 4 of the pair s / 4; its two macros face each other across the
+# pair's channel, the first half MY on the west, the second R0 on the east.
+set column_x [list 0.0 [expr {$column_step + $channel}] [expr {2 * $column_step + $channel}] \
+                   [expr {3 * $column_step + 2 * $channel}]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram7_256x256"} continue
+  set name [$inst getName]
+  if {![regexp {g_store\\?\[(\d+)\\?\]} $name -> index]} {
+    error "store macro $name has no index"
+  }
+  set slot [expr {$index / 2}]
+  set half [expr {$index % 2}]
+  set column [expr {2 * ($slot / 4) + $half}]
+  set row [expr {$slot % 4}]
+  place_macro -macro_name $name -location [list [lindex $column_x $column] [expr {$row * $row_step}]] \
+    -orientation [expr {$half ? "R0" : "MY"}] -exact
+  $inst setPlacementStatus FIRM
+}
+
+# STREAM TABLE
+# The table sits above the store, in the scheduler's area, with its pins facing east.
+set table_y [snap_up [expr {4 * $row_step + 4.0}] 2.16]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} continue
+  place_macro -macro_name [$inst getName] -location [list [snap_up 4.0 0.432] $table_y] -orientation MY -exact
+  $inst setPlacementStatus FIRM
+}
+
+# ROWS, TAPS AND GRID
+# The channel between the store and the western partitions, and the one between the
+# partition columns, stay free of cells for the links and the partitions' pins: their rows
+# are cut out before the taps go in.
+proc keep_free {x0 x1} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cut_low [expr {round($x0 * $dbu)}]
+  set cut_high [expr {round($x1 * $dbu)}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] <= $cut_low || [$box xMin] >= $cut_high} continue
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    lassign [$row getOrigin] row_x row_y
+    set row_end [$box xMax]
+    odb::dbRow_destroy $row
+    set left_sites [expr {($cut_low - $row_x) / $site_width}]
+    if {$left_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $row_x $row_y $orient HORIZONTAL $left_sites $site_width
+    }
+    set right_x [expr {$site_width * (($cut_high + $site_width - 1) / $site_width)}]
+    set right_sites [expr {($row_end - $right_x) / $site_width}]
+    if {$right_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $right_x $row_y $orient HORIZONTAL $right_sites $site_width
+    }
+  }
+}
+keep_free $strip_width $part_x0
+keep_free [expr {$part_x0 + $part_width}] $part_x1
+
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x 2 -halo_width_y 2
+source $env(ROOT)/flow/top/pdn.tcl
+
+# UNIT REGIONS
+# Every cell of the top belongs to the store side (west strip) or the token side (east
+# strip). Registers go by their unit, ports and partition pins by their edge, and the
+# unnamed logic takes the side of most of its neighbours, found over a few passes.
+# Without this the placer pulls the scheduler's and DMA's logic towards the far partitions.
+proc side_of_term {name} {
+  global east_pins
+  foreach pattern [concat $east_pins tok_* hist_*] {
+    if {[string match $pattern $name]} {
+      return east
+    }
+  }
+  return west
+}
+
+set side {}
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} continue
+  lappend cells $inst
+  set unit [lindex [split [$inst getName] .] 0]
+  if {$unit in $east_units} {
+    dict set side $inst east
+  } elseif {$unit in $west_units} {
+    dict set side $inst west
+  }
+}
+for {set pass 0} {$pass < 12} {incr pass} {
+  set changed 0
+  foreach inst $cells {
+    if {[dict exists $side $inst]} continue
+    set votes {east 0 west 0}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      foreach bterm [$net getBTerms] {
+        dict incr votes [side_of_term [$bterm getName]]
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {[[$neighbour getMaster] isBlock]} {
+          dict incr votes [side_of_term [[$other getMTerm] getName]]
+        } elseif {[dict exists $side $neighbour]} {
+          dict incr votes [dict get $side $neighbour]
+        }
+      }
+    }
+    if {[dict get $votes east] + [dict get $votes west] > 0} {
+      dict set side $inst [expr {[dict get $votes east] > [dict get $votes west] ? "east" : "west"}]
+      incr changed
+    }
+  }
+  if {$changed == 0} break
+}
+
+proc unit_region {name x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  odb::dbGroup_create $region $name
+}
+set groups [dict create \
+  west [unit_region store_side 0 0 $strip_width $height] \
+  east [unit_region token_side [expr {$part_x1 + $part_width}] 0 $width $height]]
+set members {east 0 west 0}
+foreach inst $cells {
+  set unit [lindex [split [$inst getName] .] 0]
+  if {$unit in {u_core_reset u_ring_reset}} continue
+  set cell_side [expr {[dict exists $side $inst] ? [dict get $side $inst] : "west"}]
+  [dict get $groups $cell_side] addInst $inst
+  dict incr members $cell_side
+}
+puts "REGION store side [dict get $members west] cells, token side [dict get $members east] cells"
+
+# PINS
+set west_low [expr {4 * $row_step + 2.0}]
+set_io_pin_constraint -pin_names [get_ports $west_pins] -region left:$west_low-[expr {$height - 2.0}]
+set_io_pin_constraint -pin_names [get_ports $east_pins] -region right:*
+set_io_pin_constraint -pin_names [get_ports $south_west_pins] -region bottom:2-[expr {$strip_width - 2.0}]
+set_io_pin_constraint -pin_names [get_ports $south_east_pins] -region bottom:[expr {$width - $east_strip + 2.0}]-[expr {$width - 2.0}]
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+# SCAN FLOPS
+scan_swap scan_en
+
+write_db floorplan.odb
+write_def floorplan.def
+report_design_area

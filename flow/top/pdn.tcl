@@ -1,0 +1,38 @@
+# SUPPLIES
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# CELL GRID
+# The top's own cells get the partition's grid: rails on M1 and M2, straps on M5 and M6.
+define_pdn_grid -name core
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# MESH
+# M7 to M9 cover the whole die. M9 follows the bumps, 30 um apart for each rail, and M7 is
+# close enough to meet every partition's M6 straps twice in each 10.8 um.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 30.0 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 30.0 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The deck wants wider spacing between the cuts of V6 and V8 than pdngen's default arrays.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# MACROS
+define_pdn_grid -name store -macro -cells {fakeram7_256x256 fakeregfile_64x64} -halo {2 2 2 2}
+add_pdn_connect -grid store -layers {M4 M5}
+
+# The partitions' M6 straps are their supply pins; M7 comes down onto them.
+define_pdn_grid -name partitions -macro -cells lzd_part -halo {0 0 0 0}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+pdngen

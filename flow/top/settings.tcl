@@ -1,0 +1,27 @@
+# OUTLINE
+set target_aspect 2.0
+
+# CONTEXT STORE
+# Four columns of four macros in the west strip, as two facing pairs that share a pin channel.
+set store_channel 28.0
+set strip_gap 12.0
+
+# PARTITIONS
+# Two rows of two, the north row mirrored so that every partition's north edge faces the
+# middle channel, where the clock trunk runs.
+set part_channel 12.0
+set east_strip 38.0
+set partitions {u_part0 {0 0 R0} u_part1 {1 0 R0} u_part2 {0 1 MX} u_part3 {1 1 MX}}
+
+# UNITS
+# Registers of the store side stay in the west strip, those of the token side in the east
+# strip; their logic follows them. The reset synchronizers belong to neither, since their
+# outputs force the handshakes of both edges.
+set west_units {u_sched u_ctx_dma u_ctx_store u_in_dist u_regs}
+set east_units {u_tok_merge u_hist_arb}
+
+# PINS
+set west_pins {s_axis_* in_req_*}
+set east_pins {m_axis_* hist_*}
+set south_west_pins {clk rst_n ring_clk ring_rst_n ring_in_* scan_*}
+set south_east_pins {ring_out_*}

@@ -1,0 +1,101 @@
+include = "signoff/lzd_part.limits.toml"
+design = "designs/lzd_part.json"
+
+[files]
+synth = "build/lzd_part/synth/synth.v"
+def = "build/lzd_part/place/place.def"
+gds = "build/lzd_part/final.gds"
+
+# PORT BUDGETS
+# The partition's own budgets, from the top's wires (the plan's floorplan section).
+[[timing.port]]
+name = "restore_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 55
+
+[[timing.port]]
+name = "spill_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 55
+
+[[timing.port]]
+name = "feed_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 55
+
+[[timing.port]]
+name = "tok_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 55
+
+[[timing.port]]
+name = "hist_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 55
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["func", "shift"]
+output_ns = [0.0, 4.0]
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lzd_part_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lzd_part_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and stitched after the first placement"

@@ -1,0 +1,91 @@
+include = "signoff/lzd_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/lzd_top/synth/synth.v"
+def = "build/lzd_top/place/place.def"
+gds = "build/lzd_top/final.gds"
+
+# PORT BUDGETS IN SHIFT MODE AND FOR SCAN
+# The functional ports keep their functional budgets in shift mode; scan ports have the
+# partition's 250 ps in functional mode and 4 ns in shift mode.
+
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.43]
+output_ns = [0.0, 0.43]
+
+[[timing.port]]
+name = "in_req_*"
+modes = ["shift"]
+input_ns = [0.0, 0.43]
+output_ns = [0.0, 0.43]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.38]
+output_ns = [0.0, 0.38]
+
+[[timing.port]]
+name = "hist_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lzd_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lzd_top_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.v"]
+
+# The kit's model of the register file has other ports than its Liberty and LEF views.
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+# The partition is hardened once and placed four times.
+[[macro]]
+name = "lzd_part"
+lef = "build/lzd_part/abstract/lzd_part.lef"
+gds = "build/lzd_part/final.gds"
+lib = { slow = "build/lzd_part/abstract/lzd_part_SS.lib", fast = "build/lzd_part/abstract/lzd_part_FF.lib", typical = "build/lzd_part/abstract/lzd_part_TT.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and stitched after the first placement"
