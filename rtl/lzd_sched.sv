@@ -354,6 +354,12 @@ module lzd_sched
   logic [LANE_W-1:0]    idle_lane;
   logic                 idle_found;
   logic [1:0]           part_turn;
+  logic [PARTS-1:0]     part_idle;           // a lane of the partition has no stream
+
+  always_comb begin
+    for (int p = 0; p < PARTS; p++)
+      part_idle[p] = !(&lane_busy[p]);
+  end
 
   always_comb begin
     choose_spilled = 1'b0;
@@ -396,6 +402,19 @@ module lzd_sched
       end
     end
 
+    // Partitions with an idle lane go first
+    for (int k = PARTS - 1; k >= 0; k--) begin
+      if (part_idle[2'(part_turn + 2'(k))]) begin
+        if (spare_state[2'(part_turn + 2'(k))] == SPARE_EMPTY) begin
+          empty_part = 2'(part_turn + 2'(k));
+          if (part_holds[2'(part_turn + 2'(k))] || free_found)
+            new_part = 2'(part_turn + 2'(k));
+        end
+        if (spare_state[2'(part_turn + 2'(k))] == SPARE_READY)
+          ready_part = 2'(part_turn + 2'(k));
+      end
+    end
+
     idle_found = 1'b0;
     idle_lane = '0;
     for (int l = LANES - 1; l >= 0; l--) begin
@@ -405,8 +424,10 @@ module lzd_sched
       end
     end
 
-    choose_restore = empty_found && stored_found && !restore_active;
     choose_new = new_found && waiting_found && in_progress < 6'(STREAM_LIMIT);
+
+    // A new stream is ready in a quarter of a restore's time, so an idle lane takes one before a stored stream.
+    choose_restore = empty_found && stored_found && !restore_active && !(choose_new && part_idle[new_part]);
     choose_switch = ready_found && (idle_found || part_holds[ready_part] || free_found);
   end
 
