@@ -6,7 +6,8 @@ RTL_FILES = $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*.sv)))
 export RTL_FILES SYNTH_LIBS SYNTH_DONT_USE
 
 .PHONY: all flow synth-part synth-top floorplan-part floorplan-top place-part place-top abstract-part \
-        check-floorplan check-floorplan-bad early early-part early-top picture model test signoff clean FORCE
+        check-floorplan check-floorplan-bad early early-part early-top picture model test signoff clean FORCE \
+        test-model test-units bench-top bench-part ci
 all: flow
 
 # CONTENT STAMPS
@@ -100,11 +101,32 @@ picture: place-top
 	EXTRA_LEFS=$(BUILD)/lzd_part/abstract/lzd_part.lef PICTURE_DEF=$(BUILD)/lzd_top/place/place.def \
 	  PICTURE_PNG=doc/img/lzd_top_placed.png $(PICTURE_RUN) scripts/picture.tcl
 
-# LEFT FOR THE VERIFICATION AND SIGN-OFF TARGETS
--include Makefile.model
-model:
-test:
-signoff:
+# VERIFICATION
+# The Murphi models run outside CI (make model).
+include Makefile.model
+include tools/equiv.mk
+
+test-model:
+	python3 tests/test_ref.py
+
+test-units:
+	scripts/unit_benches.sh $(BUILD)/units
+
+# The top-level bench, as the sign-off runs it, for each level's configuration.
+bench-top:
+	$(SIGNOFF) run signoff/lzd_top.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/bench_top
+bench-part:
+	$(SIGNOFF) run signoff/lzd_part.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/bench_part
+
+test: test-model test-units bench-top bench-part
+
+# CI: tests, then the flow at full size as far as it goes, its checks and equivalence.
+ci: test flow check-floorplan check-floorplan-bad early
+
+# Whole sign-off of both levels, partition first; it runs outside CI.
+signoff: flow
+	$(SIGNOFF) run signoff/lzd_part.toml -j 8
+	$(SIGNOFF) run signoff/lzd_top.toml -j 8
 
 clean:
 	rm -rf $(BUILD)/lzd_part $(BUILD)/lzd_top
