@@ -221,7 +221,6 @@ module lzd_ctx_dma
 
   assign head_row = word_buffer[word_head];
   assign tail_due = tail_index != 8'd128 && spacing == 3'(TAIL_SPACING);
-  assign emit_free = !restore_valid[engine_part] || restore_ready[engine_part];
   assign emit_header = engine_busy && !header_sent && emit_free;
   assign emit_tail = engine_busy && header_sent && emit_free && tail_due && tail_count != 2'd0;
   assign rows_arrived = word_rows_done && word_flight == 3'd0;
@@ -302,15 +301,26 @@ module lzd_ctx_dma
   end
 
   // ===========================================================================
-  // RESTORE LINK REGISTERS
+  // RESTORE LINK QUEUES
   // ===========================================================================
   // The scheduler's NEW and SWITCH share a link with the engine's HEAD and DATA. The
   // scheduler never sends NEW or SWITCH to a partition whose spare is being restored.
-  logic [PARTS-1:0] link_free;
-  logic             cmd_link_free;
+  // Each link sends from a two-entry queue whose room is taken from its registered count.
+  // The partition's ready then drives only the count and head flops, since it arrives
+  // from across the die late in the cycle.
+  logic [PARTS-1:0][1:0]                  link_count;
+  logic [PARTS-1:0]                       link_head;
+  logic [PARTS-1:0]                       link_room;
+  logic [PARTS-1:0][1:0][1:0]             link_op;
+  logic [PARTS-1:0][1:0][LANE_W-1:0]      link_lane;
+  logic [PARTS-1:0][1:0][STREAM_W-1:0]    link_stream;
+  logic [PARTS-1:0][1:0][LINK_ADDR_W-1:0] link_addr;
+  logic [PARTS-1:0][1:0]                  link_last;
+  logic [PARTS-1:0][1:0][WORD_W-1:0]      link_data;
+  logic                                   cmd_link_free;
 
-  assign link_free = ~restore_valid | restore_ready;
-  assign cmd_link_free = link_free[cmd_part] && !(engine_busy && engine_part == cmd_part);
+  assign emit_free = link_room[engine_part];
+  assign cmd_link_free = link_room[cmd_part] && !(engine_busy && engine_part == cmd_part);
   assign cmd_ready = cmd_link_free && !(cmd_op == RESTORE_OP_HEAD && engine_busy);
 
   // The dictionary size for HEAD is kept from the command.
@@ -324,36 +334,55 @@ module lzd_ctx_dma
   for (genvar p = 0; p < PARTS; p++) begin : g_restore_link
     logic command_here;
     logic engine_here;
+    logic push;
+    logic pop;
+    logic slot;
+    logic [1:0] count_next;
 
     assign command_here = cmd_valid && cmd_ready && cmd_part == 2'(p) && cmd_op != RESTORE_OP_HEAD;
     assign engine_here = engine_busy && engine_part == 2'(p) && (emit_header || emit_tail || emit_word);
+    assign push = command_here || engine_here;
+    assign pop = restore_valid[p] && restore_ready[p];
+    assign slot = link_head[p] ^ link_count[p][0];
+    assign link_room[p] = link_count[p] != 2'd2;
+    assign count_next = link_count[p] + 2'(push) - 2'(pop);
 
     always_ff @(posedge clk) begin
-      if (!rst_n)
-        restore_valid[p] <= 1'b0;
-      else if (command_here || engine_here)
-        restore_valid[p] <= 1'b1;
-      else if (restore_ready[p])
-        restore_valid[p] <= 1'b0;
+      if (!rst_n) begin
+        link_count[p] <= '0;
+        link_head[p] <= 1'b0;
+      end else begin
+        link_count[p] <= count_next;
+        if (pop)
+          link_head[p] <= !link_head[p];
+      end
     end
 
     always_ff @(posedge clk) begin
       if (command_here) begin
-        restore_op[p] <= cmd_op;
-        restore_lane[p] <= cmd_lane;
-        restore_stream[p] <= cmd_stream;
-        restore_addr[p] <= '0;
-        restore_last[p] <= 1'b0;
-        restore_data[p] <= WORD_W'(cmd_dict);
+        link_op[p][slot] <= cmd_op;
+        link_lane[p][slot] <= cmd_lane;
+        link_stream[p][slot] <= cmd_stream;
+        link_addr[p][slot] <= '0;
+        link_last[p][slot] <= 1'b0;
+        link_data[p][slot] <= WORD_W'(cmd_dict);
       end else if (engine_here) begin
-        restore_op[p] <= emit_header ? RESTORE_OP_HEAD : RESTORE_OP_DATA;
-        restore_lane[p] <= '0;
-        restore_stream[p] <= engine_stream;
-        restore_addr[p] <= emit_tail ? {1'b1, 3'd0, tail_index[6:0]} : {1'b0, word_row, word_pair};
-        restore_last[p] <= emit_final;
-        restore_data[p] <= emit_header ? WORD_W'(head_dict) : emit_data;
+        link_op[p][slot] <= emit_header ? RESTORE_OP_HEAD : RESTORE_OP_DATA;
+        link_lane[p][slot] <= '0;
+        link_stream[p][slot] <= engine_stream;
+        link_addr[p][slot] <= emit_tail ? {1'b1, 3'd0, tail_index[6:0]} : {1'b0, word_row, word_pair};
+        link_last[p][slot] <= emit_final;
+        link_data[p][slot] <= emit_header ? WORD_W'(head_dict) : emit_data;
       end
     end
+
+    assign restore_valid[p] = link_count[p] != 2'd0;
+    assign restore_op[p] = link_op[p][link_head[p]];
+    assign restore_lane[p] = link_lane[p][link_head[p]];
+    assign restore_stream[p] = link_stream[p][link_head[p]];
+    assign restore_addr[p] = link_addr[p][link_head[p]];
+    assign restore_last[p] = link_last[p][link_head[p]];
+    assign restore_data[p] = link_data[p][link_head[p]];
   end
 
   // ===========================================================================

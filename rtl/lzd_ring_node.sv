@@ -27,7 +27,7 @@ module lzd_ring_node (
   output logic        reg_write,
   output logic [11:0] reg_addr,
   output logic [31:0] reg_wdata,
-  input  logic [31:0] reg_rdata          // sampled in the reg_valid cycle
+  input  logic [31:0] reg_rdata          // sampled in the cycle after reg_valid
 );
 
   // RING SIDE STATE
@@ -50,6 +50,10 @@ module lzd_ring_node (
   logic        request_core;
   logic        acknowledge;
   logic        access;
+  logic        capture;                  // read data is sampled in this cycle
+  logic        core_write;
+  logic [11:0] core_addr;
+  logic [31:0] core_wdata;
   logic [31:0] read_data;
 
   // CROSSINGS
@@ -164,26 +168,39 @@ module lzd_ring_node (
   assign ring_out_data = out_data;
 
   // CORE SIDE HANDSHAKE
-  assign access = request_core && !acknowledge;
+  // The read data is taken one cycle after the access, so that the register block may
+  // register its read multiplexer.
+  assign access = request_core && !acknowledge && !capture;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       acknowledge <= 1'b0;
-    else if (access)
-      acknowledge <= 1'b1;
-    else if (!request_core)
-      acknowledge <= 1'b0;
+      capture <= 1'b0;
+    end else begin
+      capture <= access;
+      if (capture)
+        acknowledge <= 1'b1;
+      else if (!request_core)
+        acknowledge <= 1'b0;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (access)
+    if (capture)
       read_data <= reg_rdata;
   end
 
-  // Address and data cross as held values, stable from before the request rises.
+  // Address and data cross as held values, stable from before the request rises, and are
+  // copied on clk so that the register block's decode starts at a clk flop.
+  always_ff @(posedge clk) begin
+    core_write <= hold_write;
+    core_addr <= hold_addr[11:0];
+    core_wdata <= hold_data;
+  end
+
   assign reg_valid = access && rst_async_n && rst_n;
-  assign reg_write = hold_write;
-  assign reg_addr = hold_addr[11:0];
-  assign reg_wdata = hold_data;
+  assign reg_write = core_write;
+  assign reg_addr = core_addr;
+  assign reg_wdata = core_wdata;
 
 endmodule

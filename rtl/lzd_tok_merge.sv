@@ -116,9 +116,15 @@ module lzd_tok_merge
   end
 
   // DRAINED FLAGS
-  always_comb begin
-    for (int p = 0; p < PARTS; p++)
-      part_drained[p] = !held[p] && !(m_axis_tvalid && out_part == PART_W'(p));
+  // Registered for the way to the scheduler. A beat offered in this cycle also clears the
+  // flag, so that it never reads drained in the next cycle while that beat is held.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      part_drained <= '0;
+    end else begin
+      for (int p = 0; p < PARTS; p++)
+        part_drained[p] <= !held[p] && !part_tok_valid[p] && !(m_axis_tvalid && out_part == PART_W'(p));
+    end
   end
 
 endmodule

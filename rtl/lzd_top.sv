@@ -65,7 +65,6 @@ module lzd_top
   // RESETS
   logic core_rst_async_n;
   logic core_rst_n;                                   // aligned, resets every core flop
-  logic core_up;
   logic ring_rst_async_n;
   logic ring_rst_sync_n;
   logic ring_up;
@@ -77,6 +76,30 @@ module lzd_top
     .rst_sync_n  (core_rst_n)
   );
 
+  // Input side on the west edge, token and history side on the east edge. Each side's
+  // logic and port handshakes use a synchronizer of their own, so that the gates at the
+  // ports need no reset from the middle of the die.
+  logic west_rst_async_n;
+  logic west_rst_n;
+  logic west_up;
+  logic east_rst_async_n;
+  logic east_rst_n;
+  logic east_up;
+
+  lzd_reset_sync u_west_reset (
+    .clk         (clk),
+    .rst_in_n    (rst_n),
+    .rst_async_n (west_rst_async_n),
+    .rst_sync_n  (west_rst_n)
+  );
+
+  lzd_reset_sync u_east_reset (
+    .clk         (clk),
+    .rst_in_n    (rst_n),
+    .rst_async_n (east_rst_async_n),
+    .rst_sync_n  (east_rst_n)
+  );
+
   lzd_reset_sync u_ring_reset (
     .clk         (ring_clk),
     .rst_in_n    (ring_rst_n),
@@ -84,7 +107,8 @@ module lzd_top
     .rst_sync_n  (ring_rst_sync_n)
   );
 
-  assign core_up = core_rst_async_n && core_rst_n;
+  assign west_up = west_rst_async_n && west_rst_n;
+  assign east_up = east_rst_async_n && east_rst_n;
   assign ring_up = ring_rst_async_n && ring_rst_sync_n;
 
   // PARTITION SIGNALS
@@ -144,7 +168,7 @@ module lzd_top
 
   lzd_in_dist u_in_dist (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (west_rst_n),
     .part_req_valid  (feed_req_valid),
     .part_req_ready  (feed_req_ready),
     .part_req_lane   (feed_req_lane),
@@ -167,8 +191,8 @@ module lzd_top
     .dropped_beats   (dropped_beats)
   );
 
-  assign in_req_valid = dist_req_valid && core_up;
-  assign s_axis_tready = core_up;
+  assign in_req_valid = dist_req_valid && west_up;
+  assign s_axis_tready = west_up;
 
   // TOKEN MERGER
   logic                                merge_valid;
@@ -176,7 +200,7 @@ module lzd_top
 
   lzd_tok_merge u_tok_merge (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (east_rst_n),
     .part_tok_valid  (tok_valid),
     .part_tok_ready  (tok_ready),
     .part_tok_data   (tok_data),
@@ -194,14 +218,14 @@ module lzd_top
     .part_drained    (part_drained)
   );
 
-  assign m_axis_tvalid = merge_valid && core_up;
+  assign m_axis_tvalid = merge_valid && east_up;
 
   // HISTORY ARBITER
   logic                                arb_req_valid;
 
   lzd_hist_arb u_hist_arb (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (east_rst_n),
     .part_req_valid  (part_hist_req_valid),
     .part_req_ready  (part_hist_req_ready),
     .part_req_stream (part_hist_req_stream),
@@ -220,8 +244,8 @@ module lzd_top
     .part_rsp_tag    (part_hist_rsp_tag)
   );
 
-  assign hist_req_valid = arb_req_valid && core_up;
-  assign hist_rsp_ready = core_up;
+  assign hist_req_valid = arb_req_valid && east_up;
+  assign hist_rsp_ready = east_up;
 
   // CONTEXT STORE
   logic                                store_wr_en;

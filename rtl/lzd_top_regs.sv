@@ -214,6 +214,7 @@ module lzd_top_regs
   end
 
   // READ MULTIPLEXER
+  logic [31:0]      read_mux;
   logic [POS_W-1:0] head_offset;
   logic [POS_W-1:0] head_position;
 
@@ -221,30 +222,35 @@ module lzd_top_regs
   assign head_position = queue_position[queue_head];
 
   always_comb begin
-    reg_rdata = '0;
+    read_mux = '0;
 
     case (reg_addr)
-      ADDR_ID:                  reg_rdata = TOP_ID;
-      ADDR_STREAMS_IN_PROGRESS: reg_rdata = {26'd0, streams_in_progress};
-      ADDR_RESTORE_MAX_CYCLES:  reg_rdata = {16'd0, restore_max};
-      ADDR_ECC_CORRECTED:       reg_rdata = corrected_count;
-      ADDR_ECC_UNCORRECTABLE:   reg_rdata = uncorrectable_count;
-      ADDR_INPUT_DROPPED:       reg_rdata = {16'd0, dropped_beats};
-      ADDR_REPORT_COUNT:        reg_rdata = {27'd0, queue_count};
-      ADDR_REPORT_OFFSET_LO:    reg_rdata = head_offset[31:0];
-      ADDR_REPORT_OFFSET_HI:    reg_rdata = {16'd0, head_offset[47:32]};
-      ADDR_REPORT_POS_LO:       reg_rdata = head_position[31:0];
-      ADDR_REPORT_POS_HI:       reg_rdata = {16'd0, head_position[47:32]};
-      default:                  reg_rdata = '0;
+      ADDR_ID:                  read_mux = TOP_ID;
+      ADDR_STREAMS_IN_PROGRESS: read_mux = {26'd0, streams_in_progress};
+      ADDR_RESTORE_MAX_CYCLES:  read_mux = {16'd0, restore_max};
+      ADDR_ECC_CORRECTED:       read_mux = corrected_count;
+      ADDR_ECC_UNCORRECTABLE:   read_mux = uncorrectable_count;
+      ADDR_INPUT_DROPPED:       read_mux = {16'd0, dropped_beats};
+      ADDR_REPORT_COUNT:        read_mux = {27'd0, queue_count};
+      ADDR_REPORT_OFFSET_LO:    read_mux = head_offset[31:0];
+      ADDR_REPORT_OFFSET_HI:    read_mux = {16'd0, head_offset[47:32]};
+      ADDR_REPORT_POS_LO:       read_mux = head_position[31:0];
+      ADDR_REPORT_POS_HI:       read_mux = {16'd0, head_position[47:32]};
+      default:                  read_mux = '0;
     endcase
 
     if (reg_addr == ADDR_REPORT_HEAD && queue_count != 5'd0)
-      reg_rdata = {1'b1, 21'd0, queue_status[queue_head], 2'd0, queue_stream[queue_head]};
+      read_mux = {1'b1, 21'd0, queue_status[queue_head], 2'd0, queue_stream[queue_head]};
 
     // Only DESC_CTRL reads back. The dictionary size lives in the stream table's macro,
     // which cannot answer within the access cycle, so DESC_DICT reads as zero.
     if (descriptor_access && !reg_addr[0])
-      reg_rdata = {28'd0, desc_status[reg_addr[6:1]]};
+      read_mux = {28'd0, desc_status[reg_addr[6:1]]};
+  end
+
+  // The ring node samples the read data in the cycle after the access.
+  always_ff @(posedge clk) begin
+    reg_rdata <= read_mux;
   end
 
 endmodule

@@ -456,6 +456,7 @@ module top_units_tb;
     int in_merger[PARTS];
     bit producer_fire[PARTS];
     bit consumer_fire;
+    bit quiet[PARTS];
     logic [127:0] out_data;
     logic [15:0] out_keep;
     logic [STREAM_W-1:0] out_stream;
@@ -468,6 +469,7 @@ module top_units_tb;
       seen[p] = 0;
       in_merger[p] = 0;
       producer_fire[p] = 1'b0;
+      quiet[p] = !tm_valid[p];
     end
     consumer_fire = 1'b0;
     finished = 0;
@@ -499,11 +501,13 @@ module top_units_tb;
         consumer_fire = 1'b0;
       end
 
-      // Drained flags against the beats inside the merger
+      // Drained flags: registered, set only after a cycle with no beat inside and none offered
       for (int p = 0; p < PARTS; p++) begin
         checks++;
-        if (tm_drained[p] != (in_merger[p] == 0))
-          fail($sformatf("drained flag of partition %0d is %b with %0d beats inside", p, tm_drained[p], in_merger[p]));
+        if (tm_drained[p] && in_merger[p] != 0)
+          fail($sformatf("drained flag of partition %0d is set with %0d beats inside", p, in_merger[p]));
+        if (tm_drained[p] != quiet[p])
+          fail($sformatf("drained flag of partition %0d is %b, expected %b", p, tm_drained[p], quiet[p]));
       end
 
       // Partition token ports
@@ -530,6 +534,8 @@ module top_units_tb;
         out_user = m_tuser;
         out_last = m_tlast;
       end
+      for (int p = 0; p < PARTS; p++)
+        quiet[p] = in_merger[p] == 0 && !tm_valid[p];
     end
     m_tready = 1'b0;
     wait_cycles(2);
@@ -1378,7 +1384,7 @@ module top_units_tb;
   endtask
 
   task automatic test_sched_dma(input int stream_count, input int work_low, input int work_high,
-                                input bit inject_errors, input bit merger_busy);
+                                input bit inject_errors, input bit merger_busy, input bit link_stalls);
     int errors_at_start;
     int limit_seen;
     int spillers;
@@ -1420,6 +1426,10 @@ module top_units_tb;
       while (reports < stream_count && cycle_count < 400000) begin
         @(negedge clk);
         cycle_count++;
+        // The partitions drop restore_ready now and then, which the DMA's link queues absorb.
+        if (link_stalls)
+          for (int p = 0; p < PARTS; p++)
+            pm_restore_ready[p] = ($urandom_range(0, 31) != 0);
         for (int p = 0; p < PARTS; p++)
           partition_step(p);
 
@@ -1485,6 +1495,7 @@ module top_units_tb;
       end
     end
     sd_desc_valid = 1'b0;
+    pm_restore_ready = '1;
     sd_drained = '1;
     sd_report_ready = 1'b1;
     wait_cycles(10);
@@ -1527,9 +1538,9 @@ module top_units_tb;
     test_tok_merge();
     test_hist_arb();
     test_top_regs();
-    test_sched_dma(3, 2000, 4000, 1'b0, 1'b0);
-    test_sched_dma(30, 3000, 9000, 1'b1, 1'b0);
-    test_sched_dma(64, 1000, 6000, 1'b0, 1'b1);
+    test_sched_dma(3, 2000, 4000, 1'b0, 1'b0, 1'b0);
+    test_sched_dma(30, 3000, 9000, 1'b1, 1'b0, 1'b0);
+    test_sched_dma(64, 1000, 6000, 1'b0, 1'b1, 1'b1);
 
     if (errors == 0)
       $display("PASS top_units_tb: %0d checks", checks);
