@@ -105,6 +105,7 @@ picture: place-top
 # The Murphi models run outside CI (make model).
 include Makefile.model
 include tools/equiv.mk
+include tools/sim.mk
 
 test-model:
 	python3 tests/test_ref.py
@@ -118,10 +119,10 @@ bench-top:
 bench-part:
 	$(SIGNOFF) run signoff/lzd_part.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/bench_part
 
-test: test-model test-units bench-top bench-part
+test: test-model test-units sim bench-top bench-part
 
 # CI: tests, then the flow at full size as far as it goes, its checks and equivalence.
-ci: test flow check-floorplan check-floorplan-bad early
+ci: test flow check-floorplan check-floorplan-bad early equiv
 
 # Whole sign-off of both levels, partition first; it runs outside CI.
 signoff: flow
