@@ -153,7 +153,9 @@ numbers them.
      - A stopped stream keeps its lane until every requested byte has arrived
        and been discarded, and reports its end only then.
      - in the RTL
-     - slow
+     - slow (reuses stopped entries, but no stop in it has its answer still
+       at the source); a scratch run with every answer held 400 cycles
+       ended each stopped stream only after its last beat
    * - 2
      - Sixteen streams run, four new ones fill the spares, and eight
        switches spill eight more. At 28 streams no slot is free or held, so
@@ -206,7 +208,7 @@ numbers them.
        position, read over the ring. While it is full, an ending stream keeps
        its set.
      - in the RTL
-     - props, many (queue filled)
+     - props; top unit bench (queue filled to 16 and held full at random)
 
 Specification
 =============
