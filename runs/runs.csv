@@ -11,3 +11,5 @@ flow_4,lzd_top,3,place,,-912.8,-355271,45.1,6% of die over; peak 197%,not routed
 flow_5,lzd_top,3,place,91852,-521.3,-216043,45.1,12% of die over; peak 798%,not routed,253280,only point-to-point links unbuffered
 flow_6,lzd_part,3,place,79673,33.2,0,20.2,0 (no congestion reported),not routed,31011,RTL of 21:16; floorplan check passes
 flow_6,lzd_top,3,place,86814,-496.2,-186542,22.8,19% of die over; peak 708%,not routed,252927,channel rows cut instead of taps removed
+ci_11be88a,lzd_part,3,place,87623,55.1,0,21.0,not measured,not routed,31006,clean checkout at 11be88a; cells are DEF components with taps and macros; registered restore queue and reset copies at the top
+ci_11be88a,lzd_top,3,place,102037,-463.7,-75551.7,29.6,not measured,not routed,253359,worst path spill_data from u_part3 into the DMA queue
