@@ -182,25 +182,27 @@ module lzd_top_regs
   logic [4:0]                             queue_count;
   logic                                   queue_push;
   logic                                   queue_pop;
+  logic [4:0]                             count_next;
 
-  assign report_ready = queue_count != 5'(REPORT_DEPTH);
   assign queue_push = report_valid && report_ready;
   assign queue_pop = write_access && reg_addr == ADDR_REPORT_POP && queue_count != 5'd0;
+
+  // The scheduler takes ready from a flop, decoded from the count of the next cycle.
+  assign count_next = queue_count + 5'(queue_push) - 5'(queue_pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_head <= '0;
       queue_tail <= '0;
       queue_count <= '0;
+      report_ready <= 1'b0;
     end else begin
       if (queue_push)
         queue_tail <= queue_tail + 4'd1;
       if (queue_pop)
         queue_head <= queue_head + 4'd1;
-      if (queue_push && !queue_pop)
-        queue_count <= queue_count + 5'd1;
-      else if (queue_pop && !queue_push)
-        queue_count <= queue_count - 5'd1;
+      queue_count <= count_next;
+      report_ready <= count_next != 5'(REPORT_DEPTH);
     end
   end
 
