@@ -13,3 +13,5 @@ flow_6,lzd_part,3,place,79673,33.2,0,20.2,0 (no congestion reported),not routed,
 flow_6,lzd_top,3,place,86814,-496.2,-186542,22.8,19% of die over; peak 708%,not routed,252927,channel rows cut instead of taps removed
 ci_11be88a,lzd_part,3,place,87623,55.1,0,21.0,not measured,not routed,31006,clean checkout at 11be88a; cells are DEF components with taps and macros; registered restore queue and reset copies at the top
 ci_11be88a,lzd_top,3,place,102037,-463.7,-75551.7,29.6,not measured,not routed,253359,worst path spill_data from u_part3 into the DMA queue
+ci_92b79bd,lzd_part,3,place,87623,55.1,0,21.0,not measured,not routed,31006,clean checkout at 92b79bd; same partition as ci_11be88a
+ci_92b79bd,lzd_top,3,place,102338,-391.4,-68815.5,27.1,not measured,not routed,253397,report queue ready from a flop

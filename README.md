@@ -12,7 +12,7 @@ The picture shows the placed top of run flow_6 as placement density (not routed)
 
 ## Targets and results
 
-Figures come from the CI run of commit 11be88a on a clean checkout (bench, equivalence, placement),
+Figures come from the CI run of commit 92b79bd on a clean checkout (bench, equivalence, placement),
 from runs/first_synthesis.rst (synthesis) and the unit benches. Nothing is routed yet, so every timing
 figure is after placement at SS with ideal clocks, scan flops, 5% derates and 3% setup uncertainty.
 Figures that rest on the abstract SRAM models (macro timing, power) are estimates.
@@ -20,8 +20,8 @@ Figures that rest on the abstract SRAM models (macro timing, power) are estimate
 | target | specification | measured | |
 |---|---|---|---|
 | core clock at SS, partition | 0.952 ns | WNS +55 ps, TNS 0 (placed) | met, placed only |
-| core clock at SS, top | 0.952 ns | WNS -464 ps, TNS -75.6 ns (placed) | open |
-| hold, both levels | 8 ps uncertainty, SS and FF | +21 ps (part), +30 ps (top) at SS; FF not run | open |
+| core clock at SS, top | 0.952 ns | WNS -391 ps, TNS -68.8 ns (placed) | open |
+| hold, both levels | 8 ps uncertainty, SS and FF | +21 ps (part), +27 ps (top) at SS; FF not run | open |
 | lanes per partition | 4 planned, 2 to 4 by the sizing rule | 3 (71,532 cells at three, 93,919 at four) | rule applied |
 | cells per partition | 65,000 planned, 130,000 ceiling | 71,731 synthesized, 79,673 placed | within ceiling |
 | top's own cells | 30,000 planned, 60,000 ceiling | 39,838 synthesized, about 87,000 placed with repair buffers | open |
@@ -30,7 +30,7 @@ Figures that rest on the abstract SRAM models (macro timing, power) are estimate
 | restore | at most 1,000 cycles | 888 cycles (workload), 932 worst in the top unit bench | met |
 | partition outline and utilization | about 3:2, 62% | 270.4 x 181.4 um (1.49:1), 63.4% placed | met |
 | top outline | about 2:1, channels at most 12 um | 792.3 x 375.8 um (2.11:1), 12 um channels | met |
-| SLVT share | at most 25% of cells | 9.5% (part), 21% (top) | met |
+| SLVT share | at most 25% of cells | 9.5% (part), 21% (top), both from run flow_6 | met |
 | pin edges, M6 band, macro orientation, chains | as specified | floorplan and scan check passes on both placed levels | met, placed only |
 | scan | every flop on a chain, chains split by clock | 12,018 flops in 8 chains (part), 9,639 in 4 (top) | stitched, not simulated |
 | clock gating | throughout | no clock gate instantiated yet | open |
@@ -62,8 +62,9 @@ Open (each with its figure in `signoff/pending` or the table above):
   its four cycles; lanes sit idle while their partition's spare spills and restores
   (`runs/workload_throughput.rst`). The locked goal of 3,800 states the four-lane figure and cannot be met at
   the three lanes that the sizing rule chose.
-* The top misses 0.952 ns by 464 ps after placement on links between its strips and the partitions
-  (`runs/top_place_links.rst`); the fixes are register stages at both ends of each link.
+* The top misses 0.952 ns by 391 ps after placement on links between its strips and the partitions
+  (`runs/top_place_links.rst`). Register stages at both ends of each link placed worse
+  (`runs/top_link_registers.rst`); the next step is registers part way along the channels.
 * No clock gate is instantiated, so clock gating throughout is not met yet.
 * The tail copier writes at most the last 16 bytes of a match instead of 64, and a literal whose context bytes
   are outside the two prefetched tail rows waits on the history port (second review, case 4, in part).
