@@ -8,7 +8,7 @@ store and four copies of the hardened decode partition `lzd_part`. It is closed 
 
 ![Placed top level: store in the west strip, four partitions, channels](doc/img/lzd_top_placed.png)
 
-The picture shows the placed top of run flow_6 as placement density (not routed).
+The picture shows the placed top of the CI run of 92b79bd as placement density (not routed), drawn by `make picture`.
 
 ## Targets and results
 
