@@ -34,7 +34,9 @@ set part_x0 [snap_up [expr {$strip_width + $strip_gap}] 0.432]
 set part_x1 [snap_down [expr {$part_x0 + $part_width + $part_channel}] 0.432]
 set part_y1 [snap_down [expr {$part_height + $part_channel}] 2.16]
 set width [snap_up [expr {$part_x1 + $part_width + $east_strip}] 0.432]
-set height [snap_up [expr {$part_y1 + $part_height}] 2.16]
+# The die is as tall as the partition rows or the store columns with the logic band above
+# them, whichever is taller.
+set height [snap_up [expr {max($part_y1 + $part_height, 4 * $row_step + $store_logic_height)}] 2.16]
 puts [format "OUTLINE die %.3f x %.3f um, ratio %.2f, partitions %.3f x %.3f um" \
   $width $height [expr {$width / $height}] $part_width $part_height]
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site asap7sc7p5t
@@ -144,6 +146,25 @@ foreach inst [$block getInsts] {
     dict set side $inst west
   }
 }
+# A clock gate that synthesis added carries no unit in its name; it takes the side of most
+# of the registers it gates, since its enable logic comes from them too.
+foreach inst $cells {
+  if {[dict exists $side $inst] || ![string match ICG* [[$inst getMaster] getName]]} continue
+  set votes {east 0 west 0}
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  foreach iterm [$gated getITerms] {
+    set unit [lindex [split [[$iterm getInst] getName] .] 0]
+    if {$unit in $east_units} {
+      dict incr votes east
+    } elseif {$unit in $west_units} {
+      dict incr votes west
+    }
+  }
+  if {[dict get $votes east] + [dict get $votes west] > 0} {
+    dict set side $inst [expr {[dict get $votes east] > [dict get $votes west] ? "east" : "west"}]
+  }
+}
 for {set pass 0} {$pass < 12} {incr pass} {
   set changed 0
   foreach inst $cells {
@@ -187,7 +208,6 @@ set groups [dict create \
 set members {east 0 west 0}
 foreach inst $cells {
   set unit [lindex [split [$inst getName] .] 0]
-  if {$unit in {u_core_reset u_ring_reset}} continue
   set cell_side [expr {[dict exists $side $inst] ? [dict get $side $inst] : "west"}]
   [dict get $groups $cell_side] addInst $inst
   dict incr members $cell_side

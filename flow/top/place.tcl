@@ -21,17 +21,13 @@ steer_nets M6-M7 [lsort -unique $link_nets]
 set_false_path -setup -from [get_ports scan_en]
 
 # GLOBAL PLACEMENT
-# The first placement keeps every cell in the strip of its side, without adding buffers,
-# which would join no side. The sides are then let go, so that repair and the later
-# placements can use the channels too, starting from where the sides put the cells.
+# Both placements keep every cell in the strip of its side; the first adds no buffers, which
+# would join no side. Once the sides were let go after the first placement, the timing-driven
+# one drew the input distributor's feed registers and the top's link registers up to 600 um
+# east, and repair strung their wires with over 11,000 buffers through the middle channel
+# (runs/top_route_congestion.rst). The sides are let go only for repair.
 global_placement -density 0.65 -keep_resize_below_overflow 0
 set block [ord::get_db_block]
-foreach group [$block getGroups] {
-  odb::dbGroup_destroy $group
-}
-foreach region [$block getRegions] {
-  odb::dbRegion_destroy $region
-}
 
 # SCAN CHAINS
 # The partitions' chains pass through the top by wire. The top's own flops take chains 32 to
@@ -143,11 +139,13 @@ puts "LINKS [llength $link_ends] link ends held in place"
 
 # DRAINED FLAGS
 # The drained flags cross from the token side to the scheduler over two registers; the second
-# stands in the middle channel at the die's centre, so that each register drives half the way.
+# stands in the middle channel halfway across the die, so that each register drives half the
+# way.
 set die [$block getDieArea]
+set channel_y [expr {([[[$block findInst u_part0] getBBox] yMax] + [[[$block findInst u_part2] getBBox] yMin]) / 2}]
 foreach inst [$block getInsts] {
   if {![string match {part_drained*} [$inst getName]]} continue
-  $inst setLocation [expr {[$die xMax] / 2}] [expr {[$die yMax] / 2}]
+  $inst setLocation [expr {[$die xMax] / 2}] $channel_y
   $inst setPlacementStatus PLACED
 }
 detailed_placement
@@ -159,6 +157,13 @@ foreach inst [$block getInsts] {
 global_placement -incremental -timing_driven -density 0.65
 
 # REPAIR AND LEGALIZATION
+# Repair buffers join no side, so the sides go before them.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -9,6 +9,10 @@ set store_channel 28.0
 # which cannot pass over the store macros.
 set strip_gap 24.0
 
+# The store side's logic takes the channels and a band above the columns, where it can route
+# east on every layer; over the macros only M6 runs east.
+set store_logic_height 56.0
+
 # PARTITIONS
 # Two rows of two, the north row mirrored so that every partition's north edge faces the
 # middle channel, where the clock trunk runs.
@@ -19,8 +23,9 @@ set partitions {u_part0 {0 0 R0} u_part1 {1 0 R0} u_part2 {0 1 MX} u_part3 {1 1 
 # UNITS
 # Registers of the store side stay in the west strip, those of the token side in the east
 # strip; their logic follows them. Each side's reset synchronizer stays with the side whose
-# port handshakes it forces; the core and ring synchronizers belong to neither.
-set west_units {u_sched u_ctx_dma u_ctx_store u_in_dist u_regs u_west_reset}
+# port handshakes it forces. The core and ring synchronizers reset only store side units,
+# the top's link registers and the register ring, so they stand in the west strip too.
+set west_units {u_sched u_ctx_dma u_ctx_store u_in_dist u_regs u_west_reset u_core_reset u_ring_reset}
 set east_units {u_tok_merge u_hist_arb u_east_reset}
 
 # PINS

@@ -1,0 +1,69 @@
+Top placement: congestion and the store side's strip
+=====================================================
+
+The top's global route overflowed 17% of the die after its clock tree, and the routing
+estimate after placement asked up to 828% of the capacity near (276, 190) um, in the middle
+channel. We read the placed database of the flow at ab1c538 to find what stood there, and
+changed the placement and the floorplan until the estimate left the middle channel.
+
+Diagnosis
+---------
+
+* The middle channel above ``u_part0`` (x 214 to 500 um, y 170 to 200 um) held 13,865 cells,
+  11,676 of them buffers: 5,977 from setup repair and 5,267 from slew repair.
+* Traced to their drivers and loads, 3,367 of those buffers lay between the input
+  distributor's feed registers and the inverters that drive the feed pins, 1,013 ahead of the
+  feed registers, 695 behind the top's restore link registers, and the rest on the ring and
+  scan wires between the partitions' north edges.
+* The feed registers stood in the middle channel and the east strip (``feed_data[133]`` at
+  x 600 um, ``feed_data[446]`` at x 760 um), while the inverters that drive their pins stood
+  at the store side's edge (x 153 um), where the first placement had put them and the flow
+  holds them. 843 of the distributor's 1,174 cells and 151 of the 512 restore link registers
+  had left the west strip. Each such wire then crossed the die twice, buffered through the
+  middle channel.
+* The cause was the placement sequence: the first placement keeps each cell in its side's
+  region, and the flow then removed the regions before the timing-driven incremental
+  placement. That placement inflated the cells on failing paths by 59% of the cell area, and
+  the west strip's logic spread east into the channels.
+
+Once the cells stayed in the strip, the estimate's worst spot moved to the store side itself.
+Over the store macros only M6 runs east (the macros block M1 to M4, and M8 carries the
+supplies), and 1,910 nets crossed the store's fourth column and 2,076 its second and third,
+against about 410 free M6 tracks in each 40 um of height. The die was 369.4 um tall, set by
+the partitions, which left 32 um above the 337 um store columns, where the plan puts 56 um of
+logic (Kholat-LZD plan, Top outline).
+
+Runs
+----
+
+All from the synthesized netlist of ab1c538, placement and its own global route estimate
+(default layer adjustments), SS, ideal clocks. The thread count was 7 for p1 to p4 and 14 for
+p5; results move with the thread count, so the committed flow's run at 8 threads differs.
+
+=====  ====================================================  ========  ========  =============  ========
+Run    Change                                                WNS (ps)  TNS (ns)  Estimate over  Peak
+=====  ====================================================  ========  ========  =============  ========
+base   flow of ab1c538                                       -1,966    -523.7    28% of die     828%
+p1     sides kept through the timing-driven placement        -688      -198.4    11%            742%
+p2     p1 at a placement density of 0.80                     -320      -29.6     11%            503%
+p3     p2 on a die 393.1 um tall (56 um above the columns)   -410      -46.7     8%             310%
+p4     p3 at a placement density of 0.65                     -469      -28.4     7%             220%
+p5     p4, clock gates with their registers' side, the core  -152      -12.6     7%             252%
+       and ring reset synchronizers in the west strip, the
+       drained flags' second register in the middle channel
+=====  ====================================================  ========  ========  =============  ========
+
+In p1 and p2 every store side cell stays in the west strip, and the middle channel above
+``u_part0`` holds 2,906 cells in p2 and 1,920 in p5, against 13,865 in the base run. In p3
+and p4 the estimate's crowded gcells fell from 17,162 to 1,512. In p4 the failing groups were
+led by the drained flags' second register, which the flow still put at the die's centre; on
+the taller die that point lies inside ``u_part2``, and the register was legalized far from
+it. The clock gate of the token merger's output register (``clockgate$_37``) stood at the
+store side's top edge, 822 um from its enable's port, because synthesized gates carry no unit
+name and the side vote did not see their gated registers.
+
+The worst groups of p5 are partition outputs and inputs timed with ideal clocks against the
+partition views' 394 ps of insertion delay, which the clock tree makes up, and the store's
+read word into ``u_ctx_store.raw_code`` (-114 ps, 216 ends).
+
+The committed flow takes p5's changes.
