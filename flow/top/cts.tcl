@@ -173,7 +173,7 @@ proc free_running {iterm} {
         set driver [$candidate getInst]
       }
     }
-    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
       return 0
     }
     set iterm [$driver findITerm A]
