@@ -279,7 +279,7 @@ RESET_SOURCES_part = $(CELL_MODELS) $(MACRO_MODELS) $(filter-out rtl/lzd_part.sv
 RESET_SOURCES_top  = $(CELL_MODELS) $(MACRO_MODELS) $(PART_NETLIST) $(TOP_NETLIST)
 
 # Runs listed open in signoff/pending (reset_sim); any other failing run fails the target.
-RESET_OPEN = rtl_core rtl_ring rtl_both part_core part_ring part_both top_core
+RESET_OPEN = top_core
 
 reset-sim: final-part place-top $(CELL_MODELS)
 	@failed=0; \

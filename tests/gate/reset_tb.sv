@@ -141,10 +141,10 @@ module reset_tb;
     phase = "after rst_n alone";
     #0.31;
     rst_n = 1'b0;
-    $asserton(0, dut);
     #0.001 core_in_reset = 1'b1;
     #(core_length_ns);
     rst_n = 1'b1;
+    $asserton(0, dut);
     core_released = 1'b1;
     settle();
   endtask
@@ -165,12 +165,12 @@ module reset_tb;
     #0.47;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
-    $asserton(0, dut);
     #0.001;
     core_in_reset = 1'b1;
     ring_in_reset = 1'b1;
     #(core_length_ns);
     rst_n = 1'b1;
+    $asserton(0, dut);
     core_released = 1'b1;
     #(ring_length_ns - core_length_ns);
     ring_rst_n = 1'b1;
@@ -183,8 +183,9 @@ module reset_tb;
   // together; each run starts from X.
   string resets;
 
-  // The design's assertions describe a core domain that has been reset, so they start with
-  // the first assertion of rst_n.
+  // The design's assertions describe a core domain that has been reset, so they start when
+  // rst_n is first released. Started when rst_n falls, they fired in the cycles before the
+  // core's aligned reset, two stages behind, had reached the DMA's registers from X.
   initial begin
     $assertoff(0, dut);
     if (!$value$plusargs("resets=%s", resets))

@@ -80,7 +80,7 @@ Open:
   (one more restore cycle). RTL freeze is not declared until they land.
 * Mutants miss the bar at both levels; the token formatter is left out of the draw for a fault of the check
   (`signoff/pending`).
-* The four-state reset simulation fails seven of nine runs (`signoff/pending`, `reset_sim`).
+* The four-state reset simulation fails one of nine runs, the top netlist after `rst_n` alone (`signoff/pending`, `reset_sim`).
 * The tail copier writes at most the last 16 bytes of a match instead of 64 (second review, case 4).
 * The locked goal of 3,800 decisions per 1,000 cycles states the four-lane figure and cannot be met at the
   three lanes that the sizing rule chose.
