@@ -44,3 +44,37 @@ Follow-up
   The routed setup moved from -40.6 to -13.1 ps by the flow's own timer.
 * Mutants, slew and setup stay open in ``signoff/pending``. The record row waits for a whole run
   with ``--record``.
+
+Second whole run, with --record
+-------------------------------
+
+``signoff run signoff/lzd_part.toml -j 7 --record`` ran once, whole, on the partition routed
+from the files of 160183e (M5 straps 0.312 um), which 44143f1 leaves unchanged, in 41 minutes
+here. It wrote the run's figures to ``runs/signoff.csv`` (written by the sign-off, not by
+hand) and ended in SIGNOFF FAIL with 23 checks passed. The one failure was the record check
+itself: the pending row ``lzd_part:record`` had nothing left under it, and the row has since
+been removed. The checks left open, each under its pending row:
+
+::
+
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 30 pins over; worst load_slew28453/A 0.6886 ns (at most 0.32)
+   OPEN  ir           1 of 2 items passed
+           fail drop/VSS: 1.617 % (at most 1), 11.3 mV at macro_clock17293 (43.74, 86.94)
+   OPEN  clocks       14 of 16 items passed
+           fail port_skew/func/SS/clk: 0.059702 ns (at most 0.0476), hist_req_pos_q[86]$_DFFE_PP_/CLK
+           at 0.3703, mean 0.3106; 28 of 1079 port registers over
+   OPEN  mutants      1 of 3 items passed
+           fail all: 73.333 % (at least 85), 22 of 30 caught
+           fail control: 65 % (at least 70), 13 of 20 caught
+   FAIL  record       0 of 1 items passed
+           fail pending/*: nothing fails under the pending row lzd_part:record: remove the row
+
+   figures: setup_slack_ns=0.001209 hold_slack_ns=0.008986 power_mw=191.82 cell_area_um2=11882
+   SIGNOFF FAIL lzd_part (not signed off): 23 passed; failed: record; open: mutants, ir, clocks,
+   electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Passed: lock, design, size, structure, bench, placement, coverage, grid, equiv, crossings, lvs,
+macros, rtl, parasitics, slack (setup +1.2 ps, hold +9.0 ps), corners, power, routing, gatesim,
+drc, exceptions, constrained, sdc. With the record row gone, the same layout would end in
+SIGNOFF OPEN; that has not been run again.
