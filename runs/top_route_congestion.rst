@@ -66,4 +66,50 @@ The worst groups of p5 are partition outputs and inputs timed with ideal clocks 
 partition views' 394 ps of insertion delay, which the clock tree makes up, and the store's
 read word into ``u_ctx_store.raw_code`` (-114 ps, 216 ends).
 
-The committed flow takes p5's changes.
+Global route and the detailed router
+------------------------------------
+
+From p5 on, each run went on through the clock tree to the route stage's global route (layer
+adjustments 0.25, 64 iterations). All overflowed; the congestion report lists its first 20,000
+gcells.
+
+=====  ===================================================  ========  ===========  =========  =====
+Run    Change                                               CTS WNS   Die over at  Tracks     Peak
+                                                            (ps)      global route over 115%
+=====  ===================================================  ========  ===========  =========  =====
+p5     as above                                             -187      7%           90,114     382%
+g1     p5 with adjustments of 0.10 on M5 to M7                        8%           110,818    427%
+q1     p5 with store channels of 24 and 40 um (die 804 um)  -194      6%           146,254    520%
+r1     p5, link side in the gap (below)                     -130      7%           77,394     375%
+r2     r1, no core M6 straps over the store macros          -134      6%           74,616     239%
+r3     r2, the north partition row on the M4 tracks         -163      6%           70,308     263%
+r4     r3, link ends beside the band they cross             -1,446    8%           88,677     283%
+=====  ===================================================  ========  ===========  =========  =====
+
+* In p5 the overflow lay in the store's eastern pair channel (vertical, 57,000 tracks over in
+  the listed gcells) and over its macro columns (horizontal, 40,000), where only M6 runs east.
+  The vertical span of the nets with a pin in that channel was 0.94 mm in all, against about
+  0.75 mm of track length the channel offers after the adjustment. Of the buffers standing in
+  it, 4,942 were on the store's write words and 5,308 on its read words.
+* Link side (r1): the per-partition registers of the restore and spill links and of the feed
+  (the DMA's link and spill queues, the top's link registers, the distributor's feed copies)
+  form a third side, placed in the 24 um gap, which now has rows. Their shared sources cross
+  the store macros once, not once for each partition.
+* Store grid (r2): the store and table macros get M5 straps of their own that meet M7
+  directly, so the core grid's M6 straps stop at the macros. They took about 14% of the M6
+  tracks over the store.
+* North row (r3): the mirrored partitions stood at y 190.080 um, on the 2.16 um grid, which put
+  their mirrored M4 pins between M4 tracks. The detailed router stopped with no access point
+  for 1,388 pins of ``u_part2`` and ``u_part3``. The row now stands 0.024 um higher, with every
+  pin on a track; the middle channel is 10.824 um.
+* The detailed router on r3 ended its first pass with 252,836 violations. 41,989 of them lay
+  in the middle channel over ``u_part0``, 34,623 M6 shorts among them, on the link wires of
+  ``u_part1`` and ``u_part3``: their top ends stood near the middle of the die, so the wires ran
+  along the middle channel rather than across the near partition's band.
+* Link ends (r4): each such end now stands beside the partition column that its wire enters
+  first, level with its pin for the partition beside it and level with the same share of the
+  near partition's band for the far one. The first pass then left 223,143 violations and the
+  middle channel was clear; 159,409 lay in and beside the store's eastern channel. The
+  placement's own wire estimate took the column of held ends as closed and led paths round
+  it (``u_ctx_dma.link_count`` to ``link_data``: 78 um apart, 1,851 um of estimated wire), so
+  repair worked against detours that the router does not take.

@@ -44,6 +44,35 @@ source $env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # PARTITIONS
+# The north row is mirrored, which moves each M4 pin to the height H - y. The row's offset
+# is chosen so that those heights fall on the M4 tracks again; on the track-aligned
+# 2.16 um grid alone they fell between tracks and the router found no way into 1,388 pins.
+set m4_grid [$block findTrackGrid [[$db getTech] findLayer M4]]
+set m4_origin [expr {[lindex [$m4_grid getGridPatternY 0] 0] / double($dbu)}]
+set m4_pitch [expr {[lindex [$m4_grid getGridPatternY 0] 2] / double($dbu)}]
+set pin_y ""
+foreach mterm [[$db findMaster lzd_part] getMTerms] {
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] eq "M4" && $pin_y eq ""} {
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      }
+    }
+  }
+}
+if {$pin_y eq ""} {
+  error "lzd_part has no M4 pin to align the mirrored row on"
+}
+set shift [expr {fmod($m4_origin + $pin_y - $part_height - $part_y1, $m4_pitch)}]
+if {$shift < 0} {
+  set shift [expr {$shift + $m4_pitch}]
+}
+set part_y1 [expr {$part_y1 + $shift}]
+if {$part_y1 + $part_height > $height + 1e-6} {
+  error "the mirrored partition row at $part_y1 um leaves the die"
+}
+puts [format "PARTITIONS north row at y %.3f um, %.3f um above the grid, middle channel %.3f um" \
+  $part_y1 $shift [expr {$part_y1 - $part_height}]]
 dict for {name spot} $partitions {
   lassign $spot column row orientation
   set x [expr {$column ? $part_x1 : $part_x0}]
@@ -82,9 +111,8 @@ foreach inst [$block getInsts] {
 }
 
 # ROWS, TAPS AND GRID
-# The channel between the store and the western partitions, and the one between the
-# partition columns, stay free of cells for the links and the partitions' pins: their rows
-# are cut out before the taps go in.
+# The channel between the partition columns stays free of cells for the links and the
+# partitions' pins: its rows are cut out before the taps go in.
 proc keep_free {x0 x1} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -111,7 +139,6 @@ proc keep_free {x0 x1} {
     }
   }
 }
-keep_free $strip_width $part_x0
 keep_free [expr {$part_x0 + $part_width}] $part_x1
 
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
@@ -119,10 +146,11 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 source $env(ROOT)/flow/top/pdn.tcl
 
 # UNIT REGIONS
-# Every cell of the top belongs to the store side (west strip) or the token side (east
-# strip). Registers go by their unit, ports and partition pins by their edge, and the
-# unnamed logic takes the side of most of its neighbours, found over a few passes.
-# Without this the placer pulls the scheduler's and DMA's logic towards the far partitions.
+# Every cell of the top belongs to the store side (west strip), the link side (the gap) or
+# the token side (east strip). Registers go by their unit or name, ports and partition pins
+# by their edge, and the unnamed logic takes the side of most of its neighbours, found over a
+# few passes. Without this the placer pulls the scheduler's and DMA's logic towards the far
+# partitions.
 proc side_of_term {name} {
   global east_pins
   foreach pattern [concat $east_pins tok_* hist_*] {
@@ -130,7 +158,41 @@ proc side_of_term {name} {
       return east
     }
   }
+  foreach pattern {restore_* spill_* feed_*} {
+    if {[string match $pattern $name]} {
+      return link
+    }
+  }
   return west
+}
+
+proc best_side {votes} {
+  set best ""
+  set most 0
+  foreach name {west link east} {
+    if {[dict get $votes $name] > $most} {
+      set most [dict get $votes $name]
+      set best $name
+    }
+  }
+  return $best
+}
+
+proc named_side {inst} {
+  global east_units west_units link_cells
+  set name [$inst getName]
+  foreach pattern $link_cells {
+    if {[string match $pattern $name]} {
+      return link
+    }
+  }
+  set unit [lindex [split $name .] 0]
+  if {$unit in $east_units} {
+    return east
+  } elseif {$unit in $west_units} {
+    return west
+  }
+  return ""
 }
 
 set side {}
@@ -139,37 +201,34 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] ne "CORE"} continue
   lappend cells $inst
-  set unit [lindex [split [$inst getName] .] 0]
-  if {$unit in $east_units} {
-    dict set side $inst east
-  } elseif {$unit in $west_units} {
-    dict set side $inst west
+  set named [named_side $inst]
+  if {$named ne ""} {
+    dict set side $inst $named
   }
 }
 # A clock gate that synthesis added carries no unit in its name; it takes the side of most
 # of the registers it gates, since its enable logic comes from them too.
 foreach inst $cells {
   if {[dict exists $side $inst] || ![string match ICG* [[$inst getMaster] getName]]} continue
-  set votes {east 0 west 0}
+  set votes {west 0 link 0 east 0}
   set gated [[$inst findITerm GCLK] getNet]
   if {$gated eq "NULL"} continue
   foreach iterm [$gated getITerms] {
-    set unit [lindex [split [[$iterm getInst] getName] .] 0]
-    if {$unit in $east_units} {
-      dict incr votes east
-    } elseif {$unit in $west_units} {
-      dict incr votes west
+    set named [named_side [$iterm getInst]]
+    if {$named ne ""} {
+      dict incr votes $named
     }
   }
-  if {[dict get $votes east] + [dict get $votes west] > 0} {
-    dict set side $inst [expr {[dict get $votes east] > [dict get $votes west] ? "east" : "west"}]
+  set best [best_side $votes]
+  if {$best ne ""} {
+    dict set side $inst $best
   }
 }
 for {set pass 0} {$pass < 12} {incr pass} {
   set changed 0
   foreach inst $cells {
     if {[dict exists $side $inst]} continue
-    set votes {east 0 west 0}
+    set votes {west 0 link 0 east 0}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
@@ -185,8 +244,9 @@ for {set pass 0} {$pass < 12} {incr pass} {
         }
       }
     }
-    if {[dict get $votes east] + [dict get $votes west] > 0} {
-      dict set side $inst [expr {[dict get $votes east] > [dict get $votes west] ? "east" : "west"}]
+    set best [best_side $votes]
+    if {$best ne ""} {
+      dict set side $inst $best
       incr changed
     }
   }
@@ -204,15 +264,16 @@ proc unit_region {name x0 y0 x1 y1} {
 }
 set groups [dict create \
   west [unit_region store_side 0 0 $strip_width $height] \
+  link [unit_region link_side $strip_width 0 $part_x0 $height] \
   east [unit_region token_side [expr {$part_x1 + $part_width}] 0 $width $height]]
-set members {east 0 west 0}
+set members {east 0 link 0 west 0}
 foreach inst $cells {
   set unit [lindex [split [$inst getName] .] 0]
   set cell_side [expr {[dict exists $side $inst] ? [dict get $side $inst] : "west"}]
   [dict get $groups $cell_side] addInst $inst
   dict incr members $cell_side
 }
-puts "REGION store side [dict get $members west] cells, token side [dict get $members east] cells"
+puts "REGION store side [dict get $members west] cells, link side [dict get $members link] cells, token side [dict get $members east] cells"
 
 # PINS
 set west_low [expr {4 * $row_step + 2.0}]

@@ -5,8 +5,8 @@ set target_aspect 2.0
 # Four columns of four macros in the west strip, as two facing pairs that share a pin channel.
 set store_channel 28.0
 
-# The gap between the store and the western partitions holds the drops to their M4 pins,
-# which cannot pass over the store macros.
+# The gap between the store and the western partitions holds the link side's registers and
+# the drops to the partitions' M4 pins, which cannot pass over the store macros.
 set strip_gap 24.0
 
 # The store side's logic takes the channels and a band above the columns, where it can route
@@ -27,6 +27,11 @@ set partitions {u_part0 {0 0 R0} u_part1 {1 0 R0} u_part2 {0 1 MX} u_part3 {1 1 
 # the top's link registers and the register ring, so they stand in the west strip too.
 set west_units {u_sched u_ctx_dma u_ctx_store u_in_dist u_regs u_west_reset u_core_reset u_ring_reset}
 set east_units {u_tok_merge u_hist_arb u_east_reset}
+
+# The per-partition registers of the restore and spill links and of the feed stand in the gap
+# between the store and the western partitions, so that the words they copy or select cross
+# the store macros once rather than once for each partition.
+set link_cells {restore_* capture_* skid_* spill_ready* u_in_dist.feed_* u_ctx_dma.link_* u_ctx_dma.queue_*}
 
 # PINS
 set west_pins {s_axis_* in_req_*}
