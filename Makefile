@@ -92,7 +92,7 @@ $(eval $(call layout_stage,lzd_top,floorplan,$(BUILD)/lzd_top/synth/synth.v,$(PA
 $(eval $(call layout_stage,lzd_top,place,$(BUILD)/lzd_top/floorplan/floorplan.odb,$(PART_VIEWS) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/place.tcl $(LAYOUT_HOOKS) $(SCAN_FLOW) constraints/lzd_top_func.sdc,$(TOP_FLOW)/place.tcl))
 
 # Clock tree and routing read the partition's slow and fast views; the GDS takes in its layout.
-TOP_AFTER_PLACE = $(PART_VIEWS) $(PART_CORNER_VIEWS) $(TOP_FLOW)/settings.tcl $(SCAN_FLOW) constraints/lzd_top_func.sdc
+TOP_AFTER_PLACE = $(PART_VIEWS) $(PART_CORNER_VIEWS) $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/hold.tcl $(SCAN_FLOW) constraints/lzd_top_func.sdc
 $(eval $(call layout_stage,lzd_top,cts,$(BUILD)/lzd_top/place/place.odb,$(TOP_AFTER_PLACE) $(TOP_FLOW)/cts.tcl,$(TOP_FLOW)/cts.tcl))
 $(eval $(call layout_stage,lzd_top,route,$(BUILD)/lzd_top/cts/cts.odb,$(TOP_AFTER_PLACE) $(TOP_FLOW)/route.tcl,$(TOP_FLOW)/route.tcl))
 $(eval $(call layout_stage,lzd_top,final,$(BUILD)/lzd_top/route/route.odb,$(TOP_AFTER_PLACE) $(TOP_FLOW)/final.tcl,$(TOP_FLOW)/final.tcl))

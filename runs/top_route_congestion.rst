@@ -84,7 +84,16 @@ r1     p5, link side in the gap (below)                     -130      7%        
 r2     r1, no core M6 straps over the store macros          -134      6%           74,616     239%
 r3     r2, the north partition row on the M4 tracks         -163      6%           70,308     263%
 r4     r3, link ends beside the band they cross             -1,446    8%           88,677     283%
+r5     r4, store channels of 24 and 36 um (die 800.5 um),   -65       5%           65,163     303%
+       the register file in the western channel, link
+       ends in four columns
+r6     r5 at a placement density of 0.5                     -71       4%           65,038     161%
+r7     r5 with store channels of 20 and 44 um               -115      5%           44,573     283%
 =====  ===================================================  ========  ===========  =========  =====
+
+The gcell edges that global route left short of tracks: 26,984 in p5, 34,230 in r3, 28,109 in
+r4, 14,229 in r5, 278 in r6 and 10,003 in r7. The placement's own estimate gave r6 a WNS of
+-4.5 ps and a TNS of -6.7 ps, against -76 ps and -1,143 ps for r5.
 
 * In p5 the overflow lay in the store's eastern pair channel (vertical, 57,000 tracks over in
   the listed gcells) and over its macro columns (horizontal, 40,000), where only M6 runs east.
@@ -113,3 +122,11 @@ r4     r3, link ends beside the band they cross             -1,446    8%        
   placement's own wire estimate took the column of held ends as closed and led paths round
   it (``u_ctx_dma.link_count`` to ``link_data``: 78 um apart, 1,851 um of estimated wire), so
   repair worked against detours that the router does not take.
+* Spread (r5, r6): the register file and its ring node moved to the western pair channel, next
+  to the ring ports, and the eastern channel grew to 36 um. The first pass of the detailed
+  router still left 170,560 violations in r5 and 169,916 in r6, whose global route was nearly
+  clean. In r6 they lay thinly over the whole die, with one dense spot in the eastern channel
+  (x 120 to 160 um, y 90 to 200 um); 96,724 of the first pass's shorts were on M7.
+
+The committed flow takes r6's changes. Its route stage no longer stops on the global route's
+overflow and runs 24 passes of the detailed router.

@@ -27,6 +27,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*}
 set_dont_use {*x1p*_ASAP7_75t_SL *xp*_ASAP7_75t_SL DFF*_SL DHL*_SL DLL*_SL}
 source $env(ROOT)/flow/top/settings.tcl
+source $env(ROOT)/flow/top/hold.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -241,7 +242,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $cts_hold_margin
+hold_repair $cts_hold_margin
 detailed_placement
 check_placement
 

@@ -26,8 +26,9 @@ lassign [master_size lzd_part] part_width part_height
 lassign [master_size fakeram7_256x256] store_width store_height
 set column_step [snap_up $store_width 0.432]
 set row_step [snap_up $store_height 2.16]
-set channel [snap_up $store_channel 0.432]
-set strip_width [expr {4 * $column_step + 2 * $channel}]
+set west_channel [snap_up $store_channel_west 0.432]
+set east_channel [snap_up $store_channel_east 0.432]
+set strip_width [expr {4 * $column_step + $west_channel + $east_channel}]
 
 set part_x0 [snap_up [expr {$strip_width + $strip_gap}] 0.432]
 # The channels between partitions round down to the grid, since 12 um is their upper bound.
@@ -84,8 +85,8 @@ dict for {name spot} $partitions {
 # CONTEXT STORE
 # Slot s takes row s mod 4 of the pair s / 4; its two macros face each other across the
 # pair's channel, the first half MY on the west, the second R0 on the east.
-set column_x [list 0.0 [expr {$column_step + $channel}] [expr {2 * $column_step + $channel}] \
-                   [expr {3 * $column_step + 2 * $channel}]]
+set column_x [list 0.0 [expr {$column_step + $west_channel}] [expr {2 * $column_step + $west_channel}] \
+                   [expr {3 * $column_step + $west_channel + $east_channel}]]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram7_256x256"} continue
   set name [$inst getName]
@@ -169,7 +170,7 @@ proc side_of_term {name} {
 proc best_side {votes} {
   set best ""
   set most 0
-  foreach name {west link east} {
+  foreach name {west regs link east} {
     if {[dict get $votes $name] > $most} {
       set most [dict get $votes $name]
       set best $name
@@ -179,7 +180,7 @@ proc best_side {votes} {
 }
 
 proc named_side {inst} {
-  global east_units west_units link_cells
+  global east_units west_units link_cells regs_units
   set name [$inst getName]
   foreach pattern $link_cells {
     if {[string match $pattern $name]} {
@@ -187,7 +188,9 @@ proc named_side {inst} {
     }
   }
   set unit [lindex [split $name .] 0]
-  if {$unit in $east_units} {
+  if {$unit in $regs_units} {
+    return regs
+  } elseif {$unit in $east_units} {
     return east
   } elseif {$unit in $west_units} {
     return west
@@ -210,7 +213,7 @@ foreach inst [$block getInsts] {
 # of the registers it gates, since its enable logic comes from them too.
 foreach inst $cells {
   if {[dict exists $side $inst] || ![string match ICG* [[$inst getMaster] getName]]} continue
-  set votes {west 0 link 0 east 0}
+  set votes {west 0 regs 0 link 0 east 0}
   set gated [[$inst findITerm GCLK] getNet]
   if {$gated eq "NULL"} continue
   foreach iterm [$gated getITerms] {
@@ -228,7 +231,7 @@ for {set pass 0} {$pass < 12} {incr pass} {
   set changed 0
   foreach inst $cells {
     if {[dict exists $side $inst]} continue
-    set votes {west 0 link 0 east 0}
+    set votes {west 0 regs 0 link 0 east 0}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
@@ -264,16 +267,17 @@ proc unit_region {name x0 y0 x1 y1} {
 }
 set groups [dict create \
   west [unit_region store_side 0 0 $strip_width $height] \
+  regs [unit_region register_side $column_step 0 [expr {$column_step + $west_channel}] [expr {4 * $row_step}]] \
   link [unit_region link_side $strip_width 0 $part_x0 $height] \
   east [unit_region token_side [expr {$part_x1 + $part_width}] 0 $width $height]]
-set members {east 0 link 0 west 0}
+set members {east 0 link 0 regs 0 west 0}
 foreach inst $cells {
   set unit [lindex [split [$inst getName] .] 0]
   set cell_side [expr {[dict exists $side $inst] ? [dict get $side $inst] : "west"}]
   [dict get $groups $cell_side] addInst $inst
   dict incr members $cell_side
 }
-puts "REGION store side [dict get $members west] cells, link side [dict get $members link] cells, token side [dict get $members east] cells"
+puts "REGION store side [dict get $members west] cells, register file [dict get $members regs] cells, link side [dict get $members link] cells, token side [dict get $members east] cells"
 
 # PINS
 set west_low [expr {4 * $row_step + 2.0}]

@@ -25,8 +25,10 @@ set_false_path -setup -from [get_ports scan_en]
 # would join no side. Once the sides were let go after the first placement, the timing-driven
 # one drew the input distributor's feed registers and the top's link registers up to 600 um
 # east, and repair strung their wires with over 11,000 buffers through the middle channel
-# (runs/top_route_congestion.rst). The sides are let go only for repair.
-global_placement -density 0.65 -keep_resize_below_overflow 0
+# (runs/top_route_congestion.rst). The sides are let go only for repair. At a density of 0.5
+# rather than 0.65 the store side's logic spreads over its channels and the band above the
+# store, and the global route's shortfall fell from 14,229 gcell edges to 278.
+global_placement -density 0.5 -keep_resize_below_overflow 0
 set block [ord::get_db_block]
 
 # SCAN CHAINS
@@ -112,30 +114,119 @@ set_dont_touch $point_to_point
 puts "LINKS [llength $point_to_point] of [llength [lsort -unique $link_nets]] partition nets kept unbuffered"
 
 # LINK ENDS
-# The first placement put the top's cell at the far end of each such wire at the edge of its
-# strip nearest the pin. Later placements would pull it towards the pin and out round the
-# partition in between, so it is held where it stands. A driver is made strong first, since
-# it drives up to 400 um of wire alone.
-set link_ends {}
-foreach net $point_to_point {
-  foreach iterm [[sta::sta_to_db_net $net] getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock]} continue
-    set master [[$inst getMaster] getName]
-    if {[regexp {^INVx\d+_} $master]} {
-      replace_cell [$inst getName] INVx8_ASAP7_75t_R
-    } elseif {[regexp {^BUFx\d+f?_} $master]} {
-      replace_cell [$inst getName] BUFx12f_ASAP7_75t_R
-    }
-    lappend link_ends $inst
+# The top's cell at the far end of each such wire stands beside the partition column that
+# the wire enters first: in the gap for west-edge pins, in the east strip for east-edge pins.
+# For the partition beside it, it stands level with the pin; for the far partition of the
+# row, level with the same share of the near partition's M6 band, so that the wire crosses
+# that band straight and turns to its pin in the vertical channel. Left where the first
+# placement put it, about the middle of the die, the wire ran along the middle channel
+# instead, and the router left 34,600 shorts on M6 there. Each end is held where it is put.
+# A driver is made strong first, since it drives up to 400 um of wire alone.
+proc m6_band {part} {
+  set master [$part getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set tops {}
+  set bottoms {}
+  foreach box [$master getObstructions] {
+    if {[[$box getTechLayer] getName] ne "M6"} continue
+    lappend tops [$box yMax]
+    lappend bottoms [$box yMin]
   }
+  if {[llength $tops] != 2} {
+    error "[$master getName] has [llength $tops] M6 obstructions, not the two around its band"
+  }
+  set low [lindex [lsort -integer $tops] 0]
+  set high [lindex [lsort -integer $bottoms] end]
+  set height [$master getHeight]
+  set box [$part getBBox]
+  switch [$part getOrient] {
+    R0 { return [list [expr {[$box yMin] + $low}] [expr {[$box yMin] + $high}]] }
+    MX { return [list [expr {[$box yMin] + $height - $high}] [expr {[$box yMin] + $height - $low}]] }
+    default { error "[$part getName] stands [$part getOrient]; its band is known for R0 and MX only" }
+  }
+}
+
+set ends {}
+set pin_range {}
+foreach net $point_to_point {
+  set part_iterm ""
+  set end_iterm ""
+  foreach iterm [[sta::sta_to_db_net $net] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "lzd_part"} {
+      set part_iterm $iterm
+    } else {
+      set end_iterm $iterm
+    }
+  }
+  if {$part_iterm eq "" || $end_iterm eq ""} continue
+  set part [$part_iterm getInst]
+  set pin_box [$part_iterm getBBox]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set edge [expr {abs([$pin_box xMin] - [[$part getBBox] xMin]) < abs([$pin_box xMax] - [[$part getBBox] xMax]) ? "west" : "east"}]
+  lappend ends [list $end_iterm $part $edge $pin_y]
+  set key "[$part getName] $edge"
+  if {![dict exists $pin_range $key]} {
+    dict set pin_range $key [list $pin_y $pin_y]
+  }
+  lassign [dict get $pin_range $key] low high
+  dict set pin_range $key [list [expr {min($low, $pin_y)}] [expr {max($high, $pin_y)}]]
+}
+
+# The partition of the same row in the other column, and the x where the ends stand.
+proc row_partner {part} {
+  set block [ord::get_db_block]
+  set y [[$part getBBox] yMin]
+  set x [[$part getBBox] xMin]
+  foreach other [$block getInsts] {
+    if {$other eq $part || [$other getMaster] ne [$part getMaster]} continue
+    if {[[$other getBBox] yMin] == $y && [[$other getBBox] xMin] != $x} {
+      return $other
+    }
+  }
+  error "[$part getName] has no partner in its row"
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set end_offset [expr {round(3.0 * $dbu)}]
+set link_ends {}
+set far_ends 0
+foreach entry $ends {
+  lassign $entry end_iterm part edge pin_y
+  set partner [row_partner $part]
+  set west_column [expr {[[$part getBBox] xMin] < [[$partner getBBox] xMin]}]
+  set near [expr {($edge eq "west") == $west_column}]
+  set beside [expr {$near ? $part : $partner}]
+  if {$near} {
+    set y $pin_y
+  } else {
+    lassign [m6_band $partner] band_low band_high
+    lassign [dict get $pin_range "[$part getName] $edge"] low high
+    set margin [expr {round(2.0 * $dbu)}]
+    set share [expr {$high > $low ? double($pin_y - $low) / ($high - $low) : 0.5}]
+    set y [expr {round($band_low + $margin + $share * ($band_high - $band_low - 2 * $margin))}]
+    incr far_ends
+  }
+  # Four columns of ends 4 um apart, so that they form no single wall of cells.
+  set offset [expr {$end_offset + ([llength $link_ends] % 4) * round(4.0 * $dbu)}]
+  set x [expr {$edge eq "west" ? [[$beside getBBox] xMin] - $offset : [[$beside getBBox] xMax] + $offset}]
+  set inst [$end_iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^INVx\d+_} $master]} {
+    replace_cell [$inst getName] INVx8_ASAP7_75t_R
+  } elseif {[regexp {^BUFx\d+f?_} $master]} {
+    replace_cell [$inst getName] BUFx12f_ASAP7_75t_R
+  }
+  $inst setLocation [expr {$edge eq "west" ? $x - [[$inst getMaster] getWidth] : $x}] \
+    [expr {$y - [[$inst getMaster] getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  lappend link_ends $inst
 }
 set link_ends [lsort -unique $link_ends]
 detailed_placement
 foreach inst $link_ends {
   $inst setPlacementStatus FIRM
 }
-puts "LINKS [llength $link_ends] link ends held in place"
+puts "LINKS [llength $link_ends] link ends placed and held, $far_ends of them level with a band"
 
 # DRAINED FLAGS
 # The drained flags cross from the token side to the scheduler over two registers; the second
@@ -154,7 +245,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus FIRM
   }
 }
-global_placement -incremental -timing_driven -density 0.65
+global_placement -incremental -timing_driven -density 0.5
 
 # REPAIR AND LEGALIZATION
 # Repair buffers join no side, so the sides go before them.

@@ -3,7 +3,10 @@ set target_aspect 2.0
 
 # CONTEXT STORE
 # Four columns of four macros in the west strip, as two facing pairs that share a pin channel.
-set store_channel 28.0
+# The eastern pair's channel also holds most of the logic that talks to the partitions, so it
+# is the wider.
+set store_channel_west 24.0
+set store_channel_east 36.0
 
 # The gap between the store and the western partitions holds the link side's registers and
 # the drops to the partitions' M4 pins, which cannot pass over the store macros.
@@ -31,6 +34,10 @@ set east_units {u_tok_merge u_hist_arb u_east_reset}
 # The per-partition registers of the restore and spill links and of the feed stand in the gap
 # between the store and the western partitions, so that the words they copy or select cross
 # the store macros once rather than once for each partition.
+# The register file and its ring node stand in the western pair's channel, next to the ring
+# ports, which leaves the eastern channel to the DMA and the store's read and write paths.
+set regs_units {u_regs}
+
 set link_cells {restore_* capture_* skid_* spill_ready* u_in_dist.feed_* u_ctx_dma.link_* u_ctx_dma.queue_*}
 
 # PINS
@@ -51,4 +58,6 @@ set link_buffer_length 100
 # ROUTING
 # Share of each layer's tracks that global routing leaves to the detailed router.
 set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
-set route_iterations 64
+# Passes of the detailed router. The stage ends after them with the violations that are left,
+# and the sign-off's drc check lists them.
+set route_iterations 24

@@ -1,0 +1,30 @@
+# HOLD REPAIR
+# The point-to-point links are single wires that no repair may buffer (place.tcl). Where a
+# partition drives such a link into a register of the strip beside it, that register's clock
+# comes late against the partition's and hold fails there: -99 ps at SS on the token data of
+# u_part1 after the clock tree. Hold repair may put delay cells on those links, which are
+# short; the long ones, across a partition, stay closed to it.
+proc hold_repair {margin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set freed {}
+  foreach net [$block getNets] {
+    if {![$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || [[[$driver getInst] getMaster] getName] ne "lzd_part"} continue
+    set box [$net getTermBBox]
+    if {[$box dx] + [$box dy] > 50 * $dbu} continue
+    $net setDoNotTouch 0
+    lappend freed $net
+  }
+  puts "HOLD [llength $freed] short links driven by a partition open to hold repair"
+  repair_timing -hold -hold_margin $margin
+  foreach net $freed {
+    $net setDoNotTouch 1
+  }
+}
