@@ -617,10 +617,10 @@ The top is about 810 x 392 um (2.07:1).
 
 - Height: two partitions and the 12 um middle channel, 190 + 12 + 190 um.
 - Width: a west strip of 190 um, a 24 um gap, two partitions and the 12 um
-  vertical channel (582 um), and an east strip of about 38 um. The gap is
-  free of cells. Every west-edge pin of the western partitions is reached on
-  M4 within it, since the store macros block M1 to M4. At 12 um the routing
-  estimate asked up to 15 times the gap's capacity.
+  vertical channel (582 um), and an east strip of about 38 um. Every
+  west-edge pin of the western partitions is reached on M4 within the gap,
+  since the store macros block M1 to M4. At 12 um the routing estimate asked
+  up to 15 times the gap's capacity.
 - The west strip holds the context store, scheduler, DMA and input
   distributor next to the input pins. The 16 store macros stand in four
   columns of four (336 um tall, 133 um wide) as two facing pairs, mirrored
@@ -633,6 +633,18 @@ The top is about 810 x 392 um (2.07:1).
   middle channel, where the clock trunk runs.
 - The east strip holds the token merger and the history arbiter next to
   their pins.
+
+As built (runs/top_route_congestion.rst), the partitions came out at
+266.5 x 179.3 um and the die at 800.5 x 393.1 um (2.04:1). Its height is set
+by the store columns and the 56 um band above them, not by the partitions,
+whose rows leave a 23.7 um strip free above the north row. The pair channels
+are 24 um (west) and 36 um (east), since the eastern one also carries most of
+the logic that talks to the partitions; the register file stands in the
+western one, next to the ring ports. The gap has rows: the per-partition link,
+spill-queue and feed registers stand there, so that the words they copy or
+select cross the store macros once. The middle channel is 10.824 um, with the
+mirrored row 0.024 um above the 2.16 um grid so that its M4 pins fall on
+tracks, and the vertical channel is 10.8 um.
 
 The top's own cells (about 4,200 um2 at 0.14 um2) and its 44,922 um2 of
 macros fill about 66% of the west strip.
