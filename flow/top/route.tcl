@@ -59,11 +59,10 @@ puts "ROUTE global route overflows in $overflow listed gcells"
 write_db route_global.odb
 
 # REPAIR ON GLOBAL ROUTES
-global_route -start_incremental
-repair_design
-hold_repair $cts_hold_margin
-detailed_placement
-global_route -end_incremental -congestion_report_file congestion_repair.rpt
+# None. Slew and hold repair on the global routes added 9,796 hold buffers to the store side's
+# channels, and the detailed router's first pass then left 392,985 violations, against
+# 169,916 without it (runs/top_route_congestion.rst). Hold stands as the clock tree stage
+# left it.
 
 # ANTENNAS
 # The kit states no antenna rules, so this check finds nothing unless a view adds some.
@@ -73,7 +72,10 @@ check_antennas
 detailed_route -output_drc route_drc.rpt -droute_end_iter $route_iterations
 
 # FILLERS
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Fillers and decaps of every threshold flavour, since each flavour's implant must meet its
+# neighbour's; with the RVT fillers alone the step stopped on the LVT rows (DPL-0050).
+filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_*
+                  DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}
 global_connect
 check_placement
 
