@@ -644,7 +644,7 @@ western one, next to the ring ports. The gap has rows: the per-partition link,
 spill-queue and feed registers stand there, so that the words they copy or
 select cross the store macros once. The middle channel is 10.824 um, with the
 mirrored row 0.024 um above the 2.16 um grid so that its M4 pins fall on
-tracks, and the vertical channel is 10.8 um.
+tracks, and the vertical channel is 11.66 um.
 
 The top's own cells (about 4,200 um2 at 0.14 um2) and its 44,922 um2 of
 macros fill about 66% of the west strip.

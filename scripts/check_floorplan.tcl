@@ -89,11 +89,20 @@ proc pin_edge_x {inst} {
   lassign [microns [$inst getBBox]] x0 y0 x1 y1
   expr {[$inst getOrient] in {R0 MX} ? $x0 : $x1}
 }
+# The south row stands lowest; the die can be taller than the two rows, so the row is told
+# by the partitions' own heights, not by the die's middle.
+set part_y0 {}
+foreach macro $macros {
+  if {[[$macro getMaster] getName] eq "lzd_part"} {
+    lappend part_y0 [lindex [microns [$macro getBBox]] 1]
+  }
+}
+set south_y0 [expr {[llength $part_y0] ? [tcl::mathfunc::min {*}$part_y0] : 0}]
 foreach macro $macros {
   set master [[$macro getMaster] getName]
   if {$master eq "lzd_part"} {
     lassign [microns [$macro getBBox]] x0 y0 x1 y1
-    set expected [expr {$y0 < $height / 2 ? "R0" : "MX"}]
+    set expected [expr {$y0 < $south_y0 + 1.0 ? "R0" : "MX"}]
     check [expr {[$macro getOrient] eq $expected}] "[$macro getName] is [$macro getOrient], north edge to the middle channel"
     continue
   }
