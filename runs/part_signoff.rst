@@ -78,3 +78,13 @@ Passed: lock, design, size, structure, bench, placement, coverage, grid, equiv, 
 macros, rtl, parasitics, slack (setup +1.2 ps, hold +9.0 ps), corners, power, routing, gatesim,
 drc, exceptions, constrained, sdc. With the record row gone, the same layout would end in
 SIGNOFF OPEN; that has not been run again.
+
+The 'tool:' row tried again
+---------------------------
+
+With signoff 1.6d, the mutant check ran once on the partition without its ``[[mutants.keep]]``
+entry for ``lzd_tok_fmt`` (``signoff run --only mutants`` on a copy of the configuration, its own
+``--out``). It stopped before drawing any mutant: "with no mutant on, run test=basic of lzd_tb
+does not pass on the RTL as Yosys reads it: BENCH FAIL stream 1 item 1: literal 00, expected
+00000000000000a8". The fault is unchanged, so the entry and its 'tool:' reason stay in both
+configurations.
