@@ -27,8 +27,19 @@ write_def final.def
 write_verilog final.v
 
 # PARASITICS
-# The kit has one set of extraction rules, so one SPEF serves both corners.
-extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
+# The kit has one set of extraction rules, so one SPEF serves both corners. Extraction keeps
+# nothing where wires of different nets touch. The stage then ends after the database, DEF
+# and netlist, with no SPEF and no timing reports, and says so in extraction.failed, so that
+# the GDS and the layout checks can still run; flat timing and the sign-off's timing then
+# fail for want of parasitics.
+file delete -force extraction.failed final.spef
+if {[catch {extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules} message]} {
+  set marker [open extraction.failed w]
+  puts $marker $message
+  close $marker
+  puts "FINAL extraction failed, no SPEF written: $message"
+  exit 0
+}
 write_spef final.spef
 read_spef final.spef
 
