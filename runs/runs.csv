@@ -36,3 +36,7 @@ lead_f9a7644,lzd_top,3,place,81040,-532.0,-30380.2,3.0,19% of die over; peak 721
 lead_f9a7644,lzd_top,3,cts,,-582.7,-87120.0,-82.4,not measured,not routed,249877,clock tree against the routed partition's views
 lead_f9a7644,lzd_top,3,global route,,-1918.2,,-352.3,17% of die over; peak 734%,not routed,,route stage stops on overflow
 m5_wide,lzd_part,3,route,,-13.1,-63.4,8.8,0,0,,M5 straps 0.312 um; sign-off slack passes; VSS drop 1.62%; 30 slew pins
+spread_f7343f2,lzd_top,3,place,97159,-4.5,-6.7,4.4,6% of die over; peak 161%,not routed,248360,sides kept through placement; link side in the gap; density 0.5; die 800.5 x 393.1 um
+spread_f7343f2,lzd_top,3,cts,,-70.5,-2826.4,1.0,not measured,not routed,249508,hold repair opened on short partition-driven links
+route_b168586,lzd_top,3,global route,,-407.8,,-111.2,4% of die over; peak 165%; 314 gcell edges short,,,estimate on global routes
+route_b168586,lzd_top,3,route,,,,,,159991,,detailed router gave up after 8 rounds (lowest 90600); extraction refused with 15555 faults

@@ -107,3 +107,43 @@ Open
 * The partitions' long outputs miss the slew limit at the top (see above).
 * Flat timing has been seen to fail on a missing partition netlist and on a SPEF that
   annotates nothing (427,686 drivers bare). It has not run on routed data.
+
+First routed pass (b168586)
+---------------------------
+
+After the placement and floorplan changes of runs/top_route_congestion.rst, the committed flow
+(8 threads) took the top through the clock tree, global and detailed routing, fillers and the
+GDS merge. Figures at SS unless said otherwise.
+
+* Placement: WNS -4.5 ps, TNS -6.7 ps, hold +4.4 ps on the placement estimate; the estimate's
+  routing check put 6% of the die over, peak 161%.
+* Clock tree: WNS -70.5 ps, TNS -2.83 ns, hold +1.0 ps after repair at SS and FF. The tree
+  spreads the registers' latencies from 482 to 877 ps (skew 395 ps against a target of 30),
+  and hold repair added 8,229 buffers; 725 short links driven by a partition were opened to
+  it, which cured -99 ps on the token data of ``u_part1``.
+* Global route: 4% of the die over, peak 165%, 314 gcell edges short of tracks; WNS -408 ps
+  and hold -111 ps on the global routes' estimate.
+* Detailed route: 413,961 violations after the first pass, 90,600 at the lowest (third
+  round), then 217,000 to 257,000; the router gave up after 8 rounds with 159,991 left (its
+  message: the count falls too little; more room, a larger die or more layers). Most of them
+  lie in the store's eastern pair channel, where 35,949 cells stand in 36 x 337 um, 21,600
+  of them buffers (12,301 from setup repair, 2,337 for hold).
+* A first try with repair on the global routes added 9,796 hold buffers and its router gave
+  up at 163,066 after 9 rounds; the flow now leaves that repair out.
+* Extraction refused the routed layout: 15,555 places where wires of different nets touch
+  (RCX-0577). The final stage wrote the database, DEF, netlist and GDS (408 MB) but no SPEF,
+  so the top has no timing on routed data and flat timing could not run.
+
+Tried on the same placement and not taken (first passes of the router, or its first rounds):
+setup repair without buffering (placement met, +29.5 ps, but 10,466 hold buffers after the
+tree and 350,728 violations), a placement density of 0.4 (296,590), link wires free of the
+M6-M7 steering (290,099), and global-route adjustments of 0.45, 0.4 and 0.3 on M2 to M4
+(315,275, and more gcells short).
+
+Open: the top does not route. The store's eastern channel holds more cells and pins than the
+router can wire, most of them buffers of setup and hold repair around the store's read and
+write words, and the clock tree's 395 ps of skew drives thousands of hold buffers into the
+same channel. The next changes worth a run are a balanced tree for the top's own registers
+(its skew, not the partitions' insertion delay, causes the hold buffers) and the store's
+read and write words registered beside each macro row, so that fewer long words cross the
+channel.

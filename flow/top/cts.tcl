@@ -98,7 +98,9 @@ foreach lib_pin [get_lib_pins */lzd_part/clk] {
 # The partitions' clock pins face each other across the middle channel. A buffer in the
 # channel at each partition column drives the two pins there, and a root buffer between the
 # columns drives both; the tree builder reaches the root from the port and counts the
-# partitions' insertion delay from their views.
+# partitions' insertion delay from their views. The nets this stage makes end in _net, apart
+# from their buffers' names: a Verilog module has one name space for both, and the sign-off's
+# netlist reader refused clk_macro_0 when a buffer and its net shared it.
 proc pin_centre {iterm} {
   set box [$iterm getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -128,7 +130,7 @@ set channel_y [expr {($south_y + $north_y) / 2}]
 set trunk_master BUFx12f_ASAP7_75t_L
 set root_x [expr {($west_x + $east_x) / 2 - 6 * $dbu}]
 set trunk_root [place_buffer clk_trunk_root $trunk_master $root_x $channel_y]
-set trunk_net [odb::dbNet_create $block clk_trunk]
+set trunk_net [odb::dbNet_create $block clk_trunk_net]
 [$trunk_root findITerm A] connect $core_clock
 [$trunk_root findITerm Y] connect $trunk_net
 set trunk_cells [list $trunk_root]
@@ -136,7 +138,7 @@ set columns [list west $west_x [list [lindex $part_pins 0] [lindex $part_pins 2]
                   east $east_x [list [lindex $part_pins 1] [lindex $part_pins 3]]]
 foreach {column x pins} $columns {
   set branch [place_buffer clk_trunk_$column $trunk_master $x $channel_y]
-  set branch_net [odb::dbNet_create $block clk_trunk_$column]
+  set branch_net [odb::dbNet_create $block clk_trunk_${column}_net]
   [$branch findITerm A] connect $trunk_net
   [$branch findITerm Y] connect $branch_net
   foreach iterm $pins {
@@ -144,12 +146,12 @@ foreach {column x pins} $columns {
   }
   lappend trunk_cells $branch
 }
-foreach net [list $core_clock $trunk_net [$block findNet clk_trunk_west] [$block findNet clk_trunk_east]] {
+foreach net [list $core_clock $trunk_net [$block findNet clk_trunk_west_net] [$block findNet clk_trunk_east_net]] {
   $net setSigType CLOCK
 }
 detailed_placement
 set_dont_touch [lmap cell $trunk_cells {get_cells [$cell getName]}]
-set_dont_touch [get_nets {clk_trunk clk_trunk_west clk_trunk_east}]
+set_dont_touch [get_nets {clk_trunk_net clk_trunk_west_net clk_trunk_east_net}]
 puts [format "CLOCK trunk in the channel at y %.3f um, branches at x %.3f and %.3f um" \
   [expr {$channel_y / double($dbu)}] [expr {$west_x / double($dbu)}] [expr {$east_x / double($dbu)}]]
 
@@ -218,7 +220,7 @@ dict for {macro pins} $macro_pins {
   }
 
   set buffer [place_buffer clk_macro_$macro_buffers $macro_clock_master $macro_x $macro_y]
-  set macro_net [odb::dbNet_create $block clk_macro_$macro_buffers]
+  set macro_net [odb::dbNet_create $block clk_macro_net_$macro_buffers]
   $macro_net setSigType CLOCK
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $macro_net
