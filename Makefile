@@ -128,7 +128,8 @@ cts-top: $(BUILD)/lzd_top/cts/cts.odb
 route-top: $(BUILD)/lzd_top/route/route.odb
 final-top: $(BUILD)/lzd_top/final/final.odb $(BUILD)/lzd_top/final.gds
 
-# The top's clock tree, routing and GDS stay out of the flow until its global route has no overflow.
+# The top's clock tree, routing and GDS stay out of the flow, and out of CI, until the top routes
+# without violations (runs/top_route.rst); make final-top builds them.
 flow: final-part abstract-part place-top
 
 # SUPPLY FEED POINTS

@@ -104,9 +104,13 @@ r4, 14,229 in r5, 278 in r6 and 10,003 in r7. The placement's own estimate gave 
   (the DMA's link and spill queues, the top's link registers, the distributor's feed copies)
   form a third side, placed in the 24 um gap, which now has rows. Their shared sources cross
   the store macros once, not once for each partition.
-* Store grid (r2): the store and table macros get M5 straps of their own that meet M7
-  directly, so the core grid's M6 straps stop at the macros. They took about 14% of the M6
-  tracks over the store.
+* Store grid (r2): the store and table macros got M5 straps of their own that met M7
+  directly, so the core grid's M6 straps stopped at the macros. They took about 14% of the M6
+  tracks over the store. This was taken back after the top's first whole sign-off run: the
+  core's M7 straps were cut over the macros as well, the grid builder warned that parts of the
+  grid were cut off, and the sign-off's grid check found every store and table macro's supply
+  pins cut off (1,017 pins and shapes a rail). The flow's own floorplan log showed the warning
+  from r2 on and it was not read until then.
 * North row (r3): the mirrored partitions stood at y 190.080 um, on the 2.16 um grid, which put
   their mirrored M4 pins between M4 tracks. The detailed router stopped with no access point
   for 1,388 pins of ``u_part2`` and ``u_part3``. The row now stands 0.024 um higher, with every

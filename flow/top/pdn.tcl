@@ -28,13 +28,11 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACROS
-# Over the store and table macros the grid has M5 straps of its own, which meet M7 directly,
-# so the core grid's M6 straps stop at the macros. Over the store only M6 runs east, and the
-# core straps took about 14% of its tracks there.
-define_pdn_grid -name store -macro -cells {fakeram7_256x256 fakeregfile_64x64} -halo {0 0 0 0}
-add_pdn_stripe -grid store -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# The core grid's M5 and M6 straps run over the store and table macros, and their M4 supply
+# pins join the M5 straps. A grid of their own, with M5 straps joined straight to M7, left the
+# core's M7 cut over the macros and every macro's supply cut off from the rest.
+define_pdn_grid -name store -macro -cells {fakeram7_256x256 fakeregfile_64x64} -halo {2 2 2 2}
 add_pdn_connect -grid store -layers {M4 M5}
-add_pdn_connect -grid store -layers {M5 M7} -cut_pitch 0.078
 
 # The partitions' M6 straps are their supply pins; M7 comes down onto them.
 define_pdn_grid -name partitions -macro -cells lzd_part -halo {0 0 0 0}
