@@ -84,6 +84,12 @@ $(PART_CORNER_VIEWS): $(BUILD)/lzd_part/abstract/lzd_part_%.lib: $(BUILD)/lzd_pa
 	cd $(@D) && CORNER=$* LEVEL=lzd_part STAGE=abstract ROOT=$(CURDIR) IN_FILE=$(CURDIR)/$(BUILD)/lzd_part/final/final.odb \
 	  $(LAYOUT_RUN) $(CURDIR)/$(PART_FLOW)/abstract.tcl > abstract_$*.log 2>&1 || { tail -30 abstract_$*.log; exit 1; }
 
+# Skew and insertion delay of the top's clocks after its tree, with the partitions as their views.
+$(BUILD)/lzd_top/cts/clock.rpt: $(BUILD)/lzd_top/cts/cts.odb scripts/clock_report.tcl $(PART_VIEWS) $(PART_CORNER_VIEWS)
+	cd $(@D) && LEVEL=lzd_top ROOT=$(CURDIR) IN_FILE=$(CURDIR)/$< EXTRA_LEFS=$(CURDIR)/$(BUILD)/lzd_part/abstract/lzd_part.lef \
+	  EXTRA_LIBS_SS=$(CURDIR)/$(BUILD)/lzd_part/abstract/lzd_part_SS.lib EXTRA_LIBS_FF=$(CURDIR)/$(BUILD)/lzd_part/abstract/lzd_part_FF.lib \
+	  $(LAYOUT_RUN) $(CURDIR)/scripts/clock_report.tcl > clock.log 2>&1 || { tail -30 clock.log; exit 1; }
+
 # The partition's layout view, with the M6 band opened for the top.
 $(BUILD)/lzd_part/abstract/lzd_part.lef: $(BUILD)/lzd_part/abstract/abstract.odb
 	cd $(@D) && $(TCLSH) $(CURDIR)/$(PART_FLOW)/open_band.tcl lzd_part_closed.lef lzd_part.lef
@@ -124,7 +130,7 @@ route-part: $(BUILD)/lzd_part/route/route.odb
 final-part: $(BUILD)/lzd_part/final/final.odb $(BUILD)/lzd_part/final/clock.rpt $(BUILD)/lzd_part/final.gds
 abstract-part: $(PART_VIEWS) $(PART_CORNER_VIEWS)
 place-top: $(BUILD)/lzd_top/place/place.odb
-cts-top: $(BUILD)/lzd_top/cts/cts.odb
+cts-top: $(BUILD)/lzd_top/cts/cts.odb $(BUILD)/lzd_top/cts/clock.rpt
 route-top: $(BUILD)/lzd_top/route/route.odb
 final-top: $(BUILD)/lzd_top/final/final.odb $(BUILD)/lzd_top/final.gds
 

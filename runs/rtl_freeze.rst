@@ -22,7 +22,8 @@ register read, registered handshakes in the input distributor, a registered writ
 the DMA's link queues) were not made. Their paths were the worst only while the store side's
 cells spread out of their strip; with the strips held through placement the top placed at
 -4.5 ps WNS and -6.7 ps TNS on the same RTL (runs/top_route_congestion.rst, run r6), and
-after its clock tree at -70.5 ps. What keeps the top from closing is its routing, not its
+at +11.0 ps once the core grid ran over the store again (b099d88), -61.1 ps after its clock
+tree (runs/top_route.rst). What keeps the top from closing is its routing, not its
 logic depth (runs/top_route.rst).
 
 Known open items at the freeze

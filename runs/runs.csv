@@ -40,3 +40,6 @@ spread_f7343f2,lzd_top,3,place,97159,-4.5,-6.7,4.4,6% of die over; peak 161%,not
 spread_f7343f2,lzd_top,3,cts,,-70.5,-2826.4,1.0,not measured,not routed,249508,hold repair opened on short partition-driven links
 route_b168586,lzd_top,3,global route,,-407.8,,-111.2,4% of die over; peak 165%; 314 gcell edges short,,,estimate on global routes
 route_b168586,lzd_top,3,route,,,,,,159991,,detailed router gave up after 8 rounds (lowest 90600); extraction refused with 15555 faults
+grid_b099d88,lzd_top,3,place,96668,11.0,0,4.4,6% of die over; peak 179%,not routed,248365,core grid back over the store macros
+grid_b099d88,lzd_top,3,cts,,-61.1,-1575.8,-9.3,not measured,not routed,249597,tree skew 419 ps; hold repair short of 6360 ends
+grid_b099d88,lzd_top,3,route,,,,,5% of die over; peak 204%; 1020 gcell edges short,162522,,detailed router gave up after 11 rounds; extraction refused with 15847 faults

@@ -147,3 +147,31 @@ same channel. The next changes worth a run are a balanced tree for the top's own
 (its skew, not the partitions' insertion delay, causes the hold buffers) and the store's
 read and write words registered beside each macro row, so that fewer long words cross the
 channel.
+
+Second routed pass (b099d88), with the store grid taken back
+------------------------------------------------------------
+
+The first whole sign-off run of the top (stopped after its grid check) found every store and
+table macro's supply cut off, from the store grid of runs/top_route_congestion.rst (r2). With
+the core grid's M5 and M6 straps back over the macros, the flow ran again from the floorplan:
+
+* Placement: WNS +11.0 ps, TNS 0, hold +4.4 ps on the placement estimate.
+* Clock tree: WNS -61.1 ps, TNS -1.58 ns, hold -9.3 ps; latencies 437 to 856 ps (skew
+  419 ps); hold repair found 6,360 ends and did not mend them all.
+* Global route: 5% of the die over, peak 204%, 1,020 gcell edges short; WNS -452 ps and hold
+  -98 ps on the global routes' estimate.
+* Detailed route: 409,047 violations after the first pass, 172,371 at the lowest, and the
+  router gave up after 11 rounds with 162,522 left.
+* Extraction refused the layout again (15,847 touching places); the GDS holds 2,384,739
+  instances. This is the layout of the top's whole sign-off run (runs/top_signoff.rst).
+
+The project's clock report (``make build/lzd_top/cts/clock.rpt``, scripts/clock_report.tcl, the
+partitions as their views, placement parasitics) on that clock tree, in ps:
+
+::
+
+   clock      corner      min     mean      max     skew
+   clk        SS        402.7    825.3    926.0    523.3
+   clk        FF        263.7    498.4    567.6    303.9
+   ring_clk   SS        430.7    582.3    632.1    201.5
+   ring_clk   FF        260.4    356.3    394.9    134.5

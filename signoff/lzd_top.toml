@@ -138,3 +138,25 @@ scheme = "reset"
 from = ["ring_rst_n"]
 to = ["u_ring_reset.release1", "u_ring_reset.release2"]
 reason = "asynchronous ring reset into the first two stages of its synchronizer"
+
+# The partitions take the raw resets into synchronizers of their own, which the partition's
+# configuration lists and its crossings check judges. At the top the partition is a view, and
+# the reset scheme wants flip-flops at the raw reset's end, so these stand as other.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_part*.rst_n"]
+reason = "asynchronous core reset into each partition, whose own synchronizers take it (partition configuration, crossings)"
+
+[[crossing]]
+scheme = "other"
+from = ["ring_rst_n"]
+to = ["u_part*.ring_rst_n"]
+reason = "asynchronous ring reset into each partition, whose own synchronizer takes it (partition configuration, crossings)"
+
+# Scan data enters the partitions' chains straight from the top's scan ports.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_part*.scan_in"]
+reason = "scan data into the partitions' chains; scan_en holds each chain's multiplexers on their functional inputs outside shift, and the top's scan shift simulation drives the chains end to end"
