@@ -1,4 +1,5 @@
 import argparse
+import os
 import re
 import sys
 
@@ -19,7 +20,10 @@ args = parser.parse_args()
 technology = db.Technology()
 technology.load(args.tech)
 options = technology.load_layout_options
-options.lefdef_config.lef_files = args.lef
+# A relative LEF path counts from the DEF's folder too, so every path is made absolute: given
+# as build/..., the partition's LEF was not found, the top's partitions became empty dummy
+# macros, and the mirrored ones landed off their places in the GDS.
+options.lefdef_config.lef_files = [os.path.abspath(lef) for lef in args.lef]
 options.lefdef_config.read_lef_with_def = False
 layout = db.Layout()
 layout.read(args.def_file, options)
