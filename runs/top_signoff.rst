@@ -1,0 +1,57 @@
+Top sign-off, first whole run
+=============================
+
+``signoff run signoff/lzd_top.toml -j 6 --record`` ran whole on the top's second routed pass
+(runs/top_route.rst), built from the files of b099d88 with the GDS merge of be7e13d, which
+reads the partition's LEF by its absolute path. The layout does not close: the router left
+162,522 violations and the flow's own extraction refused it, so every figure below that
+rests on wires is the sign-off's own extraction of a layout with shorts.
+
+Two earlier starts on the same day were stopped early, and each found a fault that was
+mended before this run:
+
+* On the first routed pass (b168586) the netlist reader stopped on ``clk_macro_0``, both a
+  buffer and a net in the top's netlist; the clock tree stage's nets now end in ``_net``.
+* On the next layout the grid check found all 17 store and table macros' supplies cut off
+  (1,017 pins and shapes a rail), from the store grid of runs/top_route_congestion.rst (r2),
+  which was taken back; the crossings check found 40 unlisted crossings (raw resets and scan
+  data into the partitions), now listed; and LVS found the two mirrored partitions off their
+  places in the GDS, since the GDS merge had not read the partition's LEF.
+
+Result
+------
+
+It ended in SIGNOFF FAIL after 85 minutes: 21 checks passed; routing, ir, drc, lvs, slack,
+electrical and levels failed; mutants and goals stayed open under their pending rows. The
+lines that failed:
+
+::
+
+   FAIL  electrical   6 of 13 items passed
+           fail slew/func/SS: 1273 pins over; worst u_in_dist.held_bytes[11]$_DFFE_PP_/D 1.137 ns (at most 0.32)
+   FAIL  slack        35 of 42 items passed
+           fail setup/func/SS: -0.27888 ns, u_ctx_store.g_store[9].u_sram.u_macro/rd_out[19] to
+           u_ctx_store.raw_code[19]$_DFFE_PP_/D; 799 of 33114 endpoints miss
+           fail hold/func/SS: -0.026018 ns, u_part0/feed_req_lane[1] to u_in_dist.held_lane[1]$_DFFE_PP_/D
+           fail min_period/func/SS: -0.013093 ns, u_part0/clk
+   FAIL  lvs          6 of 7 items passed
+           fail shorts: 333 shorts
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 4.5619 % (at most 2), 31.9 mV at u_sched.u_table.u_macro (8.5, 355.2)
+           fail drop/VSS: 2.4763 % (at most 2), 17.3 mV at u_sched.u_table.u_macro (8.5, 355.2)
+   FAIL  routing      4 of 44 items passed
+   FAIL  drc          3 of 12 items passed
+           fail rule/M2.S.6: 25 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (151.19, 161.06)
+   FAIL  levels       0 of 1 items passed
+           fail lzd_part: no run of its own has judged this GDS
+   OPEN  mutants      2 of 3 items passed (25 of 30 caught, at least 85%)
+   OPEN  goals        2 of 3 items passed (bench_decisions_per_kcycle 2934, at least 3800)
+
+   figures: setup_slack_ns=-0.27888 hold_slack_ns=-0.026018 power_mw=209.42 cell_area_um2=13110
+   SIGNOFF FAIL lzd_top (not signed off): 21 passed; failed: routing, ir, drc, lvs, slack,
+   electrical, levels; open: mutants, goals; not applicable: frozen, antenna, faults, record
+
+Passed: lock, rebuilt, design, size, structure, bench, equiv, crossings, placement, coverage, grid, gatesim, parasitics, macros, corners, power, rtl, clocks, constrained, exceptions, sdc. Every failure now has a row in signoff/pending. The run's
+figures went to runs/signoff.csv (written by the sign-off). Its timing is the sign-off's own
+extraction of a layout with shorts, so it states no more than that the top is not closed.
+
