@@ -5,3 +5,9 @@
 proc steer_nets {layers nets} {
   set_net_routing -layers $layers $nets
 }
+
+# Extracts a routed layout although wires of different nets touch in it, where the plain
+# extraction refuses it; the final stage marks the SPEF as that of a faulty layout.
+proc extract_with_faults {rules} {
+  extract_parasitics -ext_model_file $rules -allow_connection_faults
+}
