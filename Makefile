@@ -119,8 +119,9 @@ flat-timing: $(BUILD)/lzd_top/final/final.odb $(BUILD)/lzd_part/final/final.odb
 	cd $(BUILD)/flat && ROOT=$(CURDIR) TOP_NETLIST=$(CURDIR)/$(BUILD)/lzd_top/final/final.v \
 	  TOP_SPEF=$(CURDIR)/$(BUILD)/lzd_top/final/final.spef TOP_SLACK=$(CURDIR)/$(BUILD)/lzd_top/final/slack.rpt \
 	  PART_NETLIST=$(CURDIR)/$(BUILD)/lzd_part/final/final.v PART_SPEF=$(CURDIR)/$(BUILD)/lzd_part/final/final.spef \
+	  TOP_FAULTS=$(CURDIR)/$(BUILD)/lzd_top/final/extraction.faults PART_FAULTS=$(CURDIR)/$(BUILD)/lzd_part/final/extraction.faults \
 	  $(LAYOUT_RUN) $(CURDIR)/scripts/flat_timing.tcl > flat_timing.log 2>&1 || { tail -20 flat_timing.log; exit 1; }
-	grep -A4 "^check" $(BUILD)/flat/flat_timing.log
+	grep -A4 -e "^check" -e "^FLAT parasitics" $(BUILD)/flat/flat_timing.log
 
 floorplan-part: $(BUILD)/lzd_part/floorplan/floorplan.odb
 floorplan-top: $(BUILD)/lzd_top/floorplan/floorplan.odb

@@ -131,7 +131,7 @@ GDS merge. Figures at SS unless said otherwise.
 * A first try with repair on the global routes added 9,796 hold buffers and its router gave
   up at 163,066 after 9 rounds; the flow now leaves that repair out.
 * Extraction refused the routed layout: 15,555 places where wires of different nets touch
-  (RCX-0577). The final stage wrote the database, DEF, netlist and GDS (408 MB) but no SPEF,
+  (the extraction's refusal). The final stage wrote the database, DEF, netlist and GDS (408 MB) but no SPEF,
   so the top has no timing on routed data and flat timing could not run.
 
 Tried on the same placement and not taken (first passes of the router, or its first rounds):

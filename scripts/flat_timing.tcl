@@ -43,16 +43,64 @@ foreach corner {ss ff} {
 }
 
 # Every driver must carry parasitics; a SPEF that names nothing of the netlist leaves them
-# bare, and the slack would then look better than it is.
+# bare, and the slack would then look better than it is. An output that drives no pin or
+# port, such as an adder's unused carry, has no wire and no parasitics, and is counted apart.
 with_output_to_variable annotation { report_parasitic_annotation }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   error "flat timing: no annotation count in: $annotation"
 }
-if {$bare > 0 || $partial > 0} {
-  report_parasitic_annotation -report_unannotated > unannotated.rpt
-  error "flat timing: $bare drivers without parasitics and $partial in part, see unannotated.rpt"
+set bare_loaded 0
+set bare_open 0
+if {$bare > 0} {
+  with_output_to_variable listing { report_parasitic_annotation -report_unannotated }
+  set listed 0
+  # The listing names the unannotated drivers first, then those annotated in part.
+  set section ""
+  foreach line [split $listing \n] {
+    set name [string trim $line]
+    if {[regexp {^Found \d+ (partially )?unannotated drivers} $name -> part_word]} {
+      set section [expr {$part_word eq "" ? "bare" : "partial"}]
+      continue
+    }
+    if {$name eq "" || $section ne "bare"} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} {
+      error "flat timing: unannotated driver $name is neither pin nor port"
+    }
+    incr listed
+    set net [get_nets -quiet -of_objects $pin]
+    set loads 0
+    if {$net ne ""} {
+      foreach other [get_pins -quiet -of_objects $net] {
+        if {[get_property $other direction] eq "input"} {
+          incr loads
+        }
+      }
+      foreach port [get_ports -quiet -of_objects $net] {
+        if {[get_property $port direction] eq "output"} {
+          incr loads
+        }
+      }
+    }
+    if {$loads == 0} {
+      incr bare_open
+    } else {
+      incr bare_loaded
+    }
+  }
+  if {$listed != $bare} {
+    error "flat timing: $bare unannotated drivers counted but $listed listed"
+  }
 }
+if {$bare_loaded > 0 || $partial > 0} {
+  report_parasitic_annotation -report_unannotated > unannotated.rpt
+  error "flat timing: $bare_loaded drivers with loads have no parasitics and $partial have them in part, see unannotated.rpt"
+}
+puts "FLAT $bare_open drivers without loads carry no parasitics"
 puts "FLAT [llength $partitions] partitions annotated: [join $partitions {, }]"
 
 # SLACK
@@ -66,6 +114,13 @@ foreach line [split [read $file] \n] {
 }
 close $file
 
+# A level whose extraction let connection faults through is timed on the parasitics of a
+# layout with shorts; the table says so.
+foreach name {TOP_FAULTS PART_FAULTS} {
+  if {[info exists env($name)] && [file exists $env($name)]} {
+    puts "FLAT parasitics with connection faults: $env($name)"
+  }
+}
 puts [format "%-6s %-6s %10s %10s" check corner flat top]
 foreach corner {ss ff} {
   foreach {check delay} {setup max hold min} {

@@ -13,6 +13,7 @@ foreach lib [concat $env(LAYOUT_LIBS_FF) $env(MACRO_LIBS) $part_views/lzd_part_F
 }
 
 # DESIGN
+source $env(ROOT)/$env(LAYOUT_HOOKS)
 read_db $env(IN_FILE)
 
 # CHECKS
@@ -27,18 +28,18 @@ write_def final.def
 write_verilog final.v
 
 # PARASITICS
-# The kit has one set of extraction rules, so one SPEF serves both corners. Extraction keeps
-# nothing where wires of different nets touch. The stage then ends after the database, DEF
-# and netlist, with no SPEF and no timing reports, and says so in extraction.failed, so that
-# the GDS and the layout checks can still run; flat timing and the sign-off's timing then
-# fail for want of parasitics.
-file delete -force extraction.failed final.spef
-if {[catch {extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules} message]} {
-  set marker [open extraction.failed w]
-  puts $marker $message
+# The kit has one set of extraction rules, so one SPEF serves both corners. Extraction
+# refuses a layout where wires of different nets touch. It then runs again with those faults
+# let through, and extraction.faults keeps the refusal: the SPEF is that of a layout that
+# the sign-off's drc and lvs fail, and every timing figure read from it says so.
+file delete -force extraction.faults extraction.failed final.spef
+set rules $env(PLATFORM_DIR)/rcx_patterns.rules
+if {[catch {extract_parasitics -ext_model_file $rules} message]} {
+  set marker [open extraction.faults w]
+  puts $marker "extraction refused the layout ($message); final.log counts its faults"
   close $marker
-  puts "FINAL extraction failed, no SPEF written: $message"
-  exit 0
+  puts "FINAL extraction refused the layout, extracted again with its faults: $message"
+  extract_with_faults $rules
 }
 write_spef final.spef
 read_spef final.spef

@@ -73,7 +73,7 @@ detailed_route -output_drc route_drc.rpt -droute_end_iter $route_iterations
 
 # FILLERS
 # Fillers and decaps of every threshold flavour, since each flavour's implant must meet its
-# neighbour's; with the RVT fillers alone the step stopped on the LVT rows (DPL-0050).
+# neighbour's; with the RVT fillers alone the step stopped on the LVT rows.
 filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_*
                   DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}
 global_connect
