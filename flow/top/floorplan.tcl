@@ -170,7 +170,7 @@ proc side_of_term {name} {
 proc best_side {votes} {
   set best ""
   set most 0
-  foreach name {west regs link east} {
+  foreach name {west link east} {
     if {[dict get $votes $name] > $most} {
       set most [dict get $votes $name]
       set best $name
@@ -180,7 +180,7 @@ proc best_side {votes} {
 }
 
 proc named_side {inst} {
-  global east_units west_units link_cells regs_units
+  global east_units west_units link_cells
   set name [$inst getName]
   foreach pattern $link_cells {
     if {[string match $pattern $name]} {
@@ -188,9 +188,7 @@ proc named_side {inst} {
     }
   }
   set unit [lindex [split $name .] 0]
-  if {$unit in $regs_units} {
-    return regs
-  } elseif {$unit in $east_units} {
+  if {$unit in $east_units} {
     return east
   } elseif {$unit in $west_units} {
     return west
@@ -213,7 +211,7 @@ foreach inst [$block getInsts] {
 # of the registers it gates, since its enable logic comes from them too.
 foreach inst $cells {
   if {[dict exists $side $inst] || ![string match ICG* [[$inst getMaster] getName]]} continue
-  set votes {west 0 regs 0 link 0 east 0}
+  set votes {west 0 link 0 east 0}
   set gated [[$inst findITerm GCLK] getNet]
   if {$gated eq "NULL"} continue
   foreach iterm [$gated getITerms] {
@@ -231,7 +229,7 @@ for {set pass 0} {$pass < 12} {incr pass} {
   set changed 0
   foreach inst $cells {
     if {[dict exists $side $inst]} continue
-    set votes {west 0 regs 0 link 0 east 0}
+    set votes {west 0 link 0 east 0}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
@@ -267,17 +265,16 @@ proc unit_region {name x0 y0 x1 y1} {
 }
 set groups [dict create \
   west [unit_region store_side 0 0 $strip_width $height] \
-  regs [unit_region register_side $column_step 0 [expr {$column_step + $west_channel}] [expr {4 * $row_step}]] \
   link [unit_region link_side $strip_width 0 $part_x0 $height] \
   east [unit_region token_side [expr {$part_x1 + $part_width}] 0 $width $height]]
-set members {east 0 link 0 regs 0 west 0}
+set members {east 0 link 0 west 0}
 foreach inst $cells {
   set unit [lindex [split [$inst getName] .] 0]
   set cell_side [expr {[dict exists $side $inst] ? [dict get $side $inst] : "west"}]
   [dict get $groups $cell_side] addInst $inst
   dict incr members $cell_side
 }
-puts "REGION store side [dict get $members west] cells, register file [dict get $members regs] cells, link side [dict get $members link] cells, token side [dict get $members east] cells"
+puts "REGION store side [dict get $members west] cells, link side [dict get $members link] cells, token side [dict get $members east] cells"
 
 # PINS
 set west_low [expr {4 * $row_step + 2.0}]

@@ -23,7 +23,17 @@ proc hold_repair {margin} {
     lappend freed $net
   }
   puts "HOLD [llength $freed] short links driven by a partition open to hold repair"
-  repair_timing -hold -hold_margin $margin
+  # The margin is kept at the partitions' pins alone, as a larger hold uncertainty there.
+  set file [open $::env(ROOT)/constraints/lzd_top_func.sdc]
+  set sdc [read $file]
+  close $file
+  if {![regexp {set_clock_uncertainty -hold ([\d.]+) \[get_clocks clk\]} $sdc -> base]} {
+    error "no hold uncertainty of clk in the constraints"
+  }
+  set part_clock_pins [get_pins u_part*/clk]
+  set_clock_uncertainty -hold [expr {$base + $margin}] $part_clock_pins
+  repair_timing -hold -hold_margin 0
+  set_clock_uncertainty -hold $base $part_clock_pins
   foreach net $freed {
     $net setDoNotTouch 1
   }

@@ -8,6 +8,10 @@ set target_aspect 2.0
 set store_channel_west 24.0
 set store_channel_east 36.0
 
+# Highest cell density, in percent, of both store channels while the logic is placed; repair
+# may add buffers there afterwards (place.tcl).
+set store_channel_density 25
+
 # The gap between the store and the western partitions holds the link side's registers and
 # the drops to the partitions' M4 pins, which cannot pass over the store macros.
 set strip_gap 24.0
@@ -34,9 +38,6 @@ set east_units {u_tok_merge u_hist_arb u_east_reset}
 # The per-partition registers of the restore and spill links and of the feed stand in the gap
 # between the store and the western partitions, so that the words they copy or select cross
 # the store macros once rather than once for each partition.
-# The register file and its ring node stand in the western pair's channel, next to the ring
-# ports, which leaves the eastern channel to the DMA and the store's read and write paths.
-set regs_units {u_regs}
 
 set link_cells {restore_* capture_* skid_* spill_ready* u_in_dist.feed_* u_ctx_dma.link_* u_ctx_dma.queue_*}
 
@@ -47,8 +48,10 @@ set south_west_pins {clk rst_n ring_clk ring_rst_n ring_in_* scan_*}
 set south_east_pins {ring_out_*}
 
 # CLOCK TREE
-# Hold keeps a margin for the flat timing, where paths into the partitions read a few
-# picoseconds worse than through their views.
+# Hold keeps a margin at the partitions' clock pins for the flat timing, where paths into the
+# partitions read a few picoseconds worse than through their views; hold.tcl adds it to the
+# hold uncertainty there alone. Kept at every end, it had hold repair mend 6,360 ends with
+# 9,083 buffers, 2,100 of them in the eastern store channel.
 set cts_setup_margin 0
 set cts_hold_margin 15
 
