@@ -64,6 +64,7 @@ foreach net [$block getNets] {
     }
   }
   if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} continue
+  if {[string match link_repeater_* [[$driver getInst] getName]]} continue
   set box [$net getTermBBox]
   if {[$box dx] + [$box dy] < $link_buffer_length * $dbu} continue
 

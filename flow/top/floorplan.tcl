@@ -112,8 +112,9 @@ foreach inst [$block getInsts] {
 }
 
 # ROWS, TAPS AND GRID
-# The channel between the partition columns stays free of cells for the links and the
-# partitions' pins: its rows are cut out before the taps go in.
+# The channel between the partition columns keeps a column of rows in its middle for the
+# repeaters of the links that cross a partition (place.tcl); along the partitions' edges it
+# stays free of cells for their pins: those rows are cut out before the taps go in.
 proc keep_free {x0 x1} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -140,7 +141,8 @@ proc keep_free {x0 x1} {
     }
   }
 }
-keep_free [expr {$part_x0 + $part_width}] $part_x1
+keep_free [expr {$part_x0 + $part_width}] [expr {$part_x0 + $part_width + $vertical_channel_pin_room}]
+keep_free [expr {$part_x1 - $vertical_channel_pin_room}] $part_x1
 
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x 2 -halo_width_y 2

@@ -197,7 +197,7 @@ foreach net $point_to_point {
   set pin_box [$part_iterm getBBox]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set edge [expr {abs([$pin_box xMin] - [[$part getBBox] xMin]) < abs([$pin_box xMax] - [[$part getBBox] xMax]) ? "west" : "east"}]
-  lappend ends [list $end_iterm $part $edge $pin_y]
+  lappend ends [list $end_iterm $part $edge $pin_y $part_iterm]
   set key "[$part getName] $edge"
   if {![dict exists $pin_range $key]} {
     dict set pin_range $key [list $pin_y $pin_y]
@@ -220,12 +220,48 @@ proc row_partner {part} {
   error "[$part getName] has no partner in its row"
 }
 
+# LINK REPEATERS
+# A wire that crosses the near partition and then turns to the far one's pin ran 300 to 450 um
+# unbuffered: its slew reached 1.1 ns and the far partitions' link paths missed by up to
+# 166 ps after the clock tree. Each gets a repeater in the vertical channel, level with its
+# crossing of the near partition's band, so that the crossing and the turn to the pin are
+# driven apart. The repeater stands between the partition pin and the rest of the wire.
+proc link_repeater {part_iterm part partner y} {
+  global link_repeaters
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set west_edge [expr {min([[$part getBBox] xMax], [[$partner getBBox] xMax])}]
+  set east_edge [expr {max([[$part getBBox] xMin], [[$partner getBBox] xMin])}]
+  set name link_repeater_[llength $link_repeaters]
+  set repeater [odb::dbInst_create $block $master $name]
+  set stub [odb::dbNet_create $block ${name}_net]
+  set net [$part_iterm getNet]
+  $net setDoNotTouch 0
+  $part_iterm disconnect
+  if {[$part_iterm isOutputSignal]} {
+    $part_iterm connect $stub
+    [$repeater findITerm A] connect $stub
+    [$repeater findITerm Y] connect $net
+  } else {
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $stub
+    $part_iterm connect $stub
+  }
+  $net setDoNotTouch 1
+  $stub setDoNotTouch 1
+  $repeater setLocation [expr {($west_edge + $east_edge - [$master getWidth]) / 2}] [expr {$y - [$master getHeight] / 2}]
+  $repeater setPlacementStatus PLACED
+  lappend link_repeaters $repeater
+  return $repeater
+}
+set link_repeaters {}
+
 set dbu [$block getDbUnitsPerMicron]
 set end_offset [expr {round(3.0 * $dbu)}]
 set link_ends {}
 set far_ends 0
 foreach entry $ends {
-  lassign $entry end_iterm part edge pin_y
+  lassign $entry end_iterm part edge pin_y part_iterm
   set partner [row_partner $part]
   set west_column [expr {[[$part getBBox] xMin] < [[$partner getBBox] xMin]}]
   set near [expr {($edge eq "west") == $west_column}]
@@ -239,6 +275,7 @@ foreach entry $ends {
     set share [expr {$high > $low ? double($pin_y - $low) / ($high - $low) : 0.5}]
     set y [expr {round($band_low + $margin + $share * ($band_high - $band_low - 2 * $margin))}]
     incr far_ends
+    lappend link_ends [link_repeater $part_iterm $part $partner $y]
   }
   # Four columns of ends 4 um apart, so that they form no single wall of cells.
   set offset [expr {$end_offset + ([llength $link_ends] % 4) * round(4.0 * $dbu)}]
@@ -260,7 +297,7 @@ detailed_placement
 foreach inst $link_ends {
   $inst setPlacementStatus FIRM
 }
-puts "LINKS [llength $link_ends] link ends placed and held, $far_ends of them level with a band"
+puts "LINKS [llength $link_ends] link ends and repeaters placed and held, $far_ends ends level with a band, [llength $link_repeaters] repeaters"
 
 # DRAINED FLAGS
 # The drained flags cross from the token side to the scheduler over two registers; the second

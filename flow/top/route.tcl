@@ -69,7 +69,13 @@ write_db route_global.odb
 check_antennas
 
 # DETAILED ROUTE
-detailed_route -output_drc route_drc.rpt -droute_end_iter $route_iterations
+# The partitions' clock, reset, ring and scan pins stand on M5 at their edges that face the
+# middle channel, two M5 tracks apart. Reached through a via inside the pin, the wire lands
+# on M6 within the partition's M6 obstruction, where the router cannot mend it: 1,900 of the
+# 2,390 violations that it left (runs/top_route_channels.rst). Vias stay inside pins only up
+# to M4, so an M5 pin is left on M5, out of the partition, before the wire climbs.
+detailed_route -output_drc route_drc.rpt -droute_end_iter $route_iterations \
+  -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M4
 
 # FILLERS
 # Fillers and decaps of every threshold flavour, since each flavour's implant must meet its

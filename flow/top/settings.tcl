@@ -24,6 +24,8 @@ set store_logic_height 56.0
 # Two rows of two, the north row mirrored so that every partition's north edge faces the
 # middle channel, where the clock trunk runs.
 set part_channel 12.0
+# Width, in um, kept free of rows along each partition edge of the vertical channel.
+set vertical_channel_pin_room 3.0
 set east_strip 38.0
 set partitions {u_part0 {0 0 R0} u_part1 {1 0 R0} u_part2 {0 1 MX} u_part3 {1 1 MX}}
 
