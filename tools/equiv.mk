@@ -59,8 +59,8 @@ equiv: equiv-part equiv-top
 equiv-part: $(BUILD)/lzd_part/final/final.odb
 	$(call equiv_check,lzd_part,$(EQUIV_ROOT)/lzd_part/equiv/final,$(BUILD)/lzd_part/final/final.v,$(LAYOUT_LIBS_SS),--remove-port scan_out,$(EQUIV_DROP_SCAN_OUT),$(EQUIV_FINAL_JOB),0)
 
-equiv-top: $(BUILD)/lzd_top/place/place.odb
-	$(call equiv_check,lzd_top,$(EQUIV_ROOT)/lzd_top/equiv/place,$(BUILD)/lzd_top/place/place.v,$(LAYOUT_LIBS_SS),--blackbox lzd_part --remove-port scan_out,$(EQUIV_DROP_SCAN_OUT),$(EQUIV_PLACE_JOB),0)
+equiv-top: $(BUILD)/lzd_top/final/final.odb
+	$(call equiv_check,lzd_top,$(EQUIV_ROOT)/lzd_top/equiv/final,$(BUILD)/lzd_top/final/final.v,$(LAYOUT_LIBS_SS),--blackbox lzd_part --remove-port scan_out,$(EQUIV_DROP_SCAN_OUT),$(EQUIV_FINAL_JOB),0)
 
 # SYNTHESIZED NETLIST
 equiv-synth: equiv-part-synth equiv-top-synth

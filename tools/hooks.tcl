@@ -11,3 +11,10 @@ proc steer_nets {layers nets} {
 proc extract_with_faults {rules} {
   extract_parasitics -ext_model_file $rules -allow_connection_faults
 }
+
+# Repairs setup, hold and limits on the routed layout with extracted parasitics, routes the
+# nets that changed again, extracts once more and takes back the rounds that lose.
+proc repair_routed {rules setup_margin hold_margin rounds} {
+  repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules]
+}
