@@ -6,8 +6,8 @@ RTL_FILES = $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*.sv)))
 export RTL_FILES SYNTH_LIBS SYNTH_DONT_USE
 
 .PHONY: all flow synth-part synth-top floorplan-part floorplan-top place-part place-top abstract-part \
-        cts-part route-part final-part picture-part cts-top route-top final-top flat-timing picture-top \
-        power-sources check-route-part check-route-bad check-targets check-targets-bad check-floorplan check-floorplan-bad early early-part early-top picture model test signoff clean FORCE \
+        cts-part route-part final-part picture-part cts-top route-top eco-top final-top flat-timing picture-top \
+        power-sources check-route-part check-route-top check-route-bad check-targets check-targets-bad check-floorplan check-floorplan-bad early early-part early-top picture model test signoff clean FORCE \
         test-model test-units bench-top bench-part ci
 all: flow
 
@@ -101,7 +101,8 @@ $(eval $(call layout_stage,lzd_top,place,$(BUILD)/lzd_top/floorplan/floorplan.od
 TOP_AFTER_PLACE = $(PART_VIEWS) $(PART_CORNER_VIEWS) $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/hold.tcl $(SCAN_FLOW) constraints/lzd_top_func.sdc
 $(eval $(call layout_stage,lzd_top,cts,$(BUILD)/lzd_top/place/place.odb,$(TOP_AFTER_PLACE) $(TOP_FLOW)/cts.tcl,$(TOP_FLOW)/cts.tcl))
 $(eval $(call layout_stage,lzd_top,route,$(BUILD)/lzd_top/cts/cts.odb,$(TOP_AFTER_PLACE) $(TOP_FLOW)/route.tcl,$(TOP_FLOW)/route.tcl))
-$(eval $(call layout_stage,lzd_top,final,$(BUILD)/lzd_top/route/route.odb,$(TOP_AFTER_PLACE) $(TOP_FLOW)/final.tcl,$(TOP_FLOW)/final.tcl))
+$(eval $(call layout_stage,lzd_top,eco,$(BUILD)/lzd_top/route/route.odb,$(TOP_AFTER_PLACE) $(LAYOUT_HOOKS) $(TOP_FLOW)/eco.tcl,$(TOP_FLOW)/eco.tcl))
+$(eval $(call layout_stage,lzd_top,final,$(BUILD)/lzd_top/eco/eco.odb,$(TOP_AFTER_PLACE) $(LAYOUT_HOOKS) $(TOP_FLOW)/final.tcl,$(TOP_FLOW)/final.tcl))
 
 # The top's GDS takes in the kit's cells and the partition's own GDS. The store and table
 # macros have no layout in the kit and stay empty cells.
@@ -133,11 +134,12 @@ abstract-part: $(PART_VIEWS) $(PART_CORNER_VIEWS)
 place-top: $(BUILD)/lzd_top/place/place.odb
 cts-top: $(BUILD)/lzd_top/cts/cts.odb $(BUILD)/lzd_top/cts/clock.rpt
 route-top: $(BUILD)/lzd_top/route/route.odb
+eco-top: $(BUILD)/lzd_top/eco/eco.odb
 final-top: $(BUILD)/lzd_top/final/final.odb $(BUILD)/lzd_top/final.gds
 
 # The top's clock tree, routing and GDS stay out of the flow, and out of CI, until the top routes
 # without violations (runs/top_route.rst); make final-top builds them.
-flow: final-part abstract-part place-top
+flow: final-part abstract-part final-top
 
 # SUPPLY FEED POINTS
 # The sign-off's feed points for the top follow its M9 straps. signoff/lzd_top_power.toml is
@@ -170,6 +172,10 @@ endef
 
 check-route-part: final-part
 	$(call route_check,lzd_part,$(BUILD)/lzd_part/route/route_drc.rpt,signoff/pending)
+
+# The top's markers are those after its repair on the routed layout, fillers in.
+check-route-top: final-top
+	$(call route_check,lzd_top,$(BUILD)/lzd_top/eco/eco_drc.rpt,signoff/pending)
 
 # One router DRC marker that the pending list does not hold must make the check fail.
 check-route-bad: final-part
@@ -240,7 +246,7 @@ test: test-model test-units sim bench-top bench-part
 # until the top routes.
 .PHONY: scan-sim-part scan-sim-top scan-sim-bad reset-sim reset-sim-bad
 PART_NETLIST ?= $(BUILD)/lzd_part/final/final.v
-TOP_NETLIST  ?= $(BUILD)/lzd_top/place/place.v
+TOP_NETLIST  ?= $(BUILD)/lzd_top/final/final.v
 GATE = $(BUILD)/gate
 MACRO_MODELS = tb/models/fakeram_256x64.v tb/models/fakeram7_256x256.v tb/models/fakeregfile_64x64.v
 
@@ -267,7 +273,7 @@ scan-sim-part: final-part $(CELL_MODELS) $(GATE)/scan_part.args
 	@$(call gate_sim,$(GATE)/scan_part.log,scan_part_tb,$(CELL_MODELS) $(MACRO_MODELS) $(PART_NETLIST) \
 	  tests/gate/scan_check.sv tests/gate/scan_part_tb.sv -f $(GATE)/scan_part.args)
 
-scan-sim-top: final-part place-top $(CELL_MODELS) $(GATE)/scan_top.args
+scan-sim-top: final-part final-top $(CELL_MODELS) $(GATE)/scan_top.args
 	@$(call gate_sim,$(GATE)/scan_top.log,scan_top_tb,$(CELL_MODELS) $(MACRO_MODELS) $(PART_NETLIST) \
 	  $(TOP_NETLIST) tests/gate/scan_check.sv tests/gate/scan_top_tb.sv -f $(GATE)/scan_top.args)
 
@@ -289,7 +295,7 @@ RESET_SOURCES_top  = $(CELL_MODELS) $(MACRO_MODELS) $(PART_NETLIST) $(TOP_NETLIS
 # Runs listed open in signoff/pending (reset_sim); any other failing run fails the target.
 RESET_OPEN = top_core
 
-reset-sim: final-part place-top $(CELL_MODELS)
+reset-sim: final-part final-top $(CELL_MODELS)
 	@failed=0; \
 	$(foreach design,rtl part top,$(foreach sequence,$(RESET_SEQUENCES), \
 	  { $(call gate_sim,$(GATE)/reset_$(design)_$(sequence).log,reset_tb,$(RESET_SOURCES_$(design)) \
@@ -314,7 +320,7 @@ reset-sim-bad:
 	grep "^RESET X on m_axis_tvalid" $(GATE)/reset_bad.log
 
 # CI: tests, then the flow at full size as far as it goes, its checks and equivalence.
-ci: test flow check-floorplan check-floorplan-bad check-route-part check-route-bad check-targets check-targets-bad \
+ci: test flow check-floorplan check-floorplan-bad check-route-part check-route-top check-route-bad check-targets check-targets-bad \
     early equiv scan-sim-part scan-sim-top scan-sim-bad reset-sim reset-sim-bad
 
 # Whole sign-off of both levels, partition first; it runs outside CI.

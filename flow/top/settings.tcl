@@ -66,3 +66,5 @@ set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 # Passes of the detailed router. The stage ends after them with the violations that are left,
 # and the sign-off's drc check lists them.
 set route_iterations 24
+# Rounds of repair on the routed layout (eco.tcl).
+set eco_rounds 3
