@@ -102,8 +102,34 @@ check [expr {[llength $empty_queries] == 0}] "every object in the constraints ex
 set_propagated_clock [all_clocks]
 
 # UNCONSTRAINED ENDPOINTS
+# An input pin of a hardened block whose timing view has no check there (the partitions'
+# reset inputs, which feed their own reset synchronizers) is constrained in the block's own
+# run and in flat timing, not through its view; such pins are counted apart. Any other
+# unconstrained endpoint, or a line of the listing that names no pin, fails.
 with_output_to_variable setup_text { check_setup -verbose -unconstrained_endpoints }
-check [expr {![regexp -nocase {unconstrained} $setup_text]}] "no unconstrained endpoint ([string trim [lindex [split $setup_text "\n"] 0]])"
+set unconstrained {}
+set block_inputs {}
+if {[regexp -nocase {unconstrained} $setup_text]} {
+  foreach line [lrange [split $setup_text "\n"] 1 end] {
+    set name [string trim $line]
+    if {$name eq ""} continue
+    set pin [get_pins -quiet $name]
+    if {$pin ne "" && [get_property $pin direction] eq "input"
+        && [[[sta::sta_to_db_pin $pin] getInst] getMaster] ne ""
+        && [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      lappend block_inputs $name
+    } else {
+      lappend unconstrained $name
+    }
+  }
+  if {[llength $unconstrained] + [llength $block_inputs] == 0} {
+    lappend unconstrained "(unparsed: [string trim [lindex [split $setup_text "\n"] 0]])"
+  }
+}
+check [expr {[llength $unconstrained] == 0}] "no unconstrained endpoint; [llength $unconstrained]: [lrange $unconstrained 0 4]"
+if {[llength $block_inputs] > 0} {
+  puts "note  [llength $block_inputs] block inputs without a check in their views, left to the blocks' own runs: [lrange $block_inputs 0 7]"
+}
 
 # MACROS
 set cells {}
