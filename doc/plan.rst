@@ -638,13 +638,16 @@ As built (runs/top_route_congestion.rst), the partitions came out at
 266.5 x 179.3 um and the die at 800.5 x 393.1 um (2.04:1). Its height is set
 by the store columns and the 56 um band above them, not by the partitions,
 whose rows leave a 23.7 um strip free above the north row. The pair channels
-are 24 um (west) and 36 um (east), since the eastern one also carries most of
-the logic that talks to the partitions; the register file stands in the
-western one, next to the ring ports. The gap has rows: the per-partition link,
-spill-queue and feed registers stand there, so that the words they copy or
-select cross the store macros once. The middle channel is 10.824 um, with the
-mirrored row 0.024 um above the 2.16 um grid so that its M4 pins fall on
-tracks, and the vertical channel is 11.66 um.
+are 24 um (west) and 36 um (east). Both are held to a quarter of their area
+while the logic is placed, since the macros' pins and the words along the
+columns fill their routing; the store side's logic stands in the band above
+the store and in the channels' ends, and repair buffers go back into the
+channels (runs/top_route_channels.rst). The gap has rows: the per-partition
+link, spill-queue and feed registers stand there, so that the words they copy
+or select cross the store macros once. The middle channel is 10.824 um, with
+the mirrored row 0.024 um above the 2.16 um grid so that its M4 pins fall on
+tracks, and the vertical channel is 11.66 um, with a 5.66 um column of rows in
+its middle for the repeaters of the links that cross a partition.
 
 The top's own cells (about 4,200 um2 at 0.14 um2) and its 44,922 um2 of
 macros fill about 66% of the west strip.

@@ -37,6 +37,29 @@ figures.
   ``CON``); they have no wire. The script counts them apart and stops on any driver with loads
   and no parasitics.
 
+Second run: the top routed clean
+--------------------------------
+
+Layouts: the top of 8bffdc5 (its router left none of its own violations, runs/top_route_channels.rst),
+whose extraction took the layout without faults, and the partition of 160183e.
+
+::
+
+   FLAT 620 drivers without loads carry no parasitics
+   FLAT 4 partitions annotated: u_part0, u_part1, u_part2, u_part3
+   check  corner       flat        top
+   setup  ss        -162.89    -162.89
+   hold   ss         -64.08     -30.57
+   setup  ff         165.92     165.92
+   hold   ff         -19.93     -14.30
+
+* Setup at SS: the same path flat and alone, ``spill_ready[1]`` into ``u_part1`` across the
+  near partition.
+* Hold reads 33 ps (SS) and 6 ps (FF) worse flat. The worst flat ends are again input ports
+  into the input distributor (``s_axis_tvalid`` into ``u_in_dist.beat_valid``, -64.08 ps),
+  whose input delay flat follows a partition register's clock; through the views the top's
+  worst hold is the near partitions' links into the capture registers in the gap (-30.57 ps).
+
 Check seen failing
 ------------------
 
@@ -46,5 +69,6 @@ script stopped: ``86584 drivers with loads have no parasitics and 819 have them 
 Open
 ----
 
-* The top's routed layout has shorts, so these parasitics are not those of a layout that can
-  be built. Flat timing stays in signoff/pending until the top routes clean.
+* The first run's parasitics were those of a layout with shorts; the second run's are clean.
+  Flat timing stays in signoff/pending while setup and hold miss, and the port budgets that
+  read differently flat are not settled.

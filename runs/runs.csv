@@ -43,3 +43,8 @@ route_b168586,lzd_top,3,route,,,,,,159991,,detailed router gave up after 8 round
 grid_b099d88,lzd_top,3,place,96668,11.0,0,4.4,6% of die over; peak 179%,not routed,248365,core grid back over the store macros
 grid_b099d88,lzd_top,3,cts,,-61.1,-1575.8,-9.3,not measured,not routed,249597,tree skew 419 ps; hold repair short of 6360 ends
 grid_b099d88,lzd_top,3,route,,,,,5% of die over; peak 204%; 1020 gcell edges short,162522,,detailed router gave up after 11 rounds; extraction refused with 15847 faults
+channels_30757f4,lzd_top,3,cts,,-165.9,-5015.3,4.95,not measured,not routed,,store channels held to 25% in placement; 5161 hold buffers
+channels_30757f4,lzd_top,3,route,,,,,no region unlikely to close,2390,,router stopped after 7 rounds at the partitions' north-edge pins; extraction refused 674 faults
+routed_8bffdc5,lzd_top,3,cts,,-143.9,,,not measured,not routed,,link repeaters in the vertical channel; 9347 hold buffers
+routed_8bffdc5,lzd_top,3,route,,,,,,0,,router reached 0 of its own violations; its check marks 1768 at the store pairs' 0.014 um gap
+routed_8bffdc5,lzd_top,3,final,,-162.89,,-30.57,,1768,,after the repair on the routed layout; clean extraction; sign-off setup -166.7 ps and hold -13.9 ps

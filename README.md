@@ -8,25 +8,28 @@ store and four copies of the hardened decode partition `lzd_part`. It is closed 
 
 ![Routed partition: set macro blocks, lanes and crossbar in the central band](doc/img/lzd_part_routed.png)
 
-The picture shows the routed partition `lzd_part` built from the files of commit 160183e, drawn by `make picture-part`; the free band across its middle is the M6 band left to the top. The
-top's routed pass (`doc/img/lzd_top_routed.png`, `make picture-top`) does not close: the router left 162,522 violations.
+The picture shows the routed partition `lzd_part` built from the files of commit 160183e, drawn by `make picture-part`; the free band across its middle is the M6 band left to the top.
+
+![Routed top: store columns and the band above them on the west, four partitions, link repeaters in the vertical channel](doc/img/lzd_top_routed.png)
+
+The routed top of commit 8bffdc5, drawn by `make picture-top`: its router left none of its own violations, but its
+check still marks the two store pairs' macros, which stand 0.014 um apart back to back.
 
 ## Targets and results
 
-Figures come from runs on this machine (8 threads) of the files of commit be7e13d (the layouts; later commits change documents, pending rows and the
-top's sign-off configuration only): the flow, the whole `signoff run` of each level, the
-routed-layout and target checks, the bench with coverage and mutants, and the gate-level
-benches. The partition's layout is unchanged since 160183e; its whole run was made with
-`--record` (`runs/part_signoff.rst`). The top routes but does not close, and extraction refuses
-its routed layout, so its timing figures are the placement's and the clock tree's estimates.
-Figures that rest on the abstract SRAM models (macro timing, power, drop) are estimates.
+Figures come from runs on this machine (8 threads). The top's come from the files of commit 8bffdc5
+(its layout; later commits change documents and pending rows only): the flow, its whole `signoff run`,
+flat timing, the routed-layout and target checks, equivalence and the gate-level benches. The
+partition's layout is unchanged since 160183e; its whole run was made with `--record`
+(`runs/part_signoff.rst`). Figures that rest on the abstract SRAM models (macro timing, power, drop)
+are estimates.
 
 | target | specification | measured | |
 |---|---|---|---|
 | core clock at SS, partition | 0.952 ns | routed: the sign-off's setup +1.2 ps, hold +9.0 ps; the flow's own extraction reads -13.1 ps | met at sign-off |
 | hold, partition | 8 ps uncertainty, SS and FF | sign-off passes; flow's own +8.8 ps at FF | met |
-| core clock at SS, top | 0.952 ns | placed +11.0 ps, after the clock tree -61.1 ps (TNS -1.6 ns); no timing on routed data | open |
-| hold, top | SS and FF | -9.3 ps after the clock tree; no timing on routed data | open |
+| core clock at SS, top | 0.952 ns | routed and repaired: -162.89 ps (flow's extraction; flat timing the same) | open |
+| hold, top | SS and FF | routed: -30.57 ps at SS, -14.30 ps at FF; flat -64.08 and -19.93 ps | open |
 | lanes per partition | 4 planned, 2 to 4 by the sizing rule | 3 (93,919 cells at four in the first synthesis) | rule applied |
 | cells per partition | 65,000 planned, 130,000 ceiling | 60,642 synthesized (sign-off `size` passes) | met |
 | top's own cells | 30,000 planned, 60,000 ceiling | 37,011 synthesized | within ceiling |
@@ -37,13 +40,13 @@ Figures that rest on the abstract SRAM models (macro timing, power, drop) are es
 | top outline and channels | about 2:1, channels at most 12 um | 800.5 x 393.1 um (2.04:1), channels 11.66 and 10.82 um | met |
 | SLVT share | at most 25% of cells | 2.5% routed partition, 10.0% placed top | met |
 | M6 band | a third of the partition's M6 kept free | 0 of 42,948 partition M6 shapes in the band | met |
-| scan | every flop on a chain, chains split by clock | shift simulation passes: 8 chains of the routed partition, 36 at the placed top | met |
+| scan | every flop on a chain, chains split by clock | shift simulation passes: 8 chains of the routed partition, 36 at the routed top | met |
 | clock gating | throughout | 358 gates over 10,385 of 12,899 flops in the partition, test enables on `scan_en` | met |
-| equivalence | last netlist equal to the RTL | routed partition and placed top proved | met |
+| equivalence | last netlist equal to the RTL | routed partition and routed top proved | met |
 | top-level bench | every run passes | 11 of 11 in Verilator and the simulator; coverage 99% lines, 97% branches | met |
 | mutants | 26 of 30, 14 of 20 control | top 25 of 30 and 18 of 20; partition 22 of 30 and 13 of 20 | open |
-| static IR drop | 1% partition, 2% top | partition VDD within 1%, VSS 1.62%; top 4.56% VDD, 2.48% VSS at the stream table (routed top with shorts) | open |
-| routing, DRC, LVS, GDS | clean | partition: 0 router DRC, sign-off drc and lvs pass, GDS built; top: GDS built, the router left 162,522 violations | open at the top |
+| static IR drop | 1% partition, 2% top | partition VDD within 1%, VSS 1.62%; top 4.72% VDD, 2.53% VSS at the stream table | open |
+| routing, DRC, LVS, GDS | clean | partition: 0 router DRC, sign-off drc and lvs pass, GDS built; top: 0 of the router's own violations, sign-off routing and lvs pass, GDS built; 1,768 marks of its check where two store macros stand 0.014 um apart; sign-off drc: see Status | open at the top |
 | four-state reset | no control output unknown after reset | 8 of 9 runs pass | open |
 
 ## Status
@@ -53,9 +56,10 @@ from here an RTL change needs a reason from a report, a review or a failing test
 
 Both levels have had a whole `signoff run`. The partition's, with `--record`, passed 23 checks and left
 electrical, ir, clocks and mutants open under their pending rows; its one failure was the record row
-itself, since removed (`runs/part_signoff.rst`). The top's ended in SIGNOFF FAIL with 21 checks passed; routing, ir, drc, lvs, slack, electrical and
-levels failed and are listed in `signoff/pending` with their figures (`runs/top_signoff.rst`). Flat timing
-cannot run without the top's SPEF (`flat_timing` in `signoff/pending`).
+itself, since removed (`runs/part_signoff.rst`). The top's second whole run, on the routed layout of
+8bffdc5, passed routing and lvs for the first time; slack, electrical, ir and mutants stay open under
+their rows, and routing and lvs failed only because their pending rows were still in place, since removed
+(`runs/top_signoff.rst`). Flat timing runs on clean parasitics of both levels (`runs/flat_timing.rst`).
 
 Closed:
 
@@ -66,17 +70,22 @@ Closed:
 * The sustained workload at 2,934 decisions per 1,000 cycles (`runs/workload_throughput.rst`).
 * The partition from synthesis to GDS and its views for the top (`runs/part_route.rst`), with a whole
   sign-off run recorded in `runs/signoff.csv`.
-* The top's placement: held in its strips, with a link side in the store gap and the plan's 56 um band
-  above the store, it places at +11.0 ps (`runs/top_route_congestion.rst`, `runs/top_route.rst`).
+* The top's placement and routing: both store channels held to a quarter of their area in placement,
+  repeaters for the links that cross a partition, the partition view's obstructions cut back to its
+  outline; the router leaves none of its own violations, extraction takes the layout, and a repair stage
+  on the routed layout follows (`runs/top_route_channels.rst`).
+* The top's final netlist is proven equal to the RTL and its 36 scan chains shift.
 * Scan shift simulation of both levels, the floorplan, routed-layout and target checks, each seen to fail
   on a planted fault.
 
 Open:
 
-* The top does not close its routing: the router gave up after 11 rounds with 162,522 violations, most in
-  the store's eastern pair channel, and extraction refuses the layout (15,847 touching places), so there is
-  no SPEF, no timing on routed data and no flat timing (`runs/top_route.rst`). Its clock tree spreads
-  the registers over 419 ps, and hold repair puts some 9,000 buffers into the same channel.
+* The top's timing: setup -166.7 ps at SS and hold -13.9 ps at SS in the sign-off (556 and 40 ends), on the
+  partitions' outputs into the history arbiter and input distributor, the far links, the store's read word
+  and the near links into the gap; 869 pins break the slew limit (`runs/top_route_channels.rst`).
+* Store columns 1 and 2 stand 0.014 um apart back to back; a site step between them moved the whole
+  placement and cost setup, so it waits for a held place for the store's read registers (`route_top`).
+* The top's static drop, 4.72% on VDD at the stream table and about 20 mV over the store.
 * In the partition 30 pins break the slew limit, 28 port registers behind a clock gate miss the port skew
   bound (59.7 ps against 47.6 ps), and its static drop on VSS is 1.62% against its 1% share.
 * Mutants miss the bar at both levels; the token formatter is left out of the draw for a fault of the
@@ -85,7 +94,7 @@ Open:
 * The tail copier writes at most the last 16 bytes of a match instead of 64 (second review, case 4).
 * The locked goal of 3,800 decisions per 1,000 cycles states the four-lane figure and cannot be met at the
   three lanes that the sizing rule chose.
-* CI does not take the top past placement, since the top does not route; `make final-top` builds the rest.
+* CI takes 68 minutes, against 30 aimed at, now that it routes the top.
 
 ## Layout of the repository
 
@@ -110,9 +119,9 @@ OpenROAD flow scripts, Verilator, Python 3 and the tools listed in `tools/README
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: model self-test, unit benches, the bench in both simulators, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the flow (partition to GDS and views, top to placement), the floorplan, routed-layout and target checks with their planted failures, `signoff run --early` on both placed designs, equivalence of the last netlists, and the scan and reset simulations. It passed in 43 minutes on a clean checkout of b099d88 with an empty HOME, over the 30 minutes aimed at, mostly in mutants and the partition flow. |
-| `make flow` | synthesis, floorplan with scan, placement, clock tree, routing and GDS of the partition, its views, then the top to placement |
-| `make final-top` | the top's clock tree, routing, final stage and GDS; the router does not close and extraction refuses the layout today |
+| `make ci` | the test command of CI: model self-test, unit benches, the bench in both simulators, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the flow (both levels to GDS, with the top's repair on its routed layout), the floorplan, routed-layout (both levels) and target checks with their planted failures, `signoff run --early` on both placed designs, equivalence of both final netlists, and the scan and reset simulations on the final netlists. It passed in 68 minutes on a clean checkout of 8bffdc5 with an empty HOME, over the 30 minutes aimed at. |
+| `make flow` | synthesis, floorplan with scan, placement, clock tree, routing and GDS of the partition, its views, then the same for the top |
+| `make final-top` | the top's clock tree, routing, repair on the routed layout (`eco-top`), final stage and GDS |
 | `make model` | the two Murphi models, outside CI (needs the Debian package `rumur`) |
 | `make signoff` | the flow, then a whole `signoff run` of the partition and the top |
 
