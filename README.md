@@ -123,6 +123,6 @@ OpenROAD flow scripts, Verilator, Python 3 and the tools listed in `tools/README
 | `make flow` | synthesis, floorplan with scan, placement, clock tree, routing and GDS of the partition, its views, then the same for the top |
 | `make final-top` | the top's clock tree, routing, repair on the routed layout (`eco-top`), final stage and GDS |
 | `make model` | the two Murphi models, outside CI (needs the Debian package `rumur`) |
-| `make signoff` | the flow, then a whole `signoff run` of the partition and the top |
+| `make signoff` | the flow, a whole `signoff run` of the partition and the top, then the routed-layout checks of both levels, the target checks and flat timing |
 
 `build/` holds every product and is never committed.
