@@ -37,3 +37,7 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram_256x64 = 3.5
+
+[[goal]]
+figure = "die_area_um2"
+max = 49100

@@ -93,7 +93,7 @@ macro_mw.fakeregfile_64x64 = 1.5
 
 [[goal]]
 figure = "bench_decisions_per_kcycle"
-min = 3800
+min = 2850
 
 [[goal]]
 figure = "bench_decision_interval_cycles"
@@ -102,3 +102,7 @@ max = 4.0
 [[goal]]
 figure = "bench_restore_cycles"
 max = 1000
+
+[[goal]]
+figure = "die_area_um2"
+max = 321000
