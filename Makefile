@@ -7,7 +7,7 @@ export RTL_FILES SYNTH_LIBS SYNTH_DONT_USE
 
 .PHONY: all flow synth-part synth-top floorplan-part floorplan-top place-part place-top abstract-part \
         cts-part route-part final-part picture-part cts-top route-top eco-top final-top flat-timing picture-top \
-        power-sources check-route-part check-route-top check-route-bad check-targets check-targets-bad check-floorplan check-floorplan-bad early early-part early-top picture model test signoff clean FORCE \
+        power-sources views check-memory-map check-memory-map-bad check-route-part check-route-top check-route-bad check-targets check-targets-bad check-floorplan check-floorplan-bad early early-part early-top picture model test signoff clean FORCE \
         test-model test-units bench-top bench-part ci
 all: flow
 
@@ -124,6 +124,62 @@ flat-timing: $(BUILD)/lzd_top/final/final.odb $(BUILD)/lzd_part/final/final.odb
 	  $(LAYOUT_RUN) $(CURDIR)/scripts/flat_timing.tcl > flat_timing.log 2>&1 || { tail -20 flat_timing.log; exit 1; }
 	grep -A4 -e "^check" -e "^FLAT parasitics" $(BUILD)/flat/flat_timing.log
 
+# HAND-OFF VIEWS
+# The top's timing and layout views come from sessions of one corner each, like the
+# partition's, and read the partition views of that corner that the top's stages read.
+TOP_ABSTRACT = $(BUILD)/lzd_top/abstract
+TOP_CORNER_VIEWS = $(foreach corner,SS FF TT,$(TOP_ABSTRACT)/lzd_top_$(corner).lib)
+$(TOP_ABSTRACT)/lzd_top.lef: $(TOP_ABSTRACT)/lzd_top_SS.lib
+$(TOP_CORNER_VIEWS): $(TOP_ABSTRACT)/lzd_top_%.lib: $(BUILD)/lzd_top/final/final.odb $(PART_VIEWS) \
+    $(BUILD)/lzd_part/abstract/lzd_part_%.lib $(TOP_FLOW)/abstract.tcl constraints/lzd_top_func.sdc
+	@mkdir -p $(@D)
+	cd $(@D) && CORNER=$* ROOT=$(CURDIR) IN_FILE=$(CURDIR)/$(BUILD)/lzd_top/final/final.odb \
+	  $(LAYOUT_RUN) $(CURDIR)/$(TOP_FLOW)/abstract.tcl > abstract_$*.log 2>&1 || { tail -30 abstract_$*.log; exit 1; }
+
+# The netlist without fill, tap and decap cells and the SDC of each mode, from each level's
+# routed database.
+VIEWS = $(BUILD)/views
+define view_session
+$(VIEWS)/$(1)/$(1)_func.sdc $(VIEWS)/$(1)/$(1)_shift.sdc: $(VIEWS)/$(1)/$(1).v
+$(VIEWS)/$(1)/$(1).v: $(BUILD)/$(1)/final/final.odb flow/views.tcl constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(2)
+	@mkdir -p $$(@D)
+	cd $$(@D) && LEVEL=$(1) ROOT=$(CURDIR) IN_FILE=$(CURDIR)/$(BUILD)/$(1)/final/final.odb \
+	  $(LAYOUT_RUN) $(CURDIR)/flow/views.tcl > views.log 2>&1 || { tail -30 views.log; exit 1; }
+endef
+$(eval $(call view_session,lzd_part,))
+$(eval $(call view_session,lzd_top,$(PART_VIEWS)))
+
+# Everything else is linked from where the flow wrote it, so each view is exactly the file
+# that the stages and the sign-off read. The kit has one set of extraction rules, so each
+# corner's SPEF is a link to the one extraction.
+CORNERS = SS FF TT
+PART_HANDOFF = $(BUILD)/lzd_part/final.gds $(PART_VIEWS) $(PART_CORNER_VIEWS) $(BUILD)/lzd_part/final/final.odb \
+  $(addprefix $(VIEWS)/lzd_part/lzd_part,.v _func.sdc _shift.sdc)
+TOP_HANDOFF = $(BUILD)/lzd_top/final.gds $(TOP_ABSTRACT)/lzd_top.lef $(TOP_CORNER_VIEWS) $(BUILD)/lzd_top/final/final.odb \
+  $(addprefix $(VIEWS)/lzd_top/lzd_top,.v _func.sdc _shift.sdc)
+
+define link_views
+	ln -sfr $(BUILD)/$(1)/final.gds $(VIEWS)/$(1)/$(1).gds
+	ln -sfr $(2)/$(1).lef $(VIEWS)/$(1)/$(1).lef
+	ln -sfr $(BUILD)/$(1)/final/final.v $(VIEWS)/$(1)/$(1)_physical.v
+	$(foreach corner,$(CORNERS),ln -sfr $(2)/$(1)_$(corner).lib $(VIEWS)/$(1)/$(1)_$(corner).lib
+	)
+	$(foreach corner,$(CORNERS),ln -sfr $(BUILD)/$(1)/final/final.spef $(VIEWS)/$(1)/$(1)_$(corner).spef
+	)
+	rm -f $(VIEWS)/$(1)/extraction.faults
+	if [ -e $(BUILD)/$(1)/final/extraction.faults ]; then \
+	  ln -sfr $(BUILD)/$(1)/final/extraction.faults $(VIEWS)/$(1)/extraction.faults; \
+	  echo "VIEWS $(1): the SPEF is that of a layout that extraction refused, see $(VIEWS)/$(1)/extraction.faults"; fi
+endef
+
+views: $(PART_HANDOFF) $(TOP_HANDOFF)
+	$(call link_views,lzd_part,$(BUILD)/lzd_part/abstract)
+	$(call link_views,lzd_top,$(TOP_ABSTRACT))
+	cd $(VIEWS) && find -L lzd_part lzd_top -type f \( -name '*.gds' -o -name '*.lef' -o -name '*.lib' -o -name '*.v' \
+	  -o -name '*.spef' -o -name '*.sdc' \) -size +0 | sort | xargs sha256sum > SHA256SUMS
+	@test `wc -l < $(VIEWS)/SHA256SUMS` -eq 26 || { echo "views: `wc -l < $(VIEWS)/SHA256SUMS` of 26 views found"; exit 1; }
+	@cat $(VIEWS)/SHA256SUMS
+
 floorplan-part: $(BUILD)/lzd_part/floorplan/floorplan.odb
 floorplan-top: $(BUILD)/lzd_top/floorplan/floorplan.odb
 place-part: $(BUILD)/lzd_part/place/place.odb
@@ -196,6 +252,24 @@ check-targets-bad: final-part place-top
 	  $(BUILD)/lzd_top/place/place.def > $(BUILD)/lzd_top/bad_channel.def
 	! $(TCLSH) scripts/check_targets.tcl $(BUILD)/lzd_part/final/final.def $(BUILD)/lzd_top/bad_channel.def \
 	  $(BUILD)/lzd_part/abstract/lzd_part.lef
+
+# MEMORY MAP CHECK
+# Macro instances of both final netlists by master, against the memory map's table.
+MEMORY_MAP_CHECK = python3 scripts/check_memory_map.py --cell-lef $(CELL_LEFS) --top $(BUILD)/lzd_top/final/final.v
+check-memory-map: final-part final-top
+	$(MEMORY_MAP_CHECK) --map doc/memory_map.rst --part $(BUILD)/lzd_part/final/final.v
+
+# A partition netlist with one set macro less, and a map whose count does not read as a
+# number, must each fail it for that reason.
+check-memory-map-bad: final-part final-top
+	awk 'drop == 0 && /^ fakeram_256x64 / { drop = 1 } drop == 1 { if (/;[[:space:]]*$$/) drop = 2; next } { print }' \
+	  $(BUILD)/lzd_part/final/final.v > $(BUILD)/lzd_part/bad_macros.v
+	! $(MEMORY_MAP_CHECK) --map doc/memory_map.rst --part $(BUILD)/lzd_part/bad_macros.v > $(BUILD)/lzd_part/bad_macros.log
+	grep "mismatch fakeram_256x64: 27 in lzd_part, the map has 28" $(BUILD)/lzd_part/bad_macros.log
+	sed '/``fakeram_256x64``$$/,/Total/ s/^     - 28$$/     - twenty-eight/' doc/memory_map.rst > $(BUILD)/bad_memory_map.rst
+	! cmp -s doc/memory_map.rst $(BUILD)/bad_memory_map.rst
+	! $(MEMORY_MAP_CHECK) --map $(BUILD)/bad_memory_map.rst --part $(BUILD)/lzd_part/final/final.v > $(BUILD)/bad_memory_map.log
+	grep "'twenty-eight' is not a count" $(BUILD)/bad_memory_map.log
 
 # EARLY SIGN-OFF ON THE PLACED DEF
 early: early-part early-top

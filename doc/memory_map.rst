@@ -122,7 +122,7 @@ Set layout
      - Before (256x128)
      - After (three pairs of 256x64)
    * - Probability and state words
-     - 729 of 768 words in three 256x128 macros, one macro read per access
+     - 730 of 768 words in three 256x128 macros, one macro read per access
      - 730 of 768 words, three words per row, all six macros read at one row
    * - Word ``w``
      - macro ``w mod 3``, row ``w div 3``
@@ -418,7 +418,7 @@ Data bits 0 and 1 are at positions 3 and 5.
 
 A slot thus uses 364 + 128 + 2 = 494 of its 512 rows. Only the 121 used bits
 of a probability word and the 119 used bits of state word A are stored, so
-two probability words or both state words fit a row.
+two probability words, or state words A and B, fit a row.
 
 Report queue
 ------------
@@ -482,3 +482,41 @@ and after its withdrawal. The others are the block as built at three lanes.
 
 Areas, timing and power in this table are those of the abstract macro
 models and are estimates.
+
+The built block's instances are counted by master and level below. The
+partition's netlist holds its 28 set macros, and the top's netlist holds the
+store and the stream table and places the partition four times.
+
+.. list-table:: Macro instances by level
+   :header-rows: 1
+   :widths: 28 16 16 20 20
+
+   * - Master
+     - Level
+     - Each
+     - Copies
+     - Total
+   * - ``fakeram_256x64``
+     - ``lzd_part``
+     - 28
+     - 4
+     - 112
+   * - ``fakeram7_256x256``
+     - ``lzd_top``
+     - 16
+     - 1
+     - 16
+   * - ``fakeregfile_64x64``
+     - ``lzd_top``
+     - 1
+     - 1
+     - 1
+   * - Total
+     -
+     -
+     -
+     - 129
+
+``make check-memory-map`` reads this table and counts the macro instances of
+both final netlists by master against it. A row that it cannot read fails the
+check, as does a master that the table does not list.
