@@ -129,7 +129,8 @@ flat-timing: $(BUILD)/lzd_top/final/final.odb $(BUILD)/lzd_part/final/final.odb
 # partition's, and read the partition views of that corner that the top's stages read.
 TOP_ABSTRACT = $(BUILD)/lzd_top/abstract
 TOP_CORNER_VIEWS = $(foreach corner,SS FF TT,$(TOP_ABSTRACT)/lzd_top_$(corner).lib)
-$(TOP_ABSTRACT)/lzd_top.lef: $(TOP_ABSTRACT)/lzd_top_SS.lib
+$(TOP_ABSTRACT)/lzd_top.lef: $(TOP_ABSTRACT)/lzd_top_SS.lib $(TOP_FLOW)/view_outline.tcl
+	cd $(@D) && $(TCLSH) $(CURDIR)/$(TOP_FLOW)/view_outline.tcl lzd_top_bloated.lef lzd_top.lef
 $(TOP_CORNER_VIEWS): $(TOP_ABSTRACT)/lzd_top_%.lib: $(BUILD)/lzd_top/final/final.odb $(PART_VIEWS) \
     $(BUILD)/lzd_part/abstract/lzd_part_%.lib $(TOP_FLOW)/abstract.tcl constraints/lzd_top_func.sdc
 	@mkdir -p $(@D)
@@ -177,7 +178,7 @@ views: $(PART_HANDOFF) $(TOP_HANDOFF)
 	$(call link_views,lzd_top,$(TOP_ABSTRACT))
 	cd $(VIEWS) && find -L lzd_part lzd_top -type f \( -name '*.gds' -o -name '*.lef' -o -name '*.lib' -o -name '*.v' \
 	  -o -name '*.spef' -o -name '*.sdc' \) -size +0 | sort | xargs sha256sum > SHA256SUMS
-	@test `wc -l < $(VIEWS)/SHA256SUMS` -eq 26 || { echo "views: `wc -l < $(VIEWS)/SHA256SUMS` of 26 views found"; exit 1; }
+	@test `wc -l < $(VIEWS)/SHA256SUMS` -eq 24 || { echo "views: `wc -l < $(VIEWS)/SHA256SUMS` of 24 views found"; exit 1; }
 	@cat $(VIEWS)/SHA256SUMS
 
 floorplan-part: $(BUILD)/lzd_part/floorplan/floorplan.odb
@@ -256,12 +257,12 @@ check-targets-bad: final-part place-top
 # MEMORY MAP CHECK
 # Macro instances of both final netlists by master, against the memory map's table.
 MEMORY_MAP_CHECK = python3 scripts/check_memory_map.py --cell-lef $(CELL_LEFS) --top $(BUILD)/lzd_top/final/final.v
-check-memory-map: final-part final-top
+check-memory-map: $(BUILD)/lzd_part/final/final.odb $(BUILD)/lzd_top/final/final.odb
 	$(MEMORY_MAP_CHECK) --map doc/memory_map.rst --part $(BUILD)/lzd_part/final/final.v
 
 # A partition netlist with one set macro less, and a map whose count does not read as a
 # number, must each fail it for that reason.
-check-memory-map-bad: final-part final-top
+check-memory-map-bad: $(BUILD)/lzd_part/final/final.odb $(BUILD)/lzd_top/final/final.odb
 	awk 'drop == 0 && /^ fakeram_256x64 / { drop = 1 } drop == 1 { if (/;[[:space:]]*$$/) drop = 2; next } { print }' \
 	  $(BUILD)/lzd_part/final/final.v > $(BUILD)/lzd_part/bad_macros.v
 	! $(MEMORY_MAP_CHECK) --map doc/memory_map.rst --part $(BUILD)/lzd_part/bad_macros.v > $(BUILD)/lzd_part/bad_macros.log

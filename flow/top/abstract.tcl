@@ -34,6 +34,27 @@ read_spef [file join [file dirname $env(IN_FILE)] final.spef]
 write_timing_model -library_name lzd_top_$corner lzd_top_$corner.lib
 
 # LAYOUT VIEW
+# The top's grid has no pins of its own beyond the strap ends at the die edge, so the M9 straps,
+# where the bumps feed the block, are made supply pins here. The database is not written
+# again. The obstructions are cut back to the outline by view_outline.tcl, once this
+# session has closed the file.
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers lzd_top.lef
+  set block [ord::get_db_block]
+  set bump_layer [[[ord::get_db] getTech] findLayer M9]
+  foreach name {VDD VSS} {
+    set bpin [odb::dbBPin_create [$block findBTerm $name]]
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $bump_layer} {
+          odb::dbBox_create $bpin $bump_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+      }
+    }
+    if {[llength [$bpin getBoxes]] == 0} {
+      error "no M9 strap of $name in $env(IN_FILE)"
+    }
+    $bpin setPlacementStatus FIRM
+    puts "VIEW $name: [llength [$bpin getBoxes]] M9 straps as supply pins"
+  }
+  write_abstract_lef -bloat_occupied_layers lzd_top_bloated.lef
 }
