@@ -86,7 +86,7 @@ Clocks
      - Functional mode
      - Shift mode
    * - ``clk``
-     - 1.05 GHz
+     - 1.05 GHz (0.952 ns)
      - 100 MHz
    * - ``ring_clk``
      - 100 MHz, asynchronous to ``clk``
@@ -95,14 +95,95 @@ Clocks
 Both clocks enter on the south edge. The block needs no phase relation
 between them, and crosses between them only in its ring nodes.
 
+The chip's clock tree must account for the block's own insertion delay. The
+top's timing views carry it as the clock pins' clock tree arcs, from the
+earliest to the latest sink that the model sees, partition registers
+included. The table gives them at a clock slew of 0 ps. They come from
+``make views`` at 4ec7206 on the routed layout of 56fa4e7, whose layout files
+are those of 8bffdc5. The clock nets also load the SRAM macros' clock pins,
+whose capacitance comes from the abstract models, so we take the figures as
+estimates.
+
+.. list-table:: Insertion delay in the top's timing views (ps)
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Clock
+     - Corner
+     - Earliest
+     - Latest
+     - Spread
+   * - ``clk``
+     - SS
+     - 547
+     - 957
+     - 410
+   * - ``clk``
+     - TT
+     - 420
+     - 710
+     - 290
+   * - ``clk``
+     - FF
+     - 345
+     - 572
+     - 227
+   * - ``ring_clk``
+     - SS
+     - 483
+     - 575
+     - 92
+   * - ``ring_clk``
+     - TT
+     - 364
+     - 429
+     - 65
+   * - ``ring_clk``
+     - FF
+     - 293
+     - 343
+     - 50
+
+The spread on ``clk`` is wide because the top's tree is balanced against each
+partition's own insertion delay at the partition's clock pin, and the model
+sees both the top's registers and the partitions' registers behind it. The
+port budgets below count from the mean clock arrival at the block's
+registers, so the chip's side must be timed with the block's clock latency
+in, as the views give it.
+
 Resets
 ======
 
 ``rst_n`` and ``ring_rst_n`` may be asserted and released at any time,
-alone or together, without regard to the clocks, for at least the minimum
-lengths of the interface specification. The input source and the copy unit must share ``rst_n``
-as their interface reset. The register ring's driver resets with
-``ring_rst_n`` and resends any request that was in flight.
+alone or together, without regard to the clocks. Each must last at least the
+length below (interface specification, section Resets). The input source and
+the copy unit must share ``rst_n`` as their interface reset. The register
+ring's driver resets with ``ring_rst_n`` and resends any request that was in
+flight.
+
+.. list-table:: Minimum reset length
+   :header-rows: 1
+   :widths: 20 25 25 30
+
+   * - Reset
+     - ``clk`` cycles
+     - ``ring_clk`` cycles
+     - In functional mode
+   * - ``rst_n``
+     - 8
+     - 4
+     - 40 ns
+   * - ``ring_rst_n``
+     -
+     - 8
+     - 80 ns
+
+At power-up both resets must be applied before either domain is used, in
+either order or together, each for at least its length above. The ring's
+request register has no other reset, so a core released while the ring still
+holds its power-up state can take that state for a register access. After
+power-up either reset may be applied alone. Both are asynchronous, and their
+wires inside the block are bounded to one period of their own clock.
 
 Scan
 ====
@@ -114,10 +195,139 @@ run on ``clk``. Chains ``8p+7`` and 35 run on ``ring_clk``. In shift mode hold
 clock while ``scan_en`` is 1. The chains are stitched by location in the
 layout, and the flow reports their lengths.
 
-Power and placement
-===================
+Port timing and pins
+====================
 
-The block takes VDD and VSS at M9 from bumps at 30 um pitch per rail, and its
-static drop stays within 3% in all (2% at the top and 1% in each partition).
-Compressed input pins are on the west edge, token and history pins on the
-east edge, and ring, clock, reset and scan pins on the south edge.
+Every port is constrained against the clock of its interface, at the mean
+clock arrival of the block's registers. The chip's side of a port may take
+the external share of the period below, and may change its signals no
+earlier than that clock edge (a minimum delay of 0 ps). Inputs are driven by a BUFx2 and outputs see
+10 fF in the block's constraints. The shift mode keeps the functional budgets
+on the functional ports and gives the scan ports 4 ns.
+
+.. list-table:: Port budgets and pins of lzd_top
+   :header-rows: 1
+   :widths: 30 14 16 12 28
+
+   * - Ports
+     - Clock
+     - External share (ps)
+     - Edge, layer
+     - Position along the edge (um)
+   * - ``s_axis_*``, ``in_req_*``
+     - ``clk``
+     - 430 of 952
+     - west, M4
+     - 339.0 to 355.0
+   * - ``m_axis_*``
+     - ``clk``
+     - 380 of 952
+     - east, M4
+     - 181.2 to 203.3
+   * - ``hist_*``
+     - ``clk``
+     - 500 of 952
+     - east, M4
+     - 181.6 to 201.5
+   * - ``ring_in_*``
+     - ``ring_clk``
+     - 4,000 of 10,000
+     - south, M5
+     - 138.4 to 148.5
+   * - ``ring_out_*``
+     - ``ring_clk``
+     - 4,000 of 10,000
+     - south, M5
+     - 764.5 to 769.7
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - ``clk`` or ``ring_clk`` by chain
+     - 250 in functional mode, 4,000 in shift mode
+     - south, M5
+     - 33.3 to 160.2
+   * - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``
+     -
+     -
+     - south, M5
+     - 41.1, 152.6, 152.7 and 156.7
+
+Positions are those of the top's LEF view and count from the block's south
+west corner. The outline is 800.496 x 393.120 um.
+
+Supply connection
+=================
+
+The block takes VDD and VSS at M9 only. Its M9 straps run north to south,
+1.6 um wide and 30 um apart for each rail, 27 a rail. VSS straps start at
+x = 3.2 um and VDD straps at x = 6.4 um, and they reach from about 3 um above
+the south edge to about 25 um below the north edge. The chip's bumps must
+stand on these straps, 30 um apart along each rail, with the VSS bumps 15 um
+from the VDD bumps. The straps come down through M8
+(1.6 um at 30 um) and M7 (0.544 um at 10.8 um) to the M6 straps of each
+partition, which are the partition's supply pins, and to the M5 and M6 straps
+of the top's own cells. The store and table macros take their supply from
+the M5 straps that cross their M4 pins. The top's LEF view gives the M9
+straps as the supply pins.
+
+The sign-off feeds each rail at 972 points on M9, three 5 um apart under each
+bump, generated from the straps of the top's floorplan by ``make
+power-sources``. The static drop is shared out between the levels, since
+their drops add: 1% of the supply for a partition and 2% for the top, 3% in
+all for each rail. The measured drop rests on the abstract SRAM models'
+power and is an estimate.
+
+.. list-table:: Static drop against its share
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Level
+     - Share
+     - VDD
+     - VSS
+     - Run
+   * - ``lzd_part``
+     - 1%
+     - within 1%
+     - 1.62%
+     - sign-off of 160183e's layout
+   * - ``lzd_top``
+     - 2%
+     - 4.72%
+     - 2.53%
+     - sign-off of 8bffdc5's layout
+
+Both miss their share (see Open items).
+
+Hand-off views
+==============
+
+``make views`` writes the views of both levels from their routed databases
+into ``build/views``. The partition's views there are the files that the
+top's own stages and its sign-off read. The kit has one set of extraction
+rules, so the SPEF of each corner is the one extraction of the routed
+layout. The timing views are written one corner a session from constraints
+without the driving cell. Note that the timing model leaves out exceptions
+given with ``-through`` or ``-to``, which makes it tighter than the block.
+
+The SRAM macros are the kit's abstract models. They have no layout, so they
+are empty cells in both GDS files, and their timing and power are estimates.
+
+Open items
+==========
+
+The block is not signed off. These open items concern integration.
+
+- The top misses setup by 162.9 ps at SS and hold by 30.6 ps at SS and
+  14.3 ps at FF in the flow's own timing of 8bffdc5's layout (sign-off:
+  -166.7 ps setup, -13.9 ps hold at SS). The timing views carry these paths,
+  so a chip run with them will show the same misses.
+- 869 pins of the top and 30 of the partition break the 320 ps slew limit
+  in the sign-off of 8bffdc5's and 160183e's layouts.
+- The static drop of both levels misses its share (table above).
+- Store columns 1 and 2 stand 0.014 um apart back to back, and the router's
+  check marks 1,768 places there. The sign-off's drc result on the top is
+  open.
+- In the four-state reset simulation the top netlist leaves
+  ``in_req_valid``, ``m_axis_tvalid``, ``tlast``, ``tuser`` and
+  ``hist_req_valid`` unknown after ``rst_n`` alone with the ring never reset.
+  The power-up order above, both resets applied, avoids that case, and the
+  source of the unknown is not traced.

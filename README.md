@@ -126,3 +126,23 @@ OpenROAD flow scripts, Verilator, Python 3 and the tools listed in `tools/README
 | `make signoff` | the flow, a whole `signoff run` of the partition and the top, then the routed-layout checks of both levels, the target checks and flat timing |
 
 `build/` holds every product and is never committed.
+
+## Hand-off views
+
+`make views` writes the views of both levels from their routed databases into `build/views/LEVEL/`, with
+`SHA256SUMS` beside them; `LEVEL` is `lzd_part` or `lzd_top`. Views written by the flow are links to the
+files that it wrote, so the partition's views are exactly those that the top's stages and sign-off read.
+The kit has one set of extraction rules, so each corner's SPEF is a link to the one extraction.
+The SDC files are written by the timer from the constraints of each mode, read with the clock tree built, so they
+need no sign-off helper and name the register clock pins that the port delays refer to; `constraints/` holds
+the constraints with their reasons. `make check-memory-map` counts the macros of both final netlists against `doc/memory_map.rst`.
+
+| view | target | file in `build/views/LEVEL/` | written at |
+|---|---|---|---|
+| GDS | `final-part`, `final-top` | `LEVEL.gds` | `build/LEVEL/final.gds` |
+| LEF | `abstract-part`, `views` | `LEVEL.lef` | `build/LEVEL/abstract/LEVEL.lef` |
+| Liberty, SS, FF and TT | `abstract-part`, `views` | `LEVEL_SS.lib`, `LEVEL_FF.lib`, `LEVEL_TT.lib` | `build/LEVEL/abstract/` |
+| netlist with fill, tap and decap cells | `final-part`, `final-top` | `LEVEL_physical.v` | `build/LEVEL/final/final.v` |
+| netlist without them | `views` | `LEVEL.v` | `build/views/LEVEL/` |
+| SPEF, SS, FF and TT | `final-part`, `final-top` | `LEVEL_SS.spef`, `LEVEL_FF.spef`, `LEVEL_TT.spef` | `build/LEVEL/final/final.spef` |
+| SDC, functional and shift modes | `views` | `LEVEL_func.sdc`, `LEVEL_shift.sdc` | `build/views/LEVEL/` |
