@@ -6,8 +6,9 @@ The accelerator carries two Kholat-LZD blocks. Each one works with an input
 source that holds the compressed LZMA2 data of its streams, an LZ copy unit
 that keeps the dictionaries and writes the output, and host software that
 programs it over the register ring. These notes say what those neighbours
-must do. The ports and their rules are in the interface specification, and
-the port budgets and pin edges in the plan.
+must do, and what the chip's floorplan, clock tree and supply must give the
+block. The ports and their rules are in the interface specification, and the
+derivation of the port budgets in the plan.
 
 Input source
 ============
@@ -306,7 +307,9 @@ top's own stages and its sign-off read. The kit has one set of extraction
 rules, so the SPEF of each corner is the one extraction of the routed
 layout. The timing views are written one corner a session from constraints
 without the driving cell. Note that the timing model leaves out exceptions
-given with ``-through`` or ``-to``, which makes it tighter than the block.
+given with ``-through`` or ``-to`` (in the top's constraints the setup
+false path to ``scan_out`` and the bounds between the two clocks), which can
+make it tighter than the block.
 
 The SRAM macros are the kit's abstract models. They have no layout, so they
 are empty cells in both GDS files, and their timing and power are estimates.
