@@ -271,7 +271,7 @@ straps as the supply pins.
 
 The sign-off feeds each rail at 972 points on M9, three 5 um apart under each
 bump, generated from the straps of the top's floorplan by ``make
-power-sources``. The static drop is shared out between the levels, since
+power-sources``. The static drop is divided between the levels, since
 their drops add: 1% of the supply for a partition and 2% for the top, 3% in
 all for each rail. The measured drop rests on the abstract SRAM models'
 power and is an estimate.

@@ -49,7 +49,7 @@ write_verilog -remove_cells $physical $level.v
 puts "VIEWS $level.v: $kept instances, $left_out fill, tap and decap instances left out"
 
 # CONSTRAINTS BY MODE
-# Each mode is read as the routed layout is timed, with the tree built, so that the helper's
+# Each mode is read as the routed layout is timed, with the tree built, so that the sign-off's
 # port delays are written against the register clock pins that they refer to.
 set ::clock_tree_built 1
 foreach mode {func shift} {

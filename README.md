@@ -134,7 +134,7 @@ OpenROAD flow scripts, Verilator, Python 3 and the tools listed in `tools/README
 files that it wrote, so the partition's views are exactly those that the top's stages and sign-off read.
 The kit has one set of extraction rules, so each corner's SPEF is a link to the one extraction.
 The SDC files are written by the timer from the constraints of each mode, read with the clock tree built, so they
-need no sign-off helper and name the register clock pins that the port delays refer to; `constraints/` holds
+need none of the sign-off's procedures and name the register clock pins that the port delays refer to; `constraints/` holds
 the constraints with their reasons. `make check-memory-map` counts the macros of both final netlists against `doc/memory_map.rst`.
 
 | view | target | file in `build/views/LEVEL/` | written at |
