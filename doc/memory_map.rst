@@ -7,7 +7,9 @@ and a spare, and each set holds one stream's LZMA probabilities, three state
 words and a 2 KB window tail. The top keeps the stream table, the context store for eight
 suspended streams, and the report queue. This map lists every logical array
 with its shape and count, as planned on the 256x128 macro and as built after
-that macro was withdrawn.
+that macro was withdrawn. The release changes only the macros that hold a
+set's words (Set layout). The probability arrays, the state words, the window
+tail and the top's arrays keep their shapes and counts.
 
 Figures that rest on the abstract SRAM models (the kit's fakeram timing and
 sizes, and the per-macro power) are estimates.
