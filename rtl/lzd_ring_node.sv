@@ -148,6 +148,12 @@ module lzd_ring_node (
       if (in_request)
         out_addr[15:12] <= in_hop - 4'd1;
     end
+
+    // A core in reset drops the handshake whatever the ring side holds. At power-up without
+    // a ring reset, request can start high with no packet held, and the core would take that
+    // state for an access as it leaves reset.
+    if (!core_alive_ring)
+      request <= 1'b0;
   end
 
   // Hold registers have no reset: a ring reset must not change what the core side may be
