@@ -410,7 +410,7 @@ cases.
        samples them without ``m_axis_tvalid`` sees X.
      - minor
      - Reset ``m_axis_tlast`` and ``m_axis_tuser`` in the token merger.
-     - open
+     - in the RTL
      - ``make reset-sim``, every run
    * - G2
      - With the ring never reset, ``rst_n`` alone leaves ``in_req_valid``,
@@ -420,10 +420,11 @@ cases.
        unknown address and data in the core. The RTL hides this because an
        unknown condition takes no branch there.
      - minor
-     - None in the RTL. Both resets must be applied at power-up, which the
-       specification should say. The reset runs that start with the ring
-       or with both pass this point.
-     - open
+     - The ring side of the node clears its request whenever it sees the
+       core in reset, not only while it holds a packet. In every state
+       reachable after a ring reset the request is already low there, so
+       only the power-up state changes.
+     - in the RTL
      - ``make reset-sim``, core sequence on both netlists
    * - G3
      - The mutant check reads the RTL through Yosys, which writes

@@ -807,10 +807,12 @@ asynchronous and active low. Each asserts inside the block at once and
 releases through a four-stage synchronizer.
 
 At power-up both resets must be applied, in any order or together, before
-either domain is used. The ring's request register has no other reset, so a
-core that leaves reset while the ring domain still holds its power-up state
-can take that state for a register access. After power-up either reset may
-be applied alone.
+either domain is used. The ring side of each node clears its request while it
+sees the core in reset, whatever state it holds, so a core that leaves reset
+does not take the ring's power-up state for a register access. The ring's packet
+registers have no such path, and a packet left from power-up can still reach a
+node until ``ring_rst_n`` has been applied. After power-up either reset may be
+applied alone.
 
 .. list-table:: Minimum reset length
    :header-rows: 1
