@@ -73,11 +73,11 @@ access wrote a descriptor, and the scheduler's commands carried the unknown
 into the DMA, the partitions and the port valids. The RTL passed because an
 unknown condition takes no branch there.
 
-The hazard is real in two-state logic too. With a random start state in the
-ring nodes and reset synchronizers (the simulator's two-state random start,
-seeds 1 to 200), the RTL before the fix made one register access after ``rst_n`` alone (seed
-23, which started with ``request`` 1 and ``hold_busy`` 0). The fixed RTL made
-none.
+The hazard is real in two-state logic too. We started the ring nodes and reset
+synchronizers of the RTL from random two-state values (seeds 1 to 200) and
+counted the top node's register accesses after ``rst_n`` alone. Before the fix
+seed 23, which started with ``request`` 1 and ``hold_busy`` 0, made one access.
+After the fix no seed made one.
 
 Fix
 ---
@@ -87,9 +87,20 @@ control block (lines 151 to 156 of 3d13e38, a comment and two lines of
 logic): ``request`` clears whenever the node sees the core in reset. In every
 state reachable after a ring reset, ``request`` is only high while a packet
 is held, and that case already cleared it, so only the power-up state changes.
-We reasoned this from the source and did not prove it formally. The
-interface specification (Resets) now says what a core reset alone does to a
-node's request.
+We checked this in two scratch proofs with SymbiYosys, with the two clocks in
+any order and every input free:
+
+* ``request`` implies ``hold_busy`` once a ring reset has been seen, proved by
+  induction on the node before and after the fix. A copy that leaves
+  ``request`` high when its handshake ends fails it at step 9.
+* The node before and after the fix, started from one state with a ring
+  reset on the first ``ring_clk`` edge, keep equal outputs and flops (proved
+  by induction at depth 24). A copy that also drops ``out_valid`` while the
+  core is in reset fails it. Without the opening ring reset the two differ,
+  which is this fault.
+
+The proof files stay outside the repository. The interface specification
+(Resets) now says what a core reset alone does to a node's request.
 
 The node is also inside ``lzd_part``, so the partition changes as well and
 must be hardened again before its routed netlist matches the RTL.
@@ -127,8 +138,11 @@ registers             13,558 and 12,899   13,558 and 12,899
 ====================  ==================  ==================
 
 On the RTL of 3d13e38 the bench passes 11 of 11 runs (``make sim``), the unit
-benches 37 of 37 (``make test-units``) and ``make reset-sim-bad`` still sees
-its planted fault.
+benches 37 of 37 (``make test-units``), the sign-off's bench check 15 of 15
+items at each level (``--only bench``), and ``make reset-sim-bad`` still sees
+its planted fault. ``make reset-sim``, pointed at the two synthesized
+netlists, reports 0 failed runs with no run listed open. Pointed at the
+baseline's synthesized top it fails the top's core run.
 
 Not run
 -------
@@ -138,4 +152,5 @@ Not run
 * The equivalence check was not run. The routed partition and top of the
   baseline differ from this RTL in the next state of each node's
   ``request``, so we expect both to fail until they are rebuilt.
-* The shift simulation was not run on the new netlists.
+* The shift simulation, the sign-off's crossing check and the bench's
+  mutants and coverage were not run on the new RTL or netlists.
