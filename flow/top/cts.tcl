@@ -95,69 +95,171 @@ foreach lib_pin [get_lib_pins */lzd_part/clk] {
   }
 }
 
-# TRUNK
-# The partitions' clock pins face each other across the middle channel. A buffer in the
-# channel at each partition column drives the two pins there, and a root buffer between the
-# columns drives both; the tree builder reaches the root from the port and counts the
-# partitions' insertion delay from their views. The nets this stage makes end in _net, apart
-# from their buffers' names: a Verilog module has one name space for both, and the sign-off's
-# netlist reader refused clk_macro_0 when a buffer and its net shared it.
-proc pin_centre {iterm} {
-  set box [$iterm getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-proc place_buffer {name master x y} {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set height [[$inst getMaster] getHeight]
-  $inst setLocation $x [expr {$y - $height / 2}]
-  $inst setPlacementStatus PLACED
-  return $inst
-}
-
+# PARTITION CLOCK PINS
+# The partitions' clock pins leave the clock net until the registers' tree stands. Seen by the
+# tree builder, a partition's insertion delay made it delay every register of the top to about
+# 870 ps to match, through 18 levels of buffers.
 set part_pins {}
 foreach part {u_part0 u_part1 u_part2 u_part3} {
   set iterm [[$block findInst $part] findITerm clk]
   lappend part_pins $iterm
   $iterm disconnect
 }
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# The nets this stage makes end in _net, apart from their buffers' names: a Verilog module has
+# one name space for both, and the sign-off's netlist reader refused clk_macro_0 when a buffer
+# and its net shared it.
+proc place_buffer {name master x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set height [[$inst getMaster] getHeight]
+  set width [[$inst getMaster] getWidth]
+  $inst setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Puts a buffer in front of one input pin.
+proc delay_pin {iterm name master} {
+  set block [ord::get_db_block]
+  lassign [pin_centre $iterm] x y
+  set buffer [place_buffer $name $master $x $y]
+  set net [$iterm getNet]
+  set load_net [odb::dbNet_create $block ${name}_net]
+  $load_net setSigType CLOCK
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  [$iterm getInst] setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $load_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $load_net
+  $net setDoNotTouch $held
+  $load_net setDoNotTouch $held
+  return $buffer
+}
+
+# TRUNK
+# The clock pin stands below the vertical channel between the partition columns. A chain of
+# buffers runs north up that channel to the middle channel, which every partition's clock
+# pin faces, and from there west and east along it: past each partition column's two pins to
+# the gap beside the store on the west and to the east strip. Branch buffers take off from
+# it for each column's pins and for each strip's registers and clock gates; the tree builder
+# then builds the strips' trees below their branches.
+set trunk_master BUFx12f_ASAP7_75t_L
+set trunk_cells {}
 lassign [pin_centre [lindex $part_pins 0]] west_x south_y
 set east_x [lindex [pin_centre [lindex $part_pins 1]] 0]
 set north_y [lindex [pin_centre [lindex $part_pins 2]] 1]
 set channel_y [expr {($south_y + $north_y) / 2}]
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set part_west [[[$block findInst u_part0] getBBox] xMin]
+set part_east [[[$block findInst u_part1] getBBox] xMax]
+set west_strip_x [expr {$part_west - round($strip_tap_inset * $dbu)}]
+set east_strip_x [expr {([[$block getDieArea] xMax] + $part_east) / 2}]
+set step [expr {round($trunk_step * $dbu)}]
+set trunk_index 0
 
-# The root stands west of the vertical channel, whose rows are cut.
-set trunk_master BUFx12f_ASAP7_75t_L
-set root_x [expr {($west_x + $east_x) / 2 - 6 * $dbu}]
-set trunk_root [place_buffer clk_trunk_root $trunk_master $root_x $channel_y]
-set trunk_net [odb::dbNet_create $block clk_trunk_net]
-[$trunk_root findITerm A] connect $core_clock
-[$trunk_root findITerm Y] connect $trunk_net
-set trunk_cells [list $trunk_root]
-set columns [list west $west_x [list [lindex $part_pins 0] [lindex $part_pins 2]] \
-                  east $east_x [list [lindex $part_pins 1] [lindex $part_pins 3]]]
-foreach {column x pins} $columns {
-  set branch [place_buffer clk_trunk_$column $trunk_master $x $channel_y]
-  set branch_net [odb::dbNet_create $block clk_trunk_${column}_net]
-  [$branch findITerm A] connect $trunk_net
-  [$branch findITerm Y] connect $branch_net
+# Buffers from a net along a straight line, at most one step apart, ending with one at the
+# end point; returns the last buffer's output net.
+proc trunk_chain {net x0 y0 x1 y1 step master} {
+  upvar trunk_cells trunk_cells trunk_index index
+  set block [ord::get_db_block]
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {max(1, int(ceil($length / double($step))))}]
+  for {set i 1} {$i <= $count} {incr i} {
+    set x [expr {round($x0 + ($x1 - $x0) * $i / double($count))}]
+    set y [expr {round($y0 + ($y1 - $y0) * $i / double($count))}]
+    set buffer [place_buffer clk_trunk_$index $master $x $y]
+    set next [odb::dbNet_create $block clk_trunk_${index}_net]
+    $next setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $next
+    lappend trunk_cells $buffer
+    set net $next
+    incr index
+  }
+  return $net
+}
+
+set hub [trunk_chain $core_clock $port_x $port_y $port_x $channel_y $step $trunk_master]
+set taps {}
+dict set taps west_column [trunk_chain $hub $port_x $channel_y $west_x $channel_y $step $trunk_master]
+dict set taps west_strip [trunk_chain [dict get $taps west_column] $west_x $channel_y $west_strip_x $channel_y $step $trunk_master]
+dict set taps east_column [trunk_chain $hub $port_x $channel_y $east_x $channel_y $step $trunk_master]
+dict set taps east_strip [trunk_chain [dict get $taps east_column] $east_x $channel_y $east_strip_x $channel_y $step $trunk_master]
+set tap_place [dict create west_column [list $west_x $channel_y] west_strip [list $west_strip_x $channel_y] \
+  east_column [list $east_x $channel_y] east_strip [list $east_strip_x $channel_y]]
+
+# Each strip's clock gates and its free-running clock pins get branches of their own, so that
+# the free branch can wait for the subtrees behind the gates.
+set sinks {}
+foreach iterm [$core_clock getITerms] {
+  if {![$iterm isInputSignal] || [string match clk_trunk_* [[$iterm getInst] getName]]} continue
+  lassign [pin_centre $iterm] x y
+  set side [expr {$x < ($part_west + $part_east) / 2 ? "west" : "east"}]
+  set kind [expr {[string match ICG* [[[$iterm getInst] getMaster] getName]] ? "gates" : "registers"}]
+  dict lappend sinks ${side}_$kind $iterm
+}
+dict set sinks west_column [list [lindex $part_pins 0] [lindex $part_pins 2]]
+dict set sinks east_column [list [lindex $part_pins 1] [lindex $part_pins 3]]
+set tap_of {west_gates west_strip west_registers west_strip west_column west_column
+            east_column east_column east_gates east_strip east_registers east_strip}
+set branches {}
+set offset 0
+dict for {branch pins} $sinks {
+  set source [dict get $taps [dict get $tap_of $branch]]
+  lassign [dict get $tap_place [dict get $tap_of $branch]] x y
+  set buffer [place_buffer clk_$branch $trunk_master $x [expr {$y + 270 * ($offset % 3 - 1)}]]
+  incr offset
+  set branch_net [odb::dbNet_create $block clk_${branch}_net]
+  $branch_net setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $branch_net
   foreach iterm $pins {
+    $iterm disconnect
     $iterm connect $branch_net
   }
-  lappend trunk_cells $branch
-}
-foreach net [list $core_clock $trunk_net [$block findNet clk_trunk_west_net] [$block findNet clk_trunk_east_net]] {
-  $net setSigType CLOCK
+  dict set branches $branch $branch_net
+  lappend trunk_cells $buffer
+  puts "CLOCK branch $branch: [llength $pins] clock pins"
 }
 detailed_placement
 set_dont_touch [lmap cell $trunk_cells {get_cells [$cell getName]}]
-set_dont_touch [get_nets {clk_trunk_net clk_trunk_west_net clk_trunk_east_net}]
-puts [format "CLOCK trunk in the channel at y %.3f um, branches at x %.3f and %.3f um" \
-  [expr {$channel_y / double($dbu)}] [expr {$west_x / double($dbu)}] [expr {$east_x / double($dbu)}]]
+foreach cell $trunk_cells {
+  set net [[$cell findITerm Y] getNet]
+  if {![string match clk_*_gates_net [$net getName]] && ![string match clk_*_registers_net [$net getName]]} {
+    set_dont_touch [get_nets [$net getName]]
+  }
+}
+puts "CLOCK trunk of [llength $trunk_cells] buffers"
 
 # CLOCK TREE
-clock_tree_synthesis -root_buf $trunk_master -max_skew 30
+# The tree builder builds below each strip branch, below the ring clock's port and below
+# every clock gate; the trunk above stays as placed. The tree keeps to the LVT buffers of
+# the trunk, which at SS are about a third faster than the RVT ones it would otherwise take.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+set strip_nets {}
+foreach branch [dict keys $branches] {
+  if {![string match *_column $branch]} {
+    lappend strip_nets clk_${branch}_net
+  }
+}
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+clock_tree_synthesis -root_buf $trunk_master -buf_list $tree_buffers -max_skew 30 \
+  -clk_nets [concat $strip_nets [[[$block findBTerm ring_clk] getNet] getName] $gated_nets]
 set_propagated_clock [all_clocks]
 
 # MACROS ON THE REGISTER TREE
@@ -232,6 +334,108 @@ dict for {macro pins} $macro_pins {
     [$buffer getName] [expr {$best_distance / double($dbu)}] [[$best_pin getInst] getName]]
   incr macro_buffers
 }
+
+# BALANCE
+# The partitions' registers are clocked at the pin's arrival plus the insertion delay that
+# the view gives (the mean of its earliest and latest registers, at the smallest slew). Each
+# branch that is early gets buffers at its input until it comes within one buffer of the
+# latest.
+set file [open $part_views/lzd_part_SS.lib]
+set view [read $file]
+close $file
+set start [string first {pin("clk")} $view]
+if {$start < 0} {
+  error "the partition's SS view has no clock pin"
+}
+set view [string range $view $start end]
+set insertion {}
+foreach type {min max} {
+  set pattern "timing_type : ${type}_clock_tree_path;\\s*cell_rise\\(\\w+\\) .\\s*values\\(.(\[0-9.\]+)"
+  if {![regexp $pattern $view -> value]} {
+    error "the partition's SS view has no $type clock tree path"
+  }
+  lappend insertion $value
+}
+set part_insertion [expr {([lindex $insertion 0] + [lindex $insertion 1]) / 2.0}]
+
+proc arrival {iterm} {
+  get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise
+}
+# The branch above a clock pin, through the tree's buffers, inverters and gates.
+proc branch_of {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[regexp {^clk_(\w+_(gates|registers|column))$} [$driver getName]]} {
+      return [lindex [regexp -inline {^clk_(\w+_(gates|registers|column))$} [$driver getName]] 1]
+    }
+    set iterm [$driver findITerm A]
+    if {$iterm eq "NULL"} {
+      set iterm [$driver findITerm CLK]
+    }
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc branch_arrivals {part_pins part_insertion} {
+  estimate_parasitics -placement
+  set sums {}
+  set counts {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set a [get_property $pin arrival_max_rise]
+    if {$a eq ""} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    set branch [branch_of $iterm]
+    if {$branch eq ""} continue
+    dict set sums $branch [expr {[dict exists $sums $branch] ? [dict get $sums $branch] + $a : $a}]
+    dict incr counts $branch
+  }
+  set result {}
+  dict for {branch sum} $sums {
+    dict set result $branch [expr {$sum / [dict get $counts $branch]}]
+  }
+  dict set result west_column [expr {[arrival [lindex $part_pins 0]] + $part_insertion}]
+  dict set result east_column [expr {[arrival [lindex $part_pins 1]] + $part_insertion}]
+  return $result
+}
+
+set delay_master BUFx4f_ASAP7_75t_L
+set delay_step 20.0
+set added 0
+for {set round 0} {$round < 40} {incr round} {
+  set arrivals [branch_arrivals $part_pins $part_insertion]
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set early {}
+  dict for {tap time} $arrivals {
+    if {$time < $latest - $delay_step} {
+      lappend early $tap
+    }
+  }
+  puts "CLOCK round $round: [join [lmap {tap time} $arrivals {format {%s %.1f} $tap $time}] {, }]"
+  if {[llength $early] == 0} break
+  foreach tap $early {
+    set branch [$block findInst clk_$tap]
+    lappend trunk_cells [delay_pin [$branch findITerm A] clk_${tap}_delay_$added $delay_master]
+    $branch setDoNotTouch 1
+    incr added
+  }
+  detailed_placement
+}
+puts "CLOCK $added delay buffers at the branches"
+
+set_dont_touch [lmap cell $trunk_cells {get_cells [$cell getName]}]
+set_dont_touch [lmap cell $trunk_cells {get_nets [[[$cell findITerm Y] getNet] getName]}]
 
 # CONSTRAINTS BEHIND THE TREE
 # Port budgets count from the mean arrival at the registers, which the tree has just set.

@@ -28,7 +28,8 @@ set column_step [snap_up $store_width 0.432]
 set row_step [snap_up $store_height 2.16]
 set west_channel [snap_up $store_channel_west 0.432]
 set east_channel [snap_up $store_channel_east 0.432]
-set strip_width [expr {4 * $column_step + $west_channel + $east_channel}]
+set pair_gap [snap_up $store_pair_gap 0.432]
+set strip_width [expr {4 * $column_step + $west_channel + $east_channel + $pair_gap}]
 
 set part_x0 [snap_up [expr {$strip_width + $strip_gap}] 0.432]
 # The channels between partitions round down to the grid, since 12 um is their upper bound.
@@ -84,9 +85,10 @@ dict for {name spot} $partitions {
 
 # CONTEXT STORE
 # Slot s takes row s mod 4 of the pair s / 4; its two macros face each other across the
-# pair's channel, the first half MY on the west, the second R0 on the east.
-set column_x [list 0.0 [expr {$column_step + $west_channel}] [expr {2 * $column_step + $west_channel}] \
-                   [expr {3 * $column_step + $west_channel + $east_channel}]]
+# pair's channel, the first half MY on the west, the second R0 on the east. The two pairs
+# stand back to back, a gap apart.
+set column_x [list 0.0 [expr {$column_step + $west_channel}] [expr {2 * $column_step + $west_channel + $pair_gap}] \
+                   [expr {3 * $column_step + $west_channel + $east_channel + $pair_gap}]]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram7_256x256"} continue
   set name [$inst getName]
@@ -284,6 +286,7 @@ set_io_pin_constraint -pin_names [get_ports $west_pins] -region left:$west_low-[
 set_io_pin_constraint -pin_names [get_ports $east_pins] -region right:*
 set_io_pin_constraint -pin_names [get_ports $south_west_pins] -region bottom:2-[expr {$strip_width - 2.0}]
 set_io_pin_constraint -pin_names [get_ports $south_east_pins] -region bottom:[expr {$width - $east_strip + 2.0}]-[expr {$width - 2.0}]
+set_io_pin_constraint -pin_names [get_ports $clock_pins] -region bottom:[expr {$part_x0 + $part_width + 1.0}]-[expr {$part_x1 - 1.0}]
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
 # SCAN FLOPS

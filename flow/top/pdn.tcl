@@ -13,11 +13,13 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # MESH
-# M7 to M9 cover the whole die. M9 follows the bumps, 30 um apart for each rail, and M7 is
-# close enough to meet every partition's M6 straps twice in each 10.8 um.
+# M7 to M9 cover the whole die, and M7 is close enough to meet every partition's M6 straps
+# twice in each 10.8 um. M8 and M9 carry two straps of each rail in every 30 um bump pitch,
+# at the layers' largest width of 2 um: with one strap of 1.6 um, the spreading resistance
+# of M9 from each bump gave most of the static drop.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 30.0 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 30.0 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 5.5 -pitch 15.0 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 5.5 -pitch 15.0 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

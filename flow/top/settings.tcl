@@ -7,6 +7,9 @@ set target_aspect 2.0
 # is the wider.
 set store_channel_west 24.0
 set store_channel_east 36.0
+# The pairs' backs stand this far apart, in um. On the site grid alone, columns 1 and 2 came
+# 0.014 um apart, and the router's check marked 1,768 places between their obstructions.
+set store_pair_gap 0.432
 
 # Highest cell density, in percent, of both store channels while the logic is placed; repair
 # may add buffers there afterwards (place.tcl).
@@ -46,8 +49,10 @@ set link_cells {restore_* capture_* skid_* spill_ready* u_in_dist.feed_* u_ctx_d
 # PINS
 set west_pins {s_axis_* in_req_*}
 set east_pins {m_axis_* hist_*}
-set south_west_pins {clk rst_n ring_clk ring_rst_n ring_in_* scan_*}
+set south_west_pins {rst_n ring_clk ring_rst_n ring_in_* scan_*}
 set south_east_pins {ring_out_*}
+# The clock pin stands below the vertical channel, where its trunk runs north.
+set clock_pins {clk}
 
 # CLOCK TREE
 # Hold keeps a margin at the partitions' clock pins for the flat timing, where paths into the
@@ -56,6 +61,11 @@ set south_east_pins {ring_out_*}
 # 9,083 buffers, 2,100 of them in the eastern store channel.
 set cts_setup_margin 0
 set cts_hold_margin 15
+
+# Largest distance, in um, between the buffers of the partitions' clock trunk.
+set trunk_step 80.0
+# Distance, in um, of the west strip's clock branch from the partitions' west edge, in the gap.
+set strip_tap_inset 12.0
 
 # Links from the top's own gates longer than this, in um, get a buffer at their driver.
 set link_buffer_length 100
