@@ -312,8 +312,8 @@ reset-sim-bad:
 	rm -rf $(GATE)/bad_rtl
 	mkdir -p $(GATE)/bad_rtl
 	cp $(RTL_FILES) $(GATE)/bad_rtl/
-	sed -i -f tests/gate/drop_reset.sed $(GATE)/bad_rtl/lzd_tok_merge.sv
-	! cmp -s rtl/lzd_tok_merge.sv $(GATE)/bad_rtl/lzd_tok_merge.sv
+	sed -i -f tests/gate/drop_reset.sed $(GATE)/bad_rtl/lzd_link_slice.sv
+	! cmp -s rtl/lzd_link_slice.sv $(GATE)/bad_rtl/lzd_link_slice.sv
 	@-$(call gate_sim,$(GATE)/reset_good.log,reset_tb,tb/models/*.v $(RTL_FILES) tests/gate/reset_tb.sv +resets=both)
 	@! { $(call gate_sim,$(GATE)/reset_bad.log,reset_tb,tb/models/*.v $(BAD_RTL) tests/gate/reset_tb.sv +resets=both); }
 	! grep "^RESET X on m_axis_tvalid" $(GATE)/reset_good.log

@@ -9,6 +9,8 @@
     "rtl/lzd_hist_arb.sv",
     "rtl/lzd_in_dist.sv",
     "rtl/lzd_lane.sv",
+    "rtl/lzd_link_register.sv",
+    "rtl/lzd_link_slice.sv",
     "rtl/lzd_part.sv",
     "rtl/lzd_part_regs.sv",
     "rtl/lzd_range_dec.sv",

@@ -49,6 +49,8 @@
       "rtl/lzd_ctx_store.sv",
       "rtl/lzd_hist_arb.sv",
       "rtl/lzd_in_dist.sv",
+      "rtl/lzd_link_register.sv",
+      "rtl/lzd_link_slice.sv",
       "rtl/lzd_sched.sv",
       "rtl/lzd_sram_256x256.sv",
       "rtl/lzd_sram_64x64_2p.sv",

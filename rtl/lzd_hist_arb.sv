@@ -90,33 +90,35 @@ module lzd_hist_arb
     end
   end
 
-  assign out_load = !hist_req_valid || hist_req_ready;
-
   always_comb begin
     grant = '0;
     if (out_load && pick_found)
       grant[pick] = 1'b1;
   end
 
-  // OUTPUT REQUEST REGISTER
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      hist_req_valid <= 1'b0;
+    if (!rst_n)
       turn <= '0;
-    end else if (out_load) begin
-      hist_req_valid <= pick_found;
-      if (pick_found)
-        turn <= PART_W'(pick + 1);
-    end
+    else if (out_load && pick_found)
+      turn <= PART_W'(pick + 1);
   end
 
-  always_ff @(posedge clk) begin
-    if (out_load && pick_found) begin
-      hist_req_stream <= held_stream[pick];
-      hist_req_pos <= held_pos[pick];
-      hist_req_tag <= {pick, held_tag[pick]};
-    end
-  end
+  // OUTPUT SLICE
+  // The port's ready reaches only the slice. The pick sees the slice's registered ready, so no
+  // path runs from the port through the arbitration.
+  lzd_link_slice #(
+    .WIDTH (STREAM_W + POS_W + 5)
+  ) u_out_slice (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (pick_found),
+    .in_ready  (out_load),
+    .in_data   ({held_stream[pick], held_pos[pick], pick, held_tag[pick]}),
+    .out_valid (hist_req_valid),
+    .out_ready (hist_req_ready),
+    .out_data  ({hist_req_stream, hist_req_pos, hist_req_tag}),
+    .idle      ()
+  );
 
   // RESPONSE INPUT REGISTER
   logic        rsp_valid;

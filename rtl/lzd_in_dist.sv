@@ -97,22 +97,13 @@ module lzd_in_dist
     end
   end
 
-  // OUTPUT REQUEST QUEUE
-  // Two entries, so that the source's ready only moves the queue's pointers and the pick
-  // sees the queue's room from its own count.
-  logic                     out_load;
-  logic                     out_push;
-  logic                     out_pop;
-  logic [1:0]               out_count;
-  logic                     out_head;
-  logic                     out_slot;
-  logic [1:0][STREAM_W-1:0] out_stream;
-  logic [1:0][5:0]          out_bytes;
+  // OUTPUT SLICE
+  // The source's ready reaches only the slice, and the port's fields leave from its main
+  // entry. The pick sees the slice's registered ready.
+  logic out_load;
+  logic out_push;
 
-  assign out_load = out_count != 2'd2;
   assign out_push = out_load && pick_found;
-  assign out_pop = in_req_valid && in_req_ready;
-  assign out_slot = out_head ^ out_count[0];
 
   always_comb begin
     grant = '0;
@@ -121,30 +112,25 @@ module lzd_in_dist
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_count <= '0;
-      out_head <= 1'b0;
-      in_req_valid <= 1'b0;
+    if (!rst_n)
       turn <= '0;
-    end else begin
-      out_count <= out_count + 2'(out_push) - 2'(out_pop);
-      if (out_pop)
-        out_head <= !out_head;
-      in_req_valid <= out_count + 2'(out_push) - 2'(out_pop) != 2'd0;
-      if (out_push)
-        turn <= PART_W'(pick + 1);
-    end
+    else if (out_push)
+      turn <= PART_W'(pick + 1);
   end
 
-  always_ff @(posedge clk) begin
-    if (out_push) begin
-      out_stream[out_slot] <= held_stream[pick];
-      out_bytes[out_slot] <= held_bytes[pick];
-    end
-  end
-
-  assign in_req_stream = out_stream[out_head];
-  assign in_req_bytes = out_bytes[out_head];
+  lzd_link_slice #(
+    .WIDTH (STREAM_W + 6)
+  ) u_out_slice (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (pick_found),
+    .in_ready  (out_load),
+    .in_data   ({held_stream[pick], held_bytes[pick]}),
+    .out_valid (in_req_valid),
+    .out_ready (in_req_ready),
+    .out_data  ({in_req_stream, in_req_bytes}),
+    .idle      ()
+  );
 
   // INPUT BEAT REGISTER
   logic                 beat_valid;
@@ -170,7 +156,7 @@ module lzd_in_dist
   end
 
   // OWNER OF EACH STREAM'S OUTSTANDING REQUEST
-  // The owner is recorded when the request enters the output queue, before the
+  // The owner is recorded when the request enters the output slice, before the
   // source can accept it, so that no answer can arrive ahead of its entry.
   logic [STREAMS-1:0]               pending;
   logic [STREAMS-1:0][PART_W-1:0]   owner_part;

@@ -93,52 +93,70 @@ module lzd_tok_merge
     end
   end
 
-  assign out_load = !m_axis_tvalid || m_axis_tready;
-
   always_comb begin
     grant = '0;
     if (out_load && pick_found)
       grant[pick] = 1'b1;
   end
 
-  // OUTPUT BEAT REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      turn <= '0;
+    else if (out_load && pick_found)
+      turn <= PART_W'(pick + 1);
+  end
+
+  // OUTPUT SLICE
+  // The port's ready reaches only the slice. The pick sees the slice's registered ready, so no
+  // path runs from the port through the arbitration. The slice carries each beat's partition
+  // for the drained flags.
   logic [PART_W-1:0] out_part;
+
+  lzd_link_slice #(
+    .WIDTH      (PART_W + 128 + 16 + STREAM_W + 2 + 1),
+    .RESET_BITS (3)
+  ) u_out_slice (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (pick_found),
+    .in_ready  (out_load),
+    .in_data   ({pick, held_data[pick], held_keep[pick], held_stream[pick], held_user[pick], held_last[pick]}),
+    .out_valid (m_axis_tvalid),
+    .out_ready (m_axis_tready),
+    .out_data  ({out_part, m_axis_tdata, m_axis_tkeep, m_axis_tid, m_axis_tuser, m_axis_tlast}),
+    .idle      ()
+  );
+
+  // BEATS OF EACH PARTITION IN THE OUTPUT SLICE
+  logic [PARTS-1:0][1:0] out_count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      m_axis_tvalid <= 1'b0;
-      m_axis_tuser <= '0;
-      m_axis_tlast <= 1'b0;
-      turn <= '0;
-    end else if (out_load) begin
-      m_axis_tvalid <= pick_found;
-      if (pick_found) begin
-        m_axis_tuser <= held_user[pick];
-        m_axis_tlast <= held_last[pick];
-        turn <= PART_W'(pick + 1);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (out_load && pick_found) begin
-      out_part <= pick;
-      m_axis_tdata <= held_data[pick];
-      m_axis_tkeep <= held_keep[pick];
-      m_axis_tid <= held_stream[pick];
+      out_count <= '0;
+    end else begin
+      for (int p = 0; p < PARTS; p++)
+        out_count[p] <= out_count[p] + 2'(grant[p])
+                        - 2'(m_axis_tvalid && m_axis_tready && out_part == PART_W'(p));
     end
   end
 
   // DRAINED FLAGS
   // Registered for the way to the scheduler. A beat offered in this cycle also clears the
-  // flag, so that it never reads drained in the next cycle while that beat is held.
+  // flag, so that it never reads drained in the next cycle while that beat is held, and a beat
+  // leaving the port in this cycle still counts.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       part_drained <= '0;
     end else begin
       for (int p = 0; p < PARTS; p++)
-        part_drained[p] <= !held[p] && !part_tok_valid[p] && !(m_axis_tvalid && out_part == PART_W'(p));
+        part_drained[p] <= !held[p] && !part_tok_valid[p] && out_count[p] == 2'd0;
     end
   end
+
+  // CHECKS
+  output_count_in_range : assert property (
+    @(posedge clk) disable iff (!rst_n) (out_count[0] != 2'd3) && (out_count[1] != 2'd3)
+                                        && (out_count[2] != 2'd3) && (out_count[3] != 2'd3)
+  );
 
 endmodule

@@ -112,22 +112,22 @@ module lzd_top
   assign ring_up = ring_rst_async_n && ring_rst_sync_n;
 
   // PARTITION SIGNALS
-  logic [PARTS-1:0]                    restore_valid;
-  logic [PARTS-1:0]                    restore_ready;
-  logic [PARTS-1:0][1:0]               restore_op;
-  logic [PARTS-1:0][LANE_W-1:0]        restore_lane;
-  logic [PARTS-1:0][STREAM_W-1:0]      restore_stream;
-  logic [PARTS-1:0][LINK_ADDR_W-1:0]   restore_addr;
-  logic [PARTS-1:0]                    restore_last;
-  logic [PARTS-1:0][WORD_W-1:0]        restore_data;
-  logic [PARTS-1:0]                    spill_valid;
-  logic [PARTS-1:0]                    spill_ready;
-  logic [PARTS-1:0][1:0]               spill_op;
-  logic [PARTS-1:0][LANE_W-1:0]        spill_lane;
-  logic [PARTS-1:0][STREAM_W-1:0]      spill_stream;
-  logic [PARTS-1:0][LINK_ADDR_W-1:0]   spill_addr;
-  logic [PARTS-1:0]                    spill_last;
-  logic [PARTS-1:0][WORD_W-1:0]        spill_data;
+  logic [PARTS-1:0]                    part_restore_valid;
+  logic [PARTS-1:0]                    part_restore_ready;
+  logic [PARTS-1:0][1:0]               part_restore_op;
+  logic [PARTS-1:0][LANE_W-1:0]        part_restore_lane;
+  logic [PARTS-1:0][STREAM_W-1:0]      part_restore_stream;
+  logic [PARTS-1:0][LINK_ADDR_W-1:0]   part_restore_addr;
+  logic [PARTS-1:0]                    part_restore_last;
+  logic [PARTS-1:0][WORD_W-1:0]        part_restore_data;
+  logic [PARTS-1:0]                    part_spill_valid;
+  logic [PARTS-1:0]                    part_spill_ready;
+  logic [PARTS-1:0][1:0]               part_spill_op;
+  logic [PARTS-1:0][LANE_W-1:0]        part_spill_lane;
+  logic [PARTS-1:0][STREAM_W-1:0]      part_spill_stream;
+  logic [PARTS-1:0][LINK_ADDR_W-1:0]   part_spill_addr;
+  logic [PARTS-1:0]                    part_spill_last;
+  logic [PARTS-1:0][WORD_W-1:0]        part_spill_data;
   logic [PARTS-1:0]                    dma_restore_valid;
   logic [PARTS-1:0]                    dma_restore_ready;
   logic [PARTS-1:0][1:0]               dma_restore_op;
@@ -170,6 +170,50 @@ module lzd_top
   logic [PARTS-1:0][7:0]               part_hist_rsp_byte;
   logic [PARTS-1:0][2:0]               part_hist_rsp_tag;
 
+  // Unit ends of the same paths, reached by the far partitions through the band slices
+  logic [PARTS-1:0]                    restore_valid;
+  logic [PARTS-1:0]                    restore_ready;
+  logic [PARTS-1:0][1:0]               restore_op;
+  logic [PARTS-1:0][LANE_W-1:0]        restore_lane;
+  logic [PARTS-1:0][STREAM_W-1:0]      restore_stream;
+  logic [PARTS-1:0][LINK_ADDR_W-1:0]   restore_addr;
+  logic [PARTS-1:0]                    restore_last;
+  logic [PARTS-1:0][WORD_W-1:0]        restore_data;
+  logic [PARTS-1:0]                    spill_valid;
+  logic [PARTS-1:0]                    spill_ready;
+  logic [PARTS-1:0][1:0]               spill_op;
+  logic [PARTS-1:0][LANE_W-1:0]        spill_lane;
+  logic [PARTS-1:0][STREAM_W-1:0]      spill_stream;
+  logic [PARTS-1:0][LINK_ADDR_W-1:0]   spill_addr;
+  logic [PARTS-1:0]                    spill_last;
+  logic [PARTS-1:0][WORD_W-1:0]        spill_data;
+  logic [PARTS-1:0]                    dist_req_in_valid;
+  logic [PARTS-1:0]                    dist_req_in_ready;
+  logic [PARTS-1:0][LANE_W-1:0]        dist_req_in_lane;
+  logic [PARTS-1:0][STREAM_W-1:0]      dist_req_in_stream;
+  logic [PARTS-1:0][5:0]               dist_req_in_bytes;
+  logic [PARTS-1:0]                    dist_feed_valid;
+  logic [PARTS-1:0][LANE_W-1:0]        dist_feed_lane;
+  logic [PARTS-1:0][127:0]             dist_feed_data;
+  logic [PARTS-1:0][15:0]              dist_feed_keep;
+  logic [PARTS-1:0]                    dist_feed_last;
+  logic [PARTS-1:0]                    merge_tok_valid;
+  logic [PARTS-1:0]                    merge_tok_ready;
+  logic [PARTS-1:0][127:0]             merge_tok_data;
+  logic [PARTS-1:0][15:0]              merge_tok_keep;
+  logic [PARTS-1:0][STREAM_W-1:0]      merge_tok_stream;
+  logic [PARTS-1:0][1:0]               merge_tok_user;
+  logic [PARTS-1:0]                    merge_tok_last;
+  logic [PARTS-1:0]                    arb_req_in_valid;
+  logic [PARTS-1:0]                    arb_req_in_ready;
+  logic [PARTS-1:0][STREAM_W-1:0]      arb_req_in_stream;
+  logic [PARTS-1:0][POS_W-1:0]         arb_req_in_pos;
+  logic [PARTS-1:0][2:0]               arb_req_in_tag;
+  logic [PARTS-1:0]                    arb_rsp_valid;
+  logic [PARTS-1:0][7:0]               arb_rsp_byte;
+  logic [PARTS-1:0][2:0]               arb_rsp_tag;
+  logic [PARTS-1:0]                    tok_slice_idle;
+
   // Ring segments: 0 leaves the top's node, p+1 leaves u_part(p).
   logic [PARTS:0]                      ring_valid;
   logic [PARTS:0]                      ring_write;
@@ -185,11 +229,11 @@ module lzd_top
   lzd_in_dist u_in_dist (
     .clk             (clk),
     .rst_n           (west_rst_n),
-    .part_req_valid  (feed_req_valid),
-    .part_req_ready  (feed_req_ready),
-    .part_req_lane   (feed_req_lane),
-    .part_req_stream (feed_req_stream),
-    .part_req_bytes  (feed_req_bytes),
+    .part_req_valid  (dist_req_in_valid),
+    .part_req_ready  (dist_req_in_ready),
+    .part_req_lane   (dist_req_in_lane),
+    .part_req_stream (dist_req_in_stream),
+    .part_req_bytes  (dist_req_in_bytes),
     .in_req_valid    (dist_req_valid),
     .in_req_ready    (in_req_ready),
     .in_req_stream   (in_req_stream),
@@ -199,11 +243,11 @@ module lzd_top
     .s_axis_tkeep    (s_axis_tkeep),
     .s_axis_tid      (s_axis_tid),
     .s_axis_tlast    (s_axis_tlast),
-    .feed_valid      (feed_valid),
-    .feed_lane       (feed_lane),
-    .feed_data       (feed_data),
-    .feed_keep       (feed_keep),
-    .feed_last       (feed_last),
+    .feed_valid      (dist_feed_valid),
+    .feed_lane       (dist_feed_lane),
+    .feed_data       (dist_feed_data),
+    .feed_keep       (dist_feed_keep),
+    .feed_last       (dist_feed_last),
     .dropped_beats   (dropped_beats)
   );
 
@@ -218,13 +262,13 @@ module lzd_top
   lzd_tok_merge u_tok_merge (
     .clk             (clk),
     .rst_n           (east_rst_n),
-    .part_tok_valid  (tok_valid),
-    .part_tok_ready  (tok_ready),
-    .part_tok_data   (tok_data),
-    .part_tok_keep   (tok_keep),
-    .part_tok_stream (tok_stream),
-    .part_tok_user   (tok_user),
-    .part_tok_last   (tok_last),
+    .part_tok_valid  (merge_tok_valid),
+    .part_tok_ready  (merge_tok_ready),
+    .part_tok_data   (merge_tok_data),
+    .part_tok_keep   (merge_tok_keep),
+    .part_tok_stream (merge_tok_stream),
+    .part_tok_user   (merge_tok_user),
+    .part_tok_last   (merge_tok_last),
     .m_axis_tvalid   (merge_valid),
     .m_axis_tready   (m_axis_tready),
     .m_axis_tdata    (m_axis_tdata),
@@ -239,12 +283,13 @@ module lzd_top
 
   // The drained flags cross from the east strip to the scheduler through a second register.
   // The cycle it adds is safe, since a SWITCHED reaches the scheduler several cycles after the
-  // beats it waited for entered the merger.
+  // beats it waited for entered the merger. A far partition's beat is already counted while it
+  // stands in its band slice.
   always_ff @(posedge clk) begin
     if (!core_rst_n)
       part_drained <= '0;
     else
-      part_drained <= merge_drained;
+      part_drained <= merge_drained & tok_slice_idle;
   end
 
   // HISTORY ARBITER
@@ -253,11 +298,11 @@ module lzd_top
   lzd_hist_arb u_hist_arb (
     .clk             (clk),
     .rst_n           (east_rst_n),
-    .part_req_valid  (part_hist_req_valid),
-    .part_req_ready  (part_hist_req_ready),
-    .part_req_stream (part_hist_req_stream),
-    .part_req_pos    (part_hist_req_pos),
-    .part_req_tag    (part_hist_req_tag),
+    .part_req_valid  (arb_req_in_valid),
+    .part_req_ready  (arb_req_in_ready),
+    .part_req_stream (arb_req_in_stream),
+    .part_req_pos    (arb_req_in_pos),
+    .part_req_tag    (arb_req_in_tag),
     .hist_req_valid  (arb_req_valid),
     .hist_req_ready  (hist_req_ready),
     .hist_req_stream (hist_req_stream),
@@ -266,9 +311,9 @@ module lzd_top
     .hist_rsp_valid  (hist_rsp_valid),
     .hist_rsp_byte   (hist_rsp_byte),
     .hist_rsp_tag    (hist_rsp_tag),
-    .part_rsp_valid  (part_hist_rsp_valid),
-    .part_rsp_byte   (part_hist_rsp_byte),
-    .part_rsp_tag    (part_hist_rsp_tag)
+    .part_rsp_valid  (arb_rsp_valid),
+    .part_rsp_byte   (arb_rsp_byte),
+    .part_rsp_tag    (arb_rsp_tag)
   );
 
   assign hist_req_valid = arb_req_valid && east_up;
@@ -378,10 +423,10 @@ module lzd_top
 
   // LINK REGISTERS
   // Each restore link leaves the top from a register and each spill link enters it in one, so
-  // that every link wire runs from one cell to one pin. The partition takes every restore
-  // message at once, so the restore register passes the ready straight through. The spill side
-  // adds a skid register, so that its ready to the partition is a register too and the link
-  // still carries a message in every cycle.
+  // that every link wire runs from one cell to one pin or slice. The partition and a far
+  // partition's band slice take every restore message at once, so the restore register passes
+  // the ready straight through. The spill side adds a skid register, so that its ready to the
+  // partition is a register too and the link still carries a message in every cycle.
   logic [PARTS-1:0]                    capture_valid;
   logic [PARTS-1:0][1:0]               capture_op;
   logic [PARTS-1:0][LANE_W-1:0]        capture_lane;
@@ -574,6 +619,259 @@ module lzd_top
     .dropped_beats       (dropped_beats)
   );
 
+  // BAND SLICES
+  // The east column's links and feed wires cross the bands of u_part0 and u_part2, and the west
+  // column's token and history wires cross those of u_part1 and u_part3. Each such path takes a
+  // cycle of its own in a slice that the floorplan places in the vertical channel, level with
+  // the band. The near partitions' paths cross no band and connect straight to their units.
+
+  // West column: links and feed near, tokens and history far
+  assign part_restore_valid[0] = restore_valid[0];
+  assign restore_ready[0] = part_restore_ready[0];
+  assign {part_restore_op[0], part_restore_lane[0], part_restore_stream[0], part_restore_addr[0], part_restore_last[0], part_restore_data[0]}
+    = {restore_op[0], restore_lane[0], restore_stream[0], restore_addr[0], restore_last[0], restore_data[0]};
+  assign spill_valid[0] = part_spill_valid[0];
+  assign part_spill_ready[0] = spill_ready[0];
+  assign {spill_op[0], spill_lane[0], spill_stream[0], spill_addr[0], spill_last[0], spill_data[0]}
+    = {part_spill_op[0], part_spill_lane[0], part_spill_stream[0], part_spill_addr[0], part_spill_last[0], part_spill_data[0]};
+  assign dist_req_in_valid[0] = feed_req_valid[0];
+  assign feed_req_ready[0] = dist_req_in_ready[0];
+  assign {dist_req_in_lane[0], dist_req_in_stream[0], dist_req_in_bytes[0]} = {feed_req_lane[0], feed_req_stream[0], feed_req_bytes[0]};
+  assign feed_valid[0] = dist_feed_valid[0];
+  assign {feed_lane[0], feed_data[0], feed_keep[0], feed_last[0]} = {dist_feed_lane[0], dist_feed_data[0], dist_feed_keep[0], dist_feed_last[0]};
+
+  lzd_link_slice #(
+    .WIDTH (128 + 16 + STREAM_W + 2 + 1)
+  ) u_slice_part0_tok (
+    .clk       (clk),
+    .rst_n     (east_rst_n),
+    .in_valid  (tok_valid[0]),
+    .in_ready  (tok_ready[0]),
+    .in_data   ({tok_data[0], tok_keep[0], tok_stream[0], tok_user[0], tok_last[0]}),
+    .out_valid (merge_tok_valid[0]),
+    .out_ready (merge_tok_ready[0]),
+    .out_data  ({merge_tok_data[0], merge_tok_keep[0], merge_tok_stream[0], merge_tok_user[0], merge_tok_last[0]}),
+    .idle      (tok_slice_idle[0])
+  );
+
+  lzd_link_slice #(
+    .WIDTH (STREAM_W + POS_W + 3)
+  ) u_slice_part0_hist_req (
+    .clk       (clk),
+    .rst_n     (east_rst_n),
+    .in_valid  (part_hist_req_valid[0]),
+    .in_ready  (part_hist_req_ready[0]),
+    .in_data   ({part_hist_req_stream[0], part_hist_req_pos[0], part_hist_req_tag[0]}),
+    .out_valid (arb_req_in_valid[0]),
+    .out_ready (arb_req_in_ready[0]),
+    .out_data  ({arb_req_in_stream[0], arb_req_in_pos[0], arb_req_in_tag[0]}),
+    .idle      ()
+  );
+
+  lzd_link_register #(
+    .WIDTH (8 + 3)
+  ) u_slice_part0_hist_rsp (
+    .clk       (clk),
+    .rst_n     (east_rst_n),
+    .in_valid  (arb_rsp_valid[0]),
+    .in_data   ({arb_rsp_byte[0], arb_rsp_tag[0]}),
+    .out_valid (part_hist_rsp_valid[0]),
+    .out_data  ({part_hist_rsp_byte[0], part_hist_rsp_tag[0]})
+  );
+
+  assign part_restore_valid[2] = restore_valid[2];
+  assign restore_ready[2] = part_restore_ready[2];
+  assign {part_restore_op[2], part_restore_lane[2], part_restore_stream[2], part_restore_addr[2], part_restore_last[2], part_restore_data[2]}
+    = {restore_op[2], restore_lane[2], restore_stream[2], restore_addr[2], restore_last[2], restore_data[2]};
+  assign spill_valid[2] = part_spill_valid[2];
+  assign part_spill_ready[2] = spill_ready[2];
+  assign {spill_op[2], spill_lane[2], spill_stream[2], spill_addr[2], spill_last[2], spill_data[2]}
+    = {part_spill_op[2], part_spill_lane[2], part_spill_stream[2], part_spill_addr[2], part_spill_last[2], part_spill_data[2]};
+  assign dist_req_in_valid[2] = feed_req_valid[2];
+  assign feed_req_ready[2] = dist_req_in_ready[2];
+  assign {dist_req_in_lane[2], dist_req_in_stream[2], dist_req_in_bytes[2]} = {feed_req_lane[2], feed_req_stream[2], feed_req_bytes[2]};
+  assign feed_valid[2] = dist_feed_valid[2];
+  assign {feed_lane[2], feed_data[2], feed_keep[2], feed_last[2]} = {dist_feed_lane[2], dist_feed_data[2], dist_feed_keep[2], dist_feed_last[2]};
+
+  lzd_link_slice #(
+    .WIDTH (128 + 16 + STREAM_W + 2 + 1)
+  ) u_slice_part2_tok (
+    .clk       (clk),
+    .rst_n     (east_rst_n),
+    .in_valid  (tok_valid[2]),
+    .in_ready  (tok_ready[2]),
+    .in_data   ({tok_data[2], tok_keep[2], tok_stream[2], tok_user[2], tok_last[2]}),
+    .out_valid (merge_tok_valid[2]),
+    .out_ready (merge_tok_ready[2]),
+    .out_data  ({merge_tok_data[2], merge_tok_keep[2], merge_tok_stream[2], merge_tok_user[2], merge_tok_last[2]}),
+    .idle      (tok_slice_idle[2])
+  );
+
+  lzd_link_slice #(
+    .WIDTH (STREAM_W + POS_W + 3)
+  ) u_slice_part2_hist_req (
+    .clk       (clk),
+    .rst_n     (east_rst_n),
+    .in_valid  (part_hist_req_valid[2]),
+    .in_ready  (part_hist_req_ready[2]),
+    .in_data   ({part_hist_req_stream[2], part_hist_req_pos[2], part_hist_req_tag[2]}),
+    .out_valid (arb_req_in_valid[2]),
+    .out_ready (arb_req_in_ready[2]),
+    .out_data  ({arb_req_in_stream[2], arb_req_in_pos[2], arb_req_in_tag[2]}),
+    .idle      ()
+  );
+
+  lzd_link_register #(
+    .WIDTH (8 + 3)
+  ) u_slice_part2_hist_rsp (
+    .clk       (clk),
+    .rst_n     (east_rst_n),
+    .in_valid  (arb_rsp_valid[2]),
+    .in_data   ({arb_rsp_byte[2], arb_rsp_tag[2]}),
+    .out_valid (part_hist_rsp_valid[2]),
+    .out_data  ({part_hist_rsp_byte[2], part_hist_rsp_tag[2]})
+  );
+
+  // East column: links and feed far, tokens and history near
+  lzd_link_slice #(
+    .WIDTH (2 + LANE_W + STREAM_W + LINK_ADDR_W + 1 + WORD_W)
+  ) u_slice_part1_restore (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .in_valid  (restore_valid[1]),
+    .in_ready  (restore_ready[1]),
+    .in_data   ({restore_op[1], restore_lane[1], restore_stream[1], restore_addr[1], restore_last[1], restore_data[1]}),
+    .out_valid (part_restore_valid[1]),
+    .out_ready (part_restore_ready[1]),
+    .out_data  ({part_restore_op[1], part_restore_lane[1], part_restore_stream[1], part_restore_addr[1], part_restore_last[1], part_restore_data[1]}),
+    .idle      ()
+  );
+
+  lzd_link_slice #(
+    .WIDTH (2 + LANE_W + STREAM_W + LINK_ADDR_W + 1 + WORD_W)
+  ) u_slice_part1_spill (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .in_valid  (part_spill_valid[1]),
+    .in_ready  (part_spill_ready[1]),
+    .in_data   ({part_spill_op[1], part_spill_lane[1], part_spill_stream[1], part_spill_addr[1], part_spill_last[1], part_spill_data[1]}),
+    .out_valid (spill_valid[1]),
+    .out_ready (spill_ready[1]),
+    .out_data  ({spill_op[1], spill_lane[1], spill_stream[1], spill_addr[1], spill_last[1], spill_data[1]}),
+    .idle      ()
+  );
+
+  lzd_link_slice #(
+    .WIDTH (LANE_W + STREAM_W + 6)
+  ) u_slice_part1_feed_req (
+    .clk       (clk),
+    .rst_n     (west_rst_n),
+    .in_valid  (feed_req_valid[1]),
+    .in_ready  (feed_req_ready[1]),
+    .in_data   ({feed_req_lane[1], feed_req_stream[1], feed_req_bytes[1]}),
+    .out_valid (dist_req_in_valid[1]),
+    .out_ready (dist_req_in_ready[1]),
+    .out_data  ({dist_req_in_lane[1], dist_req_in_stream[1], dist_req_in_bytes[1]}),
+    .idle      ()
+  );
+
+  lzd_link_register #(
+    .WIDTH (LANE_W + 128 + 16 + 1)
+  ) u_slice_part1_feed (
+    .clk       (clk),
+    .rst_n     (west_rst_n),
+    .in_valid  (dist_feed_valid[1]),
+    .in_data   ({dist_feed_lane[1], dist_feed_data[1], dist_feed_keep[1], dist_feed_last[1]}),
+    .out_valid (feed_valid[1]),
+    .out_data  ({feed_lane[1], feed_data[1], feed_keep[1], feed_last[1]})
+  );
+
+  assign merge_tok_valid[1] = tok_valid[1];
+  assign tok_ready[1] = merge_tok_ready[1];
+  assign {merge_tok_data[1], merge_tok_keep[1], merge_tok_stream[1], merge_tok_user[1], merge_tok_last[1]}
+    = {tok_data[1], tok_keep[1], tok_stream[1], tok_user[1], tok_last[1]};
+  assign tok_slice_idle[1] = 1'b1;
+  assign arb_req_in_valid[1] = part_hist_req_valid[1];
+  assign part_hist_req_ready[1] = arb_req_in_ready[1];
+  assign {arb_req_in_stream[1], arb_req_in_pos[1], arb_req_in_tag[1]} = {part_hist_req_stream[1], part_hist_req_pos[1], part_hist_req_tag[1]};
+  assign part_hist_rsp_valid[1] = arb_rsp_valid[1];
+  assign {part_hist_rsp_byte[1], part_hist_rsp_tag[1]} = {arb_rsp_byte[1], arb_rsp_tag[1]};
+
+  lzd_link_slice #(
+    .WIDTH (2 + LANE_W + STREAM_W + LINK_ADDR_W + 1 + WORD_W)
+  ) u_slice_part3_restore (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .in_valid  (restore_valid[3]),
+    .in_ready  (restore_ready[3]),
+    .in_data   ({restore_op[3], restore_lane[3], restore_stream[3], restore_addr[3], restore_last[3], restore_data[3]}),
+    .out_valid (part_restore_valid[3]),
+    .out_ready (part_restore_ready[3]),
+    .out_data  ({part_restore_op[3], part_restore_lane[3], part_restore_stream[3], part_restore_addr[3], part_restore_last[3], part_restore_data[3]}),
+    .idle      ()
+  );
+
+  lzd_link_slice #(
+    .WIDTH (2 + LANE_W + STREAM_W + LINK_ADDR_W + 1 + WORD_W)
+  ) u_slice_part3_spill (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .in_valid  (part_spill_valid[3]),
+    .in_ready  (part_spill_ready[3]),
+    .in_data   ({part_spill_op[3], part_spill_lane[3], part_spill_stream[3], part_spill_addr[3], part_spill_last[3], part_spill_data[3]}),
+    .out_valid (spill_valid[3]),
+    .out_ready (spill_ready[3]),
+    .out_data  ({spill_op[3], spill_lane[3], spill_stream[3], spill_addr[3], spill_last[3], spill_data[3]}),
+    .idle      ()
+  );
+
+  lzd_link_slice #(
+    .WIDTH (LANE_W + STREAM_W + 6)
+  ) u_slice_part3_feed_req (
+    .clk       (clk),
+    .rst_n     (west_rst_n),
+    .in_valid  (feed_req_valid[3]),
+    .in_ready  (feed_req_ready[3]),
+    .in_data   ({feed_req_lane[3], feed_req_stream[3], feed_req_bytes[3]}),
+    .out_valid (dist_req_in_valid[3]),
+    .out_ready (dist_req_in_ready[3]),
+    .out_data  ({dist_req_in_lane[3], dist_req_in_stream[3], dist_req_in_bytes[3]}),
+    .idle      ()
+  );
+
+  lzd_link_register #(
+    .WIDTH (LANE_W + 128 + 16 + 1)
+  ) u_slice_part3_feed (
+    .clk       (clk),
+    .rst_n     (west_rst_n),
+    .in_valid  (dist_feed_valid[3]),
+    .in_data   ({dist_feed_lane[3], dist_feed_data[3], dist_feed_keep[3], dist_feed_last[3]}),
+    .out_valid (feed_valid[3]),
+    .out_data  ({feed_lane[3], feed_data[3], feed_keep[3], feed_last[3]})
+  );
+
+  assign merge_tok_valid[3] = tok_valid[3];
+  assign tok_ready[3] = merge_tok_ready[3];
+  assign {merge_tok_data[3], merge_tok_keep[3], merge_tok_stream[3], merge_tok_user[3], merge_tok_last[3]}
+    = {tok_data[3], tok_keep[3], tok_stream[3], tok_user[3], tok_last[3]};
+  assign tok_slice_idle[3] = 1'b1;
+  assign arb_req_in_valid[3] = part_hist_req_valid[3];
+  assign part_hist_req_ready[3] = arb_req_in_ready[3];
+  assign {arb_req_in_stream[3], arb_req_in_pos[3], arb_req_in_tag[3]} = {part_hist_req_stream[3], part_hist_req_pos[3], part_hist_req_tag[3]};
+  assign part_hist_rsp_valid[3] = arb_rsp_valid[3];
+  assign {part_hist_rsp_byte[3], part_hist_rsp_tag[3]} = {arb_rsp_byte[3], arb_rsp_tag[3]};
+
+  // The restore register passes the ready straight through, so a far link's slice must take
+  // every message that register offers. Its skid entry fills only while the partition refuses,
+  // which the partition does only in its own reset.
+  restore_register_taken_1 : assert property (
+    @(posedge clk) disable iff (!core_rst_n || !core_rst_async_n) restore_valid[1] |-> restore_ready[1]
+  );
+
+  restore_register_taken_3 : assert property (
+    @(posedge clk) disable iff (!core_rst_n || !core_rst_async_n) restore_valid[3] |-> restore_ready[3]
+  );
+
   // PARTITIONS
   lzd_part u_part0 (
     .clk             (clk),
@@ -583,22 +881,22 @@ module lzd_top
     .scan_en         (scan_en),
     .scan_in         (scan_in[7:0]),
     .scan_out        (scan_out[7:0]),
-    .restore_valid   (restore_valid[0]),
-    .restore_ready   (restore_ready[0]),
-    .restore_op      (restore_op[0]),
-    .restore_lane    (restore_lane[0]),
-    .restore_stream  (restore_stream[0]),
-    .restore_addr    (restore_addr[0]),
-    .restore_last    (restore_last[0]),
-    .restore_data    (restore_data[0]),
-    .spill_valid     (spill_valid[0]),
-    .spill_ready     (spill_ready[0]),
-    .spill_op        (spill_op[0]),
-    .spill_lane      (spill_lane[0]),
-    .spill_stream    (spill_stream[0]),
-    .spill_addr      (spill_addr[0]),
-    .spill_last      (spill_last[0]),
-    .spill_data      (spill_data[0]),
+    .restore_valid   (part_restore_valid[0]),
+    .restore_ready   (part_restore_ready[0]),
+    .restore_op      (part_restore_op[0]),
+    .restore_lane    (part_restore_lane[0]),
+    .restore_stream  (part_restore_stream[0]),
+    .restore_addr    (part_restore_addr[0]),
+    .restore_last    (part_restore_last[0]),
+    .restore_data    (part_restore_data[0]),
+    .spill_valid     (part_spill_valid[0]),
+    .spill_ready     (part_spill_ready[0]),
+    .spill_op        (part_spill_op[0]),
+    .spill_lane      (part_spill_lane[0]),
+    .spill_stream    (part_spill_stream[0]),
+    .spill_addr      (part_spill_addr[0]),
+    .spill_last      (part_spill_last[0]),
+    .spill_data      (part_spill_data[0]),
     .feed_req_valid  (feed_req_valid[0]),
     .feed_req_ready  (feed_req_ready[0]),
     .feed_req_lane   (feed_req_lane[0]),
@@ -647,22 +945,22 @@ module lzd_top
     .scan_en         (scan_en),
     .scan_in         (scan_in[15:8]),
     .scan_out        (scan_out[15:8]),
-    .restore_valid   (restore_valid[1]),
-    .restore_ready   (restore_ready[1]),
-    .restore_op      (restore_op[1]),
-    .restore_lane    (restore_lane[1]),
-    .restore_stream  (restore_stream[1]),
-    .restore_addr    (restore_addr[1]),
-    .restore_last    (restore_last[1]),
-    .restore_data    (restore_data[1]),
-    .spill_valid     (spill_valid[1]),
-    .spill_ready     (spill_ready[1]),
-    .spill_op        (spill_op[1]),
-    .spill_lane      (spill_lane[1]),
-    .spill_stream    (spill_stream[1]),
-    .spill_addr      (spill_addr[1]),
-    .spill_last      (spill_last[1]),
-    .spill_data      (spill_data[1]),
+    .restore_valid   (part_restore_valid[1]),
+    .restore_ready   (part_restore_ready[1]),
+    .restore_op      (part_restore_op[1]),
+    .restore_lane    (part_restore_lane[1]),
+    .restore_stream  (part_restore_stream[1]),
+    .restore_addr    (part_restore_addr[1]),
+    .restore_last    (part_restore_last[1]),
+    .restore_data    (part_restore_data[1]),
+    .spill_valid     (part_spill_valid[1]),
+    .spill_ready     (part_spill_ready[1]),
+    .spill_op        (part_spill_op[1]),
+    .spill_lane      (part_spill_lane[1]),
+    .spill_stream    (part_spill_stream[1]),
+    .spill_addr      (part_spill_addr[1]),
+    .spill_last      (part_spill_last[1]),
+    .spill_data      (part_spill_data[1]),
     .feed_req_valid  (feed_req_valid[1]),
     .feed_req_ready  (feed_req_ready[1]),
     .feed_req_lane   (feed_req_lane[1]),
@@ -711,22 +1009,22 @@ module lzd_top
     .scan_en         (scan_en),
     .scan_in         (scan_in[23:16]),
     .scan_out        (scan_out[23:16]),
-    .restore_valid   (restore_valid[2]),
-    .restore_ready   (restore_ready[2]),
-    .restore_op      (restore_op[2]),
-    .restore_lane    (restore_lane[2]),
-    .restore_stream  (restore_stream[2]),
-    .restore_addr    (restore_addr[2]),
-    .restore_last    (restore_last[2]),
-    .restore_data    (restore_data[2]),
-    .spill_valid     (spill_valid[2]),
-    .spill_ready     (spill_ready[2]),
-    .spill_op        (spill_op[2]),
-    .spill_lane      (spill_lane[2]),
-    .spill_stream    (spill_stream[2]),
-    .spill_addr      (spill_addr[2]),
-    .spill_last      (spill_last[2]),
-    .spill_data      (spill_data[2]),
+    .restore_valid   (part_restore_valid[2]),
+    .restore_ready   (part_restore_ready[2]),
+    .restore_op      (part_restore_op[2]),
+    .restore_lane    (part_restore_lane[2]),
+    .restore_stream  (part_restore_stream[2]),
+    .restore_addr    (part_restore_addr[2]),
+    .restore_last    (part_restore_last[2]),
+    .restore_data    (part_restore_data[2]),
+    .spill_valid     (part_spill_valid[2]),
+    .spill_ready     (part_spill_ready[2]),
+    .spill_op        (part_spill_op[2]),
+    .spill_lane      (part_spill_lane[2]),
+    .spill_stream    (part_spill_stream[2]),
+    .spill_addr      (part_spill_addr[2]),
+    .spill_last      (part_spill_last[2]),
+    .spill_data      (part_spill_data[2]),
     .feed_req_valid  (feed_req_valid[2]),
     .feed_req_ready  (feed_req_ready[2]),
     .feed_req_lane   (feed_req_lane[2]),
@@ -775,22 +1073,22 @@ module lzd_top
     .scan_en         (scan_en),
     .scan_in         (scan_in[31:24]),
     .scan_out        (scan_out[31:24]),
-    .restore_valid   (restore_valid[3]),
-    .restore_ready   (restore_ready[3]),
-    .restore_op      (restore_op[3]),
-    .restore_lane    (restore_lane[3]),
-    .restore_stream  (restore_stream[3]),
-    .restore_addr    (restore_addr[3]),
-    .restore_last    (restore_last[3]),
-    .restore_data    (restore_data[3]),
-    .spill_valid     (spill_valid[3]),
-    .spill_ready     (spill_ready[3]),
-    .spill_op        (spill_op[3]),
-    .spill_lane      (spill_lane[3]),
-    .spill_stream    (spill_stream[3]),
-    .spill_addr      (spill_addr[3]),
-    .spill_last      (spill_last[3]),
-    .spill_data      (spill_data[3]),
+    .restore_valid   (part_restore_valid[3]),
+    .restore_ready   (part_restore_ready[3]),
+    .restore_op      (part_restore_op[3]),
+    .restore_lane    (part_restore_lane[3]),
+    .restore_stream  (part_restore_stream[3]),
+    .restore_addr    (part_restore_addr[3]),
+    .restore_last    (part_restore_last[3]),
+    .restore_data    (part_restore_data[3]),
+    .spill_valid     (part_spill_valid[3]),
+    .spill_ready     (part_spill_ready[3]),
+    .spill_op        (part_spill_op[3]),
+    .spill_lane      (part_spill_lane[3]),
+    .spill_stream    (part_spill_stream[3]),
+    .spill_addr      (part_spill_addr[3]),
+    .spill_last      (part_spill_last[3]),
+    .spill_data      (part_spill_data[3]),
     .feed_req_valid  (feed_req_valid[3]),
     .feed_req_ready  (feed_req_ready[3]),
     .feed_req_lane   (feed_req_lane[3]),

@@ -1,2 +1,2 @@
-# Takes the reset off the token port's valid register.
-/^      m_axis_tvalid <= 1'b0;$/d
+# Takes the reset off the valid flag of every register slice, the token port's among them.
+/^      main_valid <= 1'b0;$/d
