@@ -2,6 +2,7 @@ rtl/lzd_pkg.sv
 rtl/lzd_sram_256x256.sv
 rtl/lzd_ctx_store.sv
 rtl/lzd_link_slice.sv
+rtl/lzd_link_register.sv
 rtl/lzd_in_dist.sv
 rtl/lzd_tok_merge.sv
 rtl/lzd_hist_arb.sv

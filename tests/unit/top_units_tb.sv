@@ -1,4 +1,4 @@
-// Unit testbench of the top's store, input distributor, merger, arbiter, registers, scheduler and DMA.
+// Unit testbench of the top's store, link slices, input distributor, merger, arbiter, registers, scheduler and DMA.
 `timescale 1ns / 1ps
 
 module top_units_tb;
@@ -210,6 +210,162 @@ module top_units_tb;
     store_check(5, 499, row_pattern(5, 499, 2), 1'b0, 1'b1, "inject two");
     store_check(5, 498, row_pattern(5, 498, 2), 1'b0, 1'b0, "row after inject two");
     $display("store: fault injection, %0d errors", errors - errors_at_start);
+  endtask
+
+  // ===========================================================================
+  // LINK SLICE AND PIPELINE REGISTER
+  // ===========================================================================
+  logic        ls_in_valid = 1'b0;
+  logic        ls_in_ready;
+  logic [15:0] ls_in_data;
+  logic        ls_out_valid;
+  logic        ls_out_ready = 1'b0;
+  logic [15:0] ls_out_data;
+  logic        ls_idle;
+  logic        lr_in_valid = 1'b0;
+  logic [15:0] lr_in_data;
+  logic        lr_out_valid;
+  logic [15:0] lr_out_data;
+
+  lzd_link_slice #(
+    .WIDTH      (16),
+    .RESET_BITS (2)
+  ) u_link_slice (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (ls_in_valid),
+    .in_ready  (ls_in_ready),
+    .in_data   (ls_in_data),
+    .out_valid (ls_out_valid),
+    .out_ready (ls_out_ready),
+    .out_data  (ls_out_data),
+    .idle      (ls_idle)
+  );
+
+  lzd_link_register #(
+    .WIDTH (16)
+  ) u_link_register (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (lr_in_valid),
+    .in_data   (lr_in_data),
+    .out_valid (lr_out_valid),
+    .out_data  (lr_out_data)
+  );
+
+  // Phase 0 runs both sides at full rate, phase 1 with random valid and ready. The slice must
+  // keep order, lose and repeat nothing, pass one message a cycle at full rate, hold its
+  // output while stalled, and read idle exactly after a cycle with nothing inside or offered.
+  task automatic test_link_slice();
+    int errors_at_start;
+    int sent;
+    int received;
+    int held_count;
+    int full_rate_cycles;
+    bit producer_fire;
+    bit consumer_fire;
+    bit quiet;
+    bit stalled;
+    logic [15:0] stalled_data;
+    int register_sent;
+    int register_seen;
+    errors_at_start = errors;
+    sent = 0;
+    received = 0;
+    held_count = 0;
+    full_rate_cycles = 0;
+    producer_fire = 1'b0;
+    consumer_fire = 1'b0;
+    stalled = 1'b0;
+    quiet = 1'b1;
+    register_sent = 0;
+    register_seen = 0;
+
+    checks++;
+    if (ls_out_data[1:0] !== 2'b00)
+      fail("link slice: reset bits of the output not 0 after reset");
+
+    for (int cycle = 0; cycle < 4000; cycle++) begin
+      bit random_phase = cycle >= 200;
+      @(negedge clk);
+
+      // Transfers at the last edge
+      if (producer_fire) begin
+        sent++;
+        held_count++;
+        ls_in_valid = 1'b0;
+        producer_fire = 1'b0;
+      end
+      if (consumer_fire) begin
+        held_count--;
+        received++;
+        consumer_fire = 1'b0;
+      end
+
+      checks++;
+      if (ls_idle != quiet)
+        fail($sformatf("link slice: idle %b, expected %b", ls_idle, quiet));
+      if (stalled && (!ls_out_valid || ls_out_data !== stalled_data))
+        fail("link slice: output changed while stalled");
+      if (held_count == 2 && ls_in_ready)
+        fail("link slice: ready with both entries full");
+      if (held_count < 2 && !ls_in_ready)
+        fail("link slice: not ready with an entry free");
+      if (ls_out_valid != (held_count != 0))
+        fail($sformatf("link slice: valid %b with %0d messages held_count", ls_out_valid, held_count));
+
+      // Pipeline register: each message one cycle later
+      if (lr_out_valid) begin
+        checks++;
+        if (lr_out_data !== 16'(register_seen * 7 + 3))
+          fail($sformatf("link register: message %0d wrong", register_seen));
+        register_seen++;
+      end
+      lr_in_valid = random_phase ? ($urandom_range(0, 1) == 1) : 1'b1;
+      if (lr_in_valid) begin
+        lr_in_data = 16'(register_sent * 7 + 3);
+        register_sent++;
+      end
+
+      if (!ls_in_valid && (!random_phase || $urandom_range(0, 2) != 0)) begin
+        ls_in_valid = 1'b1;
+        ls_in_data = 16'(sent * 13 + 5);
+      end
+      ls_out_ready = random_phase ? ($urandom_range(0, 2) != 0) : 1'b1;
+
+      if (ls_out_valid && ls_out_ready) begin
+        checks++;
+        if (ls_out_data !== 16'(received * 13 + 5))
+          fail($sformatf("link slice: message %0d out of order or lost", received));
+        consumer_fire = 1'b1;
+        if (!random_phase)
+          full_rate_cycles++;
+      end
+      stalled = ls_out_valid && !ls_out_ready;
+      stalled_data = ls_out_data;
+      if (ls_in_valid && ls_in_ready)
+        producer_fire = 1'b1;
+      quiet = held_count == 0 && !ls_in_valid;
+    end
+
+    @(negedge clk);
+    if (lr_out_valid) begin
+      checks++;
+      if (lr_out_data !== 16'(register_seen * 7 + 3))
+        fail($sformatf("link register: message %0d wrong", register_seen));
+      register_seen++;
+    end
+    ls_in_valid = 1'b0;
+    lr_in_valid = 1'b0;
+    ls_out_ready = 1'b1;
+    wait_cycles(4);
+    checks++;
+    if (full_rate_cycles < 195)
+      fail($sformatf("link slice: %0d transfers in 200 full-rate cycles", full_rate_cycles));
+    if (register_seen != register_sent)
+      fail($sformatf("link register: %0d of %0d messages", register_seen, register_sent));
+    $display("link slice: %0d messages, %0d at full rate, register %0d messages, %0d errors",
+             received, full_rate_cycles, register_seen, errors - errors_at_start);
   endtask
 
   // ===========================================================================
@@ -1534,6 +1690,7 @@ module top_units_tb;
     wait_cycles(2);
 
     test_store();
+    test_link_slice();
     test_in_dist();
     test_tok_merge();
     test_hist_arb();
