@@ -18,6 +18,13 @@ position) or from the stream's first control byte (input offset), in 48 bits.
 Ports of lzd_top
 ================
 
+Every output on ``clk`` leaves from a register, behind at most the gate that
+holds a valid or ready low in reset, and every input on ``clk`` enters a
+register. A ready input (``in_req_ready``, ``m_axis_tready``,
+``hist_req_ready``) reaches only the load enables and flags of the output
+registers it governs. The external delays that these ports allow are in the
+design plan (Port budgets).
+
 .. list-table:: Clocks, resets and scan
    :header-rows: 1
    :widths: 25 8 10 57
@@ -648,6 +655,11 @@ the same meaning.
 The partition merges its lanes' token beats round robin by whole beats and
 takes every feed beat in the cycle it arrives. The top adds the partition
 number above the partition's history tag and strips it from the answer.
+Between the top's units and the ports of ``u_part1`` and ``u_part3`` the links
+and feed paths take one register stage more than those of ``u_part0`` and
+``u_part2``, and the token and history paths of ``u_part0`` and ``u_part2``
+one more than those of the east column. The message rules below do not depend
+on these stages.
 
 Link messages
 -------------

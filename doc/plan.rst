@@ -466,11 +466,11 @@ without contention.
    * - Link words at one per cycle
      - 858
    * - Link flight and the last write into the set
-     - 3
+     - 3 (4 for ``u_part1`` and ``u_part3``)
    * - Ready message back to the scheduler
-     - 3
+     - 3 (4 for ``u_part1`` and ``u_part3``)
    * - Total
-     - about 871
+     - about 871 (873)
 
 That leaves about 130 cycles, 13%, for stalls. Sent without interleaving, the
 tail words alone would take 256 set cycles and the restore about 999 cycles.
@@ -557,9 +557,15 @@ Top
 - ``lzd_ring_node`` and ``lzd_top_regs`` are the top's ring stop and
   registers. The ring runs from ``ring_in`` through the top's node and the
   four partitions to ``ring_out``.
+- ``lzd_link_slice`` is a register slice with a main and a skid entry for a
+  path with valid and ready, and ``lzd_link_register`` a pipeline register
+  for a path without ready. They give every path that crosses a partition's
+  band a cycle of its own (`Band slices`_), and the input distributor, token
+  merger and history arbiter each send to their port through a slice.
 
 One 128-bit restore link and one 128-bit spill link with valid and ready
-connect the DMA to each partition.
+connect the DMA to each partition, through band slices for ``u_part1`` and
+``u_part3``.
 
 Floorplan
 =========
@@ -705,14 +711,17 @@ ready output of the partition is a register of its own, followed only by the
 gate with both reset synchronizer outputs, because the kit's scan flops have
 no asynchronous reset.
 
-At the top, each restore link leaves from a register, and each spill link
-enters a capture register backed by a skid register, so that the ready
-returned to the partition is a register too and a word still crosses in every
-cycle. The feed beat and the history answer come from one register copy per
-partition, each ready to a partition is a register of its own, and the input
-request port leaves from a queue of two like the partition's outputs. Every
-wire between a partition pin and the top then runs from one cell to one pin,
-and the flow keeps it unbuffered on M6 and M7.
+At the top, each restore link leaves from a register in the gap, and each
+spill link enters a capture register backed by a skid register there, so that
+the ready returned to the partition is a register too and a word still crosses
+in every cycle. The feed beat and the history answer come from one register
+copy per partition. The input distributor, the token merger and the history
+arbiter take each partition's request or beat into a holding register of its
+own, whose ready is a register, and the round robin picks only between those
+registers. Each of the three sends through an ``lzd_link_slice`` at its port,
+so the port's ready reaches only that slice and the pick sees the slice's
+registered ready. Every wire between a partition pin and the top then runs
+from one cell to one pin, and the flow keeps it unbuffered on M6 and M7.
 
 The flow holds the top's cell at the end of each such wire where the first
 placement put it, at the edge of its strip, after making a driver strong
@@ -726,32 +735,163 @@ side to the scheduler.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 45
+   :widths: 34 11 11 44
 
    * - Path
-     - Cycles added
+     - Cycles added, near
+     - Far
      - Registers
    * - Restore link
      - 2
-     - top output register, partition input register
+     - 3
+     - top output register, band slice, partition input register
    * - Spill link
      - 2
-     - partition queue, top capture register
+     - 3
+     - partition queue, band slice, top capture register
    * - Feed beat, history answer
      - 1
-     - partition input register
-   * - Input requests, tokens, history requests
+     - 2
+     - top register copy, band register, partition input register
+   * - Feed requests, tokens, history requests
      - 0
-     - queues in place of the output registers
+     - 1
+     - queues in place of the output registers, band slice
    * - Drained flags to the scheduler
      - 1
+     - 1
      - second register on the way west
+
+The holding registers of the three units replace a unit's input register and
+add no cycle, and the slice at each port replaces its output register or
+queue.
+
+Band slices
+-----------
+
+On the routed top of 8bffdc5 the worst paths missed setup by 166.7 ps at SS.
+They crossed a partition's band, about 300 um of M6 over the near partition,
+and then went through a unit's arbitration into a register in the same cycle
+(``u_part0/hist_req_valid`` to ``u_hist_arb.part_req_ready[0]``). Every path
+that crosses a band therefore takes a cycle of its own in a slice, placed by
+region in the vertical channel level with the band it crosses. The
+partitions' link and feed pins face the channel on the east column and their
+token and history pins face it on the west column, so the wire between a slice
+and its partition is short, and the band is crossed from flop to flop.
+
+- A path with valid and ready takes an ``lzd_link_slice``. Its main entry
+  drives the outputs, and its skid entry takes the message that arrives while
+  the main entry stalls. Its ready is a register of its own that falls only
+  while the skid entry is full, so the slice passes one message a cycle and no
+  ready crosses the die in the same cycle as the logic behind it.
+- A path without ready (feed beats and history answers) takes an
+  ``lzd_link_register``.
+- The near partitions' paths cross no band. Their pins face the gap or the
+  east strip across a few microns, and the units at their ends already start
+  from a register, so they take no slice.
+
+.. list-table:: Band slices (flops from the top's synthesis of 5a252a4)
+   :header-rows: 1
+   :widths: 34 30 18 18
+
+   * - Instance
+     - Path
+     - Stands level with
+     - Flops
+   * - ``u_slice_part1_restore``
+     - restore link, 150 bits
+     - ``u_part0``'s band
+     - 303
+   * - ``u_slice_part1_spill``
+     - spill link, 150 bits
+     - ``u_part0``'s band
+     - 303
+   * - ``u_slice_part1_feed_req``
+     - feed requests, 14 bits
+     - ``u_part0``'s band
+     - 31
+   * - ``u_slice_part1_feed``
+     - feed beats, 147 bits, no ready
+     - ``u_part0``'s band
+     - 148
+   * - ``u_slice_part3_restore``, ``_spill``, ``_feed_req``, ``_feed``
+     - as for ``u_part1``
+     - ``u_part2``'s band
+     - 785 in all
+   * - ``u_slice_part0_tok``
+     - tokens, 153 bits
+     - ``u_part1``'s band
+     - 310
+   * - ``u_slice_part0_hist_req``
+     - history requests, 57 bits
+     - ``u_part1``'s band
+     - 117
+   * - ``u_slice_part0_hist_rsp``
+     - history answers, 11 bits, no ready
+     - ``u_part1``'s band
+     - 12
+   * - ``u_slice_part2_tok``, ``_hist_req``, ``_hist_rsp``
+     - as for ``u_part0``
+     - ``u_part3``'s band
+     - 439 in all
+
+Each band level thus holds 1,224 slice flops, about 500 um2 of cells by the
+synthesis estimate. The 5.66 um column of rows holds that at full density over
+about 90 um of its height, more than the 63 um band, so the region for one
+level must reach beyond the band along the channel.
+
+Link latency
+------------
+
+The extra cycle of a far partition's paths breaks none of the rules that
+depend on link timing.
+
+- The DMA's ``FLIGHT`` counts the store's read pipeline from the read issue
+  to the row buffer, and its assertion compares that count with the store's
+  read valid. No link cycle lies on that path. The DMA's restore and spill
+  queues count only their own entries.
+- The top's restore register passes the ready straight through, so the
+  register after it must take every message it offers. A band slice does,
+  because its skid entry fills only while the partition refuses, and the
+  partition refuses only in its own reset. Assertions on both far links
+  check this.
+- No path runs on credits. The input distributor marks a stream's request as
+  pending when it enters the output slice and clears it at the answer's last
+  beat in the beat register, ahead of the feed and band registers. A lane
+  asks again for a stream only after it has taken that beat, later still, and
+  it asks only for bytes it has already made room for.
+- A partition sends SWITCHED only after every beat of the outgoing stream has
+  been taken at its token port. From that edge until the beat leaves
+  ``m_axis``, it stands in the band slice, the merger's holding register or
+  the merger's output slice, and each of these keeps the partition's drained
+  flag low: the slice through its registered idle flag and the merger through
+  a count of each partition's beats in its output slice. The scheduler
+  restores the stream only after it has seen the flag set since the
+  SWITCHED, so the stream's earlier tokens have left the block before another
+  lane can send one. The flag reaches the scheduler two registers late, but
+  the SWITCHED follows the lane's state writes and reaches the scheduler
+  through the spill queue, the capture register and the DMA's queue, so it
+  arrives later than that. The unit bench checks the merger's flag against the
+  beats inside in every cycle, and the slice's idle flag the same way.
+- Every slice and register is first in, first out. HEAD, the DATA words with
+  the state words last, the spacing of tail words between set words and an
+  END behind its SWITCHED keep their order, and a gap between two messages is
+  allowed on both links.
+- The scheduler learns of READY, SWITCHED and the final spill DATA a cycle
+  later from the east column, so it sends NEW, HEAD and SWITCH later, never
+  earlier than the message rules allow.
+- A lane reuses a history tag only after the answer has reached it, and the
+  arbiter routes an answer by its tag alone, so a later request or answer
+  pairs the same way. The copy unit's rule that it answers no sooner than the
+  cycle after the request was taken holds at the port. It keeps taking tokens
+  while it holds requests, so the extra cycle on the west column's tokens can
+  only delay an answer.
 
 Port budgets
 ------------
 
-Every port of both levels is registered next to its pin, with only buffers and
-the reset gating between pin and flop. The top's budgets are the
+Every core port of both levels is registered next to its pin, with only
+buffers and the reset gating between pin and flop. The top's budgets are the
 requirements'. The partition's split the period between the top's wire and
 the partition's inside, so that the longest crossing (360 ps) keeps 240 ps
 for skew and OCV.
@@ -800,6 +940,72 @@ for skew and OCV.
      - ``clk`` and ``ring_clk``
      - 5 ns
      - channel edge
+
+The top's core ports leave 452 to 572 ps of the period inside the block, so
+each of them meets a register at the edge. A ready input cannot be registered
+before it is used, because the output must change in the cycle after a
+transfer. It therefore reaches only the load enables and the flags of the
+slice at its port, one or two gates, and never the round robin behind that
+slice. After a valid or ready output register stays one AND gate with both
+outputs of the side's reset synchronizer, because `Resets`_ requires every
+valid and ready output to fall at once when reset asserts.
+
+.. list-table:: Ports of ``lzd_top`` at the edge
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Ports
+     - Register at the edge
+     - Between pin and register
+   * - ``s_axis_tdata``, ``tkeep``, ``tid``, ``tlast``, ``tvalid``
+     - input beat register of ``lzd_in_dist``
+     - none, ``tvalid`` is the load enable
+   * - ``s_axis_tready``
+     - west reset synchronizer
+     - reset gate
+   * - ``in_req_valid``, ``in_req_stream``, ``in_req_bytes``
+     - main entry of ``u_in_dist.u_out_slice``
+     - reset gate on the valid
+   * - ``in_req_ready``
+     - ``u_in_dist.u_out_slice``
+     - its flags and load enables
+   * - ``m_axis_tvalid``, ``tdata``, ``tkeep``, ``tid``, ``tuser``,
+       ``tlast``
+     - main entry of ``u_tok_merge.u_out_slice``
+     - reset gate on the valid
+   * - ``m_axis_tready``
+     - ``u_tok_merge.u_out_slice``
+     - its flags and load enables
+   * - ``hist_req_valid``, ``hist_req_stream``, ``hist_req_pos``,
+       ``hist_req_tag``
+     - main entry of ``u_hist_arb.u_out_slice``
+     - reset gate on the valid
+   * - ``hist_req_ready``
+     - ``u_hist_arb.u_out_slice``
+     - its flags and load enables
+   * - ``hist_rsp_valid``, ``hist_rsp_byte``, ``hist_rsp_tag``
+     - response input register of ``lzd_hist_arb``
+     - none, the valid is the load enable
+   * - ``hist_rsp_ready``
+     - east reset synchronizer
+     - reset gate
+   * - ``ring_in_*``
+     - the top's ring node
+     - hop and request decode
+   * - ``ring_out_*``
+     - ring node of ``u_part3``
+     - reset gate on the valid
+   * - ``scan_in``, ``scan_out``
+     - first and last flop of each chain
+     - placed by the stitching
+   * - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``scan_en``
+     - clocks, reset synchronizers, case analysis
+     - not timed as data
+
+The ring ports are the exception. They run at 10 ns with 4 ns outside, so the
+decode in the top's node and the wire of about 800 um from ``u_part3``'s node
+to the south edge keep several nanoseconds of slack, and a register at the
+edge would add a ``ring_clk`` stage to every packet.
 
 Minimum external delays are 0 at both levels. ``rst_n`` and ``ring_rst_n``
 reach only the reset synchronizers, so their paths from the ports are declared
