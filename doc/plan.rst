@@ -377,8 +377,8 @@ stream. A partition holds at most one slot.
   by stream number, starting after the last one taken.
 - The scheduler runs one restore at a time. Each restore then has the store's
   read port to itself and meets its bound under load.
-- A stream is restored only after its spill has ended and the token merger
-  holds no beat from the partition it left.
+- A stream is restored only after its spill has ended and neither the token
+  merger nor a band slice holds a beat from the partition it left.
 
 Because every filled spare has a held slot, the switch it serves can always
 spill, and the enabled streams beyond the limit wait unstarted. Without the

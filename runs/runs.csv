@@ -48,3 +48,5 @@ channels_30757f4,lzd_top,3,route,,,,,no region unlikely to close,2390,,router st
 routed_8bffdc5,lzd_top,3,cts,,-143.9,,,not measured,not routed,,link repeaters in the vertical channel; 9347 hold buffers
 routed_8bffdc5,lzd_top,3,route,,,,,,0,,router reached 0 of its own violations; its check marks 1768 at the store pairs' 0.014 um gap
 routed_8bffdc5,lzd_top,3,final,,-162.89,,-30.57,,1768,,after the repair on the routed layout; clean extraction; sign-off setup -166.7 ps and hold -13.9 ps
+synth_56fa4e7,lzd_top,3,synth,35852,-53,,,,not routed,,synthesis estimate with the partition as a black box; 13558 registers; 50451.8 um2 of cells and macros
+links_5a252a4,lzd_top,3,synth,43370,-20,,,,not routed,,band and port slices; synthesis estimate; 16231 registers; 51593.6 um2 of cells and macros
