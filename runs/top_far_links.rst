@@ -82,7 +82,12 @@ slices hold 2,448 flops, 785 for each of ``u_part1`` and ``u_part3`` and 439 for
 ``u_east_reset.release2`` through the reset gate to ``m_axis_tvalid``, which the plan keeps.
 
 ``make bench-top THREADS=4`` (the sign-off's bench, coverage and mutant checks for the top):
-design 14 of 14, bench 15 of 15 and coverage 3 of 3 passed. MUTANTS
+design 14 of 14, bench 15 of 15 and coverage 3 of 3 passed in 21 minutes. The mutant check stays
+open as listed in signoff/pending, with the same figures as before: 25 of 30 general mutants
+caught against 26 and 18 of 20 control mutants. The survivors lie in ``lzd_seq``, ``lzd_top_regs``,
+``lzd_ctx_engine``, ``lzd_range_dec``, ``lzd_lane`` and the DMA's link lane field. The two mutants
+drawn inside the new modules (a slice's ``in_valid`` stuck at 0 in ``u_slice_part2_hist_req`` and
+an answer bit stuck at 0 in ``u_slice_part2_hist_rsp``) were caught by the slow run.
 
 Not run or not met
 ------------------
