@@ -787,8 +787,8 @@ and its partition is short, and the band is crossed from flop to flop.
 - A path without ready (feed beats and history answers) takes an
   ``lzd_link_register``.
 - The near partitions' paths cross no band. Their pins face the gap or the
-  east strip across a few microns, and the units at their ends already start
-  from a register, so they take no slice.
+  east strip directly, and the units at their ends already start from a
+  register, so they take no slice.
 
 .. list-table:: Band slices (flops from the top's synthesis of 5a252a4)
    :header-rows: 1
@@ -835,8 +835,8 @@ and its partition is short, and the band is crossed from flop to flop.
      - ``u_part3``'s band
      - 439 in all
 
-Each band level thus holds 1,224 slice flops, about 500 um2 of cells by the
-synthesis estimate. The 5.66 um column of rows holds that at full density over
+Each band level thus holds 1,224 slice flops of 0.29 um2, about 500 um2 with
+their multiplexers (an estimate from the synthesized cell areas). The 5.66 um column of rows holds that at full density over
 about 90 um of its height, more than the 63 um band, so the region for one
 level must reach beyond the band along the channel.
 
@@ -864,8 +864,8 @@ depend on link timing.
   been taken at its token port. From that edge until the beat leaves
   ``m_axis``, it stands in the band slice, the merger's holding register or
   the merger's output slice, and each of these keeps the partition's drained
-  flag low: the slice through its registered idle flag and the merger through
-  a count of each partition's beats in its output slice. The scheduler
+  flag low. The slice does so through its registered idle flag, and the merger
+  through a count of each partition's beats in its output slice. The scheduler
   restores the stream only after it has seen the flag set since the
   SWITCHED, so the stream's earlier tokens have left the block before another
   lane can send one. The flag reaches the scheduler two registers late, but

@@ -104,4 +104,5 @@ Not run or not met
   register would add a ``ring_clk`` stage to every packet.
 - The drained flags' margin, a SWITCHED arriving after the flag's two registers have caught up,
   rests on reasoning and on the bench's token order checks, not on an assertion.
-- The gate-level reset and scan runs, equivalence, ``bench-part`` and ``test-model`` were not run.
+- The gate-level reset and scan runs, equivalence and ``bench-part`` were not run. ``make
+  test-model`` passes 9 of 9, as the model is unchanged.
