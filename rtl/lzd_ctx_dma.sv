@@ -70,7 +70,7 @@ module lzd_ctx_dma
   localparam logic [8:0] STATE_C_ROW = 9'd493;
   localparam logic [8:0] LAST_PROB_ROW = 9'd363;
   localparam int PROB_HALF = 121;
-  localparam int FLIGHT = 6;                 // issue to data: rd_en register and the store's five cycles
+  localparam int FLIGHT = 7;                 // issue to data: rd_en register and the store's six cycles
   localparam int WORD_DEPTH = 4;             // probability and state rows buffered
   localparam int TAIL_DEPTH = 2;             // tail rows buffered
   localparam int TAIL_SPACING = 5;           // probability or state words before each tail word

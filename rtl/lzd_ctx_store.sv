@@ -15,7 +15,7 @@ module lzd_ctx_store
   input  logic                  rd_en,
   input  logic [2:0]            rd_slot,
   input  logic [8:0]            rd_row,
-  output logic                  rd_valid,        // five cycles after rd_en
+  output logic                  rd_valid,        // six cycles after rd_en
   output logic [246:0]          rd_data,         // corrected
   output logic                  rd_corrected,    // single-bit error, corrected
   output logic                  rd_uncorrectable,
@@ -26,13 +26,22 @@ module lzd_ctx_store
 );
 
   localparam int MACROS = 16;
-  localparam int COLUMNS = 4;                // macro columns of the floorplan, four macros each
+  localparam int COLUMNS = 4;                // macro columns of the floorplan
+  localparam int ROWS = 4;                   // macros a column
   localparam int DATA_W = 247;
   localparam int CODE_W = 256;
 
-  // Macro m stands in column 2 * (m / 8) + m % 2 of the store.
+  // Macro m stands in column 2 * (m / 8) + m % 2 of the store, row (m / 2) % 4 from the south.
   function automatic int column_of(input int m);
     return 2 * (m / 8) + m % 2;
+  endfunction
+
+  function automatic int row_of(input int m);
+    return (m / 2) % 4;
+  endfunction
+
+  function automatic int macro_at(input int column, input int row);
+    return 8 * (column / 2) + 2 * row + column % 2;
   endfunction
 
   // CODE LAYOUT
@@ -112,35 +121,42 @@ module lzd_ctx_store
       inject_pending <= 2'd0;
   end
 
-  // MACRO REQUEST REGISTERS
-  logic                wr_pending;
-  logic [MACROS-1:0]   wr_select;
-  logic [7:0]          wr_addr;
-  logic [COLUMNS-1:0][CODE_W-1:0] wr_code;   // one copy per macro column
-  logic                rd_pending;
-  logic [MACROS-1:0]   rd_select;
-  logic [7:0]          rd_addr;
+  // COLUMN REQUEST REGISTERS
+  // Each macro column takes its enables, addresses and write word from copies of its own,
+  // which stand beside it, so that no net into the macros spans the four columns.
+  logic [3:0]        write_macro;
+  logic [3:0]        read_macro;
+  logic [ROWS-1:0]   column_write_enable [COLUMNS];   // by row of the column
+  logic [7:0]        column_write_addr [COLUMNS];
+  logic [CODE_W-1:0] column_write_data [COLUMNS];
+  logic [ROWS-1:0]   column_read_enable [COLUMNS];
+  logic [7:0]        column_read_addr [COLUMNS];
+
+  assign write_macro = {wr_slot, wr_row[8]};
+  assign read_macro = {rd_slot, rd_row[8]};
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      wr_pending <= 1'b0;
-      rd_pending <= 1'b0;
-    end else begin
-      wr_pending <= wr_en;
-      rd_pending <= rd_en;
+    for (int c = 0; c < COLUMNS; c++) begin
+      for (int r = 0; r < ROWS; r++) begin
+        if (!rst_n) begin
+          column_write_enable[c][r] <= 1'b0;
+          column_read_enable[c][r] <= 1'b0;
+        end else begin
+          column_write_enable[c][r] <= wr_en && write_macro == 4'(macro_at(c, r));
+          column_read_enable[c][r] <= rd_en && read_macro == 4'(macro_at(c, r));
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (wr_en) begin
-      wr_select <= MACROS'(1) << {wr_slot, wr_row[8]};
-      wr_addr <= wr_row[7:0];
-      for (int c = 0; c < COLUMNS; c++)
-        wr_code[c] <= encoded ^ flip_mask;
-    end
-    if (rd_en) begin
-      rd_select <= MACROS'(1) << {rd_slot, rd_row[8]};
-      rd_addr <= rd_row[7:0];
+    for (int c = 0; c < COLUMNS; c++) begin
+      if (wr_en) begin
+        column_write_addr[c] <= wr_row[7:0];
+        column_write_data[c] <= encoded ^ flip_mask;
+      end
+      if (rd_en)
+        column_read_addr[c] <= rd_row[7:0];
     end
   end
 
@@ -148,50 +164,79 @@ module lzd_ctx_store
   logic [MACROS-1:0][CODE_W-1:0] macro_rdata;
 
   for (genvar m = 0; m < MACROS; m++) begin : g_store
+    localparam int COLUMN = column_of(m);
+    localparam int ROW = row_of(m);
     logic write_here;
     logic read_here;
 
-    assign write_here = wr_pending && wr_select[m];
-    assign read_here = rd_pending && rd_select[m];
+    assign write_here = column_write_enable[COLUMN][ROW];
+    assign read_here = column_read_enable[COLUMN][ROW];
 
     lzd_sram_256x256 u_sram (
       .clk   (clk),
       .ce    (write_here || read_here),
       .we    (write_here),
-      .addr  (write_here ? wr_addr : rd_addr),
-      .wdata (wr_code[column_of(m)]),
+      .addr  (write_here ? column_write_addr[COLUMN] : column_read_addr[COLUMN]),
+      .wdata (column_write_data[COLUMN]),
       .rdata (macro_rdata[m])
     );
   end
 
-  // RAW ROW SELECT
-  logic                raw_wait;
-  logic [MACROS-1:0]   raw_select;
-  logic                raw_valid;
-  logic [CODE_W-1:0]   raw_code;
-  logic [CODE_W-1:0]   raw_mux;
-
-  always_comb begin
-    raw_mux = '0;
-    for (int m = 0; m < MACROS; m++)
-      if (raw_select[m])
-        raw_mux = raw_mux | macro_rdata[m];
-  end
+  // COLUMN READ REGISTERS
+  // The macros' read words go no further than the register of their own column.
+  logic [ROWS-1:0]    column_read_pick [COLUMNS];   // macro whose word is out this cycle
+  logic [CODE_W-1:0]  column_read_mux [COLUMNS];
+  logic [CODE_W-1:0]  column_read [COLUMNS];
+  logic [COLUMNS-1:0] column_read_valid;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      raw_wait <= 1'b0;
-      raw_valid <= 1'b0;
-    end else begin
-      raw_wait <= rd_pending;
-      raw_valid <= raw_wait;
+    for (int c = 0; c < COLUMNS; c++) begin
+      if (!rst_n) begin
+        column_read_pick[c] <= '0;
+        column_read_valid[c] <= 1'b0;
+      end else begin
+        column_read_pick[c] <= column_read_enable[c];
+        column_read_valid[c] <= column_read_pick[c] != '0;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < COLUMNS; c++) begin
+      column_read_mux[c] = '0;
+      for (int r = 0; r < ROWS; r++)
+        if (column_read_pick[c][r])
+          column_read_mux[c] = column_read_mux[c] | macro_rdata[macro_at(c, r)];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rd_pending)
-      raw_select <= rd_select;
-    if (raw_wait)
+    for (int c = 0; c < COLUMNS; c++)
+      if (column_read_pick[c] != '0)
+        column_read[c] <= column_read_mux[c];
+  end
+
+  // RAW ROW SELECT
+  logic              raw_valid;
+  logic [CODE_W-1:0] raw_code;
+  logic [CODE_W-1:0] raw_mux;
+
+  always_comb begin
+    raw_mux = '0;
+    for (int c = 0; c < COLUMNS; c++)
+      if (column_read_valid[c])
+        raw_mux = raw_mux | column_read[c];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      raw_valid <= 1'b0;
+    else
+      raw_valid <= column_read_valid != '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (column_read_valid != '0)
       raw_code <= raw_mux;
   end
 
@@ -245,8 +290,9 @@ module lzd_ctx_store
 
   // One slot belongs to one transfer at a time, so a read and a write never meet in a macro.
   always_ff @(posedge clk) begin
-    if (rst_n && wr_pending && rd_pending)
-      assert ((wr_select & rd_select) == '0);
+    if (rst_n)
+      for (int c = 0; c < COLUMNS; c++)
+        assert ((column_write_enable[c] & column_read_enable[c]) == '0);
   end
 
 endmodule

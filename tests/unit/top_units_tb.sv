@@ -92,8 +92,8 @@ module top_units_tb;
         break;
       end
     end
-    if (latency != 5)
-      fail($sformatf("store read latency %0d, expected 5", latency));
+    if (latency != 6)
+      fail($sformatf("store read latency %0d, expected 6", latency));
     data = st_rd_data;
     corrected = st_rd_corrected;
     uncorrectable = st_rd_uncorrectable;
