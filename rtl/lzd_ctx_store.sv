@@ -126,6 +126,8 @@ module lzd_ctx_store
   // which stand beside it, so that no net into the macros spans the four columns.
   logic [3:0]        write_macro;
   logic [3:0]        read_macro;
+  logic [1:0]        write_column;
+  logic [1:0]        read_column;
   logic [ROWS-1:0]   column_write_enable [COLUMNS];   // by row of the column
   logic [7:0]        column_write_addr [COLUMNS];
   logic [CODE_W-1:0] column_write_data [COLUMNS];
@@ -134,6 +136,8 @@ module lzd_ctx_store
 
   assign write_macro = {wr_slot, wr_row[8]};
   assign read_macro = {rd_slot, rd_row[8]};
+  assign write_column = {wr_slot[2], wr_row[8]};
+  assign read_column = {rd_slot[2], rd_row[8]};
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < COLUMNS; c++) begin
@@ -149,13 +153,15 @@ module lzd_ctx_store
     end
   end
 
+  // Only the addressed column loads its copies. The enables then differ by column, and so do
+  // the clock gates that synthesis builds from them, which would otherwise span the columns.
   always_ff @(posedge clk) begin
     for (int c = 0; c < COLUMNS; c++) begin
-      if (wr_en) begin
+      if (wr_en && write_column == 2'(c)) begin
         column_write_addr[c] <= wr_row[7:0];
         column_write_data[c] <= encoded ^ flip_mask;
       end
-      if (rd_en)
+      if (rd_en && read_column == 2'(c))
         column_read_addr[c] <= rd_row[7:0];
     end
   end
