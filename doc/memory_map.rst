@@ -391,7 +391,9 @@ Context store
 -------------
 
 Each slot takes two macros. Row ``r`` of slot ``s`` is in macro
-``2s + r[8]`` at address ``r[7:0]``. A row carries 247 data bits and is
+``2s + r[8]`` at address ``r[7:0]``. Macro ``m`` stands in floorplan column
+``2 (m div 8) + m mod 2``, row ``(m div 2) mod 4``, and a read returns the
+corrected row six cycles after ``rd_en``. A row carries 247 data bits and is
 protected by an extended Hamming code. Bit 0 of the stored row is the overall
 parity, bits 1 to 255 are the Hamming positions with the check bits at the
 powers of two, and data bit ``j`` is in the ``j``-th remaining position.

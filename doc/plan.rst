@@ -462,7 +462,7 @@ without contention.
    * - Command to the head message on the link
      - 2
    * - Store read, SEC-DED correction and link register before the first word
-     - 5
+     - 6
    * - Link words at one per cycle
      - 858
    * - Link flight and the last write into the set
@@ -470,10 +470,16 @@ without contention.
    * - Ready message back to the scheduler
      - 3
    * - Total
-     - about 871
+     - about 872
 
-That leaves about 130 cycles, 13%, for stalls. Sent without interleaving, the
+That leaves about 128 cycles, 13%, for stalls. Sent without interleaving, the
 tail words alone would take 256 set cycles and the restore about 999 cycles.
+
+The DMA issues a row read only while fewer than four rows are buffered or in
+flight. With the store's read at six cycles those four rows no longer keep up
+with the link, and the workload run's longest restore is 965 cycles rather
+than 889 (run record "Context store: read and write registers by macro
+column").
 
 The store has one read and one write port for all slots. It gives two
 probability words per row, so a restore reads 494 rows in its 858 cycles, and
@@ -545,7 +551,10 @@ Top
   bits) behind one read and one write port. Each row carries at most 247
   data bits and 9 check bits (extended Hamming). A slot uses 494 rows. It
   encodes and corrects, counts errors and applies the ring's error
-  injection.
+  injection. Each macro column has its own write copies, read addresses and
+  read register, and the four column words are selected ahead of the
+  syndrome and correction stages. A read returns six cycles after
+  ``rd_en``.
 - ``lzd_in_dist`` forwards each lane's input request on ``in_req`` and steers
   the returned beats to the lane by stream. It never deasserts
   ``s_axis_tready`` for lack of lane space, because a lane asks only for what
@@ -638,8 +647,9 @@ As built (runs/top_route_congestion.rst), the partitions came out at
 266.5 x 179.3 um and the die at 800.5 x 393.1 um (2.04:1). Its height is set
 by the store columns and the 56 um band above them, not by the partitions,
 whose rows leave a 23.7 um strip free above the north row. The pair channels
-are 24 um (west) and 36 um (east). Both are held to a quarter of their area
-while the logic is placed, since the macros' pins and the words along the
+are 24 um (west) and 36 um (east), against 25 to 32 um each that the
+store's own pins and words need (store pair channels, below). Both are held
+to a quarter of their area while the logic is placed, since the macros' pins and the words along the
 columns fill their routing; the store side's logic stands in the band above
 the store and in the channels' ends, and repair buffers go back into the
 channels (runs/top_route_channels.rst). The gap has rows: the per-partition
@@ -656,6 +666,84 @@ Top pins: compressed input and input requests (167 signals) on the west
 edge, tokens and history (231) on the east edge, ring, clocks, resets and scan
 (181) on the south edge under the west strip. Partition pins: 468 on the
 west edge (links and feed) and 227 on the east edge.
+
+Store pair channels
+-------------------
+
+Each macro column of the store has its own write copies and read register
+(the ``u_ctx_store.column_*`` registers, 541 a column), so the store's cells
+in a pair channel serve only the two columns beside it. We size a channel
+from its pins, those cells and the words that run along it. The figures
+below are per pair channel, and both channels carry the same load. They are
+estimates that rest on the abstract SRAM model's pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 20 25
+
+   * - Item
+     - Figure
+     - Source
+   * - Channel height, four rows of 84.24 um
+     - 336.96 um
+     - floorplan
+   * - Macro pins facing the channel, 8 macros of 523 signal pins on M4
+     - 4,184
+     - macro LEF
+   * - Pins a row, both sides at the same heights, 0.144 um apart
+     - 1,046
+     - macro LEF
+   * - Store cells that stand there (registers, clock gates, read select,
+       address select, write word inverters)
+     - 2,718 cells, 486 um2
+     - synthesis at 30f0097, store cell count by column
+   * - Vertical wires at the worst cut
+     - 1,074
+     - below
+   * - M3 and M5 tracks a micron, less the M5 straps (about 5%)
+     - 47.5
+     - technology LEF, power grid
+
+The pins take M4 alone. Each has its own track, which the facing pin shares
+from the other side, so the stubs fill 523 of the 1,755 M4 tracks of a row
+(30%) and meet in the middle of the channel. M2 runs along the rows and is
+left to the cells. The words along the column are the demand. M3 is the only
+vertical routing layer below the pins (M1 stays inside the cells), and M5 is
+the next. We take each column's
+read select as a chain of partial words beside its macros and its registers
+at the upper end of the column, beside the band that holds ``raw_code`` and
+the encoder. The cut below a column's top macro then carries the read word
+(256), the write word (256) and 25 address, enable and pick wires, 537 for
+each column and 1,074 for the channel.
+
+At 70% of the M3 and M5 tracks those wires need 1,074 / (47.5 x 0.7) =
+32.3 um. On M3 alone they would need 55.2 um, and with M7 (13.3 tracks a
+micron after its straps) sharing the load, 25.2 um. The cells take
+486 / (336.96 x 0.25) = 5.8 um at the quarter density that placement holds
+in the channels. They lie under the wires and use M1 and M2, so they add no
+width of their own. Repair buffers are not counted. Before the column
+registers, the eastern channel's crowded stretch held 2,347 of them on the
+read words and 1,848 on the write copies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Channel
+     - Derived
+     - Floorplan
+   * - West (columns 0 and 1)
+     - 25.2 to 32.3 um
+     - 24.2 um
+   * - East (columns 2 and 3)
+     - 25.2 to 32.3 um
+     - 36.3 um
+
+The western channel is narrower than either figure, and the eastern one is
+4 um wider than the larger. The eastern channel is the wider because it also
+holds logic that talks to the partitions, part of which (the link,
+spill-queue and feed registers) now stands in the gap. On the store's load
+alone the two channels would be equal at about 32 um.
 
 Crossing the partitions
 -----------------------
