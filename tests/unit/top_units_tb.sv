@@ -163,6 +163,39 @@ module top_units_tb;
     end
     $display("store: plain and streamed reads, %0d errors", errors - errors_at_start);
 
+    // A write and a read in one cycle, to two macros of the same column
+    errors_at_start = errors;
+    for (int column = 0; column < 4; column++) begin
+      for (int row = 0; row < 4; row++) begin
+        int write_macro = 8 * (column / 2) + 2 * row + column % 2;
+        int read_macro = 8 * (column / 2) + 2 * ((row + 1) % 4) + column % 2;
+        int write_row = 40 + 256 * (write_macro % 2) + row;
+        int read_row = (read_macro % 2) ? 300 : 1;
+        int latency = 1;
+        @(negedge clk);
+        st_wr_en = 1'b1;
+        st_wr_slot = 3'(write_macro / 2);
+        st_wr_row = 9'(write_row);
+        st_wr_data = row_pattern(write_macro / 2, write_row, 5);
+        st_rd_en = 1'b1;
+        st_rd_slot = 3'(read_macro / 2);
+        st_rd_row = 9'(read_row);
+        @(negedge clk);
+        st_wr_en = 1'b0;
+        st_rd_en = 1'b0;
+        while (!st_rd_valid && latency <= 8) begin
+          @(negedge clk);
+          latency++;
+        end
+        checks++;
+        if (!st_rd_valid || st_rd_data !== row_pattern(read_macro / 2, read_row, 0))
+          fail($sformatf("read of macro %0d beside a write to macro %0d mismatch", read_macro, write_macro));
+        store_check(write_macro / 2, write_row, row_pattern(write_macro / 2, write_row, 5), 1'b0, 1'b0,
+                    $sformatf("write to macro %0d beside a read", write_macro));
+      end
+    end
+    $display("store: writes beside reads in each column, %0d errors", errors - errors_at_start);
+
     // Every single-bit error corrected, in a low and a high macro
     errors_at_start = errors;
     for (int b = 0; b < 256; b++) begin
