@@ -195,6 +195,7 @@ module lzd_tok_fmt
   // TOKEN BEATS
   always_ff @(posedge clk) begin
     logic [2:0] slot_index;
+    logic [1:0] open_word;
     logic       emit;
     if (!rst_n) begin
       used <= 3'd0;
@@ -223,19 +224,38 @@ module lzd_tok_fmt
         literal_count <= 2'd0;
       end
       slot_index = emit ? 3'd0 : used;
+      open_word = 2'(used - 3'd1);
       if (literal_valid) begin
         if (!emit && literal_count != 2'd0 && literal_count != 2'd3) begin
-          words[2'(used - 3'd1)][8*literal_count +: 8] <= literal_byte;
-          words[2'(used - 3'd1)][25:24] <= literal_count;
+          for (int w = 0; w < 4; w++) begin
+            if (2'(w) == open_word) begin
+              for (int k = 0; k < 4; k++) begin
+                if (2'(k) == literal_count) begin
+                  words[w][8*k +: 8] <= literal_byte;
+                end
+              end
+              words[w][25:24] <= literal_count;
+            end
+          end
           literal_count <= literal_count + 2'd1;
         end else begin
-          words[slot_index[1:0]] <= {8'h00, 8'h00, 8'h00, literal_byte};
+          for (int w = 0; w < 4; w++) begin
+            if (2'(w) == slot_index[1:0]) begin
+              words[w] <= {8'h00, 8'h00, 8'h00, literal_byte};
+            end
+          end
           used <= slot_index + 3'd1;
           literal_count <= 2'd1;
         end
       end else if (match_token) begin
-        words[slot_index[1:0]] <= {2'b01, 21'd0, match_length};
-        words[slot_index[1:0] + 2'd1] <= match_dist;
+        for (int w = 0; w < 4; w++) begin
+          if (2'(w) == slot_index[1:0]) begin
+            words[w] <= {2'b01, 21'd0, match_length};
+          end
+          if (2'(w) == slot_index[1:0] + 2'd1) begin
+            words[w] <= match_dist;
+          end
+        end
         used <= slot_index + 3'd2;
         literal_count <= 2'd0;
       end
@@ -263,7 +283,11 @@ module lzd_tok_fmt
       known <= known_value > KNOWN_MAX ? KNOWN_MAX : known_value;
     end else begin
       if (literal_valid) begin
-        row[8*position[2:0] +: 8] <= literal_byte;
+        for (int i = 0; i < 8; i++) begin
+          if (3'(i) == position[2:0]) begin
+            row[8*i +: 8] <= literal_byte;
+          end
+        end
         position <= position + POS_W'(1);
         known <= known == KNOWN_MAX ? known : known + 11'd1;
       end else if (match_token) begin
@@ -459,7 +483,11 @@ module lzd_tok_fmt
         end
         COPY_RUN: begin
           if (source_hit) begin
-            copy_row[8*copy_dest[2:0] +: 8] <= source_byte;
+            for (int i = 0; i < 8; i++) begin
+              if (3'(i) == copy_dest[2:0]) begin
+                copy_row[8*i +: 8] <= source_byte;
+              end
+            end
             copy_dest <= copy_dest + 12'd1;
             copy_offset <= copy_offset + 12'd1 == copy_distance ? 12'd0 : copy_offset + 12'd1;
             copy_left <= copy_left - 6'd1;
