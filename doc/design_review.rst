@@ -434,7 +434,8 @@ cases.
        the first of a token word is lost and the basic run fails with no
        mutant on. The four-state simulator reads it correctly.
      - serious for the check
-     - Write the byte lanes of those registers with a case on the index, or
-       keep ``lzd_tok_fmt`` out of the mutant draw with the reason above.
-     - open
-     - mutant check, run with no mutant
+     - The byte lanes of those registers are written in a loop over the
+       lanes with a compare of the index, proved equal to the frozen RTL,
+       and the module is back in the mutant draw.
+     - in the RTL
+     - mutant check, run with no mutant; the formatter's equivalence proof

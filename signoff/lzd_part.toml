@@ -110,13 +110,6 @@ model = ["tb/models/fakeram7_256x256.v"]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.v"]
 
-# The mutant check reads the RTL through Yosys, which writes the formatter's variable
-# part-select writes as part-selects with a negative start; the bench simulator then reads
-# them as zero and the unmutated bench fails. The module is simulated as written instead.
-[[mutants.keep]]
-module = "lzd_tok_fmt"
-reason = "tool: Yosys's negative-start part-selects of the variable byte writes read as zero in the bench simulator"
-
 # CLOCK DOMAIN CROSSINGS
 # The ring node passes its request and acknowledgement through two-flop synchronizers, and
 # holds address, data and direction steady while they cross (the plan's clocking section).

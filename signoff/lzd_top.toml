@@ -95,13 +95,6 @@ reason = "the scan flops are swapped in after the floorplan and stitched after t
 committed = "signoff/lzd_top_power.toml"
 built = "build/lzd_top/power_sources.toml"
 
-# The mutant check reads the RTL through Yosys, which writes the formatter's variable
-# part-select writes as part-selects with a negative start; the bench simulator then reads
-# them as zero and the unmutated bench fails. The module is simulated as written instead.
-[[mutants.keep]]
-module = "lzd_tok_fmt"
-reason = "tool: Yosys's negative-start part-selects of the variable byte writes read as zero in the bench simulator"
-
 # CLOCK DOMAIN CROSSINGS
 # The ring node passes its request and acknowledgement through two-flop synchronizers, and
 # holds address, data and direction steady while they cross (the plan's clocking section).
