@@ -53,8 +53,8 @@ endef
 
 $(eval $(call layout_stage,lzd_part,floorplan,$(BUILD)/lzd_part/synth/synth.v,$(PART_FLOW)/setup.tcl $(PART_FLOW)/settings.tcl $(PART_FLOW)/floorplan.tcl $(PART_FLOW)/pdn.tcl $(SCAN_FLOW) constraints/lzd_part_func.sdc,$(PART_FLOW)/floorplan.tcl))
 $(eval $(call layout_stage,lzd_part,place,$(BUILD)/lzd_part/floorplan/floorplan.odb,$(PART_FLOW)/setup.tcl $(PART_FLOW)/place.tcl $(SCAN_FLOW) constraints/lzd_part_func.sdc,$(PART_FLOW)/place.tcl))
-$(eval $(call layout_stage,lzd_part,cts,$(BUILD)/lzd_part/place/place.odb,$(PART_FLOW)/setup.tcl $(PART_FLOW)/settings.tcl $(PART_FLOW)/cts.tcl constraints/lzd_part_func.sdc,$(PART_FLOW)/cts.tcl))
-$(eval $(call layout_stage,lzd_part,route,$(BUILD)/lzd_part/cts/cts.odb,$(PART_FLOW)/setup.tcl $(PART_FLOW)/settings.tcl $(PART_FLOW)/route.tcl constraints/lzd_part_func.sdc,$(PART_FLOW)/route.tcl))
+$(eval $(call layout_stage,lzd_part,cts,$(BUILD)/lzd_part/place/place.odb,$(PART_FLOW)/setup.tcl $(PART_FLOW)/settings.tcl $(PART_FLOW)/cts.tcl $(LAYOUT_HOOKS) constraints/lzd_part_func.sdc,$(PART_FLOW)/cts.tcl))
+$(eval $(call layout_stage,lzd_part,route,$(BUILD)/lzd_part/cts/cts.odb,$(PART_FLOW)/setup.tcl $(PART_FLOW)/settings.tcl $(PART_FLOW)/route.tcl $(LAYOUT_HOOKS) constraints/lzd_part_func.sdc,$(PART_FLOW)/route.tcl))
 $(eval $(call layout_stage,lzd_part,final,$(BUILD)/lzd_part/route/route.odb,$(PART_FLOW)/setup.tcl $(PART_FLOW)/settings.tcl $(PART_FLOW)/final.tcl constraints/lzd_part_func.sdc,$(PART_FLOW)/final.tcl))
 $(eval $(call layout_stage,lzd_part,abstract,$(BUILD)/lzd_part/final/final.odb,$(PART_FLOW)/setup.tcl $(PART_FLOW)/abstract.tcl $(PART_FLOW)/open_band.tcl $(PART_FLOW)/settings.tcl constraints/lzd_part_func.sdc,$(PART_FLOW)/abstract.tcl))
 

@@ -694,6 +694,45 @@ about 4.6 kohm and 64 fF, an Elmore delay near 150 ps. With a strong driver
 (about 100 ps at SS) and the top's flop (110 ps), the crossing takes about
 360 ps without a buffer, which the port budgets below allow.
 
+The partition's outputs are loaded in its constraints with the wire that each
+group drives at the top, so that their drivers are sized for it. We take the
+far case, in which the wire crosses the other partition of its row unbuffered,
+with the per-micron values above and about 3 fF of pins and vias.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 13 13
+
+   * - Outputs
+     - Wire at the top (far case)
+     - Estimate
+     - Load
+   * - ``restore_ready``, ``spill_*``
+     - 300 um of M6 across the band and the gap, 95 um of M7
+     - 70 fF
+     - 70 fF
+   * - ``feed_req_*``
+     - as above, then up to 210 um of M7 across the west strip to the input
+       distributor at the die's edge
+     - 100 fF
+     - 100 fF
+   * - ``tok_*``, ``hist_req_*``, ``hist_rsp_ready``
+     - 300 um of M6 across the band and the channel into the east strip,
+       95 um of M7
+     - 70 fF
+     - 70 fF
+   * - ``ring_out_*``, ``scan_out``
+     - the middle channel
+     - under 10 fF
+     - 10 fF
+
+The sign-off's port loads for the partition are these. The routed top of
+9171e61 repeats the far links in the vertical channel, so most partition
+outputs there see under 7 fF; the feed requests of ``u_part0`` read up to
+79 fF and those of ``u_part2`` up to 64 fF (its extracted SPEF). Every input
+is driven by a BUFx2 as in the sign-off, which is weaker than the top's INVx8
+and BUFx12f drivers.
+
 Link registers
 --------------
 
