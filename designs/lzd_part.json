@@ -68,6 +68,7 @@
       "+test=corrupt",
       "+test=farmatch",
       "+test=records",
+      "+test=nearmatch",
       "+test=workload",
       "+test=many",
       "+test=ecc",

@@ -219,6 +219,7 @@ module lzd_tb;
   int     token_beats = 0;
   int     input_beats = 0;
   int     history_answers = 0;
+  longint history_requests = 0;
   int     reports_total = 0;
   int     reused_entries = 0;
   int unsigned random_state = 32'h1234_5678;
@@ -733,8 +734,10 @@ module lzd_tb;
         history_answers++;
       end
 
-      if (hist_req_valid && hist_req_ready)
+      if (hist_req_valid && hist_req_ready) begin
+        history_requests++;
         take_history_request(int'(hist_req_stream), longint'(hist_req_pos), int'(hist_req_tag));
+      end
 
       if (wait_held < 0) begin
         entry = choose_history_answer();
@@ -1214,6 +1217,15 @@ module lzd_tb;
       fail($sformatf("%0d decisions per 1,000 cycles, below the goal of %0d", longint'(rate), GOAL_PER_KCYCLE));
   endtask
 
+  // Requests taken at the history port, over the decisions and direct bits of the model
+  function automatic void report_history_requests();
+    $display("NOTE %0d history requests for %0d decisions", history_requests, model_decisions);
+    $display("FIGURE history_requests_per_kdecision %0.1f",
+             model_decisions > 0 ? 1000.0 * real'(history_requests) / real'(model_decisions) : 0.0);
+    if (model_decisions == 0)
+      fail("no decisions to count history requests against");
+  endfunction
+
   // The double flip is armed once the single flip has come back corrected, so it lands in a later spill.
   task automatic ecc_step();
     logic [31:0] corrected;
@@ -1627,6 +1639,11 @@ module lzd_tb;
         round_names = '{"records"};
         check_figures = 1'b1;
       end
+      "nearmatch": begin
+        round_names = '{"nearmatch"};
+        check_figures = 1'b1;
+        many_test = 1'b1;
+      end
       "workload": begin
         round_names = '{"workload"};
         check_figures = 1'b1;
@@ -1684,6 +1701,8 @@ module lzd_tb;
         run_round(round_names[r]);
       if (workload_test)
         report_workload();
+      if (workload_test || test_name == "nearmatch")
+        report_history_requests();
       if (check_figures)
         check_lane_figures();
     end

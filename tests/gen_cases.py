@@ -614,6 +614,103 @@ def case_many():
     return streams
 
 
+# NEAR MATCHES
+# Bytes that the tail copier skips today: all of a long match but its last 16 bytes.
+COPIED_TAIL = 16
+WINDOW = 2048
+LONG_LENGTHS = (17, 18, 24, 31, 48, 64, 65, 100, 131, 200, 254, 272, 273)
+
+
+def skipped_positions(long_matches, literal_at):
+    """Positions inside earlier long matches, before their last 16 bytes, within 2 KiB of a literal."""
+    spans = []
+    for start, end in long_matches:
+        low, high = max(start, literal_at - WINDOW), end - COPIED_TAIL
+        if low < high:
+            spans.append((low, high))
+    return spans
+
+
+def near_stream(index):
+    """Long matches within 2 KiB, then literals after a match whose match byte lies inside one of them."""
+    content = Content(1200 + index)
+    generator = random.Random(1300 + index)
+    data = bytearray()
+    symbols = []
+    cuts = []
+    long_matches = []
+
+    def literal(value):
+        symbols.append(("literal", value))
+        data.append(value)
+
+    def match(length, distance):
+        symbols.append(("match", length, distance - 1))
+        for _ in range(length):
+            data.append(data[-distance])
+
+    # the text the first matches copy from
+    for value in content.text(generator.randint(64, 128)):
+        literal(value)
+
+    size = 2300 + 61 * (index % 9)
+    while len(data) < size:
+        # the long match, overlapping its own output or from up to 2 KiB back
+        length = generator.choice(LONG_LENGTHS)
+        reach = generator.choice((generator.randint(1, 16), generator.randint(17, 600),
+                                  generator.randint(600, WINDOW)))
+        spans = skipped_positions(long_matches, len(data) + length)
+        into_earlier = bool(spans) and generator.random() < 0.4
+        if into_earlier:
+            # the byte after the source lies inside an earlier long match, and a literal follows at once
+            low, high = generator.choice(spans)
+            reach = len(data) + length - generator.randrange(low, high)
+        distance = min(reach, len(data))
+        start = len(data)
+        match(length, distance)
+        long_matches.append((start, len(data)))
+        if generator.random() < 0.3:
+            cuts.append(len(symbols))
+        if into_earlier:
+            literal((data[-distance] + generator.randint(1, 255)) & 0xFF)
+
+        # a few symbols in between
+        for _ in range(generator.randint(0, 4)):
+            if generator.random() < 0.7:
+                literal(content.text(1)[0])
+            else:
+                match(generator.randint(2, 6), generator.randint(1, min(len(data), WINDOW)))
+
+        # a short match that points the next literal's match byte into an earlier long match
+        spans = skipped_positions(long_matches, len(data) + 8)
+        if spans:
+            short = generator.randint(2, 8)
+            low, high = generator.choice(spans)
+            at = len(data) + short
+            distance = at - generator.randrange(low, high)
+            match(short, distance)
+            literal((data[-distance] + generator.randint(1, 255)) & 0xFF)
+
+        # the matched literal is followed by text, and sometimes by a chunk boundary
+        for value in content.text(generator.randint(0, 3)):
+            literal(value)
+        if generator.random() < 0.35:
+            cuts.append(len(symbols))
+
+    writer = Lzma2Writer()
+    edges = [0] + sorted(set(cuts) - {0, len(symbols)}) + [len(symbols)]
+    for begin, end in zip(edges, edges[1:]):
+        writer.lzma(symbols[begin:end], 3 if begin == 0 else 0)
+    assert bytes(writer.history) == bytes(data)
+    return writer.end()
+
+
+# More streams than can be in progress, so that lanes switch at the chunk boundaries, each at the end of a
+# long match or just after the literal that reads into one.
+def case_nearmatch():
+    return [((index * 11 + 5) % 64, 1 << 16, near_stream(index), STATUS_OK) for index in range(24)]
+
+
 BUILDERS = {
     "basic": case_basic,
     "chunks": case_chunks,
@@ -624,6 +721,7 @@ BUILDERS = {
     "records": case_records,
     "workload": case_workload,
     "many": case_many,
+    "nearmatch": case_nearmatch,
 }
 
 

@@ -11,7 +11,8 @@ import lzd_ref  # noqa: E402
 
 # LZD_CASES points the checks at another copy of the cases, for example one with a planted fault.
 CASES = Path(os.environ.get("LZD_CASES", ROOT / "tests" / "cases"))
-CASE_NAMES = ["basic", "chunks", "props", "unsupported", "corrupt", "farmatch", "records", "workload", "many"]
+CASE_NAMES = ["basic", "chunks", "props", "unsupported", "corrupt", "farmatch", "records", "workload", "many",
+              "nearmatch"]
 
 CORRUPT_REASONS = [
     "packed size overrun",
@@ -80,6 +81,63 @@ def check_case(name):
             assert items[-1][2] == len(data) - 1 and data[-1] == 0, label + ": end offset"
             assert replay(items) == xz_decompress(data, dict_size), label + ": output differs from lzma"
     return cases
+
+
+def chunk_boundaries(data):
+    """Output positions at which the stream's chunks end."""
+    boundaries = []
+    offset = position = 0
+    while data[offset] != 0:
+        control = data[offset]
+        if control in (1, 2):
+            size = data[offset + 1] * 256 + data[offset + 2] + 1
+            offset += 3 + size
+        else:
+            size = ((control & 0x1F) << 16) + data[offset + 1] * 256 + data[offset + 2] + 1
+            offset += (6 if control >= 0xC0 else 5) + data[offset + 3] * 256 + data[offset + 4] + 1
+        position += size
+        boundaries.append(position)
+    return boundaries
+
+
+def near_reads(items):
+    """Long matches and the literals after a match whose match byte lies inside one of them, before its
+    last 16 bytes and within 2 KiB."""
+    long_matches, reads = [], []
+    position = 0
+    previous = None
+    for item in items[:-1]:
+        if item[0] == "literal":
+            if previous is not None and previous[0] == "match":
+                source = position - previous[2] - 1
+                if any(start <= source < end - 16 for start, end in long_matches) and position - source <= 2048:
+                    reads.append(position)
+            position += 1
+        else:
+            if item[1] >= 17:
+                long_matches.append((position, position + item[1]))
+            position += item[1]
+        previous = item
+    return long_matches, reads
+
+
+def test_nearmatch():
+    cases = check_case("nearmatch")
+    assert len(cases) > 20
+    lengths = set()
+    for stream, _, data, items, _ in cases:
+        label = "nearmatch stream %d" % stream
+        long_matches, reads = near_reads(items)
+        lengths.update(end - start for start, end in long_matches)
+        assert all(item[2] < 2048 for item in items if item[0] == "match"), label + ": a distance beyond 2 KiB"
+        assert len(reads) >= 10, label + ": %d literals read into a long match" % len(reads)
+        boundaries = chunk_boundaries(data)
+        assert len(boundaries) >= 4, label + ": %d chunks" % len(boundaries)
+        ends = {end for _, end in long_matches}
+        for boundary in boundaries[:-1]:
+            assert boundary in ends or any(read < boundary <= read + 4 for read in reads), \
+                label + ": chunk boundary at %d is not at or just after a long match" % boundary
+    assert min(lengths) == 17 and max(lengths) == 273 and len([n for n in lengths if n > 64]) >= 5
 
 
 def test_basic():
