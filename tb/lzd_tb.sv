@@ -203,6 +203,7 @@ module lzd_tb;
   int     wait_tag [0:MAX_HISTORY_WAITS-1];
   longint wait_due [0:MAX_HISTORY_WAITS-1];
   int     wait_held = -1;            // entry whose answer is on hist_rsp
+  int     token_hold = 0;            // cycles left with tready low
 
   // RUN COUNTERS
   longint unsigned cycle = 0;
@@ -211,9 +212,15 @@ module lzd_tb;
   int     failures = 0;
   bit     finished = 1'b0;
   bit     reset_done = 1'b0;
-  int     ecc_token_stream = -1;
-  int     ecc_report_stream = -1;
-  longint ecc_token_position = -1;
+  localparam int ECC_DOUBLE_FLIPS = 8;
+  localparam longint unsigned ECC_FLIP_SPACING = 2500;   // cycles between double flips, above a spill's 858
+  longint unsigned ecc_armed_cycle = 0;
+  bit     ecc_stopped [0:STREAMS-1];      // the final beat carried status 3
+  bit     ecc_reported [0:STREAMS-1];
+  longint ecc_stop_position [0:STREAMS-1];
+  int     ecc_stops = 0;
+  int     ecc_reports = 0;
+  int     ecc_armed = 0;
   int     stored_at_limit = -1;      // streams in the store when the limit was first reached
   int     source_last = 0;
   int     token_beats = 0;
@@ -588,10 +595,11 @@ module lzd_tb;
     logic [63:0] item;
     index = stream_index[id];
     item = expect_items[item_first[index] + item_next[id]];
-    if (ecc_test && status == END_ECC_ERROR && ecc_token_stream < 0) begin
+    if (ecc_test && status == END_ECC_ERROR && !ecc_stopped[id]) begin
       $display("NOTE stream %0d stopped by an uncorrectable context error after %0d items", id, item_next[id]);
-      ecc_token_stream = id;
-      ecc_token_position = output_count[id];
+      ecc_stopped[id] = 1'b1;
+      ecc_stop_position[id] = output_count[id];
+      ecc_stops++;
     end else if (item[63:62] != 2'd3) begin
       fail($sformatf("stream %0d ended with status %0d at item %0d of %0d", id, status, item_next[id],
                      item_count[index]));
@@ -755,7 +763,18 @@ module lzd_tb;
       for (int e = 0; e < MAX_HISTORY_WAITS; e++)
         history_waits += int'(wait_used[e]);
 
-      m_axis_tready <= token_stalls ? random_below(3) != 0 : 1'b1;
+      // Long holds fill the partitions' and the merger's token queues.
+      if (!token_stalls) begin
+        m_axis_tready <= 1'b1;
+      end else if (token_hold > 0) begin
+        token_hold--;
+        m_axis_tready <= 1'b0;
+      end else if (random_below(200) == 0) begin
+        token_hold = 16 + random_below(64);
+        m_axis_tready <= 1'b0;
+      end else begin
+        m_axis_tready <= random_below(3) != 0;
+      end
       hist_req_ready <= history_random ? random_below(4) != 0 : 1'b1;
     end
   end
@@ -949,8 +968,10 @@ module lzd_tb;
       output_count[s] = 0;
       stream_broken[s] = 1'b0;
     end
-    ecc_token_stream = -1;
-    ecc_report_stream = -1;
+    for (int s = 0; s < STREAMS; s++) begin
+      ecc_stopped[s] = 1'b0;
+      ecc_reported[s] = 1'b0;
+    end
   endtask
 
   task automatic enable_stream(int index);
@@ -1019,7 +1040,7 @@ module lzd_tb;
     item = expect_items[item_first[index] + item_count[index] - 1];
     if (answer_open[id])
       fail($sformatf("stream %0d reported while its input is still in flight", id));
-    if (ecc_test && status == END_ECC_ERROR && ecc_report_stream < 0) begin
+    if (ecc_test && status == END_ECC_ERROR && !ecc_reported[id]) begin
       check_ecc_report(id, offset, position);
     end else begin
       if (status != item[1:0])
@@ -1045,7 +1066,8 @@ module lzd_tb;
     logic [63:0] item;
     index = stream_index[id];
     item = expect_items[item_first[index] + item_count[index] - 1];
-    ecc_report_stream = id;
+    ecc_reported[id] = 1'b1;
+    ecc_reports++;
     $display("NOTE stream %0d reported an uncorrectable context error at offset %0d, position %0d", id, offset,
              position);
     if (offset > longint'(item[55:8]) || !chunk_start(id, offset))
@@ -1053,9 +1075,9 @@ module lzd_tb;
     else if (position != chunk_start_position(id, offset))
       fail($sformatf("ECC report of stream %0d: output position %0d, expected %0d at offset %0d", id, position,
                      chunk_start_position(id, offset), offset));
-    if (ecc_token_stream == id && position != ecc_token_position)
+    if (ecc_stopped[id] && position != ecc_stop_position[id])
       fail($sformatf("ECC report of stream %0d: output position %0d, its tokens gave %0d bytes", id, position,
-                     ecc_token_position));
+                     ecc_stop_position[id]));
   endtask
 
   task automatic service_reports();
@@ -1226,19 +1248,22 @@ module lzd_tb;
       fail("no decisions to count history requests against");
   endfunction
 
-  // The double flip is armed once the single flip has come back corrected, so it lands in a later spill.
+  // The single flip is armed first and has met a spill by the time the stream limit is reached with
+  // streams in the store. Double flips follow while streams still wait to start, so that push-outs and
+  // spills go on and the stopped streams land in several lanes. A flip that meets no spill before the
+  // next is armed is replaced and lost.
   task automatic ecc_step();
-    logic [31:0] corrected;
     if (ecc_phase == 0) begin
       reg_write(0, REG_ECC_INJECT, 32'd1);
       ecc_phase = 1;
-    end else if (ecc_phase == 1) begin
-      reg_read(0, REG_ECC_CORRECTED, corrected);
-      if (corrected != 0) begin
-        reg_write(0, REG_ECC_INJECT, 32'd2);
-        $display("NOTE double flip armed with %0d streams in progress", in_progress);
-        ecc_phase = 2;
-      end
+    end else if (ecc_armed < ECC_DOUBLE_FLIPS && stored_at_limit > 0
+                 && (ecc_armed == 0 || cycle >= ecc_armed_cycle + ECC_FLIP_SPACING)
+                 && unfinished_streams() > int'(in_progress)) begin
+      reg_write(0, REG_ECC_INJECT, 32'd2);
+      ecc_armed++;
+      ecc_armed_cycle = cycle;
+      $display("NOTE double flip %0d armed with %0d streams in progress at cycle %0d", ecc_armed, in_progress,
+               cycle - run_start_cycle);
     end
   endtask
 
@@ -1255,7 +1280,8 @@ module lzd_tb;
         disable_running_stream(stream_id[i]);
       end
     end
-    $display("NOTE %0d streams in progress, %0d of them in the store", in_progress, stored_at_limit);
+    $display("NOTE %0d streams in progress, %0d of them in the store, at cycle %0d", in_progress, stored_at_limit,
+             cycle - run_start_cycle);
     if (!workload_test)
       check_live_lanes();
   endtask
@@ -1462,6 +1488,29 @@ module lzd_tb;
     end
   endtask
 
+  // A read of each partition's ID, with the ring reset while the partition's node holds the access
+  task automatic partition_reset_sweep();
+    logic [31:0] value;
+    int outcome;
+    for (int p = 0; p < PARTS; p++) begin
+      for (int k = 0; k < 14; k += 2) begin
+        fork
+          ring_access(1'b0, p + 1, REG_ID, '0, value, outcome);
+          begin
+            @(posedge ring_clk);
+            repeat (p + k) @(posedge ring_clk);
+            #(0.7 * real'(random_below(13)));
+            ring_reset_with_access();
+          end
+        join
+        reg_read_retry(p + 1, REG_ID, value);
+        if (value != PART_ID)
+          fail($sformatf("partition %0d ID reads %08h after a ring reset %0d cycles into a read", p, value, k));
+        last_progress = cycle;
+      end
+    end
+  endtask
+
   task automatic core_reset_sweep();
     logic [31:0] value;
     int outcome;
@@ -1551,6 +1600,7 @@ module lzd_tb;
 
   task automatic reset_test();
     ring_reset_sweep();
+    partition_reset_sweep();
     core_reset_sweep();
     both_reset_sweep();
 
@@ -1628,7 +1678,7 @@ module lzd_tb;
         check_figures = 1'b1;
       end
       "corrupt": begin
-        round_names = '{"corrupt", "corrupt"};
+        round_names = '{"stops", "corrupt", "corrupt"};
         check_figures = 1'b1;
       end
       "farmatch": begin
@@ -1661,7 +1711,7 @@ module lzd_tb;
         many_test = 1'b1;
       end
       "slow": begin
-        round_names = '{"corrupt"};
+        round_names = '{"corrupt", "nearmatch"};
         input_slow = 1'b1;
         token_stalls = 1'b1;
         history_random = 1'b1;
@@ -1712,12 +1762,16 @@ module lzd_tb;
       logic [31:0] uncorrectable;
       reg_read(0, REG_ECC_CORRECTED, corrected);
       reg_read(0, REG_ECC_UNCORRECTABLE, uncorrectable);
-      if (corrected != 1 || uncorrectable != 1)
-        fail($sformatf("ECC counters read %0d corrected and %0d uncorrectable, expected one each", corrected,
-                       uncorrectable));
-      if (ecc_token_stream < 0 || ecc_token_stream != ecc_report_stream)
-        fail($sformatf("uncorrectable error stopped stream %0d at the token port and %0d in the report",
-                       ecc_token_stream, ecc_report_stream));
+      // A flip armed after the last spill never lands, so only the stops are counted against the register.
+      $display("NOTE %0d double flips armed, %0d streams stopped", ecc_armed, ecc_reports);
+      // The counter counts rows, and two flips can meet rows of one spill.
+      if (corrected != 1 || uncorrectable < 32'(ecc_reports) || uncorrectable > 32'(ecc_armed) || ecc_reports < 2)
+        fail($sformatf("ECC counters read %0d corrected and %0d uncorrectable, %0d streams stopped by %0d flips",
+                       corrected, uncorrectable, ecc_reports, ecc_armed));
+      for (int s = 0; s < STREAMS; s++)
+        if (ecc_stopped[s] != ecc_reported[s])
+          fail($sformatf("stream %0d: uncorrectable error %s at the token port but %s in the report", s,
+                         ecc_stopped[s] ? "seen" : "not seen", ecc_reported[s] ? "seen" : "not seen"));
     end
 
     $display("NOTE %0d input beats, %0d token beats, %0d history answers, %0d reports, %0d entries reused",

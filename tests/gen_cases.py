@@ -603,14 +603,50 @@ def case_workload():
     return streams
 
 
+# Every third stream resets its dictionary at every other boundary, with new properties, so that a stream
+# moved between sets has an output position that differs from its bytes since the last reset.
+MANY_RESET_PROPS = ((1, 1, 2), (2, 0, 1), (3, 0, 2), (0, 2, 3))
+
+
 def case_many():
     streams = []
     for index in range(30):
         content = Content(1000 + index)
         data = content.text(150 + 7 * index) if index % 5 else content.runs(300 + 9 * index)
         cuts = random_cuts(1100 + index, len(data), 40, 90)
+        reset_at = {}
+        if index % 3 == 1:
+            reset_at = {cut: (3, MANY_RESET_PROPS[(index + step) % 4]) for step, cut in enumerate(cuts[1::2])}
         stream = (index * 37) % 64
-        streams.append((stream, 1 << 12, chunked_stream(data, 1 << 12, cuts), STATUS_OK))
+        streams.append((stream, 1 << 12, chunked_stream(data, 1 << 12, cuts, reset_at=reset_at), STATUS_OK))
+    return streams
+
+
+# Three waves of twelve streams, one for each lane, each wave stopped by one of the checks at a chunk end
+def chunk_end_stream(content, fault):
+    text = content.text(200)
+    writer = Lzma2Writer()
+    matcher = Matcher(text, 1 << 16)
+    writer.lzma(matcher.parse(0, 130, 0), 3)
+    symbols = matcher.parse(130, 200, 0)
+    if fault == "nonzero code":
+        writer.lzma(symbols, 0, last_byte_flip=0x01)
+    elif fault == "left over":
+        writer.lzma(symbols, 0, packed_change=2)
+    else:
+        writer.lzma(symbols, 0, packed_change=-3)
+    return writer.end()
+
+
+CHUNK_END_FAULTS = ["nonzero code", "left over", "overrun"]
+
+
+def case_stops():
+    streams = []
+    for index in range(12 * len(CHUNK_END_FAULTS)):
+        content = Content(1400 + index)
+        fault = CHUNK_END_FAULTS[index // 12]
+        streams.append((index, 1 << 16, chunk_end_stream(content, fault), STATUS_DATA_ERROR))
     return streams
 
 
@@ -722,6 +758,7 @@ BUILDERS = {
     "workload": case_workload,
     "many": case_many,
     "nearmatch": case_nearmatch,
+    "stops": case_stops,
 }
 
 

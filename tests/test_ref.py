@@ -12,7 +12,7 @@ import lzd_ref  # noqa: E402
 # LZD_CASES points the checks at another copy of the cases, for example one with a planted fault.
 CASES = Path(os.environ.get("LZD_CASES", ROOT / "tests" / "cases"))
 CASE_NAMES = ["basic", "chunks", "props", "unsupported", "corrupt", "farmatch", "records", "workload", "many",
-              "nearmatch"]
+              "nearmatch", "stops"]
 
 CORRUPT_REASONS = [
     "packed size overrun",
@@ -83,6 +83,22 @@ def check_case(name):
     return cases
 
 
+def chunk_offsets(data):
+    """Input offsets of the stream's control bytes, the end byte's included."""
+    offsets = []
+    offset = 0
+    while offset < len(data):
+        offsets.append(offset)
+        control = data[offset]
+        if control == 0:
+            break
+        if control in (1, 2):
+            offset += 3 + data[offset + 1] * 256 + data[offset + 2] + 1
+        else:
+            offset += (6 if control >= 0xC0 else 5) + data[offset + 3] * 256 + data[offset + 4] + 1
+    return offsets
+
+
 def chunk_boundaries(data):
     """Output positions at which the stream's chunks end."""
     boundaries = []
@@ -138,6 +154,27 @@ def test_nearmatch():
             assert boundary in ends or any(read < boundary <= read + 4 for read in reads), \
                 label + ": chunk boundary at %d is not at or just after a long match" % boundary
     assert min(lengths) == 17 and max(lengths) == 273 and len([n for n in lengths if n > 64]) >= 5
+
+
+def test_many_resets():
+    moved = 0
+    for stream, dict_size, data, items, _ in load("many"):
+        resets = [offset for offset in chunk_offsets(data)[1:] if data[offset] >= 0xE0 or data[offset] == 1]
+        moved += len(resets) > 0
+    assert moved >= 8, "%d streams of many reset their dictionary in mid-stream" % moved
+
+
+def test_stops():
+    cases = check_case("stops")
+    reasons = {"nonzero code": "nonzero code at chunk end", "left over": "packed bytes left over",
+               "overrun": "packed size overrun"}
+    assert len(cases) == 36
+    for number, (stream, dict_size, data, items, _) in enumerate(cases):
+        label = "stops stream %d" % stream
+        result = lzd_ref.decode_stream(data, dict_size)
+        wanted = reasons[["nonzero code", "left over", "overrun"][number // 12]]
+        assert items[-1][1] == lzd_ref.STATUS_DATA_ERROR and result.reason == wanted, label + ": " + result.reason
+        assert items[-1][2] == chunk_offsets(data)[1], label + ": the stop is not at the second chunk"
 
 
 def test_basic():
