@@ -70,6 +70,7 @@
       "+test=corrupt",
       "+test=farmatch",
       "+test=records",
+      "+test=nearmatch",
       "+test=workload",
       "+test=many",
       "+test=ecc",
