@@ -99,7 +99,7 @@ Figures
 
 Synthesis is ``make synth-top THREADS=4``, before at 56fa4e7 and after at 30f0097. The slacks are
 from the scratch copy of the synthesis script named above, on the same RTL. The bench figures
-are from ``poppy sim`` on ``tb/lzd_tb.sv`` at seed 1 and a 0.952 ns period, as ``make sim`` runs it.
+are from the simulator on ``tb/lzd_tb.sv`` at seed 1 and a 0.952 ns period, as ``make sim`` runs it.
 
 =========================================  ============  ============
 Item                                       Before        After
@@ -139,9 +139,20 @@ Runs
   corrected and one uncorrectable row in the counters, and the stream with the double flip stops
   with the ECC status.
 * ``make test-units``: 37 passed, 0 failed, with the store read at six cycles for every slot and
-  both macros of each.
+  both macros of each. A new case of the unit bench (1d7179f) writes one macro and reads another of
+  the same column in one cycle, for all 16 such pairs, and checks both rows. A scratch store whose
+  macros took the write address whenever their column wrote failed it at its first pair; without
+  the case, the bench caught that store only through a restore that differed from its spill.
 * ``make equiv-top-synth``: the synthesized top at 30f0097 is equivalent to the RTL (exit 0).
-* ``make bench-top``: see below.
+* ``make bench-top THREADS=4`` at 30f0097 (22 minutes): design, bench (15 of 15) and coverage pass;
+  mutants stay open as listed, 25 of 30 general mutants caught and 18 of 20 control mutants, with
+  the survivors in the modules that the pending row names. Two mutants fell in the store (a
+  syndrome term and a macro's write enable), and both were caught. The bench's figures:
+
+  ::
+
+     figures: bench_cycles=69497 bench_decisions_per_kcycle=2934 bench_decision_interval_cycles=3.999 bench_restore_cycles=965
+     SIGNOFF PARTIAL lzd_top (not signed off): 3 passed; open: mutants; not applicable: lock
 
 Restore time
 ------------
