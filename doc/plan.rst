@@ -475,11 +475,17 @@ without contention.
 That leaves about 128 cycles, 13%, for stalls. Sent without interleaving, the
 tail words alone would take 256 set cycles and the restore about 999 cycles.
 
-The DMA issues a row read only while fewer than four rows are buffered or in
-flight. With the store's read at six cycles those four rows no longer keep up
-with the link, and the workload run's longest restore is 965 cycles rather
-than 889 (run record "Context store: read and write registers by macro
-column").
+The DMA issues a probability or state row read only while fewer than five
+such rows are buffered or in flight. A row keeps its place for about ten
+cycles, from the read issue through the seven cycles to the row buffer until
+the cycle after its second word leaves. The link carries about 2.4 words for
+each such row, its own two and on average 0.4 tail words. Five places
+therefore supply 1.15 words a cycle and the link sets the pace. Four places,
+as before the store's read went to six cycles, supply only 0.92, and the
+longest restore was 955 cycles in the unit bench and 967 in the workload run,
+against 869 and 881 with five (``make test-units`` and ``make sim`` at seed 1,
+RTL with the abstract SRAM models, so estimates). The tail rows have two
+places of their own.
 
 The store has one read and one write port for all slots. It gives two
 probability words per row, so a restore reads 494 rows in its 858 cycles, and

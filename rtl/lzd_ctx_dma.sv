@@ -71,7 +71,7 @@ module lzd_ctx_dma
   localparam logic [8:0] LAST_PROB_ROW = 9'd363;
   localparam int PROB_HALF = 121;
   localparam int FLIGHT = 7;                 // issue to data: rd_en register and the store's six cycles
-  localparam int WORD_DEPTH = 4;             // probability and state rows buffered
+  localparam int WORD_DEPTH = 5;             // probability and state rows buffered or in flight
   localparam int TAIL_DEPTH = 2;             // tail rows buffered
   localparam int TAIL_SPACING = 5;           // probability or state words before each tail word
 
@@ -97,8 +97,8 @@ module lzd_ctx_dma
 
   // ROW BUFFERS
   logic [WORD_DEPTH-1:0][246:0] word_buffer;
-  logic [1:0]                 word_head;
-  logic [1:0]                 word_tail;
+  logic [2:0]                 word_head;
+  logic [2:0]                 word_tail;
   logic [2:0]                 word_count;
   logic [TAIL_DEPTH-1:0][127:0] tail_buffer;
   logic                       tail_head;
@@ -180,7 +180,7 @@ module lzd_ctx_dma
       if (arrive_tail)
         tail_tail <= !tail_tail;
       else
-        word_tail <= word_tail + 2'd1;
+        word_tail <= (word_tail == 3'(WORD_DEPTH - 1)) ? 3'd0 : word_tail + 3'd1;
     end
   end
 
@@ -204,7 +204,7 @@ module lzd_ctx_dma
       tail_count <= '0;
     end else begin
       if (emit_word && word_row_used)
-        word_head <= word_head + 2'd1;
+        word_head <= (word_head == 3'(WORD_DEPTH - 1)) ? 3'd0 : word_head + 3'd1;
       if (emit_tail)
         tail_head <= !tail_head;
       word_count <= word_count + 3'(arrive && !arrive_tail) - 3'(emit_word && word_row_used);

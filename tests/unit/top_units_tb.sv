@@ -1379,6 +1379,11 @@ module top_units_tb;
   int   double_row;                    // store row that took the double flip
   int   spill_end_cycle;
   int   spill_end_previous;
+  bit   restore_stalls;                  // the partitions drop restore_ready now and then
+
+  // A restore on a link that never stalls runs at the link's rate: the store's read ahead of
+  // the first word, then one word a cycle. Row buffers that fall behind the read latency show here.
+  localparam int RESTORE_LINK_BOUND = IMAGE_WORDS + 16;
 
   task automatic push_message(input int p, input logic [1:0] op, input int lane, input int stream,
                               input int addr, input bit last, input logic [127:0] data);
@@ -1493,6 +1498,8 @@ module top_units_tb;
               restore_longest = took;
             if (took >= 1000)
               fail($sformatf("restore of stream %0d took %0d cycles", s, took));
+            if (!restore_stalls && took > RESTORE_LINK_BOUND)
+              fail($sformatf("restore of stream %0d took %0d cycles on a free link, more than %0d", s, took, RESTORE_LINK_BOUND));
             if (spare_error[p])
               damaged_images++;
             spare_phase[p] = 1;
@@ -1590,6 +1597,7 @@ module top_units_tb;
     double_row = -1;
     spill_end_cycle = 0;
     spill_end_previous = 0;
+    restore_stalls = link_stalls;
     limit_seen = 0;
     cycle_count = 0;
     next_seed = 1000;
