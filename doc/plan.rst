@@ -379,6 +379,11 @@ stream. A partition holds at most one slot.
   read port to itself and meets its bound under load.
 - A stream is restored only after its spill has ended and neither the token
   merger nor a band slice holds a beat from the partition it left.
+- A stream number that has ended starts again only once the drained flag of
+  the partition where it ended has been seen set since its END. Its final
+  beat may still wait in a band slice or the merger while the copy unit
+  holds ``m_axis_tready`` low, and the new stream's first beat could
+  otherwise overtake it from another partition.
 
 Because every filled spare has a held slot, the switch it serves can always
 spill, and the enabled streams beyond the limit wait unstarted. Without the
@@ -1001,7 +1006,9 @@ depend on link timing.
   through a count of each partition's beats in its output slice. The scheduler
   restores the stream only after it has seen the flag set since the
   SWITCHED, so the stream's earlier tokens have left the block before another
-  lane can send one. The flag reaches the scheduler two registers late, but
+  lane can send one. An ended stream number waits in the same way for the
+  flag after its END before its NEW, since the lane sends END only once every
+  beat of the stream has been taken at its token port. The flag reaches the scheduler two registers late, but
   the SWITCHED follows the lane's state writes and reaches the scheduler
   through the spill queue, the capture register and the DMA's queue, so it
   arrives later than that. The unit bench checks the merger's flag against the

@@ -337,9 +337,18 @@ module lzd_sched
   logic [STREAM_W-1:0]  waiting_pick;
   logic [STREAMS-1:0]   waiting;
 
+  // ENDED STREAMS
+  // A stream number that ended on a partition starts again only once that partition's drained
+  // flag has been seen set since the END. Its final beat can still wait in a band slice or the
+  // merger while the copy unit holds m_axis_tready low, and a new stream of the same number on
+  // another partition could otherwise overtake it. The END comes through the spill link and the
+  // DMA's queue, later than the flag's two registers, so a flag seen after it is fresh.
+  logic [STREAMS-1:0]             end_hold;
+  logic [STREAMS-1:0][1:0]        end_part;
+
   always_comb begin
     for (int s = 0; s < STREAMS; s++)
-      waiting[s] = stream_state[s] == STREAM_WAITING;
+      waiting[s] = stream_state[s] == STREAM_WAITING && !end_hold[s];
   end
 
   logic                 found_late;
@@ -573,6 +582,26 @@ module lzd_sched
         end
       end
     end
+  end
+
+  // ENDED STREAM HOLD
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      end_hold <= '0;
+    end else begin
+      for (int s = 0; s < STREAMS; s++)
+        if (part_drained[end_part[s]])
+          end_hold[s] <= 1'b0;
+      if (control == CONTROL_IDLE && !choose_spilled && !restored_pending && choose_event
+          && event_kind_op == SPILL_OP_END)
+        end_hold[event_kind_stream] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (control == CONTROL_IDLE && !choose_spilled && !restored_pending && choose_event
+        && event_kind_op == SPILL_OP_END)
+      end_part[event_kind_stream] <= event_choice;
   end
 
   always_ff @(posedge clk) begin

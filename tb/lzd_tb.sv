@@ -155,6 +155,8 @@ module lzd_tb;
   bit    history_random = 1'b0;      // history answers late and out of order
   bit    check_figures = 1'b0;
   bit    reuse_stopped = 1'b0;       // a stopped stream's entry is enabled again at once
+  bit    restart_ended = 1'b0;       // every stream is enabled again at its first report
+  bit    token_long_holds = 1'b0;    // copy unit holds tready low near each stream's end
   bit    ecc_test = 1'b0;
   bit    workload_test = 1'b0;
   bit    many_test = 1'b0;
@@ -204,6 +206,8 @@ module lzd_tb;
   longint wait_due [0:MAX_HISTORY_WAITS-1];
   int     wait_held = -1;            // entry whose answer is on hist_rsp
   int     token_hold = 0;            // cycles left with tready low
+  localparam int TOKEN_LONG_HOLD = 12000;
+  localparam int TOKEN_HOLD_ITEMS = 3;    // items left in a stream when a long hold starts
 
   // RUN COUNTERS
   longint unsigned cycle = 0;
@@ -667,6 +671,10 @@ module lzd_tb;
                        id, beat_start, output_count[id], boundary));
     end
 
+    if (token_long_holds && !m_axis_tlast && !stream_broken[id]
+        && item_count[stream_index[id]] - item_next[id] <= TOKEN_HOLD_ITEMS)
+      token_hold = TOKEN_LONG_HOLD;
+
     if (m_axis_tlast)
       take_end(id, m_axis_tuser);
   endfunction
@@ -763,8 +771,14 @@ module lzd_tb;
       for (int e = 0; e < MAX_HISTORY_WAITS; e++)
         history_waits += int'(wait_used[e]);
 
-      // Long holds fill the partitions' and the merger's token queues.
-      if (!token_stalls) begin
+      // Long holds fill the partitions' and the merger's token queues. In the restart run a
+      // hold starts a few items before a stream's end, so that its final beat still waits in a
+      // slice or the merger when the restarted stream's first beat reaches another partition.
+      if (token_long_holds) begin
+        if (token_hold > 0)
+          token_hold--;
+        m_axis_tready <= token_hold == 0;
+      end else if (!token_stalls) begin
         m_axis_tready <= 1'b1;
       end else if (token_hold > 0) begin
         token_hold--;
@@ -1054,7 +1068,7 @@ module lzd_tb;
     reports_seen[id]++;
 
     // The entry is reused at once, while the lane may still hold the old stream's late input.
-    if (reuse_stopped && status != END_OK && enables[id] == 1) begin
+    if ((reuse_stopped && status != END_OK || restart_ended) && enables[id] == 1) begin
       reused_entries++;
       enable_stream(index);
     end
@@ -1716,6 +1730,11 @@ module lzd_tb;
         token_stalls = 1'b1;
         history_random = 1'b1;
         reuse_stopped = 1'b1;
+      end
+      "restart": begin
+        round_names = '{"basic"};
+        restart_ended = 1'b1;
+        token_long_holds = 1'b1;
       end
       "reset": begin
       end

@@ -1722,6 +1722,138 @@ module top_units_tb;
              cycle_count, errors - errors_at_start);
   endtask
 
+  // RESTART OF AN ENDED STREAM
+  // The copy unit holds its ready low, so every partition stays undrained and a stream's final
+  // beat may still wait in a slice or the merger. The host restarts each stream as soon as its
+  // report is popped. No NEW for a restarted stream may go out before the drained flags rise.
+  task automatic test_sched_restart(input int stream_count, input int hold_cycles);
+    int errors_at_start;
+    int desc_stream_q[$];
+    bit desc_dict_q[$];
+    int desc_data_q[$];
+    bit restart_hold[STREAMS];
+    int restarted;
+    int held_news;
+    int release_cycle;
+    errors_at_start = errors;
+    reports = 0;
+    restores = 0;
+    restore_longest = 0;
+    double_injected = 1'b0;
+    cycle_count = 0;
+    next_seed = 5000;
+    restore_stalls = 1'b0;
+    restarted = 0;
+    held_news = 0;
+    release_cycle = 0;
+    for (int p = 0; p < PARTS; p++) begin
+      spare_phase[p] = 0;
+      out_fire[p] = 1'b0;
+      for (int l = 0; l < LANES; l++) begin
+        lane_live[p][l] = 1'b0;
+        lane_switch[p][l] = 1'b0;
+        lane_stop[p][l] = 1'b0;
+      end
+    end
+    for (int s = 0; s < STREAMS; s++) begin
+      stream_work[s] = $urandom_range(400, 900);
+      stream_damaged[s] = 0;
+      stream_reported[s] = 0;
+      stream_dict[s] = 8192 * (s + 1);
+      restart_hold[s] = 1'b0;
+    end
+    for (int s = 0; s < stream_count; s++) begin
+      desc_stream_q.push_back(s);
+      desc_dict_q.push_back(1'b1);
+      desc_data_q.push_back(stream_dict[s]);
+      desc_stream_q.push_back(s);
+      desc_dict_q.push_back(1'b0);
+      desc_data_q.push_back(1);
+    end
+    sd_drained = '0;
+
+    begin
+      bit write_fire = 1'b0;
+      while (reports < 2 * stream_count && cycle_count < 100000) begin
+        @(negedge clk);
+        cycle_count++;
+        for (int p = 0; p < PARTS; p++)
+          partition_step(p);
+
+        // Commands: a NEW of a restarted stream waits for the drained flags
+        if (sd_cmd_valid && sd_cmd_ready && sd_cmd_op == RESTORE_OP_NEW) begin
+          int s = int'(sd_cmd_stream);
+          checks++;
+          if (restart_hold[s])
+            fail($sformatf("NEW of restarted stream %0d before its partition drained after the END", s));
+        end
+
+        // The copy unit takes beats again once every stream has been restarted and held a while.
+        if (restarted == stream_count && release_cycle == 0)
+          release_cycle = cycle_count + hold_cycles;
+        if (release_cycle != 0 && cycle_count == release_cycle) begin
+          sd_drained = '1;
+          for (int s = 0; s < STREAMS; s++)
+            restart_hold[s] = 1'b0;
+        end
+
+        // Descriptor writes from the queue
+        if (write_fire) begin
+          void'(desc_stream_q.pop_front());
+          void'(desc_dict_q.pop_front());
+          void'(desc_data_q.pop_front());
+          write_fire = 1'b0;
+        end
+        sd_desc_valid = desc_stream_q.size() != 0;
+        if (sd_desc_valid) begin
+          sd_desc_stream = STREAM_W'(desc_stream_q[0]);
+          sd_desc_dict = desc_dict_q[0];
+          sd_desc_data = 32'(desc_data_q[0]);
+        end
+        write_fire = sd_desc_valid && sd_desc_ready;
+
+        // Reports: the first end of each stream restarts it
+        if (sd_report_valid && sd_report_ready) begin
+          int s = int'(sd_report_stream);
+          checks++;
+          reports++;
+          stream_reported[s]++;
+          if (stream_reported[s] > 2)
+            fail($sformatf("stream %0d reported %0d times", s, stream_reported[s]));
+          if (sd_report_status != 2'(s % 3))
+            fail($sformatf("stream %0d reported status %0d", s, sd_report_status));
+          if (stream_reported[s] == 1) begin
+            restart_hold[s] = sd_drained == '0;
+            stream_work[s] = $urandom_range(400, 900);
+            desc_stream_q.push_back(s);
+            desc_dict_q.push_back(1'b0);
+            desc_data_q.push_back(1);
+            restarted++;
+          end
+        end
+        if (restart_hold.sum() with (int'(item)) != 0 && sd_in_progress == 6'd0 && desc_stream_q.size() == 0)
+          held_news++;
+      end
+    end
+    sd_desc_valid = 1'b0;
+    sd_drained = '1;
+    wait_cycles(10);
+
+    checks++;
+    if (reports != 2 * stream_count)
+      fail($sformatf("%0d of %0d reports after the restarts", reports, 2 * stream_count));
+    checks++;
+    if (held_news == 0)
+      fail("no cycle saw a restarted stream enabled and held with nothing in progress");
+    for (int s = 0; s < stream_count; s++) begin
+      checks++;
+      if (sd_desc_status[s] != 4'b1000)
+        fail($sformatf("stream %0d reads state %0d enable %0d at the end", s, sd_desc_status[s][3:1], sd_desc_status[s][0]));
+    end
+    $display("restart of ended streams: %0d streams, %0d reports, %0d cycles held with nothing in progress, %0d cycles, %0d errors",
+             stream_count, reports, held_news, cycle_count, errors - errors_at_start);
+  endtask
+
   // ===========================================================================
   // SEQUENCE
   // ===========================================================================
@@ -1739,6 +1871,7 @@ module top_units_tb;
     test_sched_dma(3, 2000, 4000, 1'b0, 1'b0, 1'b0);
     test_sched_dma(30, 3000, 9000, 1'b1, 1'b0, 1'b0);
     test_sched_dma(64, 1000, 6000, 1'b0, 1'b1, 1'b1);
+    test_sched_restart(4, 3000);
 
     if (errors == 0)
       $display("PASS top_units_tb: %0d checks", checks);
