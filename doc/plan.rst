@@ -852,7 +852,13 @@ no asynchronous reset.
 At the top, each restore link leaves from a register in the gap, and each
 spill link enters a capture register backed by a skid register there, so that
 the ready returned to the partition is a register too and a word still crosses
-in every cycle. The feed beat and the history answer come from one register
+in every cycle. The near partitions' restore registers pass the ready straight
+through. The far links' restore registers are ``lzd_link_slice`` instances
+(``restore_slice_part1`` and ``restore_slice_part3``), because the ready of a
+far link comes back from its band slice over the near partition's band and may
+reach only a slice's flags and load enables, not the DMA's queue. Their skid
+entries add 151 flops to the gap for each far link (304 registers and 1,409
+cells more in the top's synthesis, ``make synth-top``). The feed beat and the history answer come from one register
 copy per partition. The input distributor, the token merger and the history
 arbiter take each partition's request or beat into a holding register of its
 own, whose ready is a register, and the round robin picks only between those
@@ -882,7 +888,8 @@ side to the scheduler.
    * - Restore link
      - 2
      - 3
-     - top output register, band slice, partition input register
+     - top output register (a slice on the far links), band slice,
+       partition input register
    * - Spill link
      - 2
      - 3
@@ -988,11 +995,13 @@ depend on link timing.
   to the row buffer, and its assertion compares that count with the store's
   read valid. No link cycle lies on that path. The DMA's restore and spill
   queues count only their own entries.
-- The top's restore register passes the ready straight through, so the
-  register after it must take every message it offers. A band slice does,
-  because its skid entry fills only while the partition refuses, and the
-  partition refuses only in its own reset. Assertions on both far links
-  check this.
+- A near link's restore register passes the ready straight through, which
+  is safe because the partition refuses a message only in its own reset,
+  when the top's reset follows two edges later. On a far link the band
+  slice's skid entry takes the message that the partition refuses, and its
+  ready then falls, so the gap's slice holds the next message and the DMA
+  the one after. Assertions on both far links check that a refused message
+  stays in the gap's slice unchanged.
 - No path runs on credits. The input distributor marks a stream's request as
   pending when it enters the output slice and clears it at the answer's last
   beat in the beat register, ahead of the feed and band registers. A lane

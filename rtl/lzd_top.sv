@@ -423,10 +423,12 @@ module lzd_top
 
   // LINK REGISTERS
   // Each restore link leaves the top from a register and each spill link enters it in one, so
-  // that every link wire runs from one cell to one pin or slice. The partition and a far
-  // partition's band slice take every restore message at once, so the restore register passes
-  // the ready straight through. The spill side adds a skid register, so that its ready to the
-  // partition is a register too and the link still carries a message in every cycle.
+  // that every link wire runs from one cell to one pin or slice. A near partition takes every
+  // restore message at once, so its restore register passes the ready straight through. A far
+  // link's restore register is a slice, because the band slice's ready comes back over the near
+  // partition's band and must reach only that slice's flags and load enables, not the DMA. The
+  // spill side adds a skid register, so that its ready to the partition is a register too and
+  // the link still carries a message in every cycle.
   logic [PARTS-1:0]                    capture_valid;
   logic [PARTS-1:0][1:0]               capture_op;
   logic [PARTS-1:0][LANE_W-1:0]        capture_lane;
@@ -443,23 +445,70 @@ module lzd_top
   logic [PARTS-1:0][WORD_W-1:0]        skid_data;
 
   // RESTORE
-  assign dma_restore_ready = restore_ready;
+  // Near links, u_part0 and u_part2
+  logic [1:0]                          restore_near_valid;
+  logic [1:0][1:0]                     restore_near_op;
+  logic [1:0][LANE_W-1:0]              restore_near_lane;
+  logic [1:0][STREAM_W-1:0]            restore_near_stream;
+  logic [1:0][LINK_ADDR_W-1:0]         restore_near_addr;
+  logic [1:0]                          restore_near_last;
+  logic [1:0][WORD_W-1:0]              restore_near_data;
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n)
-      restore_valid <= '0;
-    else
-      restore_valid <= dma_restore_valid & restore_ready;
+    for (int n = 0; n < 2; n++) begin
+      if (!core_rst_n)
+        restore_near_valid[n] <= 1'b0;
+      else
+        restore_near_valid[n] <= dma_restore_valid[2 * n] && restore_ready[2 * n];
+    end
   end
 
   always_ff @(posedge clk) begin
-    restore_op <= dma_restore_op;
-    restore_lane <= dma_restore_lane;
-    restore_stream <= dma_restore_stream;
-    restore_addr <= dma_restore_addr;
-    restore_last <= dma_restore_last;
-    restore_data <= dma_restore_data;
+    for (int n = 0; n < 2; n++) begin
+      restore_near_op[n] <= dma_restore_op[2 * n];
+      restore_near_lane[n] <= dma_restore_lane[2 * n];
+      restore_near_stream[n] <= dma_restore_stream[2 * n];
+      restore_near_addr[n] <= dma_restore_addr[2 * n];
+      restore_near_last[n] <= dma_restore_last[2 * n];
+      restore_near_data[n] <= dma_restore_data[2 * n];
+    end
   end
+
+  for (genvar n = 0; n < 2; n++) begin : g_restore_near
+    assign dma_restore_ready[2 * n] = restore_ready[2 * n];
+    assign restore_valid[2 * n] = restore_near_valid[n];
+    assign {restore_op[2 * n], restore_lane[2 * n], restore_stream[2 * n], restore_addr[2 * n], restore_last[2 * n], restore_data[2 * n]}
+      = {restore_near_op[n], restore_near_lane[n], restore_near_stream[n], restore_near_addr[n], restore_near_last[n], restore_near_data[n]};
+  end
+
+  // Far links, u_part1 and u_part3
+  lzd_link_slice #(
+    .WIDTH (2 + LANE_W + STREAM_W + LINK_ADDR_W + 1 + WORD_W)
+  ) restore_slice_part1 (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .in_valid  (dma_restore_valid[1]),
+    .in_ready  (dma_restore_ready[1]),
+    .in_data   ({dma_restore_op[1], dma_restore_lane[1], dma_restore_stream[1], dma_restore_addr[1], dma_restore_last[1], dma_restore_data[1]}),
+    .out_valid (restore_valid[1]),
+    .out_ready (restore_ready[1]),
+    .out_data  ({restore_op[1], restore_lane[1], restore_stream[1], restore_addr[1], restore_last[1], restore_data[1]}),
+    .idle      ()
+  );
+
+  lzd_link_slice #(
+    .WIDTH (2 + LANE_W + STREAM_W + LINK_ADDR_W + 1 + WORD_W)
+  ) restore_slice_part3 (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .in_valid  (dma_restore_valid[3]),
+    .in_ready  (dma_restore_ready[3]),
+    .in_data   ({dma_restore_op[3], dma_restore_lane[3], dma_restore_stream[3], dma_restore_addr[3], dma_restore_last[3], dma_restore_data[3]}),
+    .out_valid (restore_valid[3]),
+    .out_ready (restore_ready[3]),
+    .out_data  ({restore_op[3], restore_lane[3], restore_stream[3], restore_addr[3], restore_last[3], restore_data[3]}),
+    .idle      ()
+  );
 
   // SPILL
   // The skid register always holds the older message. The capture register's message goes
@@ -861,15 +910,17 @@ module lzd_top
   assign part_hist_rsp_valid[3] = arb_rsp_valid[3];
   assign {part_hist_rsp_byte[3], part_hist_rsp_tag[3]} = {arb_rsp_byte[3], arb_rsp_tag[3]};
 
-  // The restore register passes the ready straight through, so a far link's slice must take
-  // every message that register offers. Its skid entry fills only while the partition refuses,
-  // which the partition does only in its own reset.
-  restore_register_taken_1 : assert property (
-    @(posedge clk) disable iff (!core_rst_n || !core_rst_async_n) restore_valid[1] |-> restore_ready[1]
+  // A far restore message that its band slice refuses stays in the gap's slice unchanged.
+  restore_held_1 : assert property (
+    @(posedge clk) disable iff (!core_rst_n)
+    restore_valid[1] && !restore_ready[1] |=> restore_valid[1]
+      && $stable({restore_op[1], restore_lane[1], restore_stream[1], restore_addr[1], restore_last[1], restore_data[1]})
   );
 
-  restore_register_taken_3 : assert property (
-    @(posedge clk) disable iff (!core_rst_n || !core_rst_async_n) restore_valid[3] |-> restore_ready[3]
+  restore_held_3 : assert property (
+    @(posedge clk) disable iff (!core_rst_n)
+    restore_valid[3] && !restore_ready[3] |=> restore_valid[3]
+      && $stable({restore_op[3], restore_lane[3], restore_stream[3], restore_addr[3], restore_last[3], restore_data[3]})
   );
 
   // PARTITIONS

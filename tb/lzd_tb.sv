@@ -207,6 +207,9 @@ module lzd_tb;
   int     wait_held = -1;            // entry whose answer is on hist_rsp
   int     token_hold = 0;            // cycles left with tready low
   localparam int TOKEN_LONG_HOLD = 12000;
+  localparam int RESTORE_RESETS = 4;
+  localparam longint unsigned RESTORE_RESET_FIRST = 1500;   // cycles before the first restore is seen
+  localparam longint unsigned RESTORE_RESET_STEP = 200;
   localparam int TOKEN_HOLD_ITEMS = 3;    // items left in a stream when a long hold starts
 
   // RUN COUNTERS
@@ -1613,6 +1616,9 @@ module lzd_tb;
   endtask
 
   task automatic reset_test();
+    longint unsigned round_start;
+    longint unsigned restore_seen;
+    logic [31:0] restore_max;
     ring_reset_sweep();
     partition_reset_sweep();
     core_reset_sweep();
@@ -1653,6 +1659,37 @@ module lzd_tb;
     join
     restart_round();
 
+    while (!round_finished())
+      service_reports();
+    end_round_checks();
+
+    // Core resets inside a restore. The many case's first restore goes to a far partition, and
+    // each round after a reset runs the same way, so resets at steps before the cycle where the
+    // first restore was seen to end cover that restore.
+    // Reports are left in the queue until the reset, since their pops would move the schedule.
+    load_case("many");
+    clear_stream_state();
+    start_streams();
+    round_start = cycle;
+    restore_max = '0;
+    while (restore_max == 0 && cycle - round_start < 64'd100_000)
+      reg_read(0, REG_RESTORE_MAX_CYCLES, restore_max);
+    restore_seen = cycle - round_start;
+    if (restore_max == 0)
+      fail("no restore in the first 100,000 cycles of the many case");
+    for (int k = 1; k <= RESTORE_RESETS; k++) begin
+      core_reset_with_access();
+      reg_read_retry(0, REG_ID, in_progress);
+      clear_stream_state();
+      start_streams();
+      round_start = cycle;
+      while (cycle - round_start < restore_seen - RESTORE_RESET_FIRST - RESTORE_RESET_STEP * k)
+        @(posedge clk);
+      $display("NOTE core reset %0d cycles into the many case, %0d before its first restore was seen",
+               cycle - round_start, RESTORE_RESET_FIRST + RESTORE_RESET_STEP * k);
+    end
+    core_reset_with_access();
+    restart_round();
     while (!round_finished())
       service_reports();
     end_round_checks();
