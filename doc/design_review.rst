@@ -440,3 +440,95 @@ cases.
        and the module is back in the mutant draw.
      - in the RTL
      - mutant check, run with no mutant; the formatter's equivalence proof
+
+Post-freeze changes
+===================
+
+Three changes went in after the RTL freeze: band slices on the far links,
+column registers in the context store and a copy queue in the window-tail
+copier. A review of them, with only the requirements and the changed plan to
+hand, found these cases. F1 and F3 are answered by the window tail work and
+by the floorplan and carry no grade here. The bench figures are from
+``make sim`` and ``make test-units`` at seed 1 on the abstract SRAM models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 28 10 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+     - Covered by
+   * - F1
+     - The plan's window tail section still has the copier write at most
+       the last 16 bytes of a kept match, while the RTL now queues literals
+       and kept matches for a copier that runs behind the lane. The plan
+       gives neither the queue's depth, nor what a full queue does, nor the
+       drain at each chunk end that keeps a switch within 32 cycles.
+     - ungraded
+     - The window tail section describes the eight-entry copy queue, its
+       emptying when full and the copier's drain at every chunk end.
+     - open
+     - records, lane bench (tail check after each drain)
+   * - F2
+     - With the store's read at six cycles, four places for probability and
+       state rows supply about 0.92 link words a cycle, so the restore is
+       paced by the row buffer and the restore table no longer holds. The
+       workload's longest restore took 967 cycles, 33 below the bound.
+     - moderate
+     - A fifth place (``WORD_DEPTH`` 5, pointers that wrap at 5) supplies
+       about 1.15 words a cycle and the link sets the pace again: 881 cycles
+       in the workload. The plan's restore section gives the derivation.
+     - in the RTL
+     - workload (``restore_cycles``), bench of the top's units (a restore
+       on a link that never stalls within 874 cycles, 955 before the fix)
+   * - F3
+     - The column registers stand in the store pair channels, and the
+       western channel, 24.2 um wide in the floorplan, is narrower than the
+       25.2 to 32.3 um that the words along its columns need.
+     - ungraded
+     - The floorplan widens the store pair channels.
+     - in the floorplan
+     - top floorplan and routing runs
+   * - F4
+     - A far link's restore register in the gap passed the band slice's
+       ready straight through. That ready comes back over the near
+       partition's band, about 300 um, and drove the DMA's link count and
+       head flops and the register's valid flop in the same cycle, against
+       the rule that no ready crosses the die in the same cycle as the logic
+       behind it.
+     - moderate
+     - Each far restore register is an ``lzd_link_slice``
+       (``restore_slice_part1`` and ``restore_slice_part3``), so the ready
+       reaches only that slice's flags and clock gates. No cycle is added,
+       and each far link gains 151 skid flops in the gap.
+     - in the RTL
+     - every bench run; the ready's reach was read once from the top's
+       synthesized netlist, and its timing waits for a layout
+   * - F5
+     - As ``rst_n`` asserts, a far partition refuses at once while the
+       top's synchronous resets run two more edges. The band slice's skid
+       entry takes one message, and the pass-through register loads the
+       next and offers it to the full slice, which loses it. The far-link
+       assertion is disabled as ``rst_n`` asserts, so it does not fire, and
+       the reset then clears the lost message.
+     - minor
+     - The gap's slice of F4 holds the refused message. The assertion now
+       checks that a refused far message stays in the gap's slice unchanged.
+     - in the RTL
+     - reset (four core resets inside a restore to ``u_part1``)
+   * - F6
+     - A stream ends on ``u_part0`` while its final beat waits in
+       ``u_slice_part0_tok``, because the copy unit holds ``m_axis_tready``
+       low. The host pops the report and enables the stream again, the
+       scheduler starts it on another partition, and the new stream's first
+       beat can leave before the old final beat.
+     - moderate
+     - The scheduler keeps an ended stream number out of its waiting pick
+       until the drained flag of the partition where it ended has been seen
+       set after its END.
+     - in the RTL
+     - restart, bench of the top's units (restart of ended streams); both
+       fail before the fix

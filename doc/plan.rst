@@ -467,7 +467,7 @@ without contention.
    * - Command to the head message on the link
      - 2
    * - Store read, SEC-DED correction and link register before the first word
-     - 6
+     - 7
    * - Link words at one per cycle
      - 858
    * - Link flight and the last write into the set
@@ -475,9 +475,9 @@ without contention.
    * - Ready message back to the scheduler
      - 3 (4 for ``u_part1`` and ``u_part3``)
    * - Total
-     - about 872 (874)
+     - about 873 (875)
 
-That leaves about 128 cycles, 13%, for stalls. Sent without interleaving, the
+That leaves about 125 cycles, 12%, for stalls. Sent without interleaving, the
 tail words alone would take 256 set cycles and the restore about 999 cycles.
 
 The DMA issues a probability or state row read only while fewer than five
@@ -485,8 +485,8 @@ such rows are buffered or in flight. A row keeps its place for about ten
 cycles, from the read issue through the seven cycles to the row buffer until
 the cycle after its second word leaves. The link carries about 2.4 words for
 each such row, its own two and on average 0.4 tail words. Five places
-therefore supply 1.15 words a cycle and the link sets the pace. Four places,
-as before the store's read went to six cycles, supply only 0.92, and the
+therefore supply 1.15 words a cycle and the link sets the pace. The four
+places that the DMA had with the six-cycle read supplied only 0.92, and the
 longest restore was 955 cycles in the unit bench and 967 in the workload run,
 against 869 and 881 with five (``make test-units`` and ``make sim`` at seed 1,
 RTL with the abstract SRAM models, so estimates). The tail rows have two
@@ -1317,7 +1317,12 @@ four-state runs.
    * - reset
      - Each reset alone and both together, in mid-traffic, at minimum length,
        from a random start state, in each cycle of a ring transfer, and an
-       access in the first cycle after each reset.
+       access in the first cycle after each reset. Core resets inside a
+       restore to a far partition.
+   * - restart
+     - Every stream enabled again at its first report while the copy unit
+       holds ``tready`` low near each stream's end, with the token order
+       across the restart.
    * - slow
      - An input source and a copy unit with random delays, including a
        stopped stream with input in flight whose number is reused at once.

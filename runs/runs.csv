@@ -50,3 +50,4 @@ routed_8bffdc5,lzd_top,3,route,,,,,,0,,router reached 0 of its own violations; i
 routed_8bffdc5,lzd_top,3,final,,-162.89,,-30.57,,1768,,after the repair on the routed layout; clean extraction; sign-off setup -166.7 ps and hold -13.9 ps
 synth_56fa4e7,lzd_top,3,synth,35852,-53,,,,not routed,,synthesis estimate with the partition as a black box; 13558 registers; 50451.8 um2 of cells and macros
 links_5a252a4,lzd_top,3,synth,43370,-20,,,,not routed,,band and port slices; synthesis estimate; 16231 registers; 51593.6 um2 of cells and macros
+review_4f9a826,lzd_top,3,synth,47486,-21,,,,not routed,,post-freeze review fixes (row places, far restore slices, restart hold); synthesis estimate; 18051 registers; 52362.4 um2 of cells and macros
