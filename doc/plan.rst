@@ -482,7 +482,7 @@ tail words alone would take 256 set cycles and the restore about 999 cycles.
 
 The DMA issues a probability or state row read only while fewer than five
 such rows are buffered or in flight. A row keeps its place for about ten
-cycles, from the read issue through the seven cycles to the row buffer until
+cycles, from the read request through the seven cycles to the row buffer until
 the cycle after its second word leaves. The link carries about 2.4 words for
 each such row, its own two and on average 0.4 tail words. Five places
 therefore supply 1.15 words a cycle and the link sets the pace. The four
