@@ -379,6 +379,11 @@ stream. A partition holds at most one slot.
   read port to itself and meets its bound under load.
 - A stream is restored only after its spill has ended and neither the token
   merger nor a band slice holds a beat from the partition it left.
+- A stream number that has ended starts again only once the drained flag of
+  the partition where it ended has been seen set since its END. Its final
+  beat may still wait in a band slice or the merger while the copy unit
+  holds ``m_axis_tready`` low, and the new stream's first beat could
+  otherwise overtake it from another partition.
 
 Because every filled spare has a held slot, the switch it serves can always
 spill, and the enabled streams beyond the limit wait unstarted. Without the
@@ -462,7 +467,7 @@ without contention.
    * - Command to the head message on the link
      - 2
    * - Store read, SEC-DED correction and link register before the first word
-     - 6
+     - 7
    * - Link words at one per cycle
      - 858
    * - Link flight and the last write into the set
@@ -470,16 +475,22 @@ without contention.
    * - Ready message back to the scheduler
      - 3 (4 for ``u_part1`` and ``u_part3``)
    * - Total
-     - about 872 (874)
+     - about 873 (875)
 
-That leaves about 128 cycles, 13%, for stalls. Sent without interleaving, the
+That leaves about 125 cycles, 12%, for stalls. Sent without interleaving, the
 tail words alone would take 256 set cycles and the restore about 999 cycles.
 
-The DMA issues a row read only while fewer than four rows are buffered or in
-flight. With the store's read at six cycles those four rows no longer keep up
-with the link, and the workload run's longest restore is 965 cycles rather
-than 889 (run record "Context store: read and write registers by macro
-column").
+The DMA issues a probability or state row read only while fewer than five
+such rows are buffered or in flight. A row keeps its place for about ten
+cycles, from the read request through the seven cycles to the row buffer until
+the cycle after its second word leaves. The link carries about 2.4 words for
+each such row, its own two and on average 0.4 tail words. Five places
+therefore supply 1.15 words a cycle and the link sets the pace. The four
+places that the DMA had with the six-cycle read supplied only 0.92, and the
+longest restore was 955 cycles in the unit bench and 967 in the workload run,
+against 869 and 881 with five (``make test-units`` and ``make sim`` at seed 1,
+RTL with the abstract SRAM models, so estimates). The tail rows have two
+places of their own.
 
 The store has one read and one write port for all slots. It gives two
 probability words per row, so a restore reads 494 rows in its 858 cycles, and
@@ -841,7 +852,13 @@ no asynchronous reset.
 At the top, each restore link leaves from a register in the gap, and each
 spill link enters a capture register backed by a skid register there, so that
 the ready returned to the partition is a register too and a word still crosses
-in every cycle. The feed beat and the history answer come from one register
+in every cycle. The near partitions' restore registers pass the ready straight
+through. The far links' restore registers are ``lzd_link_slice`` instances
+(``restore_slice_part1`` and ``restore_slice_part3``), because the ready of a
+far link comes back from its band slice over the near partition's band and may
+reach only a slice's flags and load enables, not the DMA's queue. Their skid
+entries add 151 flops to the gap for each far link (304 registers and 1,409
+cells more in the top's synthesis, ``make synth-top``). The feed beat and the history answer come from one register
 copy per partition. The input distributor, the token merger and the history
 arbiter take each partition's request or beat into a holding register of its
 own, whose ready is a register, and the round robin picks only between those
@@ -871,7 +888,8 @@ side to the scheduler.
    * - Restore link
      - 2
      - 3
-     - top output register, band slice, partition input register
+     - top output register (a slice on the far links), band slice,
+       partition input register
    * - Spill link
      - 2
      - 3
@@ -977,11 +995,13 @@ depend on link timing.
   to the row buffer, and its assertion compares that count with the store's
   read valid. No link cycle lies on that path. The DMA's restore and spill
   queues count only their own entries.
-- The top's restore register passes the ready straight through, so the
-  register after it must take every message it offers. A band slice does,
-  because its skid entry fills only while the partition refuses, and the
-  partition refuses only in its own reset. Assertions on both far links
-  check this.
+- A near link's restore register passes the ready straight through, which
+  is safe because the partition refuses a message only in its own reset,
+  when the top's reset follows two edges later. On a far link the band
+  slice's skid entry takes the message that the partition refuses, and its
+  ready then falls, so the gap's slice holds the next message and the DMA
+  the one after. Assertions on both far links check that a refused message
+  stays in the gap's slice unchanged.
 - No path runs on credits. The input distributor marks a stream's request as
   pending when it enters the output slice and clears it at the answer's last
   beat in the beat register, ahead of the feed and band registers. A lane
@@ -995,7 +1015,9 @@ depend on link timing.
   through a count of each partition's beats in its output slice. The scheduler
   restores the stream only after it has seen the flag set since the
   SWITCHED, so the stream's earlier tokens have left the block before another
-  lane can send one. The flag reaches the scheduler two registers late, but
+  lane can send one. An ended stream number waits in the same way for the
+  flag after its END before its NEW, since the lane sends END only once every
+  beat of the stream has been taken at its token port. The flag reaches the scheduler two registers late, but
   the SWITCHED follows the lane's state writes and reaches the scheduler
   through the spill queue, the capture register and the DMA's queue, so it
   arrives later than that. The unit bench checks the merger's flag against the
@@ -1295,7 +1317,12 @@ four-state runs.
    * - reset
      - Each reset alone and both together, in mid-traffic, at minimum length,
        from a random start state, in each cycle of a ring transfer, and an
-       access in the first cycle after each reset.
+       access in the first cycle after each reset. Core resets inside a
+       restore to a far partition.
+   * - restart
+     - Every stream enabled again at its first report while the copy unit
+       holds ``tready`` low near each stream's end, with the token order
+       across the restart.
    * - slow
      - An input source and a copy unit with random delays, including a
        stopped stream with input in flight whose number is reused at once.
