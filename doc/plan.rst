@@ -751,16 +751,22 @@ read words and 1,848 on the write copies.
      - Floorplan
    * - West (columns 0 and 1)
      - 25.2 to 32.3 um
-     - 24.2 um
+     - 28.1 um
    * - East (columns 2 and 3)
      - 25.2 to 32.3 um
-     - 36.3 um
+     - 32.4 um
 
-The western channel is narrower than either figure, and the eastern one is
-4 um wider than the larger. The eastern channel is the wider because it also
-holds logic that talks to the partitions, part of which (the link,
-spill-queue and feed registers) now stands in the gap. On the store's load
-alone the two channels would be equal at about 32 um.
+The floorplan first had 24.2 and 36.3 um, from the time when the eastern
+channel also held the logic that talks to the partitions. That logic now
+stands in the gap, so we moved columns 1 and 2 east by 3.9 um and keep the
+store's width. The western channel then meets the derived width with M7, the
+eastern one without it. Each channel holds only its two columns' registers
+and the logic that serves one column, each column in the half of the channel
+that its pins face (regions ``store_column_0`` to ``store_column_3``). The
+encoder, the column select into ``raw_code`` and the decode stay on the store
+side above and beside the columns. The two pairs stand 0.432 um apart back to
+back, one step of the site grid. On the grid alone they came 0.014 um apart,
+which the router's check marked between their obstructions.
 
 Crossing the partitions
 -----------------------
@@ -918,11 +924,23 @@ On the routed top of 8bffdc5 the worst paths missed setup by 166.7 ps at SS.
 They crossed a partition's band, about 300 um of M6 over the near partition,
 and then went through a unit's arbitration into a register in the same cycle
 (``u_part0/hist_req_valid`` to ``u_hist_arb.part_req_ready[0]``). Every path
-that crosses a band therefore takes a cycle of its own in a slice, placed by
-region in the vertical channel level with the band it crosses. The
-partitions' link and feed pins face the channel on the east column and their
-token and history pins face it on the west column, so the wire between a slice
-and its partition is short, and the band is crossed from flop to flop.
+that crosses a band therefore takes a cycle of its own in a slice, so that the
+band is crossed from a flop into a flop and the units' arbitration starts
+from registers.
+
+The slices were planned in the vertical channel, level with the band, where
+the wire between a slice and its partition would be short. They do not fit
+there. A row of partitions needs 1,224 slice flops, about 3,500 cells and
+700 um2, while the channel's rows level with the band offer about 450 um2,
+and every slice bit needs a vertical jog in the 11.7 um channel to reach its
+cell. Placed in the channel (runs/top_band_slices.rst), the estimates routed
+the slice wires round the closed channel at three to four times their
+length, and the clock tree stage read -253 ps with 14,700 hold buffers. The
+slices of the eastern partitions' links and feed therefore stand in the gap
+and those of the western partitions' tokens and history in the east strip,
+at the end that the top's units hold. The band crossing, from the far
+partition's pin to the slice, keeps the link repeater in the vertical channel
+level with the band (Crossing the partitions).
 
 - A path with valid and ready takes an ``lzd_link_slice``. Its main entry
   drives the outputs, and its skid entry takes the message that arrives while
@@ -1180,11 +1198,19 @@ Clocks, resets and modes
      - 10 ns, asynchronous to ``clk``
      - 10 ns
 
-The core clock enters on the south edge under the west strip and runs as a
-trunk along the middle channel, with taps to the west strip, to each
-partition's clock pin and to the east strip. The top's tree is built against
-each partition's own insertion delay, so flops at both ends of a link see the
-same clock edge, and we check timing flat across the hierarchy. The ring
+The core clock enters on the south edge below the vertical channel between
+the partition columns. A trunk of LVT buffers placed by script (at most
+80 um apart) runs north up that channel to the middle channel, and from there
+west and east along it to a branch buffer at each partition column, which
+drives the two clock pins there. The tree builder builds the top's own tree
+from the same pin, with LVT buffers, the trunk aside. Each column's branch
+then gets delay buffers at its input until its pin's arrival plus the mean
+of the view's earliest and latest insertion delay lies within 20 ps of the
+mean arrival at the top's registers. On the placement of the post-freeze RTL
+this put both at about 660 ps, against 870 ps when the tree builder balanced
+the top's registers to the partitions' latest insertion itself.
+Flops at both ends of a link thus see the same clock edge within the
+partition's own skew, and we check timing flat across the hierarchy. The ring
 clock has its own small tree to the five ring nodes. The two clocks cross
 only inside the ring nodes, through ``lzd_sync``.
 

@@ -192,26 +192,13 @@ proc trunk_chain {net x0 y0 x1 y1 step master} {
 set hub [trunk_chain $core_clock $port_x $port_y $port_x $channel_y $step $trunk_master]
 set taps {}
 dict set taps west_column [trunk_chain $hub $port_x $channel_y $west_x $channel_y $step $trunk_master]
-dict set taps west_strip [trunk_chain [dict get $taps west_column] $west_x $channel_y $west_strip_x $channel_y $step $trunk_master]
 dict set taps east_column [trunk_chain $hub $port_x $channel_y $east_x $channel_y $step $trunk_master]
-dict set taps east_strip [trunk_chain [dict get $taps east_column] $east_x $channel_y $east_strip_x $channel_y $step $trunk_master]
-set tap_place [dict create west_column [list $west_x $channel_y] west_strip [list $west_strip_x $channel_y] \
-  east_column [list $east_x $channel_y] east_strip [list $east_strip_x $channel_y]]
+set tap_place [dict create west_column [list $west_x $channel_y] east_column [list $east_x $channel_y]]
 
-# Each strip's clock gates and its free-running clock pins get branches of their own, so that
-# the free branch can wait for the subtrees behind the gates.
 set sinks {}
-foreach iterm [$core_clock getITerms] {
-  if {![$iterm isInputSignal] || [string match clk_trunk_* [[$iterm getInst] getName]]} continue
-  lassign [pin_centre $iterm] x y
-  set side [expr {$x < ($part_west + $part_east) / 2 ? "west" : "east"}]
-  set kind [expr {[string match ICG* [[[$iterm getInst] getMaster] getName]] ? "gates" : "registers"}]
-  dict lappend sinks ${side}_$kind $iterm
-}
 dict set sinks west_column [list [lindex $part_pins 0] [lindex $part_pins 2]]
 dict set sinks east_column [list [lindex $part_pins 1] [lindex $part_pins 3]]
-set tap_of {west_gates west_strip west_registers west_strip west_column west_column
-            east_column east_column east_gates east_strip east_registers east_strip}
+set tap_of {west_column west_column east_column east_column}
 set branches {}
 set offset 0
 dict for {branch pins} $sinks {
@@ -235,31 +222,16 @@ detailed_placement
 set_dont_touch [lmap cell $trunk_cells {get_cells [$cell getName]}]
 foreach cell $trunk_cells {
   set net [[$cell findITerm Y] getNet]
-  if {![string match clk_*_gates_net [$net getName]] && ![string match clk_*_registers_net [$net getName]]} {
-    set_dont_touch [get_nets [$net getName]]
-  }
+  set_dont_touch [get_nets [$net getName]]
 }
 puts "CLOCK trunk of [llength $trunk_cells] buffers"
 
 # CLOCK TREE
-# The tree builder builds below each strip branch, below the ring clock's port and below
-# every clock gate; the trunk above stays as placed. The tree keeps to the LVT buffers of
-# the trunk, which at SS are about a third faster than the RVT ones it would otherwise take.
-set gated_nets {}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
-  }
-}
-set strip_nets {}
-foreach branch [dict keys $branches] {
-  if {![string match *_column $branch]} {
-    lappend strip_nets clk_${branch}_net
-  }
-}
+# The tree builder builds the top's own tree from the clock pin, the trunk to the partitions
+# aside. It keeps to the LVT buffers of the trunk, which at SS are about a third faster than
+# the RVT ones it would otherwise take: the tree spans the die from the pin to both strips.
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-clock_tree_synthesis -root_buf $trunk_master -buf_list $tree_buffers -max_skew 30 \
-  -clk_nets [concat $strip_nets [[[$block findBTerm ring_clk] getNet] getName] $gated_nets]
+clock_tree_synthesis -root_buf $trunk_master -buf_list $tree_buffers -max_skew 30
 set_propagated_clock [all_clocks]
 
 # MACROS ON THE REGISTER TREE
@@ -338,8 +310,8 @@ dict for {macro pins} $macro_pins {
 # BALANCE
 # The partitions' registers are clocked at the pin's arrival plus the insertion delay that
 # the view gives (the mean of its earliest and latest registers, at the smallest slew). Each
-# branch that is early gets buffers at its input until it comes within one buffer of the
-# latest.
+# partition column's branch gets buffers at its input until that comes within one buffer of
+# the mean arrival at the top's registers, or of the other column.
 set file [open $part_views/lzd_part_SS.lib]
 set view [read $file]
 close $file
@@ -361,50 +333,18 @@ set part_insertion [expr {([lindex $insertion 0] + [lindex $insertion 1]) / 2.0}
 proc arrival {iterm} {
   get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise
 }
-# The branch above a clock pin, through the tree's buffers, inverters and gates.
-proc branch_of {iterm} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set driver ""
-    foreach candidate [[$iterm getNet] getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    if {[regexp {^clk_(\w+_(gates|registers|column))$} [$driver getName]]} {
-      return [lindex [regexp -inline {^clk_(\w+_(gates|registers|column))$} [$driver getName]] 1]
-    }
-    set iterm [$driver findITerm A]
-    if {$iterm eq "NULL"} {
-      set iterm [$driver findITerm CLK]
-    }
-    if {$iterm eq "NULL"} {
-      return ""
-    }
-  }
-  return ""
-}
-
 proc branch_arrivals {part_pins part_insertion} {
   estimate_parasitics -placement
-  set sums {}
-  set counts {}
+  set sum 0.0
+  set count 0
   foreach pin [all_registers -clock clk -clock_pins] {
     set a [get_property $pin arrival_max_rise]
     if {$a eq ""} continue
-    set iterm [sta::sta_to_db_pin $pin]
-    if {[[[$iterm getInst] getMaster] isBlock]} continue
-    set branch [branch_of $iterm]
-    if {$branch eq ""} continue
-    dict set sums $branch [expr {[dict exists $sums $branch] ? [dict get $sums $branch] + $a : $a}]
-    dict incr counts $branch
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    set sum [expr {$sum + $a}]
+    incr count
   }
-  set result {}
-  dict for {branch sum} $sums {
-    dict set result $branch [expr {$sum / [dict get $counts $branch]}]
-  }
+  set result [dict create registers [expr {$sum / max(1, $count)}]]
   dict set result west_column [expr {[arrival [lindex $part_pins 0]] + $part_insertion}]
   dict set result east_column [expr {[arrival [lindex $part_pins 1]] + $part_insertion}]
   return $result
@@ -418,7 +358,7 @@ for {set round 0} {$round < 40} {incr round} {
   set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
   set early {}
   dict for {tap time} $arrivals {
-    if {$time < $latest - $delay_step} {
+    if {$time < $latest - $delay_step && $tap ne "registers"} {
       lappend early $tap
     }
   }

@@ -171,10 +171,23 @@ proc side_of_term {name} {
   return west
 }
 
+# The side of a store macro's pins: the region of its column's registers.
+proc store_column_of {macro} {
+  global column_x
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set x [expr {[[$macro getBBox] xMin] / double($dbu)}]
+  for {set column 0} {$column < [llength $column_x]} {incr column} {
+    if {abs($x - [lindex $column_x $column]) < 0.01} {
+      return store_column_$column
+    }
+  }
+  error "store macro [$macro getName] stands at x $x, in no column"
+}
+
 proc best_side {votes} {
   set best ""
   set most 0
-  foreach name {west link east} {
+  foreach name [lsort [dict keys $votes]] {
     if {[dict get $votes $name] > $most} {
       set most [dict get $votes $name]
       set best $name
@@ -186,6 +199,18 @@ proc best_side {votes} {
 proc named_side {inst} {
   global east_units west_units link_cells
   set name [$inst getName]
+  set unit [lindex [split $name .] 0]
+  if {[regexp {^u_ctx_store\.column_\w+\\?\[(\d+)\\?\]} $name -> column]} {
+    return store_column_$column
+  }
+  # A band slice stands at the end of its path that the top's units hold: those of the
+  # eastern partitions' links and feed in the gap, those of the western partitions' tokens
+  # and history in the east strip.
+  if {[string match u_slice_part\[13\]_* $unit]} {
+    return link
+  } elseif {[string match u_slice_part\[02\]_* $unit]} {
+    return east
+  }
   foreach pattern $link_cells {
     if {[string match $pattern $name]} {
       return link
@@ -242,7 +267,9 @@ for {set pass 0} {$pass < 12} {incr pass} {
       }
       foreach other [$net getITerms] {
         set neighbour [$other getInst]
-        if {[[$neighbour getMaster] isBlock]} {
+        if {[[$neighbour getMaster] getName] eq "fakeram7_256x256"} {
+          dict incr votes [store_column_of $neighbour]
+        } elseif {[[$neighbour getMaster] isBlock]} {
           dict incr votes [side_of_term [[$other getMTerm] getName]]
         } elseif {[dict exists $side $neighbour]} {
           dict incr votes [dict get $side $neighbour]
@@ -250,6 +277,14 @@ for {set pass 0} {$pass < 12} {incr pass} {
       }
     }
     set best [best_side $votes]
+    # Logic joins a store column's registers only where most of its neighbours are theirs;
+    # the encoder and the column select, shared by all four columns, stay on the store side.
+    if {[string match store_column_* $best]} {
+      set total [tcl::mathfunc::round [::tcl::mathop::+ {*}[dict values $votes]]]
+      if {[dict get $votes $best] * 10 < $total * 6} {
+        set best west
+      }
+    }
     if {$best ne ""} {
       dict set side $inst $best
       incr changed
@@ -258,27 +293,50 @@ for {set pass 0} {$pass < 12} {incr pass} {
   if {$changed == 0} break
 }
 
-proc unit_region {name x0 y0 x1 y1} {
+# A region of one box or several, each {x0 y0 x1 y1} in um.
+proc unit_region {name args} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  if {[llength [lindex $args 0]] == 1} {
+    set args [list $args]
+  }
+  foreach box $args {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  }
   odb::dbGroup_create $region $name
 }
+# Each store column's registers stand in the half of its pair channel that its pins face.
+set store_top [expr {4 * $row_step}]
+set west_middle [expr {($store_width + [lindex $column_x 1]) / 2}]
+set east_middle [expr {([lindex $column_x 2] + $store_width + [lindex $column_x 3]) / 2}]
+set column_regions [list \
+  store_column_0 [list $store_width $west_middle] \
+  store_column_1 [list $west_middle [lindex $column_x 1]] \
+  store_column_2 [list [expr {[lindex $column_x 2] + $store_width}] $east_middle] \
+  store_column_3 [list $east_middle [lindex $column_x 3]]]
 set groups [dict create \
-  west [unit_region store_side 0 0 $strip_width $height] \
+  west [unit_region store_side [list 0 0 $store_width $store_top] \
+    [list [lindex $column_x 1] 0 [expr {[lindex $column_x 2] + $store_width}] $store_top] \
+    [list [lindex $column_x 3] 0 $strip_width $store_top] [list 0 $store_top $strip_width $height]] \
   link [unit_region link_side $strip_width 0 $part_x0 $height] \
   east [unit_region token_side [expr {$part_x1 + $part_width}] 0 $width $height]]
 set members {east 0 link 0 west 0}
+foreach {name span} $column_regions {
+  lassign $span x0 x1
+  dict set groups $name [unit_region $name $x0 0 $x1 $store_top]
+  dict set members $name 0
+}
 foreach inst $cells {
   set unit [lindex [split [$inst getName] .] 0]
   set cell_side [expr {[dict exists $side $inst] ? [dict get $side $inst] : "west"}]
   [dict get $groups $cell_side] addInst $inst
   dict incr members $cell_side
 }
-puts "REGION store side [dict get $members west] cells, link side [dict get $members link] cells, token side [dict get $members east] cells"
+puts "REGION store side [dict get $members west] cells, link side [dict get $members link] cells, token side [dict get $members east] cells, store columns [lmap {name span} $column_regions {dict get $members $name}] cells"
 
 # PINS
 set west_low [expr {4 * $row_step + 2.0}]

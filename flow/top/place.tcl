@@ -17,38 +17,16 @@ foreach part {u_part0 u_part1 u_part2 u_part3} {
 }
 steer_nets M6-M7 [lsort -unique $link_nets]
 
-# STORE CHANNEL DENSITY
+# STORE CHANNELS
 # Each store channel takes the macros' pins from both sides and the words that run along its
 # columns. Placed like the rest of the die, the eastern channel held four cells a square
-# micron between the middle macro rows, and the router left 95% of its violations there; with
-# that channel alone held lower, the western one filled to 75% of its area and took them over
-# (runs/top_route_channels.rst). Both channels are held to a low density through both global
-# placements and the legalizations between them; the placed logic came out at 11 to 17% of
-# their area, the rest went to the band above the store and to the gap. Repair, after the
-# limits go, may put buffers back.
+# micron between the middle macro rows, and the router left 95% of its violations there
+# (runs/top_route_channels.rst). The channels now hold only their columns' registers and the
+# logic that serves one column, by region (floorplan.tcl); a density limit over them as well
+# left the legalizer no place for those registers (DPL-0036).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set column_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram7_256x256"} {
-    lappend column_boxes [$inst getBBox]
-  }
-}
-set xmins [lsort -integer -unique [lmap box $column_boxes {$box xMin}]]
-set xmaxs [lsort -integer -unique [lmap box $column_boxes {$box xMax}]]
-set ylo [tcl::mathfunc::min {*}[lmap box $column_boxes {$box yMin}]]
-set yhi [tcl::mathfunc::max {*}[lmap box $column_boxes {$box yMax}]]
-if {[llength $xmins] != 4 || [llength $xmaxs] != 4} {
-  error "the store has [llength $xmins] macro columns, not four"
-}
 set channel_blockages {}
-foreach {left right} {0 1 2 3} {
-  set blockage [odb::dbBlockage_create $block [lindex $xmaxs $left] $ylo [lindex $xmins $right] $yhi]
-  $blockage setMaxDensity $store_channel_density
-  lappend channel_blockages $blockage
-  puts [format "STORE channel %.3f to %.3f um held to %s %%" \
-    [expr {[lindex $xmaxs $left] / double($dbu)}] [expr {[lindex $xmins $right] / double($dbu)}] $store_channel_density]
-}
 
 # scan_en is held by case analysis in both sign-off modes; the flow leaves it free only for
 # hold repair on the shift paths, so its setup at the core period means nothing.

@@ -5,15 +5,11 @@ set target_aspect 2.0
 # Four columns of four macros in the west strip, as two facing pairs that share a pin channel.
 # The eastern pair's channel also holds most of the logic that talks to the partitions, so it
 # is the wider.
-set store_channel_west 24.0
-set store_channel_east 36.0
+set store_channel_west 28.0
+set store_channel_east 32.0
 # The pairs' backs stand this far apart, in um. On the site grid alone, columns 1 and 2 came
 # 0.014 um apart, and the router's check marked 1,768 places between their obstructions.
 set store_pair_gap 0.432
-
-# Highest cell density, in percent, of both store channels while the logic is placed; repair
-# may add buffers there afterwards (place.tcl).
-set store_channel_density 25
 
 # The gap between the store and the western partitions holds the link side's registers and
 # the drops to the partitions' M4 pins, which cannot pass over the store macros.
