@@ -15,7 +15,7 @@ tree stage with estimated wires.
 Design                                                       latency     tree WNS  hold buffers
 ==========================================================  ==========  ========  ============
 stock tree from the corner pin (baseline)                    436-845 ps  -144 ps   9,347
-partitions off the tree, trunk from the corner pin           862-890 ps  -181 ps   not counted
+partitions off the tree, trunk from the corner pin           862-890 ps  not run   not run
 branches per strip and gate group, balanced by mean, RVT     about 740   -127 ps   11,746
 as above, LVT tree buffers                                   about 670   -123 ps   8,749
 ==========================================================  ==========  ========  ============
@@ -38,3 +38,6 @@ buffers, and each column's branch gets delay buffers until its pin's arrival plu
 insertion delay lies within 20 ps of the mean arrival at the top's registers. The partition's own
 skew (195 to 394 ps of insertion in the view of 160183e) then remains the largest part of the
 skew across the hierarchy; the partition's clock work is recorded apart.
+
+The second row's run stopped in its own balancing step, after the tree was built; its latency is
+the tree builder's report.
