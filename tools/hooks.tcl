@@ -18,15 +18,3 @@ proc repair_routed {rules setup_margin hold_margin rounds} {
   repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $rules]
 }
-
-# Builds the clock trees with a bound on all skew, so that the tree builder spends none on
-# the data paths; the other options are OpenROAD's.
-proc build_clock_trees {max_skew args} {
-  clock_tree_synthesis {*}$args -max_skew $max_skew
-}
-
-# Evens out the routed clock trees against the extracted wires, rerouting the clock nets it
-# changes; a round that does not lower the skew is taken back.
-proc even_routed_clock_trees {rules max_skew} {
-  repair_clock_tree -max_skew $max_skew -extract_args [list -ext_model_file $rules]
-}
