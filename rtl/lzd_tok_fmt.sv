@@ -109,12 +109,6 @@ module lzd_tok_fmt
   logic        match_in_old [2];
   logic        first_valid;
   logic [7:0]  first_row;
-  logic [1:0]  late;              // one row short, read after the decision
-  logic [1:0]  late_held;
-  logic        second_held_valid;
-  logic [63:0] second_data;
-  logic [7:0]  third_row;
-  logic        third_read;
   logic        second_valid;
   logic [7:0]  second_row;
   logic [1:0]  covered;
@@ -194,14 +188,8 @@ module lzd_tok_fmt
   localparam logic [2:0] FETCH_ASK = 3'd4;
   localparam logic [2:0] FETCH_WAIT = 3'd5;
   localparam logic [2:0] FETCH_DELIVER = 3'd6;
-  localparam logic [2:0] FETCH_THIRD = 3'd7;
 
   logic [2:0]       fetch;
-  logic             fetch_late;      // delivery of a third prefetched row, in the cycle its read returns
-  logic             prev_out_valid;
-  logic [7:0]       prev_out_byte;
-  logic             match_out_valid;
-  logic [7:0]       match_out_byte;
   logic [1:0]       want;            // bit 0 previous byte, bit 1 match byte
   logic [1:0]       asked;
   logic [1:0]       answered;
@@ -432,27 +420,19 @@ module lzd_tok_fmt
     first_row = 8'd0;
     second_valid = 1'b0;
     second_row = 8'd0;
-    // The first row is one of the first candidate's and the second, where it can be, one of the other's.
-    // The candidate taken then lacks one row at most, which is read after the decision.
     for (int i = 0; i < 4; i++) begin
       if (wanted[i] && !first_valid) begin
         first_valid = 1'b1;
         first_row = wanted_row[i];
-      end
-    end
-    for (int i = 0; i < 4; i++) begin
-      if (wanted[(i + 2) % 4] && !second_valid && wanted_row[(i + 2) % 4] != first_row) begin
+      end else if (wanted[i] && !second_valid && wanted_row[i] != first_row) begin
         second_valid = 1'b1;
-        second_row = wanted_row[(i + 2) % 4];
+        second_row = wanted_row[i];
       end
     end
     for (int b = 0; b < 2; b++) begin
-      logic prev_hit;
-      logic match_hit;
-      prev_hit = prev_in_old[b] || prev_row_at[b] == first_row || (second_valid && prev_row_at[b] == second_row);
-      match_hit = match_in_old[b] || match_row_at[b] == first_row || (second_valid && match_row_at[b] == second_row);
-      covered[b] = fetch_ok[b] && prev_hit && match_hit;
-      late[b] = fetch_ok[b] && !covered[b] && (prev_hit || match_hit || prev_row_at[b] == match_row_at[b]);
+      covered[b] = fetch_ok[b] &&
+                   (prev_in_old[b] || prev_row_at[b] == first_row || (second_valid && prev_row_at[b] == second_row)) &&
+                   (match_in_old[b] || match_row_at[b] == first_row || (second_valid && match_row_at[b] == second_row));
     end
   end
 
@@ -463,19 +443,13 @@ module lzd_tok_fmt
     if (!rst_n) begin
       prefetch_second <= 1'b0;
       covered_held <= 2'b00;
-      late_held <= 2'b00;
       old_row <= 64'd0;
     end else begin
       prefetch_second <= candidate_d3 && second_valid && port_free;
       if (candidate_d3) begin
         covered_held <= port_free ? covered : 2'b00;
-        late_held <= port_free ? late : 2'b00;
         first_held <= first_row;
         second_held <= second_row;
-        second_held_valid <= second_valid;
-      end
-      if (fetch == FETCH_THIRD) begin
-        second_data <= tail_rdata;
       end
       if (candidate_d4) begin
         first_data <= tail_rdata;
@@ -588,10 +562,8 @@ module lzd_tok_fmt
   assign ahead_read = copy_step && !head_literal && !copy_near && row_complete && ahead_left != 9'd0 &&
                       (ahead_want_a || ahead_want_b);
 
-  // The copier holds from D2 to D4 of a decision that can end a match, so that the prefetch reads, and a
-  // third read in the cycle after D4, find the port free.
-  assign copy_hold = (candidate_d2 && candidate_match != 2'b00) ||
-                     ((candidate_d3 || candidate_d4) && fetch_ok != 2'b00);
+  // The copier holds from D2 of a decision that can end a match until the prefetch reads are done.
+  assign copy_hold = (candidate_d2 && candidate_match != 2'b00) || (candidate_d3 && fetch_ok != 2'b00);
   assign copy_step = queue_count != 4'd0 && !copy_hold && have_a && have_b;
   assign copy_read = queue_count != 4'd0 && !copy_hold && copy_port && (!(have_a && have_b) || ahead_read);
   always_comb begin
@@ -669,11 +641,11 @@ module lzd_tok_fmt
   end
 
   // TAIL PORT
-  // A completed row is written first, then a switch restore, then the prefetch of a match's last decision
-  // and its third row, then a context fetch, and the copier reads with what is left.
+  // A completed row is written first, then a switch restore, then the prefetch of a match's last decision,
+  // then a context fetch, and the copier reads with what is left.
   assign port_prefetch = prefetch_first || prefetch_second;
-  assign copy_port = !write_pending && !restore_pending && !port_prefetch && !third_read && !fetch_read;
-  assign tail_en = write_pending || restore_pending || port_prefetch || third_read || fetch_read || copy_read;
+  assign copy_port = !write_pending && !restore_pending && !port_prefetch && !fetch_read;
+  assign tail_en = write_pending || restore_pending || port_prefetch || fetch_read || copy_read;
   assign tail_we = write_pending;
   assign tail_wdata = write_data;
   always_comb begin
@@ -685,8 +657,6 @@ module lzd_tok_fmt
       tail_addr = first_row;
     end else if (prefetch_second) begin
       tail_addr = second_held;
-    end else if (third_read) begin
-      tail_addr = third_row;
     end else if (fetch_read) begin
       tail_addr = read_which ? match_pos[10:3] : prev_pos[10:3];
     end else begin
@@ -724,20 +694,7 @@ module lzd_tok_fmt
   assign history_wait = fetch == FETCH_FLUSH || fetch == FETCH_ASK || fetch == FETCH_WAIT ||
                         ((fetch == FETCH_LOOK || fetch == FETCH_READ) &&
                          ((want[0] && !prev_known) || (want[1] && !match_known)));
-  assign history_idle = fetch == FETCH_IDLE && !fetch_late;
-  assign third_read = fetch == FETCH_THIRD && !write_pending && !restore_pending;
-  assign third_row = !prev_in_old[deliver_bit] && !late_row_held(prev_row_at[deliver_bit]) ?
-                     prev_row_at[deliver_bit] : match_row_at[deliver_bit];
-
-  // CONTEXT BYTES OUT
-  // The bytes of a third row go out in the cycle its read returns, early enough for D3 of the decision
-  // that follows the match.
-  assign prev_valid = prev_out_valid || fetch_late;
-  assign prev_byte = fetch_late ? late_byte(prev_in_old[deliver_bit], prev_row_at[deliver_bit],
-                                            prev_byte_at[deliver_bit]) : prev_out_byte;
-  assign match_valid = match_out_valid || fetch_late;
-  assign match_byte = fetch_late ? late_byte(match_in_old[deliver_bit], match_row_at[deliver_bit],
-                                             match_byte_at[deliver_bit]) : match_out_byte;
+  assign history_idle = fetch == FETCH_IDLE;
   assign hist_req_valid = fetch == FETCH_ASK && (want & ~asked) != 2'b00;
   assign hist_req_tag = want[0] && !asked[0] ? 1'b0 : 1'b1;
   assign hist_req_pos = hist_req_tag ? match_pos : prev_pos;
@@ -745,9 +702,8 @@ module lzd_tok_fmt
   always_ff @(posedge clk) begin
     logic [1:0] now_asked;
     logic [1:0] now_answered;
-    prev_out_valid <= 1'b0;
-    match_out_valid <= 1'b0;
-    fetch_late <= 1'b0;
+    prev_valid <= 1'b0;
+    match_valid <= 1'b0;
     now_asked = asked | (hist_req_valid && hist_req_ready ? (hist_req_tag ? 2'b10 : 2'b01) : 2'b00);
     now_answered = answered | (hist_rsp_valid ? (hist_rsp_tag ? 2'b10 : 2'b01) : 2'b00);
     if (!rst_n) begin
@@ -761,8 +717,8 @@ module lzd_tok_fmt
       match_pos <= '0;
       match_distance <= 33'd0;
       after_match <= 1'b0;
-      prev_out_byte <= 8'd0;
-      match_out_byte <= 8'd0;
+      prev_byte <= 8'd0;
+      match_byte <= 8'd0;
     end else begin
       read_issued <= fetch_read;
       read_returned <= read_which;
@@ -770,22 +726,22 @@ module lzd_tok_fmt
       answered <= now_answered;
       if (read_issued) begin
         if (read_returned) begin
-          match_out_valid <= 1'b1;
-          match_out_byte <= tail_rdata[8*match_pos[2:0] +: 8];
+          match_valid <= 1'b1;
+          match_byte <= tail_rdata[8*match_pos[2:0] +: 8];
           want[1] <= 1'b0;
         end else begin
-          prev_out_valid <= 1'b1;
-          prev_out_byte <= tail_rdata[8*prev_pos[2:0] +: 8];
+          prev_valid <= 1'b1;
+          prev_byte <= tail_rdata[8*prev_pos[2:0] +: 8];
           want[0] <= 1'b0;
         end
       end
       if (hist_rsp_valid) begin
         if (hist_rsp_tag) begin
-          match_out_valid <= 1'b1;
-          match_out_byte <= hist_rsp_byte;
+          match_valid <= 1'b1;
+          match_byte <= hist_rsp_byte;
         end else begin
-          prev_out_valid <= 1'b1;
-          prev_out_byte <= hist_rsp_byte;
+          prev_valid <= 1'b1;
+          prev_byte <= hist_rsp_byte;
         end
       end
       case (fetch)
@@ -793,10 +749,6 @@ module lzd_tok_fmt
           if (context_req && match_token && covered_held[match_bit]) begin
             deliver_bit <= match_bit;
             fetch <= FETCH_DELIVER;
-          end else if (context_req && match_token && late_held[match_bit]) begin
-            deliver_bit <= match_bit;
-            match_distance <= {1'b0, context_dist} + 33'd1;
-            fetch <= FETCH_THIRD;
           end else if (context_req) begin
             after_match <= match_token;
             match_distance <= {1'b0, context_dist} + 33'd1;
@@ -815,14 +767,14 @@ module lzd_tok_fmt
           if (!read_issued && !fetch_read && !restore_pending && !restore_read) begin
             if (want[0] && prev_known) begin
               if (prev_in_row) begin
-                prev_out_valid <= 1'b1;
-                prev_out_byte <= row[8*prev_pos[2:0] +: 8];
+                prev_valid <= 1'b1;
+                prev_byte <= row[8*prev_pos[2:0] +: 8];
                 want[0] <= 1'b0;
               end
             end else if (want[1] && match_known) begin
               if (match_in_row) begin
-                match_out_valid <= 1'b1;
-                match_out_byte <= row[8*match_pos[2:0] +: 8];
+                match_valid <= 1'b1;
+                match_byte <= row[8*match_pos[2:0] +: 8];
                 want[1] <= 1'b0;
               end
             end else begin
@@ -831,25 +783,12 @@ module lzd_tok_fmt
           end
         end
         FETCH_DELIVER: begin
-          prev_out_valid <= 1'b1;
-          prev_out_byte <= prefetched(prev_in_old[deliver_bit], prev_row_at[deliver_bit], prev_byte_at[deliver_bit]);
-          match_out_valid <= 1'b1;
-          match_out_byte <= prefetched(match_in_old[deliver_bit], match_row_at[deliver_bit],
+          prev_valid <= 1'b1;
+          prev_byte <= prefetched(prev_in_old[deliver_bit], prev_row_at[deliver_bit], prev_byte_at[deliver_bit]);
+          match_valid <= 1'b1;
+          match_byte <= prefetched(match_in_old[deliver_bit], match_row_at[deliver_bit],
                                    match_byte_at[deliver_bit]);
           fetch <= FETCH_IDLE;
-        end
-        FETCH_THIRD: begin
-          // Without the port the bytes go the way of any other fetch after a match.
-          if (third_read) begin
-            fetch_late <= 1'b1;
-            fetch <= FETCH_IDLE;
-          end else begin
-            after_match <= 1'b1;
-            want <= 2'b11;
-            asked <= 2'b00;
-            answered <= 2'b00;
-            fetch <= FETCH_LOOK;
-          end
         end
         FETCH_FLUSH: begin
           if (used == 3'd0) begin
@@ -870,24 +809,6 @@ module lzd_tok_fmt
       endcase
     end
   end
-
-  function automatic logic late_row_held(input logic [7:0] row_at);
-    return row_at == first_held || (second_held_valid && row_at == second_held);
-  endfunction
-
-  function automatic logic [7:0] late_byte(input logic in_old, input logic [7:0] row_at, input logic [2:0] byte_at);
-    logic [63:0] data;
-    if (in_old) begin
-      data = old_row;
-    end else if (row_at == first_held) begin
-      data = first_data;
-    end else if (second_held_valid && row_at == second_held) begin
-      data = second_data;
-    end else begin
-      data = tail_rdata;
-    end
-    return data[8*byte_at +: 8];
-  endfunction
 
   function automatic logic [7:0] prefetched(input logic in_old, input logic [7:0] row_at, input logic [2:0] byte_at);
     logic [63:0] data;

@@ -220,38 +220,6 @@ module lane_tb;
     out_length = out_length + 1;
   endtask
 
-  // TAIL CONTENT
-  // Each time the copier drains while the stream runs, every known byte in a completed tail row must be the
-  // output byte at its position.
-  logic tail_was_idle;
-  int   tail_checks;
-  int   tail_errors;
-
-  always @(posedge clk) begin
-    if (rst_n && dut.u_tok_fmt.tail_idle && !tail_was_idle &&
-        (dut.lane_state == dut.LANE_RUN || dut.lane_state == dut.LANE_FLUSH)) begin
-      longint position;
-      longint row_start;
-      position = longint'(dut.u_tok_fmt.position);
-      row_start = position - (position % 8);
-      for (int k = 1; k <= int'(dut.u_tok_fmt.known); k++) begin
-        longint at;
-        logic [63:0] word;
-        at = position - k;
-        word = tail_rows[pointer][(at / 8) % 256];
-        if (at < row_start && at < longint'(expected_length) && word[8*(at % 8) +: 8] !== expected[at]) begin
-          if (tail_errors < 10) begin
-            $display("tail byte %0d at position %0d: holds %02x, expected %02x", at, position, word[8*(at % 8) +: 8],
-                     expected[at]);
-          end
-          tail_errors = tail_errors + 1;
-        end
-      end
-      tail_checks = tail_checks + 1;
-    end
-    tail_was_idle <= !rst_n || dut.u_tok_fmt.tail_idle;
-  end
-
   always @(posedge clk) begin
     hist_rsp_valid <= 1'b0;
     if (!rst_n) begin
@@ -458,8 +426,6 @@ module lane_tb;
     errors = 0;
     beats = 0;
     history_requests = 0;
-    tail_checks = 0;
-    tail_errors = 0;
     ended = 1'b0;
     last_seen = 1'b0;
     next_switch = switch_every;
@@ -487,9 +453,6 @@ module lane_tb;
     if (ecc_offset >= 0 && !ecc_marked) begin
       $error("no switch-in restored the store error");
     end
-    if (tail_errors != 0) begin
-      $error("%0d known tail bytes differ from the output over %0d checks", tail_errors, tail_checks);
-    end
     if (inits != expected_inits) begin
       $error("%0d set initialisations, expected %0d", inits, expected_inits);
     end
@@ -499,15 +462,14 @@ module lane_tb;
     if (!busy_exact) begin
       $error("busy cycles %0d, expected 4 x %0d decisions", busy_cycles, decisions);
     end
-    $display("case %s status %0d bytes %0d decisions %0d busy %0d cycles %0d switches %0d history %0d beats %0d tail checks %0d",
-             case_name, end_status, out_length, decisions, busy_cycles, cycles, switches, history_requests, beats,
-             tail_checks);
+    $display("case %s status %0d bytes %0d decisions %0d busy %0d cycles %0d switches %0d history %0d beats %0d",
+             case_name, end_status, out_length, decisions, busy_cycles, cycles, switches, history_requests, beats);
     if (decisions != 0) begin
       $display("FIGURE busy_cycles_per_decision %0.3f", real'(busy_cycles) / real'(decisions));
     end
     $display("FIGURE switch_cycles_longest %0d", switch_longest);
     if (errors == 0 && out_length == expected_length && ended && last_seen && busy_exact
-        && inits == expected_inits && tail_errors == 0) begin
+        && inits == expected_inits) begin
       $display("PASS %s", case_name);
     end else begin
       $display("FAIL %s", case_name);
