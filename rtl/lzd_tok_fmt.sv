@@ -89,7 +89,7 @@ module lzd_tok_fmt
   logic        full;
 
   // ROW REGISTER AND TAIL
-  logic [63:0] row;               // row of the copier's write position
+  logic [63:0] row;
   logic        write_pending;
   logic [7:0]  write_row;
   logic [63:0] write_data;
@@ -98,6 +98,7 @@ module lzd_tok_fmt
   // Known bytes stop eight short of the tail size, because a partial row written whole can overwrite the
   // seven bytes that follow the oldest known byte.
   localparam logic [10:0] KNOWN_MAX = 11'd2040;
+  localparam int COPY_BYTES = 16;
 
   // PREFETCH
   logic [1:0]  fetch_ok;
@@ -121,64 +122,39 @@ module lzd_tok_fmt
   logic        port_free;
   logic        port_prefetch;
   logic        deliver_bit;
-  logic [63:0] old_row;           // row register in the last decision of a match
-
-  // COPY QUEUE
-  localparam int QUEUE_DEPTH = 8;
-
-  logic [21:0] queue [QUEUE_DEPTH];  // literal flag, length, distance or literal byte
-  logic [2:0]  queue_head;
-  logic [2:0]  queue_tail;
-  logic [3:0]  queue_count;
-  logic        queue_full;
-  logic        queue_push;
-  logic        queue_flush;
-  logic [21:0] queue_entry;
-  logic        match_kept;
+  logic [63:0] old_row;           // row register when the last match came
 
   // COPIER
-  logic [11:0] done;              // copier's write position, low bits
-  logic [11:0] behind;            // bytes from the write position up to the position
-  logic [8:0]  head_left;
-  logic        head_started;
-  logic        head_literal;
-  logic [8:0]  head_length;
-  logic [11:0] head_distance;
-  logic [8:0]  copy_left;
-  logic [3:0]  copy_count;
-  logic [11:0] copy_source;
-  logic        copy_near;         // distance below eight, source bytes in the last row and the row register
-  logic [7:0]  copy_row_a;
-  logic [7:0]  copy_row_b;
-  logic        need_a;
-  logic        need_b;
-  logic        have_a;
-  logic        have_b;
-  logic [63:0] data_a;
-  logic [63:0] data_b;
-  logic        copy_hold;
-  logic        copy_step;
-  logic        copy_read;
-  logic [7:0]  copy_read_row;
-  logic        copy_read_issued;
-  logic [7:0]  copy_issued_row;
-  logic        copy_port;
-  logic        row_complete;
-  logic [11:0] ahead_source;      // source of the next row part
-  logic [8:0]  ahead_left;
-  logic [3:0]  ahead_count;
-  logic [7:0]  ahead_row_a;
-  logic [7:0]  ahead_row_b;
-  logic        ahead_want_a;
-  logic        ahead_want_b;
-  logic        ahead_read;
-  logic [63:0] composed;
-  logic        window_valid [2];  // source rows, by row parity
-  logic [7:0]  window_row [2];
-  logic [63:0] window_data [2];
-  logic        last_valid;        // last row written to the tail
-  logic [7:0]  last_index;
-  logic [63:0] last_row;
+  localparam logic [2:0] COPY_IDLE = 3'd0;
+  localparam logic [2:0] COPY_DIVIDE = 3'd1;
+  localparam logic [2:0] COPY_RUN = 3'd2;
+  localparam logic [2:0] COPY_READ = 3'd3;
+  localparam logic [2:0] COPY_WRITE = 3'd4;
+  localparam logic [2:0] COPY_LAST = 3'd5;
+
+  logic [2:0]  copy;
+  logic [11:0] copy_distance;
+  logic [5:0]  copy_left;
+  logic [11:0] copy_base;         // position of source offset zero, low bits
+  logic [8:0]  copy_start_row;    // row of the match start, held in old_row
+  logic [11:0] copy_dest;
+  logic [63:0] copy_row;
+  logic [11:0] copy_offset;
+  logic [8:0]  copy_dividend;
+  logic [3:0]  copy_step;
+  logic [10:0] copy_known;
+  logic        copy_merge;
+  logic        copy_done;
+  logic        copy_wants;
+  logic        copy_grant;
+  logic        source_valid [2];  // two source rows, by row parity
+  logic [7:0]  source_row [2];
+  logic [63:0] source_data [2];
+  logic        source_hit;
+  logic        source_parity;
+  logic [11:0] source_at;
+  logic        source_in_old;
+  logic [7:0]  source_byte;
 
   // CONTEXT FETCH
   localparam logic [2:0] FETCH_IDLE = 3'd0;
@@ -206,7 +182,6 @@ module lzd_tok_fmt
   logic             restore_read;
   logic             restore_pending;
   logic             fetch_read;
-  logic             after_match;     // fetch for the literal after a match, not a refetch
 
   // BEAT SPACE
   assign literal_fits = (literal_count != 2'd0 && literal_count != 2'd3) || used < 3'd4;
@@ -296,37 +271,41 @@ module lzd_tok_fmt
     end
   end
 
-  // POSITION AND KNOWN BYTES
-  // A match is kept when its source lies in the known bytes and the copy queue has room. Any other match
-  // empties the queue, and the tail then knows no byte before the match end.
-  assign queue_full = queue_count == 4'(QUEUE_DEPTH);
-  assign match_kept = match_dist < 32'd2040 && 12'(match_dist) + 12'd1 <= {1'b0, known} && !queue_full;
-  assign queue_push = literal_valid || (match_token && match_kept);
-  assign queue_flush = (literal_valid && queue_full) || (match_token && !match_kept);
-  assign queue_entry = literal_valid ? {1'b1, 9'd1, 4'd0, literal_byte} : {1'b0, match_length, 12'(match_dist) + 12'd1};
-
+  // POSITION AND ROW REGISTER
   always_ff @(posedge clk) begin
-    logic [11:0] grown;
-    grown = {1'b0, known} + {3'd0, match_length};
     if (!rst_n) begin
       position <= '0;
       known <= 11'd0;
+      row <= 64'd0;
+      old_row <= 64'd0;
     end else if (position_load) begin
       position <= position_value;
       known <= known_value > KNOWN_MAX ? KNOWN_MAX : known_value;
-    end else if (literal_valid) begin
-      position <= position + POS_W'(1);
-      if (queue_full) begin
-        known <= 11'd1;
-      end else begin
+    end else begin
+      if (literal_valid) begin
+        for (int i = 0; i < 8; i++) begin
+          if (3'(i) == position[2:0]) begin
+            row[8*i +: 8] <= literal_byte;
+          end
+        end
+        position <= position + POS_W'(1);
         known <= known == KNOWN_MAX ? known : known + 11'd1;
-      end
-    end else if (match_token) begin
-      position <= position + POS_W'(match_length);
-      if (match_kept) begin
-        known <= grown > {1'b0, KNOWN_MAX} ? KNOWN_MAX : grown[10:0];
-      end else begin
+      end else if (match_token) begin
+        position <= position + POS_W'(match_length);
         known <= 11'd0;
+        old_row <= row;
+      end else if (copy_merge) begin
+        for (int i = 0; i < 8; i++) begin
+          if (3'(i) < copy_dest[2:0]) begin
+            row[8*i +: 8] <= copy_row[8*i +: 8];
+          end
+        end
+        known <= copy_known;
+      end else if (copy_done) begin
+        known <= copy_known;
+      end
+      if (restore_read) begin
+        row <= tail_rdata;
       end
     end
   end
@@ -336,14 +315,13 @@ module lzd_tok_fmt
       write_pending <= 1'b0;
       write_row <= 8'd0;
       write_data <= 64'd0;
-    end else if (copy_step && row_complete) begin
-      write_pending <= 1'b1;
-      write_row <= done[10:3];
-      write_data <= composed;
-    end else if (row_save) begin
+    end else if ((literal_valid && position[2:0] == 3'd7) || row_save) begin
       write_pending <= 1'b1;
       write_row <= position[10:3];
       write_data <= row;
+      if (literal_valid) begin
+        write_data[63:56] <= literal_byte;
+      end
     end else if (write_pending) begin
       write_pending <= 1'b0;
     end
@@ -352,8 +330,7 @@ module lzd_tok_fmt
   // PREFETCH FOR THE LITERAL AFTER A MATCH
   // During the last decision of a match both candidate endings are known. Their previous and match bytes
   // lie before the match, so the rows holding them are read in D3 and D4, ahead of every other tail user,
-  // and the bytes are ready for the literal root in the decision that follows. Only bytes that the copier
-  // has written count, and the copier holds from D2 so that the row register and the port stay as seen.
+  // and the bytes are ready for the literal root in the decision that follows.
   function automatic logic [11:0] fast_mod(input logic [8:0] value, input logic [11:0] divisor);
     logic [11:0] result;
     result = 12'hFFF;
@@ -393,13 +370,13 @@ module lzd_tok_fmt
         at_prev = position[11:0] - back_prev;
         at_match = position[11:0] - back_match;
         fetch_ok[b] <= candidate_match[b] && rep0 < 32'd2040 && distance <= {1'b0, known} &&
-                       remainder != 12'hFFF && back_prev > behind && back_match > behind;
+                       remainder != 12'hFFF;
         prev_row_at[b] <= at_prev[10:3];
         prev_byte_at[b] <= at_prev[2:0];
-        prev_in_old[b] <= at_prev[11:3] == done[11:3];
+        prev_in_old[b] <= back_prev <= {9'd0, position[2:0]};
         match_row_at[b] <= at_match[10:3];
         match_byte_at[b] <= at_match[2:0];
-        match_in_old[b] <= at_match[11:3] == done[11:3];
+        match_in_old[b] <= back_match <= {9'd0, position[2:0]};
       end
     end
   end
@@ -443,7 +420,6 @@ module lzd_tok_fmt
     if (!rst_n) begin
       prefetch_second <= 1'b0;
       covered_held <= 2'b00;
-      old_row <= 64'd0;
     end else begin
       prefetch_second <= candidate_d3 && second_valid && port_free;
       if (candidate_d3) begin
@@ -454,200 +430,121 @@ module lzd_tok_fmt
       if (candidate_d4) begin
         first_data <= tail_rdata;
       end
-      if (candidate_d2) begin
-        old_row <= row;
-      end
     end
   end
 
   // TAIL COPIER
-  // Literals and kept matches enter the copy queue in stream order, and the copier writes their bytes
-  // behind the lane, a row part at a time. A row part takes its source from two tail rows at a distance of
-  // eight or more. Below eight the source bytes lie in the last written row and the row register, and the
-  // byte at q is the one at q less a whole number of distances that falls before the part.
-  function automatic logic [2:0] lane_mod(input logic [2:0] value, input logic [2:0] divisor);
-    logic [2:0] result;
-    result = value;
-    for (int i = 0; i < 7; i++) begin
-      if (result >= divisor) begin
-        result = result - divisor;
-      end
-    end
-    return result;
-  endfunction
-
-  function automatic logic [7:0] pick(input logic [63:0] low, input logic [63:0] high, input logic [3:0] at);
-    logic [7:0] result;
-    result = 8'd0;
-    for (int i = 0; i < 8; i++) begin
-      if (at == 4'(i)) begin
-        result = low[8*i +: 8];
-      end
-      if (at == 4'(i + 8)) begin
-        result = high[8*i +: 8];
-      end
-    end
-    return result;
-  endfunction
-
-  function automatic logic row_held(input logic [7:0] index);
-    return (last_valid && last_index == index) || (copy_read_issued && copy_issued_row == index) ||
-           (window_valid[index[0]] && window_row[index[0]] == index);
-  endfunction
-
-  function automatic logic [63:0] row_data(input logic [7:0] index);
-    logic [63:0] result;
-    if (last_valid && last_index == index) begin
-      result = last_row;
-    end else if (copy_read_issued && copy_issued_row == index) begin
-      result = tail_rdata;
-    end else begin
-      result = window_data[index[0]];
-    end
-    return result;
-  endfunction
-
-  // NEXT ROW PART
-  assign head_literal = queue[queue_head][21];
-  assign head_length = queue[queue_head][20:12];
-  assign head_distance = queue[queue_head][11:0];
-  assign copy_left = head_started ? head_left : head_length;
-  assign copy_count = {1'b0, copy_left} < 10'd8 - 10'(done[2:0]) ? 4'(copy_left) : 4'd8 - {1'b0, done[2:0]};
-  assign copy_source = done - head_distance;
-  assign copy_near = head_distance < 12'd8;
-  assign copy_row_a = copy_near ? done[10:3] - 8'd1 : copy_source[10:3];
-  assign copy_row_b = copy_row_a + 8'd1;
-  assign need_a = !head_literal && (!copy_near || {9'd0, done[2:0]} < head_distance);
-  assign need_b = !head_literal && !copy_near && {1'b0, copy_source[2:0]} + copy_count > 4'd8;
-  assign have_a = !need_a || row_held(copy_row_a);
-  assign have_b = !need_b || row_held(copy_row_b);
-  assign data_a = row_data(copy_row_a);
-  assign data_b = row_data(copy_row_b);
-  assign row_complete = {1'b0, done[2:0]} + copy_count == 4'd8;
-
-  always_comb begin
-    composed = row;
-    for (int j = 0; j < 8; j++) begin
-      logic [2:0] step;
-      logic [3:0] at;
-      step = 3'(j) - done[2:0];
-      if (copy_near) begin
-        at = 4'd8 + {1'b0, done[2:0]} - head_distance[3:0] + {1'b0, lane_mod(step, head_distance[2:0])};
-      end else begin
-        at = {1'b0, copy_source[2:0]} + {1'b0, step};
-      end
-      if (3'(j) >= done[2:0] && 4'(j) < {1'b0, done[2:0]} + copy_count) begin
-        if (head_literal) begin
-          composed[8*j +: 8] = queue[queue_head][7:0];
-        end else if (copy_near) begin
-          composed[8*j +: 8] = pick(data_a, row, at);
-        end else begin
-          composed[8*j +: 8] = pick(data_a, data_b, at);
-        end
-      end
-    end
-  end
-
-  // READ AHEAD
-  // While a row part is written, the source row of the next part is read if the port is free. The row
-  // being completed is skipped, since its tail copy is written only in the next cycle.
-  assign ahead_source = copy_source + 12'(copy_count);
-  assign ahead_left = copy_left - 9'(copy_count);
-  assign ahead_count = ahead_left < 9'd8 ? 4'(ahead_left) : 4'd8;
-  assign ahead_row_a = ahead_source[10:3];
-  assign ahead_row_b = ahead_row_a + 8'd1;
-  assign ahead_want_a = !row_held(ahead_row_a) && ahead_row_a != done[10:3];
-  assign ahead_want_b = {1'b0, ahead_source[2:0]} + ahead_count > 4'd8 && !row_held(ahead_row_b) &&
-                        ahead_row_b != done[10:3];
-  assign ahead_read = copy_step && !head_literal && !copy_near && row_complete && ahead_left != 9'd0 &&
-                      (ahead_want_a || ahead_want_b);
-
-  // The copier holds from D2 of a decision that can end a match until the prefetch reads are done.
-  assign copy_hold = (candidate_d2 && candidate_match != 2'b00) || (candidate_d3 && fetch_ok != 2'b00);
-  assign copy_step = queue_count != 4'd0 && !copy_hold && have_a && have_b;
-  assign copy_read = queue_count != 4'd0 && !copy_hold && copy_port && (!(have_a && have_b) || ahead_read);
-  always_comb begin
-    if (copy_step) begin
-      copy_read_row = ahead_want_a ? ahead_row_a : ahead_row_b;
-    end else begin
-      copy_read_row = have_a ? copy_row_b : copy_row_a;
-    end
-  end
-  assign behind = position[11:0] - done;
-
+  // The copier writes at most the last 16 bytes of a match whose source is known. It then finishes before
+  // the earliest literal after the match, nine decisions later, so the last partial row reaches the row
+  // register before any literal writes into it.
   always_ff @(posedge clk) begin
-    if (!rst_n || position_load || queue_flush) begin
-      queue_head <= 3'd0;
-      queue_tail <= 3'd0;
-      queue_count <= 4'd0;
-      head_started <= 1'b0;
-      window_valid[0] <= 1'b0;
-      window_valid[1] <= 1'b0;
-      copy_read_issued <= 1'b0;
-      if (!rst_n) begin
-        done <= 12'd0;
-        last_valid <= 1'b0;
-      end else if (position_load) begin
-        done <= position_value[11:0];
-        last_valid <= 1'b0;
-      end else if (literal_valid) begin
-        done <= position[11:0];
+    copy_merge <= 1'b0;
+    copy_done <= 1'b0;
+    if (!rst_n || position_load) begin
+      copy <= COPY_IDLE;
+      source_valid[0] <= 1'b0;
+      source_valid[1] <= 1'b0;
+    end else if (match_token) begin
+      logic [11:0] distance;
+      logic [8:0]  count;
+      distance = 12'(match_dist) + 12'd1;
+      count = match_length > 9'(COPY_BYTES) ? 9'(COPY_BYTES) : match_length;
+      copy_distance <= distance;
+      copy_left <= count[5:0];
+      copy_base <= position[11:0] - distance;
+      copy_start_row <= position[11:3];
+      copy_dest <= position[11:0] + 12'(match_length) - 12'(count);
+      copy_row <= match_length > 9'(COPY_BYTES) ? 64'd0 : row;
+      copy_offset <= 12'd0;
+      copy_dividend <= match_length - count;
+      copy_step <= 4'd0;
+      source_valid[0] <= 1'b0;
+      source_valid[1] <= 1'b0;
+      copy_known <= match_length > 9'(COPY_BYTES) ? 11'(COPY_BYTES) :
+                    ({1'b0, known} + {2'd0, match_length} > {1'b0, KNOWN_MAX} ? KNOWN_MAX : known + 11'(match_length));
+      if (match_dist < 32'd2040 && distance <= {1'b0, known} &&
+          {1'b0, distance} + {4'd0, match_length} <= {2'd0, KNOWN_MAX}) begin
+        copy <= match_length > 9'(COPY_BYTES) ? COPY_DIVIDE : COPY_RUN;
       end else begin
-        done <= position[11:0] + 12'(match_length);
-      end
-      // A literal that finds the queue full starts it again.
-      if (rst_n && !position_load && literal_valid) begin
-        queue[0] <= queue_entry;
-        queue_tail <= 3'd1;
-        queue_count <= 4'd1;
+        copy <= COPY_IDLE;
       end
     end else begin
-      copy_read_issued <= copy_read;
-      copy_issued_row <= copy_read_row;
-      if (copy_read_issued) begin
-        window_valid[copy_issued_row[0]] <= 1'b1;
-        window_row[copy_issued_row[0]] <= copy_issued_row;
-        window_data[copy_issued_row[0]] <= tail_rdata;
-      end
-      if (queue_push) begin
-        queue[queue_tail] <= queue_entry;
-        queue_tail <= queue_tail + 3'd1;
-      end
-      queue_count <= queue_count + 4'(queue_push) - 4'(copy_step && {5'd0, copy_count} == copy_left);
-      if (copy_step) begin
-        row <= composed;
-        done <= done + 12'(copy_count);
-        if (row_complete) begin
-          last_valid <= 1'b1;
-          last_index <= done[10:3];
-          last_row <= composed;
+      case (copy)
+        COPY_DIVIDE: begin
+          // remainder of the skipped length by the distance, one dividend bit a cycle
+          logic [11:0] partial;
+          partial = {copy_offset[10:0], copy_dividend[8]};
+          copy_dividend <= {copy_dividend[7:0], 1'b0};
+          copy_offset <= partial >= copy_distance ? partial - copy_distance : partial;
+          copy_step <= copy_step + 4'd1;
+          if (copy_step == 4'd8) begin
+            copy <= COPY_RUN;
+          end
         end
-        if ({5'd0, copy_count} == copy_left) begin
-          queue_head <= queue_head + 3'd1;
-          head_started <= 1'b0;
-          window_valid[0] <= 1'b0;
-          window_valid[1] <= 1'b0;
-        end else begin
-          head_left <= copy_left - 9'(copy_count);
-          head_started <= 1'b1;
+        COPY_RUN: begin
+          if (source_hit) begin
+            for (int i = 0; i < 8; i++) begin
+              if (3'(i) == copy_dest[2:0]) begin
+                copy_row[8*i +: 8] <= source_byte;
+              end
+            end
+            copy_dest <= copy_dest + 12'd1;
+            copy_offset <= copy_offset + 12'd1 == copy_distance ? 12'd0 : copy_offset + 12'd1;
+            copy_left <= copy_left - 6'd1;
+            if (copy_left == 6'd1) begin
+              if (copy_dest[2:0] == 3'd7) begin
+                copy <= COPY_LAST;
+              end else begin
+                copy_merge <= 1'b1;
+                copy <= COPY_IDLE;
+              end
+            end else if (copy_dest[2:0] == 3'd7) begin
+              copy <= COPY_WRITE;
+            end
+          end else if (copy_grant) begin
+            source_row[source_parity] <= source_at[10:3];
+            copy <= COPY_READ;
+          end
         end
-      end
-    end
-    if (!rst_n) begin
-      row <= 64'd0;
-    end else if (restore_read) begin
-      row <= tail_rdata;
+        COPY_READ: begin
+          source_valid[source_parity] <= 1'b1;
+          source_data[source_parity] <= tail_rdata;
+          copy <= COPY_RUN;
+        end
+        COPY_WRITE: begin
+          if (copy_grant) begin
+            copy_row <= 64'd0;
+            copy <= COPY_RUN;
+          end
+        end
+        COPY_LAST: begin
+          if (copy_grant) begin
+            copy_done <= 1'b1;
+            copy <= COPY_IDLE;
+          end
+        end
+        default: begin
+        end
+      endcase
     end
   end
+
+  assign source_at = copy_base + copy_offset;
+  assign source_in_old = source_at[11:3] == copy_start_row;
+  assign source_parity = source_at[3];
+  assign source_hit = source_in_old || (source_valid[source_parity] && source_row[source_parity] == source_at[10:3]);
+  assign source_byte = source_in_old ? old_row[8*source_at[2:0] +: 8] : source_data[source_parity][8*source_at[2:0] +: 8];
 
   // TAIL PORT
-  // A completed row is written first, then a switch restore, then the prefetch of a match's last decision,
-  // then a context fetch, and the copier reads with what is left.
+  // A completed row of literals is written first, then a switch restore, then the prefetch of a match's
+  // last decision, then a context fetch, and the copier takes what is left.
   assign port_prefetch = prefetch_first || prefetch_second;
-  assign copy_port = !write_pending && !restore_pending && !port_prefetch && !fetch_read;
-  assign tail_en = write_pending || restore_pending || port_prefetch || fetch_read || copy_read;
-  assign tail_we = write_pending;
-  assign tail_wdata = write_data;
+  assign copy_wants = (copy == COPY_RUN && !source_hit) ||
+                      copy == COPY_WRITE || copy == COPY_LAST;
+  assign copy_grant = copy_wants && !write_pending && !restore_pending && !port_prefetch && !fetch_read;
+  assign tail_en = write_pending || (restore_pending && !write_pending) || port_prefetch || fetch_read || copy_grant;
+  assign tail_we = write_pending || (copy_grant && (copy == COPY_WRITE || copy == COPY_LAST));
+  assign tail_wdata = write_pending ? write_data : copy_row;
   always_comb begin
     if (write_pending) begin
       tail_addr = write_row;
@@ -659,11 +556,13 @@ module lzd_tok_fmt
       tail_addr = second_held;
     end else if (fetch_read) begin
       tail_addr = read_which ? match_pos[10:3] : prev_pos[10:3];
+    end else if (copy == COPY_RUN) begin
+      tail_addr = source_at[10:3];
     end else begin
-      tail_addr = copy_read_row;
+      tail_addr = copy_dest[10:3] - 8'd1;
     end
   end
-  assign tail_idle = !write_pending && !restore_pending && !restore_read && queue_count == 4'd0;
+  assign tail_idle = !write_pending && !restore_pending && !restore_read && copy == COPY_IDLE;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -680,12 +579,10 @@ module lzd_tok_fmt
   end
 
   // CONTEXT FETCH
-  // After a match the bytes come from the prefetch or else from the history port, because a tail read
-  // here would hold the loop. A refetch reads the tail, once the copier has written the byte.
-  assign prev_known = known != 11'd0 && behind == 12'd0 && !after_match;
-  assign match_known = {22'd0, known} >= match_distance && {21'd0, behind} < match_distance && !after_match;
-  assign prev_in_row = prev_pos[11:3] == done[11:3];
-  assign match_in_row = match_pos[11:3] == done[11:3];
+  assign prev_known = known != 11'd0;
+  assign match_known = {22'd0, known} >= match_distance;
+  assign prev_in_row = prev_pos[POS_W-1:3] == position[POS_W-1:3];
+  assign match_in_row = match_pos[POS_W-1:3] == position[POS_W-1:3];
   assign read_which = !(want[0] && prev_known);
   assign fetch_read = fetch == FETCH_READ && !write_pending && !read_issued && !restore_pending && !restore_read &&
                       !port_prefetch &&
@@ -716,7 +613,6 @@ module lzd_tok_fmt
       prev_pos <= '0;
       match_pos <= '0;
       match_distance <= 33'd0;
-      after_match <= 1'b0;
       prev_byte <= 8'd0;
       match_byte <= 8'd0;
     end else begin
@@ -750,7 +646,6 @@ module lzd_tok_fmt
             deliver_bit <= match_bit;
             fetch <= FETCH_DELIVER;
           end else if (context_req) begin
-            after_match <= match_token;
             match_distance <= {1'b0, context_dist} + 33'd1;
             fetch <= FETCH_LOOK;
             want <= 2'b11;
@@ -819,10 +714,8 @@ module lzd_tok_fmt
   // ASSERTIONS
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(copy_step && copy_hold))
-        else $error("tail copier moved during a prefetch");
-      assert (!(queue_push && queue_full && !queue_flush))
-        else $error("copy queue overflow");
+      assert (!(literal_valid && copy != COPY_IDLE))
+        else $error("literal came while the tail copier still runs");
     end
   end
 

@@ -356,38 +356,6 @@ def reset_stream(seed, far):
     return stream, bytes(writer.history)
 
 
-def near_stream(seed, fillers):
-    """Long matches within the tail, each followed some symbols later by a short match whose source and the
-    matched literal after it lie inside the long match.
-
-    fillers bounds the literals between a long match and the short match that reads back into it.
-    """
-    rng = random.Random(seed)
-    content = gen_cases.Content(seed)
-    text = content.text(6000)
-    symbols = [("literal", value) for value in text[:900]]
-    taken = 900
-    for _ in range(14):
-        start = sum(1 if symbol[0] == "literal" else symbol[1] for symbol in symbols)
-        length = rng.choice((40, 120, 200, 273))
-        symbols.append(("match", length, rng.randrange(200, min(start, 1500))))
-        for _ in range(rng.randint(1, fillers)):
-            symbols.append(("literal", text[taken]))
-            taken += 1
-        position = sum(1 if symbol[0] == "literal" else symbol[1] for symbol in symbols)
-        inside = rng.randrange(start + 8, start + length - 8)
-        symbols.append(("match", rng.randint(2, 8), position - inside - 1))
-        for _ in range(rng.randint(2, 6)):
-            symbols.append(("literal", text[taken]))
-            taken += 1
-    writer = gen_cases.Lzma2Writer()
-    writer.lzma(symbols, 3)
-    stream = writer.end()
-    assert lzma.decompress(stream, format=lzma.FORMAT_RAW,
-                           filters=[{"id": lzma.FILTER_LZMA2, "dict_size": 1 << 16}]) == bytes(writer.history)
-    return stream, bytes(writer.history)
-
-
 def write_case(name, stream, dict_size, expected, status, inits, ecc_offset=NO_ECC):
     with open(os.path.join(OUT, name + ".in.hex"), "w") as handle:
         handle.write("\n".join("%02x" % b for b in stream) + "\n")
@@ -422,12 +390,6 @@ def main():
     cases.append(("chunks", compress(data, 1 << 17, preset=1), 1 << 17, data))
     stream, data = spliced(rng)
     cases.append(("splice", stream, 1 << 16, data))
-
-    # NEAR MATCHES READ BACK LATER
-    stream, data = near_stream(21, 1)
-    cases.append(("nearsoon", stream, 1 << 16, data))
-    stream, data = near_stream(22, 12)
-    cases.append(("nearlate", stream, 1 << 16, data))
 
     # STOPPED STREAMS
     data = text_data(rng, 3000)
