@@ -279,10 +279,13 @@ early-part: place-part
 early-top: place-top abstract-part
 	$(SIGNOFF) run signoff/lzd_top.toml -j $(THREADS) --early $(BUILD)/lzd_top/place/place.def
 
-# PICTURE OF THE PLACED TOP
-picture: place-top
-	EXTRA_LEFS=$(BUILD)/lzd_part/abstract/lzd_part.lef PICTURE_DEF=$(BUILD)/lzd_top/place/place.def \
-	  PICTURE_PNG=doc/img/lzd_top_placed.png $(PICTURE_RUN) scripts/picture.tcl
+# PICTURES OF THE PLACED LEVELS
+# Blocks and macros in grey and each cell as a dot in its unit's colour (scripts/placement_picture.py).
+picture: place-top place-part
+	$(KLAYOUT_PYTHON) scripts/placement_picture.py --level lzd_top --def $(BUILD)/lzd_top/place/place.def \
+	  --lef $(CELL_LEFS) $(MACRO_LEFS) $(BUILD)/lzd_part/abstract/lzd_part.lef --out doc/img/lzd_top_placed.png
+	$(KLAYOUT_PYTHON) scripts/placement_picture.py --level lzd_part --def $(BUILD)/lzd_part/place/place.def \
+	  --lef $(CELL_LEFS) $(MACRO_LEFS) --out doc/img/lzd_part_placed.png
 
 # PICTURE OF THE ROUTED TOP
 picture-top: final-top
