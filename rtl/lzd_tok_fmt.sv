@@ -128,6 +128,7 @@ module lzd_tok_fmt
   logic        port_prefetch;
   logic        deliver_bit;
   logic [63:0] old_row;           // row register in the last decision of a match
+  logic [11:0] old_reach;         // bytes back from the position to the start of the row register
 
   // COPY QUEUE
   localparam int QUEUE_DEPTH = 8;
@@ -145,15 +146,26 @@ module lzd_tok_fmt
   // COPIER
   logic [11:0] done;              // copier's write position, low bits
   logic [11:0] behind;            // bytes from the write position up to the position
-  logic [8:0]  head_left;
-  logic        head_started;
+  logic        copy_busy;
+
+  // ENTRY STAGE
+  logic        enter_push;
+  logic        enter_flush;
+  logic        enter_literal;
+  logic [21:0] enter_entry;
+  logic [11:0] enter_done;        // write position after a flush
+  logic        head_valid;        // entry being copied, taken from the queue
   logic        head_literal;
-  logic [8:0]  head_length;
-  logic [11:0] head_distance;
-  logic [8:0]  copy_left;
+  logic [11:0] head_distance;     // or the literal byte
+  logic        head_near;         // distance below eight, source bytes in the last row and the row register
+  logic [8:0]  head_left;
+  logic [11:0] head_source;       // source of the next row part
+  logic        head_take;
+  logic        head_done;
+  logic [21:0] head_next;
+  logic [11:0] head_start;
+  logic        write_grant;
   logic [3:0]  copy_count;
-  logic [11:0] copy_source;
-  logic        copy_near;         // distance below eight, source bytes in the last row and the row register
   logic [7:0]  copy_row_a;
   logic [7:0]  copy_row_b;
   logic        need_a;
@@ -311,7 +323,8 @@ module lzd_tok_fmt
   // POSITION AND KNOWN BYTES
   // A match is kept when its source lies in the known bytes and the copy queue has room. Any other match
   // empties the queue, and the tail then knows no byte before the match end.
-  assign queue_full = queue_count == 4'(QUEUE_DEPTH);
+  assign queue_full = queue_count + 4'(enter_push) >= 4'(QUEUE_DEPTH);
+  assign copy_busy = head_valid || queue_count != 4'd0 || enter_push;
   assign match_kept = match_dist < 32'd2040 && 12'(match_dist) + 12'd1 <= {1'b0, known} && !queue_full;
   assign queue_push = literal_valid || (match_token && match_kept);
   assign queue_flush = (literal_valid && queue_full) || (match_token && !match_kept);
@@ -356,7 +369,7 @@ module lzd_tok_fmt
       write_pending <= 1'b1;
       write_row <= position[10:3];
       write_data <= row;
-    end else if (write_pending) begin
+    end else if (write_grant) begin
       write_pending <= 1'b0;
     end
   end
@@ -408,10 +421,10 @@ module lzd_tok_fmt
                        remainder != 12'hFFF && back_prev > behind && back_match > behind;
         prev_row_at[b] <= at_prev[10:3];
         prev_byte_at[b] <= at_prev[2:0];
-        prev_in_old[b] <= at_prev[11:3] == done[11:3];
+        prev_in_old[b] <= back_prev <= old_reach;
         match_row_at[b] <= at_match[10:3];
         match_byte_at[b] <= at_match[2:0];
-        match_in_old[b] <= at_match[11:3] == done[11:3];
+        match_in_old[b] <= back_match <= old_reach;
       end
     end
   end
@@ -456,7 +469,7 @@ module lzd_tok_fmt
     end
   end
 
-  assign port_free = !write_pending && !restore_pending;
+  assign port_free = !restore_pending;
   assign prefetch_first = candidate_d3 && first_valid && port_free;
 
   always_ff @(posedge clk) begin
@@ -491,12 +504,15 @@ module lzd_tok_fmt
   // behind the lane, a row part at a time. A row part takes its source from two tail rows at a distance of
   // eight or more. Below eight the source bytes lie in the last written row and the row register, and the
   // byte at q is the one at q less a whole number of distances that falls before the part.
+  // A table of every value and divisor, to keep the remainder two gates deep
   function automatic logic [2:0] lane_mod(input logic [2:0] value, input logic [2:0] divisor);
     logic [2:0] result;
     result = value;
-    for (int i = 0; i < 7; i++) begin
-      if (result >= divisor) begin
-        result = result - divisor;
+    for (int v = 0; v < 8; v++) begin
+      for (int d = 1; d < 8; d++) begin
+        if (value == 3'(v) && divisor == 3'(d)) begin
+          result = 3'(v % d);
+        end
       end
     end
     return result;
@@ -534,17 +550,11 @@ module lzd_tok_fmt
   endfunction
 
   // NEXT ROW PART
-  assign head_literal = queue[queue_head][21];
-  assign head_length = queue[queue_head][20:12];
-  assign head_distance = queue[queue_head][11:0];
-  assign copy_left = head_started ? head_left : head_length;
-  assign copy_count = {1'b0, copy_left} < 10'd8 - 10'(done[2:0]) ? 4'(copy_left) : 4'd8 - {1'b0, done[2:0]};
-  assign copy_source = done - head_distance;
-  assign copy_near = head_distance < 12'd8;
-  assign copy_row_a = copy_near ? done[10:3] - 8'd1 : copy_source[10:3];
+  assign copy_count = {1'b0, head_left} < 10'd8 - 10'(done[2:0]) ? 4'(head_left) : 4'd8 - {1'b0, done[2:0]};
+  assign copy_row_a = head_near ? done[10:3] - 8'd1 : head_source[10:3];
   assign copy_row_b = copy_row_a + 8'd1;
-  assign need_a = !head_literal && (!copy_near || {9'd0, done[2:0]} < head_distance);
-  assign need_b = !head_literal && !copy_near && {1'b0, copy_source[2:0]} + copy_count > 4'd8;
+  assign need_a = !head_literal && (!head_near || {9'd0, done[2:0]} < head_distance);
+  assign need_b = !head_literal && !head_near && {1'b0, head_source[2:0]} + copy_count > 4'd8;
   assign have_a = !need_a || row_held(copy_row_a);
   assign have_b = !need_b || row_held(copy_row_b);
   assign data_a = row_data(copy_row_a);
@@ -557,15 +567,15 @@ module lzd_tok_fmt
       logic [2:0] step;
       logic [3:0] at;
       step = 3'(j) - done[2:0];
-      if (copy_near) begin
+      if (head_near) begin
         at = 4'd8 + {1'b0, done[2:0]} - head_distance[3:0] + {1'b0, lane_mod(step, head_distance[2:0])};
       end else begin
-        at = {1'b0, copy_source[2:0]} + {1'b0, step};
+        at = {1'b0, head_source[2:0]} + {1'b0, step};
       end
       if (3'(j) >= done[2:0] && 4'(j) < {1'b0, done[2:0]} + copy_count) begin
         if (head_literal) begin
-          composed[8*j +: 8] = queue[queue_head][7:0];
-        end else if (copy_near) begin
+          composed[8*j +: 8] = head_distance[7:0];
+        end else if (head_near) begin
           composed[8*j +: 8] = pick(data_a, row, at);
         end else begin
           composed[8*j +: 8] = pick(data_a, data_b, at);
@@ -577,23 +587,23 @@ module lzd_tok_fmt
   // READ AHEAD
   // While a row part is written, the source row of the next part is read if the port is free. The row
   // being completed is skipped, since its tail copy is written only in the next cycle.
-  assign ahead_source = copy_source + 12'(copy_count);
-  assign ahead_left = copy_left - 9'(copy_count);
+  assign ahead_source = head_source + 12'(copy_count);
+  assign ahead_left = head_left - 9'(copy_count);
   assign ahead_count = ahead_left < 9'd8 ? 4'(ahead_left) : 4'd8;
   assign ahead_row_a = ahead_source[10:3];
   assign ahead_row_b = ahead_row_a + 8'd1;
   assign ahead_want_a = !row_held(ahead_row_a) && ahead_row_a != done[10:3];
   assign ahead_want_b = {1'b0, ahead_source[2:0]} + ahead_count > 4'd8 && !row_held(ahead_row_b) &&
                         ahead_row_b != done[10:3];
-  assign ahead_read = copy_step && !head_literal && !copy_near && row_complete && ahead_left != 9'd0 &&
+  assign ahead_read = copy_step && !head_literal && !head_near && row_complete && ahead_left != 9'd0 &&
                       (ahead_want_a || ahead_want_b);
 
-  // The copier holds from D2 to D4 of a decision that can end a match, so that the prefetch reads, and a
-  // third read in the cycle after D4, find the port free.
-  assign copy_hold = (candidate_d2 && candidate_match != 2'b00) ||
-                     ((candidate_d3 || candidate_d4) && fetch_ok != 2'b00);
-  assign copy_step = queue_count != 4'd0 && !copy_hold && have_a && have_b;
-  assign copy_read = queue_count != 4'd0 && !copy_hold && copy_port && (!(have_a && have_b) || ahead_read);
+  // The copier holds in D3 and D4 of a decision that can end a match, so that the prefetch reads, and a
+  // third read in the cycle after D4, find the row register and the tail as D2 saw them. A completed row
+  // waits for those reads, and the copier then completes no other.
+  assign copy_hold = (candidate_d3 || candidate_d4) && fetch_ok != 2'b00;
+  assign copy_step = head_valid && !copy_hold && have_a && have_b && !(write_pending && !write_grant && row_complete);
+  assign copy_read = head_valid && !copy_hold && copy_port && (!(have_a && have_b) || ahead_read);
   always_comb begin
     if (copy_step) begin
       copy_read_row = ahead_want_a ? ahead_row_a : ahead_row_b;
@@ -602,13 +612,38 @@ module lzd_tok_fmt
     end
   end
   assign behind = position[11:0] - done;
+  assign old_reach = behind + {9'd0, done[2:0]};
+
+  // ENTRY STAGE
+  // Tokens reach the copy queue a cycle after the sequencer gives them, so that the decision of D4 drives
+  // only these registers and the position.
+  always_ff @(posedge clk) begin
+    if (!rst_n || position_load) begin
+      enter_push <= 1'b0;
+      enter_flush <= 1'b0;
+    end else begin
+      enter_push <= queue_push;
+      enter_flush <= queue_flush;
+    end
+    enter_literal <= literal_valid;
+    enter_entry <= queue_entry;
+    enter_done <= literal_valid ? position[11:0] : position[11:0] + 12'(match_length);
+  end
+
+  // HEAD ENTRY
+  // The entry being copied is held in registers, with its source position, to keep the queue's read
+  // multiplexer and the source subtraction out of the copier's own paths.
+  assign head_done = copy_step && {5'd0, copy_count} == head_left;
+  assign head_take = (!head_valid || head_done) && (queue_count != 4'd0 || enter_push);
+  assign head_next = queue_count != 4'd0 ? queue[queue_head] : enter_entry;
+  assign head_start = head_valid ? done + 12'(copy_count) : done;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || position_load || queue_flush) begin
+    if (!rst_n || position_load || enter_flush) begin
       queue_head <= 3'd0;
       queue_tail <= 3'd0;
       queue_count <= 4'd0;
-      head_started <= 1'b0;
+      head_valid <= 1'b0;
       window_valid[0] <= 1'b0;
       window_valid[1] <= 1'b0;
       copy_read_issued <= 1'b0;
@@ -618,16 +653,16 @@ module lzd_tok_fmt
       end else if (position_load) begin
         done <= position_value[11:0];
         last_valid <= 1'b0;
-      end else if (literal_valid) begin
-        done <= position[11:0];
       end else begin
-        done <= position[11:0] + 12'(match_length);
+        done <= enter_done;
       end
       // A literal that finds the queue full starts it again.
-      if (rst_n && !position_load && literal_valid) begin
-        queue[0] <= queue_entry;
-        queue_tail <= 3'd1;
-        queue_count <= 4'd1;
+      if (rst_n && !position_load && enter_literal) begin
+        head_valid <= 1'b1;
+        head_literal <= 1'b1;
+        head_distance <= enter_entry[11:0];
+        head_near <= 1'b0;
+        head_left <= 9'd1;
       end
     end else begin
       copy_read_issued <= copy_read;
@@ -637,28 +672,43 @@ module lzd_tok_fmt
         window_row[copy_issued_row[0]] <= copy_issued_row;
         window_data[copy_issued_row[0]] <= tail_rdata;
       end
-      if (queue_push) begin
-        queue[queue_tail] <= queue_entry;
+
+      // queue
+      if (enter_push && !(head_take && queue_count == 4'd0)) begin
+        queue[queue_tail] <= enter_entry;
         queue_tail <= queue_tail + 3'd1;
       end
-      queue_count <= queue_count + 4'(queue_push) - 4'(copy_step && {5'd0, copy_count} == copy_left);
+      if (head_take && queue_count != 4'd0) begin
+        queue_head <= queue_head + 3'd1;
+      end
+      queue_count <= queue_count + 4'(enter_push && !(head_take && queue_count == 4'd0)) -
+                     4'(head_take && queue_count != 4'd0);
+
+      // row part
       if (copy_step) begin
         row <= composed;
         done <= done + 12'(copy_count);
+        head_left <= head_left - 9'(copy_count);
+        head_source <= head_source + 12'(copy_count);
         if (row_complete) begin
           last_valid <= 1'b1;
           last_index <= done[10:3];
           last_row <= composed;
         end
-        if ({5'd0, copy_count} == copy_left) begin
-          queue_head <= queue_head + 3'd1;
-          head_started <= 1'b0;
-          window_valid[0] <= 1'b0;
-          window_valid[1] <= 1'b0;
-        end else begin
-          head_left <= copy_left - 9'(copy_count);
-          head_started <= 1'b1;
-        end
+      end
+
+      // next entry
+      if (head_take) begin
+        head_valid <= 1'b1;
+        head_literal <= head_next[21];
+        head_distance <= head_next[11:0];
+        head_near <= !head_next[21] && head_next[11:0] < 12'd8;
+        head_left <= head_next[20:12];
+        head_source <= head_start - head_next[11:0];
+        window_valid[0] <= 1'b0;
+        window_valid[1] <= 1'b0;
+      end else if (head_done) begin
+        head_valid <= 1'b0;
       end
     end
     if (!rst_n) begin
@@ -669,31 +719,32 @@ module lzd_tok_fmt
   end
 
   // TAIL PORT
-  // A completed row is written first, then a switch restore, then the prefetch of a match's last decision
-  // and its third row, then a context fetch, and the copier reads with what is left.
+  // The prefetch of a match's last decision and its third row go first, then a completed row, then a switch
+  // restore and a context fetch, and the copier reads with what is left.
   assign port_prefetch = prefetch_first || prefetch_second;
+  assign write_grant = write_pending && !port_prefetch && !third_read;
   assign copy_port = !write_pending && !restore_pending && !port_prefetch && !third_read && !fetch_read;
   assign tail_en = write_pending || restore_pending || port_prefetch || third_read || fetch_read || copy_read;
-  assign tail_we = write_pending;
+  assign tail_we = write_grant;
   assign tail_wdata = write_data;
   always_comb begin
-    if (write_pending) begin
-      tail_addr = write_row;
-    end else if (restore_pending) begin
-      tail_addr = position[10:3];
-    end else if (prefetch_first) begin
+    if (prefetch_first) begin
       tail_addr = first_row;
     end else if (prefetch_second) begin
       tail_addr = second_held;
     end else if (third_read) begin
       tail_addr = third_row;
+    end else if (write_pending) begin
+      tail_addr = write_row;
+    end else if (restore_pending) begin
+      tail_addr = position[10:3];
     end else if (fetch_read) begin
       tail_addr = read_which ? match_pos[10:3] : prev_pos[10:3];
     end else begin
       tail_addr = copy_read_row;
     end
   end
-  assign tail_idle = !write_pending && !restore_pending && !restore_read && queue_count == 4'd0;
+  assign tail_idle = !write_pending && !restore_pending && !restore_read && !copy_busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -725,7 +776,7 @@ module lzd_tok_fmt
                         ((fetch == FETCH_LOOK || fetch == FETCH_READ) &&
                          ((want[0] && !prev_known) || (want[1] && !match_known)));
   assign history_idle = fetch == FETCH_IDLE && !fetch_late;
-  assign third_read = fetch == FETCH_THIRD && !write_pending && !restore_pending;
+  assign third_read = fetch == FETCH_THIRD && !restore_pending;
   assign third_row = !prev_in_old[deliver_bit] && !late_row_held(prev_row_at[deliver_bit]) ?
                      prev_row_at[deliver_bit] : match_row_at[deliver_bit];
 
@@ -900,7 +951,7 @@ module lzd_tok_fmt
     if (rst_n) begin
       assert (!(copy_step && copy_hold))
         else $error("tail copier moved during a prefetch");
-      assert (!(queue_push && queue_full && !queue_flush))
+      assert (!(enter_push && queue_count == 4'(QUEUE_DEPTH) && !(head_take && queue_count != 4'd0)))
         else $error("copy queue overflow");
     end
   end
