@@ -51,11 +51,14 @@ Plan review
        cycles each but take about 70 tail port cycles to copy. The copier
        falls behind and a switch leaves tail writes pending.
      - serious
-     - The copier writes at most the last bytes of a match whose source is
-       known (16 as built, see B2), ``valid_from`` moves past the rest, and a
-       switch waits for the copier (at most 32 cycles in all).
-     - in the RTL, 16 bytes
-     - records, lane four-cycle assertion, lane bench
+     - Literals and kept matches enter an eight-entry copy queue that runs
+       behind the lane, and the copier writes every byte of a kept match
+       (about two port cycles a row). A queue that fills is emptied and the
+       window restarts. The lane drains the copier at each chunk end, so a
+       switch still takes at most 32 cycles from the boundary.
+     - in the RTL
+     - records, lane four-cycle assertion, lane bench (tail check after each
+       drain)
    * - R4
      - Tail words sent after the probability words take two macro writes
        each, so a restore needs 985 cycles plus pipeline, about 10 from the
@@ -183,13 +186,14 @@ numbers them.
        needs the match's last byte two cycles after the match ends, but the
        copier writes that byte last, after 16 or more port cycles.
      - serious
-     - During the match's last decision the lane prefetches the two tail rows
-       holding both candidate bytes, ahead of the copier, and selects them
-       when the decision resolves. A byte outside those rows comes from the
-       history port as a contended wait (B2).
-     - in part (B2)
-     - farmatch, lane four-cycle assertion, workload
-       (``decision_interval_cycles``)
+     - During the match's last decision the lane prefetches one tail row of
+       each outcome, ahead of the copier, and reads the one row the outcome
+       taken may still lack in the cycle after the decision. The bytes reach
+       the sequencer by D3. Only a byte the tail does not hold, or that the
+       copier has not yet written, comes from the history port.
+     - in the RTL
+     - farmatch, lane vectors ``nearsoon`` and ``nearlate``, lane four-cycle
+       assertion, workload (``decision_interval_cycles``)
    * - 5
      - A chunk declares 10 bytes and ends with a 2-byte match after nine.
        None of the listed errors applies, so the block emits 11 bytes or
@@ -294,7 +298,7 @@ the interface specification.
 This milestone
 ==============
 
-Building and synthesizing the RTL found these cases. B2 and B3 stay open.
+Building and synthesizing the RTL found these cases. B3 stays open.
 
 .. list-table::
    :header-rows: 1
@@ -323,13 +327,14 @@ Building and synthesizing the RTL found these cases. B2 and B3 stay open.
        decisions later. A copier that writes 64 bytes is still writing the
        last partial row when the literal writes into it.
      - serious
-     - The copier writes at most the last 16 bytes of a match whose source
-       is known, so a longer match leaves 16 known tail bytes. A literal
-       whose previous or match byte is not in the two prefetched rows waits
-       on the history port, which counts as a contended wait. Second review
-       case 4 is thus met only in part.
-     - open
-     - records, farmatch, lane bench
+     - The copier runs behind the lane from a copy queue and keeps every byte
+       of a kept match, with the row register as the merge register of the
+       partly filled row. Literal bytes pass through the same queue, so the
+       literal nine decisions later never meets the copier's last row. The
+       workload run's history answers fell from 172 to 2.
+     - in the RTL
+     - records, farmatch, lane vectors ``nearsoon`` and ``nearlate``, lane
+       bench tail check
    * - B3
      - The D4 path from the range decoder through the compare into the set
        macros' address pins was 433 ps short before buffering at three

@@ -294,9 +294,13 @@ History
 =======
 
 A lane asks for the previous byte of a literal, or the match byte of a
-literal after a match, when its window tail does not hold it. Request 0 is the
-previous byte and request 1 the match byte, and a lane has at most two
-requests outstanding, so the twelve lanes have at most 24.
+literal after a match, when its window tail does not hold it. The tail holds
+the known bytes that the plan lists under "Window tail and history", once the
+lane's tail copier has written them. A match within the last 2,040 bytes
+whose source is known keeps the window, so the literals after it, also
+several symbols later, ask for no history. Request 0 is the previous byte and
+request 1 the match byte, and a lane has at most two requests outstanding, so
+the twelve lanes have at most 24.
 
 - ``hist_req_pos`` is the output position of the wanted byte, always below
   the stream's current output position.
@@ -781,7 +785,8 @@ Where requests meet
      - END first, then the idle lane takes the spare (SWITCHED with data bit
        0 at 0).
    * - Tail prefetch after a match and the tail copier
-     - The prefetch reads first and the copier waits.
+     - The copier holds from D2 to D4 of a decision that can end a match.
+       The prefetch reads and the third read after the decision go first.
    * - Input for a stopped stream and a new stream with the same number
      - Cannot meet. The stopped stream holds its lane until every requested
        byte has arrived and been discarded, and only then reports its end.

@@ -279,21 +279,59 @@ Window tail and history
 The window tail is a 2,048-byte circular buffer of the stream's output,
 written eight bytes at a time through one single-port macro without a write
 mask. The bytes from ``valid_from`` up to the current position are known, and
-state word A records how many there are.
+state word A records how many there are. The count stops at 2,040, because a
+partly filled row written whole can overwrite the seven bytes that follow the
+oldest known byte.
 
-- Literals are always written.
-- Of a match whose source lies wholly in the known region, the tail copier
-  writes at most the last 16 bytes, and ``valid_from`` moves past the bytes
-  it skipped. A longer match therefore leaves 16 known bytes in the tail.
-- Any other match moves ``valid_from`` to the match's end.
+After each token the known bytes are these:
 
-The plan allowed 64 copied bytes. We write 16 because the copier must finish
-before the earliest literal that can follow the match, nine decisions later,
-so that its last partial row reaches the row register before the literal
-writes into it.
+- After a literal, the bytes known before it and the literal.
+- After a match whose distance (rep0 + 1) is at most 2,040 and at most the
+  known count, and which finds room in the copy queue, the bytes known before
+  it and every byte of the match.
+- After any other match, none. ``valid_from`` moves to the match end and the
+  copy queue is emptied.
+- A literal that finds the copy queue full empties it, and the literal is then
+  the only known byte.
+
+In every case the count is capped at 2,040. The bench can therefore check the
+tail against the output: once the copier has drained, every known byte in a
+completed row of the tail equals the output byte at its position.
+
+Tail copier
+~~~~~~~~~~~
+
+Literals and kept matches enter an eight-entry copy queue in stream order.
+The copier runs behind the lane and owns the row register, which holds the
+partly filled row at the copier's write position. It writes each entry a row
+part at a time. A part of a match at distance eight or more takes its bytes
+from two tail rows, shifted into place, and the copier reads the next source
+row while the completed row is written. Below distance eight the source bytes
+lie in the last row written and the row register, and the byte at position
+``q`` is the one at ``q`` less a whole number of distances that falls before
+the part. Literal bytes and copied bytes pass through the same queue, so they
+never meet in the row register or on the port.
+
+A byte counts as held by the tail only once the copier has written it, that
+is, when it lies below the copier's write position. Until then a literal that
+needs it asks the history port.
+
+The queue needs these sizes:
+
+- A 273-byte match at distance 16 or more touches at most 35 rows, so the
+  copier needs about 70 port cycles (one read and one write a row). A token
+  takes at least four decisions (16 cycles, a short rep), so at most five
+  tokens arrive while one such match is copied, and eight entries leave room.
+- The shortest decode of a 273-byte match is a rep0 match of 14 decisions
+  (56 cycles). A run of such matches at distance 16 or more lets the copier
+  fall behind by about 14 cycles a match, so after some 35 of them the queue
+  fills, and the next token empties it as above. Below distance 16 a row
+  needs no read and the copier keeps up.
+- Draining a full queue takes at most about 8 x 70 = 560 cycles. It happens
+  at the chunk end, while the decision loop is idle.
 
 A literal needs the previous byte for its lc context and, after a match, the
-match byte. Each comes from the tail when it is known there and otherwise from
+match byte. Each comes from the tail when it is held there and otherwise from
 the history port. After a far match the lane asks for both at once, so a lane
 has at most two history requests outstanding.
 
@@ -305,19 +343,21 @@ prefetches:
 
 - During the last decision of a match, the lane reads from the tail the words
   that hold the previous byte and the match byte for both outcomes of that
-  decision. The outcomes differ by one in length or distance, so without
-  overlap the candidates lie within three bytes, in at most two tail rows.
-- These reads take priority over the tail copier, which waits.
+  decision, the first in D3 and the second in D4. The first read takes a row
+  of outcome 0 and the second, where there is one, a row of outcome 1.
+- The outcome taken then lacks one row at most. That row is read in the cycle
+  after D4, and its bytes go to the sequencer in the cycle its read returns,
+  which is D2 of the following decision.
+- The copier holds from D2 to D4 of a decision that can end a match, so these
+  reads find the port free and the row register unchanged.
 - Where the match overlaps its own output (distance below length), a byte at
   position ``q`` of the match equals the byte at ``q`` less a whole number of
   distances that falls before the match start, and the lane reads that one.
-- When the decision resolves, the lane selects the two bytes from the
-  prefetched words.
 
-This meets the second review's case 4 only in part. Where the literal's
-previous byte or match byte is not in the two prefetched rows, the lane asks
-the history port for it, and the wait counts as a contended wait, outside the
-four-cycle loop.
+Only bytes below the copier's write position count for the prefetch. A
+literal whose bytes the prefetch does not give (they are not held, or the
+copier has not reached them) asks the history port, and the wait counts as a
+contended wait, outside the four-cycle loop.
 
 Before its lane waits on the history port and at every chunk boundary, the
 token formatter sends its partly filled beat, and the token mergers forward
@@ -332,7 +372,8 @@ next control byte, even when that byte would end the stream. By then the lane
 has no input request outstanding, because the feeder never asks past the
 chunk, and it has waited for any history response.
 
-#. The tail copier drains and the token formatter sends its partial beat.
+#. The tail copier has drained at the chunk end, and the token formatter sends
+   its partial beat.
    The lane waits until its token output is empty and every beat of the
    outgoing stream has been taken on the partition's token port.
 #. The lane writes state words A, B and C into its set.
@@ -340,7 +381,9 @@ chunk, and it has waited for any history response.
 #. The lane loads A, B and C from its new set and resumes.
 
 This takes at most 32 cycles from the boundary, waits on the token port
-aside (the lane bench's longest switch is 16). An idle lane swaps at once.
+aside (the lane bench's longest switch is 16). The copier's drain comes before
+the boundary, because the lane waits for it at every chunk end, and so it is
+not part of the 32 cycles. An idle lane swaps at once.
 The old set becomes the spare and is spilled if it holds a stream. Without
 the drain of step 1 a stream's tokens can leave out of order across the move.
 
@@ -995,6 +1038,12 @@ defined in the interface specification. On the rebanked macros the
 workload must take exactly the model's cycle count. In every lane an
 assertion also fails when an uncontended decision takes more than four
 cycles.
+
+The lane bench also checks the window tail. Each time the copier drains while
+the stream runs, every known byte in a completed tail row must equal the output
+byte at its position. Its vectors ``nearsoon`` and ``nearlate`` put long
+matches within the tail before short matches and matched literals that read
+back into them, one to twelve literals later.
 
 The spill and restore ownership protocol and the token and history ordering
 rules are model-checked in Murphi before their RTL (``make model``). The
