@@ -189,8 +189,10 @@ numbers them.
      - During the match's last decision the lane prefetches one tail row of
        each outcome, ahead of the copier, and reads the one row the outcome
        taken may still lack in the cycle after the decision. The bytes reach
-       the sequencer by D3. Only a byte the tail does not hold, or that the
-       copier has not yet written, comes from the history port.
+       the sequencer by D3. A byte the tail does not hold, or that the
+       copier has not yet written, comes from the history port, as do the
+       bytes after a match that overlaps its own output at a distance above
+       eight that is not a power of two (listed in the pending items).
      - in the RTL
      - farmatch, lane vectors ``nearsoon`` and ``nearlate``, lane four-cycle
        assertion, workload (``decision_interval_cycles``)

@@ -797,8 +797,9 @@ Where requests meet
      - END first, then the idle lane takes the spare (SWITCHED with data bit
        0 at 0).
    * - Tail prefetch after a match and the tail copier
-     - The copier holds from D2 to D4 of a decision that can end a match.
-       The prefetch reads and the third read after the decision go first.
+     - The copier holds in D3 and D4 of a decision that can end a match.
+       The prefetch reads and the third read after the decision go first,
+       and a completed row waits for them.
    * - Input for a stopped stream and a new stream with the same number
      - Cannot meet. The stopped stream holds its lane until every requested
        byte has arrived and been discarded, and only then reports its end.

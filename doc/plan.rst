@@ -301,7 +301,8 @@ completed row of the tail equals the output byte at its position.
 Tail copier
 ~~~~~~~~~~~
 
-Literals and kept matches enter an eight-entry copy queue in stream order.
+Literals and kept matches enter an eight-entry copy queue in stream order,
+one cycle after the decision that gives them.
 The copier runs behind the lane and owns the row register, which holds the
 partly filled row at the copier's write position. It writes each entry a row
 part at a time. A part of a match at distance eight or more takes its bytes
@@ -318,15 +319,15 @@ needs it asks the history port.
 
 The queue needs these sizes:
 
-- A 273-byte match at distance 16 or more touches at most 35 rows, so the
+- A 273-byte match at distance eight or more touches at most 35 rows, so the
   copier needs about 70 port cycles (one read and one write a row). A token
   takes at least four decisions (16 cycles, a short rep), so at most five
   tokens arrive while one such match is copied, and eight entries leave room.
 - The shortest decode of a 273-byte match is a rep0 match of 14 decisions
-  (56 cycles). A run of such matches at distance 16 or more lets the copier
-  fall behind by about 14 cycles a match, so after some 35 of them the queue
-  fills, and the next token empties it as above. Below distance 16 a row
-  needs no read and the copier keeps up.
+  (56 cycles). A run of such matches at distance eight or more lets the
+  copier fall behind by about 14 cycles a match, so after some 35 of them the
+  queue fills, and the next token empties it as above. Below distance eight a
+  row needs no read and the copier keeps up.
 - Draining a full queue takes at most about 8 x 70 = 560 cycles. It happens
   at the chunk end, while the decision loop is idle.
 
@@ -348,11 +349,15 @@ prefetches:
 - The outcome taken then lacks one row at most. That row is read in the cycle
   after D4, and its bytes go to the sequencer in the cycle its read returns,
   which is D2 of the following decision.
-- The copier holds from D2 to D4 of a decision that can end a match, so these
-  reads find the port free and the row register unchanged.
+- The copier holds in D3 and D4 of a decision that can end a match, and a row
+  it has completed waits for these reads, so they find the port free. The row
+  register is saved in D2, and the prefetch takes the bytes below the copier's
+  write position in D2 from that copy.
 - Where the match overlaps its own output (distance below length), a byte at
   position ``q`` of the match equals the byte at ``q`` less a whole number of
   distances that falls before the match start, and the lane reads that one.
+  It finds that byte at distances up to eight and at powers of two. After any
+  other overlapping match the literal asks the history port.
 
 Only bytes below the copier's write position count for the prefetch. A
 literal whose bytes the prefetch does not give (they are not held, or the

@@ -31,7 +31,8 @@ Known open items at the freeze
 
 * Second review, case 4: the tail copier writes at most the last 16 bytes of a match, not 64
   (doc/design_review.rst). It is a functional gap that the review named, so a fix after the
-  freeze would cite that review.
+  freeze would cite that review. The fix came after the freeze, citing case 4 and row B2 (window tail run
+  record).
 * Mutant survivors at both levels (signoff/pending) call for better tests, not RTL changes.
 * The top netlist's unknown outputs after ``rst_n`` alone (signoff/pending, reset_sim) are not
   traced; the RTL runs of the same sequence pass.

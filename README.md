@@ -88,9 +88,11 @@ Open:
 * The top's static drop, 4.72% on VDD at the stream table and about 20 mV over the store.
 * In the partition 30 pins break the slew limit, 28 port registers behind a clock gate miss the port skew
   bound (59.7 ps against 47.6 ps), and its static drop on VSS is 1.62% against its 1% share.
-* Mutants miss the bar at both levels; the token formatter is left out of the draw for a fault of the
-  check, tried again with signoff 1.6d (`signoff/pending`).
-* The tail copier writes at most the last 16 bytes of a match instead of 64 (second review, case 4).
+* Mutants miss the bar at both levels, the token formatter now inside the partition's draw
+  (`signoff/pending`).
+* The tail keeps the window of near matches, but a literal after a match that overlaps its own output
+  at a distance above eight and not a power of two still asks the history port
+  (`tail_prefetch_overlap`).
 * The locked goal of 3,800 decisions per 1,000 cycles states the four-lane figure and cannot be met at the
   three lanes that the sizing rule chose.
 * CI takes 68 minutes, against 30 aimed at, now that it routes the top.
