@@ -35,6 +35,8 @@ read with ``read_slang``, memories are mapped to registers, and ``equiv_make``, 
 
 The same script on a copy that writes the copier's byte one lane too high ends in ``EQUIV FAIL`` with 64
 of 1,332 points unproven. The proof compares RTL with RTL. No netlist of the new module was compared.
+The window tail's copy queue changed the module on purpose afterwards, so the proof is repeated with
+the revised commit named: ``tests/formal/tok_fmt_equiv.sh BUILD f9a7644 c02bb9d``.
 
 Mutant check
 ------------

@@ -1,12 +1,18 @@
 #!/usr/bin/env bash
 # Proves the token formatter equal to its frozen RTL, register by register, in Yosys.
-# Usage: tests/formal/tok_fmt_equiv.sh BUILD_FOLDER [REFERENCE_COMMIT]
+# Usage: tests/formal/tok_fmt_equiv.sh BUILD_FOLDER [REFERENCE_COMMIT] [REVISED_COMMIT]
+# Without a revised commit the module of the working tree is proved.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 out=$(realpath -m "${1:-build/tok_fmt_equiv}")
 reference=${2:-f9a7644}
 mkdir -p "$out"
 export TMPDIR=/tmp
+revised=${TOK_FMT_FILE:-rtl/lzd_tok_fmt.sv}
+if [ -n "${3:-}" ]; then
+  git show "$3:rtl/lzd_tok_fmt.sv" > "$out/revised.sv"
+  revised=$out/revised.sv
+fi
 
 # REFERENCE
 # The frozen module is renamed so that both can be read together.
@@ -17,7 +23,7 @@ grep -q '^module lzd_tok_fmt_gold$' "$out/gold.sv"
 # Assertions are removed, since they drive no output. Memories are mapped to registers without
 # widening, so that the word registers of both sides pair up by name.
 cat > "$out/equiv.ys" <<YOSYS
-read_slang rtl/lzd_pkg.sv $out/gold.sv ${TOK_FMT_FILE:-rtl/lzd_tok_fmt.sv} --top lzd_tok_fmt_gold --top lzd_tok_fmt
+read_slang rtl/lzd_pkg.sv $out/gold.sv $revised --top lzd_tok_fmt_gold --top lzd_tok_fmt
 proc
 chformal -remove
 memory_collect
