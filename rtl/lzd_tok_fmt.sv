@@ -154,12 +154,14 @@ module lzd_tok_fmt
   logic        enter_literal;
   logic [21:0] enter_entry;
   logic [11:0] enter_done;        // write position after a flush
+
+  // ENTRY BEING COPIED
   logic        head_valid;        // entry being copied, taken from the queue
   logic        head_literal;
   logic [11:0] head_distance;     // or the literal byte
   logic        head_near;         // distance below eight, source bytes in the last row and the row register
   logic [8:0]  head_left;
-  logic [11:0] head_source;       // source of the next row part
+  logic [11:0] head_source;       // source of the row part being copied
   logic        head_take;
   logic        head_done;
   logic [21:0] head_next;
@@ -182,7 +184,7 @@ module lzd_tok_fmt
   logic [7:0]  copy_issued_row;
   logic        copy_port;
   logic        row_complete;
-  logic [11:0] ahead_source;      // source of the next row part
+  logic [11:0] ahead_source;      // source of the part after it
   logic [8:0]  ahead_left;
   logic [3:0]  ahead_count;
   logic [7:0]  ahead_row_a;

@@ -115,5 +115,25 @@ Open
 * After a far match ``valid_from`` moves to the match end, although the bytes before the match are
   still in the tail. Most of the requests left in ``records`` follow matches at distance 3,000.
 * A queue that fills empties the tail's window. No bench case fills it, and none checks that path.
-* The partition's mutant check on the new copier was run as ``make bench-part`` and is recorded
-  below.
+
+Mutant check
+------------
+
+``make bench-part THREADS=4`` on 03e5e19 passed design, bench (16 of 16 runs) and coverage, and the
+mutant check (991 s) read:
+
+======================  =========================  =========================
+Partition mutants       formatter of c02bb9d       copy queue of 03e5e19
+======================  =========================  =========================
+general (bar 26 of 30)  22 of 30                   22 of 30
+control (bar 14 of 20)  11 of 20                   14 of 20
+drawn in the formatter  11 (5 caught)              16 (11 caught, 1 set aside)
+======================  =========================  =========================
+
+Five formatter mutants survive. Two change only timing (the read-ahead's row test stuck at 1, and the
+row of the last written row always wanted below distance eight), and the beat-full flag and a constant
+of the history wait flag survived before too. The fifth inverts a compare of the remainder table for
+distances below eight, which can write wrong tail bytes that no top-level run reads back. The mutant
+check runs only the top-level bench, and the lane bench, whose tail check looks at those bytes, was not
+run on this mutant. It calls for a top-level case with short-distance runs read back later, and stays
+open under the pending row.
