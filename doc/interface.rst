@@ -305,7 +305,9 @@ literal after a match, when its window tail does not hold it. The tail holds
 the known bytes that the plan lists under "Window tail and history", once the
 lane's tail copier has written them. A match within the last 2,040 bytes
 whose source is known keeps the window, so the literals after it, also
-several symbols later, ask for no history. Request 0 is the previous byte and
+several symbols later, take their bytes from the tail. The exception is the
+literal right after a match that overlaps its own output at a distance above
+eight that is not a power of two, which asks for both bytes. Request 0 is the previous byte and
 request 1 the match byte, and a lane has at most two requests outstanding, so
 the twelve lanes have at most 24.
 
