@@ -137,3 +137,10 @@ distances below eight, which can write wrong tail bytes that no top-level run re
 check runs only the top-level bench, and the lane bench, whose tail check looks at those bytes, was not
 run on this mutant. It calls for a top-level case with short-distance runs read back later, and stays
 open under the pending row.
+
+``make bench-top THREADS=4`` on 0393cae (the same RTL) passed design, bench (16 of 16) and coverage,
+and its mutant check (1,264 s), now with the formatter in the top's draw, read 24 of 30 general (bar
+26) and 14 of 20 control (bar 14), against 25 and 18 before in a draw without the formatter. Two of
+the six general survivors are in the formatter: the prefetch's test of the distance against the known
+bytes, inverted, and the near flag that a literal restart of the queue loads, which no literal reads.
+The check did not try the survivors for unused differences, because the design is too large.

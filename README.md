@@ -44,7 +44,7 @@ are estimates.
 | clock gating | throughout | 358 gates over 10,385 of 12,899 flops in the partition, test enables on `scan_en` | met |
 | equivalence | last netlist equal to the RTL | routed partition and routed top proved | met |
 | top-level bench | every run passes | 11 of 11 in Verilator and the simulator; coverage 99% lines, 97% branches | met |
-| mutants | 26 of 30, 14 of 20 control | top 25 of 30 and 18 of 20; partition 22 of 30 and 14 of 20 with the token formatter in the draw | open |
+| mutants | 26 of 30, 14 of 20 control | top 24 of 30 and 14 of 20, partition 22 of 30 and 14 of 20, the token formatter in both draws | open |
 | static IR drop | 1% partition, 2% top | partition VDD within 1%, VSS 1.62%; top 4.72% VDD, 2.53% VSS at the stream table | open |
 | routing, DRC, LVS, GDS | clean | partition: 0 router DRC, sign-off drc and lvs pass, GDS built; top: 0 of the router's own violations, sign-off routing and lvs pass, GDS built; 1,768 marks of its check where two store macros stand 0.014 um apart; sign-off drc: see Status | open at the top |
 | four-state reset | no control output unknown after reset | 9 of 9 runs pass on the partition and top synthesized from 3d13e38; the routed netlists, older, fail the top's core sequence | open until the routed netlists are built again |
