@@ -447,8 +447,9 @@ Post-freeze changes
 Three changes went in after the RTL freeze: band slices on the far links,
 column registers in the context store and a copy queue in the window-tail
 copier. A review of them, with only the requirements and the changed plan to
-hand, found these cases. F1 and F3 are answered by the window tail work and
-by the floorplan and carry no grade here. The bench figures are from
+hand, found these cases. The copy queue was later taken back out of the
+shipped RTL for its timing (runs/part_window_tail.rst), which leaves F1 with
+nothing to apply to. The bench figures are from
 ``make sim`` and ``make test-units`` at seed 1 on the abstract SRAM models.
 
 .. list-table::
@@ -467,11 +468,14 @@ by the floorplan and carry no grade here. The bench figures are from
        and kept matches for a copier that runs behind the lane. The plan
        gives neither the queue's depth, nor what a full queue does, nor the
        drain at each chunk end that keeps a switch within 32 cycles.
-     - ungraded
+     - serious
      - The window tail section describes the eight-entry copy queue, its
-       emptying when full and the copier's drain at every chunk end.
-     - open
-     - records, lane bench (tail check after each drain)
+       emptying when full and the copier's drain at every chunk end (done
+       on the copy queue's own commits, 252f504).
+     - not applicable: the copy queue is not in the shipped RTL
+       (``window_tail`` in signoff/pending)
+     - records, lane bench (tail check after each drain), on the copy
+       queue's commits
    * - F2
      - With the store's read at six cycles, four places for probability and
        state rows supply about 0.92 link words a cycle, so the restore is
@@ -488,10 +492,12 @@ by the floorplan and carry no grade here. The bench figures are from
      - The column registers stand in the store pair channels, and the
        western channel, 24.2 um wide in the floorplan, is narrower than the
        25.2 to 32.3 um that the words along its columns need.
-     - ungraded
-     - The floorplan widens the store pair channels.
+     - moderate
+     - Columns 1 and 2 move 3.9 um east: the channels are 28.1 and 32.4 um,
+       each column's registers by region in the half of the channel its
+       pins face (plan, Store pair channels).
      - in the floorplan
-     - top floorplan and routing runs
+     - top floorplan check and routing run
    * - F4
      - A far link's restore register in the gap passed the band slice's
        ready straight through. That ready comes back over the near
