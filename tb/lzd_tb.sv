@@ -212,8 +212,8 @@ module lzd_tb;
   int     failures = 0;
   bit     finished = 1'b0;
   bit     reset_done = 1'b0;
-  localparam int ECC_DOUBLE_FLIPS = 8;
-  localparam longint unsigned ECC_FLIP_SPACING = 2500;   // cycles between double flips, above a spill's 858
+  localparam int ECC_DOUBLE_FLIPS = 16;
+  localparam longint unsigned ECC_FLIP_SPACING = 1000;   // cycles between double flips, above a spill's 858
   longint unsigned ecc_armed_cycle = 0;
   bit     ecc_stopped [0:STREAMS-1];      // the final beat carried status 3
   bit     ecc_reported [0:STREAMS-1];

@@ -622,7 +622,8 @@ def case_many():
     return streams
 
 
-# Three waves of twelve streams, one for each lane, each wave stopped by one of the checks at a chunk end
+# Three waves of twelve streams, one for each lane, each wave stopped by one of the checks at a chunk end.
+# They take the stream numbers from 28 up, which the other cases use least.
 def chunk_end_stream(content, fault):
     text = content.text(200)
     writer = Lzma2Writer()
@@ -646,7 +647,7 @@ def case_stops():
     for index in range(12 * len(CHUNK_END_FAULTS)):
         content = Content(1400 + index)
         fault = CHUNK_END_FAULTS[index // 12]
-        streams.append((index, 1 << 16, chunk_end_stream(content, fault), STATUS_DATA_ERROR))
+        streams.append((28 + index, 1 << 16, chunk_end_stream(content, fault), STATUS_DATA_ERROR))
     return streams
 
 

@@ -164,6 +164,11 @@ def test_many_resets():
     assert moved >= 8, "%d streams of many reset their dictionary in mid-stream" % moved
 
 
+def test_stream_numbers():
+    used = {stream for name in CASE_NAMES for stream, *_ in load(name)}
+    assert used == set(range(64)), "stream numbers in no case: %s" % sorted(set(range(64)) - used)
+
+
 def test_stops():
     cases = check_case("stops")
     reasons = {"nonzero code": "nonzero code at chunk end", "left over": "packed bytes left over",
