@@ -603,20 +603,18 @@ def case_workload():
     return streams
 
 
-# Every third stream resets its dictionary at every other boundary, with new properties, so that a stream
-# moved between sets has an output position that differs from its bytes since the last reset.
+# Every stream resets its dictionary at every other boundary, with new properties, so that a stream moved
+# between sets has an output position that differs from its bytes since the last reset.
 MANY_RESET_PROPS = ((1, 1, 2), (2, 0, 1), (3, 0, 2), (0, 2, 3))
 
 
 def case_many():
     streams = []
-    for index in range(30):
+    for index in range(40):
         content = Content(1000 + index)
         data = content.text(150 + 7 * index) if index % 5 else content.runs(300 + 9 * index)
         cuts = random_cuts(1100 + index, len(data), 40, 90)
-        reset_at = {}
-        if index % 3 == 1:
-            reset_at = {cut: (3, MANY_RESET_PROPS[(index + step) % 4]) for step, cut in enumerate(cuts[1::2])}
+        reset_at = {cut: (3, MANY_RESET_PROPS[(index + step) % 4]) for step, cut in enumerate(cuts[::2])}
         stream = (index * 37) % 64
         streams.append((stream, 1 << 12, chunked_stream(data, 1 << 12, cuts, reset_at=reset_at), STATUS_OK))
     return streams

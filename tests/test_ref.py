@@ -161,7 +161,7 @@ def test_many_resets():
     for stream, dict_size, data, items, _ in load("many"):
         resets = [offset for offset in chunk_offsets(data)[1:] if data[offset] >= 0xE0 or data[offset] == 1]
         moved += len(resets) > 0
-    assert moved >= 8, "%d streams of many reset their dictionary in mid-stream" % moved
+    assert moved >= 30, "%d streams of many reset their dictionary in mid-stream" % moved
 
 
 def test_stream_numbers():
