@@ -153,6 +153,7 @@ module lzd_tb;
   bit    input_slow = 1'b0;          // source answers late and leaves gaps between beats
   bit    token_stalls = 1'b0;        // copy unit drops tready at random
   bit    history_random = 1'b0;      // history answers late and out of order
+  bit    previous_late = 1'b0;       // the previous byte is answered after the match byte
   bit    check_figures = 1'b0;
   bit    reuse_stopped = 1'b0;       // a stopped stream's entry is enabled again at once
   bit    ecc_test = 1'b0;
@@ -704,6 +705,8 @@ module lzd_tb;
     wait_due[free] = longint'(cycle);
     if (history_random)
       wait_due[free] += random_below(24);
+    else if (previous_late && tag % 2 == 0)
+      wait_due[free] += 8;
   endfunction
 
   // The answer goes out in the cycle after the request, once the byte has arrived in a token.
@@ -1684,6 +1687,7 @@ module lzd_tb;
       "farmatch": begin
         round_names = '{"farmatch"};
         check_figures = 1'b1;
+        previous_late = 1'b1;
       end
       "records": begin
         round_names = '{"records"};

@@ -561,7 +561,32 @@ def case_farmatch():
     paragraphs = [content.text(70) for _ in range(8)]
     order = [0, 1, 2, 3, 4, 5, 6, 7, 0, 5, 2, 7]
     stream1 = xz_stream(b"".join(paragraphs[index] for index in order), 1 << 16)
-    return [(0, 1 << 16, stream0, STATUS_OK), (1, 1 << 16, stream1, STATUS_OK)]
+    return [(0, 1 << 16, stream0, STATUS_OK), (1, 1 << 16, stream1, STATUS_OK),
+            (2, 1 << 16, far_lc0_stream(), STATUS_OK)]
+
+
+# At lc 0 a literal needs no previous byte, only the match byte after a match.
+def far_lc0_stream():
+    content = Content(607)
+    text = content.text(200)
+    symbols = [("literal", value) for value in text]
+    data = bytearray(text)
+    while len(data) < 2300:
+        length = min(273, 2300 - len(data))
+        symbols.append(("match", length, len(text) - 1))
+        for _ in range(length):
+            data.append(data[-len(text)])
+    for distance, length in ((2100, 12), (2250, 40), (2290, 7), (2049, 3), (2310, 30), (2200, 5), (2080, 9)):
+        symbols.append(("match", length, distance - 1))
+        for _ in range(length):
+            data.append(data[-distance])
+        for value in content.text(4):
+            symbols.append(("literal", value))
+            data.append(value)
+    writer = Lzma2Writer()
+    writer.lzma(symbols, 3, lc=0, lp=0, pb=0)
+    assert bytes(writer.history) == bytes(data)
+    return writer.end()
 
 
 def case_records():
