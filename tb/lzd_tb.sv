@@ -213,7 +213,7 @@ module lzd_tb;
   int     failures = 0;
   bit     finished = 1'b0;
   bit     reset_done = 1'b0;
-  localparam int ECC_DOUBLE_FLIPS = 16;
+  localparam int ECC_DOUBLE_FLIPS = 40;
   localparam longint unsigned ECC_FLIP_SPACING = 1000;   // cycles between double flips, above a spill's 858
   longint unsigned ecc_armed_cycle = 0;
   bit     ecc_stopped [0:STREAMS-1];      // the final beat carried status 3
@@ -1375,6 +1375,11 @@ module lzd_tb;
     reg_read(0, REG_REPORT_COUNT, value);
     if (value != 0)
       fail($sformatf("%0d reports left after every stream ended", value));
+    if (ecc_test)
+      for (int s = 0; s < STREAMS; s++)
+        if (ecc_stopped[s] != ecc_reported[s])
+          fail($sformatf("stream %0d: uncorrectable error %s at the token port but %s in the report", s,
+                         ecc_stopped[s] ? "seen" : "not seen", ecc_reported[s] ? "seen" : "not seen"));
     if (!workload_test)
       check_idle_registers();
   endtask
@@ -1710,7 +1715,7 @@ module lzd_tb;
         history_random = 1'b1;
       end
       "ecc": begin
-        round_names = '{"workload"};
+        round_names = '{"workload", "many"};
         ecc_test = 1'b1;
         many_test = 1'b1;
       end
@@ -1772,10 +1777,6 @@ module lzd_tb;
       if (corrected != 1 || uncorrectable < 32'(ecc_reports) || uncorrectable > 32'(ecc_armed) || ecc_reports < 2)
         fail($sformatf("ECC counters read %0d corrected and %0d uncorrectable, %0d streams stopped by %0d flips",
                        corrected, uncorrectable, ecc_reports, ecc_armed));
-      for (int s = 0; s < STREAMS; s++)
-        if (ecc_stopped[s] != ecc_reported[s])
-          fail($sformatf("stream %0d: uncorrectable error %s at the token port but %s in the report", s,
-                         ecc_stopped[s] ? "seen" : "not seen", ecc_reported[s] ? "seen" : "not seen"));
     end
 
     $display("NOTE %0d input beats, %0d token beats, %0d history answers, %0d reports, %0d entries reused",
