@@ -43,8 +43,8 @@ are estimates.
 | scan | every flop on a chain, chains split by clock | shift simulation passes: 8 chains of the routed partition, 36 at the routed top | met |
 | clock gating | throughout | 358 gates over 10,385 of 12,899 flops in the partition, test enables on `scan_en` | met |
 | equivalence | last netlist equal to the RTL | routed partition and routed top proved | met |
-| top-level bench | every run passes | 11 of 11 in Verilator and the simulator; coverage 99% lines, 97% branches | met |
-| mutants | 26 of 30, 14 of 20 control | top 25 of 30 and 18 of 20; partition 22 of 30 and 13 of 20 | open |
+| top-level bench | every run passes | 12 of 12 in Verilator and the simulator (bench of 283b744); coverage 99.4% lines, 97.5% branches | met |
+| mutants | 26 of 30, 14 of 20 control | bench of 283b744: top 26 of 30 and 18 of 20; partition 22 of 30 and 18 of 20 | open at the partition |
 | static IR drop | 1% partition, 2% top | partition VDD within 1%, VSS 1.62%; top 4.72% VDD, 2.53% VSS at the stream table | open |
 | routing, DRC, LVS, GDS | clean | partition: 0 router DRC, sign-off drc and lvs pass, GDS built; top: 0 of the router's own violations, sign-off routing and lvs pass, GDS built; 1,768 marks of its check where two store macros stand 0.014 um apart; sign-off drc: see Status | open at the top |
 | four-state reset | no control output unknown after reset | 8 of 9 runs pass | open |
@@ -88,10 +88,13 @@ Open:
 * The top's static drop, 4.72% on VDD at the stream table and about 20 mV over the store.
 * In the partition 30 pins break the slew limit, 28 port registers behind a clock gate miss the port skew
   bound (59.7 ps against 47.6 ps), and its static drop on VSS is 1.62% against its 1% share.
-* Mutants miss the bar at both levels; the token formatter is left out of the draw for a fault of the
-  check, tried again with signoff 1.6d (`signoff/pending`).
+* The partition's mutants miss the general bar, 22 of 30 against 26, with survivors that no short run
+  reaches or that change only cycles; the top meets both bars. The token formatter is left out of the
+  draw for a fault of the check, tried again with signoff 1.6d (`signoff/pending`).
 * The four-state reset simulation fails one of nine runs, the top netlist after `rst_n` alone (`signoff/pending`, `reset_sim`).
-* The tail copier writes at most the last 16 bytes of a match instead of 64 (second review, case 4).
+* The tail copier writes at most the last 16 bytes of a match instead of 64 (second review, case 4). The
+  nearmatch run measures what that costs at the history port: 35.9 requests per 1,000 decisions against
+  1.3 in the workload.
 * The locked goal of 3,800 decisions per 1,000 cycles states the four-lane figure and cannot be met at the
   three lanes that the sizing rule chose.
 * CI takes 68 minutes, against 30 aimed at, now that it routes the top.
