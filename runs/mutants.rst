@@ -44,7 +44,8 @@ Fix
 ---
 
 Only the bench and its cases changed. The corrupt run first takes a case of three waves of twelve
-streams, each wave failing one chunk-end check, one stream in each lane. The many case has 40 streams
+streams, each wave failing one chunk-end check. The probe found that nine lanes meet all three checks and
+three lanes miss one, since the scheduler may give a partition a fourth stream of a wave. The many case has 40 streams
 that reset their dictionary at every other boundary, and the ecc run takes it as a second round while
 arming a double flip every 1,000 cycles, which stops eight streams instead of one. The slow run also
 takes the nearmatch case, the stalled runs hold ``tready`` low for up to 79 cycles now and then, the

@@ -645,7 +645,7 @@ def case_many():
     return streams
 
 
-# Three waves of twelve streams, one for each lane, each wave stopped by one of the checks at a chunk end.
+# Three waves of twelve streams, as many as the lanes, each wave stopped by one of the checks at a chunk end.
 # They take the stream numbers from 28 up, which the other cases use least.
 def chunk_end_stream(content, fault):
     text = content.text(200)
