@@ -36,17 +36,17 @@ Cause
 Most survivors sat in one lane or set of one partition, where no run put the fault's trigger. A lane
 check at a chunk end was met only in the lanes that the corrupt streams happened to take. Far fewer
 streams moved between sets with output than the runs suggested: a probe bound into the lanes (in a
-scratch copy, not committed) counted five in the many run, four in nearmatch and six in the ecc run,
-and none after a mid-stream dictionary reset. The history port's answers came in request order, so
+scratch copy, not committed) counted five in the many run as it was, four in nearmatch and eight in
+the ecc run, and none after a mid-stream dictionary reset. The history port's answers came in request order, so
 no lane ever advanced while its own fetch still waited.
 
 Fix
 ---
 
 Only the bench and its cases changed. The corrupt run first takes a case of three waves of twelve
-streams, each wave failing one chunk-end check. The probe found that nine lanes meet all three checks and
-three lanes miss one, since the scheduler may give a partition a fourth stream of a wave. The many case has 40 streams
-that reset their dictionary at every other boundary, and the ecc run takes it as a second round while
+streams, each wave failing one chunk-end check. The probe found that nine lanes meet all three
+checks and three lanes miss one, since the scheduler may give a partition a fourth stream of a wave.
+The many case has 40 streams that reset their dictionary at every other boundary, and the ecc run takes it as a second round while
 arming a double flip every 1,000 cycles, which stops eight streams instead of one. The slow run also
 takes the nearmatch case, the stalled runs hold ``tready`` low for up to 79 cycles now and then, the
 farmatch run answers previous bytes after match bytes on a new lc 0 stream, and the reset run resets
@@ -56,7 +56,8 @@ Still open
 ----------
 
 The partition misses the general bar. Its eight survivors are listed with their reasons in the
-testbench notes (Mutants), and three of them rest on reading the RTL, which was not proved. The ECC
-stop of one lane survives at both levels because the check of ``ECC_UNCORRECTABLE`` allows two
-counted rows for one stopped stream, and it should tie each row to a stop. ``lzd_tok_fmt`` stays out of
+testbench notes (Mutants), and four of them rest on reading the RTL, which was not proved. An ECC
+stop of one lane survives at both levels. At the top no stop landed in that lane. In the partition
+stops did land in lane 1, but the check of ``ECC_UNCORRECTABLE`` allows two counted rows for one
+stopped stream, so a row that stops nothing passes, and the check should tie each row to a stop. ``lzd_tok_fmt`` stays out of
 the draw. The runs were made on a loaded machine, and their times are not figures.
