@@ -28,7 +28,8 @@ mutants that the check proved equivalent)::
    lzd_part  fail  all       73.333 % (at least 85), 22 of 30 caught (0 others proved equivalent)
              pass  control   90 % (at least 70), 18 of 20 caught (2 others proved equivalent)
 
-The top's row in the open items is removed with this record.
+The top's row in the open items is removed with this record. ``make bench-top`` on a8cc930, with the
+row removed, then passed design, bench, coverage and mutants (26 of 30 and 18 of 20 again).
 
 Cause
 -----
