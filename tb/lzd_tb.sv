@@ -153,6 +153,7 @@ module lzd_tb;
   bit    input_slow = 1'b0;          // source answers late and leaves gaps between beats
   bit    token_stalls = 1'b0;        // copy unit drops tready at random
   bit    history_random = 1'b0;      // history answers late and out of order
+  bit    previous_late = 1'b0;       // the previous byte is answered after the match byte
   bit    check_figures = 1'b0;
   bit    reuse_stopped = 1'b0;       // a stopped stream's entry is enabled again at once
   bit    restart_ended = 1'b0;       // every stream is enabled again at its first report
@@ -219,8 +220,8 @@ module lzd_tb;
   int     failures = 0;
   bit     finished = 1'b0;
   bit     reset_done = 1'b0;
-  localparam int ECC_DOUBLE_FLIPS = 8;
-  localparam longint unsigned ECC_FLIP_SPACING = 2500;   // cycles between double flips, above a spill's 858
+  localparam int ECC_DOUBLE_FLIPS = 40;
+  localparam longint unsigned ECC_FLIP_SPACING = 1000;   // cycles between double flips, above a spill's 858
   longint unsigned ecc_armed_cycle = 0;
   bit     ecc_stopped [0:STREAMS-1];      // the final beat carried status 3
   bit     ecc_reported [0:STREAMS-1];
@@ -715,6 +716,8 @@ module lzd_tb;
     wait_due[free] = longint'(cycle);
     if (history_random)
       wait_due[free] += random_below(24);
+    else if (previous_late && tag % 2 == 0)
+      wait_due[free] += 8;
   endfunction
 
   // The answer goes out in the cycle after the request, once the byte has arrived in a token.
@@ -1389,6 +1392,11 @@ module lzd_tb;
     reg_read(0, REG_REPORT_COUNT, value);
     if (value != 0)
       fail($sformatf("%0d reports left after every stream ended", value));
+    if (ecc_test)
+      for (int s = 0; s < STREAMS; s++)
+        if (ecc_stopped[s] != ecc_reported[s])
+          fail($sformatf("stream %0d: uncorrectable error %s at the token port but %s in the report", s,
+                         ecc_stopped[s] ? "seen" : "not seen", ecc_reported[s] ? "seen" : "not seen"));
     if (!workload_test)
       check_idle_registers();
   endtask
@@ -1735,6 +1743,7 @@ module lzd_tb;
       "farmatch": begin
         round_names = '{"farmatch"};
         check_figures = 1'b1;
+        previous_late = 1'b1;
       end
       "records": begin
         round_names = '{"records"};
@@ -1757,7 +1766,7 @@ module lzd_tb;
         history_random = 1'b1;
       end
       "ecc": begin
-        round_names = '{"workload"};
+        round_names = '{"workload", "many"};
         ecc_test = 1'b1;
         many_test = 1'b1;
       end
@@ -1824,10 +1833,6 @@ module lzd_tb;
       if (corrected != 1 || uncorrectable < 32'(ecc_reports) || uncorrectable > 32'(ecc_armed) || ecc_reports < 2)
         fail($sformatf("ECC counters read %0d corrected and %0d uncorrectable, %0d streams stopped by %0d flips",
                        corrected, uncorrectable, ecc_reports, ecc_armed));
-      for (int s = 0; s < STREAMS; s++)
-        if (ecc_stopped[s] != ecc_reported[s])
-          fail($sformatf("stream %0d: uncorrectable error %s at the token port but %s in the report", s,
-                         ecc_stopped[s] ? "seen" : "not seen", ecc_reported[s] ? "seen" : "not seen"));
     end
 
     $display("NOTE %0d input beats, %0d token beats, %0d history answers, %0d reports, %0d entries reused",

@@ -561,7 +561,32 @@ def case_farmatch():
     paragraphs = [content.text(70) for _ in range(8)]
     order = [0, 1, 2, 3, 4, 5, 6, 7, 0, 5, 2, 7]
     stream1 = xz_stream(b"".join(paragraphs[index] for index in order), 1 << 16)
-    return [(0, 1 << 16, stream0, STATUS_OK), (1, 1 << 16, stream1, STATUS_OK)]
+    return [(0, 1 << 16, stream0, STATUS_OK), (1, 1 << 16, stream1, STATUS_OK),
+            (2, 1 << 16, far_lc0_stream(), STATUS_OK)]
+
+
+# At lc 0 a literal needs no previous byte, only the match byte after a match.
+def far_lc0_stream():
+    content = Content(607)
+    text = content.text(200)
+    symbols = [("literal", value) for value in text]
+    data = bytearray(text)
+    while len(data) < 2300:
+        length = min(273, 2300 - len(data))
+        symbols.append(("match", length, len(text) - 1))
+        for _ in range(length):
+            data.append(data[-len(text)])
+    for distance, length in ((2100, 12), (2250, 40), (2290, 7), (2049, 3), (2310, 30), (2200, 5), (2080, 9)):
+        symbols.append(("match", length, distance - 1))
+        for _ in range(length):
+            data.append(data[-distance])
+        for value in content.text(4):
+            symbols.append(("literal", value))
+            data.append(value)
+    writer = Lzma2Writer()
+    writer.lzma(symbols, 3, lc=0, lp=0, pb=0)
+    assert bytes(writer.history) == bytes(data)
+    return writer.end()
 
 
 def case_records():
@@ -603,26 +628,25 @@ def case_workload():
     return streams
 
 
-# Every third stream resets its dictionary at every other boundary, with new properties, so that a stream
-# moved between sets has an output position that differs from its bytes since the last reset.
+# Every stream resets its dictionary at every other boundary, with new properties, so that a stream moved
+# between sets has an output position that differs from its bytes since the last reset.
 MANY_RESET_PROPS = ((1, 1, 2), (2, 0, 1), (3, 0, 2), (0, 2, 3))
 
 
 def case_many():
     streams = []
-    for index in range(30):
+    for index in range(40):
         content = Content(1000 + index)
         data = content.text(150 + 7 * index) if index % 5 else content.runs(300 + 9 * index)
         cuts = random_cuts(1100 + index, len(data), 40, 90)
-        reset_at = {}
-        if index % 3 == 1:
-            reset_at = {cut: (3, MANY_RESET_PROPS[(index + step) % 4]) for step, cut in enumerate(cuts[1::2])}
+        reset_at = {cut: (3, MANY_RESET_PROPS[(index + step) % 4]) for step, cut in enumerate(cuts[::2])}
         stream = (index * 37) % 64
         streams.append((stream, 1 << 12, chunked_stream(data, 1 << 12, cuts, reset_at=reset_at), STATUS_OK))
     return streams
 
 
-# Three waves of twelve streams, one for each lane, each wave stopped by one of the checks at a chunk end
+# Three waves of twelve streams, as many as the lanes, each wave stopped by one of the checks at a chunk end.
+# They take the stream numbers from 28 up, which the other cases use least.
 def chunk_end_stream(content, fault):
     text = content.text(200)
     writer = Lzma2Writer()
@@ -646,7 +670,7 @@ def case_stops():
     for index in range(12 * len(CHUNK_END_FAULTS)):
         content = Content(1400 + index)
         fault = CHUNK_END_FAULTS[index // 12]
-        streams.append((index, 1 << 16, chunk_end_stream(content, fault), STATUS_DATA_ERROR))
+        streams.append((28 + index, 1 << 16, chunk_end_stream(content, fault), STATUS_DATA_ERROR))
     return streams
 
 
