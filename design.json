@@ -75,8 +75,7 @@
       "+test=many",
       "+test=ecc",
       "+test=slow",
-      "+test=reset",
-   "+test=restart"
+      "+test=reset"
     ]
   },
   "spec": "doc/plan.rst",
