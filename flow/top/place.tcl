@@ -117,11 +117,62 @@ puts "SCAN chain scan_in\[34\] linked again: [llength $store_units] store side a
 # the channels; the point-to-point ones stay single wires driven by the registers at either
 # end. Nets that feed several partitions, such as the input beat, keep their buffer trees.
 set point_to_point {}
+# A partition pin whose wire reaches several cells of the top (a band slice's flags and
+# entries, for one) gets one buffer of its own at that end, so that the wire from the pin is a
+# single wire again and its end is placed like the others. Left to repair, such wires were
+# strung with up to 25 buffers along the middle channel, and the router left 76,000 shorts on
+# M6 there.
+set end_buffers 0
+foreach net [lsort -unique $link_nets] {
+  set db_net [sta::sta_to_db_net $net]
+  set part_iterms {}
+  set others {}
+  foreach iterm [$db_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend part_iterms $iterm
+    } else {
+      lappend others $iterm
+    }
+  }
+  if {[llength $part_iterms] != 1 || [llength $others] < 2 || [llength [$db_net getBTerms]] > 0} continue
+  set part_iterm [lindex $part_iterms 0]
+  set name link_end_$end_buffers
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] $name]
+  set inner [odb::dbNet_create $block ${name}_net]
+  if {[$part_iterm isOutputSignal]} {
+    foreach iterm $others {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $db_net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    $part_iterm disconnect
+    $part_iterm connect $inner
+    [$buffer findITerm A] connect $db_net
+    [$buffer findITerm Y] connect $inner
+  }
+  set first [[lindex $others 0] getInst]
+  $buffer setLocation [[$first getBBox] xMin] [[$first getBBox] yMin]
+  $buffer setPlacementStatus PLACED
+  incr end_buffers
+}
+puts "LINKS $end_buffers partition wires to several cells of the top get a buffer at their end"
+set link_nets {}
+foreach part {u_part0 u_part1 u_part2 u_part3} {
+  foreach pin [get_pins -quiet [list $part/restore_* $part/spill_* $part/feed_* $part/tok_* $part/hist_*]] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      lappend link_nets $net
+    }
+  }
+}
 foreach net [lsort -unique $link_nets] {
   if {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] == 2} {
     lappend point_to_point $net
   }
 }
+steer_nets M6-M7 [lsort -unique $link_nets]
 set_dont_touch $point_to_point
 puts "LINKS [llength $point_to_point] of [llength [lsort -unique $link_nets]] partition nets kept unbuffered"
 

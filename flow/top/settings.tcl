@@ -13,7 +13,9 @@ set store_pair_gap 0.432
 
 # The gap between the store and the western partitions holds the link side's registers and
 # the drops to the partitions' M4 pins, which cannot pass over the store macros.
-set strip_gap 24.0
+# The band slices of the eastern partitions' links stand there too (floorplan.tcl); at 24 um
+# the gap's global routing asked for 149% of its tracks.
+set strip_gap 32.0
 
 # The store side's logic takes the channels and a band above the columns, where it can route
 # east on every layer; over the macros only M6 runs east.
