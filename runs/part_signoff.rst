@@ -88,3 +88,37 @@ entry for ``lzd_tok_fmt`` (``signoff run --only mutants`` on a copy of the confi
 does not pass on the RTL as Yosys reads it: BENCH FAIL stream 1 item 1: literal 00, expected
 00000000000000a8". The fault is unchanged, so the entry and its 'tool:' reason stay in both
 configurations.
+
+Third whole run, post-freeze RTL
+================================
+
+We ran ``signoff run signoff/lzd_part.toml -j 6 --record`` once, whole, on the partition built from
+the files of d34d116 (the post-freeze RTL without the window tail's copy queue, on the partition
+flow of 56fa4e7), in 49 minutes beside the top's layout. The bench was that of d34d116, before the
+bench work of 283b744 was merged. It ended in SIGNOFF FAIL with 23 checks passed:
+
+::
+
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 14 pins over; worst _070612_/A 0.4916 ns (at most 0.32)
+   FAIL  slack        41 of 42 items passed
+           fail setup/func/SS: -0.000678 ns (at least 0), g_lane[0].u_lane.u_range_dec.bound[9]$_DFFE_PP_/QN
+           to clockgate$_112/ENA; 1 of 28189 endpoints miss, by 0.000678 ns in all
+   OPEN  ir           1 of 2 items passed
+           fail drop/VSS: 1.5801 % (at most 1), 11.1 mV at macro_clock17234 (43.659, 86.94)
+   FAIL  clocks       16 of 17 items passed
+           fail pending/*: nothing fails under the pending row lzd_part:clocks: remove the row
+   OPEN  mutants      1 of 2 items passed
+           fail all: 73.333 % (at least 85), 22 of 30 caught (0 others proved equivalent)
+   figures: ... bench_restore_cycles=881 synth_cells=60388 die_area_um2=47786 cell_area_um2=11857
+            power_mw=191.7 setup_slack_ns=-0.000678 hold_slack_ns=0.006897
+   SIGNOFF FAIL lzd_part (not signed off): 23 passed; failed: slack, clocks; open: mutants, ir,
+   electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The port skew that the clocks row held open now passes, so that row is gone from signoff/pending.
+Setup misses by 0.68 ps on one end, where the run of 160183e passed by 1.2 ps; the partition has no
+repair stage on its routed layout that could take the last picoseconds, and it is listed open
+(``lzd_part:slack``). Slew fell from 30 to 14 pins and the VSS drop from 1.62% to 1.58%; neither
+class was worked on in this build. The figures went into runs/signoff.csv. Not run in this build:
+the partition's clock, port-driver and grid changes of b5dd213, which left the post-freeze RTL
+with its copy queue unroutable and were taken out with it (e8ad7e6).

@@ -1,21 +1,22 @@
 name,figure,value
-lzd_part,bench_cycles,69497
+lzd_part,bench_cycles,69077
 lzd_part,bench_decision_interval_cycles,3.999
-lzd_part,bench_decisions_per_kcycle,2934
-lzd_part,bench_restore_cycles,889
-lzd_part,cell_area_um2,11881.9
+lzd_part,bench_decisions_per_kcycle,2932
+lzd_part,bench_history_requests_per_kdecision,1.3
+lzd_part,bench_restore_cycles,881
+lzd_part,cell_area_um2,11856.6
 lzd_part,core_area_um2,47786
 lzd_part,die_area_um2,47786
 lzd_part,excepted_endpoints,232
 lzd_part,exceptions,18
-lzd_part,hold_slack_ns,0.008986
+lzd_part,hold_slack_ns,0.006897
 lzd_part,max_delays_ns,10.952
 lzd_part,period_ns,0.952
-lzd_part,power_mw,191.823
-lzd_part,setup_slack_ns,0.001209
-lzd_part,synth_cells,60642
+lzd_part,power_mw,191.697
+lzd_part,setup_slack_ns,-0.000678
+lzd_part,synth_cells,60388
 lzd_part,timed_endpoints,57266
-lzd_part,wire_length_um,1.118e+06
+lzd_part,wire_length_um,1.10559e+06
 lzd_top,bench_cycles,69497
 lzd_top,bench_decision_interval_cycles,3.999
 lzd_top,bench_decisions_per_kcycle,2934
