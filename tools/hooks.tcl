@@ -26,7 +26,9 @@ proc build_clock_trees {max_skew args} {
 }
 
 # Evens out the routed clock trees against the extracted wires, rerouting the clock nets it
-# changes; a round that does not lower the skew is taken back.
-proc even_routed_clock_trees {rules max_skew} {
-  repair_clock_tree -max_skew $max_skew -extract_args [list -ext_model_file $rules]
+# changes. Rounds are judged by skew: judged by setup slack, they were taken back for a few ps
+# that the routed repair after them wins again.
+proc even_routed_clock_trees {rules max_skew rounds} {
+  repair_clock_tree -max_skew $max_skew -judge_by skew -rounds $rounds \
+    -extract_args [list -ext_model_file $rules]
 }
