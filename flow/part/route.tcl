@@ -62,7 +62,7 @@ check_antennas -report_file antenna.rpt
 # that lose are taken back. The fillers make way for the new cells and come back after it.
 set rules $env(PLATFORM_DIR)/rcx_patterns.rules
 remove_fillers
-even_routed_clock_trees $rules $tree_max_skew
+even_routed_clock_trees $rules $tree_max_skew $tree_repair_rounds
 repair_routed $rules $setup_margin $hold_margin $routed_repair_rounds
 filler_placement $filler_cells
 global_connect
