@@ -6,7 +6,7 @@ RTL_FILES = $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*.sv)))
 export RTL_FILES SYNTH_LIBS SYNTH_DONT_USE
 
 .PHONY: all flow synth-part synth-top floorplan-part floorplan-top place-part place-top abstract-part \
-        cts-part route-part final-part picture-part cts-top route-top eco-top final-top flat-timing picture-top \
+        cts-part route-part final-part picture-part picture-part-units cts-top route-top eco-top final-top flat-timing picture-top \
         power-sources check-route-part check-route-top check-route-bad check-targets check-targets-bad check-floorplan check-floorplan-bad early early-part early-top picture model test signoff clean FORCE \
         test-model test-units bench-top bench-part ci
 all: flow
@@ -218,6 +218,17 @@ picture-top: final-top
 picture-part: final-part
 	EXTRA_LEFS= PICTURE_DEF=$(BUILD)/lzd_part/final/final.def PICTURE_ROUTED=1 \
 	  PICTURE_PNG=doc/img/lzd_part_routed.png $(PICTURE_RUN) scripts/picture.tcl
+
+# PICTURE OF THE PLACED PARTITION
+# Registers by unit over the placed cells, with the M6 band between two rulers; highlighting
+# needs the viewer's own session, run without a screen.
+PICTURE_GUI_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -gui
+PART_UNITS = g_lane??0* g_lane??1* g_lane??2* u_ctx_engine* g_set* {u_ring_node* u_regs*} \
+  {spill_*_q* feed_req_*_q* tok_*_q* hist_req_*_q*}
+picture-part-units: place-part
+	EXTRA_LEFS= PICTURE_DEF=$(BUILD)/lzd_part/place/place.def PICTURE_UNITS='$(PART_UNITS)' \
+	  PICTURE_BAND="$$(sed -n 's/^BAND M6 from \([0-9.]*\) to \([0-9.]*\) um$$/\1 \2/p' $(BUILD)/lzd_part/floorplan/floorplan.log)" \
+	  PICTURE_PNG=doc/img/lzd_part_units.png $(PICTURE_GUI_RUN) scripts/picture.tcl
 
 # VERIFICATION
 # The Murphi models run outside CI (make model).

@@ -610,6 +610,15 @@ The middle third of the partition's height (63 um) is a band of M6 tracks
 reserved for the top. Partition routing uses M1 to M6 outside that band and
 M1 to M5 inside it.
 
+.. figure:: img/lzd_part_units.png
+   :width: 100%
+
+   The placed partition from the files of 1f50fea (``make picture-part-units``), north
+   up. The registers keep their unit's name through synthesis and are coloured by unit: lane 0
+   green, lane 1 yellow, lane 2 aquamarine, the context engine pink, the probability sets and
+   their macros orange, the ring node and register file dark green, and the port queues brown.
+   Other cells are grey, and the two rulers mark the M6 band.
+
 Top outline
 -----------
 
