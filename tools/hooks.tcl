@@ -14,9 +14,14 @@ proc extract_with_faults {rules} {
 
 # Repairs setup, hold and limits on the routed layout with extracted parasitics, routes the
 # nets that changed again, extracts once more and takes back the rounds that lose.
-proc repair_routed {rules setup_margin hold_margin rounds} {
+# A caller may ask for rounds that keep any gain (close), as for a narrow miss.
+proc repair_routed {rules setup_margin hold_margin rounds {close 0}} {
+  set extra {}
+  if {$close} {
+    lappend extra -all_gains
+  }
   repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $rules]
+    -extract_args [list -ext_model_file $rules] {*}$extra
 }
 
 # Builds the clock trees with a bound on all skew, so that the tree builder spends none on
