@@ -59,11 +59,13 @@ check_antennas -report_file antenna.rpt
 # global routes (two-pin nets of 45 um ran 290 um, with 700 ps of slew), and clock nets that
 # cross a block there came out up to 55 ps late. The clock trees are evened out, and limits
 # and timing repaired, on the extracted wires; the changed nets are routed again and rounds
-# that lose are taken back. The fillers make way for the new cells and come back after it.
+# that lose are taken back. Rounds keep any gain, since the miss left is a few ps and the
+# repair stopped early for too little gain. The fillers make way for the new cells and come
+# back after it.
 set rules $env(PLATFORM_DIR)/rcx_patterns.rules
 remove_fillers
 even_routed_clock_trees $rules $tree_max_skew $tree_repair_rounds
-repair_routed $rules $setup_margin $hold_margin $routed_repair_rounds
+repair_routed $rules $setup_margin $hold_margin $routed_repair_rounds 1
 filler_placement $filler_cells
 global_connect
 check_placement
