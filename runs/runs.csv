@@ -48,3 +48,7 @@ channels_30757f4,lzd_top,3,route,,,,,no region unlikely to close,2390,,router st
 routed_8bffdc5,lzd_top,3,cts,,-143.9,,,not measured,not routed,,link repeaters in the vertical channel; 9347 hold buffers
 routed_8bffdc5,lzd_top,3,route,,,,,,0,,router reached 0 of its own violations; its check marks 1768 at the store pairs' 0.014 um gap
 routed_8bffdc5,lzd_top,3,final,,-162.89,,-30.57,,1768,,after the repair on the routed layout; clean extraction; sign-off setup -166.7 ps and hold -13.9 ps
+closure_base,lzd_part,3,final,,-13.1,-63.4,8.8,,0,31772,layout of 9171e61; sign-off setup +1.2 ps; 30 slew pins; VSS drop 1.62%; port skew 59.7 ps; clock report 233.2 ps
+closure_75589fa,lzd_part,3,final,,3.1,0,15.1,,0,31999,macro clock buffers ahead of the tree; gates at their flops' centre; routed repair; channel straps; sign-off setup +8.0 ps; drop 1.04% and 1.12%; port skew 48.1 ps; clock report 125.2 ps
+closure_1f50fea,lzd_part,3,final,,-6.0,-11.9,15.1,,0,31718,0.408 um M5 straps; routed clock repair by skew; sign-off setup -1.3 ps; clock report 113.7 ps
+closure_f95de86,lzd_part,3,final,,-5.1,-9.3,15.1,,0,31718,routed repair keeps any gain; sign-off setup -0.4 ps on one endpoint; no slew pins; drop 0.86% and 0.98%; clock report 113.7 ps
