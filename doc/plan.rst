@@ -886,9 +886,13 @@ checked at SS (0.63 V, 100 C), hold at SS and FF, and power at TT.
 
 Modes are ``func`` and ``shift``. Shift holds ``scan_en`` at 1 by case
 analysis and ``func`` at 0. We use full scan with clock gating throughout.
-Synthesis turns every register enable shared by four bits or more into a
-clock gate (the kit's ICGx1), and the scan step ties each gate's test enable
-to ``scan_en``. The RTL itself instantiates no clock gate, so there is no
+Synthesis turns every register enable shared by 16 bits or more in the
+partition, and by 8 or more at the top, into a clock gate (the kit's ICGx1)
+with at most 64 flops behind it, and the scan step ties each gate's test
+enable to ``scan_en``. The partition's output queues stay ungated, so that
+its port registers hang on the free clock tree. Each gate is placed at the
+centre of its flops before the tree is built, and each macro's clock pin gets
+a buffer of its own, which the tree balances with the flops. The RTL itself instantiates no clock gate, so there is no
 gate wrapper. Scan flops are swapped in after the floorplan and stitched by location
 after the first global placement, in chains split by clock domain (7 on
 ``clk`` and 1 on ``ring_clk`` per partition, 3 and 1 at the top).
