@@ -401,13 +401,14 @@ reset-sim-bad:
 ci: test flow check-floorplan check-floorplan-bad check-route-part check-route-top check-route-bad check-targets check-targets-bad \
     early equiv scan-sim-part scan-sim-top scan-sim-bad reset-sim reset-sim-bad
 
-# Whole sign-off of both levels, partition first, then the project's own checks, which read
-# the sign-off's drop figures; it runs outside CI. A failing step does not stop the later
-# ones, but fails the target at its end.
+# Whole sign-off of both levels in one build, partition first so that the top's levels check
+# finds its run, both recording their figures in runs/signoff.csv; then the project's own
+# checks, which read the sign-off's drop figures. It runs outside CI. A failing step does not
+# stop the later ones, but fails the target at its end.
 signoff: flow
 	rm -f $(BUILD)/signoff.failed
-	$(SIGNOFF) run signoff/lzd_part.toml -j 8 || touch $(BUILD)/signoff.failed
-	$(SIGNOFF) run signoff/lzd_top.toml -j 8 || touch $(BUILD)/signoff.failed
+	$(SIGNOFF) run signoff/lzd_part.toml -j 8 --record || touch $(BUILD)/signoff.failed
+	$(SIGNOFF) run signoff/lzd_top.toml -j 8 --record || touch $(BUILD)/signoff.failed
 	$(MAKE) check-route-part check-route-top check-targets flat-timing || touch $(BUILD)/signoff.failed
 	test ! -e $(BUILD)/signoff.failed
 
