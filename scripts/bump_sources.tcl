@@ -26,21 +26,25 @@ foreach {rail offset} $offsets {
     error "no supply net $rail"
   }
   set sources {}
-  set columns {}
+  set straps {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
-      lappend columns [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set x [format %.3f [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]]
+      dict set straps $x [list [expr {[$box yMin] / $dbu}] [expr {[$box yMax] / $dbu}]]
     }
   }
-  set columns [lsort -real -unique $columns]
+  set columns [lsort -real [dict keys $straps]]
   set bump_x [lindex $columns 0]
   foreach x $columns {
     if {abs($x - $bump_x) > 1.0} continue
     set bump_x [expr {$bump_x + $pitch}]
+    # A bump near the die's edge feeds its strap as near the edge as the strap reaches.
+    lassign [dict get $straps $x] bottom top
     for {set row 0} {$row < $rows} {incr row} {
       set bump [expr {$first_row + $offset + $row * $pitch}]
-      if {$bump + 5.0 > $height} continue
+      if {$bump - $pitch / 2 > $top} continue
+      set bump [expr {min(max($bump, $bottom + 6.0), $top - 6.0)}]
       foreach step $points_per_bump {
         lappend sources [format {["M9", %.3f, %.3f]} $x [expr {$bump + $step}]]
       }
