@@ -51,3 +51,11 @@ routed_8bffdc5,lzd_top,3,final,,-162.89,,-30.57,,1768,,after the repair on the r
 synth_56fa4e7,lzd_top,3,synth,35852,-53,,,,not routed,,synthesis estimate with the partition as a black box; 13558 registers; 50451.8 um2 of cells and macros
 links_5a252a4,lzd_top,3,synth,43370,-20,,,,not routed,,band and port slices; synthesis estimate; 16231 registers; 51593.6 um2 of cells and macros
 review_4f9a826,lzd_top,3,synth,47486,-21,,,,not routed,,post-freeze review fixes (row places, far restore slices, restart hold); synthesis estimate; 18051 registers; 52362.4 um2 of cells and macros
+part_d34d116,lzd_part,3,route,,-8.2,,8.7,,0,,post-freeze partition RTL without the copy queue on the flow of 56fa4e7; flow's own extraction; sign-off setup -0.68 ps on 1 end and hold +6.9 ps
+part_copy_queue,lzd_part,3,route,,-241.25,-203164.54,-38.56,,0,,window tail copy queue (a16c2a7) on the flow of 56fa4e7; taken back out of the RTL
+top_slices_channel,lzd_top,3,cts,,-253,,,,not routed,,band slices by region in the vertical channel; 14696 hold buffers (runs/top_band_slices.rst)
+top_slices_ends,lzd_top,3,route,,-107,,,,269427,,band slices at their units' end; tree stage WNS; 6659 hold buffers; router left 76000 M6 shorts in the middle channel
+top_698ed2b,lzd_top,3,place,,-707.98,,8.03,,not routed,,link end buffers; 32 um store gap
+top_698ed2b,lzd_top,3,cts,,-798.34,,6.64,,not routed,,partition trunk balanced to the LVT tree at about 720 ps; 6749 hold buffers
+top_698ed2b,lzd_top,3,route,,,,,,3133,,router's own count at its last pass
+top_698ed2b,lzd_top,3,final,,-605.27,,-7.78,,5581,,after the repair on the routed layout; extraction with faults allowed; sign-off setup -618.9 ps at SS
