@@ -99,9 +99,9 @@ between them, and crosses between them only in its ring nodes.
 The chip's clock tree must account for the block's own insertion delay. The
 top's timing views carry it as the clock pins' clock tree arcs, from the
 earliest to the latest sink that the model sees, partition registers
-included. The table gives them at a clock slew of 0 ps. They come from
-``make views`` at 4ec7206 on the routed layout of 56fa4e7, whose layout files
-are those of 8bffdc5. The clock nets also load the SRAM macros' clock pins,
+included. The table gives them at a clock slew of 0 ps. The ``clk`` rows come
+from ``make views`` on the routed layout of 698ed2b, the ``ring_clk`` rows from
+``make views`` at 4ec7206 on the routed layout of 8bffdc5. The clock nets also load the SRAM macros' clock pins,
 whose capacitance comes from the abstract models, so we take the figures as
 estimates.
 
@@ -116,19 +116,19 @@ estimates.
      - Spread
    * - ``clk``
      - SS
-     - 547
-     - 957
-     - 410
+     - 587
+     - 768
+     - 181
    * - ``clk``
      - TT
-     - 420
-     - 710
-     - 290
+     - 439
+     - 582
+     - 143
    * - ``clk``
      - FF
-     - 345
-     - 572
-     - 227
+     - 355
+     - 488
+     - 133
    * - ``ring_clk``
      - SS
      - 483
@@ -245,31 +245,36 @@ on the functional ports and gives the scan ports 4 ns.
      - 250 in functional mode, 4,000 in shift mode
      - south, M5
      - 33.3 to 160.2
-   * - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``
+   * - ``clk``
      -
      -
      - south, M5
-     - 41.1, 152.6, 152.7 and 156.7
+     - 494.0, below the vertical channel between the partition columns
+   * - ``rst_n``, ``ring_clk``, ``ring_rst_n``
+     -
+     -
+     - south, M5
+     - under the west strip, as the LEF view gives them
 
 Positions are those of the top's LEF view and count from the block's south
-west corner. The outline is 800.496 x 393.120 um.
+west corner. The outline is 809.136 x 393.120 um (layout of 698ed2b).
 
 Supply connection
 =================
 
 The block takes VDD and VSS at M9 only. Its M9 straps run north to south,
-1.6 um wide and 30 um apart for each rail, 27 a rail. VSS straps start at
-x = 3.2 um and VDD straps at x = 6.4 um, and they reach from about 3 um above
-the south edge to about 25 um below the north edge. The chip's bumps must
-stand on these straps, 30 um apart along each rail, with the VSS bumps 15 um
-from the VDD bumps. The straps come down through M8
-(1.6 um at 30 um) and M7 (0.544 um at 10.8 um) to the M6 straps of each
-partition, which are the partition's supply pins, and to the M5 and M6 straps
-of the top's own cells. The store and table macros take their supply from
-the M5 straps that cross their M4 pins. The top's LEF view gives the M9
-straps as the supply pins.
+2 um wide, two of each rail in every 30 um: VSS straps at x = 4.0 um and
+every 15 um after, VDD straps 7.5 um east of them, from y = 10.5 um to
+387.5 um (layout of 698ed2b). The chip's bumps stand on every other strap of
+each rail, 30 um apart both ways, with the VSS rows 15 um from the VDD rows
+and the rows centred on the die. The straps come down through M8 (two 2 um
+straps a rail in every 30 um) and M7 (0.544 um at 10.8 um) to the M6 straps
+of each partition, which are the partition's supply pins, and to the M5 and
+M6 straps of the top's own cells. The store and table macros take their
+supply from the M5 straps that cross their M4 pins. The top's LEF view gives
+the M9 straps as the supply pins.
 
-The sign-off feeds each rail at 972 points on M9, three 5 um apart under each
+The sign-off feeds each rail at 1,053 points on M9, three 5 um apart under each
 bump, generated from the straps of the top's floorplan by ``make
 power-sources``. The static drop is divided between the levels, since
 their drops add: 1% of the supply for a partition and 2% for the top, 3% in

@@ -776,6 +776,15 @@ The links and feed wires of ``u_part1`` and ``u_part3`` cross ``u_part0`` and
 west column cross the east column the same way. The top routes M1 to M7, with
 M7 over the partitions, and keeps M8 and M9 for power.
 
+Each such wire runs unbuffered from the partition's pin to a single cell of
+the top: a repeater in the vertical channel level with the band for the far
+partitions, then a cell beside the near partition level with the same band.
+Where the top's end of a wire reaches several cells (a band slice's flags
+and entries), a buffer there (``link_end_*``) takes them, so that the wire
+stays a single wire. Left to repair, such wires were strung with buffers
+along the middle channel, and the router left 76,000 shorts on M6 there
+(runs/top_post_freeze.rst).
+
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
