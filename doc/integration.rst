@@ -293,13 +293,13 @@ power and is an estimate.
    * - ``lzd_part``
      - 1%
      - within 1%
-     - 1.62%
-     - sign-off of 160183e's layout
+     - 1.58%
+     - sign-off of d34d116's layout
    * - ``lzd_top``
      - 2%
-     - 4.72%
-     - 2.53%
-     - sign-off of 8bffdc5's layout
+     - 3.98%
+     - 3.94%
+     - drop check of 698ed2b's layout
 
 Both miss their share (see Open items).
 

@@ -40,7 +40,7 @@ partition's run). Figures that rest on the abstract SRAM models (macro timing, p
 | M6 band | a third of the partition's M6 kept free | 0 of 41,583 partition M6 shapes in the band | met |
 | clock tree | skew, hold buffers | top: partition trunk balanced to the top's registers at about 720 ps; partition: port skew passes, skew 195 to 394 ps of insertion in its view | open (partition work on its own commits, `runs/part_closure.rst`) |
 | slew | 320 ps | partition 14 pins over at SS (d34d116); top 410 pins over at SS, worst 924 ps (698ed2b) | open |
-| static IR drop | 1% partition, 2% top | partition VDD within 1%, VSS 1.58% (d34d116); top TOPIR | open |
+| static IR drop | 1% partition, 2% top | partition VDD within 1%, VSS 1.58% (d34d116); top 3.98% VDD and 3.94% VSS at a partition's node, stream table 2.3%, store area under 1.4% (698ed2b, `--only ir`) | open |
 | routing, DRC, LVS, GDS | clean | partition: 0 router DRC, sign-off routing, drc and lvs pass, GDS built; top: router left 3,133, check after repair 5,581 marks, sign-off TOPROUTE | open at the top |
 | top-level bench | every run passes | 12 of 12 on d34d116's bench; on the merged bench of e37b452, 12 of 13 (`reset` fails, `signoff/pending` `reset_run`) | open |
 | mutants | 26 of 30, 14 of 20 control | partition 22 of 30 and 11 of 20 (d34d116); the stronger bench of 283b744 read top 26 and 18, partition 22 and 18 on 56fa4e7's RTL | open |
