@@ -17,20 +17,21 @@ lzd_part,setup_slack_ns,-0.000678
 lzd_part,synth_cells,60388
 lzd_part,timed_endpoints,57266
 lzd_part,wire_length_um,1.10559e+06
-lzd_top,bench_cycles,69497
+lzd_top,bench_cycles,69077
 lzd_top,bench_decision_interval_cycles,3.999
-lzd_top,bench_decisions_per_kcycle,2934
-lzd_top,bench_restore_cycles,889
-lzd_top,cell_area_um2,13109.9
-lzd_top,core_area_um2,314691
-lzd_top,die_area_um2,314691
+lzd_top,bench_decisions_per_kcycle,2932
+lzd_top,bench_history_requests_per_kdecision,1.3
+lzd_top,bench_restore_cycles,881
+lzd_top,cell_area_um2,16029.8
+lzd_top,core_area_um2,318088
+lzd_top,die_area_um2,318088
 lzd_top,excepted_endpoints,456
 lzd_top,exceptions,18
-lzd_top,hold_slack_ns,-0.026018
+lzd_top,hold_slack_ns,-0.006234
 lzd_top,max_delays_ns,10.952
 lzd_top,period_ns,0.952
-lzd_top,power_mw,209.424
-lzd_top,setup_slack_ns,-0.278885
-lzd_top,synth_cells,35831
-lzd_top,timed_endpoints,66846
-lzd_top,wire_length_um,2.7194e+06
+lzd_top,power_mw,980.583
+lzd_top,setup_slack_ns,-0.618857
+lzd_top,synth_cells,47465
+lzd_top,timed_endpoints,84976
+lzd_top,wire_length_um,2.92058e+06

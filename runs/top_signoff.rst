@@ -91,3 +91,45 @@ route_drc_lzd_top); the sign-off's drc does not see it, since the store macros h
 layout. The record fails because runs/signoff.csv holds the first run's figures and this run
 was made without --record; the row lzd_top:record says so until the next whole run records
 again.
+
+Third whole run, post-freeze RTL
+================================
+
+We ran ``signoff run signoff/lzd_top.toml -j 8 --record`` once, whole, on the top built from the
+files of 698ed2b (post-freeze RTL, partition of d34d116, clock trunk, store column regions, link end
+buffers; runs/top_post_freeze.rst), in 74 minutes. Pending rows for coverage, gatesim, routing, lvs
+and drc were written while it ran, after their checks had failed, so they read as failures here.
+The drop figures come from a separate ``--only ir`` run on the same layout, after the feed points
+were moved onto the straps' ends (2d39667): this run's own drop check refused the first feed
+points, which lay beyond the M9 straps. Excerpt of its summary and its failing items:
+
+::
+
+   SIGNOFF FAIL lzd_top (not signed off): 19 passed; failed: coverage, gatesim, routing, drc, lvs,
+     record; open: bench, mutants, ir, slack, electrical, levels; not applicable: frozen, antenna, faults
+   OPEN  bench       15 of 16: run/test=reset: BENCH FAIL watchdog: no input, token or report
+                     for 20000 cycles (cycle 188077)
+   FAIL  gatesim     22 of 24: synth/test=reset and final/test=reset, the same watchdog
+   OPEN  slack       setup/func/SS -618.86 ps, u_part3/spill_data[9] to
+                     u_slice_part3_spill.out_data[9], 2,244 of 42,179 ends; setup/func/TT -216.5 ps;
+                     hold/func/FF -6.2 ps on 26 scan paths; min_period u_part0/clk -8.2 ps
+   OPEN  electrical  slew/func/SS 410 pins over, worst _069313_/A2 0.924 ns
+   FAIL  routing     4 of 42: 6,815 rule marks, 6,770 in the band above the store
+   FAIL  drc         3 of 12: 1,380 marks in rules that stock blocks keep, M4.S.2 1,006 of them,
+                     all near (165 to 190, 365 to 390) um; 648 of 3,240 windows
+   FAIL  lvs         6 of 7: 417 shorts between signal nets
+   OPEN  levels      lzd_part: build/signoff/lzd_part/report.json says FAIL
+   PASS  goals       4 of 4 (die area 318,090 um2 against 321,000; 2,932 decisions per 1,000 cycles)
+   FAIL  record      nothing fails under the pending row lzd_top:record: remove the row
+   figures: synth_cells=47465 die_area_um2=3.1809e+05 cell_area_um2=16030 wire_length_um=2.9206e+06
+            power_mw=980.58 setup_slack_ns=-0.61886 hold_slack_ns=-0.006234
+   --only ir (same layout, 2d39667's feed points):
+   OPEN  ir          drop/VDD 3.9829 % and drop/VSS 3.938 %, at u_part1 (637.848, 89.656)
+
+Clocks, crossings, equivalence, rtl, structure and the SDC checks pass. The levels check now finds
+the partition's own run of the GDS that the top reads, which it did not find before; that run
+fails on one end's 0.68 ps, so the level fails with it. The record row is removed, since this run
+wrote the top's figures into runs/signoff.csv. The routing, drc and lvs failures all lie in the
+band above the store, where the store side's logic, the column select into ``raw_code`` and the
+upper end of the gap meet; the first layout of this RTL (runs/top_post_freeze.rst) put its shorts
+in the middle channel instead.

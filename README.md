@@ -41,7 +41,7 @@ partition's run). Figures that rest on the abstract SRAM models (macro timing, p
 | clock tree | skew, hold buffers | top: partition trunk balanced to the top's registers at about 720 ps; partition: port skew passes, skew 195 to 394 ps of insertion in its view | open (partition work on its own commits, `runs/part_closure.rst`) |
 | slew | 320 ps | partition 14 pins over at SS (d34d116); top 410 pins over at SS, worst 924 ps (698ed2b) | open |
 | static IR drop | 1% partition, 2% top | partition VDD within 1%, VSS 1.58% (d34d116); top 3.98% VDD and 3.94% VSS at a partition's node, stream table 2.3%, store area under 1.4% (698ed2b, `--only ir`) | open |
-| routing, DRC, LVS, GDS | clean | partition: 0 router DRC, sign-off routing, drc and lvs pass, GDS built; top: router left 3,133, check after repair 5,581 marks, sign-off TOPROUTE | open at the top |
+| routing, DRC, LVS, GDS | clean | partition: 0 router DRC, sign-off routing, drc and lvs pass, GDS built; top: router left 3,133 and its check 5,581 marks after repair; sign-off routing 6,815 marks, drc 1,380 (648 of 3,240 windows), lvs 417 shorts, all in the band above the store, GDS built (698ed2b) | open at the top |
 | top-level bench | every run passes | 12 of 12 on d34d116's bench; on the merged bench of e37b452, 12 of 13 (`reset` fails, `signoff/pending` `reset_run`) | open |
 | mutants | 26 of 30, 14 of 20 control | partition 22 of 30 and 11 of 20 (d34d116); the stronger bench of 283b744 read top 26 and 18, partition 22 and 18 on 56fa4e7's RTL | open |
 | equivalence, scan, four-state reset | last netlists equal to the RTL, chains shift, no control output unknown | routed partition and top proved equal to the RTL; shift simulation passes through 8 chains of the partition and 36 at the top; 9 of 9 four-state reset runs pass on RTL and netlists (698ed2b) | met |
