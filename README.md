@@ -74,14 +74,18 @@ Closed in this round:
   centred on the die.
 * Hand-off views (`make views`), the memory map and its check (`make check-memory-map`), the integration
   notes, and placement pictures of both levels.
-* The partition's third whole sign-off run, recorded; its port skew now passes.
+* Whole sign-off runs of both levels with `--record`, partition first (`runs/part_signoff.rst`,
+  `runs/top_signoff.rst`); the partition's port skew now passes, and the top's levels check finds the
+  partition's run (which fails, so the level stays open). The four-state reset runs, equivalence and scan
+  shift pass on both final netlists.
 
 Open:
 
 * The top's timing and routing: the band slices did not fit the vertical channel and stand at their
-  units' end, and the first layouts of the post-freeze RTL read setup -605 ps with 5,581 marks of the
-  router's check (`runs/top_band_slices.rst`, `runs/top_post_freeze.rst`). The slices' entries and the
-  wires' end buffers are to stand together level with the band, which was not run.
+  units' end, and the first layouts of the post-freeze RTL read setup -618.9 ps in the sign-off, 410 slew
+  pins, and routing, drc and lvs faults in the band above the store (`runs/top_band_slices.rst`,
+  `runs/top_post_freeze.rst`, `runs/top_signoff.rst`). The slices' entries and the wires' end buffers are
+  to stand together level with the band, which was not run.
 * The partition misses setup by 0.68 ps on one end, has 14 slew pins and a VSS drop of 1.58%. Its clock,
   slew and grid work cleared all three on the pre-freeze RTL but has not been built on the shipped RTL
   (`runs/part_closure.rst`).
@@ -89,9 +93,11 @@ Open:
   both levels stay open on it.
 * The window tail's copy queue (second review, case 4) passed the bench but missed the partition's timing
   by 241 ps, and is not in the shipped RTL (`runs/part_window_tail.rst`).
-* Mutants at the partition (general draw), the chunk flush found by a probe (`chunk_flush`), the top's
-  static drop and slew, and CI time: about 100 minutes against the 30 aimed at, since the top's router
-  now takes 31 minutes.
+* The top's static drop, 3.98% at the partitions' nodes, whose rise from under 2 mV is not traced.
+* Mutants at the partition (general draw), the chunk flush found by a probe (`chunk_flush`), and CI time:
+  not measured on this round's last commit; with the top's router now at 31 minutes instead of 12.5, it
+  is expected near 90 minutes against the 30 aimed at.
+* The release 1.0 (hand-off issue) is not made, since the design is not signed off.
 
 ## Layout of the repository
 
