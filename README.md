@@ -97,7 +97,7 @@ Open:
 * Mutants at the partition (general draw), the chunk flush found by a probe (`chunk_flush`), and CI time:
   not measured on this round's last commit; with the top's router now at 31 minutes instead of 12.5, it
   is expected near 90 minutes against the 30 aimed at.
-* The release 1.0 (hand-off issue) is not made, since the design is not signed off.
+* Release 1.0 is not made, since the design is not signed off.
 
 ## Layout of the repository
 
