@@ -15,11 +15,18 @@ foreach lef [concat $env(CELL_LEFS) $env(MACRO_LEFS)] {
 set_dont_use $env(SYNTH_DONT_USE)
 
 # CLOCK GATING
-# Register enables of eight bits or more become clock gates of the smallest ICG, with at
-# most 64 flops behind each: small groups cost clock skew and hold buffers. Its test
-# enable comes out tied low; the scan swap moves it to scan_en.
+# Register enables become clock gates of the smallest ICG, with at most 64 flops behind each:
+# small groups cost clock skew and hold buffers. Its test enable comes out tied low; the scan
+# swap moves it to scan_en. The partition gates enables of 16 bits or more, and its output
+# queues keep their enable multiplexers, so that the port registers hang on the free tree
+# and meet the top's registers at the mean clock arrival.
 unset_dont_use ICGx1_ASAP7_75t_R
-set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8 -max_bits 64
+if {$level eq "lzd_part"} {
+  set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 16 -max_bits 64 \
+    -except {spill_*_q feed_req_*_q tok_*_q hist_req_*_q}
+} else {
+  set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8 -max_bits 64
+}
 
 # SOURCES
 # The top takes the partition as a black box: it is hardened on its own.
