@@ -16,16 +16,19 @@ set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 set_case_analysis 0 [get_ports scan_en]
 
 # DRIVERS AND LOADS
+# Every input is driven as the sign-off drives it; the top's own drivers (INVx8 or BUFx12f)
+# are stronger.
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# Link, feed, token and history outputs drive the top's wire across the neighbouring
-# partition unbuffered to the top's register at the strip edge, about 330 um of M6 and up to
-# 60 um of M7 into the band (70 fF), so they are loaded as such.
-set_load 70 [get_ports {restore_ready spill_valid spill_op* spill_lane* spill_stream* spill_addr* spill_last spill_data*
-                        feed_req_valid feed_req_lane* feed_req_stream* feed_req_bytes*
-                        tok_valid tok_data* tok_keep* tok_stream* tok_user* tok_last
-                        hist_req_valid hist_req_stream* hist_req_pos* hist_req_tag* hist_rsp_ready}]
+# Each link, token and history output drives the top's wire unbuffered across the
+# neighbouring partition's M6 band, about 300 um, and up to 95 um of M7 to the band (70 fF).
+# The input requests run on across the west strip to the input distributor by the die's
+# edge, up to 210 um of M7 more (100 fF). The plan's floorplan section derives both.
+set_load 70 [get_ports {restore_ready spill_valid spill_op* spill_lane* spill_stream* spill_addr* spill_last spill_data*}]
+set_load 100 [get_ports {feed_req_valid feed_req_lane* feed_req_stream* feed_req_bytes*}]
+set_load 70 [get_ports {tok_valid tok_data* tok_keep* tok_stream* tok_user* tok_last}]
+set_load 70 [get_ports {hist_req_valid hist_req_stream* hist_req_pos* hist_req_tag* hist_rsp_ready}]
 
 # ON-CHIP VARIATION
 set_timing_derate -early -cell_delay 0.95

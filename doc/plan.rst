@@ -636,6 +636,15 @@ The middle third of the partition's height (63 um) is a band of M6 tracks
 reserved for the top. Partition routing uses M1 to M6 outside that band and
 M1 to M5 inside it.
 
+.. figure:: img/lzd_part_units.png
+   :width: 100%
+
+   The placed partition from the files of 1f50fea (``make picture-part-units``), north
+   up. The registers keep their unit's name through synthesis and are coloured by unit: lane 0
+   green, lane 1 yellow, lane 2 aquamarine, the context engine pink, the probability sets and
+   their macros orange, the ring node and register file dark green, and the port queues brown.
+   Other cells are grey, and the two rulers mark the M6 band.
+
 Top outline
 -----------
 
@@ -1228,9 +1237,13 @@ checked at SS (0.63 V, 100 C), hold at SS and FF, and power at TT.
 
 Modes are ``func`` and ``shift``. Shift holds ``scan_en`` at 1 by case
 analysis and ``func`` at 0. We use full scan with clock gating throughout.
-Synthesis turns every register enable shared by four bits or more into a
-clock gate (the kit's ICGx1), and the scan step ties each gate's test enable
-to ``scan_en``. The RTL itself instantiates no clock gate, so there is no
+Synthesis turns every register enable shared by 16 bits or more in the
+partition, and by 8 or more at the top, into a clock gate (the kit's ICGx1)
+with at most 64 flops behind it, and the scan step ties each gate's test
+enable to ``scan_en``. The partition's output queues stay ungated, so that
+its port registers hang on the free clock tree. Each gate is placed at the
+centre of its flops before the tree is built, and each macro's clock pin gets
+a buffer of its own, which the tree balances with the flops. The RTL itself instantiates no clock gate, so there is no
 gate wrapper. Scan flops are swapped in after the floorplan and stitched by location
 after the first global placement, in chains split by clock domain (7 on
 ``clk`` and 1 on ``ring_clk`` per partition, 3 and 1 at the top).

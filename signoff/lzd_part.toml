@@ -7,14 +7,15 @@ def = "build/lzd_part/final/final.def"
 gds = "build/lzd_part/final.gds"
 
 # PORT BUDGETS
-# The partition's own budgets, from the top's wires (the plan's floorplan section).
+# The partition's own budgets and loads, from the top's wires (the plan's floorplan section).
+# The input requests run farthest, to the input distributor by the die's west edge.
 [[timing.port]]
 name = "restore_*"
 modes = ["func", "shift"]
 input_ns = [0.0, 0.25]
 output_ns = [0.0, 0.25]
 driver = "BUFx2_ASAP7_75t_R"
-load_ff = 55
+load_ff = 70
 
 [[timing.port]]
 name = "spill_*"
@@ -22,7 +23,7 @@ modes = ["func", "shift"]
 input_ns = [0.0, 0.25]
 output_ns = [0.0, 0.25]
 driver = "BUFx2_ASAP7_75t_R"
-load_ff = 55
+load_ff = 70
 
 [[timing.port]]
 name = "feed_*"
@@ -30,7 +31,7 @@ modes = ["func", "shift"]
 input_ns = [0.0, 0.25]
 output_ns = [0.0, 0.25]
 driver = "BUFx2_ASAP7_75t_R"
-load_ff = 55
+load_ff = 100
 
 [[timing.port]]
 name = "tok_*"
@@ -38,7 +39,7 @@ modes = ["func", "shift"]
 input_ns = [0.0, 0.25]
 output_ns = [0.0, 0.25]
 driver = "BUFx2_ASAP7_75t_R"
-load_ff = 55
+load_ff = 70
 
 [[timing.port]]
 name = "hist_*"
@@ -46,7 +47,7 @@ modes = ["func", "shift"]
 input_ns = [0.0, 0.25]
 output_ns = [0.0, 0.25]
 driver = "BUFx2_ASAP7_75t_R"
-load_ff = 55
+load_ff = 70
 
 [[timing.port]]
 name = "ring_in_*"

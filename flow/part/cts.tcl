@@ -1,5 +1,6 @@
 source $env(ROOT)/flow/part/setup.tcl
 source $env(ROOT)/flow/part/settings.tcl
+source $env(ROOT)/$env(LAYOUT_HOOKS)
 
 set block [ord::get_db_block]
 
@@ -25,124 +26,73 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# CLOCK GATES
+# Each gate stands at the centre of the flops behind it, so that its subtree starts among its
+# leaves. Placed where its enable logic pulled it, a gate ran the subtree's trunk up to 45 um
+# across a set block in the M6 band, where the routed clock came out 55 ps late.
+set dbu [$block getDbUnitsPerMicron]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  if {$count == 0} continue
+  set master [$inst getMaster]
+  $inst setLocation [expr {round($sum_x / $count - [$master getWidth] / 2.0)}] \
+    [expr {round($sum_y / $count - [$master getHeight] / 2.0)}]
+  $inst setPlacementStatus PLACED
+  incr moved
+}
+detailed_placement
+puts "TREE $moved clock gates at the centre of their flops"
+
 # SRAM CLOCK PINS
-# The macros' clock pins leave the clock net before the tree is built and join a leaf of
-# the register tree afterwards. Left on the net, they form a tree of their own that clocks
-# them far ahead of the flops that read and write them.
-set macro_clocks {}
+# Each macro's clock pin takes a buffer of its own just outside the macro's pin edge before
+# the tree is built, and the tree balances the buffer's input with the delay behind it. On the
+# clock net itself the macros formed a tree of their own that clocked them far ahead of the
+# flops, and hung on a leaf after the tree they came 90 ps early or 100 ps late. The buffers
+# are kept out of timing repair, which otherwise shrinks them and clocks the macros late.
+set macro_buffers 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} continue
   foreach lib_pin [get_lib_pins -quiet */[$master getName]/*] {
     if {![get_property $lib_pin is_clock]} continue
     set iterm [$inst findITerm [get_name $lib_pin]]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} continue
-    lappend macro_clocks [list $iterm [$net getName]]
-    $iterm disconnect
+    if {[$iterm getNet] eq "NULL"} continue
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set bounds [$inst getBBox]
+    if {$pin_x - [$bounds xMin] < [$bounds xMax] - $pin_x} {
+      set x [expr {[$bounds xMin] / double($dbu) - 3.0}]
+    } else {
+      set x [expr {[$bounds xMax] / double($dbu) + 1.0}]
+    }
+    set y [expr {$pin_y / double($dbu)}]
+    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    set buffer [insert_buffer -buffer_cell $macro_clock_buffer -load_pins $pin -location [list $x $y] \
+      -buffer_name macro_clock -net_name macro_clock]
+    set_dont_touch $buffer
+    incr macro_buffers
   }
 }
-puts "TREE [llength $macro_clocks] macro clock pins taken off their nets"
+detailed_placement
+puts "TREE $macro_buffers macro clock pins behind buffers of their own"
 
 # TREE
 # The slew limit on the clock path sets how strong the leaves are; the sign-off allows
-# 60 ps at the clock pins at TT, and SS is slower still.
+# 60 ps at the clock pins at TT, and SS is slower still. The skew bound keeps the builder
+# from spending skew on the data paths, since the port budgets count from the mean arrival.
 set_max_transition $tree_sink_slew -clock_path [all_clocks]
-clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers \
+build_clock_trees $tree_max_skew -root_buf $tree_root_buffer -buf_list $tree_buffers \
   -sink_clustering_size $tree_cluster_size -sink_clustering_max_diameter $tree_cluster_diameter
-
-# MACROS ON THE REGISTER TREE
-# A leaf is a net that a tree buffer drives and that feeds no further tree buffer. Each
-# macro takes the nearest leaf that descends from its own clock net, and a buffer of its
-# own beside its pin, fed from that leaf. A macro's clock pin loads 25 fF, as much as a
-# whole cluster of flops, so it would slow the leaf if it joined it directly. Fed from the
-# leaf's parent instead, the macros were clocked 60 to 90 ps ahead of the registers' mean
-# once the clock gates came in. The buffer is kept out of timing repair, which otherwise
-# shrinks it and clocks the macro late.
-proc tree_driver {net masters} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] in $masters} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-
-proc buffer_input {buffer} {
-  foreach iterm [$buffer getITerms] {
-    if {[$iterm isInputSignal]} {
-      return $iterm
-    }
-  }
-}
-
-set tree_masters [concat $tree_buffers $tree_root_buffer]
-set leaves {}
-foreach net [$block getNets] {
-  set driver [tree_driver $net $tree_masters]
-  if {$driver eq "NULL"} continue
-  set feeds_tree 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] in $tree_masters} {
-      set feeds_tree 1
-    }
-  }
-  if {$feeds_tree} continue
-
-  set root $net
-  set buffer $driver
-  while {$buffer ne "NULL"} {
-    set root [[buffer_input $buffer] getNet]
-    set buffer [tree_driver $root $tree_masters]
-  }
-  lassign [$driver getLocation] x y
-  dict lappend leaves [$root getName] [list $driver $x $y]
-}
-
-set dbu [$block getDbUnitsPerMicron]
-foreach entry $macro_clocks {
-  lassign $entry iterm root_name
-  set inst [$iterm getInst]
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set best NULL
-  set best_distance inf
-  if {[dict exists $leaves $root_name]} {
-    foreach leaf [dict get $leaves $root_name] {
-      lassign $leaf buffer x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$distance < $best_distance} {
-        set best $buffer
-        set best_distance $distance
-      }
-    }
-  }
-  if {$best eq "NULL"} {
-    $iterm connect [$block findNet $root_name]
-    puts "TREE [$inst getName] back on $root_name, which has no tree"
-    continue
-  }
-
-  # The new buffer stands just outside the macro's pin edge.
-  foreach leaf_iterm [$best getITerms] {
-    if {[$leaf_iterm isOutputSignal]} {
-      set leaf_net [$leaf_iterm getNet]
-    }
-  }
-  $iterm connect $leaf_net
-  set bounds [$inst getBBox]
-  if {$pin_x - [$bounds xMin] < [$bounds xMax] - $pin_x} {
-    set x [expr {[$bounds xMin] / double($dbu) - 3.0}]
-  } else {
-    set x [expr {[$bounds xMax] / double($dbu) + 1.0}]
-  }
-  set y [expr {$pin_y / double($dbu)}]
-  set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-  set buffer [insert_buffer -buffer_cell [[$best getMaster] getName] -load_pins $pin -location [list $x $y] \
-    -buffer_name macro_clock -net_name macro_clock]
-  set_dont_touch $buffer
-  puts [format "TREE %s under %s, %.1f um away" [$inst getName] [$leaf_net getName] \
-    [expr {$best_distance / double($dbu)}]]
-}
 
 # PROPAGATED CLOCKS
 # The constraints are read again with the tree in place, so that the port budgets count

@@ -7,12 +7,58 @@ set_voltage_domain -power VDD -ground VSS
 # CELL GRID
 # Rails on M1 and M2, straps on M5 and M6. The M6 straps are the partition's supply pins,
 # which the top meets from M7. Across the M6 band the M5 straps alone carry the supply, so
-# they are 0.312 um wide: at 0.12 um the static drop in the band reached 2.2%.
+# they are 0.408 um wide: at 0.12 um the static drop in the band reached 2.2%, at 0.312 um
+# 1.04% on VDD and 1.12% on VSS once the channels had their own pairs.
 define_pdn_grid -name core -pins M6
+set strap_pitch 5.4
+set strap_offset 0.3
+set strap_width 0.408
+set strap_spacing 0.144
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.312 -spacing 0.144 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# CHANNEL STRAPS
+# The rows in the channels beside the macro columns are about 10 um wide, and on the 5.4 um
+# pitch a strap of one net can fall on the rows' ends, where it gets no via to the rails.
+# In the M6 band that left one net fed by one strap a channel and the other by two (VSS
+# 1.62% against VDD 0.99% beside the set blocks). Each channel therefore takes a pair at
+# every half pitch between the regular ones where it lies wholly over the channel's rows.
+set channel_halo 2.0
+set macro_spans {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set bounds [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lappend macro_spans [list [expr {[$bounds xMin] / double($dbu) - $channel_halo}] \
+    [expr {[$bounds xMax] / double($dbu) + $channel_halo}]]
+}
+set edges [list [list -inf 0.0]]
+foreach span [lsort -real -index 0 $macro_spans] {
+  lassign [lindex $edges end] -> last
+  lassign $span low high
+  if {$low <= $last} {
+    lset edges end 1 [expr {max($last, $high)}]
+  } else {
+    lappend edges $span
+  }
+}
+lappend edges [list $width inf]
+set pair_width [expr {2 * $strap_width + $strap_spacing}]
+for {set index 1} {$index < [llength $edges]} {incr index} {
+  set left [lindex $edges [expr {$index - 1}] 1]
+  set right [lindex $edges $index 0]
+  if {$right - $left > 4 * $strap_pitch} continue
+  for {set step 0} {$step * $strap_pitch < $width} {incr step} {
+    set offset [expr {$strap_offset + ($step + 0.5) * $strap_pitch}]
+    if {$offset < $left + 0.2 || $offset + $pair_width > $right - 0.2} continue
+    add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $offset \
+      -number_of_straps 1
+    puts [format "GRID channel %.2f to %.2f um: M5 pair at %.3f um" $left $right $offset]
+  }
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

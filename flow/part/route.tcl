@@ -1,5 +1,6 @@
 source $env(ROOT)/flow/part/setup.tcl
 source $env(ROOT)/flow/part/settings.tcl
+source $env(ROOT)/$env(LAYOUT_HOOKS)
 
 # FAST CORNER
 add_fast_scene
@@ -51,6 +52,26 @@ check_placement
 
 # DETAILED ROUTE
 detailed_route -output_drc route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M6
+check_antennas -report_file antenna.rpt
+
+# ROUTED REPAIR
+# Detailed routing leads some nets round the set blocks in the M6 band far beyond their
+# global routes (two-pin nets of 45 um ran 290 um, with 700 ps of slew), and clock nets that
+# cross a block there came out up to 55 ps late. The clock trees are evened out, and limits
+# and timing repaired, on the extracted wires; the changed nets are routed again and rounds
+# that lose are taken back. Rounds keep any gain, since the miss left is a few ps and the
+# repair stopped early for too little gain. The fillers make way for the new cells and come
+# back after it.
+set rules $env(PLATFORM_DIR)/rcx_patterns.rules
+remove_fillers
+even_routed_clock_trees $rules $tree_max_skew $tree_repair_rounds
+repair_routed $rules $setup_margin $hold_margin $routed_repair_rounds 1
+filler_placement $filler_cells
+global_connect
+check_placement
+
+# The router's markers after the repair's own routing, fillers in, for the routed-layout check.
+drt::check_drc -output_file route_drc.rpt
 check_antennas -report_file antenna.rpt
 
 # SAVE

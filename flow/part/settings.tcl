@@ -28,6 +28,9 @@ set tree_root_buffer BUFx16f_ASAP7_75t_L
 set tree_sink_slew 45
 set tree_cluster_size 24
 set tree_cluster_diameter 40
+set tree_max_skew 30
+set tree_repair_rounds 3
+set macro_clock_buffer BUFx6f_ASAP7_75t_L
 
 # TIMING REPAIR
 # From the clock tree on, hold is repaired and reported at SS and FF together. The stage
@@ -57,5 +60,6 @@ set hold_margin 15
 # keeps most, since it also carries the cells' pin access between the rails.
 set route_adjustments {M2 0.3 M3 0.1 M4 0.1 M5 0.1 M6 0.1}
 set route_repair_rounds 3
+set routed_repair_rounds 6
 set filler_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_*
                   DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}
