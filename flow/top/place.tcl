@@ -319,6 +319,12 @@ foreach entry $ends {
   $inst setLocation [expr {$edge eq "west" ? $x - [[$inst getMaster] getWidth] : $x}] \
     [expr {$y - [[$inst getMaster] getHeight] / 2}]
   $inst setPlacementStatus PLACED
+  # An end buffer made above belongs to no side, and the legalizer keeps such a cell out of
+  # every side's region: the 817 end buffers of 698ed2b went to the vertical channel instead,
+  # 270 um from their slices, and the path through each took up to 30 repair buffers.
+  if {[$inst getGroup] eq "NULL"} {
+    [$block findGroup [expr {$edge eq "west" ? "link_side" : "token_side"}]] addInst $inst
+  }
   lappend link_ends $inst
 }
 set link_ends [lsort -unique $link_ends]
