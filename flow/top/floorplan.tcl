@@ -293,6 +293,49 @@ for {set pass 0} {$pass < 12} {incr pass} {
   if {$changed == 0} break
 }
 
+# STORE READ SELECT
+# The select of the four column words and the raw word register after it stand in a box
+# of their own above the middle of the store. Left to the store side, placement drew a
+# quarter of the select to the band's corner at the gap, where 760 column wires met the
+# scheduler's and the DMA's wires to the partitions and the global route asked for 131% of
+# the tracks. Its cone is traced back from the raw word to the column registers.
+proc is_register {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || [$master getType] ne "CORE" ||
+                [regexp {^(DFF|SDF|ICG|DHL|DLL)} [$master getName]]}]
+}
+set front {}
+foreach inst $cells {
+  if {[string match {u_ctx_store.raw_code*} [$inst getName]]} {
+    dict set side $inst select
+    lappend front $inst
+  }
+}
+set select_cells [llength $front]
+while {[llength $front] > 0} {
+  set next {}
+  foreach inst $front {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[is_register $inst] && [[$iterm getMTerm] getName] ne "D"} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      foreach driver [$net getITerms] {
+        set source [$driver getInst]
+        if {![$driver isOutputSignal] || [is_register $source]} continue
+        if {[dict exists $side $source] && [dict get $side $source] eq "select"} continue
+        dict set side $source select
+        lappend next $source
+        incr select_cells
+      }
+    }
+  }
+  set front $next
+}
+if {$select_cells < 512} {
+  error "the store read select holds $select_cells cells; the raw word registers were not found"
+}
+
 # A region of one box or several, each {x0 y0 x1 y1} in um.
 proc unit_region {name args} {
   set block [ord::get_db_block]
@@ -318,13 +361,18 @@ set column_regions [list \
   store_column_1 [list $west_middle [lindex $column_x 1]] \
   store_column_2 [list [expr {[lindex $column_x 2] + $store_width}] $east_middle] \
   store_column_3 [list $east_middle [lindex $column_x 3]]]
+set select_x0 [expr {[lindex $column_x 1] - $select_overhang}]
+set select_x1 [expr {[lindex $column_x 2] + $store_width + $select_overhang}]
+set select_top [expr {$store_top + $select_height}]
 set groups [dict create \
   west [unit_region store_side [list 0 0 $store_width $store_top] \
     [list [lindex $column_x 1] 0 [expr {[lindex $column_x 2] + $store_width}] $store_top] \
-    [list [lindex $column_x 3] 0 $strip_width $store_top] [list 0 $store_top $strip_width $height]] \
+    [list [lindex $column_x 3] 0 $strip_width $store_top] [list 0 $store_top $select_x0 $height] \
+    [list $select_x0 $select_top $select_x1 $height] [list $select_x1 $store_top $strip_width $height]] \
+  select [unit_region store_select $select_x0 $store_top $select_x1 $select_top] \
   link [unit_region link_side $strip_width 0 $part_x0 $height] \
   east [unit_region token_side [expr {$part_x1 + $part_width}] 0 $width $height]]
-set members {east 0 link 0 west 0}
+set members {east 0 link 0 west 0 select 0}
 foreach {name span} $column_regions {
   lassign $span x0 x1
   dict set groups $name [unit_region $name $x0 0 $x1 $store_top]
@@ -336,7 +384,7 @@ foreach inst $cells {
   [dict get $groups $cell_side] addInst $inst
   dict incr members $cell_side
 }
-puts "REGION store side [dict get $members west] cells, link side [dict get $members link] cells, token side [dict get $members east] cells, store columns [lmap {name span} $column_regions {dict get $members $name}] cells"
+puts "REGION store side [dict get $members west] cells, store read select [dict get $members select] cells, link side [dict get $members link] cells, token side [dict get $members east] cells, store columns [lmap {name span} $column_regions {dict get $members $name}] cells"
 
 # PINS
 set west_low [expr {4 * $row_step + 2.0}]

@@ -20,6 +20,10 @@ set strip_gap 32.0
 # The store side's logic takes the channels and a band above the columns, where it can route
 # east on every layer; over the macros only M6 runs east.
 set store_logic_height 56.0
+# The read select's box at the foot of that band, in um: it reaches from the middle of one
+# pair channel to the middle of the other, where the column words come up.
+set select_overhang 14.0
+set select_height 10.8
 
 # PARTITIONS
 # Two rows of two, the north row mirrored so that every partition's north edge faces the
