@@ -28,6 +28,18 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set channel_blockages {}
 
+# CORNER DENSITY
+# Where the band above the store meets the gap, the input beats, the scheduler's and DMA's
+# wires to the partitions and the gap's own registers all turn; placed at the common density,
+# the global route asked for 133% of the tracks there. Placement keeps that corner sparser.
+set store_top [expr {[[[$block findInst {u_ctx_store.g_store[14].u_sram.u_macro}] getBBox] yMax] / double($dbu)}]
+set part_x0 [expr {[[[$block findInst u_part0] getBBox] xMin] / double($dbu)}]
+set die_top [expr {[[$block getDieArea] yMax] / double($dbu)}]
+set corner [odb::dbBlockage_create $block [expr {round(($part_x0 - $corner_width) * $dbu)}] \
+  [expr {round($store_top * $dbu)}] [expr {round($part_x0 * $dbu)}] [expr {round($die_top * $dbu)}]]
+$corner setMaxDensity $corner_density
+lappend channel_blockages $corner
+
 # scan_en is held by case analysis in both sign-off modes; the flow leaves it free only for
 # hold repair on the shift paths, so its setup at the core period means nothing.
 set_false_path -setup -from [get_ports scan_en]

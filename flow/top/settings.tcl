@@ -24,6 +24,10 @@ set store_logic_height 56.0
 # pair channel to the middle of the other, where the column words come up.
 set select_overhang 14.0
 set select_height 10.8
+# The corner of that band at the gap, placed at a lower density: its width west of the
+# partitions, in um, and the density in percent.
+set corner_width 76.0
+set corner_density 30
 
 # PARTITIONS
 # Two rows of two, the north row mirrored so that every partition's north edge faces the
