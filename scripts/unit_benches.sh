@@ -7,10 +7,17 @@ out=$(realpath -m "${1:-build/units}")
 mkdir -p "$out"
 passed=0
 failed=0
+open=0
+
+# Runs listed open in signoff/pending; any other failing run fails the script.
+open_runs=" lc0lp2pb0.hold "
 
 record() {
   if [ "$1" -eq 0 ]; then
     passed=$((passed + 1))
+  elif [ -n "${3:-}" ] && [[ "$open_runs" == *" $3 "* ]]; then
+    open=$((open + 1))
+    echo "OPEN: $2, listed in signoff/pending"
   else
     failed=$((failed + 1))
     echo "FAILED: $2"
@@ -59,10 +66,20 @@ if build lane_tb ""; then
         record 1 "lane $name switch=$switch (see $log)"
       fi
     done
+
+    # token port held off at each chunk end
+    log="$out/lane.$name.hold.log"
+    "$out/lane_tb/Vlane_tb" +case="$name" +dir="$out/lane_vectors" +switch=0 +slow=0 +hold=200 > "$log" 2>&1
+    status=$?
+    if [ $status -eq 0 ] && grep -q "^PASS $name" "$log" && ! grep -q "^FAIL" "$log"; then
+      record 0 "lane $name hold=200"
+    else
+      record 1 "lane $name hold=200 (see $log)" "$name.hold"
+    fi
   done
 else
   record 1 "lane_tb build"
 fi
 
-echo "units: $passed passed, $failed failed"
+echo "units: $passed passed, $failed failed, $open open"
 [ "$failed" -eq 0 ]

@@ -82,6 +82,7 @@ module lane_tb;
   int          slow;
   int          ecc_offset;       // switch-ins from this input offset on restore word A with bit 127, -1 for none
   int          expected_inits;   // set initialisations after the first output byte
+  int          hold;             // cycles the token port is held off at each chunk end, 0 for none
   string       case_name;
   string       folder;
 
@@ -194,8 +195,19 @@ module lane_tb;
     end
   end
 
+  // CHUNK ENDS
+  localparam int MAX_CHUNKS = 64;
+  localparam int HOLD_AHEAD = 32;   // output bytes before a chunk end where a hold starts
+  int boundaries [MAX_CHUNKS];      // output position at each chunk end
+  int boundary_count;
+
   // COPY UNIT
   int      out_length;
+  int      beat_start;
+  int      mixed_beats;
+  int      next_hold;
+  int      hold_left;
+  int      holds;
   int      errors;
   int      beats;
   logic    ended;
@@ -228,10 +240,29 @@ module lane_tb;
       hist_pending[1] <= 1'b0;
       answer_tag <= 1'b0;
     end else begin
-      tok_ready <= slow ? ($urandom % 4 != 0) : 1'b1;
+      // Near a chunk end the port takes a beat only while the formatter has no room, so that a beat
+      // still waits when the chunk's last token arrives. The hold ends once the lane has left the chunk
+      // or after the hold length, whichever comes first.
+      if (hold_left != 0) begin
+        hold_left <= hold_left - 1;
+        if (!(status[4:0] inside {5'd3, 5'd7, 5'd8, 5'd23})) begin   // stored, run, flush, stored end
+          hold_left <= 0;
+        end
+        tok_ready <= !dut.token_room;
+      end else if (hold != 0 && next_hold < boundary_count &&
+                   int'(dut.u_tok_fmt.position) + HOLD_AHEAD >= boundaries[next_hold]) begin
+        next_hold <= next_hold + 1;
+        holds <= holds + 1;
+        hold_left <= hold;
+        tok_ready <= 1'b0;
+      end else begin
+        tok_ready <= slow ? ($urandom % 4 != 0) : 1'b1;
+      end
+
       if (tok_valid && tok_ready) begin
         int word_index;
         beats = beats + 1;
+        beat_start = out_length;
         if (ecc_marked && (!tok_last || tok_keep != '0)) begin
           $error("token beat after the store error");
         end
@@ -269,6 +300,18 @@ module lane_tb;
             word_index = word_index + 1;
           end
         end
+
+        // The formatter flushes its partial beat at every chunk end.
+        for (int c = 0; c < boundary_count; c++) begin
+          if (beat_start < boundaries[c] && boundaries[c] < out_length) begin
+            if (mixed_beats < 10) begin
+              $display("beat from byte %0d to %0d runs across the chunk end at %0d", beat_start, out_length,
+                       boundaries[c]);
+            end
+            mixed_beats = mixed_beats + 1;
+          end
+        end
+
         if (tok_last) begin
           last_seen <= 1'b1;
           if (int'(tok_user) != expected_status) begin
@@ -393,6 +436,9 @@ module lane_tb;
     if (!$value$plusargs("slow=%d", slow)) begin
       slow = 0;
     end
+    if (!$value$plusargs("hold=%d", hold)) begin
+      hold = 0;
+    end
     file = $fopen({folder, "/", case_name, ".cfg"}, "r");
     if (file == 0) begin
       $fatal(1, "no case file for %s", case_name);
@@ -405,6 +451,31 @@ module lane_tb;
     if (expected_length > 0) begin
       $readmemh({folder, "/", case_name, ".out.hex"}, expected, 0, expected_length - 1);
     end
+
+    // Output positions of the chunk ends
+    boundary_count = 0;
+    begin
+      int at;
+      int position;
+      logic [7:0] control;
+      at = 0;
+      position = 0;
+      while (at + 4 < stream_length && boundary_count < MAX_CHUNKS) begin
+        control = stream_bytes[at];
+        if (control == 8'h01 || control == 8'h02) begin
+          position = position + int'({stream_bytes[at + 1], stream_bytes[at + 2]}) + 1;
+          at = at + 3 + int'({stream_bytes[at + 1], stream_bytes[at + 2]}) + 1;
+        end else if (control >= 8'h80) begin
+          position = position + int'({control[4:0], stream_bytes[at + 1], stream_bytes[at + 2]}) + 1;
+          at = at + (control >= 8'hC0 ? 6 : 5) + int'({stream_bytes[at + 3], stream_bytes[at + 4]}) + 1;
+        end else begin
+          break;
+        end
+        boundaries[boundary_count] = position;
+        boundary_count = boundary_count + 1;
+      end
+    end
+
     pointer = 0;
     live[0] = 1'b0;
     live[1] = 1'b1;
@@ -424,6 +495,10 @@ module lane_tb;
     read_pointer = 0;
     out_length = 0;
     errors = 0;
+    mixed_beats = 0;
+    next_hold = 0;
+    hold_left = 0;
+    holds = 0;
     beats = 0;
     history_requests = 0;
     ended = 1'b0;
@@ -453,6 +528,12 @@ module lane_tb;
     if (ecc_offset >= 0 && !ecc_marked) begin
       $error("no switch-in restored the store error");
     end
+    if (mixed_beats != 0) begin
+      $error("%0d token beats run across a chunk end", mixed_beats);
+    end
+    if (hold != 0 && expected_status == 0 && holds < boundary_count) begin
+      $error("%0d holds at %0d chunk ends", holds, boundary_count);
+    end
     if (inits != expected_inits) begin
       $error("%0d set initialisations, expected %0d", inits, expected_inits);
     end
@@ -464,12 +545,14 @@ module lane_tb;
     end
     $display("case %s status %0d bytes %0d decisions %0d busy %0d cycles %0d switches %0d history %0d beats %0d",
              case_name, end_status, out_length, decisions, busy_cycles, cycles, switches, history_requests, beats);
+    $display("chunk ends %0d holds %0d", boundary_count, holds);
     if (decisions != 0) begin
       $display("FIGURE busy_cycles_per_decision %0.3f", real'(busy_cycles) / real'(decisions));
     end
     $display("FIGURE switch_cycles_longest %0d", switch_longest);
     if (errors == 0 && out_length == expected_length && ended && last_seen && busy_exact
-        && inits == expected_inits) begin
+        && inits == expected_inits && mixed_beats == 0 &&
+        (hold == 0 || expected_status != 0 || holds >= boundary_count)) begin
       $display("PASS %s", case_name);
     end else begin
       $display("FAIL %s", case_name);
