@@ -158,6 +158,7 @@ module lzd_tb;
   bit    reuse_stopped = 1'b0;       // a stopped stream's entry is enabled again at once
   bit    restart_ended = 1'b0;       // every stream is enabled again at its first report
   bit    token_long_holds = 1'b0;    // copy unit holds tready low near each stream's end
+  bit    token_long_stalls = 1'b0;   // with token_stalls, now and then 2,000 to 5,000 cycles low
   bit    ecc_test = 1'b0;
   bit    workload_test = 1'b0;
   bit    many_test = 1'b0;
@@ -788,6 +789,9 @@ module lzd_tb;
         m_axis_tready <= 1'b1;
       end else if (token_hold > 0) begin
         token_hold--;
+        m_axis_tready <= 1'b0;
+      end else if (token_long_stalls && random_below(4000) == 0) begin
+        token_hold = 2000 + random_below(3001);
         m_axis_tready <= 1'b0;
       end else if (random_below(200) == 0) begin
         token_hold = 16 + random_below(64);
@@ -1763,6 +1767,7 @@ module lzd_tb;
         round_names = '{"many"};
         many_test = 1'b1;
         token_stalls = 1'b1;
+        token_long_stalls = 1'b1;
         history_random = 1'b1;
       end
       "ecc": begin
