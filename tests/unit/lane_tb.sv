@@ -339,6 +339,17 @@ module lane_tb;
     end
   end
 
+  // PROGRESS
+  int idle_cycles;
+
+  always @(posedge clk) begin
+    if (!rst_n || (tok_valid && tok_ready) || feed_valid) begin
+      idle_cycles <= 0;
+    end else begin
+      idle_cycles <= idle_cycles + 1;
+    end
+  end
+
   // END REPORT
   assign end_ready = 1'b1;
 
@@ -508,7 +519,8 @@ module lane_tb;
     repeat (10) @(posedge clk);
     rst_n = 1'b1;
     cycles = 0;
-    while (!ended && cycles < 20_000_000) begin
+    // A lane that hangs is stopped after 100,000 cycles without a token beat or an input beat.
+    while (!ended && cycles < 20_000_000 && idle_cycles < 100_000) begin
       @(posedge clk);
       cycles = cycles + 1;
     end
