@@ -648,8 +648,10 @@ module lzd_lane
             end
           end
         end
+        // The lane stays until the partial beat has left the formatter, because a flush that meets a
+        // stalled token port is not held and the next chunk's tokens would join that beat.
         LANE_FLUSH: begin
-          if (tail_idle && history_idle) begin
+          if (drained && tail_idle && history_idle) begin
             lane_state <= LANE_BOUNDARY;
           end
         end
