@@ -94,9 +94,12 @@ Open:
 * The window tail's copy queue (second review, case 4) passed the bench but missed the partition's timing
   by 241 ps, and is not in the shipped RTL (`runs/part_window_tail.rst`).
 * The top's static drop, 3.98% at the partitions' nodes, whose rise from under 2 mV is not traced.
-* Mutants at the partition (general draw), the chunk flush found by a probe (`chunk_flush`), and CI time:
-  not measured on this round's last commit; with the top's router now at 31 minutes instead of 12.5, it
-  is expected near 90 minutes against the 30 aimed at.
+* The formatter drops a context request while an earlier fetch waits, which hangs the lane bench's
+  lc0lp2pb0 vector under token holds (`context_drop`). The flush lost under a stalled token port is
+  fixed (`runs/chunk_flush.rst`).
+* Mutants at the partition (general draw) and CI time: not measured on this round's last commit; with
+  the top's router now at 31 minutes instead of 12.5, it is expected near 90 minutes against the 30
+  aimed at.
 * Release 1.0 is not made, since the design is not signed off.
 
 ## Layout of the repository
