@@ -99,5 +99,16 @@ Open and not run
   signoff/pending, tb/README.rst). The RTL was not changed for it.
 - The top-level bench's many run reaches the condition only with its new long holds; the restart run's
   probe with holds at random times, noted in the post-freeze review, was not repeated.
-- No layout, sign-off timing or equivalence check was run on the change. ``make bench-part`` was run
-  once, and is recorded below.
+- No layout, sign-off timing or equivalence check was run on the change, and ``make bench-top`` was
+  not run.
+
+``make bench-part THREADS=4`` ran once on the tree of a1290c3 (the RTL and benches of ea1c0d2) and
+ends in SIGNOFF PARTIAL. Eleven of the twelve bench runs pass in the sign-off's Verilator build, the
+many run with its long holds among them, and the reset run fails at the watchdog as listed
+(``reset_run``). Coverage and mutants stop on that run, so neither was measured::
+
+   OPEN  bench        15 of 16 items passed, 130 s
+           fail run/test=reset: BENCH FAIL watchdog: no input, token or report for 20000 cycles (cycle 188096, ...)
+   OPEN  coverage     1 of 2 items passed, 174 s
+   OPEN  mutants      0 of 1 items passed, 187 s
+   figures: bench_cycles=69077 ... bench_decisions_per_kcycle=2931 bench_decision_interval_cycles=3.999 bench_restore_cycles=881
