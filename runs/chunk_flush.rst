@@ -34,7 +34,8 @@ Tests
 - Top-level bench: the many run also holds ``tready`` low for 2,000 to 5,000 cycles about once in
   4,000 cycles. With this bench the RTL of 72331b0 fails the bench's chunk-boundary check at each of
   seeds 1 to 6 in the four-state simulator. The bench ends a run at its fifth failure, which five
-  seeds reached; seed 5 ran to its end with four such beats. After the fix the same six seeds pass. The first failure at seed 1 reads::
+  seeds reached, and seed 5 ran to its end with four such beats. After the fix the same six seeds
+  pass. The first failure at seed 1 reads::
 
      BENCH FAIL stream 57: a token beat runs from position 129 to 175 across the chunk boundary at 174
 
@@ -42,7 +43,7 @@ Results
 -------
 
 "Before" is the tree of 72331b0 with its own bench and unit benches, "after" is the tree of ea1c0d2.
-Bench figures are from ``make sim`` (seed 1, 0.952 ns) and from the same twelve plus one runs in
+Bench figures are from ``make sim`` (seed 1, 0.952 ns) and from the same 13 runs in
 Verilator (``--binary --timing --assert``, built by hand), unit figures from ``make test-units``, all
 on the abstract SRAM models.
 
@@ -91,16 +92,8 @@ nor the decoding of ``lane_state``, so we take this for a different structure ch
 which misses the clock in both netlists and then trades paths freely. This was not traced further.
 The partition was not laid out with the change, so closure at 0.952 ns is not shown.
 
-Open and not run
-----------------
-
-- The lane bench's lc0lp2pb0 vector hangs in its hold run, before and after the fix, on a context
-  request that the formatter drops while an earlier fetch waits (``context_drop`` in
-  signoff/pending, tb/README.rst). The RTL was not changed for it.
-- The top-level bench's many run reaches the condition only with its new long holds; the restart run's
-  probe with holds at random times, noted in the post-freeze review, was not repeated.
-- No layout, sign-off timing or equivalence check was run on the change, and ``make bench-top`` was
-  not run.
+Partition bench check
+---------------------
 
 ``make bench-part THREADS=4`` ran once on the tree of a1290c3 (the RTL and benches of ea1c0d2) and
 ends in SIGNOFF PARTIAL. Eleven of the twelve bench runs pass in the sign-off's Verilator build, the
@@ -112,3 +105,14 @@ many run with its long holds among them, and the reset run fails at the watchdog
    OPEN  coverage     1 of 2 items passed, 174 s
    OPEN  mutants      0 of 1 items passed, 187 s
    figures: bench_cycles=69077 ... bench_decisions_per_kcycle=2931 bench_decision_interval_cycles=3.999 bench_restore_cycles=881
+
+Open and not run
+----------------
+
+- The lane bench's lc0lp2pb0 vector hangs in its hold run, before and after the fix, on a context
+  request that the formatter drops while an earlier fetch waits (``context_drop`` in
+  signoff/pending, tb/README.rst). The RTL was not changed for it.
+- The top-level bench's many run reaches the condition only with its new long holds; the restart run's
+  probe with holds at random times, noted in the post-freeze review, was not repeated.
+- No layout, sign-off timing or equivalence check was run on the change, and ``make bench-top`` was
+  not run.
