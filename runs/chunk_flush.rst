@@ -111,7 +111,12 @@ Open and not run
 
 - The lane bench's lc0lp2pb0 vector hangs in its hold run, before and after the fix, on a context
   request that the formatter drops while an earlier fetch waits (``context_drop`` in
-  signoff/pending, tb/README.rst). The RTL was not changed for it.
+  signoff/pending, tb/README.rst). The RTL was not changed for it. A probe of the top-level
+  farmatch run with the many run's long token holds (four-state simulator, not committed) hung on the
+  lc 0 stream at seeds 3 and 4 of four, after the fix. A monitor in a copy of the formatter printed
+  one dropped request in each, with the fetch waiting on the history port::
+
+     PROBE context request dropped, stream 2 fetch 5 at 12330000
 - The top-level bench's many run reaches the condition only with its new long holds; the restart run's
   probe with holds at random times, noted in the post-freeze review, was not repeated.
 - No layout, sign-off timing or equivalence check was run on the change, and ``make bench-top`` was
