@@ -41,6 +41,9 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
 # LINKS AND FEED, WEST EDGE
+# An output leaves 400 ps to the top: a far link's repeater, its crossing of the other
+# partition's band and the band slice's load enables took 430 ps on the routed top of 3495ee5,
+# where the 250 ps of the first budget left the restore slices 83 ps short.
 set core [at_mean_arrival clk]
 set west_inputs [get_ports {restore_valid restore_op* restore_lane* restore_stream* restore_addr* restore_last restore_data*
                             spill_ready feed_req_ready feed_valid feed_lane* feed_data* feed_keep* feed_last}]
@@ -48,7 +51,7 @@ set west_outputs [get_ports {restore_ready spill_valid spill_op* spill_lane* spi
                              feed_req_valid feed_req_lane* feed_req_stream* feed_req_bytes*}]
 set_input_delay {*}$core -max 250 $west_inputs
 set_input_delay {*}$core -min 0 $west_inputs
-set_output_delay {*}$core -max 250 $west_outputs
+set_output_delay {*}$core -max 400 $west_outputs
 set_output_delay {*}$core -min 0 $west_outputs
 
 # TOKENS AND HISTORY, EAST EDGE
@@ -57,7 +60,7 @@ set east_outputs [get_ports {tok_valid tok_data* tok_keep* tok_stream* tok_user*
                              hist_req_valid hist_req_stream* hist_req_pos* hist_req_tag* hist_rsp_ready}]
 set_input_delay {*}$core -max 250 $east_inputs
 set_input_delay {*}$core -min 0 $east_inputs
-set_output_delay {*}$core -max 250 $east_outputs
+set_output_delay {*}$core -max 400 $east_outputs
 set_output_delay {*}$core -min 0 $east_outputs
 
 # REGISTER RING

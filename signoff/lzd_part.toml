@@ -8,12 +8,13 @@ gds = "build/lzd_part/final.gds"
 
 # PORT BUDGETS
 # The partition's own budgets and loads, from the top's wires (the plan's floorplan section).
+# Outputs leave 0.40 ns to the top, for a far link's repeater, band crossing and slice enables.
 # The input requests run farthest, to the input distributor by the die's west edge.
 [[timing.port]]
 name = "restore_*"
 modes = ["func", "shift"]
 input_ns = [0.0, 0.25]
-output_ns = [0.0, 0.25]
+output_ns = [0.0, 0.40]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 70
 
@@ -21,7 +22,7 @@ load_ff = 70
 name = "spill_*"
 modes = ["func", "shift"]
 input_ns = [0.0, 0.25]
-output_ns = [0.0, 0.25]
+output_ns = [0.0, 0.40]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 70
 
@@ -29,7 +30,7 @@ load_ff = 70
 name = "feed_*"
 modes = ["func", "shift"]
 input_ns = [0.0, 0.25]
-output_ns = [0.0, 0.25]
+output_ns = [0.0, 0.40]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 100
 
@@ -37,7 +38,7 @@ load_ff = 100
 name = "tok_*"
 modes = ["func", "shift"]
 input_ns = [0.0, 0.25]
-output_ns = [0.0, 0.25]
+output_ns = [0.0, 0.40]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 70
 
@@ -45,7 +46,7 @@ load_ff = 70
 name = "hist_*"
 modes = ["func", "shift"]
 input_ns = [0.0, 0.25]
-output_ns = [0.0, 0.25]
+output_ns = [0.0, 0.40]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 70
 

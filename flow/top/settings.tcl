@@ -19,7 +19,10 @@ set strip_gap 32.0
 
 # The store side's logic takes the channels and a band above the columns, where it can route
 # east on every layer; over the macros only M6 runs east.
-set store_logic_height 56.0
+# At 56 um the band's corner at the gap asked for 133% of its tracks in the global route, and
+# its detours cost the DMA's and scheduler's paths up to 134 ps on the routed top of 3495ee5;
+# the east strip gave up the area.
+set store_logic_height 60.0
 # The read select's box at the foot of that band, in um: it reaches from the middle of one
 # pair channel to the middle of the other, where the column words come up.
 set select_overhang 14.0
@@ -35,7 +38,7 @@ set corner_density 30
 set part_channel 12.0
 # Width, in um, kept free of rows along each partition edge of the vertical channel.
 set vertical_channel_pin_room 3.0
-set east_strip 38.0
+set east_strip 32.0
 set partitions {u_part0 {0 0 R0} u_part1 {1 0 R0} u_part2 {0 1 MX} u_part3 {1 1 MX}}
 
 # UNITS
