@@ -182,6 +182,12 @@ module lzd_tok_fmt
   logic             restore_read;
   logic             restore_pending;
   logic             fetch_read;
+  logic             prev_delivered;
+  logic             match_delivered;
+  logic             stale;           // a token came after the request, so its answers are dropped
+  logic             pending;         // a request that came while the fetch was busy
+  logic [32:0]      pending_distance;
+  logic             requeued;        // the fetch of a pending request
 
   // BEAT SPACE
   assign literal_fits = (literal_count != 2'd0 && literal_count != 2'd3) || used < 3'd4;
@@ -588,19 +594,47 @@ module lzd_tok_fmt
                       !port_prefetch &&
                       ((want[0] && prev_known && !prev_in_row) ||
                        (!(want[0] && prev_known) && want[1] && match_known && !match_in_row));
-  assign history_wait = fetch == FETCH_FLUSH || fetch == FETCH_ASK || fetch == FETCH_WAIT ||
+  assign history_wait = fetch == FETCH_FLUSH || fetch == FETCH_ASK || fetch == FETCH_WAIT || pending || requeued ||
                         ((fetch == FETCH_LOOK || fetch == FETCH_READ) &&
                          ((want[0] && !prev_known) || (want[1] && !match_known)));
-  assign history_idle = fetch == FETCH_IDLE;
+  assign history_idle = fetch == FETCH_IDLE && !pending;
   assign hist_req_valid = fetch == FETCH_ASK && (want & ~asked) != 2'b00;
   assign hist_req_tag = want[0] && !asked[0] ? 1'b0 : 1'b1;
   assign hist_req_pos = hist_req_tag ? match_pos : prev_pos;
 
+  // A request that meets a busy fetch waits in the pending register until that fetch ends. Every token
+  // taken while a fetch is busy makes its late answers stale, because the sequencer has moved on from
+  // the bytes they carry.
+  assign prev_valid = prev_delivered && !stale;
+  assign match_valid = match_delivered && !stale;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+      stale <= 1'b0;
+      requeued <= 1'b0;
+    end else if (fetch == FETCH_IDLE) begin
+      pending <= 1'b0;
+      requeued <= pending;
+      if (pending || context_req) begin
+        stale <= 1'b0;
+      end
+    end else begin
+      if (context_req) begin
+        pending <= 1'b1;
+        pending_distance <= {1'b0, context_dist} + 33'd1;
+      end
+      if (literal_valid || match_token) begin
+        stale <= 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     logic [1:0] now_asked;
     logic [1:0] now_answered;
-    prev_valid <= 1'b0;
-    match_valid <= 1'b0;
+    prev_delivered <= 1'b0;
+    match_delivered <= 1'b0;
     now_asked = asked | (hist_req_valid && hist_req_ready ? (hist_req_tag ? 2'b10 : 2'b01) : 2'b00);
     now_answered = answered | (hist_rsp_valid ? (hist_rsp_tag ? 2'b10 : 2'b01) : 2'b00);
     if (!rst_n) begin
@@ -622,27 +656,33 @@ module lzd_tok_fmt
       answered <= now_answered;
       if (read_issued) begin
         if (read_returned) begin
-          match_valid <= 1'b1;
+          match_delivered <= 1'b1;
           match_byte <= tail_rdata[8*match_pos[2:0] +: 8];
           want[1] <= 1'b0;
         end else begin
-          prev_valid <= 1'b1;
+          prev_delivered <= 1'b1;
           prev_byte <= tail_rdata[8*prev_pos[2:0] +: 8];
           want[0] <= 1'b0;
         end
       end
       if (hist_rsp_valid) begin
         if (hist_rsp_tag) begin
-          match_valid <= 1'b1;
+          match_delivered <= 1'b1;
           match_byte <= hist_rsp_byte;
         end else begin
-          prev_valid <= 1'b1;
+          prev_delivered <= 1'b1;
           prev_byte <= hist_rsp_byte;
         end
       end
       case (fetch)
         FETCH_IDLE: begin
-          if (context_req && match_token && covered_held[match_bit]) begin
+          if (pending) begin
+            match_distance <= pending_distance;
+            fetch <= FETCH_LOOK;
+            want <= 2'b11;
+            asked <= 2'b00;
+            answered <= 2'b00;
+          end else if (context_req && match_token && covered_held[match_bit]) begin
             deliver_bit <= match_bit;
             fetch <= FETCH_DELIVER;
           end else if (context_req) begin
@@ -662,13 +702,13 @@ module lzd_tok_fmt
           if (!read_issued && !fetch_read && !restore_pending && !restore_read) begin
             if (want[0] && prev_known) begin
               if (prev_in_row) begin
-                prev_valid <= 1'b1;
+                prev_delivered <= 1'b1;
                 prev_byte <= row[8*prev_pos[2:0] +: 8];
                 want[0] <= 1'b0;
               end
             end else if (want[1] && match_known) begin
               if (match_in_row) begin
-                match_valid <= 1'b1;
+                match_delivered <= 1'b1;
                 match_byte <= row[8*match_pos[2:0] +: 8];
                 want[1] <= 1'b0;
               end
@@ -678,9 +718,9 @@ module lzd_tok_fmt
           end
         end
         FETCH_DELIVER: begin
-          prev_valid <= 1'b1;
+          prev_delivered <= 1'b1;
           prev_byte <= prefetched(prev_in_old[deliver_bit], prev_row_at[deliver_bit], prev_byte_at[deliver_bit]);
-          match_valid <= 1'b1;
+          match_delivered <= 1'b1;
           match_byte <= prefetched(match_in_old[deliver_bit], match_row_at[deliver_bit],
                                    match_byte_at[deliver_bit]);
           fetch <= FETCH_IDLE;
@@ -716,6 +756,8 @@ module lzd_tok_fmt
     if (rst_n) begin
       assert (!(literal_valid && copy != COPY_IDLE))
         else $error("literal came while the tail copier still runs");
+      assert (!(context_req && pending))
+        else $error("context request while another one is pending");
     end
   end
 

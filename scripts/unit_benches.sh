@@ -10,7 +10,7 @@ failed=0
 open=0
 
 # Runs listed open in signoff/pending; any other failing run fails the script.
-open_runs=" lc0lp2pb0.hold "
+open_runs=" "
 
 record() {
   if [ "$1" -eq 0 ]; then
