@@ -159,6 +159,7 @@ module lzd_tb;
   bit    restart_ended = 1'b0;       // every stream is enabled again at its first report
   bit    token_long_holds = 1'b0;    // copy unit holds tready low near each stream's end
   bit    token_long_stalls = 1'b0;   // with token_stalls, now and then 2,000 to 5,000 cycles low
+  int    long_stall_every = 4000;    // mean cycles between long stalls
   bit    ecc_test = 1'b0;
   bit    workload_test = 1'b0;
   bit    many_test = 1'b0;
@@ -790,7 +791,7 @@ module lzd_tb;
       end else if (token_hold > 0) begin
         token_hold--;
         m_axis_tready <= 1'b0;
-      end else if (token_long_stalls && random_below(4000) == 0) begin
+      end else if (token_long_stalls && random_below(long_stall_every) == 0) begin
         token_hold = 2000 + random_below(3001);
         m_axis_tready <= 1'b0;
       end else if (random_below(200) == 0) begin
@@ -1748,6 +1749,9 @@ module lzd_tb;
         round_names = '{"farmatch"};
         check_figures = 1'b1;
         previous_late = 1'b1;
+        token_stalls = 1'b1;
+        token_long_stalls = 1'b1;
+        long_stall_every = 1000;
       end
       "records": begin
         round_names = '{"records"};
