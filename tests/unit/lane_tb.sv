@@ -200,6 +200,7 @@ module lane_tb;
   localparam int HOLD_AHEAD = 32;   // output bytes before a chunk end where a hold starts
   int boundaries [MAX_CHUNKS];      // output position at each chunk end
   int boundary_count;
+  bit dict_resets [MAX_CHUNKS + 1];  // chunk c starts with a dictionary reset
 
   // COPY UNIT
   int      out_length;
@@ -339,6 +340,55 @@ module lane_tb;
     end
   end
 
+  // CONTEXT BYTES
+  // In D3 of an is_match decision every context byte that the sequencer holds as valid must match the
+  // output: the previous byte, or 0 at a dictionary reset, and after a match the byte rep0 + 1 back.
+  // The literal after a match reads both from here, and with lc 0 a wrong previous byte leaves the
+  // output intact until a distance-one match copies it.
+  int context_checks;
+  int context_errors;
+
+  function automatic bit reset_at(input int position);
+    if (position == 0) begin
+      return 1'b1;
+    end
+    for (int c = 0; c < boundary_count; c++) begin
+      if (boundaries[c] == position) begin
+        return dict_resets[c + 1];
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n && dut.u_seq.d3 && dut.u_seq.current.step == 4'd1) begin
+      int   at;
+      int   back;
+      logic [7:0] wanted;
+      at = int'(dut.u_tok_fmt.position);
+      back = at - int'(dut.u_seq.current.rep0) - 1;
+      if (dut.u_seq.prev_valid && at <= expected_length) begin
+        context_checks = context_checks + 1;
+        wanted = reset_at(at) ? 8'h00 : expected[at - 1];
+        if (dut.u_seq.prev_byte != wanted) begin
+          if (context_errors < 10) begin
+            $display("previous byte at %0d: %02x held, %02x expected", at, dut.u_seq.prev_byte, wanted);
+          end
+          context_errors = context_errors + 1;
+        end
+      end
+      if (dut.u_seq.match_valid && dut.u_seq.current.state >= 4'd7 && at <= expected_length && back >= 0) begin
+        context_checks = context_checks + 1;
+        if (dut.u_seq.match_byte != expected[back]) begin
+          if (context_errors < 10) begin
+            $display("match byte at %0d: %02x held, %02x expected", at, dut.u_seq.match_byte, expected[back]);
+          end
+          context_errors = context_errors + 1;
+        end
+      end
+    end
+  end
+
   // PROGRESS
   int idle_cycles;
 
@@ -473,6 +523,7 @@ module lane_tb;
       position = 0;
       while (at + 4 < stream_length && boundary_count < MAX_CHUNKS) begin
         control = stream_bytes[at];
+        dict_resets[boundary_count] = control == 8'h01 || control >= 8'hE0;
         if (control == 8'h01 || control == 8'h02) begin
           position = position + int'({stream_bytes[at + 1], stream_bytes[at + 2]}) + 1;
           at = at + 3 + int'({stream_bytes[at + 1], stream_bytes[at + 2]}) + 1;
@@ -506,6 +557,8 @@ module lane_tb;
     read_pointer = 0;
     out_length = 0;
     errors = 0;
+    context_checks = 0;
+    context_errors = 0;
     mixed_beats = 0;
     next_hold = 0;
     hold_left = 0;
@@ -540,6 +593,9 @@ module lane_tb;
     if (ecc_offset >= 0 && !ecc_marked) begin
       $error("no switch-in restored the store error");
     end
+    if (context_errors != 0) begin
+      $error("%0d wrong context bytes in %0d checks", context_errors, context_checks);
+    end
     if (mixed_beats != 0) begin
       $error("%0d token beats run across a chunk end", mixed_beats);
     end
@@ -557,13 +613,13 @@ module lane_tb;
     end
     $display("case %s status %0d bytes %0d decisions %0d busy %0d cycles %0d switches %0d history %0d beats %0d",
              case_name, end_status, out_length, decisions, busy_cycles, cycles, switches, history_requests, beats);
-    $display("chunk ends %0d holds %0d", boundary_count, holds);
+    $display("chunk ends %0d holds %0d context checks %0d", boundary_count, holds, context_checks);
     if (decisions != 0) begin
       $display("FIGURE busy_cycles_per_decision %0.3f", real'(busy_cycles) / real'(decisions));
     end
     $display("FIGURE switch_cycles_longest %0d", switch_longest);
     if (errors == 0 && out_length == expected_length && ended && last_seen && busy_exact
-        && inits == expected_inits && mixed_beats == 0 &&
+        && inits == expected_inits && mixed_beats == 0 && context_errors == 0 &&
         (hold == 0 || expected_status != 0 || holds >= boundary_count)) begin
       $display("PASS %s", case_name);
     end else begin
