@@ -186,7 +186,6 @@ module lzd_tok_fmt
   logic             match_delivered;
   logic             stale;           // a token came after the request, so its answers are dropped
   logic             pending;         // a request that came while the fetch was busy
-  logic [32:0]      pending_distance;
   logic             requeued;        // the fetch of a pending request
 
   // BEAT SPACE
@@ -602,9 +601,10 @@ module lzd_tok_fmt
   assign hist_req_tag = want[0] && !asked[0] ? 1'b0 : 1'b1;
   assign hist_req_pos = hist_req_tag ? match_pos : prev_pos;
 
-  // A request that meets a busy fetch waits in the pending register until that fetch ends. Every token
-  // taken while a fetch is busy makes its late answers stale, because the sequencer has moved on from
-  // the bytes they carry.
+  // A request that meets a busy fetch is held pending until that fetch ends. It then takes its distance
+  // from the sequencer, which holds the match's rep0 and takes no token until the literal after the
+  // match has its bytes. Every token taken while a fetch is busy makes that fetch's late answers stale,
+  // because the sequencer has moved on from the bytes they carry.
   assign prev_valid = prev_delivered && !stale;
   assign match_valid = match_delivered && !stale;
 
@@ -622,7 +622,6 @@ module lzd_tok_fmt
     end else begin
       if (context_req) begin
         pending <= 1'b1;
-        pending_distance <= {1'b0, context_dist} + 33'd1;
       end
       if (literal_valid || match_token) begin
         stale <= 1'b1;
@@ -676,16 +675,10 @@ module lzd_tok_fmt
       end
       case (fetch)
         FETCH_IDLE: begin
-          if (pending) begin
-            match_distance <= pending_distance;
-            fetch <= FETCH_LOOK;
-            want <= 2'b11;
-            asked <= 2'b00;
-            answered <= 2'b00;
-          end else if (context_req && match_token && covered_held[match_bit]) begin
+          if (context_req && match_token && covered_held[match_bit]) begin
             deliver_bit <= match_bit;
             fetch <= FETCH_DELIVER;
-          end else if (context_req) begin
+          end else if (context_req || pending) begin
             match_distance <= {1'b0, context_dist} + 33'd1;
             fetch <= FETCH_LOOK;
             want <= 2'b11;
@@ -756,8 +749,8 @@ module lzd_tok_fmt
     if (rst_n) begin
       assert (!(literal_valid && copy != COPY_IDLE))
         else $error("literal came while the tail copier still runs");
-      assert (!(context_req && pending))
-        else $error("context request while another one is pending");
+      assert (!((context_req || literal_valid || match_token) && pending))
+        else $error("token or context request while a request is pending");
     end
   end
 
