@@ -297,6 +297,11 @@ match byte. Each comes from the tail when it is known there and otherwise from
 the history port. After a far match the lane asks for both at once, so a lane
 has at most two history requests outstanding.
 
+With lc 0 the loop does not wait for the previous byte, so the next match can
+come while the fetch for the last one still waits on the history port. Its
+request is then held until that fetch ends, and the older fetch's late answers
+are dropped, because the sequencer has moved past those bytes.
+
 The literal that follows a match needs its bytes two cycles after the match's
 last decision, when D3 of the following ``is_match`` decision forms the
 literal's first address. The copier cannot deliver them by then, because the

@@ -117,6 +117,9 @@ Open and not run
   one dropped request in each, with the fetch waiting on the history port::
 
      PROBE context request dropped, stream 2 fetch 5 at 12330000
+
+  The formatter now holds such a request until the busy fetch ends (record "Dropped context request
+  under a stalled token port").
 - The top-level bench's many run reaches the condition only with its new long holds; the restart run's
   probe with holds at random times, noted in the post-freeze review, was not repeated.
 - No layout, sign-off timing or equivalence check was run on the change, and ``make bench-top`` was

@@ -94,9 +94,9 @@ Open:
 * The window tail's copy queue (second review, case 4) passed the bench but missed the partition's timing
   by 241 ps, and is not in the shipped RTL (`runs/part_window_tail.rst`).
 * The top's static drop, 3.98% at the partitions' nodes, whose rise from under 2 mV is not traced.
-* The formatter drops a context request while an earlier fetch waits, which hangs the lane bench's
-  lc0lp2pb0 vector under token holds (`context_drop`). The flush lost under a stalled token port is
-  fixed (`runs/chunk_flush.rst`).
+* The flush lost under a stalled token port and the context request dropped while an earlier fetch
+  waits are fixed (run records "Chunk flush under a stalled token port" and "Dropped context request
+  under a stalled token port"). Neither change has been laid out.
 * Mutants at the partition (general draw) and CI time: not measured on this round's last commit; with
   the top's router now at 31 minutes instead of 12.5, it is expected near 90 minutes against the 30
   aimed at.
