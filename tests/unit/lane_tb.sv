@@ -361,7 +361,7 @@ module lane_tb;
   endfunction
 
   always @(posedge clk) begin
-    if (rst_n && dut.u_seq.d3 && dut.u_seq.current.step == 4'd1) begin
+    if (rst_n && dut.u_seq.d3 && dut.u_seq.current.step == 4'd1) begin   // STEP_IS_MATCH
       int   at;
       int   back;
       logic [7:0] wanted;
