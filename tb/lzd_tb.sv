@@ -209,8 +209,7 @@ module lzd_tb;
   int     token_hold = 0;            // cycles left with tready low
   localparam int TOKEN_LONG_HOLD = 12000;
   localparam int RESTORE_RESETS = 4;
-  localparam longint unsigned RESTORE_RESET_FIRST = 1500;   // cycles before the first restore is seen
-  localparam longint unsigned RESTORE_RESET_STEP = 200;
+  localparam longint RESTORE_RESET_MARGIN = 32;   // cycles kept clear of each end of the restore
   localparam int TOKEN_HOLD_ITEMS = 3;    // items left in a stream when a long hold starts
 
   // RUN COUNTERS
@@ -1617,16 +1616,45 @@ module lzd_tb;
   endtask
 
   task automatic restart_round();
-    reg_read_retry(0, REG_ID, in_progress);
+    logic [31:0] value;
+    reg_read_retry(0, REG_ID, value);
     clear_stream_state();
     counter_control(32'd1);
     start_streams();
   endtask
 
+  // First restore of a round, from RESTORE_MAX_CYCLES read back to back from the round's start.
+  // It ended after the start of the last read of 0 (not_ended) and by the end of the first read
+  // that shows it (seen), both in cycles from round_start.
+  task automatic find_first_restore(input longint unsigned round_start, output longint not_ended,
+                                    output longint seen, output logic [31:0] length);
+    longint read_start;
+    length = '0;
+    not_ended = 0;
+    while (length == 0 && cycle - round_start < 64'd100_000) begin
+      read_start = longint'(cycle - round_start);
+      reg_read(0, REG_RESTORE_MAX_CYCLES, length);
+      if (length == 0)
+        not_ended = read_start;
+    end
+    seen = longint'(cycle - round_start);
+    if (length == 0)
+      fail("no restore in the first 100,000 cycles of the many case");
+  endtask
+
   task automatic reset_test();
     longint unsigned round_start;
-    longint unsigned restore_seen;
+    longint not_ended;
+    longint restore_seen;
+    longint final_not_ended;
+    longint final_seen;
+    longint first_reset;
+    longint last_reset;
+    longint reset_at;
+    longint read_span;
     logic [31:0] restore_max;
+    logic [31:0] final_max;
+    logic [31:0] value;
     ring_reset_sweep();
     partition_reset_sweep();
     core_reset_sweep();
@@ -1671,33 +1699,56 @@ module lzd_tb;
       service_reports();
     end_round_checks();
 
-    // Core resets inside a restore. The many case's first restore goes to a far partition, and
-    // each round after a reset runs the same way, so resets at steps before the cycle where the
-    // first restore was seen to end cover that restore.
+    // Core resets inside a restore. Each round of the many case starts from a core reset and
+    // runs the same way up to its first restore, which goes to a far partition, so the first
+    // round places it. Its start lies at most its length before the read that saw it, and its
+    // end after the last read of 0, so resets spread between those two points fall inside it.
     // Reports are left in the queue until the reset, since their pops would move the schedule.
     load_case("many");
+    core_reset_with_access();
+    reg_read_retry(0, REG_ID, value);
     clear_stream_state();
     start_streams();
     round_start = cycle;
-    restore_max = '0;
-    while (restore_max == 0 && cycle - round_start < 64'd100_000)
-      reg_read(0, REG_RESTORE_MAX_CYCLES, restore_max);
-    restore_seen = cycle - round_start;
-    if (restore_max == 0)
-      fail("no restore in the first 100,000 cycles of the many case");
-    for (int k = 1; k <= RESTORE_RESETS; k++) begin
+    find_first_restore(round_start, not_ended, restore_seen, restore_max);
+    read_span = restore_seen - not_ended;
+    first_reset = restore_seen - longint'(restore_max) + RESTORE_RESET_MARGIN;
+    last_reset = not_ended - RESTORE_RESET_MARGIN;
+    $display("NOTE many case: first restore of %0d cycles ended between %0d and %0d cycles into the round",
+             restore_max, not_ended, restore_seen);
+    if (restore_max != 0 && last_reset <= first_reset)
+      fail($sformatf("the many case's first restore, %0d cycles seen by reads of %0d, leaves no room for resets",
+                     restore_max, read_span));
+    for (int k = 0; k < RESTORE_RESETS && restore_max != 0 && last_reset > first_reset; k++) begin
       core_reset_with_access();
-      reg_read_retry(0, REG_ID, in_progress);
+      reg_read_retry(0, REG_ID, value);
       clear_stream_state();
       start_streams();
       round_start = cycle;
-      while (cycle - round_start < restore_seen - RESTORE_RESET_FIRST - RESTORE_RESET_STEP * k)
+
+      // The last read before the reset must still find the restore running.
+      reset_at = first_reset + (last_reset - first_reset) * k / (RESTORE_RESETS - 1);
+      while (longint'(cycle - round_start) < reset_at - read_span)
         @(posedge clk);
-      $display("NOTE core reset %0d cycles into the many case, %0d before its first restore was seen",
-               cycle - round_start, RESTORE_RESET_FIRST + RESTORE_RESET_STEP * k);
+      reg_read(0, REG_RESTORE_MAX_CYCLES, value);
+      if (value != 0)
+        fail($sformatf("core reset %0d: the first restore had ended %0d cycles into the many case", k,
+                       cycle - round_start));
+      while (longint'(cycle - round_start) < reset_at)
+        @(posedge clk);
+      $display("NOTE core reset %0d cycles into the many case, %0d after its first restore started at the latest",
+               cycle - round_start, longint'(cycle - round_start) - restore_seen + longint'(restore_max));
     end
     core_reset_with_access();
     restart_round();
+
+    // The first restore after the last reset must come where the first round saw it, or the
+    // resets' places say nothing.
+    round_start = cycle;
+    find_first_restore(round_start, final_not_ended, final_seen, final_max);
+    if (final_max != restore_max || final_seen > restore_seen + read_span || restore_seen > final_seen + read_span)
+      fail($sformatf("the first restore after the resets took %0d cycles, seen %0d cycles in, against %0d and %0d",
+                     final_max, final_seen, restore_max, restore_seen));
     while (!round_finished())
       service_reports();
     end_round_checks();
