@@ -42,8 +42,8 @@ partition's run). Figures that rest on the abstract SRAM models (macro timing, p
 | slew | 320 ps | partition 14 pins over at SS (d34d116); top 410 pins over at SS, worst 924 ps (698ed2b) | open |
 | static IR drop | 1% partition, 2% top | partition VDD within 1%, VSS 1.58% (d34d116); top 3.98% VDD and 3.94% VSS at a partition's node, stream table 2.3%, store area under 1.4% (698ed2b, `--only ir`) | open |
 | routing, DRC, LVS, GDS | clean | partition: 0 router DRC, sign-off routing, drc and lvs pass, GDS built; top: router left 3,133 and its check 5,581 marks after repair; sign-off routing 6,815 marks, drc 1,380 (648 of 3,240 windows), lvs 417 shorts, all in the band above the store, GDS built (698ed2b) | open at the top |
-| top-level bench | every run passes | 12 of 12 on d34d116's bench; on the merged bench of e37b452, 12 of 13 (`reset` fails, `signoff/pending` `reset_run`) | open |
-| mutants | 26 of 30, 14 of 20 control | partition 22 of 30 and 11 of 20 (d34d116); the stronger bench of 283b744 read top 26 and 18, partition 22 and 18 on 56fa4e7's RTL | open |
+| top-level bench | every run passes | 12 of 12 in the sign-off's bench at both levels and 13 of 13 in `make sim`, bench of a0a2a05 on 72331b0's RTL; the gate-level bench not run since | met on the RTL |
+| mutants | 26 of 30, 14 of 20 control | top 26 of 30 and 15 of 20, partition 22 of 30 and 15 of 20 (bench of a0a2a05, 72331b0's RTL) | open at the partition |
 | equivalence, scan, four-state reset | last netlists equal to the RTL, chains shift, no control output unknown | routed partition and top proved equal to the RTL; shift simulation passes through 8 chains of the partition and 36 at the top; 9 of 9 four-state reset runs pass on RTL and netlists (698ed2b) | met |
 
 ## Status
@@ -72,6 +72,9 @@ Closed in this round:
   (`runs/top_clock_trunk.rst`).
 * The top's supply mesh carries two 2 um M8 and M9 straps a rail every 30 um, and the bump rows are
   centred on the die.
+* The reset run placed its core resets before the many case's first restore once that case reset its
+  dictionaries, and then waited forever; the bench now places them inside the restore and checks that
+  they are (`runs/reset_run.rst`).
 * Hand-off views (`make views`), the memory map and its check (`make check-memory-map`), the integration
   notes, and placement pictures of both levels.
 * Whole sign-off runs of both levels with `--record`, partition first (`runs/part_signoff.rst`,
@@ -89,8 +92,7 @@ Open:
 * The partition misses setup by 0.68 ps on one end, has 14 slew pins and a VSS drop of 1.58%. Its clock,
   slew and grid work cleared all three on the pre-freeze RTL but has not been built on the shipped RTL
   (`runs/part_closure.rst`).
-* The bench's reset run fails on the merged bench (`reset_run`); the bench, coverage and mutant checks of
-  both levels stay open on it.
+* The gate-level bench has not run since the reset run's fix (`lzd_top:gatesim`, `lzd_part:gatesim`).
 * The window tail's copy queue (second review, case 4) passed the bench but missed the partition's timing
   by 241 ps, and is not in the shipped RTL (`runs/part_window_tail.rst`).
 * The top's static drop, 3.98% at the partitions' nodes, whose rise from under 2 mV is not traced.
