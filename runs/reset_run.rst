@@ -21,20 +21,20 @@ The fault lies in the bench. The RTL is unchanged.
 Trace
 -----
 
-Only three of the four resets were reported. The run was reproduced in the four-state simulator
-(``make sim`` settings, seed 1) with the scheduler's restore timer and ``rst_n`` printed by a probe
-module kept outside the repository. In the first round the restore to ``u_part3`` ran from about
-1,230 to 2,110 cycles after the round's start (881 cycles), and the read that saw it ended 2,206 cycles in. The
-resets at 506, 306 and 106 cycles all came before any restore. The fourth reset was due at
-2,206 - 1,500 - 4 x 200 cycles. Both sides are unsigned, so the wait wrapped and never ended.
+Only three of the four resets were reported. The run was reproduced in the four-state simulator (``make
+sim`` settings, seed 1) with the scheduler's restore timer and ``rst_n`` printed by a probe module kept
+outside the repository. In the first round the restore to ``u_part3`` ran from about 1,230 to 2,110
+cycles after the round's start (881 cycles), and the read that saw it ended 2,206 cycles in. The resets
+at 506, 306 and 106 cycles all came before any restore. The fourth reset was due at 2,206 - 1,500 - 4 x
+200 cycles. Both sides are unsigned, so the wait wrapped and never ended.
 
 During that wait the host does not serve the report queue, by design, since a pop would move the
-schedule. 28 streams ended at the token port and the queue filled at 16 reports. An ending stream keeps its
-lane while the queue is full, so the other 12 held all 12 lanes. Four streams stood part-way in the
-store or a spare and eight never started, so nothing moved and the stall watchdog fired. The lines above read as though 36 streams had no token. In fact ``item 0`` with
-``ends 1 of 1`` is a stream whose end beat was taken, since the copy unit rewinds its item count at the
-end. The streams-in-progress figure was the top's ``ID``, which ``restart_round`` had read into the
-same variable.
+schedule. 28 streams ended at the token port and the queue filled at 16 reports. An ending stream keeps
+its lane while the queue is full, so the other 12 held all 12 lanes. Four streams stood part-way in the
+store or a spare and eight never started, so nothing moved and the stall watchdog fired. The lines above
+read as though 36 streams had no token. In fact ``item 0`` with ``ends 1 of 1`` is a stream whose end
+beat was taken, since the copy unit rewinds its item count at the end. The streams-in-progress figure
+was the top's ``ID``, which ``restart_round`` had read into the same variable.
 
 Cause
 -----
