@@ -19,6 +19,10 @@ MATCH_LEN_MIN = 2
 MATCH_LEN_MAX = 273
 MAX_LCLP = 3
 
+# Window tail
+TAIL_KNOWN_MAX = 2040
+TAIL_COPY_BYTES = 16
+
 
 class DataError(Exception):
     pass
@@ -46,6 +50,7 @@ class RangeDecoder:
         self.starved = False
         self.decisions = 0
         self.direct_bits = 0
+        self.last_bit = 0
 
     def normalize(self):
         if self.range >= TOP:
@@ -73,6 +78,7 @@ class RangeDecoder:
             self.code -= bound
             probs[index] = probability - (probability >> 5)
             value = 1
+        self.last_bit = value
         self.decisions += 1
         self.normalize()
         return value
@@ -248,6 +254,7 @@ class StreamResult:
     reason: str = ""
     chunks: int = 0
     set_inits: int = 0
+    tail_held: list = field(default_factory=list)
 
     @property
     def lane_cycles(self):
@@ -264,16 +271,39 @@ class StreamDecoder:
         self.dict_start = 0
         self.properties = None
         self.model = None
+        self.known = 0
+        self.after_literal = False
 
     def emit_literal(self, value):
         self.out.append(value)
         self.result.items.append(("literal", value))
+        self.known = min(self.known + 1, TAIL_KNOWN_MAX)
+        self.after_literal = True
 
-    def emit_match(self, length, rep0):
+    def emit_match(self, length, rep0, last_bit=1, chunk_end=0):
         source = len(self.out) - rep0 - 1
         for index in range(length):
             self.out.append(self.out[source + index])
         self.result.items.append(("match", length, rep0))
+        self.track_tail(length, rep0, last_bit, len(self.out) < chunk_end)
+        self.after_literal = False
+
+    def track_tail(self, length, rep0, last_bit, inside_chunk):
+        """Known bytes of the lane's window tail, and the matches after which the tail must give the bytes."""
+        distance = rep0 + 1
+        in_known = rep0 < TAIL_KNOWN_MAX and distance <= self.known
+        # The prefetch of a match's last decision finds the next literal's bytes in the tail when the
+        # outcome taken is the zero one, whose rows the lane reads first. Where the match overlaps its
+        # own output, it needs the length modulo the distance, which the lane forms only for distances
+        # up to 8 or powers of two. A literal before the match, in the same chunk, means that no copy
+        # and no refetch is still running.
+        reaches = length < distance or distance <= 8 or distance & (distance - 1) == 0
+        if in_known and reaches and last_bit == 0 and self.after_literal and inside_chunk:
+            self.result.tail_held.append(len(self.result.items) - 1)
+        if in_known and distance + length <= TAIL_KNOWN_MAX:
+            self.known = TAIL_COPY_BYTES if length > TAIL_COPY_BYTES else min(self.known + length, TAIL_KNOWN_MAX)
+        else:
+            self.known = 0
 
     def take(self, offset, count):
         if offset + count > len(self.data):
@@ -316,6 +346,8 @@ class StreamDecoder:
         if dict_reset:
             self.dict_start = len(self.out)
             self.properties = None
+            self.known = 0
+        self.after_literal = False
 
         # uncompressed chunk
         if control < 0x80:
@@ -391,7 +423,7 @@ class StreamDecoder:
                 raise DataError("distance beyond the dictionary size")
             if length > end - len(out):
                 raise DataError("match past the chunk's unpacked end")
-            self.emit_match(length, rep0)
+            self.emit_match(length, rep0, coder.last_bit, end)
 
 
 def decode_stream(data, dict_size, max_lclp=MAX_LCLP):
@@ -400,11 +432,11 @@ def decode_stream(data, dict_size, max_lclp=MAX_LCLP):
 
 # CASE FILES
 
-def item_word(item):
+def item_word(item, tail_held=False):
     if item[0] == "literal":
         return item[1]
     if item[0] == "match":
-        return (1 << 62) | (item[1] << 32) | item[2]
+        return (1 << 62) | (int(tail_held) << 61) | (item[1] << 32) | item[2]
     return (3 << 62) | (item[2] << 8) | item[1]
 
 

@@ -182,6 +182,7 @@ module lzd_tb;
   longint      output_size [0:MAX_STREAMS-1];
   longint      output_base [0:MAX_STREAMS-1];
   longint      model_decisions = 0;  // decisions and direct bits of every case run so far
+  bit          tail_held [longint];  // by stream index and output position: the previous byte is in the tail
 
   // PER STREAM STATE, BY STREAM ID
   int     stream_index [0:STREAMS-1];
@@ -684,6 +685,10 @@ module lzd_tb;
   endfunction
 
   // COPY UNIT: HISTORY
+  function automatic longint tail_key(int index, longint position);
+    return (longint'(index) << 40) | position;
+  endfunction
+
   function automatic void take_history_request(int id, longint pos, int tag);
     int index;
     int free;
@@ -696,6 +701,10 @@ module lzd_tb;
       fail($sformatf("history request for byte %0d of stream %0d, which has %0d bytes", pos, id, output_size[index]));
       return;
     end
+    // Request 0 after a match whose prefetch reads the window tail
+    if (tag % 2 == 0 && tail_held.exists(tail_key(index, pos + 1)))
+      fail($sformatf("stream %0d: history request for byte %0d, which the window tail holds after the match ending at %0d",
+                     id, pos, pos + 1));
     free = -1;
     for (int e = 0; e < MAX_HISTORY_WAITS; e++) begin
       if (wait_used[e] && wait_tag[e] == tag) begin
@@ -922,6 +931,7 @@ module lzd_tb;
       figure_lines[i] = '0;
     foreach (stream_index[i])
       stream_index[i] = -1;
+    tail_held.delete();
     stream_count = 0;
     if (!file_exists({folder, "/streams.hex"}) || !file_exists({folder, "/input.hex"})
         || !file_exists({folder, "/expect.hex"}) || !file_exists({folder, "/expindex.hex"})
@@ -958,6 +968,8 @@ module lzd_tb;
             || (item[63:62] == 2'd1 && longint'(item[31:0]) >= position))
           fail($sformatf("case %s stream %0d: bad expected item %0d (%016h)", name, id, k, item));
         position += item[63:62] == 2'd1 ? longint'(item[40:32]) : item[63:62] == 2'd0 ? 1 : 0;
+        if (item[63:61] == 3'b011)
+          tail_held[tail_key(i, position)] = 1'b1;
       end
       output_size[i] = position;
       if (item[1:0] == END_OK && chunk_start_position(id, longint'(item[55:8])) != position)
@@ -1828,11 +1840,17 @@ module lzd_tb;
       reg_read(0, REG_ECC_CORRECTED, corrected);
       reg_read(0, REG_ECC_UNCORRECTABLE, uncorrectable);
       // A flip armed after the last spill never lands, so only the stops are counted against the register.
-      $display("NOTE %0d double flips armed, %0d streams stopped", ecc_armed, ecc_reports);
+      $display("NOTE %0d double flips armed, %0d streams stopped, %0d rows counted uncorrectable", ecc_armed,
+               ecc_reports, uncorrectable);
       // The counter counts rows, and two flips can meet rows of one spill.
       if (corrected != 1 || uncorrectable < 32'(ecc_reports) || uncorrectable > 32'(ecc_armed) || ecc_reports < 2)
         fail($sformatf("ECC counters read %0d corrected and %0d uncorrectable, %0d streams stopped by %0d flips",
                        corrected, uncorrectable, ecc_reports, ecc_armed));
+      // Flips are armed more than a spill apart, and a flip that has not landed is replaced by the next,
+      // so no three flips meet one spill. Every counted row then belongs to a stream that must stop.
+      if (uncorrectable > 32'(2 * ecc_reports))
+        fail($sformatf("%0d rows counted uncorrectable, more than two for each of the %0d stopped streams",
+                       uncorrectable, ecc_reports));
     end
 
     $display("NOTE %0d input beats, %0d token beats, %0d history answers, %0d reports, %0d entries reused",

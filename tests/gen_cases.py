@@ -821,7 +821,8 @@ def write_case(name, streams):
         index_lines.append("%016x" % (len(expect_lines) | (len(result.items) << 32)))
         figure_lines.append("%016x" % (result.decisions | (result.direct_bits << 32)))
         input_lines += ["%02x" % value for value in data]
-        expect_lines += ["%016x" % lzd_ref.item_word(item) for item in result.items]
+        held = set(result.tail_held)
+        expect_lines += ["%016x" % lzd_ref.item_word(item, index in held) for index, item in enumerate(result.items)]
 
         summary["input"] += len(data)
         summary["output"] += len(result.output)

@@ -50,7 +50,8 @@ def load(name):
     for number, (stream, dict_size, data) in enumerate(streams):
         first, count = index[number] & lzd_ref.MASK32, index[number] >> 32
         items = [lzd_ref.word_item(word) for word in expect[first:first + count]]
-        cases.append((stream, dict_size, data, items, figures[number]))
+        held = [index for index, word in enumerate(expect[first:first + count]) if word >> 61 == 3]
+        cases.append((stream, dict_size, data, items, figures[number], held))
     return cases
 
 
@@ -70,10 +71,11 @@ def replay(items):
 def check_case(name):
     """Model and files agree, and every stream that ends OK matches lzma.decompress."""
     cases = load(name)
-    for stream, dict_size, data, items, figure in cases:
+    for stream, dict_size, data, items, figure, held in cases:
         label = "%s stream %d" % (name, stream)
         result = lzd_ref.decode_stream(data, dict_size)
         assert result.items == items, label + ": items differ from expect.hex"
+        assert result.tail_held == held, label + ": window tail marks differ from expect.hex"
         assert figure == result.decisions | (result.direct_bits << 32), label + ": figures differ"
         assert items[-1][0] == "end" and all(item[0] != "end" for item in items[:-1]), label
         assert replay(items) == bytes(result.output), label
@@ -141,7 +143,7 @@ def test_nearmatch():
     cases = check_case("nearmatch")
     assert len(cases) > 20
     lengths = set()
-    for stream, _, data, items, _ in cases:
+    for stream, _, data, items, _, _ in cases:
         label = "nearmatch stream %d" % stream
         long_matches, reads = near_reads(items)
         lengths.update(end - start for start, end in long_matches)
@@ -158,7 +160,7 @@ def test_nearmatch():
 
 def test_many_resets():
     moved = 0
-    for stream, dict_size, data, items, _ in load("many"):
+    for stream, dict_size, data, items, _, _ in load("many"):
         resets = [offset for offset in chunk_offsets(data)[1:] if data[offset] >= 0xE0 or data[offset] == 1]
         moved += len(resets) > 0
     assert moved >= 30, "%d streams of many reset their dictionary in mid-stream" % moved
@@ -174,7 +176,7 @@ def test_stops():
     reasons = {"nonzero code": "nonzero code at chunk end", "left over": "packed bytes left over",
                "overrun": "packed size overrun"}
     assert len(cases) == 36
-    for number, (stream, dict_size, data, items, _) in enumerate(cases):
+    for number, (stream, dict_size, data, items, _, _) in enumerate(cases):
         label = "stops stream %d" % stream
         result = lzd_ref.decode_stream(data, dict_size)
         wanted = reasons[["nonzero code", "left over", "overrun"][number // 12]]
@@ -216,7 +218,7 @@ def test_many():
 def test_corrupt():
     cases = check_case("corrupt")
     assert len(cases) == len(CORRUPT_REASONS) + 1
-    for (stream, dict_size, data, items, _), reason in zip(cases, CORRUPT_REASONS + [""]):
+    for (stream, dict_size, data, items, _, _), reason in zip(cases, CORRUPT_REASONS + [""]):
         label = "corrupt stream %d" % stream
         result = lzd_ref.decode_stream(data, dict_size)
         wanted = lzd_ref.STATUS_DATA_ERROR if reason else lzd_ref.STATUS_OK
@@ -233,8 +235,8 @@ def test_corrupt():
 
 def test_unsupported():
     cases = check_case("unsupported")
-    assert [items[-1][1] for *_, items, _ in cases] == UNSUPPORTED_STATUS
-    for stream, dict_size, data, items, _ in cases:
+    assert [items[-1][1] for *_, items, _, _ in cases] == UNSUPPORTED_STATUS
+    for stream, dict_size, data, items, _, _ in cases:
         label = "unsupported stream %d" % stream
         offset = items[-1][2]
         full = lzd_ref.decode_stream(data, dict_size, max_lclp=4)
