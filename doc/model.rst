@@ -15,6 +15,8 @@ For each stream, given its input bytes and dictionary size, the model returns:
 - the end status, the reported input offset and the output position at the end
 - the number of probability-coded decisions and of direct bits
 - the uncontended lane cycle count, 4 x (decisions + direct bits)
+- the matches after which the window tail must hold the next literal's previous byte (bit 61 of the
+  match item), by the rules in the testbench notes, section Window tail marks
 - the output bytes, which the checks compare with ``lzma.decompress``
 
 Input offsets count from the stream's first input byte. Output positions count from the stream's first output

@@ -280,26 +280,34 @@ class StreamDecoder:
         self.known = min(self.known + 1, TAIL_KNOWN_MAX)
         self.after_literal = True
 
-    def emit_match(self, length, rep0, last_bit=1, chunk_end=0):
+    def emit_match(self, length, rep0, last_bit=1, chunk_end=0, lc=0):
         source = len(self.out) - rep0 - 1
         for index in range(length):
             self.out.append(self.out[source + index])
         self.result.items.append(("match", length, rep0))
-        self.track_tail(length, rep0, last_bit, len(self.out) < chunk_end)
+        self.track_tail(length, rep0, last_bit, len(self.out) < chunk_end, lc)
         self.after_literal = False
 
-    def track_tail(self, length, rep0, last_bit, inside_chunk):
-        """Known bytes of the lane's window tail, and the matches after which the tail must give the bytes."""
+    def track_tail(self, length, rep0, last_bit, inside_chunk, lc):
+        """Known bytes of the lane's window tail, and the matches after which the lane must not ask for the
+        next literal's previous byte."""
         distance = rep0 + 1
         in_known = rep0 < TAIL_KNOWN_MAX and distance <= self.known
-        # The prefetch of a match's last decision finds the next literal's bytes in the tail when the
+
+        # A match at distance one that took the zero outcome repeats the previous byte, which the lane
+        # holds by then unless lc is 0, so it needs no fetch at all.
+        repeats = rep0 == 0 and lc != 0
+
+        # Otherwise the prefetch of the match's last decision finds the bytes in the tail when the
         # outcome taken is the zero one, whose rows the lane reads first. Where the match overlaps its
         # own output, it needs the length modulo the distance, which the lane forms only for distances
         # up to 8 or powers of two. A literal before the match, in the same chunk, means that no copy
         # and no refetch is still running.
         reaches = length < distance or distance <= 8 or distance & (distance - 1) == 0
-        if in_known and reaches and last_bit == 0 and self.after_literal and inside_chunk:
+        prefetched = in_known and reaches and self.after_literal
+        if last_bit == 0 and inside_chunk and (repeats or prefetched):
             self.result.tail_held.append(len(self.result.items) - 1)
+
         if in_known and distance + length <= TAIL_KNOWN_MAX:
             self.known = TAIL_COPY_BYTES if length > TAIL_COPY_BYTES else min(self.known + length, TAIL_KNOWN_MAX)
         else:
@@ -423,7 +431,7 @@ class StreamDecoder:
                 raise DataError("distance beyond the dictionary size")
             if length > end - len(out):
                 raise DataError("match past the chunk's unpacked end")
-            self.emit_match(length, rep0, coder.last_bit, end)
+            self.emit_match(length, rep0, coder.last_bit, end, model.lc)
 
 
 def decode_stream(data, dict_size, max_lclp=MAX_LCLP):

@@ -308,14 +308,33 @@ class Content:
 
 # CASES
 
+def run_symbols(generator, repeats):
+    """Runs of one byte: a 273-byte match at distance one, then more matches at distance one while the
+    tail copier still works on the first, each run ended by a literal."""
+    symbols = []
+    for _ in range(repeats):
+        value = generator.getrandbits(8)
+        symbols += [("literal", value), ("match", 273, 0)]
+        symbols += [("match", generator.choice((1, 1, 2, 5, 12, 40, 273)), 0) for _ in range(generator.randint(1, 3))]
+        symbols.append(("literal", value ^ 0x5A))
+    return symbols
+
+
 def case_basic():
     content = Content(101)
-    return [
+    streams = [
         (0, 1 << 16, xz_stream(content.text(600), 1 << 16), STATUS_OK),
         (1, 1 << 16, xz_stream(content.noise(1500), 1 << 16), STATUS_OK),
         (2, 1 << 16, xz_stream(content.runs(6000), 1 << 16), STATUS_OK),
         (3, 1 << 12, xz_stream(content.text(300), 1 << 12, lc=0, lp=2, pb=0, preset=1), STATUS_OK),
     ]
+
+    # one run stream for each other lane
+    for stream in range(4, BLOCK_LANES):
+        writer = Lzma2Writer()
+        writer.lzma(run_symbols(content.random, 12), 3)
+        streams.append((stream, 1 << 16, writer.end(), STATUS_OK))
+    return streams
 
 
 def case_chunks():
