@@ -329,10 +329,19 @@ def case_basic():
         (3, 1 << 12, xz_stream(content.text(300), 1 << 12, lc=0, lp=2, pb=0, preset=1), STATUS_OK),
     ]
 
-    # one run stream for each other lane
+    # One run stream for each other lane. Its later chunks follow a short uncompressed chunk without a
+    # state reset and start with a literal after a match, whose match byte lies in the lane's row register.
+    generator = content.random
     for stream in range(4, BLOCK_LANES):
         writer = Lzma2Writer()
-        writer.lzma(run_symbols(content.random, 12), 3)
+        writer.lzma(run_symbols(generator, 12) + [("literal", generator.getrandbits(8)), ("match", 3, 1)], 3)
+        for _ in range(4):
+            size = 3 + generator.randrange(8)
+            if (len(writer.history) + size) % 8 < 2:
+                size += 2 - (len(writer.history) + size) % 8
+            writer.uncompressed(bytes(generator.getrandbits(8) for _ in range(size)))
+            literals = [("literal", generator.getrandbits(8)) for _ in range(3)]
+            writer.lzma(literals + run_symbols(generator, 2) + [("match", 3, 1)], 0)
         streams.append((stream, 1 << 16, writer.end(), STATUS_OK))
     return streams
 
