@@ -701,10 +701,10 @@ module lzd_tb;
       fail($sformatf("history request for byte %0d of stream %0d, which has %0d bytes", pos, id, output_size[index]));
       return;
     end
-    // Request 0 after a match whose prefetch reads the window tail
+    // Request 0 for the previous byte after a marked match, which the lane holds or finds in its tail
     if (tag % 2 == 0 && tail_held.exists(tail_key(index, pos + 1)))
-      fail($sformatf("stream %0d: history request for byte %0d, which the window tail holds after the match ending at %0d",
-                     id, pos, pos + 1));
+      fail($sformatf("stream %0d: history request for byte %0d, held by the lane after the match ending at %0d", id,
+                     pos, pos + 1));
     free = -1;
     for (int e = 0; e < MAX_HISTORY_WAITS; e++) begin
       if (wait_used[e] && wait_tag[e] == tag) begin
@@ -1846,8 +1846,8 @@ module lzd_tb;
       if (corrected != 1 || uncorrectable < 32'(ecc_reports) || uncorrectable > 32'(ecc_armed) || ecc_reports < 2)
         fail($sformatf("ECC counters read %0d corrected and %0d uncorrectable, %0d streams stopped by %0d flips",
                        corrected, uncorrectable, ecc_reports, ecc_armed));
-      // Flips are armed more than a spill apart, and a flip that has not landed is replaced by the next,
-      // so no three flips meet one spill. Every counted row then belongs to a stream that must stop.
+      // Flips are armed more than a spill's 858 cycles apart, and a flip that has not landed is replaced
+      // by the next, so no three flips meet one spill. Every counted row belongs to a stream that must stop.
       if (uncorrectable > 32'(2 * ecc_reports))
         fail($sformatf("%0d rows counted uncorrectable, more than two for each of the %0d stopped streams",
                        uncorrectable, ecc_reports));
