@@ -308,14 +308,42 @@ class Content:
 
 # CASES
 
+def run_symbols(generator, repeats):
+    """Runs of one byte: a 273-byte match at distance one, then more matches at distance one while the
+    tail copier still works on the first, each run ended by a literal."""
+    symbols = []
+    for _ in range(repeats):
+        value = generator.getrandbits(8)
+        symbols += [("literal", value), ("match", 273, 0)]
+        symbols += [("match", generator.choice((1, 1, 2, 5, 12, 40, 273)), 0) for _ in range(generator.randint(1, 3))]
+        symbols.append(("literal", value ^ 0x5A))
+    return symbols
+
+
 def case_basic():
     content = Content(101)
-    return [
+    streams = [
         (0, 1 << 16, xz_stream(content.text(600), 1 << 16), STATUS_OK),
         (1, 1 << 16, xz_stream(content.noise(1500), 1 << 16), STATUS_OK),
         (2, 1 << 16, xz_stream(content.runs(6000), 1 << 16), STATUS_OK),
         (3, 1 << 12, xz_stream(content.text(300), 1 << 12, lc=0, lp=2, pb=0, preset=1), STATUS_OK),
     ]
+
+    # One run stream for each other lane. Its later chunks follow a short uncompressed chunk without a
+    # state reset and start with a literal after a match, whose match byte lies in the lane's row register.
+    generator = content.random
+    for stream in range(4, BLOCK_LANES):
+        writer = Lzma2Writer()
+        writer.lzma(run_symbols(generator, 12) + [("literal", generator.getrandbits(8)), ("match", 3, 1)], 3)
+        for _ in range(4):
+            size = 3 + generator.randrange(8)
+            if (len(writer.history) + size) % 8 < 2:
+                size += 2 - (len(writer.history) + size) % 8
+            writer.uncompressed(bytes(generator.getrandbits(8) for _ in range(size)))
+            literals = [("literal", generator.getrandbits(8)) for _ in range(3)]
+            writer.lzma(literals + run_symbols(generator, 2) + [("match", 3, 1)], 0)
+        streams.append((stream, 1 << 16, writer.end(), STATUS_OK))
+    return streams
 
 
 def case_chunks():
@@ -821,7 +849,8 @@ def write_case(name, streams):
         index_lines.append("%016x" % (len(expect_lines) | (len(result.items) << 32)))
         figure_lines.append("%016x" % (result.decisions | (result.direct_bits << 32)))
         input_lines += ["%02x" % value for value in data]
-        expect_lines += ["%016x" % lzd_ref.item_word(item) for item in result.items]
+        held = set(result.tail_held)
+        expect_lines += ["%016x" % lzd_ref.item_word(item, index in held) for index, item in enumerate(result.items)]
 
         summary["input"] += len(data)
         summary["output"] += len(result.output)
