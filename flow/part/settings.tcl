@@ -51,8 +51,10 @@ proc add_fast_scene {} {
 }
 
 # Margins in ps, as the constraints are written. Hold at FF keeps 15 ps in hand because
-# flat timing across the levels read hold inside a block a few ps worse than alone.
-set setup_margin 10
+# flat timing across the levels read hold inside a block a few ps worse than alone. Setup
+# keeps 40 ps, since the routed partition read about 80 ps below the clock tree stage (around
+# the set blocks in the M6 band): with 10 the flow ended at -49 ps, with 40 at -32 ps (c64f476).
+set setup_margin 40
 set hold_margin 15
 
 # ROUTING
