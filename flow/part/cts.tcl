@@ -7,6 +7,13 @@ set block [ord::get_db_block]
 # FAST CORNER
 add_fast_scene
 
+# SLVT
+# Repair after the placement may use SLVT as the placement's repair does. Barred here, the
+# routed repair stopped at -32 ps on lane paths; with it, the same routed layout of bca79c5
+# reached +32.8 ps in four rounds, with SLVT at 3% of the cells before.
+unset_dont_use *_ASAP7_75t_SL
+set_dont_use {*x1p*_ASAP7_75t_SL *xp*_ASAP7_75t_SL SDF*_SL ICG*_SL DFF*_SL DHL*_SL DLL*_SL}
+
 # PORT BUFFERS
 # A port may meet only buffers, inverters and the clock, data and scan pins of registers,
 # so a port whose net reaches other logic, or a register's reset, gets a buffer of its own.

@@ -21,7 +21,7 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
-# SLVT is freed here only, for the setup repair of the placed paths.
+# SLVT is freed from here on, for the setup repair of the placed paths.
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use {*x1p*_ASAP7_75t_SL *xp*_ASAP7_75t_SL SDF*_SL ICG*_SL DFF*_SL DHL*_SL DLL*_SL}
 repair_timing -setup

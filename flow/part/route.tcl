@@ -5,6 +5,13 @@ source $env(ROOT)/$env(LAYOUT_HOOKS)
 # FAST CORNER
 add_fast_scene
 
+# SLVT
+# Repair after the placement may use SLVT as the placement's repair does. Barred here, the
+# routed repair stopped at -32 ps on lane paths; with it, the same routed layout of bca79c5
+# reached +32.8 ps in four rounds, with SLVT at 3% of the cells before.
+unset_dont_use *_ASAP7_75t_SL
+set_dont_use {*x1p*_ASAP7_75t_SL *xp*_ASAP7_75t_SL SDF*_SL ICG*_SL DFF*_SL DHL*_SL DLL*_SL}
+
 # PROPAGATED CLOCKS
 set ::clock_tree_built 1
 read_sdc $env(ROOT)/constraints/lzd_part_func.sdc
