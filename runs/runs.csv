@@ -59,3 +59,14 @@ top_698ed2b,lzd_top,3,place,,-707.98,,8.03,,not routed,,link end buffers; 32 um 
 top_698ed2b,lzd_top,3,cts,,-798.34,,6.64,,not routed,,partition trunk balanced to the LVT tree at about 720 ps; 6749 hold buffers
 top_698ed2b,lzd_top,3,route,,,,,,3133,,router's own count at its last pass
 top_698ed2b,lzd_top,3,final,,-605.27,,-7.78,,5581,,after the repair on the routed layout; extraction with faults allowed; sign-off setup -618.9 ps at SS
+part_6651cf4,lzd_part,3,final,,6.77,,15.05,14% of die over; peak 137%,0,47786,closure flow of f95de86 on the shipped RTL; sign-off slack +5.9 ps and hold +13.2 ps; electrical and ir pass; one clock pin at 69 ps of slew at TT
+part_c64f476,lzd_part,3,final,,-49.49,-4143,12.53,,0,47786,outputs leave 400 ps to the top; chunk flush fix; lane paths after routing
+part_bca79c5,lzd_part,3,final,,-50.88,-1432,8.19,,0,47786,setup margin 40 ps; context request fix; routed repair without SLVT stops at -32 ps (its own rerun)
+top_ac86734,lzd_top,3,place,,13.59,0,7.47,up to 131% near (182.4 381.9),not routed,318088,link end buffers join their side's group
+top_ac86734,lzd_top,3,cts,,0.79,,6.17,,not routed,318088,7892 hold buffers; global route WNS -220 ps and 16677 overflowing gcells; stopped there
+top_3495ee5,lzd_top,3,place,,-4.52,-22,-3.55,overflow sum 12886 (own global route),not routed,318088,store read select in its box; band corner at 30% density
+top_3495ee5,lzd_top,3,route,,,,,8891 gcells,0,318088,router ends with no violation
+top_3495ee5,lzd_top,3,final,,-133.98,-69806,-30.12,,0,318088,partition views of 6651cf4; far restore slices -83 ps and DMA paths
+top_c64f476,lzd_top,3,final,,-131.94,-52424,-0.06,6200 gcells,0,318493,band 60 um and east strip 32 um; partition outputs 400 ps; 988 failing ends of which 917 in the DMA
+top_dma_gap,lzd_top,3,route,,-219,,-79.4,15172 gcells,stopped,318493,experiment: the whole DMA in the gap
+top_dma_counts,lzd_top,3,route,,-325.9,,-81.1,20000 gcells,stopped,318493,experiment: DMA queue counts and heads with the engine
