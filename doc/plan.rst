@@ -1083,8 +1083,11 @@ Port budgets
 Every core port of both levels is registered next to its pin, with only
 buffers and the reset gating between pin and flop. The top's budgets are the
 requirements'. The partition's split the period between the top's wire and
-the partition's inside, so that the longest crossing (360 ps) keeps 240 ps
-for skew and OCV.
+the partition's inside. An input arrives 250 ps after the clock. An output
+leaves 400 ps to the top, since a far link's repeater, its crossing of the
+other partition's band and the band slice's load enables took about 430 ps on
+the routed top of 3495ee5, where the first budget of 250 ps left the far
+restore slices 83 ps short (run record of the top's link ends and store band).
 
 .. list-table::
    :header-rows: 1
@@ -1116,19 +1119,19 @@ for skew and OCV.
      - south
    * - ``lzd_part``: ``restore``, ``spill``, ``feed``
      - ``clk``
-     - 600 ps
+     - 250 ps in, 400 ps out
      - west
    * - ``lzd_part``: ``tok``, ``hist``
      - ``clk``
-     - 600 ps
+     - 250 ps in, 400 ps out
      - east
    * - ``lzd_part``: ``ring_in``, ``ring_out``
      - ``ring_clk``
-     - 5 ns
+     - 4 ns
      - channel edge
    * - ``lzd_part``: ``scan_in``, ``scan_out`` (shift)
      - ``clk`` and ``ring_clk``
-     - 5 ns
+     - 4 ns
      - channel edge
 
 The top's core ports leave 452 to 572 ps of the period inside the block, so
