@@ -677,7 +677,12 @@ The top is about 810 x 392 um (2.07:1).
 As built (runs/top_route_congestion.rst), the partitions came out at
 266.5 x 179.3 um and the die at 800.5 x 393.1 um (2.04:1). Its height is set
 by the store columns and the 56 um band above them, not by the partitions,
-whose rows leave a 23.7 um strip free above the north row. The pair channels
+whose rows leave a 23.7 um strip free above the north row. Since c64f476 the band
+is 60 um tall and the east strip 32 um, which makes the die 805.2 x 397.4 um
+(320,038 um2, with the partition at 267.4 x 179.3 um), because at 56 um the band's corner at the gap overflowed and
+its detours cost the DMA's and the scheduler's paths up to 134 ps. The store's
+read select stands in its own box at the foot of the band, and the corner is
+placed at 30% density (run record of the top's link ends and store band). The pair channels
 are 24 um (west) and 36 um (east), against 25 to 32 um each that the
 store's own pins and words need (store pair channels, below). Both are held
 to a quarter of their area while the logic is placed, since the macros' pins and the words along the
