@@ -99,9 +99,8 @@ between them, and crosses between them only in its ring nodes.
 The chip's clock tree must account for the block's own insertion delay. The
 top's timing views carry it as the clock pins' clock tree arcs, from the
 earliest to the latest sink that the model sees, partition registers
-included. The table gives them at a clock slew of 0 ps. The ``clk`` rows come
-from ``make views`` on the routed layout of 698ed2b, the ``ring_clk`` rows from
-``make views`` at 4ec7206 on the routed layout of 8bffdc5. The clock nets also load the SRAM macros' clock pins,
+included. The table gives them at a clock slew of 0 ps, from ``make views`` on
+the routed layout of d90503e. The clock nets also load the SRAM macros' clock pins,
 whose capacitance comes from the abstract models, so we take the figures as
 estimates.
 
@@ -116,34 +115,34 @@ estimates.
      - Spread
    * - ``clk``
      - SS
-     - 587
-     - 768
-     - 181
+     - 536
+     - 685
+     - 149
    * - ``clk``
      - TT
-     - 439
-     - 582
-     - 143
+     - 407
+     - 528
+     - 121
    * - ``clk``
      - FF
-     - 355
-     - 488
-     - 133
+     - 330
+     - 439
+     - 109
    * - ``ring_clk``
      - SS
-     - 483
-     - 575
-     - 92
+     - 413
+     - 516
+     - 103
    * - ``ring_clk``
      - TT
-     - 364
-     - 429
-     - 65
+     - 321
+     - 410
+     - 89
    * - ``ring_clk``
      - FF
-     - 293
-     - 343
-     - 50
+     - 269
+     - 349
+     - 80
 
 The spread on ``clk`` is wide because the top's tree is balanced against each
 partition's own insertion delay at the partition's clock pin, and the model
@@ -219,45 +218,45 @@ on the functional ports and gives the scan ports 4 ns.
      - ``clk``
      - 430 of 952
      - west, M4
-     - 339.0 to 355.0
+     - 339.0 to 360.2
    * - ``m_axis_*``
      - ``clk``
      - 380 of 952
      - east, M4
-     - 181.2 to 203.3
+     - 156.2 to 190.5
    * - ``hist_*``
      - ``clk``
      - 500 of 952
      - east, M4
-     - 181.6 to 201.5
+     - 172.8 to 187.7
    * - ``ring_in_*``
      - ``ring_clk``
      - 4,000 of 10,000
      - south, M5
-     - 138.4 to 148.5
+     - 130.3 to 160.6
    * - ``ring_out_*``
      - ``ring_clk``
      - 4,000 of 10,000
      - south, M5
-     - 764.5 to 769.7
+     - 775.3 to 780.3
    * - ``scan_in``, ``scan_out``, ``scan_en``
      - ``clk`` or ``ring_clk`` by chain
      - 250 in functional mode, 4,000 in shift mode
      - south, M5
-     - 33.3 to 160.2
+     - 33.3 to 158.2
    * - ``clk``
      -
      -
      - south, M5
-     - 494.0, below the vertical channel between the partition columns
+     - 494.8, below the vertical channel between the partition columns
    * - ``rst_n``, ``ring_clk``, ``ring_rst_n``
      -
      -
      - south, M5
      - under the west strip, as the LEF view gives them
 
-Positions are those of the top's LEF view and count from the block's south
-west corner. The outline is 809.136 x 393.120 um (layout of 698ed2b).
+Positions are those of the top's pins in its layout and count from the block's south
+west corner. The outline is 805.248 x 397.440 um (layout of d90503e).
 
 Supply connection
 =================

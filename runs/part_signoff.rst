@@ -122,3 +122,58 @@ repair stage on its routed layout that could take the last picoseconds, and it i
 class was worked on in this build. The figures went into runs/signoff.csv. Not run in this build:
 the partition's clock, port-driver and grid changes of b5dd213, which left the post-freeze RTL
 with its copy queue unroutable and were taken out with it (e8ad7e6).
+
+Fourth whole run: SIGNOFF PASS
+==============================
+
+We ran ``signoff run signoff/lzd_part.toml -j 6 --record`` once, whole, on the partition built from
+the files of d90503e (RTL with the chunk flush and context request fixes, the bench with the reset
+run's fix and the mutant survivors' tests), in 56 minutes on this machine. The flow is the closure
+flow of runs/part_closure.rst, now on the shipped RTL, with three more changes, each from a run
+that missed:
+
+- Its outputs leave 400 ps to the top instead of 250 ps (the plan's port budgets), since the far
+  restore slices at the top missed by 83 ps on the earlier budget.
+- The tree and routing stages keep 40 ps of setup margin, since the routed partition read about
+  80 ps below the tree stage.
+- Repair after the placement may use SLVT in the tree and routing stages too. Those stages sourced
+  the setup's ban on SLVT again, so the routed repair stopped at -32 ps on lane paths. On the same
+  routed layout with SLVT allowed, four rounds reached +32.8 ps.
+
+It ended in SIGNOFF PASS:
+
+::
+
+   PASS  slack        42 of 42 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS lzd_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+====================================  ==============  ==============
+Figure                                d34d116         d90503e
+====================================  ==============  ==============
+setup slack at SS (func)              -0.68 ps        +57.3 ps
+hold slack, worst corner              +6.9 ps         +12.5 ps (FF)
+pins over the slew limit at SS        14              0
+static drop, worst rail               1.58% (VSS)     0.77% (5.4 mV)
+clock skew (sign-off's figure)        --              75.3 ps
+port skew                             passed          21.4 ps
+general mutants caught                22 of 30        26 of 30
+control mutants caught                11 of 20        15 of 20
+lines, branches covered               --              99.62%, 97.77%
+power at TT                           191.7 mW        196.0 mW
+die                                   266.5 x 179.3   267.4 x 179.3 um (47,941 um2)
+synthesized cells                     60,388          61,948
+====================================  ==============  ==============
+
+Power and drop rest on the abstract SRAM models (181 mW of the 196 mW are the macros), so both are
+estimates. The sign-off's skew figure of 75.3 ps is over the 60 ps that the closure aims at; the
+project's clock report reads 127.7 ps at SS on the same layout (``build/lzd_part/final/clock.rpt``,
+latest minus earliest register, derates in). Neither is a sign-off limit. The figures went into
+runs/signoff.csv, written by the sign-off.

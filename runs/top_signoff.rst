@@ -133,3 +133,34 @@ wrote the top's figures into runs/signoff.csv. The routing, drc and lvs failures
 band above the store, where the store side's logic, the column select into ``raw_code`` and the
 upper end of the gap meet; the first layout of this RTL (runs/top_post_freeze.rst) put its shorts
 in the middle channel instead.
+
+Fourth whole run, files of d90503e
+==================================
+
+``signoff run signoff/lzd_top.toml -j 8 --record`` ran once, whole, right after the partition's
+whole run of the same files ended in SIGNOFF PASS (runs/part_signoff.rst), in 98 minutes here. The
+layout is that of runs/top_link_ends_and_band.rst on the final partition views. It ended in
+SIGNOFF FAIL with 25 checks passed:
+
+::
+
+   OPEN  slack        setup/func/SS -150.64 ps, u_ctx_dma.queue_addr[58] to
+                      u_ctx_dma.store_wr_data[119]; 1,100 of 42,179 ends; hold/func/FF -0.07 ps on one scan path
+   OPEN  electrical   slew/func/SS 866 pins over; worst link_repeater_883/A 0.5725 ns
+   OPEN  ir           drop/VDD 4.2861 %, 30 mV at u_part0 (360.072, 89.656)
+   FAIL  drc          M4.AUX.3 17,036, M4.S.1 17,912, M4.S.2 3,532, near (211 to 217, 328 to 336) um
+   FAIL  lvs          1 short: VDD to VSS to _000035_ to _000055_ (no M4 in the database at 38.100 198.690 um)
+   PASS  routing, gatesim (24 of 24), mutants (26 of 30, 16 of 20), coverage (99.46%, 97.74%),
+         clocks (skew 63.3 ps, port skew 22.5 ps), levels, goals (die 320,038 um2)
+   SIGNOFF FAIL lzd_top (not signed off): 25 passed; failed: drc, lvs; open: ir, slack, electrical
+
+Against the third run the failing ends fell from 2,244 to 1,100 and setup from -618.9 to -150.6 ps,
+hold at FF from -6.2 to -0.07 ps, the routing check's 6,815 marks and the 417 lvs shorts to none and
+one, and the levels check now passes, since the partition signs off. The drc marks moved from the
+band's corner into one spot of the gap and grew in number; the router and the routing check see
+nothing there, and their source is not traced. The drop figure is read at the one M1 node, at each
+partition's centre, where the check puts the partition's whole current; no segment of
+ir/VDD.voltage.csv's current file reaches it, and the partition's supply pins are its M6 straps.
+Away from those four nodes the worst point is the stream table, 16.3 mV (2.33%) on VDD and 13.8 mV
+(1.98%) on VSS, so VDD misses the top's 2% share either way. The drc and lvs rows were added to
+signoff/pending after this run, and the other rows were rewritten with its figures.
