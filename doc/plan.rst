@@ -506,6 +506,20 @@ last word. A partition can thus switch at most once every 1,740 cycles or so
 (spill, then restore), which is far more often than chunk boundaries come in
 a sustained workload.
 
+The DMA keeps its long wires behind registers. Each word the restore engine
+emits waits one cycle in an emit register beside the engine before it enters
+its link's queue, and each link queue has three entries. The engine emits
+while the link's registered count and the word in the emit register leave an
+entry free, so the partition's ready, which arrives late, is never counted;
+with the partition taking a word a cycle the count stays at one and the engine
+emits every cycle. On the spill side, each link's queue hands a control
+message to an event register, from which the scheduler reads it, and a
+completed row to a row stage of its own; the store write arbiter picks among
+the four row stages. The queue waits while its event register is held, so
+messages and rows keep the order the partition sent them. The emit register
+adds a cycle to a restore: 883 cycles in the workload against 881 before
+(``make sim`` at seed 1 on the abstract SRAM models, so an estimate).
+
 Stream end and errors
 =====================
 

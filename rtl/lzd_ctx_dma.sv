@@ -246,16 +246,12 @@ module lzd_ctx_dma
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       engine_busy <= 1'b0;
-      restored_valid <= 1'b0;
-    end else begin
-      restored_valid <= emit_final;
-      if (cmd_valid && cmd_ready && cmd_op == RESTORE_OP_HEAD)
-        engine_busy <= 1'b1;
-      else if (emit_final)
-        engine_busy <= 1'b0;
-    end
+    else if (cmd_valid && cmd_ready && cmd_op == RESTORE_OP_HEAD)
+      engine_busy <= 1'b1;
+    else if (emit_final)
+      engine_busy <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
@@ -296,33 +292,6 @@ module lzd_ctx_dma
     end
   end
 
-  always_ff @(posedge clk) begin
-    restored_part <= engine_part;
-  end
-
-  // ===========================================================================
-  // RESTORE LINK QUEUES
-  // ===========================================================================
-  // The scheduler's NEW and SWITCH share a link with the engine's HEAD and DATA. The
-  // scheduler never sends NEW or SWITCH to a partition whose spare is being restored.
-  // Each link sends from a two-entry queue whose room is taken from its registered count.
-  // The partition's ready then drives only the count and head flops, since it arrives
-  // from across the die late in the cycle.
-  logic [PARTS-1:0][1:0]                  link_count;
-  logic [PARTS-1:0]                       link_head;
-  logic [PARTS-1:0]                       link_room;
-  logic [PARTS-1:0][1:0][1:0]             link_op;
-  logic [PARTS-1:0][1:0][LANE_W-1:0]      link_lane;
-  logic [PARTS-1:0][1:0][STREAM_W-1:0]    link_stream;
-  logic [PARTS-1:0][1:0][LINK_ADDR_W-1:0] link_addr;
-  logic [PARTS-1:0][1:0]                  link_last;
-  logic [PARTS-1:0][1:0][WORD_W-1:0]      link_data;
-  logic                                   cmd_link_free;
-
-  assign emit_free = link_room[engine_part];
-  assign cmd_link_free = link_room[cmd_part] && !(engine_busy && engine_part == cmd_part);
-  assign cmd_ready = cmd_link_free && !(cmd_op == RESTORE_OP_HEAD && engine_busy);
-
   // The dictionary size for HEAD is kept from the command.
   logic [31:0] head_dict;
 
@@ -331,30 +300,109 @@ module lzd_ctx_dma
       head_dict <= cmd_dict;
   end
 
+  // ===========================================================================
+  // EMIT REGISTER
+  // ===========================================================================
+  // Each word that the engine emits is held one cycle in the emit register and
+  // pushed from there into its link's queue. The engine's choice of word and its
+  // read of the row buffers then end at registers beside the engine, and the
+  // queues' write enables come from registers, not from that choice.
+  logic                       emit_q_valid;
+  logic [1:0]                 emit_q_part;
+  logic [1:0]                 emit_q_op;
+  logic [STREAM_W-1:0]        emit_q_stream;
+  logic [LINK_ADDR_W-1:0]     emit_q_addr;
+  logic                       emit_q_last;
+  logic [WORD_W-1:0]          emit_q_data;
+  logic                       emit_any;
+
+  assign emit_any = emit_header || emit_tail || emit_word;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      emit_q_valid <= 1'b0;
+      restored_valid <= 1'b0;
+    end else begin
+      emit_q_valid <= emit_any;
+      restored_valid <= emit_q_valid && emit_q_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (emit_any) begin
+      emit_q_part <= engine_part;
+      emit_q_op <= emit_header ? RESTORE_OP_HEAD : RESTORE_OP_DATA;
+      emit_q_stream <= engine_stream;
+      emit_q_addr <= emit_tail ? {1'b1, 3'd0, tail_index[6:0]} : {1'b0, word_row, word_pair};
+      emit_q_last <= emit_final;
+      emit_q_data <= emit_header ? WORD_W'(head_dict) : emit_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    restored_part <= emit_q_part;
+  end
+
+  // ===========================================================================
+  // RESTORE LINK QUEUES
+  // ===========================================================================
+  // The scheduler's NEW and SWITCH share a link with the engine's HEAD and DATA. The
+  // scheduler never sends NEW or SWITCH to a partition whose spare is being restored,
+  // nor while the emit register still holds a word for that partition.
+  // Each link sends from a three-entry queue. The engine may emit when its link's
+  // registered count, with the word in the emit register, leaves a free entry for the
+  // word it emits, which enters the queue one cycle later. The partition's ready is not
+  // counted: it arrives from across the die late in the cycle and drives only the count
+  // and head flops. With the partition taking a word each cycle the count stays at one,
+  // so the engine emits every cycle.
+  localparam int LINK_DEPTH = 3;
+
+  logic [PARTS-1:0][1:0]                  link_count;
+  logic [PARTS-1:0][1:0]                  link_head;
+  logic [PARTS-1:0][LINK_DEPTH-1:0][1:0]             link_op;
+  logic [PARTS-1:0][LINK_DEPTH-1:0][LANE_W-1:0]      link_lane;
+  logic [PARTS-1:0][LINK_DEPTH-1:0][STREAM_W-1:0]    link_stream;
+  logic [PARTS-1:0][LINK_DEPTH-1:0][LINK_ADDR_W-1:0] link_addr;
+  logic [PARTS-1:0][LINK_DEPTH-1:0]                  link_last;
+  logic [PARTS-1:0][LINK_DEPTH-1:0][WORD_W-1:0]      link_data;
+  logic                                   cmd_link_free;
+
+  assign emit_free = ({1'b0, link_count[engine_part]}
+                      + 3'(emit_q_valid && emit_q_part == engine_part)) < 3'(LINK_DEPTH);
+  assign cmd_link_free = link_count[cmd_part] != 2'(LINK_DEPTH)
+                         && !(engine_busy && engine_part == cmd_part)
+                         && !(emit_q_valid && emit_q_part == cmd_part);
+  assign cmd_ready = cmd_link_free && !(cmd_op == RESTORE_OP_HEAD && engine_busy);
+
   for (genvar p = 0; p < PARTS; p++) begin : g_restore_link
     logic command_here;
     logic engine_here;
     logic push;
     logic pop;
-    logic slot;
-    logic [1:0] count_next;
+    logic [1:0] slot;
+    logic [2:0] slot_sum;
 
     assign command_here = cmd_valid && cmd_ready && cmd_part == 2'(p) && cmd_op != RESTORE_OP_HEAD;
-    assign engine_here = engine_busy && engine_part == 2'(p) && (emit_header || emit_tail || emit_word);
+    assign engine_here = emit_q_valid && emit_q_part == 2'(p);
     assign push = command_here || engine_here;
     assign pop = restore_valid[p] && restore_ready[p];
-    assign slot = link_head[p] ^ link_count[p][0];
-    assign link_room[p] = link_count[p] != 2'd2;
-    assign count_next = link_count[p] + 2'(push) - 2'(pop);
+    assign slot_sum = {1'b0, link_head[p]} + {1'b0, link_count[p]};
+    assign slot = (slot_sum >= 3'(LINK_DEPTH)) ? 2'(slot_sum - 3'(LINK_DEPTH)) : slot_sum[1:0];
+
+    // The engine's rule for emitting leaves an entry free for the emit register's word.
+    always_ff @(posedge clk) begin
+      if (rst_n)
+        assert (!(push && !pop && link_count[p] == 2'(LINK_DEPTH)));
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         link_count[p] <= '0;
-        link_head[p] <= 1'b0;
+        link_head[p] <= '0;
       end else begin
-        link_count[p] <= count_next;
+        link_count[p] <= link_count[p] + 2'(push) - 2'(pop);
         if (pop)
-          link_head[p] <= !link_head[p];
+          link_head[p] <= (link_head[p] == 2'(LINK_DEPTH - 1)) ? 2'd0 : link_head[p] + 2'd1;
       end
     end
 
@@ -367,12 +415,12 @@ module lzd_ctx_dma
         link_last[p][slot] <= 1'b0;
         link_data[p][slot] <= WORD_W'(cmd_dict);
       end else if (engine_here) begin
-        link_op[p][slot] <= emit_header ? RESTORE_OP_HEAD : RESTORE_OP_DATA;
+        link_op[p][slot] <= emit_q_op;
         link_lane[p][slot] <= '0;
-        link_stream[p][slot] <= engine_stream;
-        link_addr[p][slot] <= emit_tail ? {1'b1, 3'd0, tail_index[6:0]} : {1'b0, word_row, word_pair};
-        link_last[p][slot] <= emit_final;
-        link_data[p][slot] <= emit_header ? WORD_W'(head_dict) : emit_data;
+        link_stream[p][slot] <= emit_q_stream;
+        link_addr[p][slot] <= emit_q_addr;
+        link_last[p][slot] <= emit_q_last;
+        link_data[p][slot] <= emit_q_data;
       end
     end
 
@@ -389,6 +437,11 @@ module lzd_ctx_dma
   // SPILL
   // ===========================================================================
   // Two-entry queue per link, so that a spill runs at one word per cycle with a registered ready.
+  // Behind each queue's head stand two registers of that link's own: the event register,
+  // which sends a control message to the scheduler from flops, and the row stage, which
+  // holds a completed store row until the write arbiter takes it. The arbiter and the
+  // store's write registers then see only flops of the stages, and the head's decode ends
+  // at the stage beside its queue.
   logic [PARTS-1:0][1:0]                 queue_count;
   logic [PARTS-1:0][1:0][1:0]            queue_op;
   logic [PARTS-1:0][1:0][LANE_W-1:0]     queue_lane;
@@ -409,6 +462,17 @@ module lzd_ctx_dma
   logic [PARTS-1:0][8:0]                 spill_row;
   logic [PARTS-1:0][246:0]               spill_row_data;
   logic [PARTS-1:0]                      write_grant;
+
+  // Event registers
+  logic [PARTS-1:0]                      event_load;
+  logic [PARTS-1:0]                      event_held;
+
+  // Row stages
+  logic [PARTS-1:0]                      stage_load;
+  logic [PARTS-1:0]                      stage_valid;
+  logic [PARTS-1:0][8:0]                 stage_row;
+  logic [PARTS-1:0][246:0]               stage_data;
+  logic [PARTS-1:0]                      stage_last;
 
   for (genvar p = 0; p < PARTS; p++) begin : g_spill
     logic                   push;
@@ -473,18 +537,54 @@ module lzd_ctx_dma
       end
     end
 
-    // Events go to the scheduler; first halves of a row are kept here; full rows wait for the store.
-    assign event_valid[p] = head_valid[p] && !head_data_word[p];
-    assign event_op[p] = queue_op[p][queue_head[p]];
-    assign event_lane[p] = queue_lane[p][queue_head[p]];
-    assign event_stream[p] = queue_stream[p][queue_head[p]];
-    assign event_data[p] = word[97:0];
-
-    assign queue_pop[p] = (event_valid[p] && event_ready[p])
-                          || (head_valid[p] && head_data_word[p] && (!head_writes[p] || write_grant[p]));
+    // A control message moves from the head into the event register when that is empty,
+    // and the queue waits while it is held, so the scheduler sees the link's messages and
+    // rows in the order the partition sent them. First halves of a row are kept here; a
+    // full row moves into the row stage when the stage is empty or being written.
+    assign event_load[p] = head_valid[p] && !head_data_word[p] && !event_held[p];
+    assign stage_load[p] = head_valid[p] && head_data_word[p] && head_writes[p] && !event_held[p]
+                           && (!stage_valid[p] || write_grant[p]);
+    assign queue_pop[p] = event_load[p]
+                          || (head_valid[p] && head_data_word[p] && !event_held[p]
+                              && (!head_writes[p] || stage_load[p]));
 
     always_ff @(posedge clk) begin
-      if (head_valid[p] && head_data_word[p] && !head_writes[p])
+      if (!rst_n) begin
+        event_held[p] <= 1'b0;
+        stage_valid[p] <= 1'b0;
+      end else begin
+        if (event_load[p])
+          event_held[p] <= 1'b1;
+        else if (event_ready[p])
+          event_held[p] <= 1'b0;
+        if (stage_load[p])
+          stage_valid[p] <= 1'b1;
+        else if (write_grant[p])
+          stage_valid[p] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (event_load[p]) begin
+        event_op[p] <= queue_op[p][queue_head[p]];
+        event_lane[p] <= queue_lane[p][queue_head[p]];
+        event_stream[p] <= queue_stream[p][queue_head[p]];
+        event_data[p] <= word[97:0];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (stage_load[p]) begin
+        stage_row[p] <= spill_row[p];
+        stage_data[p] <= spill_row_data[p];
+        stage_last[p] <= queue_last[p][queue_head[p]];
+      end
+    end
+
+    assign event_valid[p] = event_held[p];
+
+    always_ff @(posedge clk) begin
+      if (head_valid[p] && head_data_word[p] && !head_writes[p] && !event_held[p])
         half_word[p] <= word[PROB_HALF-1:0];
     end
 
@@ -495,21 +595,16 @@ module lzd_ctx_dma
   end
 
   // STORE WRITE ARBITER
+  // Round robin over the row stages.
   logic [1:0] write_turn;
   logic [1:0] write_pick;
   logic       write_found;
-  logic [PARTS-1:0] write_want;
-
-  always_comb begin
-    for (int p = 0; p < PARTS; p++)
-      write_want[p] = head_valid[p] && head_data_word[p] && head_writes[p];
-  end
 
   always_comb begin
     write_pick = write_turn;
     write_found = 1'b0;
     for (int k = PARTS - 1; k >= 0; k--) begin
-      if (write_want[2'(write_turn + 2'(k))]) begin
+      if (stage_valid[2'(write_turn + 2'(k))]) begin
         write_pick = 2'(write_turn + 2'(k));
         write_found = 1'b1;
       end
@@ -535,7 +630,7 @@ module lzd_ctx_dma
       store_wr_en <= write_found;
       if (write_found)
         write_turn <= write_pick + 2'd1;
-      spilled_delay <= {spilled_delay[1:0], write_found && queue_last[write_pick][queue_head[write_pick]]};
+      spilled_delay <= {spilled_delay[1:0], write_found && stage_last[write_pick]};
     end
   end
 
@@ -543,8 +638,8 @@ module lzd_ctx_dma
     spilled_delay_part <= {spilled_delay_part[1:0], write_pick};
     if (write_found) begin
       store_wr_slot <= target_slot[write_pick];
-      store_wr_row <= spill_row[write_pick];
-      store_wr_data <= spill_row_data[write_pick];
+      store_wr_row <= stage_row[write_pick];
+      store_wr_data <= stage_data[write_pick];
     end
   end
 
