@@ -38,14 +38,16 @@ synth-top: $(BUILD)/lzd_top/synth/synth.v
 
 # LAYOUT STAGES
 # Each stage reads the database of the stage before and saves its own, as .odb for the
-# next stage and as DEF for pictures, checks and sign-off.
+# next stage and as DEF for pictures, checks and sign-off. A stage runs again when the
+# content of its inputs changes (its stamp), not their dates, so that a top-only RTL
+# change leaves the partition's layout alone.
 PART_FLOW = flow/part
 TOP_FLOW  = flow/top
 SCAN_FLOW = flow/scan.tcl
 
 define layout_stage
 $(eval $(call stamp_rule,$(BUILD)/$(1)/$(2).stamp,$(3) $(4),$(LAYOUT_LIBS_SS) $(MACRO_LEFS),$(filter $(BUILD)/%,$(3) $(4))))
-$(BUILD)/$(1)/$(2)/$(2).odb: $(BUILD)/$(1)/$(2).stamp $(3)
+$(BUILD)/$(1)/$(2)/$(2).odb: $(BUILD)/$(1)/$(2).stamp | $(3)
 	@mkdir -p $$(@D)
 	cd $(BUILD)/$(1)/$(2) && LEVEL=$(1) STAGE=$(2) ROOT=$(CURDIR) IN_FILE=$(CURDIR)/$(firstword $(3)) \
 	  $(LAYOUT_RUN) $(CURDIR)/$(5) > $(2).log 2>&1 || { tail -30 $(2).log; exit 1; }
