@@ -31,9 +31,54 @@ top = layout.top_cell()
 print(f"DEF {args.def_file}: top cell {top.name}, {layout.cells()} cells")
 
 # CELL LAYOUTS
-# Each GDS is read into the same layout, which fills the cells of the same name.
+# Each GDS is read into the same layout, which fills the cells of the same name. A cell that
+# has its layout already, from the DEF (its vias) or from a GDS read before, is renamed in
+# the next GDS first: the partition's GDS holds vias of the top's names with its own
+# enclosures, and merged into the top's vias they put extra M4 and M5 pads on every strap of
+# the top's grid, which shorted VDD to VSS and broke the M4 and M5 rules where the router
+# saw nothing.
+def shape_count(cell):
+    return sum(cell.shapes(index).size() for index in layout.layer_indexes())
+
+def same_layout(cell, cell_layout, other):
+    if cell.child_cells() or other.child_cells():
+        return False
+    for info in set(cell_layout.layer_infos()) | set(layout.layer_infos()):
+        mine = db.Region(cell.shapes(cell_layout.layer(info)))
+        theirs = db.Region(other.shapes(layout.layer(info)))
+        if not (mine ^ theirs).is_empty():
+            return False
+    return True
+
+def drawn_cells():
+    return {cell.name: shape_count(cell) for cell in layout.each_cell()
+            if cell.cell_index() != top.cell_index() and not cell.is_empty()}
+
 for gds in args.gds:
-    layout.read(gds)
+    drawn = drawn_cells()
+    source = db.Layout()
+    source.read(gds)
+    clashes = [cell for cell in source.each_cell() if cell.name in drawn]
+    if clashes:
+        tops = source.top_cells()
+        prefix = tops[0].name if len(tops) == 1 else os.path.splitext(os.path.basename(gds))[0]
+        renamed = 0
+        for cell in clashes:
+            if same_layout(cell, source, layout.cell(cell.name)):
+                cell.clear_shapes()
+            else:
+                cell.name = f"{prefix}_{cell.name}"
+                renamed += 1
+        copy = os.path.join(os.path.dirname(os.path.abspath(args.out)), f".{prefix}.merge.gds")
+        source.write(copy)
+        layout.read(copy)
+        os.remove(copy)
+        print(f"GDS {gds}: {len(clashes)} cells had their layout already, {renamed} of them differ and are renamed")
+    else:
+        layout.read(gds)
+    changed = sorted(name for name, count in drawn.items() if shape_count(layout.cell(name)) != count)
+    if changed:
+        sys.exit(f"GDS {gds} changed {len(changed)} cells that had their layout: {' '.join(changed[:20])}")
 for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         cell.prune_cell()
@@ -64,5 +109,8 @@ lost = sorted(name for name in used if layout.cell(f"VIA_{name}") is None)
 if lost:
     sys.exit(f"{len(lost)} vias of the DEF are missing from the layout: {' '.join(lost[:20])}")
 
-layout.write(args.out)
+# No time stamps, so that the same DEF always gives the same file.
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(args.out, save_options)
 print(f"GDS {args.out}: {sum(1 for _ in top.each_inst())} instances")
