@@ -1855,6 +1855,791 @@ module top_units_tb;
   endtask
 
   // ===========================================================================
+  // CONTEXT DMA ON ITS OWN
+  // ===========================================================================
+  // A second DMA and store, with a reset of their own. The bench plays the scheduler and the
+  // four partitions, so that a command, a dropped ready or a reset can fall on any cycle.
+  logic                                dd_rst_n = 1'b0;
+  logic [PARTS-1:0]                    dd_restore_valid;
+  logic [PARTS-1:0]                    dd_restore_ready = '1;
+  logic [PARTS-1:0][1:0]               dd_restore_op;
+  logic [PARTS-1:0][LANE_W-1:0]        dd_restore_lane;
+  logic [PARTS-1:0][STREAM_W-1:0]      dd_restore_stream;
+  logic [PARTS-1:0][LINK_ADDR_W-1:0]   dd_restore_addr;
+  logic [PARTS-1:0]                    dd_restore_last;
+  logic [PARTS-1:0][WORD_W-1:0]        dd_restore_data;
+  logic [PARTS-1:0]                    dd_spill_valid = '0;
+  logic [PARTS-1:0]                    dd_spill_ready;
+  logic [PARTS-1:0][1:0]               dd_spill_op;
+  logic [PARTS-1:0][LANE_W-1:0]        dd_spill_lane;
+  logic [PARTS-1:0][STREAM_W-1:0]      dd_spill_stream;
+  logic [PARTS-1:0][LINK_ADDR_W-1:0]   dd_spill_addr;
+  logic [PARTS-1:0]                    dd_spill_last;
+  logic [PARTS-1:0][WORD_W-1:0]        dd_spill_data;
+  logic                                dd_cmd_valid = 1'b0;
+  logic                                dd_cmd_ready;
+  logic [1:0]                          dd_cmd_part;
+  logic [1:0]                          dd_cmd_op;
+  logic [LANE_W-1:0]                   dd_cmd_lane;
+  logic [STREAM_W-1:0]                 dd_cmd_stream;
+  logic [31:0]                         dd_cmd_dict;
+  logic [2:0]                          dd_cmd_slot;
+  logic [PARTS-1:0]                    dd_event_valid;
+  logic [PARTS-1:0]                    dd_event_ready = '0;
+  logic [PARTS-1:0][1:0]               dd_event_op;
+  logic [PARTS-1:0][LANE_W-1:0]        dd_event_lane;
+  logic [PARTS-1:0][STREAM_W-1:0]      dd_event_stream;
+  logic [PARTS-1:0][97:0]              dd_event_data;
+  logic                                dd_spilled_valid;
+  logic [1:0]                          dd_spilled_part;
+  logic                                dd_restored_valid;
+  logic [1:0]                          dd_restored_part;
+  logic                                dd_wr_en;
+  logic [2:0]                          dd_wr_slot;
+  logic [8:0]                          dd_wr_row;
+  logic [246:0]                        dd_wr_data;
+  logic                                dd_rd_en;
+  logic [2:0]                          dd_rd_slot;
+  logic [8:0]                          dd_rd_row;
+  logic                                dd_rd_valid;
+  logic [246:0]                        dd_rd_data;
+  logic                                dd_rd_corrected;
+  logic                                dd_rd_uncorrectable;
+
+  lzd_ctx_store u_store_direct (
+    .clk              (clk),
+    .rst_n            (dd_rst_n),
+    .wr_en            (dd_wr_en),
+    .wr_slot          (dd_wr_slot),
+    .wr_row           (dd_wr_row),
+    .wr_data          (dd_wr_data),
+    .rd_en            (dd_rd_en),
+    .rd_slot          (dd_rd_slot),
+    .rd_row           (dd_rd_row),
+    .rd_valid         (dd_rd_valid),
+    .rd_data          (dd_rd_data),
+    .rd_corrected     (dd_rd_corrected),
+    .rd_uncorrectable (dd_rd_uncorrectable),
+    .inject_valid     (1'b0),
+    .inject_flips     (2'd0)
+  );
+
+  lzd_ctx_dma u_dma_direct (
+    .clk                    (clk),
+    .rst_n                  (dd_rst_n),
+    .restore_valid          (dd_restore_valid),
+    .restore_ready          (dd_restore_ready),
+    .restore_op             (dd_restore_op),
+    .restore_lane           (dd_restore_lane),
+    .restore_stream         (dd_restore_stream),
+    .restore_addr           (dd_restore_addr),
+    .restore_last           (dd_restore_last),
+    .restore_data           (dd_restore_data),
+    .spill_valid            (dd_spill_valid),
+    .spill_ready            (dd_spill_ready),
+    .spill_op               (dd_spill_op),
+    .spill_lane             (dd_spill_lane),
+    .spill_stream           (dd_spill_stream),
+    .spill_addr             (dd_spill_addr),
+    .spill_last             (dd_spill_last),
+    .spill_data             (dd_spill_data),
+    .cmd_valid              (dd_cmd_valid),
+    .cmd_ready              (dd_cmd_ready),
+    .cmd_part               (dd_cmd_part),
+    .cmd_op                 (dd_cmd_op),
+    .cmd_lane               (dd_cmd_lane),
+    .cmd_stream             (dd_cmd_stream),
+    .cmd_dict               (dd_cmd_dict),
+    .cmd_slot               (dd_cmd_slot),
+    .event_valid            (dd_event_valid),
+    .event_ready            (dd_event_ready),
+    .event_op               (dd_event_op),
+    .event_lane             (dd_event_lane),
+    .event_stream           (dd_event_stream),
+    .event_data             (dd_event_data),
+    .spilled_valid          (dd_spilled_valid),
+    .spilled_part           (dd_spilled_part),
+    .restored_valid         (dd_restored_valid),
+    .restored_part          (dd_restored_part),
+    .store_wr_en            (dd_wr_en),
+    .store_wr_slot          (dd_wr_slot),
+    .store_wr_row           (dd_wr_row),
+    .store_wr_data          (dd_wr_data),
+    .store_rd_en            (dd_rd_en),
+    .store_rd_slot          (dd_rd_slot),
+    .store_rd_row           (dd_rd_row),
+    .store_rd_valid         (dd_rd_valid),
+    .store_rd_data          (dd_rd_data),
+    .store_rd_uncorrectable (dd_rd_uncorrectable)
+  );
+
+  typedef struct packed {
+    logic [1:0]             op;
+    logic [LANE_W-1:0]      lane;
+    logic [STREAM_W-1:0]    stream;
+    logic [LINK_ADDR_W-1:0] addr;
+    logic                   last;
+    logic [WORD_W-1:0]      data;
+  } link_message;
+
+  typedef struct packed {
+    logic [1:0]             part;
+    logic [1:0]             op;
+    logic [LANE_W-1:0]      lane;
+    logic [STREAM_W-1:0]    stream;
+    logic [31:0]            dict;
+    logic [2:0]             slot;
+  } dma_command;
+
+  localparam int IMAGE_ROWS = 494;
+
+  // Restore order of the engine: five set words, then a tail word, until the tail is done.
+  function automatic int restore_order(input int position);
+    if (position < 6 * TAIL_WORDS) begin
+      if (position % 6 == 5)
+        return 730 + position / 6;
+      return 5 * (position / 6) + position % 6;
+    end
+    return position - TAIL_WORDS;
+  endfunction
+
+  // Store row that a spill word completes, or -1
+  function automatic int completed_row(input int index);
+    if (index >= 730)
+      return 364 + index - 730;
+    if (index == 729)
+      return 493;
+    if (index == 728)
+      return 492;
+    if (index == 726)
+      return 363;
+    if (index < 726 && index % 2 == 1)
+      return index / 2;
+    return -1;
+  endfunction
+
+  function automatic logic [246:0] image_row(input int seed, input int row);
+    logic [127:0] low;
+    logic [127:0] high;
+    if (row < 363) begin
+      low = image_word(seed, 2 * row);
+      high = image_word(seed, 2 * row + 1);
+      return {5'd0, high[120:0], low[120:0]};
+    end
+    if (row == 363) begin
+      low = image_word(seed, 726);
+      return {126'd0, low[120:0]};
+    end
+    if (row < 492)
+      return {119'd0, image_word(seed, 730 + row - 364)};
+    if (row == 492) begin
+      low = image_word(seed, 727);
+      high = image_word(seed, 728);
+      return {high, low[118:0]};
+    end
+    return {119'd0, image_word(seed, 729)};
+  endfunction
+
+  // Model state
+  link_message dd_restore_expect [PARTS][$];  // restore link traffic, in its order
+  link_message dd_spill_out      [PARTS][$];  // spill messages still in the partition
+  link_message dd_event_expect   [PARTS][$];
+  int          dd_event_rows     [PARTS][$];  // rows completed on the link before the message
+  dma_command  dd_commands[$];
+  int          dd_restored_expect[$];         // partition of each HEAD
+  int          dd_restored_cycles[PARTS][$];  // restored_valid pulses whose final word is not yet out
+  bit          dd_restore_stalls [PARTS][$];  // each restore under way has a dropped ready
+  int          dd_stall_at       [PARTS][$];  // the ready drops once the restore has taken this many
+  int          dd_stall_len      [PARTS][$];
+  int          dd_stall_left     [PARTS];
+  int          dd_taken          [PARTS];     // messages taken on the link since the last HEAD command
+  bit          dd_restoring      [PARTS];     // between HEAD and final word on the link
+  bit          dd_final_seen     [PARTS];
+  int          dd_head_cycle     [PARTS];
+  int          dd_bubbles        [PARTS];     // ready but nothing offered, inside a restore
+  int          dd_data_bubbles   [PARTS];     // the same, after the first DATA, but for state word A
+  bit          dd_data_started   [PARTS];
+  int          dd_dropped        [PARTS];     // ready low inside a restore
+  int          dd_span           [PARTS];     // cycles from HEAD to the final word, last restore
+  int          dd_span_bubbles   [PARTS];
+  int          dd_span_dropped   [PARTS];
+  int          dd_event_delay    [PARTS];     // cycles a message waits before the bench takes it
+  int          dd_event_age      [PARTS];
+  bit          dd_event_shown    [PARTS];
+  bit          dd_spill_offered  [PARTS];
+  int          dd_rows_queued    [PARTS];
+  int          dd_rows_written   [PARTS];
+  int          dd_spill_slot     [PARTS];
+  bit          dd_switched_wait  [PARTS];     // SWITCHED of an image sent and not yet taken
+  int          dd_switched_take  [PARTS];
+  int          dd_image_final    [PARTS];     // cycle the final DATA went out
+  int          dd_spilled_cycle  [PARTS];
+  int          dd_spills_open    [PARTS];
+  int          dd_slot_seed      [8];         // image in the slot, -1 if none
+  int          dd_slot_fill      [8];         // image being spilled into the slot
+  int          dd_slot_link      [8];
+  bit          dd_row_done       [8][IMAGE_ROWS];
+  bit          dd_spill_gaps;
+  int          dd_cycle;
+
+  // Cases reached
+  int          dd_head_behind_other;          // HEAD taken while the emit register holds a final word
+  int          dd_head_behind_same;           // HEAD to that partition refused in that cycle
+  int          dd_command_behind_same;        // NEW or SWITCH to that partition refused in that cycle
+  int          dd_stage_waits;                // a completed row waited in its stage
+
+  task automatic dd_clear_model();
+    dd_commands.delete();
+    dd_restored_expect.delete();
+    for (int p = 0; p < PARTS; p++) begin
+      dd_restore_expect[p].delete();
+      dd_spill_out[p].delete();
+      dd_event_expect[p].delete();
+      dd_event_rows[p].delete();
+      dd_restored_cycles[p].delete();
+      dd_restore_stalls[p].delete();
+      dd_stall_at[p].delete();
+      dd_stall_len[p].delete();
+      dd_stall_left[p] = 0;
+      dd_taken[p] = 0;
+      dd_restoring[p] = 1'b0;
+      dd_final_seen[p] = 1'b0;
+      dd_event_age[p] = 0;
+      dd_event_shown[p] = 1'b0;
+      dd_spill_offered[p] = 1'b0;
+      dd_rows_queued[p] = 0;
+      dd_rows_written[p] = 0;
+      dd_switched_wait[p] = 1'b0;
+      dd_spills_open[p] = 0;
+    end
+  endtask
+
+  task automatic dd_queue_spill(input int p, input link_message message);
+    int row;
+    dd_spill_out[p].push_back(message);
+    if (message.op != SPILL_OP_DATA) begin
+      dd_event_expect[p].push_back(message);
+      dd_event_rows[p].push_back(dd_rows_queued[p]);
+    end else begin
+      row = completed_row(link_index(message.addr));
+      if (row >= 0)
+        dd_rows_queued[p]++;
+    end
+  endtask
+
+  // SWITCHED and, from a live lane, the old set's image in the partition's spill order
+  task automatic dd_send_switched(input int p, input int lane, input int stream, input int seed);
+    int slot = dd_spill_slot[p];
+    dd_queue_spill(p, {SPILL_OP_SWITCHED, LANE_W'(lane), STREAM_W'(stream), LINK_ADDR_W'(0), 1'b0, WORD_W'(1)});
+    dd_slot_fill[slot] = seed;
+    dd_slot_seed[slot] = -1;
+    for (int r = 0; r < IMAGE_ROWS; r++)
+      dd_row_done[slot][r] = 1'b0;
+    for (int k = 0; k < IMAGE_WORDS; k++) begin
+      int index = spill_order(k);
+      dd_queue_spill(p, {SPILL_OP_DATA, LANE_W'(lane), STREAM_W'(stream), link_addr(index),
+                         k == IMAGE_WORDS - 1, image_word(seed, index)});
+    end
+    dd_spills_open[p]++;
+  endtask
+
+  task automatic dd_send_end(input int p, input int lane, input int stream);
+    dd_queue_spill(p, {SPILL_OP_END, LANE_W'(lane), STREAM_W'(stream), LINK_ADDR_W'(0), 1'b0,
+                       WORD_W'({48'(stream * 2000 + 9), 48'(stream * 1000 + 7), 2'(stream % 3)})});
+  endtask
+
+  task automatic dd_command(input int p, input logic [1:0] op, input int lane, input int stream,
+                            input int slot);
+    dd_commands.push_back({2'(p), op, LANE_W'(lane), STREAM_W'(stream), 32'(4096 * (stream + 1)), 3'(slot)});
+  endtask
+
+  task automatic dd_command_taken(input dma_command command);
+    int p = int'(command.part);
+    if (command.op == RESTORE_OP_HEAD) begin
+      int seed = dd_slot_seed[command.slot];
+      if (seed < 0)
+        fail($sformatf("DMA bench: HEAD of slot %0d, which holds no whole image", command.slot));
+      dd_restore_expect[p].push_back({RESTORE_OP_HEAD, LANE_W'(0), command.stream, LINK_ADDR_W'(0), 1'b0,
+                                      WORD_W'(command.dict)});
+      for (int k = 0; k < IMAGE_WORDS; k++) begin
+        int index = restore_order(k);
+        dd_restore_expect[p].push_back({RESTORE_OP_DATA, LANE_W'(0), command.stream, link_addr(index),
+                                        k == IMAGE_WORDS - 1, image_word(seed, index)});
+      end
+      dd_restored_expect.push_back(p);
+      dd_restore_stalls[p].push_back(dd_stall_at[p].size() != 0);
+      dd_taken[p] = 0;
+    end else begin
+      dd_restore_expect[p].push_back({command.op, command.lane, command.stream, LINK_ADDR_W'(0), 1'b0,
+                                      WORD_W'(command.dict)});
+      if (command.op == RESTORE_OP_SWITCH) begin
+        dd_spill_slot[p] = int'(command.slot);
+        dd_slot_link[command.slot] = p;
+      end
+    end
+  endtask
+
+  // Transfer ends and store writes of the last edge
+  task automatic dd_observe();
+    if (dd_restored_valid) begin
+      checks++;
+      if (dd_restored_expect.size() == 0) begin
+        fail("DMA: restored_valid with no restore under way");
+      end else begin
+        int p = dd_restored_expect.pop_front();
+        if (int'(dd_restored_part) != p)
+          fail($sformatf("DMA: restored_part %0d, expected %0d", dd_restored_part, p));
+        dd_restored_cycles[p].push_back(dd_cycle);
+      end
+    end
+
+    for (int p = 0; p < PARTS; p++) begin
+      if (dd_restore_valid[p] && dd_restore_op[p] == RESTORE_OP_DATA && dd_restore_last[p] && !dd_final_seen[p]) begin
+        dd_final_seen[p] = 1'b1;
+        checks++;
+        if (dd_restored_cycles[p].size() == 0 || dd_restore_stalls[p].size() == 0) begin
+          fail($sformatf("DMA: final restore word on link %0d before restored_valid", p));
+        end else begin
+          int pulse = dd_restored_cycles[p].pop_front();
+          bit stalled = dd_restore_stalls[p].pop_front();
+          if (!stalled && pulse != dd_cycle)
+            fail($sformatf("DMA: restored_valid %0d cycles before the final word reached free link %0d",
+                           dd_cycle - pulse, p));
+        end
+      end
+    end
+
+    if (dd_wr_en) begin
+      int slot = int'(dd_wr_slot);
+      int row = int'(dd_wr_row);
+      int p = dd_slot_link[slot];
+      checks++;
+      if (p < 0) begin
+        fail($sformatf("DMA: store write to slot %0d, which no spill targets", slot));
+      end else begin
+        if (dd_switched_wait[p])
+          fail($sformatf("DMA: row %0d of link %0d written before the scheduler took its SWITCHED", row, p));
+        if (row >= IMAGE_ROWS || dd_row_done[slot][row])
+          fail($sformatf("DMA: row %0d of slot %0d written twice or out of range", row, slot));
+        else
+          dd_row_done[slot][row] = 1'b1;
+        if (dd_wr_data !== image_row(dd_slot_fill[slot], row))
+          fail($sformatf("DMA: row %0d of slot %0d written with wrong data", row, slot));
+        dd_rows_written[p]++;
+      end
+    end
+
+    if (dd_spilled_valid) begin
+      int p = int'(dd_spilled_part);
+      int slot = dd_spill_slot[p];
+      int rows = 0;
+      checks++;
+      for (int r = 0; r < IMAGE_ROWS; r++)
+        rows += int'(dd_row_done[slot][r]);
+      if (dd_spills_open[p] == 0)
+        fail($sformatf("DMA: spilled_valid for link %0d with no spill under way", p));
+      else if (rows != IMAGE_ROWS)
+        fail($sformatf("DMA: spilled_valid for link %0d with %0d of %0d rows written", p, rows, IMAGE_ROWS));
+      else begin
+        dd_spills_open[p]--;
+        dd_slot_seed[slot] = dd_slot_fill[slot];
+        dd_spilled_cycle[p] = dd_cycle;
+      end
+    end
+
+    // A message shows only after the rows before it have left the queue. All of them are
+    // written by then, but for the last one, which may still wait in its row stage.
+    for (int p = 0; p < PARTS; p++) begin
+      if (dd_event_valid[p] && !dd_event_shown[p]) begin
+        dd_event_shown[p] = 1'b1;
+        dd_event_age[p] = 0;
+        checks++;
+        if (dd_event_expect[p].size() == 0)
+          fail($sformatf("DMA: message on link %0d that the partition did not send", p));
+        else if (dd_rows_written[p] < dd_event_rows[p][0] - 1)
+          fail($sformatf("DMA: message on link %0d ahead of its rows, %0d of %0d written",
+                         p, dd_rows_written[p], dd_event_rows[p][0]));
+      end
+    end
+  endtask
+
+  // Inputs for the next edge
+  task automatic dd_drive();
+    dd_cmd_valid = dd_rst_n && dd_commands.size() != 0;
+    if (dd_cmd_valid)
+      {dd_cmd_part, dd_cmd_op, dd_cmd_lane, dd_cmd_stream, dd_cmd_dict, dd_cmd_slot} = dd_commands[0];
+
+    for (int p = 0; p < PARTS; p++) begin
+      if (dd_stall_left[p] == 0 && dd_stall_at[p].size() != 0 && dd_taken[p] == dd_stall_at[p][0]
+          && dd_restore_valid[p]) begin
+        dd_stall_left[p] = dd_stall_len[p].pop_front();
+        void'(dd_stall_at[p].pop_front());
+      end
+      dd_restore_ready[p] = dd_stall_left[p] == 0;
+      if (dd_stall_left[p] != 0)
+        dd_stall_left[p]--;
+
+      // A message once offered stays offered until taken.
+      if (!dd_spill_offered[p])
+        dd_spill_offered[p] = dd_rst_n && dd_spill_out[p].size() != 0
+                              && !(dd_spill_gaps && $urandom_range(0, 3) == 0);
+      dd_spill_valid[p] = dd_spill_offered[p];
+      if (dd_spill_offered[p])
+        {dd_spill_op[p], dd_spill_lane[p], dd_spill_stream[p], dd_spill_addr[p], dd_spill_last[p],
+         dd_spill_data[p]} = dd_spill_out[p][0];
+
+      dd_event_ready[p] = dd_rst_n && dd_event_valid[p] && dd_event_age[p] >= dd_event_delay[p];
+      if (dd_event_valid[p])
+        dd_event_age[p]++;
+    end
+  endtask
+
+  // Transfers at the next edge
+  task automatic dd_handshakes();
+    if (dd_cmd_valid && u_dma_direct.emit_q_valid && u_dma_direct.emit_q_last) begin
+      if (dd_cmd_op == RESTORE_OP_HEAD && dd_cmd_part != u_dma_direct.emit_q_part && dd_cmd_ready)
+        dd_head_behind_other++;
+      if (dd_cmd_op == RESTORE_OP_HEAD && dd_cmd_part == u_dma_direct.emit_q_part && !dd_cmd_ready)
+        dd_head_behind_same++;
+      if (dd_cmd_op != RESTORE_OP_HEAD && dd_cmd_part == u_dma_direct.emit_q_part && !dd_cmd_ready)
+        dd_command_behind_same++;
+    end
+    if (dd_cmd_valid && dd_cmd_ready)
+      dd_command_taken(dd_commands.pop_front());
+
+    for (int p = 0; p < PARTS; p++) begin
+      if (dd_restore_valid[p] && dd_restore_ready[p]) begin
+        link_message got;
+        got = {dd_restore_op[p], dd_restore_lane[p], dd_restore_stream[p], dd_restore_addr[p],
+               dd_restore_last[p], dd_restore_data[p]};
+        checks++;
+        if (dd_restore_expect[p].size() == 0) begin
+          fail($sformatf("DMA: restore link %0d sent op %0d with nothing due", p, got.op));
+        end else begin
+          link_message want;
+          want = dd_restore_expect[p].pop_front();
+          if (got !== want)
+            fail($sformatf("DMA: restore link %0d sent op %0d addr %0h last %b, expected op %0d addr %0h last %b%s",
+                           p, got.op, got.addr, got.last, want.op, want.addr, want.last,
+                           got.data === want.data ? "" : ", data differs"));
+        end
+        dd_taken[p]++;
+        if (got.op == RESTORE_OP_HEAD) begin
+          dd_restoring[p] = 1'b1;
+          dd_head_cycle[p] = dd_cycle;
+          dd_bubbles[p] = 0;
+          dd_data_bubbles[p] = 0;
+          dd_data_started[p] = 1'b0;
+          dd_dropped[p] = 0;
+        end
+        if (got.op == RESTORE_OP_DATA)
+          dd_data_started[p] = 1'b1;
+        if (got.op == RESTORE_OP_DATA && got.last) begin
+          dd_restoring[p] = 1'b0;
+          dd_final_seen[p] = 1'b0;
+          dd_span[p] = dd_cycle - dd_head_cycle[p];
+          dd_span_bubbles[p] = dd_bubbles[p];
+          dd_span_dropped[p] = dd_dropped[p];
+          // Once the first row is in, the engine keeps up with a ready link. Only state word A
+          // waits, for the read of row 493 and its error flag.
+          checks++;
+          if (dd_data_bubbles[p] != 0)
+            fail($sformatf("DMA: restore link %0d idle %0d cycles between its first and final words", p, dd_data_bubbles[p]));
+        end
+      end else if (dd_restoring[p]) begin
+        if (dd_restore_ready[p]) begin
+          dd_bubbles[p]++;
+          if (dd_data_started[p] && dd_restore_expect[p].size() != 0
+              && dd_restore_expect[p][0].addr != link_addr(STATE_WORD0))
+            dd_data_bubbles[p]++;
+        end else
+          dd_dropped[p]++;
+      end
+
+      if (dd_spill_valid[p] && dd_spill_ready[p]) begin
+        link_message sent;
+        sent = dd_spill_out[p].pop_front();
+        dd_spill_offered[p] = 1'b0;
+        if (sent.op == SPILL_OP_SWITCHED)
+          dd_switched_wait[p] = 1'b1;
+        if (sent.op == SPILL_OP_DATA && sent.last)
+          dd_image_final[p] = dd_cycle;
+      end
+
+      if (dd_event_valid[p] && dd_event_ready[p]) begin
+        checks++;
+        if (dd_event_expect[p].size() != 0) begin
+          link_message want;
+          want = dd_event_expect[p].pop_front();
+          void'(dd_event_rows[p].pop_front());
+          if (dd_event_op[p] != want.op || dd_event_lane[p] != want.lane || dd_event_stream[p] != want.stream
+              || dd_event_data[p] != want.data[97:0])
+            fail($sformatf("DMA: link %0d message op %0d lane %0d stream %0d, expected op %0d lane %0d stream %0d",
+                           p, dd_event_op[p], dd_event_lane[p], dd_event_stream[p], want.op, want.lane, want.stream));
+          if (want.op == SPILL_OP_SWITCHED) begin
+            dd_switched_wait[p] = 1'b0;
+            dd_switched_take[p] = dd_cycle;
+          end
+        end
+        dd_event_shown[p] = 1'b0;
+      end
+
+      if (u_dma_direct.stage_valid[p] && !u_dma_direct.write_grant[p])
+        dd_stage_waits++;
+    end
+  endtask
+
+  task automatic dd_step();
+    @(negedge clk);
+    dd_cycle++;
+    if (dd_rst_n)
+      dd_observe();
+    dd_drive();
+    #0.05;
+    if (dd_rst_n)
+      dd_handshakes();
+  endtask
+
+  // Runs until every command, message and transfer end is through, or fails after the limit.
+  task automatic dd_run_until_quiet(input int limit, input string label);
+    int spent = 0;
+    bit busy = 1'b1;
+    while (busy && spent < limit) begin
+      dd_step();
+      spent++;
+      busy = dd_commands.size() != 0 || dd_restored_expect.size() != 0;
+      for (int p = 0; p < PARTS; p++)
+        busy = busy || dd_restore_expect[p].size() != 0 || dd_spill_out[p].size() != 0
+               || dd_event_expect[p].size() != 0 || dd_spills_open[p] != 0;
+    end
+    checks++;
+    if (busy)
+      fail($sformatf("DMA: %s not done in %0d cycles", label, limit));
+    for (int p = 0; p < PARTS; p++)
+      if (dd_stall_at[p].size() != 0)
+        fail($sformatf("DMA bench: %0d dropped readies of link %0d never placed in %s", dd_stall_at[p].size(), p, label));
+    repeat (4)
+      dd_step();
+  endtask
+
+  task automatic dd_run_commands(input int limit);
+    int spent = 0;
+    while (dd_commands.size() != 0 && spent < limit) begin
+      dd_step();
+      spent++;
+    end
+    if (dd_commands.size() != 0)
+      fail("DMA: command not taken");
+  endtask
+
+  // Reset of the DMA and its store from the next edge on. Every port must be idle after it.
+  task automatic dd_reset(input int cycles, input string label);
+    dd_rst_n = 1'b0;
+    dd_cmd_valid = 1'b0;
+    dd_spill_valid = '0;
+    dd_event_ready = '0;
+    repeat (cycles)
+      @(negedge clk);
+    dd_rst_n = 1'b1;
+    dd_clear_model();
+    for (int slot = 0; slot < 8; slot++)
+      if (dd_slot_seed[slot] < 0)
+        dd_slot_link[slot] = -1;
+    for (int k = 0; k < 20; k++) begin
+      dd_step();
+      checks++;
+      if (dd_restore_valid != '0 || dd_event_valid != '0 || dd_wr_en || dd_rd_en || dd_restored_valid
+          || dd_spilled_valid || dd_spill_ready != '1)
+        fail($sformatf("DMA: not idle %0d cycles after a reset %s", k, label));
+    end
+  endtask
+
+  task automatic test_dma_direct();
+    int errors_at_start;
+    int free_span;
+    int free_bubbles;
+    int lone_span;
+    int lone_spilled;
+    int worst_excess;
+    int concurrent_start;
+    int concurrent_cycles;
+    errors_at_start = errors;
+    dd_cycle = 0;
+    dd_spill_gaps = 1'b0;
+    dd_head_behind_other = 0;
+    dd_head_behind_same = 0;
+    dd_command_behind_same = 0;
+    dd_stage_waits = 0;
+    worst_excess = -1000;
+    for (int slot = 0; slot < 8; slot++) begin
+      dd_slot_seed[slot] = -1;
+      dd_slot_link[slot] = -1;
+    end
+    for (int p = 0; p < PARTS; p++) begin
+      dd_event_delay[p] = 0;
+      dd_spill_slot[p] = 0;
+    end
+    dd_clear_model();
+    wait_cycles(4);
+    dd_rst_n = 1'b1;
+    wait_cycles(2);
+
+    // Lone spill, the scheduler taking each message at once. Two words wait in the queue
+    // behind the SWITCHED, and the other 856 then pass at one a cycle through the tail rows.
+    dd_command(0, RESTORE_OP_SWITCH, 1, 5, 0);
+    dd_run_commands(20);
+    dd_send_switched(0, 1, 5, 100);
+    dd_run_until_quiet(3000, "lone spill");
+    lone_span = dd_image_final[0] - dd_switched_take[0];
+    lone_spilled = dd_spilled_cycle[0] - dd_image_final[0];
+    checks++;
+    if (lone_span > IMAGE_WORDS)
+      fail($sformatf("DMA: lone spill took %0d cycles after its SWITCHED for %0d words", lone_span, IMAGE_WORDS));
+
+    // Four spills at once, so that rows wait in their stages. The scheduler takes messages
+    // after 0, 1, 2 and 40 cycles. An END comes right before one SWITCHED and right after
+    // two final words.
+    for (int p = 0; p < PARTS; p++) begin
+      dd_command(p, RESTORE_OP_SWITCH, p % 3, 10 + p, 1 + p);
+      dd_event_delay[p] = (p == 3) ? 40 : p;
+    end
+    dd_run_commands(40);
+    dd_send_end(2, 0, 33);
+    for (int p = 0; p < PARTS; p++)
+      dd_send_switched(p, p % 3, 10 + p, 101 + p);
+    dd_send_end(1, 2, 34);
+    dd_send_end(3, 1, 35);
+    concurrent_start = dd_cycle;
+    dd_run_until_quiet(8000, "four spills");
+    concurrent_cycles = dd_cycle - concurrent_start;
+    checks++;
+    if (dd_stage_waits == 0)
+      fail("DMA: no row waited in its stage during four spills");
+
+    // A spill whose partition leaves gaps
+    for (int p = 0; p < PARTS; p++)
+      dd_event_delay[p] = 0;
+    dd_command(2, RESTORE_OP_SWITCH, 0, 20, 5);
+    dd_run_commands(20);
+    dd_spill_gaps = 1'b1;
+    dd_send_switched(2, 0, 20, 105);
+    dd_run_until_quiet(4000, "spill with gaps");
+    dd_spill_gaps = 1'b0;
+
+    // Restore on a free link, the reference for the ones below
+    dd_command(0, RESTORE_OP_HEAD, 0, 5, 0);
+    dd_run_until_quiet(2000, "restore on a free link");
+    free_span = dd_span[0];
+    free_bubbles = dd_span_bubbles[0];
+    checks++;
+    if (free_span > RESTORE_LINK_BOUND)
+      fail($sformatf("DMA: restore on a free link took %0d cycles from HEAD to the final word", free_span));
+
+    // Dropped readies at the start, in the middle and on the final word, and a mix. No
+    // restore may leave the link idle more often than the free one, nor take longer than it
+    // by more than the cycles its ready was low.
+    begin
+      int starts[4] = '{0, 1, 400, IMAGE_WORDS};
+      int lengths[3] = '{1, 2, 40};
+      foreach (starts[i]) begin
+        foreach (lengths[j]) begin
+          dd_stall_at[1].push_back(starts[i]);
+          dd_stall_len[1].push_back(lengths[j]);
+          dd_command(1, RESTORE_OP_HEAD, 0, 11, 2);
+          dd_run_until_quiet(2000, $sformatf("restore with the ready low %0d cycles at word %0d", lengths[j], starts[i]));
+          checks++;
+          if (dd_span_bubbles[1] > free_bubbles || dd_span[1] > free_span + dd_span_dropped[1])
+            fail($sformatf("DMA: restore with the ready low %0d cycles at word %0d took %0d cycles, %0d idle, against %0d and %0d",
+                           lengths[j], starts[i], dd_span[1], dd_span_bubbles[1], free_span, free_bubbles));
+          if (dd_span[1] - dd_span_dropped[1] - free_span > worst_excess)
+            worst_excess = dd_span[1] - dd_span_dropped[1] - free_span;
+        end
+      end
+      for (int k = 1; k <= IMAGE_WORDS; k++) begin
+        if (k == 1 || k == 100 || k == 101 || k == 500 || k == IMAGE_WORDS || k % 11 == 5) begin
+          dd_stall_at[1].push_back(k);
+          dd_stall_len[1].push_back(k == 500 ? 40 : 1 + k % 3);
+        end
+      end
+      dd_command(1, RESTORE_OP_HEAD, 0, 11, 2);
+      dd_run_until_quiet(3000, "restore with many dropped readies");
+      checks++;
+      if (dd_span_bubbles[1] > free_bubbles || dd_span[1] > free_span + dd_span_dropped[1])
+        fail($sformatf("DMA: restore with many dropped readies took %0d cycles, %0d low, %0d idle",
+                       dd_span[1], dd_span_dropped[1], dd_span_bubbles[1]));
+    end
+
+    // HEADs held behind a running restore. One to another partition is taken while the emit
+    // register holds the final word, one to the same partition a cycle later. A SWITCH to the
+    // partition whose final word is in the emit register waits for it.
+    dd_command(2, RESTORE_OP_HEAD, 0, 12, 3);
+    dd_command(3, RESTORE_OP_HEAD, 0, 13, 4);
+    dd_command(2, RESTORE_OP_NEW, 0, 40, 0);
+    dd_command(3, RESTORE_OP_HEAD, 0, 14, 1);
+    dd_command(3, RESTORE_OP_SWITCH, 2, 41, 6);
+    dd_command(3, RESTORE_OP_NEW, 0, 42, 0);
+    dd_run_until_quiet(4000, "restores behind restores");
+
+    // The final word stuck in a stalled link while the next HEAD runs on another partition,
+    // and a SWITCH queued behind it
+    dd_stall_at[0].push_back(IMAGE_WORDS);
+    dd_stall_len[0].push_back(60);
+    dd_command(0, RESTORE_OP_HEAD, 0, 15, 5);
+    dd_command(1, RESTORE_OP_HEAD, 0, 16, 0);
+    dd_command(0, RESTORE_OP_SWITCH, 1, 43, 7);
+    dd_run_until_quiet(4000, "restore behind a stalled final word");
+
+    checks++;
+    if (dd_head_behind_other == 0 || dd_head_behind_same == 0 || dd_command_behind_same == 0)
+      fail($sformatf("DMA: cases behind a final word not reached: HEAD %0d and %0d, NEW or SWITCH %0d",
+                     dd_head_behind_other, dd_head_behind_same, dd_command_behind_same));
+
+    // Resets with a full link queue and the engine held, with the final word in the emit
+    // register, and in four spills with rows in their stages and a SWITCHED held
+    dd_stall_at[1].push_back(300);
+    dd_stall_len[1].push_back(200);
+    dd_command(1, RESTORE_OP_HEAD, 0, 17, 2);
+    for (int k = 0; k < 400; k++)
+      dd_step();
+    dd_stall_at[1].delete();
+    dd_stall_left[1] = 0;
+    dd_reset(1, "in a stalled restore");
+
+    dd_command(3, RESTORE_OP_HEAD, 0, 18, 3);
+    for (int k = 0; k < 2000 && !(u_dma_direct.emit_q_valid && u_dma_direct.emit_q_last); k++)
+      dd_step();
+    checks++;
+    if (!(u_dma_direct.emit_q_valid && u_dma_direct.emit_q_last))
+      fail("DMA: final word never in the emit register");
+    dd_reset(2, "with the final word in the emit register");
+
+    for (int p = 0; p < PARTS; p++) begin
+      dd_command(p, RESTORE_OP_SWITCH, 0, 50 + p, 4 + p);
+      dd_event_delay[p] = (p == 1) ? 500 : 0;
+    end
+    dd_run_commands(40);
+    for (int p = 0; p < PARTS; p++)
+      dd_send_switched(p, 0, 50 + p, 200 + p);
+    for (int k = 0; k < 300; k++)
+      dd_step();
+    dd_reset(3, "in four spills");
+    for (int p = 0; p < PARTS; p++)
+      dd_event_delay[p] = 0;
+
+    // After the resets: a spill and its restore
+    dd_command(3, RESTORE_OP_SWITCH, 2, 60, 6);
+    dd_run_commands(20);
+    dd_send_switched(3, 2, 60, 300);
+    dd_run_until_quiet(3000, "spill after the resets");
+    dd_command(2, RESTORE_OP_HEAD, 0, 60, 6);
+    dd_run_until_quiet(2000, "restore after the resets");
+
+    $display("DMA alone: free restore %0d cycles, %0d idle; dropped readies cost at most %0d more than their own cycles; lone spill %0d cycles after SWITCHED, spilled_valid %0d after the final word; four spills %0d cycles, %0d stage waits; behind a final word %0d, %0d and %0d; %0d errors",
+             free_span, free_bubbles, worst_excess, lone_span, lone_spilled, concurrent_cycles, dd_stage_waits,
+             dd_head_behind_other, dd_head_behind_same, dd_command_behind_same, errors - errors_at_start);
+  endtask
+
+  // ===========================================================================
   // SEQUENCE
   // ===========================================================================
   initial begin
@@ -1872,6 +2657,7 @@ module top_units_tb;
     test_sched_dma(30, 3000, 9000, 1'b1, 1'b0, 1'b0);
     test_sched_dma(64, 1000, 6000, 1'b0, 1'b1, 1'b1);
     test_sched_restart(4, 3000);
+    test_dma_direct();
 
     if (errors == 0)
       $display("PASS top_units_tb: %0d checks", checks);
