@@ -469,18 +469,18 @@ without contention.
 
    * - Step
      - Cycles
-   * - Command to the head message on the link
-     - 2
+   * - Command to the head message on the link, through the emit register
+     - 3
    * - Store read, SEC-DED correction and link register before the first word
      - 7
    * - Link words at one per cycle
      - 858
    * - Link flight and the last write into the set
      - 3 (4 for ``u_part1`` and ``u_part3``)
-   * - Ready message back to the scheduler
-     - 3 (4 for ``u_part1`` and ``u_part3``)
+   * - Ready message back to the scheduler, through the event register
+     - 4 (5 for ``u_part1`` and ``u_part3``)
    * - Total
-     - about 873 (875)
+     - about 875 (877)
 
 That leaves about 125 cycles, 12%, for stalls. Sent without interleaving, the
 tail words alone would take 256 set cycles and the restore about 999 cycles.
@@ -516,9 +516,12 @@ emits every cycle. On the spill side, each link's queue hands a control
 message to an event register, from which the scheduler reads it, and a
 completed row to a row stage of its own; the store write arbiter picks among
 the four row stages. The queue waits while its event register is held, so
-messages and rows keep the order the partition sent them. The emit register
-adds a cycle to a restore: 883 cycles in the workload against 881 before
-(``make sim`` at seed 1 on the abstract SRAM models, so an estimate).
+messages and rows keep the order the partition sent them. A restore takes two
+cycles more than before. The emit register delays HEAD on the link by one, and
+the event register delays READY on its way back by one. The workload's restore
+took 883 cycles against 881, and in the bench of the top's units the command
+to READY took 875 against 873 (``make sim`` and ``make test-units`` at seed 1
+on the abstract SRAM models, so estimates).
 
 Stream end and errors
 =====================
@@ -1079,8 +1082,8 @@ depend on link timing.
   flag after its END before its NEW, since the lane sends END only once every
   beat of the stream has been taken at its token port. The flag reaches the scheduler two registers late, but
   the SWITCHED follows the lane's state writes and reaches the scheduler
-  through the spill queue, the capture register and the DMA's queue, so it
-  arrives later than that. The unit bench checks the merger's flag against the
+  through the spill queue, the capture register, the DMA's queue and its
+  event register, so it arrives later than that. The unit bench checks the merger's flag against the
   beats inside in every cycle, and the slice's idle flag the same way.
 - Every slice and register is first in, first out. HEAD, the DATA words with
   the state words last, the spacing of tail words between set words and an
