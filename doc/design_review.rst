@@ -538,3 +538,149 @@ nothing to apply to. The bench figures are from
      - in the RTL
      - restart, bench of the top's units (restart of ended streams); both
        fail before the fix
+
+Closure changes
+===============
+
+Commit 235b683 put registers on the context DMA's longest paths. Each word
+the restore engine emits waits a cycle in an emit register before it enters
+its link's queue, which now has three entries. Each spill queue hands a
+control message to an event register and a completed row to a row stage, and
+the store write arbiter picks among the four stages. A review with the
+requirements, the plan and the interface specification worked the cases
+below. Cases marked "run" were built in the bench of the top's units, where a
+second DMA and store with a reset of their own take commands, readies and
+resets placed by cycle (the DMA on its own). Each of its checks was seen to
+fail once, on one of 19 faults planted one at a time in a scratch copy of the
+DMA or, where no such fault reached it first, on a bad bound or scenario in a
+scratch copy of the bench. Cases marked
+"read" were followed in the RTL only. Figures are from ``make test-units``
+and ``make sim`` at seed 1 on the RTL of 235b683 and the abstract SRAM
+models, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 28 10 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+     - Covered by
+   * - C1
+     - Run. The plan's restore table still gave two cycles from the command
+       to HEAD on the link and three for READY back, and put the whole rise
+       from 881 to 883 cycles in the workload on the emit register. The emit
+       register adds one cycle before HEAD and the event register one to
+       READY. From the HEAD command to READY the unit bench reads 873 cycles
+       at 1605a08 and 875 at 235b683, while the partition's view, HEAD to
+       final word, stays at 869.
+     - minor
+     - The table gives 3 and 4 (5) cycles, about 875 (877) in all, and the
+       restore paragraph names both registers (7d3f4a5).
+     - in the plan
+     - workload (``restore_cycles``), bench of the top's units
+   * - C2
+     - Run. The partition drops ``restore_ready`` for 1, 2 and 40 cycles
+       while HEAD, the first DATA, word 400 and the final word wait at the
+       link's head, and in one restore for 1 to 3 cycles at 81 places and
+       for 40 cycles at word 500. No
+       case found: no word is lost, repeated or reordered, the queue never
+       holds more than three, and no restore takes longer than the free one
+       by more than its own low cycles. The link is never idle between the
+       first and the final word, except that state word A waits about three
+       cycles for the read of row 493 on every restore, as before the change.
+     - none
+     - none needed
+     - no change
+     - bench of the top's units (the DMA on its own); the queue's assertion
+       and the stalling scheduler run
+   * - C3
+     - Run. A HEAD held behind a running restore is taken in the cycle its
+       final word stands in the emit register when it names another
+       partition, and one cycle later when it names the same one. A NEW or
+       SWITCH to the partition whose final word stands there is refused for
+       that cycle. Without that refusal both push into the link in one cycle
+       and the final word is lost (planted). The scheduler never offers such a
+       command, since the spare stays preparing until READY (read), so only
+       the DMA's own rule is at stake.
+     - none
+     - none needed
+     - no change
+     - bench of the top's units (the DMA on its own)
+   * - C4
+     - Run for the DMA, read for the scheduler. ``restored_valid`` rises in
+       the cycle the final word enters the link's queue, which on a free link
+       is the cycle it reaches the head, and earlier when the link stalls. The
+       scheduler then marks the slot held or free and may send the next HEAD.
+       Every read of the slot is back before state word A leaves the engine,
+       READY cannot arrive before the final word has crossed the link, and no
+       NEW or SWITCH goes to the partition until READY, so the earlier pulse
+       under a stall is safe.
+     - none
+     - none needed
+     - no change
+     - bench of the top's units (the DMA on its own, with a HEAD to another
+       partition running while a final word waits 60 cycles)
+   * - C5
+     - Run. Data behind a message waits until the scheduler takes the
+       message, so no row of a spill is written before its SWITCHED is taken,
+       whether the scheduler takes it at once or after up to 40 cycles. A
+       message behind data passes into its event
+       register while the last row may still wait in its stage, so the
+       scheduler can take an END before that row is written and before
+       ``spilled_valid``. Read: only END can follow image data on a link,
+       since READY and SWITCHED need the spare emptied by ``spilled_valid``
+       first, and END concerns another lane's stream. Before the change the
+       same END could already be taken two cycles ahead of
+       ``spilled_valid``.
+     - none
+     - none needed
+     - no change
+     - bench of the top's units (the DMA on its own, END right before a
+       SWITCHED and right after two final words)
+   * - C6
+     - Run. A lone spill must pass a word a cycle, tail rows included, and a
+       tail row and a row of set words often complete in consecutive cycles.
+       The row stage loads in the cycle its previous row is written, so the
+       856 words
+       behind the SWITCHED pass in 856 cycles and ``spilled_valid`` follows
+       the final word by 5 cycles. A stage that loaded only when empty
+       (planted) took 986 cycles, and every other test of the unit bench and
+       all 13 bench runs passed with it.
+     - none
+     - none needed
+     - no change
+     - bench of the top's units (the DMA on its own)
+   * - C7
+     - Run. Four spills at once keep rows waiting in their stages (6,415
+       stage-cycles). Every row is written once with its data, each link's
+       ``spilled_valid`` comes after all 494 rows of its slot, and the four
+       images take 2,034 cycles for 1,976 rows.
+     - none
+     - none needed
+     - no change
+     - bench of the top's units (the DMA on its own)
+   * - C8
+     - Run. Resets of one, two and three cycles hit a restore whose link
+       queue is full and engine held, a final word in the emit register, and
+       four spills with rows in their stages and a SWITCHED held. Every port
+       is idle from the first cycle after, and a spill and a restore then run
+       correctly. A stage valid or emit register valid left out of the reset
+       (planted) writes a stale row or pulses ``restored_valid``.
+     - none
+     - none needed
+     - no change
+     - bench of the top's units (the DMA on its own); reset run
+   * - C9
+     - Run in synthesis only (``make synth-top``). All 7,047 registers of
+       the DMA are kept and mapped to DFFHQNx cells without an asynchronous
+       reset, so the scan swap takes each of them. Synthesis warns that a
+       read of the three-entry link queues at head index 3 gives any value in
+       the netlist. The head wraps at 2, so the index is never reached, as
+       with the row buffer's warning at five entries.
+     - none
+     - none needed
+     - open: scan shift and equivalence on a netlist of 235b683 are not run
+     - synthesis of the top (register record)
