@@ -553,9 +553,11 @@ module lzd_ctx_dma
         event_held[p] <= 1'b0;
         stage_valid[p] <= 1'b0;
       end else begin
+        // Cleared only while held: the scheduler's ready is unknown after a core reset alone,
+        // and as a clock gate's enable it left this flop unknown in the top netlist.
         if (event_load[p])
           event_held[p] <= 1'b1;
-        else if (event_ready[p])
+        else if (event_held[p] && event_ready[p])
           event_held[p] <= 1'b0;
         if (stage_load[p])
           stage_valid[p] <= 1'b1;
