@@ -682,5 +682,21 @@ models, so they are estimates.
        with the row buffer's warning at five entries.
      - none
      - none needed
-     - open: scan shift and equivalence on a netlist of 235b683 are not run
-     - synthesis of the top (register record)
+     - in part: on the top of c9cdfbe, equivalence passes and scan shift
+       passes through every chain; the four-state reset run is C10
+     - synthesis of the top (register record), ``make equiv``,
+       ``make scan-sim-top``
+   * - C10
+     - Run on the routed top of c9cdfbe (``make reset-sim``). After ``rst_n``
+       alone, with the ring never reset, ``in_req_valid``, ``m_axis_tvalid``,
+       ``m_axis_tlast``, ``m_axis_tuser`` and ``hist_req_valid`` went
+       unknown. The event register cleared on the scheduler's ready, which
+       is unknown after a core reset alone; as its clock gate's enable, that
+       ready left the register unknown, and the unknown reached the
+       scheduler's commands. The RTL run passed, since an unknown condition
+       takes no branch there.
+     - serious
+     - The event register clears only while it holds a message.
+     - in the RTL (7f93c02)
+     - ``make reset-sim`` on the synthesized top of 7f93c02 (core, ring and
+       both pass); fails on the routed top of c9cdfbe

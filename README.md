@@ -9,7 +9,7 @@ signed off; the top, and so the design, is not.
 
 ![Placed top: store columns and the band above them on the west, four partitions, the east strip](doc/img/lzd_top_placed.png)
 
-The placed top of commit d90503e (`make picture`): macros and partitions in grey, each cell a dot in its
+The placed top of commit c9cdfbe (`make picture`): macros and partitions in grey, each cell a dot in its
 unit's colour (store columns 0 to 3 red, orange, yellow and green in their pair channels, the scheduler
 purple, DMA blue, input distributor cyan, register ring magenta, link registers and band slices brown and
 green in the gap, token merger navy and history arbiter olive in the east strip); the vertical channel holds
@@ -18,74 +18,83 @@ the link repeaters and the clock trunk. `doc/img/lzd_part_placed.png` is the par
 
 ## Targets and results
 
-Figures come from runs on this machine (8 threads) and name the commit whose files made them. Both
-levels were built from the files of d90503e. The partition's figures come from its whole `signoff run
---record` (`runs/part_signoff.rst`), which ended in SIGNOFF PASS; the top's from the flow, flat timing
-and its whole `signoff run --record` (`runs/top_signoff.rst`, `runs/top_link_ends_and_band.rst`).
-Bench figures are the sign-off's, from the bench of d90503e. Figures that rest on the abstract SRAM
-models (macro timing, power, drop) are estimates.
+Figures come from runs on this machine (8 threads) and name the commit whose files made them. The
+partition's layout is that of d90503e, whose whole `signoff run --record` ended in SIGNOFF PASS
+(`runs/part_signoff.rst`); later commits leave its DEF unchanged. The top was built from the files of
+c9cdfbe and judged by `signoff run --only` runs of single checks, flat timing and the flow
+(`runs/top_dma_registers.rst`); figures of checks not run on it are from the whole run of d90503e
+(`runs/top_signoff.rst`) and say so. The top was built once more from 7f93c02, whose only RTL change
+fixes the reset run: the flow's final stage reads setup -0.71 ps at SS and hold +3.27 ps at FF, its
+slew report 712 pins, and the router ends with 2 M8 minimum-step violations; the reset and scan
+runs and the project's floorplan, route, target and memory-map checks pass on it, and no sign-off
+check was run on it. Bench figures are the sign-off's. Figures that rest on the
+abstract SRAM models (macro timing, power, drop) are estimates.
 
 | target | specification | measured | |
 |---|---|---|---|
 | core clock at SS, partition | 0.952 ns | sign-off setup +57.3 ps, hold +12.5 ps at FF (d90503e) | met |
-| core clock at SS, top | 0.952 ns | flow's final setup -169.0 ps on 1,294 ends, flat -169.0 ps; sign-off setup -150.6 ps at SS on 1,100 of 42,179 ends, nearly all in the DMA (d90503e) | open |
-| hold, top | SS and FF | flow's final +10.3 ps at SS, +0.02 ps at FF; flat the same; sign-off -0.07 ps at FF on one scan path | open by 0.07 ps |
+| core clock at SS, top | 0.952 ns | sign-off setup -8.9 ps at SS on 1 of 46,667 ends, a band slice's ready into `u_part1` (c9cdfbe; -150.6 ps on 1,100 ends at d90503e); flow's final -0.24 ps; flat -2.56 ps | open by 8.9 ps |
+| hold, top | SS and FF | sign-off +0.64 ps (c9cdfbe); flow's final +19.5 ps at SS, +0.77 ps at FF; flat -14.0 ps at SS and -10.8 ps at FF on the token outputs | met by the sign-off; flat open |
 | lanes per partition | 4 planned, 2 to 4 by the sizing rule | 3 (93,919 cells at four in the first synthesis) | rule applied |
 | cells per partition | 65,000 planned, 130,000 ceiling | 61,948 synthesized (d90503e) | met |
-| top's own cells | 30,000 planned, 60,000 ceiling | 47,465 synthesized (d90503e) | within ceiling |
+| top's own cells | 30,000 planned, 60,000 ceiling | 51,172 synthesized, 20,274 registers (c9cdfbe; 47,465 at d90503e) | within ceiling |
 | decision loop | 4 cycles per decision | 3.999 busy cycles per decision (workload, d90503e) | met |
 | block decisions per 1,000 cycles | 2,850 at three lanes (locked goal) | 2,931 (workload, d90503e) | met |
-| restore | at most 1,000 cycles | 881 cycles (workload, d90503e) | met |
+| restore | at most 1,000 cycles | 883 cycles (workload, 235b683 and later) | met |
 | die area | partition at most 49,100 um2, top at most 321,000 um2 (locked goals) | 267.4 x 179.3 um = 47,941 um2; 805.2 x 397.4 um = 320,038 um2 | met |
 | outlines and channels | about 3:2 and 2:1, channels at most 12 um | 1.49:1 and 2.03:1; vertical and middle channels as before | met |
 | SLVT share | at most 25% of cells | 21.9% routed partition, 10.4% routed top (d90503e) | met |
 | clock tree | skew, hold buffers | partition: sign-off skew 75.3 ps, port skew 21.4 ps, clock report 127.7 ps at SS; top: trunk balanced to the partitions' insertion, hold met at both corners | partition met by the sign-off; 60 ps aim open |
-| slew | 320 ps | partition 0 pins over; top 866 pins over at SS, worst 572 ps at a link repeater (d90503e) | open at the top |
-| static IR drop | 1% partition, 2% top | partition 0.77% (5.4 mV); top 4.29% at the node where the check puts each partition's current; stream table 2.33% on VDD and 1.98% on VSS (d90503e) | open at the top |
-| routing, DRC, LVS, GDS | clean | partition: sign-off routing, drc and lvs pass; top: router 0 violations, sign-off routing passes; drc 38,480 M4 marks in the gap near (211 to 217, 328 to 336) um; lvs one short in the western pair channel; GDS built (d90503e) | open at the top |
+| slew | 320 ps | partition 0 pins over; top 815 pins over at SS, worst 0.71 ns on `u_part0`'s feed request wire, 799 at the far ends of wires across a partition's M6 band (c9cdfbe) | open at the top |
+| static IR drop | 1% partition, 2% top | partition 0.77% (5.4 mV); top 4.29% at a node at each partition's centre that carries no current; stream table 2.33% on VDD, cells between the partition rows 2.13% (d90503e, not run since) | open at the top |
+| routing, DRC, LVS, GDS | clean | partition: sign-off routing, drc and lvs pass (d90503e); top: router 0 violations, sign-off lvs passes (c9cdfbe), where the GDS merge's doubled via cells had made one short; drc 2,606 marks (188,909 at d90503e): 2,300 M8 spacing marks beside wide M8 shapes now that signals route on M8, and 306 M4 marks near `u_part0`'s east edge (c9cdfbe) | open at the top |
 | top-level bench | every run passes | 12 of 12 in the sign-off's bench at both levels, 13 of 13 in `make sim`, 54 of 54 unit runs; gate-level bench passes on the partition's netlists (24 of 24 items) and on the top's (24 of 24) | met |
-| mutants | 26 of 30, 14 of 20 control | partition 26 of 30 and 15 of 20 (whole run); top 26 of 30 and 16 of 20 (whole run) | met |
-| coverage | lines and branches | partition 99.62% and 97.77%; top 99.46% and 97.74% | met |
-| equivalence, scan, four-state reset | last netlists equal to the RTL, chains shift, no control output unknown | sign-off's equivalence passes at both levels (d90503e); scan shift and four-state reset runs on the final netlists are run by CI | met by the sign-off |
+| mutants | 26 of 30, 14 of 20 control | partition 26 of 30 and 15 of 20 (whole run, d90503e); top 26 of 30 and 16 of 20 (`make bench-top`, c9cdfbe) | met |
+| coverage | lines and branches | partition 99.62% and 97.77% (d90503e); top 99.47% and 97.78% (`make bench-top`, c9cdfbe) | met |
+| equivalence, scan, four-state reset | last netlists equal to the RTL, chains shift, no control output unknown | top of c9cdfbe: equivalence and scan shift pass, the core reset run failed (unknown port valids after `rst_n` alone); fixed in 7f93c02, where the synthesized top passes all three runs; partition: all pass (d90503e) ; routed top of 7f93c02: core, ring and both runs pass, scan shift passes | met on 7f93c02, sign-off not rerun |
 
 ## Status
 
 The partition `lzd_part` is signed off: its whole sign-off run on the files of d90503e ended in SIGNOFF
-PASS (`runs/part_signoff.rst`). The top `lzd_top`, and with it the design, is not signed off. RTL freeze
-stands at f9a7644 (`runs/rtl_freeze.rst`); the changes after it name the report, review or failing test
-that asked for them.
+PASS (`runs/part_signoff.rst`). Its GDS is now written without time stamps, so the top's levels check
+needs a new run of the partition's own on it. The top `lzd_top`, and with it the design, is not signed
+off. RTL freeze stands at f9a7644 (`runs/rtl_freeze.rst`); the changes after it name the report, review
+or failing test that asked for them.
 
-Closed in this round:
+Closed in this round (`runs/top_dma_registers.rst`):
 
-* Partition closure on the shipped RTL: the closure flow of `runs/part_closure.rst` (clock gates at the
-  roots of their subtrees, macro clock buffers, channel straps, routed repair), a setup margin of 40 ps
-  in the tree and routing stages, and SLVT for the repairs after placement, which the tree and routing
-  stages had barred again. Setup +57.3 ps, hold +12.5 ps, no slew pin, drop 0.77%, port skew 21.4 ps.
-* The partition's outputs leave 400 ps to the top instead of 250 ps, so that a far link's repeater,
-  band crossing and slice enables fit (the plan's port budgets).
-* The top's link end buffers joined no side's group, so the legalizer put all 817 in the vertical
-  channel, 270 um from their slices. They now join their side, and the slices follow them to the band.
-  The store's read select stands in its own box and the band's corner at the gap is placed at 30%
-  density; the band is 60 um tall and the east strip 32 um. The router now ends with no violation, where
-  it left 3,133, and the top's setup went from -605 to -169 ps in the flow
-  (`runs/top_link_ends_and_band.rst`).
-* A lost chunk flush under a stalled token port and a context request dropped while an earlier fetch
-  waits are fixed in the lane and the formatter, each with a test that failed before (`runs/chunk_flush.rst`,
-  `runs/context_drop.rst`).
-* The reset run placed its core resets before the many case's first restore and then waited forever;
-  the bench now places them inside the restore and checks that they are (`runs/reset_run.rst`).
-* Partition mutants: new checks of the window tail, matches at distance one, uncompressed chunks and the
-  ECC count; 26 of 30 general and 15 of 20 control caught (`tb/README.rst`, section Mutants).
-* Equivalence of both final netlists, scan shift through all chains and the nine four-state reset runs
-  pass on the layouts of d90503e, and each planted failure fails.
+* The DMA's paths between its engine, its link queues, the store's write registers and the scheduler
+  now start and end at registers beside their logic: an emit register and three-entry restore queues,
+  and an event register and a row stage on each spill link. The top's setup at SS went from -150.6 ps
+  on 1,100 ends to -8.9 ps on one end in the sign-off's timing check, and hold now passes there. The
+  restore takes 883 cycles (881 before); the design review's rows C1 to C9 and a new test of the DMA in
+  the bench of the top's units cover the change.
+* The GDS merge added the partition's via cells' shapes to the top's vias of the same names, which put
+  extra M4 and M5 pads on every M5 strap of the top's grid: the cause of the lvs short and of the M4 and
+  M5 marks that the router never saw. The merge now keeps such cells apart and stops if one changes,
+  and the top's lvs check passes.
+* A layout stage reran when an earlier stage's database was rewritten with the same content; the
+  stamps alone decide now, so a top-only RTL change leaves the partition's layout alone.
+* Signals may route on M8 over the partitions.
+* The DMA's event register cleared on the scheduler's ready, which is unknown after a core reset
+  alone, and as a clock gate's enable it left the top's port valids unknown in the four-state reset
+  run on the routed top of c9cdfbe. It now clears only while it holds a message (7f93c02).
 
 Open, each with its row in `signoff/pending`:
 
-* The top's setup: the sign-off reads -150.6 ps at SS on 1,100 ends (flow -169.0 ps, flat timing the same), and hold misses by 0.07 ps at FF on one scan path. The DMA's engine stands above the store and its per-partition queues in the
-  gap, and its queue-to-store and count-to-word paths cross between them once or twice a cycle; a
-  register between the engine's choice of link and the queue's load enables, and one between the spill
-  queue's word and the store's write register, is the fix, and was not made.
-* The top's slew (866 pins, the inputs of the link repeaters and end buffers), drc (38,480 M4 marks in one spot of the gap, where the router and the routing check see none), one lvs short, and the static drop: the check puts each partition's whole current on one M1 node at its centre and reads 4.29% there, while away from those nodes the stream table reads 2.33% on VDD against the top's 2% share (`runs/top_signoff.rst`).
+* The top's setup, -8.9 ps at SS on one end (a band slice's ready into `u_part1/feed_req_ready`), not
+  yet taken by the routed repair.
+* The top's slew, 815 pins at SS: the far ends of wires that cross a partition in its M6 band, where
+  the crossings fill the tracks and each sees about 52 fF of coupling. Steered to M7 and M8 over the
+  partitions, the misses fell to 134 but the router left 92,314 violations.
+* The top's drc: 2,606 marks, 2,300 of them M8 spacing beside wide M8 shapes, which the router does
+  not keep now that signals route on M8, and 306 M4 marks inside `u_part0`'s outline near its east
+  edge, not traced.
+* The top's static drop: the check reads 4.29% at a node at each partition's centre that carries no
+  current, and away from it the stream table (2.33%) and the channel between the partition rows
+  (2.13%) miss the top's 2% share (d90503e).
+* Flat timing: hold -14.0 ps at SS on the token outputs, whose output delay the flat session takes at a
+  partition register's clock.
 * The window tail's copy queue (second review, case 4) passed the bench but missed the partition's timing
   by 241 ps, and is not in the shipped RTL (`runs/part_window_tail.rst`).
 * The aim of 60 ps of clock skew within each level: the partition's clock report reads 127.7 ps at SS.
