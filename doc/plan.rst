@@ -809,9 +809,8 @@ Crossing the partitions
 
 The links and feed wires of ``u_part1`` and ``u_part3`` cross ``u_part0`` and
 ``u_part2`` in the reserved band on M6, and the token and history wires of the
-west column cross the east column the same way. The top routes signals on M1
-to M8, with M7 and M8 over the partitions between M8's supply straps, and keeps
-M9 for power.
+west column cross the east column the same way. The top routes M1 to M7, with
+M7 over the partitions, and keeps M8 and M9 for power.
 
 Each such wire runs unbuffered from the partition's pin to a single cell of
 the top: a repeater in the vertical channel level with the band for the far

@@ -41,7 +41,7 @@ if {$level eq "lzd_part"} {
 } else {
   set aspect_target 2.0
   set utilization_range {0.70 0.95}
-  set top_signal_layer M8
+  set top_signal_layer M7
   set pin_edges [list west $west_pins east $east_pins south [concat $south_west_pins $south_east_pins $clock_pins]]
 }
 

@@ -23,11 +23,10 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 source $env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
-set_routing_layers -signal M2-M8 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*}
 set_dont_use {*x1p*_ASAP7_75t_SL *xp*_ASAP7_75t_SL DFF*_SL DHL*_SL DLL*_SL}
 source $env(ROOT)/flow/top/settings.tcl
-set_layer_rc -layer M8 -resistance $m8_resistance -capacitance $m8_capacitance
 source $env(ROOT)/flow/top/hold.tcl
 
 set block [ord::get_db_block]

@@ -26,8 +26,7 @@ source $env(PLATFORM_DIR)/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*}
 set_dont_use {*x1p*_ASAP7_75t_SL *xp*_ASAP7_75t_SL DFF*_SL DHL*_SL DLL*_SL}
 source $env(ROOT)/flow/top/settings.tcl
-set_routing_layers -signal M2-M8 -clock M4-M7
-set_layer_rc -layer M8 -resistance $m8_resistance -capacitance $m8_capacitance
+set_routing_layers -signal M2-M7 -clock M4-M7
 
 # ROUTED REPAIR
 # Timing is repaired once more on extracted wires, which alone show the hold misses of the

@@ -43,8 +43,7 @@ puts [format "OUTLINE die %.3f x %.3f um, ratio %.2f, partitions %.3f x %.3f um"
   $width $height [expr {$width / $height}] $part_width $part_height]
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site asap7sc7p5t
 source $env(PLATFORM_DIR)/openRoad/make_tracks.tcl
-set_routing_layers -signal M2-M8 -clock M4-M7
-set_layer_rc -layer M8 -resistance $m8_resistance -capacitance $m8_capacitance
+set_routing_layers -signal M2-M7 -clock M4-M7
 
 # PARTITIONS
 # The north row is mirrored, which moves each M4 pin to the height H - y. The row's offset

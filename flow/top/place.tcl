@@ -1,8 +1,7 @@
 source $env(ROOT)/flow/top/setup.tcl
 source $env(ROOT)/flow/scan.tcl
 source $env(ROOT)/flow/top/settings.tcl
-set_routing_layers -signal M2-M8 -clock M4-M7
-set_layer_rc -layer M8 -resistance $m8_resistance -capacitance $m8_capacitance
+set_routing_layers -signal M2-M7 -clock M4-M7
 
 # PARTITION LINKS
 # Links, feed, token and history wires of the partitions cross the near partition in its M6

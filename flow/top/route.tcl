@@ -30,10 +30,9 @@ source $env(ROOT)/flow/top/settings.tcl
 source $env(ROOT)/flow/top/hold.tcl
 
 # LAYERS
-# Signals route on M2 to M8 and clocks on M4 to M7; M1 carries only the ways into pins, and
-# M9 only the supplies.
-set_routing_layers -signal M2-M8 -clock M4-M7
-set_layer_rc -layer M8 -resistance $m8_resistance -capacitance $m8_capacitance
+# Signals route on M2 to M7 and clocks on M4 to M7; M1 carries only the ways into pins, and
+# M8 and M9 the supplies.
+set_routing_layers -signal M2-M7 -clock M4-M7
 dict for {layer share} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $share
 }

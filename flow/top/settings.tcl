@@ -81,14 +81,7 @@ set link_buffer_length 100
 
 # ROUTING
 # Share of each layer's tracks that global routing leaves to the detailed router.
-set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25 M8 0.25}
-# Signals may use M8, which the partitions leave open. A far link that crossed the near
-# partition in its M6 band had 3.8 kohm and 63 fF (52 fF of it to its neighbours in the
-# packed band), and its end's slew reached 0.57 ns at SS; on M8 over the whole partition it
-# has room and about 30% less resistance. The platform's wire table has no M8: resistance
-# from the extraction rules, capacitance taken as M7's, an estimate.
-set m8_resistance 8.44656E-03
-set m8_capacitance 1.47030E-01
+set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 # Passes of the detailed router. The stage ends after them with the violations that are left,
 # and the sign-off's drc check lists them.
 set route_iterations 24
