@@ -26,6 +26,7 @@ source $env(PLATFORM_DIR)/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*}
 set_dont_use {*x1p*_ASAP7_75t_SL *xp*_ASAP7_75t_SL DFF*_SL DHL*_SL DLL*_SL}
 source $env(ROOT)/flow/top/settings.tcl
+source $env(ROOT)/flow/top/hold.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # ROUTED REPAIR
@@ -43,7 +44,9 @@ if {![regexp {set_clock_uncertainty -hold ([\d.]+) \[get_clocks clk\]} $sdc -> b
 }
 set part_clock_pins [get_pins u_part*/clk]
 set_clock_uncertainty -hold [expr {$base + $cts_hold_margin}] $part_clock_pins
-repair_routed $env(PLATFORM_DIR)/rcx_patterns.rules 0 0 $eco_rounds
+token_hold_margin $token_hold_margin
+repair_routed $env(PLATFORM_DIR)/rcx_patterns.rules $eco_setup_margin $eco_hold_margin $eco_rounds
+token_hold_margin 0
 set_clock_uncertainty -hold $base $part_clock_pins
 
 # FILLERS

@@ -32,9 +32,24 @@ proc hold_repair {margin} {
   }
   set part_clock_pins [get_pins u_part*/clk]
   set_clock_uncertainty -hold [expr {$base + $margin}] $part_clock_pins
+  token_hold_margin $::token_hold_margin
   repair_timing -hold -hold_margin 0
+  token_hold_margin 0
   set_clock_uncertainty -hold $base $part_clock_pins
   foreach net $freed {
     $net setDoNotTouch 1
   }
+}
+
+# TOKEN OUTPUTS
+# The token outputs' budget counts from the mean clock arrival of the registers. Through the
+# partitions' views that mean is the top's registers' alone; in flat timing it takes in the
+# partitions' registers too, which the clock reaches later, so the same outputs read 33.5 ps
+# less hold flat (-14.04 ps against +19.5 ps at SS on the top of c9cdfbe, runs/flat_timing.rst).
+# Repair therefore asks those outputs for more hold than the constraints do, as a minimum
+# output delay below theirs, and gives the constraints' value back after it.
+proc token_hold_margin {margin} {
+  set core [at_mean_arrival clk]
+  set token_out [get_ports {m_axis_tdata* m_axis_tkeep* m_axis_tid* m_axis_tuser* m_axis_tlast m_axis_tvalid}]
+  set_output_delay {*}$core -min [expr {-$margin}] $token_out
 }

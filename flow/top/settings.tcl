@@ -68,8 +68,14 @@ set clock_pins {clk}
 # partitions read a few picoseconds worse than through their views; hold.tcl adds it to the
 # hold uncertainty there alone. Kept at every end, it had hold repair mend 6,360 ends with
 # 9,083 buffers, 2,100 of them in the eastern store channel.
-set cts_setup_margin 0
+# Setup keeps a margin after the tree, since routing costs the link paths more than the
+# estimate: the routed repair began at -55.7 ps on the top of 7f93c02 and at -39.2 ps in a
+# trial of these files with no margin, where the tree stage had read +1.7 ps. With 25 ps asked
+# (the tree stage reached +7.5 ps), it began at -122.8 ps and ended at +11.9 ps.
+set cts_setup_margin 25
 set cts_hold_margin 15
+# Extra hold, in ps, that repair asks of the token outputs for the flat timing (hold.tcl).
+set token_hold_margin 40
 
 # Largest distance, in um, between the buffers of the partitions' clock trunk.
 set trunk_step 80.0
@@ -87,3 +93,9 @@ set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set route_iterations 24
 # Rounds of repair on the routed layout (eco.tcl).
 set eco_rounds 3
+# Margins of that repair, in ps. On the top built from the files of c9cdfbe the flow's final
+# stage read setup -0.24 ps and the sign-off -8.9 ps on the same end, and hold at FF +0.77 ps
+# against the sign-off's +0.64 ps: the routed repair works to 10 ps of setup and 3 ps of hold
+# so that the sign-off's own extraction still finds both met.
+set eco_setup_margin 10
+set eco_hold_margin 3
