@@ -33,8 +33,18 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # The core grid's M5 and M6 straps run over the store and table macros, and their M4 supply
 # pins join the M5 straps. A grid of their own, with M5 straps joined straight to M7, left the
 # core's M7 cut over the macros and every macro's supply cut off from the rest.
-define_pdn_grid -name store -macro -cells {fakeram7_256x256 fakeregfile_64x64} -halo {2 2 2 2}
+define_pdn_grid -name store -macro -cells fakeram7_256x256 -halo {2 2 2 2}
 add_pdn_connect -grid store -layers {M4 M5}
+
+# The stream table's supply reached it through the core's 0.12 um M5 straps alone, two of each
+# rail across its 8.36 um, and its node read 16.5 mV (2.36%) while the cells beside it read
+# 7.5 mV (signoff ir on the top of 7f93c02). Over the table and its halo pdngen takes the
+# core's M5 straps away; the table's own grid puts a 0.408 um pair there every 2.7 um, joined
+# to its M4 pins and to the core's M6 straps, about six times the M5 width of each rail.
+define_pdn_grid -name table -macro -cells fakeregfile_64x64 -halo {2 2 2 2}
+add_pdn_stripe -grid table -layer M5 -width 0.408 -spacing 0.144 -pitch 2.7 -offset 1.0
+add_pdn_connect -grid table -layers {M4 M5}
+add_pdn_connect -grid table -layers {M5 M6}
 
 # The partitions' M6 straps are their supply pins; M7 comes down onto them.
 define_pdn_grid -name partitions -macro -cells lzd_part -halo {0 0 0 0}
