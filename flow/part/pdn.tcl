@@ -80,3 +80,31 @@ set band_blockage [odb::dbObstruction_create $block [[[ord::get_db] getTech] fin
 
 pdngen
 odb::dbObstruction_destroy $band_blockage
+
+# NARROW MACRO VIAS
+# Where a strap of a pair overhangs a column's pin edge, it overlaps the macro's M4 supply bars
+# by only 0.144 um, and the generator lays there a two-cut array whose M4 pad is 0.096 um tall:
+# an even multiple of the M4 width, which the layout rules forbid (M4.W.3), and 0.032 um from the
+# signal wires that leave the macro's pins (M4.S.2). The partition's own rule check samples
+# windows that miss these pads; the top's check of the merged layout reads them, 306 marks on
+# the layout of c9cdfbe. The bars keep their vias from the straps that cross them whole, so these
+# arrays are taken out: any supply via with an M4 pad whose height is an even multiple of 24 nm.
+set m4_step [expr {round(0.024 * $dbu)}]
+set narrow_vias 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
+      foreach shape [[$box getBlockVia] getBoxes] {
+        if {[[$shape getTechLayer] getName] ne "M4"} continue
+        if {([$shape yMax] - [$shape yMin]) % (2 * $m4_step) == 0} {
+          odb::dbSBox_destroy $box
+          incr narrow_vias
+          break
+        }
+      }
+    }
+  }
+}
+puts "GRID removed $narrow_vias supply vias with M4 pads of an even multiple of the M4 width"
