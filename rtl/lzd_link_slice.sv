@@ -57,8 +57,12 @@ module lzd_link_slice #(
 
   assign load_data = skid_valid ? skid_data : in_data;
 
+  // The skid entry follows the input in every cycle that it is empty (in_ready is its own
+  // register and high exactly then), so that the receiver's ready, which arrives late from
+  // across the die, reaches only the main entry's load enable and the flags. What it holds
+  // while empty is never read: load_data takes it only with skid_valid.
   always_ff @(posedge clk) begin
-    if (in_ready && !main_free)
+    if (in_ready)
       skid_data <= in_data;
   end
 
