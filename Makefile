@@ -405,9 +405,10 @@ ci: test flow check-floorplan check-floorplan-bad check-route-part check-route-t
 
 # Whole sign-off of both levels in one build, partition first so that the top's levels check
 # finds its run, both recording their figures in runs/signoff.csv; then the project's own
-# checks, which read the sign-off's drop figures. It runs outside CI. A failing step does not
+# checks, which read the sign-off's drop figures. The top's feed points are written fresh first,
+# since its rebuilt check compares them with signoff/lzd_top_power.toml. It runs outside CI. A failing step does not
 # stop the later ones, but fails the target at its end.
-signoff: flow
+signoff: flow $(BUILD)/lzd_top/power_sources.toml
 	rm -f $(BUILD)/signoff.failed
 	$(SIGNOFF) run signoff/lzd_part.toml -j 8 --record || touch $(BUILD)/signoff.failed
 	$(SIGNOFF) run signoff/lzd_top.toml -j 8 --record || touch $(BUILD)/signoff.failed
