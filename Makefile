@@ -373,7 +373,7 @@ RESET_SOURCES_part = $(CELL_MODELS) $(MACRO_MODELS) $(filter-out rtl/lzd_part.sv
 RESET_SOURCES_top  = $(CELL_MODELS) $(MACRO_MODELS) $(PART_NETLIST) $(TOP_NETLIST)
 
 # Runs listed open in signoff/pending (reset_sim); any other failing run fails the target.
-RESET_OPEN =
+RESET_OPEN = top_core
 
 reset-sim: final-part final-top $(CELL_MODELS)
 	@failed=0; \

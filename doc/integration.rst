@@ -291,16 +291,17 @@ power and is an estimate.
      - Run
    * - ``lzd_part``
      - 1%
-     - within 1%
-     - 1.58%
-     - sign-off of d34d116's layout
+     - 0.78%
+     - 0.77%
+     - whole sign-off of 333b041's layout
    * - ``lzd_top``
      - 2%
-     - 3.98%
-     - 3.94%
-     - drop check of 698ed2b's layout
+     - 1.84% (cells); 4.09% at the partitions' centre nodes
+     - 2.36% (cells); 4.97% at the partitions' centre nodes
+     - drop check of 333b041's layout with the feed points of 0dd8d61
 
-Both miss their share (see Open items).
+The partition holds its share; the top misses its share on VSS at the foot of the vertical
+channel, and the check's nodes at each partition's centre read more (see Open items).
 
 Hand-off views
 ==============
@@ -323,18 +324,18 @@ Open items
 
 The block is not signed off. These open items concern integration.
 
-- The top misses setup by 162.9 ps at SS and hold by 30.6 ps at SS and
-  14.3 ps at FF in the flow's own timing of 8bffdc5's layout (sign-off:
-  -166.7 ps setup, -13.9 ps hold at SS). The timing views carry these paths,
-  so a chip run with them will show the same misses.
-- 869 pins of the top and 30 of the partition break the 320 ps slew limit
-  in the sign-off of 8bffdc5's and 160183e's layouts.
-- The static drop of both levels misses its share (table above).
-- Store columns 1 and 2 stand 0.014 um apart back to back, and the router's
-  check marks 1,768 places there. The sign-off's drc result on the top is
-  open.
-- In the four-state reset simulation the top netlist leaves
-  ``in_req_valid``, ``m_axis_tvalid``, ``tlast``, ``tuser`` and
-  ``hist_req_valid`` unknown after ``rst_n`` alone with the ring never reset.
-  The power-up order above, both resets applied, avoids that case, and the
-  source of the unknown is not traced.
+- The top misses setup by 9.3 ps at SS on one end (``u_part1/feed_req_valid`` to its band
+  slice) in the sign-off of 333b041's layout; hold passes there (+1.66 ps at FF). Flat timing
+  reads setup -3.82 ps at SS and hold -1.80 ps at FF on the ``s_axis_tdata`` inputs, whose
+  input delay it takes at a mean clock arrival over the partitions' registers too. The timing
+  views carry these paths, so a chip run with them will show the same misses.
+- 869 pins of the top break the 320 ps slew limit at SS in the sign-off of 333b041's layout,
+  nearly all at the far ends of wires that cross a partition's M6 band; ``hist_rsp_valid`` and
+  ``m_axis_tready`` reach logic with no buffer. The partition has none.
+- The top's static drop misses its share on VSS (table above).
+- The top's drc check marks 34 M4.S.2 places inside ``u_part0`` at a store column's pin edge.
+- In the four-state reset simulation the top netlist leaves ``in_req_valid``, ``m_axis_tvalid``,
+  ``tlast``, ``tuser`` and ``hist_req_valid`` unknown after ``rst_n`` alone with the ring never
+  reset. The unknown comes from the top's ring node's ``hold_busy``, which keeps its power-up
+  state through the core reset in four-state simulation; the power-up order above, both resets
+  applied, avoids that case.

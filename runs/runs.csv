@@ -70,3 +70,7 @@ top_3495ee5,lzd_top,3,final,,-133.98,-69806,-30.12,,0,318088,partition views of 
 top_c64f476,lzd_top,3,final,,-131.94,-52424,-0.06,6200 gcells,0,318493,band 60 um and east strip 32 um; partition outputs 400 ps; 988 failing ends of which 917 in the DMA
 top_dma_gap,lzd_top,3,route,,-219,,-79.4,15172 gcells,stopped,318493,experiment: the whole DMA in the gap
 top_dma_counts,lzd_top,3,route,,-325.9,,-81.1,20000 gcells,stopped,318493,experiment: DMA queue counts and heads with the engine
+part_333b041,lzd_part,3,final,,51.88,,14.1,,0,47941,clean build; 330 edge vias removed from the grid; whole sign-off PASS (setup and hold are the sign-off's)
+top_cd5ec6d,lzd_top,3,final,,-3.72,,2.98,,0,320038,clean build; restore slice's skid load enable; 742 slew pins
+top_333b041,lzd_top,3,final,,-4.43,,3.04,,0,320038,skid entry loads when empty; u_part1 feed request to its slice's flags; 739 slew pins; built twice alike
+top_band_boxes,lzd_top,3,final,,-18.62,,2.93,,0,320038,experiment: far slices in boxes level with the near band; every repair round undone; not kept

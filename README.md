@@ -9,95 +9,95 @@ signed off; the top, and so the design, is not.
 
 ![Placed top: store columns and the band above them on the west, four partitions, the east strip](doc/img/lzd_top_placed.png)
 
-The placed top of commit c9cdfbe (`make picture`): macros and partitions in grey, each cell a dot in its
+The placed top of commit 333b041 (`make picture`): macros and partitions in grey, each cell a dot in its
 unit's colour (store columns 0 to 3 red, orange, yellow and green in their pair channels, the scheduler
 purple, DMA blue, input distributor cyan, register ring magenta, link registers and band slices brown and
 green in the gap, token merger navy and history arbiter olive in the east strip); the vertical channel holds
 the link repeaters and the clock trunk. `doc/img/lzd_part_placed.png` is the partition's, and
-`doc/img/*_routed.png` show both routed.
+`doc/img/*_routed.png` show both routed (333b041).
 
 ## Targets and results
 
-Figures come from runs on this machine (8 threads) and name the commit whose files made them. The
-partition's layout is that of d90503e, whose whole `signoff run --record` ended in SIGNOFF PASS
-(`runs/part_signoff.rst`); later commits leave its DEF unchanged. The top was built from the files of
-c9cdfbe and judged by `signoff run --only` runs of single checks, flat timing and the flow
-(`runs/top_dma_registers.rst`); figures of checks not run on it are from the whole run of d90503e
-(`runs/top_signoff.rst`) and say so. The top was built once more from 7f93c02, whose only RTL change
-fixes the reset run: the flow's final stage reads setup -0.71 ps at SS and hold +3.27 ps at FF, its
-slew report 712 pins, and the router ends with 2 M8 minimum-step violations; the reset and scan
-runs and the project's floorplan, route, target and memory-map checks pass on it, and no sign-off
-check was run on it. Bench figures are the sign-off's. Figures that rest on the
-abstract SRAM models (macro timing, power, drop) are estimates.
+Figures come from runs on this machine (8 threads) and name the commit whose files made them. Both
+levels were built from a clean build folder on the files of 333b041, and on that build the partition's
+whole `signoff run --record` ended in SIGNOFF PASS and then the top's in SIGNOFF FAIL
+(`runs/top_margins_and_slices.rst`, `runs/signoff.csv`). The top's drop figures are from
+`signoff run --only rebuilt,ir` on the same build with the feed points written again from its
+floorplan, since the whole run found the committed ones stale. Flat timing, the scan, reset,
+route, target and memory-map checks ran on the same build. Bench figures are the sign-off's.
+Figures that rest on the abstract SRAM models (macro timing, power, drop) are estimates.
 
 | target | specification | measured | |
 |---|---|---|---|
-| core clock at SS, partition | 0.952 ns | sign-off setup +57.3 ps, hold +12.5 ps at FF (d90503e) | met |
-| core clock at SS, top | 0.952 ns | sign-off setup -8.9 ps at SS on 1 of 46,667 ends, a band slice's ready into `u_part1` (c9cdfbe; -150.6 ps on 1,100 ends at d90503e); flow's final -0.24 ps; flat -2.56 ps | open by 8.9 ps |
-| hold, top | SS and FF | sign-off +0.64 ps (c9cdfbe); flow's final +19.5 ps at SS, +0.77 ps at FF; flat -14.0 ps at SS and -10.8 ps at FF on the token outputs | met by the sign-off; flat open |
+| core clock at SS, partition | 0.952 ns | sign-off setup +51.9 ps, hold +14.1 ps at FF (333b041) | met |
+| core clock at SS, top | 0.952 ns | sign-off setup -9.3 ps at SS on 1 of 46,673 ends, `u_part1/feed_req_valid` into its band slice's flags (333b041); flow's final -4.43 ps; flat -3.82 ps | open by 9.3 ps |
+| hold, top | SS and FF | sign-off +20.1 ps at SS, +1.66 ps at FF (333b041); flat +10.68 ps at SS, -1.80 ps at FF on `s_axis_tdata` inputs | met by the sign-off; flat open |
 | lanes per partition | 4 planned, 2 to 4 by the sizing rule | 3 (93,919 cells at four in the first synthesis) | rule applied |
-| cells per partition | 65,000 planned, 130,000 ceiling | 61,948 synthesized (d90503e) | met |
-| top's own cells | 30,000 planned, 60,000 ceiling | 51,172 synthesized, 20,274 registers (c9cdfbe; 47,465 at d90503e) | within ceiling |
-| decision loop | 4 cycles per decision | 3.999 busy cycles per decision (workload, d90503e) | met |
-| block decisions per 1,000 cycles | 2,850 at three lanes (locked goal) | 2,931 (workload, d90503e) | met |
-| restore | at most 1,000 cycles | 883 cycles (workload, 235b683 and later) | met |
+| cells per partition | 65,000 planned, 130,000 ceiling | 61,948 synthesized (333b041) | met |
+| top's own cells | 30,000 planned, 60,000 ceiling | 51,578 synthesized, 20,274 registers (333b041) | within ceiling |
+| decision loop | 4 cycles per decision | 3.999 busy cycles per decision (workload, 333b041) | met |
+| block decisions per 1,000 cycles | 2,850 at three lanes (locked goal) | 2,931 (workload, 333b041) | met |
+| restore | at most 1,000 cycles | 883 cycles (workload, 333b041) | met |
 | die area | partition at most 49,100 um2, top at most 321,000 um2 (locked goals) | 267.4 x 179.3 um = 47,941 um2; 805.2 x 397.4 um = 320,038 um2 | met |
 | outlines and channels | about 3:2 and 2:1, channels at most 12 um | 1.49:1 and 2.03:1; vertical and middle channels as before | met |
-| SLVT share | at most 25% of cells | 21.9% routed partition, 10.4% routed top (d90503e) | met |
-| clock tree | skew, hold buffers | partition: sign-off skew 75.3 ps, port skew 21.4 ps, clock report 127.7 ps at SS; top: trunk balanced to the partitions' insertion, hold met at both corners | partition met by the sign-off; 60 ps aim open |
-| slew | 320 ps | partition 0 pins over; top 815 pins over at SS, worst 0.71 ns on `u_part0`'s feed request wire, 799 at the far ends of wires across a partition's M6 band (c9cdfbe) | open at the top |
-| static IR drop | 1% partition, 2% top | partition 0.77% (5.4 mV); top 4.29% at a node at each partition's centre that carries no current; stream table 2.33% on VDD, cells between the partition rows 2.13% (d90503e, not run since) | open at the top |
-| routing, DRC, LVS, GDS | clean | partition: sign-off routing, drc and lvs pass (d90503e); top: router 0 violations, sign-off lvs passes (c9cdfbe), where the GDS merge's doubled via cells had made one short; drc 2,606 marks (188,909 at d90503e): 2,300 M8 spacing marks beside wide M8 shapes now that signals route on M8, and 306 M4 marks near `u_part0`'s east edge (c9cdfbe) | open at the top |
-| top-level bench | every run passes | 12 of 12 in the sign-off's bench at both levels, 13 of 13 in `make sim`, 54 of 54 unit runs; gate-level bench passes on the partition's netlists (24 of 24 items) and on the top's (24 of 24) | met |
-| mutants | 26 of 30, 14 of 20 control | partition 26 of 30 and 15 of 20 (whole run, d90503e); top 26 of 30 and 16 of 20 (`make bench-top`, c9cdfbe) | met |
-| coverage | lines and branches | partition 99.62% and 97.77% (d90503e); top 99.47% and 97.78% (`make bench-top`, c9cdfbe) | met |
-| equivalence, scan, four-state reset | last netlists equal to the RTL, chains shift, no control output unknown | top of c9cdfbe: equivalence and scan shift pass, the core reset run failed (unknown port valids after `rst_n` alone); fixed in 7f93c02, where the synthesized top passes all three runs; partition: all pass (d90503e) ; routed top of 7f93c02: core, ring and both runs pass, scan shift passes | met on 7f93c02, sign-off not rerun |
+| SLVT share | at most 25% of cells | 20.8% routed partition, 3.7% routed top (333b041) | met |
+| clock tree | skew, hold buffers | partition: sign-off skew 86.6 ps, port skew 20.0 ps, clock report 138.9 ps at SS; top: sign-off skew 60.2 ps, port skew 21.1 ps, clock report after the tree 447.1 ps at SS with the partitions' insertion (333b041) | sign-off met at both levels; 60 ps aim open |
+| slew | 320 ps | partition 0 pins over; top 869 pins over at SS, worst 0.83 ns on `u_part0`'s feed request wire, nearly all at the far ends of wires across a partition's M6 band, and 2 ports with no buffer (333b041) | open at the top |
+| static IR drop | 1% partition, 2% top | partition 0.78% (5.4 mV, whole run); top 4.09% VDD and 4.97% VSS at a node at each partition's centre; the top's cells 1.84% VDD (channel between the partition rows) and 2.36% VSS (clock root buffer at the foot of the vertical channel); stream table 1.72% (333b041, `--only rebuilt,ir` with the feed points of 0dd8d61) | open at the top |
+| routing, DRC, LVS, GDS | clean | partition: sign-off routing, drc and lvs pass; top: router 0 violations, sign-off routing and lvs pass, drc 34 M4.S.2 marks inside `u_part0` at a store column's pin edge (2,606 on c9cdfbe) (333b041) | open at the top |
+| top-level bench | every run passes | 16 of 16 items in the sign-off's bench at both levels, 13 of 13 in `make sim`, 54 of 54 unit runs, gate-level bench 24 of 24 at both levels (333b041) | met |
+| mutants | 26 of 30, 14 of 20 control | partition 26 of 30 and 15 of 20; top 26 of 30 and 16 of 20 (whole runs, 333b041) | met |
+| coverage | lines and branches | partition 99.62% and 97.77%; top 99.47% and 97.78% (whole runs, 333b041) | met |
+| equivalence, scan, four-state reset | last netlists equal to the RTL, chains shift, no control output unknown | sign-off equivalence and rtl checks pass at both levels; scan shift passes on the routed top (`make scan-sim-top`; the partition's was not rerun); the reset run passes on the RTL and the partition, and fails the core sequence on the routed top (port valids unknown after `rst_n` alone, from the ring node's `hold_busy`) (333b041) | reset open at the top |
 
 ## Status
 
-The partition `lzd_part` is signed off: its whole sign-off run on the files of d90503e ended in SIGNOFF
-PASS (`runs/part_signoff.rst`). Its GDS is now written without time stamps, so the top's levels check
-needs a new run of the partition's own on it. The top `lzd_top`, and with it the design, is not signed
-off. RTL freeze stands at f9a7644 (`runs/rtl_freeze.rst`); the changes after it name the report, review
-or failing test that asked for them.
+The partition `lzd_part` is signed off: its whole sign-off run on the build of 333b041 ended in SIGNOFF
+PASS, and the top's levels check found that run. The top `lzd_top`, and with it the design, is not signed
+off: its whole run on the same build ended in SIGNOFF FAIL with slack, electrical, ir and drc open under
+their rows in `signoff/pending`, and its rebuilt check failed because the run found no fresh copy of the
+feed points (`make signoff` now writes it first; on the same build the check passes). RTL freeze stands
+at f9a7644 (`runs/rtl_freeze.rst`); the changes after it name the report, review or failing test that
+asked for them.
 
-Closed in this round (`runs/top_dma_registers.rst`):
+Closed in this round (`runs/top_margins_and_slices.rst`):
 
-* The DMA's paths between its engine, its link queues, the store's write registers and the scheduler
-  now start and end at registers beside their logic: an emit register and three-entry restore queues,
-  and an event register and a row stage on each spill link. The top's setup at SS went from -150.6 ps
-  on 1,100 ends to -8.9 ps on one end in the sign-off's timing check, and hold now passes there. The
-  restore takes 883 cycles (881 before); the design review's rows C1 to C9 and a new test of the DMA in
-  the bench of the top's units cover the change.
-* The GDS merge added the partition's via cells' shapes to the top's vias of the same names, which put
-  extra M4 and M5 pads on every M5 strap of the top's grid: the cause of the lvs short and of the M4 and
-  M5 marks that the router never saw. The merge now keeps such cells apart and stops if one changes,
-  and the top's lvs check passes.
-* A layout stage reran when an earlier stage's database was rewritten with the same content; the
-  stamps alone decide now, so a top-only RTL change leaves the partition's layout alone.
-* Signals may route on M8 over the partitions.
-* The DMA's event register cleared on the scheduler's ready, which is unknown after a core reset
-  alone, and as a clock gate's enable it left the top's port valids unknown in the four-state reset
-  run on the routed top of c9cdfbe. It now clears only while it holds a message (7f93c02).
+* Signals route on M2 to M7 again (8fff08c): on M8 they had left 2,300 M8 spacing marks for a slew gain
+  of 48 pins. The top's drc has no M8 mark now.
+* The partition's grid no longer lays two-cut M4-M5 arrays where a strap overhangs a store column's pin
+  edge (ee6ae69): their 0.096 um M4 pads were the top's 306 M4.W.3 and M4.S.2 marks at x 485.8 um.
+* Flat timing's hold on the token outputs (-14.0 ps on c9cdfbe) passes, with 40 ps more hold asked of
+  them in the routed repair (70ff5a7), and the restore slices' late ready no longer reaches their skid
+  entries (333b041), whose end had missed by 3.7 ps in the flow.
+* The stream table has a grid of its own (cd5ec6d): its node went from 16.5 mV (2.36%) to 12.0 mV
+  (1.72%).
+* The partition's sign-off was made on a fresh build of the shipped files, with the levels check.
 
 Open, each with its row in `signoff/pending`:
 
-* The top's setup, -8.9 ps at SS on one end (a band slice's ready into `u_part1/feed_req_ready`), not
-  yet taken by the routed repair.
-* The top's slew, 815 pins at SS: the far ends of wires that cross a partition in its M6 band, where
-  the crossings fill the tracks and each sees about 52 fF of coupling. Steered to M7 and M8 over the
-  partitions, the misses fell to 134 but the router left 92,314 violations.
-* The top's drc: 2,606 marks, 2,300 of them M8 spacing beside wide M8 shapes, which the router does
-  not keep now that signals route on M8, and 306 M4 marks inside `u_part0`'s outline near its east
-  edge, not traced.
-* The top's static drop: the check reads 4.29% at a node at each partition's centre that carries no
-  current, and away from it the stream table (2.33%) and the channel between the partition rows
-  (2.13%) miss the top's 2% share (d90503e).
-* Flat timing: hold -14.0 ps at SS on the token outputs, whose output delay the flat session takes at a
-  partition register's clock.
+* The top's setup, -9.3 ps at SS on one end (-8.9 ps on another end at c9cdfbe): `u_part1/feed_req_valid` to its band slice's flags, which
+  stand about 200 um above the band that the wire crosses. Boxes level with the bands for the far
+  slices were tried and not kept (-18.6 ps).
+* The top's slew, 869 pins at SS: the far ends of wires that cross a partition in its M6 band, where
+  the crossings fill the tracks and each sees about 52 fF of coupling; three attempts missed (a stronger
+  driver, M8, steering to M7 and M8). Two ports reach logic with no buffer.
+* The top's drc: 34 M4.S.2 marks inside `u_part0` at the pin edge of the store column at x 178.4 um,
+  not traced further.
+* The top's static drop: the check reads 4.09% on VDD and 4.97% on VSS at an M1 node at each
+  partition's centre that is no node of the top's grid, and away from those nodes the top's own cells
+  miss the 2% share on VSS, 16.5 mV (2.36%) at the clock root buffer at the foot of the vertical
+  channel, while VDD holds it at 12.9 mV (1.84%) in the channel between the partition rows.
+* Flat timing: setup -3.82 ps at SS on the same end as the top's, and hold -1.80 ps at FF on
+  `s_axis_tdata` inputs, whose input delay the flat session takes at a mean clock arrival over the
+  partitions' registers too.
+* The reset run's core sequence on the routed top: `hold_busy` in the top's ring node keeps an unknown
+  state through the core reset in four states, and the port valids follow it. A tested fix changes the
+  partition's netlist and is left for the next build of both levels.
 * The window tail's copy queue (second review, case 4) passed the bench but missed the partition's timing
   by 241 ps, and is not in the shipped RTL (`runs/part_window_tail.rst`).
-* The aim of 60 ps of clock skew within each level: the partition's clock report reads 127.7 ps at SS.
+* The aim of 60 ps of clock skew within each level: the clock reports read 138.9 ps in the routed
+  partition and 447.1 ps in the top after its tree, with the partitions' insertion delay; the sign-off's
+  skew figures are 86.6 ps and 60.2 ps.
 * Release 1.0 is not made, since the design is not signed off.
 
 ## Layout of the repository
@@ -123,7 +123,7 @@ OpenROAD flow scripts, Verilator, Python 3 and the tools listed in `tools/README
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: model self-test, unit benches, the bench in both simulators, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the flow (both levels to GDS, with the top's repair on its routed layout), the floorplan, routed-layout (both levels) and target checks with their planted failures, `signoff run --early` on both placed designs, equivalence of both final netlists, and the scan and reset simulations on the final netlists. CI passed in 73 minutes (4,401 s) on 72331b0; it was not run by hand on a clean checkout of this round's last commit. |
+| `make ci` | the test command of CI: model self-test, unit benches, the bench in both simulators, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the flow (both levels to GDS, with the top's repair on its routed layout), the floorplan, routed-layout (both levels) and target checks with their planted failures, `signoff run --early` on both placed designs, equivalence of both final netlists, and the scan and reset simulations on the final netlists. CI passed in 64 minutes (3,845 s) on e23289e; it was not run by hand on a clean checkout of this round's last commit. |
 | `make flow` | synthesis, floorplan with scan, placement, clock tree, routing and GDS of the partition, its views, then the same for the top |
 | `make final-top` | the top's clock tree, routing, repair on the routed layout (`eco-top`), final stage and GDS |
 | `make model` | the two Murphi models, outside CI (needs the Debian package `rumur`) |
