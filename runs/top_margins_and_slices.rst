@@ -191,6 +191,14 @@ had read 4.29% and 4.21% at the centre nodes and 14.9 mV (2.12%) on VDD in the c
 rows. So the top's grid misses its 2% share on VSS at the vertical channel's foot; the straps
 there were not changed in this round.
 
+Where the VSS drop lies: of the 400 worst cells on VSS, 296 stand in the vertical channel between
+``u_part0`` and ``u_part1`` below y 10 um and 91 more below y 20 um. Along that channel the worst
+cell reads 2.2 mV near y 80 um, 9.3 mV near y 40 um, 13.3 mV near y 20 um and 16.5 mV at the die's
+edge, where the clock pin's root and trunk buffers stand. The channel's cells are fed along its own
+straps from about y 80 um down to the edge, 80 um with the clock root's current at the far end; a
+feed from the upper layers at the channel's foot is the next thing to try. On VDD the worst cells
+are in the channel between the partition rows near x 357 um.
+
 The drc check's M4.S.2 marks lie at partition x 178.4 um, the pin edge of the store column at
 178.416 um, where VIA45 arrays of the grid stand beside the macro's signal wires; they were not traced
 further. The levels check read the partition's own run above.

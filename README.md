@@ -48,7 +48,7 @@ Figures that rest on the abstract SRAM models (macro timing, power, drop) are es
 | top-level bench | every run passes | 16 of 16 items in the sign-off's bench at both levels, 13 of 13 in `make sim`, 54 of 54 unit runs, gate-level bench 24 of 24 at both levels (333b041) | met |
 | mutants | 26 of 30, 14 of 20 control | partition 26 of 30 and 15 of 20; top 26 of 30 and 16 of 20 (whole runs, 333b041) | met |
 | coverage | lines and branches | partition 99.62% and 97.77%; top 99.47% and 97.78% (whole runs, 333b041) | met |
-| equivalence, scan, four-state reset | last netlists equal to the RTL, chains shift, no control output unknown | sign-off equivalence and rtl checks pass at both levels; scan shift passes on the routed top (`make scan-sim-top`; the partition's was not rerun); the reset run passes on the RTL and the partition, and fails the core sequence on the routed top (port valids unknown after `rst_n` alone, from the ring node's `hold_busy`) (333b041) | reset open at the top |
+| equivalence, scan, four-state reset | last netlists equal to the RTL, chains shift, no control output unknown | sign-off equivalence and rtl checks pass at both levels; `make equiv` and scan shift (`make scan-sim-part`, `make scan-sim-top`) pass on both routed netlists; the reset run passes on the RTL and the partition, and fails the core sequence on the routed top (port valids unknown after `rst_n` alone, from the ring node's `hold_busy`) (333b041) | reset open at the top |
 
 ## Status
 
