@@ -123,7 +123,7 @@ OpenROAD flow scripts, Verilator, Python 3 and the tools listed in `tools/README
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: model self-test, unit benches, the bench in both simulators, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the flow (both levels to GDS, with the top's repair on its routed layout), the floorplan, routed-layout (both levels) and target checks with their planted failures, `signoff run --early` on both placed designs, equivalence of both final netlists, and the scan and reset simulations on the final netlists. CI passed in 64 minutes (3,845 s) on e23289e; it was not run by hand on a clean checkout of this round's last commit. |
+| `make ci` | the test command of CI: model self-test, unit benches, the bench in both simulators, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the flow (both levels to GDS, with the top's repair on its routed layout), the floorplan, routed-layout (both levels) and target checks with their planted failures, `signoff run --early` on both placed designs, equivalence of both final netlists, and the scan and reset simulations on the final netlists. CI passed in 64 minutes (3,845 s) on e23289e; `.ci/run` on a clean clone of ab08a3d with an empty HOME passed on this machine in 77 minutes (4,597 s). |
 | `make flow` | synthesis, floorplan with scan, placement, clock tree, routing and GDS of the partition, its views, then the same for the top |
 | `make final-top` | the top's clock tree, routing, repair on the routed layout (`eco-top`), final stage and GDS |
 | `make model` | the two Murphi models, outside CI (needs the Debian package `rumur`) |
