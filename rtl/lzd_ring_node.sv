@@ -150,10 +150,12 @@ module lzd_ring_node (
     end
 
     // A core in reset drops the handshake whatever the ring side holds. At power-up without
-    // a ring reset, request can start high with no packet held, and the core would take that
-    // state for an access as it leaves reset.
-    if (!core_alive_ring)
+    // a ring reset, request and hold_busy can start high or unknown with no packet held, and
+    // the core would take that state for an access as it leaves reset.
+    if (!core_alive_ring) begin
       request <= 1'b0;
+      hold_busy <= 1'b0;
+    end
   end
 
   // Hold registers have no reset: a ring reset must not change what the core side may be
