@@ -49,6 +49,31 @@ foreach inst [$block getInsts] {
 }
 puts "CLOCK [llength $macro_clock_pins] macro clock pins held back"
 
+# PORT BUFFERS
+# A port may meet only buffers, inverters, a partition and the clock, data and scan pins of
+# registers, so a port whose net reaches other logic gets a buffer of its own (hist_rsp_valid
+# and m_axis_tready met gates on the top of 333b041). Timing repair would take the buffers out
+# again, so they are kept from it.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [regexp {^(BUF|INV)} [$master getName]]} continue
+    if {[$master findMTerm CLK] ne "NULL" && [[$iterm getMTerm] getName] in {CLK D SI}} continue
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    set buffer [insert_buffer -buffer_cell $port_buffer -net [sta::find_net [$net getName]] \
+      -buffer_name port_buffer -net_name port_net]
+    set_dont_touch $buffer
+    if {$kept} {
+      $net setDoNotTouch 1
+    }
+    puts "PORT [$bterm getName] buffered, it met [$master getName]"
+    break
+  }
+}
+
 # LINK DRIVERS
 # The point-to-point links stay single wires, also where they cross a partition, and the
 # small gates that drive them miss the slew limit beyond about 100 um. Each such link gets a

@@ -44,9 +44,9 @@ if {![regexp {set_clock_uncertainty -hold ([\d.]+) \[get_clocks clk\]} $sdc -> b
 }
 set part_clock_pins [get_pins u_part*/clk]
 set_clock_uncertainty -hold [expr {$base + $cts_hold_margin}] $part_clock_pins
-token_hold_margin $token_hold_margin
+port_hold_margins $token_hold_margin $input_hold_margin
 repair_routed $env(PLATFORM_DIR)/rcx_patterns.rules $eco_setup_margin $eco_hold_margin $eco_rounds
-token_hold_margin 0
+port_hold_margins 0 0
 set_clock_uncertainty -hold $base $part_clock_pins
 
 # FILLERS

@@ -32,24 +32,28 @@ proc hold_repair {margin} {
   }
   set part_clock_pins [get_pins u_part*/clk]
   set_clock_uncertainty -hold [expr {$base + $margin}] $part_clock_pins
-  token_hold_margin $::token_hold_margin
+  port_hold_margins $::token_hold_margin $::input_hold_margin
   repair_timing -hold -hold_margin 0
-  token_hold_margin 0
+  port_hold_margins 0 0
   set_clock_uncertainty -hold $base $part_clock_pins
   foreach net $freed {
     $net setDoNotTouch 1
   }
 }
 
-# TOKEN OUTPUTS
-# The token outputs' budget counts from the mean clock arrival of the registers. Through the
+# PORT HOLD
+# The port budgets count from the mean clock arrival of the registers. Through the
 # partitions' views that mean is the top's registers' alone; in flat timing it takes in the
 # partitions' registers too, which the clock reaches later, so the same outputs read 33.5 ps
-# less hold flat (-14.04 ps against +19.5 ps at SS on the top of c9cdfbe, runs/flat_timing.rst).
-# Repair therefore asks those outputs for more hold than the constraints do, as a minimum
-# output delay below theirs, and gives the constraints' value back after it.
-proc token_hold_margin {margin} {
+# less hold flat (-14.04 ps against +19.5 ps at SS on the top of c9cdfbe, runs/flat_timing.rst)
+# and the inputs into the top's registers 4.8 ps less (s_axis_tdata at FF on the top of
+# 333b041). Repair therefore asks those ports for more hold than the constraints do, as
+# minimum delays below theirs, and gives the constraints' values back after it.
+proc port_hold_margins {token_margin input_margin} {
   set core [at_mean_arrival clk]
   set token_out [get_ports {m_axis_tdata* m_axis_tkeep* m_axis_tid* m_axis_tuser* m_axis_tlast m_axis_tvalid}]
-  set_output_delay {*}$core -min [expr {-$margin}] $token_out
+  set core_in [get_ports {s_axis_tdata* s_axis_tkeep* s_axis_tid* s_axis_tlast s_axis_tvalid in_req_ready
+    m_axis_tready hist_req_ready hist_rsp_valid hist_rsp_byte* hist_rsp_tag*}]
+  set_output_delay {*}$core -min [expr {-$token_margin}] $token_out
+  set_input_delay {*}$core -min [expr {-$input_margin}] $core_in
 }

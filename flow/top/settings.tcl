@@ -74,8 +74,12 @@ set clock_pins {clk}
 # (the tree stage reached +7.5 ps), it began at -122.8 ps and ended at +11.9 ps.
 set cts_setup_margin 25
 set cts_hold_margin 15
-# Extra hold, in ps, that repair asks of the token outputs for the flat timing (hold.tcl).
+# Extra hold, in ps, that repair asks of the token outputs and the core inputs for the flat
+# timing (hold.tcl).
 set token_hold_margin 40
+set input_hold_margin 15
+# Buffer between a port and the logic it meets (cts.tcl).
+set port_buffer BUFx4_ASAP7_75t_R
 
 # Largest distance, in um, between the buffers of the partitions' clock trunk.
 set trunk_step 80.0
