@@ -64,7 +64,9 @@ Host software
 - Start a stream by writing ``DESC_DICT`` and then ``DESC_CTRL`` with enable
   set. Up to 20 streams are in progress at once. The others wait.
 - Read and pop the report queue. Every stream end, OK included, leaves one
-  entry, and while 16 entries wait, ending streams hold their lanes.
+  entry. While 16 entries wait, a stream's end waits at the top, and the
+  restores, switches and other ending streams of its partition wait behind
+  it. Those streams keep their lanes.
 - Pop a stream's report before restarting its number.
 - A stream reported unsupported (lc+lp above 3) is resumed in software from
   the reported input offset, which is the control byte of the chunk that set

@@ -456,7 +456,12 @@ access.
 An end report enters the queue when the partition's end message reaches the
 top, which is after the stream's final token beat has left the partition. The
 stream's state becomes ended at the same time. While the queue holds 16
-entries, an ending stream keeps its set and its lane waits.
+entries, an END that reaches the top waits there, and every later message of
+its partition's spill link (READY, SWITCHED, other ENDs and spill DATA) waits
+behind it. The lane that sent that END has freed its set, so its
+``STATUS[7]`` reads 0, while the partition's other ending lanes keep their
+sets and wait. A restore into that partition then ends only after the host
+pops, and ``RESTORE_MAX_CYCLES`` includes the wait.
 
 .. list-table:: Registers of each partition's node
    :header-rows: 1

@@ -381,7 +381,8 @@ stream. A partition holds at most one slot.
   stream has waited past its age limit. Waiting streams are taken round robin
   by stream number, starting after the last one taken.
 - The scheduler runs one restore at a time. Each restore then has the store's
-  read port to itself and meets its bound under load.
+  read port to itself and meets its bound under load, unless a full report
+  queue holds back its READY.
 - A stream is restored only after its spill has ended and neither the token
   merger nor a band slice holds a beat from the partition it left.
 - A stream number that has ended starts again only once the drained flag of
@@ -555,8 +556,9 @@ Corrupt input stops its stream with a data error in any of these cases:
 
 Every end, OK included, leaves an entry in the report queue at the top (16
 entries of stream, status, 48-bit input offset and 48-bit output position),
-which the host reads and pops over the ring. While the queue is full, an
-ending stream keeps its set and its lane waits.
+which the host reads and pops over the ring. While the queue is full, an END
+waits at the top and holds back every later message of its partition's spill
+link.
 
 A double-bit error in a stored row stops the stream with the ECC status when
 it is restored. The DMA sets bit 127 of state word A when any row of the slot
