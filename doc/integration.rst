@@ -161,7 +161,9 @@ alone or together, without regard to the clocks. Each must last at least the
 length below (interface specification, section Resets). The input source and
 the copy unit must share ``rst_n`` as their interface reset. The register
 ring's driver resets with ``ring_rst_n`` and resends any request that was in
-flight.
+flight. A node drops every packet that reaches it before the fifth rising edge
+of ``ring_clk`` after the release, or the sixth, so the driver sends its first
+packet no earlier than the sixth edge.
 
 .. list-table:: Minimum reset length
    :header-rows: 1

@@ -885,12 +885,14 @@ sixth when the synchronizer's first stage resolves late.
   is low. A register write that a node had already handed to its ``clk``
   domain is performed whole. Any other is not performed. No write is ever
   partial.
-- After release a node takes packets at once. A packet whose access must wait
-  for the core side to finish the previous handshake waits up to 3 more
-  ``ring_clk`` cycles. The host sends again what it had in flight.
+- After release a node takes packets from the fifth rising edge of
+  ``ring_clk``, or the sixth. A packet sent earlier is dropped, so the host
+  sends its first packet no earlier than the sixth edge. A packet whose access
+  must wait for the core side to finish the previous handshake waits up to 3
+  more ``ring_clk`` cycles. The host sends again what it had in flight.
 
 Both together act as ``rst_n`` and ``ring_rst_n`` each alone. The first access
-after a reset ends is served as above and needs no extra wait by the host.
+after a reset ends is served as above.
 
 Scan
 ====
