@@ -9,9 +9,12 @@ ring and scan run on ``clk``. The ring runs on ``ring_clk``, which is
 asynchronous to ``clk``. ``lzd_part`` connects to the top through two links
 and its own input, token, history and ring ports.
 
-Every transfer with valid and ready completes on a rising edge where both are
-high. A port with valid and no ready transfers on every edge where valid is
-high. Multi-bit fields are unsigned, and bit 0 is the least significant.
+``s_axis`` and ``m_axis`` are AXI4-Stream ports. Every transfer with valid
+and ready completes on a rising edge where both are high. On every port with
+valid and ready, valid stays high and the fields stay unchanged until the
+transfer completes. A port with valid and no ready transfers on every edge
+where valid is high. Bytes of an ``s_axis`` beat beyond ``tkeep`` may hold
+any value. Multi-bit fields are unsigned, and bit 0 is the least significant.
 Positions and offsets count bytes from the start of the stream (output
 position) or from the stream's first control byte (input offset), in 48 bits.
 
