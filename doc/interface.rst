@@ -434,7 +434,7 @@ Reset values apply after ``rst_n``.
      - read, write
      - 0
      - ``[0]`` enable, ``[3:1]`` state: 0 idle, 1 waiting, 2 in a lane or
-       spare, 3 in the store, 4 ended
+       spare, 3 in the store, 4 ended. A write's bits above 0 are ignored.
    * - 0x101 + 2s
      - ``DESC_DICT`` of stream s
      - write
