@@ -123,7 +123,7 @@ The offset is that chunk's control byte and the position is the output position 
 Items already decoded stay emitted. A symbol's item is emitted once its last decision is done and, for a match,
 its distance and length pass the checks. A failing match is not emitted, and its decisions are counted. When the
 normalization after a symbol's last decision finds no byte, that symbol is still emitted and the stream stops at
-the next decision. The end item follows the last emitted item.
+the next decision, which is not counted. The end item follows the last emitted item.
 
 Rules we settled
 ----------------
