@@ -1429,6 +1429,9 @@ The workload run prints three figures from the ring's counters:
 
 The twelve lanes retire at most three decisions a cycle, 3,000 per 1,000
 cycles, and the goal leaves 5% for chunk headers, state resets and switches.
+The goal holds for any sustained workload whose ports answer within a few
+cycles and whose chunk headers, state resets and switches take under 5% of
+the lane cycles.
 The plan stated 3,800 for sixteen lanes, 95% of 4,000. The busy cycles and
 decisions come from the lanes' ``DECISIONS`` and ``BUSY_CYCLES`` counters,
 defined in the interface specification. On the rebanked macros the
