@@ -310,8 +310,12 @@ prefetches:
 
 - During the last decision of a match, the lane reads from the tail the words
   that hold the previous byte and the match byte for both outcomes of that
-  decision. The outcomes differ by one in length or distance, so without
-  overlap the candidates lie within three bytes, in at most two tail rows.
+  decision. For the length of a rep match and for distance slots below 6 the
+  outcomes differ by one, so without overlap the candidates lie within three
+  bytes, in at most two tail rows. For slots 6 to 13 the last decision is the
+  top bit of the reverse-coded distance bits, and for slots 14 and up the top
+  align bit, so the two distances differ by 2 to 16 and a candidate byte can
+  lie outside the two rows read.
 - These reads take priority over the tail copier, which waits.
 - Where the match overlaps its own output (distance below length), a byte at
   position ``q`` of the match equals the byte at ``q`` less a whole number of
@@ -320,9 +324,10 @@ prefetches:
   prefetched words.
 
 This meets the second review's case 4 only in part. Where the literal's
-previous byte or match byte is not in the two prefetched rows, the lane asks
-the history port for it, and the wait counts as a contended wait, outside the
-four-cycle loop.
+previous byte or match byte is not in the two prefetched rows, the lane
+fetches it after the decision, from the tail when it is known there. A byte
+that the tail does not hold is asked of the history port, and that wait
+counts as a contended wait, outside the four-cycle loop.
 
 Before its lane waits on the history port and at every chunk boundary, the
 token formatter sends its partly filled beat, and the token mergers forward
