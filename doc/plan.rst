@@ -707,8 +707,7 @@ is 60 um tall and the east strip 32 um, which makes the die 805.2 x 397.4 um
 its detours cost the DMA's and the scheduler's paths up to 134 ps. The store's
 read select stands in its own box at the foot of the band, and the corner is
 placed at 30% density (run record of the top's link ends and store band). The pair channels
-are 24 um (west) and 36 um (east), against 25 to 32 um each that the
-store's own pins and words need (store pair channels, below). Both are held
+are sized from the store's own pins and words (store pair channels, below). Both are held
 to a quarter of their area while the logic is placed, since the macros' pins and the words along the
 columns fill their routing; the store side's logic stands in the band above
 the store and in the channels' ends, and repair buffers go back into the
@@ -799,11 +798,10 @@ read words and 1,848 on the write copies.
      - 25.2 to 32.3 um
      - 32.4 um
 
-The floorplan first had 24.2 and 36.3 um, from the time when the eastern
-channel also held the logic that talks to the partitions. That logic now
-stands in the gap, so we moved columns 1 and 2 east by 3.9 um and keep the
-store's width. The western channel then meets the derived width with M7, the
-eastern one without it. Each channel holds only its two columns' registers
+The floorplan's widths are its settings of 28.0 and 32.0 um rounded up to
+the 0.432 um site grid. The logic that talks to the partitions stands in the
+gap, not in the channels. The western channel meets the derived width with
+M7, the eastern one without it. Each channel holds only its two columns' registers
 and the logic that serves one column, each column in the half of the channel
 that its pins face (regions ``store_column_0`` to ``store_column_3``). The
 encoder, the column select into ``raw_code`` and the decode stay on the store

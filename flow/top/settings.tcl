@@ -3,8 +3,9 @@ set target_aspect 2.0
 
 # CONTEXT STORE
 # Four columns of four macros in the west strip, as two facing pairs that share a pin channel.
-# The eastern pair's channel also holds most of the logic that talks to the partitions, so it
-# is the wider.
+# Widths in um, which the floorplan rounds up to the site grid. Both channels carry the same
+# store cells and column words. The eastern one has room for the words on M3 and M5, the
+# western one only with M7.
 set store_channel_west 28.0
 set store_channel_east 32.0
 # The pairs' backs stand this far apart, in um. On the site grid alone, columns 1 and 2 came
