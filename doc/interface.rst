@@ -9,9 +9,12 @@ ring and scan run on ``clk``. The ring runs on ``ring_clk``, which is
 asynchronous to ``clk``. ``lzd_part`` connects to the top through two links
 and its own input, token, history and ring ports.
 
-Every transfer with valid and ready completes on a rising edge where both are
-high. A port with valid and no ready transfers on every edge where valid is
-high. Multi-bit fields are unsigned, and bit 0 is the least significant.
+``s_axis`` and ``m_axis`` are AXI4-Stream ports. Every transfer with valid
+and ready completes on a rising edge where both are high. On every port with
+valid and ready, valid stays high and the fields stay unchanged until the
+transfer completes. A port with valid and no ready transfers on every edge
+where valid is high. Bytes of an ``s_axis`` beat beyond ``tkeep`` may hold
+any value. Multi-bit fields are unsigned, and bit 0 is the least significant.
 Positions and offsets count bytes from the start of the stream (output
 position) or from the stream's first control byte (input offset), in 48 bits.
 
@@ -431,7 +434,7 @@ Reset values apply after ``rst_n``.
      - read, write
      - 0
      - ``[0]`` enable, ``[3:1]`` state: 0 idle, 1 waiting, 2 in a lane or
-       spare, 3 in the store, 4 ended
+       spare, 3 in the store, 4 ended. A write's bits above 0 are ignored.
    * - 0x101 + 2s
      - ``DESC_DICT`` of stream s
      - write
@@ -456,7 +459,12 @@ access.
 An end report enters the queue when the partition's end message reaches the
 top, which is after the stream's final token beat has left the partition. The
 stream's state becomes ended at the same time. While the queue holds 16
-entries, an ending stream keeps its set and its lane waits.
+entries, an END that reaches the top waits there, and every later message of
+its partition's spill link (READY, SWITCHED, other ENDs and spill DATA) waits
+behind it. The lane that sent that END has freed its set, so its
+``STATUS[7]`` reads 0, while the partition's other ending lanes keep their
+sets and wait. A restore into that partition then ends only after the host
+pops, and ``RESTORE_MAX_CYCLES`` includes the wait.
 
 .. list-table:: Registers of each partition's node
    :header-rows: 1
@@ -880,12 +888,14 @@ sixth when the synchronizer's first stage resolves late.
   is low. A register write that a node had already handed to its ``clk``
   domain is performed whole. Any other is not performed. No write is ever
   partial.
-- After release a node takes packets at once. A packet whose access must wait
-  for the core side to finish the previous handshake waits up to 3 more
-  ``ring_clk`` cycles. The host sends again what it had in flight.
+- After release a node takes packets from the fifth rising edge of
+  ``ring_clk``, or the sixth. A packet sent earlier is dropped, so the host
+  sends its first packet no earlier than the sixth edge. A packet whose access
+  must wait for the core side to finish the previous handshake waits up to 3
+  more ``ring_clk`` cycles. The host sends again what it had in flight.
 
 Both together act as ``rst_n`` and ``ring_rst_n`` each alone. The first access
-after a reset ends is served as above and needs no extra wait by the host.
+after a reset ends is served as above.
 
 Scan
 ====

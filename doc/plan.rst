@@ -310,8 +310,12 @@ prefetches:
 
 - During the last decision of a match, the lane reads from the tail the words
   that hold the previous byte and the match byte for both outcomes of that
-  decision. The outcomes differ by one in length or distance, so without
-  overlap the candidates lie within three bytes, in at most two tail rows.
+  decision. For the length of a rep match and for distance slots below 6 the
+  outcomes differ by one, so without overlap the candidates lie within three
+  bytes, in at most two tail rows. For slots 6 to 13 the last decision is the
+  top bit of the reverse-coded distance bits, and for slots 14 and up the top
+  align bit, so the two distances differ by 2 to 16 and a candidate byte can
+  lie outside the two rows read.
 - These reads take priority over the tail copier, which waits.
 - Where the match overlaps its own output (distance below length), a byte at
   position ``q`` of the match equals the byte at ``q`` less a whole number of
@@ -320,9 +324,10 @@ prefetches:
   prefetched words.
 
 This meets the second review's case 4 only in part. Where the literal's
-previous byte or match byte is not in the two prefetched rows, the lane asks
-the history port for it, and the wait counts as a contended wait, outside the
-four-cycle loop.
+previous byte or match byte is not in the two prefetched rows, the lane
+fetches it after the decision, from the tail when it is known there. A byte
+that the tail does not hold is asked of the history port, and that wait
+counts as a contended wait, outside the four-cycle loop.
 
 Before its lane waits on the history port and at every chunk boundary, the
 token formatter sends its partly filled beat, and the token mergers forward
@@ -381,7 +386,8 @@ stream. A partition holds at most one slot.
   stream has waited past its age limit. Waiting streams are taken round robin
   by stream number, starting after the last one taken.
 - The scheduler runs one restore at a time. Each restore then has the store's
-  read port to itself and meets its bound under load.
+  read port to itself and meets its bound under load, unless a full report
+  queue holds back its READY.
 - A stream is restored only after its spill has ended and neither the token
   merger nor a band slice holds a beat from the partition it left.
 - A stream number that has ended starts again only once the drained flag of
@@ -555,8 +561,9 @@ Corrupt input stops its stream with a data error in any of these cases:
 
 Every end, OK included, leaves an entry in the report queue at the top (16
 entries of stream, status, 48-bit input offset and 48-bit output position),
-which the host reads and pops over the ring. While the queue is full, an
-ending stream keeps its set and its lane waits.
+which the host reads and pops over the ring. While the queue is full, an END
+waits at the top and holds back every later message of its partition's spill
+link.
 
 A double-bit error in a stored row stops the stream with the ECC status when
 it is restored. The DMA sets bit 127 of state word A when any row of the slot
@@ -700,8 +707,7 @@ is 60 um tall and the east strip 32 um, which makes the die 805.2 x 397.4 um
 its detours cost the DMA's and the scheduler's paths up to 134 ps. The store's
 read select stands in its own box at the foot of the band, and the corner is
 placed at 30% density (run record of the top's link ends and store band). The pair channels
-are 24 um (west) and 36 um (east), against 25 to 32 um each that the
-store's own pins and words need (store pair channels, below). Both are held
+are sized from the store's own pins and words (store pair channels, below). Both are held
 to a quarter of their area while the logic is placed, since the macros' pins and the words along the
 columns fill their routing; the store side's logic stands in the band above
 the store and in the channels' ends, and repair buffers go back into the
@@ -792,11 +798,10 @@ read words and 1,848 on the write copies.
      - 25.2 to 32.3 um
      - 32.4 um
 
-The floorplan first had 24.2 and 36.3 um, from the time when the eastern
-channel also held the logic that talks to the partitions. That logic now
-stands in the gap, so we moved columns 1 and 2 east by 3.9 um and keep the
-store's width. The western channel then meets the derived width with M7, the
-eastern one without it. Each channel holds only its two columns' registers
+The floorplan's widths are its settings of 28.0 and 32.0 um rounded up to
+the 0.432 um site grid. The logic that talks to the partitions stands in the
+gap, not in the channels. The western channel meets the derived width with
+M7, the eastern one without it. Each channel holds only its two columns' registers
 and the logic that serves one column, each column in the half of the channel
 that its pins face (regions ``store_column_0`` to ``store_column_3``). The
 encoder, the column select into ``raw_code`` and the decode stay on the store
@@ -1427,6 +1432,9 @@ The workload run prints three figures from the ring's counters:
 
 The twelve lanes retire at most three decisions a cycle, 3,000 per 1,000
 cycles, and the goal leaves 5% for chunk headers, state resets and switches.
+The goal holds for any sustained workload whose ports answer within a few
+cycles and whose chunk headers, state resets and switches take under 5% of
+the lane cycles.
 The plan stated 3,800 for sixteen lanes, 95% of 4,000. The busy cycles and
 decisions come from the lanes' ``DECISIONS`` and ``BUSY_CYCLES`` counters,
 defined in the interface specification. On the rebanked macros the
