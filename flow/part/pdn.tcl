@@ -108,3 +108,51 @@ foreach net [$block getNets] {
   }
 }
 puts "GRID removed $narrow_vias supply vias with M4 pads of an even multiple of the M4 width"
+
+# VIAS AT THE PIN EDGE
+# A strap that starts just inside a column's pin edge (x 178.5 um against the edge at
+# 178.416 um) takes the M4 supply bars down through arrays whose M4 pads stand 0.228 um wide
+# beside the signal wires that leave the macro's pins, 34 M4.S.2 marks in the top's check of
+# the merged layout of 333b041. The bars keep the vias of the straps further in, so supply vias
+# with an M4 pad within 0.5 um of a macro's pin edge are taken out too.
+set edge_reach [expr {round(0.5 * $dbu)}]
+set pin_edges {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set bounds [$inst getBBox]
+  set edge_x [$bounds xMin]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found pin_x
+    if {$found && $pin_x - [$bounds xMin] > [$bounds xMax] - $pin_x} {
+      set edge_x [$bounds xMax]
+    }
+    break
+  }
+  lappend pin_edges [list $edge_x [$bounds yMin] [$bounds yMax]]
+}
+set edge_vias 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
+      set has_m4 0
+      foreach shape [[$box getBlockVia] getBoxes] {
+        if {[[$shape getTechLayer] getName] eq "M4"} {
+          set has_m4 1
+        }
+      }
+      if {!$has_m4} continue
+      foreach edge $pin_edges {
+        lassign $edge edge_x low high
+        if {[$box yMax] < $low || [$box yMin] > $high} continue
+        if {[$box xMax] < $edge_x - $edge_reach || [$box xMin] > $edge_x + $edge_reach} continue
+        odb::dbSBox_destroy $box
+        incr edge_vias
+        break
+      }
+    }
+  }
+}
+puts "GRID removed $edge_vias supply vias within 0.5 um of a macro's pin edge"
