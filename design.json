@@ -75,7 +75,8 @@
       "+test=many",
       "+test=ecc",
       "+test=slow",
-      "+test=reset"
+      "+test=reset",
+      "+test=farslots"
     ]
   },
   "spec": "doc/plan.rst",

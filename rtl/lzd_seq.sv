@@ -408,7 +408,6 @@ module lzd_seq
           end else begin
             result.distance = dist_start;
             result.step = STEP_DIRECT;
-            result.bits_left = 4'(direct_count - 5'd4);
             result.bit_index = direct_count - 5'd1;
           end
         end
@@ -423,11 +422,12 @@ module lzd_seq
           match_done = 1'b1;
         end
       end
+      // Direct bits run from the top down to bit 4 and are counted by bit_index, because up to 26 of them
+      // do not fit bits_left.
       STEP_DIRECT: begin
-        result.bits_left = now.bits_left - 4'd1;
         result.distance = now.distance | ({31'd0, bit_value} << now.bit_index);
         result.bit_index = now.bit_index - 5'd1;
-        if (now.bits_left == 4'd1) begin
+        if (now.bit_index == 5'd4) begin
           result.step = STEP_ALIGN;
           result.base = BASE_ALIGN;
           result.node = 9'd1;

@@ -1854,6 +1854,10 @@ module lzd_tb;
         restart_ended = 1'b1;
         token_long_holds = 1'b1;
       end
+      "farslots": begin
+        round_names = '{"farslots"};
+        check_figures = 1'b1;
+      end
       "reset": begin
       end
       default: begin

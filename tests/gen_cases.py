@@ -814,6 +814,31 @@ BUILDERS = {
 }
 
 
+# FAR DISTANCE SLOTS
+# Every match reaches past the output, so each stream stops with a data error after the distance's last
+# align bit, and only the decision count shows how many direct bits were taken. One stream has 16 direct
+# bits (slot 43), and every slot from 44 to 63 follows with 17 to 26.
+FAR_WORDS = (0x003FFFFF, 0x00400000, 0x5A5A5A5A, 0xFFFFFFFF)
+
+
+def case_farslots():
+    generator = random.Random(1500)
+    words = list(FAR_WORDS)
+    for slot in range(44, 64):
+        bits = slot // 2 - 1
+        words.append(((2 | (slot & 1)) << bits) + generator.randrange(1 << bits))
+    streams = []
+    for index, word in enumerate(words):
+        writer = Lzma2Writer()
+        literals = [("literal", generator.getrandbits(8)) for _ in range(50)]
+        writer.lzma(literals + [("match", (2, 3, 4, 5, 19)[index % 5], word)], 3)
+        streams.append((index, MASK32, writer.end(), STATUS_DATA_ERROR))
+    return streams
+
+
+BUILDERS["farslots"] = case_farslots
+
+
 # FILE WRITING
 
 def check_stream(name, stream, dict_size, data, status, result):

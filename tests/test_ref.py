@@ -246,6 +246,17 @@ def test_unsupported():
             assert full.output.startswith(replay(items)), label
 
 
+def test_farslots():
+    cases = check_case("farslots")
+    direct = [figure >> 32 for *_, figure, _ in cases]
+    assert sorted(set(direct)) == list(range(16, 27)), "direct bits per stream: %s" % direct
+    for (stream, dict_size, data, items, _, _), bits in zip(cases, direct):
+        label = "farslots stream %d" % stream
+        result = lzd_ref.decode_stream(data, dict_size)
+        assert dict_size == lzd_ref.MASK32 and items[-1][1] == lzd_ref.STATUS_DATA_ERROR, label
+        assert result.reason == "distance beyond the output since the dictionary reset", label + ": " + result.reason
+
+
 def main():
     failures = 0
     tests = [(name, function) for name, function in sorted(globals().items()) if name.startswith("test_")]
