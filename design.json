@@ -76,7 +76,8 @@
       "+test=ecc",
       "+test=slow",
       "+test=reset",
-      "+test=farslots"
+      "+test=farslots",
+      "+test=lastbyte"
     ]
   },
   "spec": "doc/plan.rst",

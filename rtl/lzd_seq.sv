@@ -686,7 +686,7 @@ module lzd_seq
         current.rep3 <= 32'd0;
       end
       read_pending <= 1'b0;
-    end else if (d1 && current.step == STEP_END) begin
+    end else if (d1 && !norm_wait && current.step == STEP_END) begin
       current.step <= STEP_NONE;
     end
   end

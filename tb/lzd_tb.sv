@@ -364,6 +364,11 @@ module lzd_tb;
       fail("ring_out_valid during ring_rst_n");
   end
 
+  // LATE LAST PIECE
+  // The lastbyte run answers every request that ends at a chunk's last data byte this many cycles late.
+  localparam longint LAST_PIECE_DELAY = 3000;
+  bit     last_piece_late = 1'b0;
+
   // INPUT SOURCE
   function automatic int input_byte(int id, int offset);
     int index;
@@ -487,6 +492,8 @@ module lzd_tb;
     answer_due[id] = longint'(cycle);
     if (input_slow)
       answer_due[id] += random_below(160);
+    if (last_piece_late && input_next[id] >= header_end[id] && input_next[id] + bytes == chunk_end[id])
+      answer_due[id] += LAST_PIECE_DELAY;
   endfunction
 
   function automatic int choose_answer();
@@ -1857,6 +1864,11 @@ module lzd_tb;
       "farslots": begin
         round_names = '{"farslots"};
         check_figures = 1'b1;
+      end
+      "lastbyte": begin
+        round_names = '{"lastbyte"};
+        check_figures = 1'b1;
+        last_piece_late = 1'b1;
       end
       "reset": begin
       end

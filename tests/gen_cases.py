@@ -836,7 +836,54 @@ def case_farslots():
     return streams
 
 
+# LATE LAST BYTE
+# A chunk of 33 packed bytes is asked for as 32 bytes and then its last byte alone, and these chunks read
+# that byte only in the normalization after their last decision.
+LATE_BYTE_STREAM = bytes.fromhex(
+    "e0014c002075003399e702653398b5172ee7513d691d73732d0ee152a1160972086e1d607e0000800118001600709885aab15e"
+    "9f45916f136ef82a333f61a79fe6b50000")
+LATE_BYTE_PROPS = ((0, 3, 2), (3, 0, 2), (1, 1, 0), (2, 0, 1), (0, 0, 0), (3, 0, 4))
+
+
+def last_byte_at_end(stream, dict_size):
+    """Whether the first chunk, without its last packed byte, still decodes to its whole output."""
+    unpacked = ((stream[0] & 0x1F) << 16) + (stream[1] << 8) + stream[2] + 1
+    packed = (stream[3] << 8) + stream[4] + 1
+    if packed != 33:
+        return False
+    short = stream[:3] + bytes([0, 31]) + stream[5:6 + 32] + stream[6 + 33:]
+    result = lzd_ref.decode_stream(short, dict_size)
+    return result.reason == "packed size overrun" and len(result.output) == unpacked
+
+
+def late_byte_stream(generator):
+    while True:
+        lc, lp, pb = generator.choice(LATE_BYTE_PROPS)
+        symbols = [("literal", generator.getrandbits(8)) for _ in range(generator.randint(20, 30))]
+        symbols.append(("match", generator.randint(2, 273), generator.randrange(len(symbols))))
+        if generator.random() < 0.3:
+            symbols.append(("literal", generator.getrandbits(8)))
+        writer = Lzma2Writer()
+        writer.lzma(symbols, 3, lc, lp, pb)
+        if not last_byte_at_end(writer.out, 1 << 18):
+            continue
+        text = Content(generator.getrandbits(16)).text(generator.randint(60, 200))
+        matcher = Matcher(bytes(writer.history) + text, 1 << 18)
+        matcher.insert_to(len(writer.history))
+        writer.lzma(matcher.parse(len(writer.history), len(writer.history) + len(text), 0), 0, lc, lp, pb)
+        return writer.end()
+
+
+def case_lastbyte():
+    generator = random.Random(1600)
+    streams = [(0, 1 << 18, LATE_BYTE_STREAM, STATUS_OK)]
+    for index in range(1, BLOCK_LANES):
+        streams.append((index * 5, 1 << 18, late_byte_stream(generator), STATUS_OK))
+    return streams
+
+
 BUILDERS["farslots"] = case_farslots
+BUILDERS["lastbyte"] = case_lastbyte
 
 
 # FILE WRITING

@@ -257,6 +257,21 @@ def test_farslots():
         assert result.reason == "distance beyond the output since the dictionary reset", label + ": " + result.reason
 
 
+def test_lastbyte():
+    """Each stream's first chunk has 33 packed bytes and still decodes to its whole output without the last."""
+    cases = check_case("lastbyte")
+    assert len(cases) >= 12
+    for stream, dict_size, data, items, _, _ in cases:
+        label = "lastbyte stream %d" % stream
+        unpacked = ((data[0] & 0x1F) << 16) + (data[1] << 8) + data[2] + 1
+        packed = (data[3] << 8) + data[4] + 1
+        assert data[0] >= 0xE0 and packed == 33 and len(chunk_offsets(data)) >= 3, label
+        short = data[:3] + bytes([0, 31]) + data[5:6 + 32] + data[6 + 33:]
+        result = lzd_ref.decode_stream(short, dict_size)
+        assert result.reason == "packed size overrun" and len(result.output) == unpacked, \
+            label + ": the last packed byte is read before the chunk's last decision"
+
+
 def main():
     failures = 0
     tests = [(name, function) for name, function in sorted(globals().items()) if name.startswith("test_")]
