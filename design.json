@@ -75,7 +75,9 @@
       "+test=many",
       "+test=ecc",
       "+test=slow",
-      "+test=reset"
+      "+test=reset",
+      "+test=farslots",
+      "+test=lastbyte"
     ]
   },
   "spec": "doc/plan.rst",

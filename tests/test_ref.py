@@ -246,6 +246,32 @@ def test_unsupported():
             assert full.output.startswith(replay(items)), label
 
 
+def test_farslots():
+    cases = check_case("farslots")
+    direct = [figure >> 32 for *_, figure, _ in cases]
+    assert sorted(set(direct)) == list(range(16, 27)), "direct bits per stream: %s" % direct
+    for (stream, dict_size, data, items, _, _), bits in zip(cases, direct):
+        label = "farslots stream %d" % stream
+        result = lzd_ref.decode_stream(data, dict_size)
+        assert dict_size == lzd_ref.MASK32 and items[-1][1] == lzd_ref.STATUS_DATA_ERROR, label
+        assert result.reason == "distance beyond the output since the dictionary reset", label + ": " + result.reason
+
+
+def test_lastbyte():
+    """Each stream's first chunk has 33 packed bytes and still decodes to its whole output without the last."""
+    cases = check_case("lastbyte")
+    assert len(cases) >= 12
+    for stream, dict_size, data, items, _, _ in cases:
+        label = "lastbyte stream %d" % stream
+        unpacked = ((data[0] & 0x1F) << 16) + (data[1] << 8) + data[2] + 1
+        packed = (data[3] << 8) + data[4] + 1
+        assert data[0] >= 0xE0 and packed == 33 and len(chunk_offsets(data)) >= 3, label
+        short = data[:3] + bytes([0, 31]) + data[5:6 + 32] + data[6 + 33:]
+        result = lzd_ref.decode_stream(short, dict_size)
+        assert result.reason == "packed size overrun" and len(result.output) == unpacked, \
+            label + ": the last packed byte is read before the chunk's last decision"
+
+
 def main():
     failures = 0
     tests = [(name, function) for name, function in sorted(globals().items()) if name.startswith("test_")]
