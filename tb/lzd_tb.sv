@@ -368,6 +368,10 @@ module lzd_tb;
   // The lastbyte run answers every request that ends at a chunk's last data byte this many cycles late.
   localparam longint LAST_PIECE_DELAY = 3000;
   bit     last_piece_late = 1'b0;
+  // HELD END BYTES
+  localparam longint HELD_ANSWER_DUE = 64'h4000_0000_0000_0000;
+  bit end_hold = 1'b0;                // the source holds the answer to each end byte request
+  bit end_held [0:STREAMS-1];
 
   // INPUT SOURCE
   function automatic int input_byte(int id, int offset);
@@ -494,6 +498,10 @@ module lzd_tb;
       answer_due[id] += random_below(160);
     if (last_piece_late && input_next[id] >= header_end[id] && input_next[id] + bytes == chunk_end[id])
       answer_due[id] += LAST_PIECE_DELAY;
+    if (end_hold && input_next[id] == input_count[index] - 1) begin
+      answer_due[id] = HELD_ANSWER_DUE;
+      end_held[id] = 1'b1;
+    end
   endfunction
 
   function automatic int choose_answer();
@@ -1778,6 +1786,99 @@ module lzd_tb;
     end_round_checks();
   endtask
 
+  // PUSH-OUT WITH HELD END BYTES
+  localparam longint unsigned SLOWEND_START_BOUND = 1000;    // from the release to the waiting stream's start
+  localparam longint unsigned SLOWEND_PUSH_WAIT = 5000;      // with the waiting stream enabled, before the release
+  localparam longint unsigned SLOWEND_POLL_LIMIT = 10000;
+
+  // The head entry's fields read 0 with no entry, as REPORT_HEAD does.
+  task automatic check_empty_report_fields(string when);
+    logic [31:0] fields [4];
+    for (int r = 0; r < 4; r++)
+      reg_read(0, REG_REPORT_OFFSET_LO + r, fields[r]);
+    if ({fields[0], fields[1], fields[2], fields[3]} !== 128'd0)
+      fail($sformatf("REPORT_OFFSET_LO to REPORT_POS_HI read %08h %08h %08h %08h %s", fields[0], fields[1],
+                     fields[2], fields[3], when));
+  endtask
+
+  task automatic wait_end_request(int id);
+    longint unsigned start;
+    start = cycle;
+    while (!end_held[id] && cycle - start < 64'd20_000)
+      @(posedge clk);
+    if (!end_held[id])
+      fail($sformatf("stream %0d never asked for its end byte", id));
+  endtask
+
+  task automatic release_end_byte(int id);
+    answer_due[id] = longint'(cycle);
+    end_held[id] = 1'b0;
+  endtask
+
+  // Twelve streams fill the lanes one at a time, so that each takes an idle lane, and four more fill
+  // the spares. The twelfth comes more than an age tick after the others, so its lane is the youngest
+  // of its partition and never the one pushed out. With every end byte held, a waiting stream must
+  // start soon after that lane alone gets its answer and ends.
+  task automatic slowend_test();
+    logic [31:0] value;
+    longint unsigned released;
+    int waiting_id;
+    check_empty_report_fields("after reset");
+    load_case("slowend");
+    add_model_figures();
+    clear_stream_state();
+    if (stream_count != TOTAL_LANES + PARTS + 1) begin
+      fail($sformatf("case slowend has %0d streams, the run needs %0d", stream_count, TOTAL_LANES + PARTS + 1));
+      return;
+    end
+    for (int s = 0; s < STREAMS; s++)
+      end_held[s] = 1'b0;
+    end_hold = 1'b1;
+
+    for (int i = 0; i < TOTAL_LANES; i++) begin
+      if (i == TOTAL_LANES - 1)
+        wait_core_cycles(1100);
+      enable_stream(i);
+      wait_end_request(stream_id[i]);
+    end
+    for (int i = TOTAL_LANES; i < TOTAL_LANES + PARTS; i++)
+      enable_stream(i);
+    for (int k = 0; k < 100 && in_progress != 32'(TOTAL_LANES + PARTS); k++)
+      reg_read(0, REG_STREAMS_IN_PROGRESS, in_progress);
+    if (in_progress != 32'(TOTAL_LANES + PARTS))
+      fail($sformatf("%0d streams in progress with the lanes and spares filled", in_progress));
+    wait_core_cycles(1000);
+
+    waiting_id = stream_id[stream_count - 1];
+    enable_stream(stream_count - 1);
+    reg_read(0, REG_DESC_CTRL + 2 * waiting_id, value);
+    if (value != 32'h3)
+      fail($sformatf("DESC_CTRL of stream %0d reads %08h with every lane and spare full", waiting_id, value));
+    last_progress = cycle;
+    wait_core_cycles(int'(SLOWEND_PUSH_WAIT));
+
+    release_end_byte(stream_id[TOTAL_LANES - 1]);
+    released = cycle;
+    last_progress = cycle;
+    value = 32'h3;
+    while (value[3:1] == 3'd1 && cycle - released < SLOWEND_POLL_LIMIT)
+      reg_read(0, REG_DESC_CTRL + 2 * waiting_id, value);
+    $display("NOTE stream %0d: DESC_CTRL %08h %0d cycles after the end byte of stream %0d was answered",
+             waiting_id, value, cycle - released, stream_id[TOTAL_LANES - 1]);
+    if (value[3:1] == 3'd1 || cycle - released > SLOWEND_START_BOUND)
+      fail($sformatf("stream %0d waited %0d cycles after a lane went idle, more than %0d", waiting_id,
+                     cycle - released, SLOWEND_START_BOUND));
+
+    end_hold = 1'b0;
+    for (int s = 0; s < STREAMS; s++)
+      if (end_held[s])
+        release_end_byte(s);
+    while (!round_finished())
+      service_reports();
+    end_round_checks();
+    check_empty_report_fields("with the report queue empty");
+  endtask
+
   // MAIN
   initial begin : main
     // The design's assertions describe a reset design, so they wait for the power-on reset;
@@ -1870,6 +1971,9 @@ module lzd_tb;
         check_figures = 1'b1;
         last_piece_late = 1'b1;
       end
+      "slowend": begin
+        check_figures = 1'b1;
+      end
       "reset": begin
       end
       default: begin
@@ -1897,6 +2001,8 @@ module lzd_tb;
     check_ids();
     counter_control(32'd1);
 
+    if (test_name == "slowend")
+      slowend_test();
     if (test_name == "reset") begin
       reset_test();
     end else begin

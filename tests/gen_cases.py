@@ -884,6 +884,22 @@ def case_lastbyte():
 
 BUILDERS["farslots"] = case_farslots
 BUILDERS["lastbyte"] = case_lastbyte
+# Short streams whose end byte the bench holds back: twelve fill the lanes, four the spares, and stream 20
+# waits behind them.
+SLOWEND_STREAMS = list(range(16)) + [20]
+
+
+def case_slowend():
+    generator = random.Random(1500)
+    streams = []
+    for stream in SLOWEND_STREAMS:
+        writer = Lzma2Writer()
+        writer.lzma([("literal", generator.getrandbits(8)) for _ in range(20)], 3)
+        streams.append((stream, 1 << 16, writer.end(), STATUS_OK))
+    return streams
+
+
+BUILDERS["slowend"] = case_slowend
 
 
 # FILE WRITING

@@ -270,6 +270,14 @@ def test_lastbyte():
         result = lzd_ref.decode_stream(short, dict_size)
         assert result.reason == "packed size overrun" and len(result.output) == unpacked, \
             label + ": the last packed byte is read before the chunk's last decision"
+def test_slowend():
+    cases = check_case("slowend")
+    assert [stream for stream, *_ in cases] == list(range(16)) + [20]
+    for stream, dict_size, data, items, _, _ in cases:
+        label = "slowend stream %d" % stream
+        assert data[0] == 0xE0 and data[5] == 3 + 45 * 2, label + ": not one LZMA chunk at lc 3, lp 0, pb 2"
+        assert chunk_offsets(data) == [0, len(data) - 1], label + ": more than one chunk"
+        assert [item[0] for item in items] == ["literal"] * 20 + ["end"], label + ": not 20 literals"
 
 
 def main():
