@@ -77,7 +77,8 @@
       "+test=slow",
       "+test=reset",
       "+test=farslots",
-      "+test=lastbyte"
+      "+test=lastbyte",
+      "+test=slowend"
     ]
   },
   "spec": "doc/plan.rst",
