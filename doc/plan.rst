@@ -381,7 +381,12 @@ stream. A partition holds at most one slot.
   ``PARTS`` x ``SETS`` + 8 slots - ``PARTS`` held slots, 20 at three lanes.
 - A ready spare goes to an idle lane of its partition at once. Otherwise it
   waits for a lane to end, and it pushes out a busy stream only in the cases
-  of the switch policy below, always the one that has held its lane longest.
+  of the switch policy below, always the one that has held its lane longest
+  among the lanes with no input answer outstanding. The source may hold an
+  answer for as long as it likes, and a SWITCH to the lane that waits on it
+  would keep the spare from any lane of the partition that ends meanwhile.
+  A lane can still ask for input after its SWITCH has been sent, and a slow
+  answer then delays that switch.
 - An empty spare takes a waiting stream before a stored one, unless a stored
   stream has waited past its age limit. Waiting streams are taken round robin
   by stream number, starting after the last one taken.

@@ -32,6 +32,9 @@ module lzd_in_dist
   output logic [PARTS-1:0][15:0]              feed_keep,
   output logic [PARTS-1:0]                    feed_last,
 
+  // LANES WAITING ON AN ANSWER
+  output logic [PARTS-1:0][LANES-1:0]         lane_input_open,
+
   // BEATS WITHOUT A REQUEST
   output logic [15:0]                         dropped_beats
 );
@@ -180,6 +183,18 @@ module lzd_in_dist
     if (out_push) begin
       owner_part[held_stream[pick]] <= pick;
       owner_lane[held_stream[pick]] <= held_lane[pick];
+    end
+  end
+
+  // LANES WITH AN ANSWER OUTSTANDING
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_input_open <= '0;
+    end else begin
+      if (beat_valid && beat_owned && beat_last)
+        lane_input_open[owner_part[beat_stream]][owner_lane[beat_stream]] <= 1'b0;
+      if (out_push)
+        lane_input_open[pick][held_lane[pick]] <= 1'b1;
     end
   end
 

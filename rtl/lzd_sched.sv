@@ -32,6 +32,9 @@ module lzd_sched
   // TOKEN MERGER
   input  logic [PARTS-1:0]                      part_drained,
 
+  // INPUT DISTRIBUTOR
+  input  logic [PARTS-1:0][LANES-1:0]           lane_input_open,
+
   // REGISTERS
   output logic [5:0]                            streams_in_progress,
   output logic                                  restore_done,
@@ -266,7 +269,9 @@ module lzd_sched
   logic [SLOTS_IN_STORE-1:0][4:0]     slot_age;           // since the slot's spill began
   logic [PARTS-1:0][LANE_W-1:0]       oldest_lane_now;
   logic [PARTS-1:0][5:0]              oldest_age_now;
-  logic [PARTS-1:0][LANE_W-1:0]       oldest_lane;        // busy lane of the partition held longest
+  logic [PARTS-1:0][LANE_W-1:0]       oldest_lane;        // pushable lane of the partition held longest
+  logic [PARTS-1:0][LANES-1:0]        input_open;
+  logic [PARTS-1:0][LANES-1:0]        pushable;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -278,12 +283,24 @@ module lzd_sched
     end
   end
 
+  // A lane that waits on an input answer is not pushed out. Its SWITCH would bind the spare for as
+  // long as the source holds the answer, and a lane of the partition that ends meanwhile would stay
+  // idle. The distributor's flags come from the west edge and are registered first.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      input_open <= '0;
+    else
+      input_open <= lane_input_open;
+  end
+
+  assign pushable = lane_busy & ~input_open;
+
   always_comb begin
     oldest_lane_now = '0;
     oldest_age_now = '0;
     for (int p = 0; p < PARTS; p++) begin
       for (int l = 0; l < LANES; l++) begin
-        if (lane_busy[p][l] && lane_age[p][l] >= oldest_age_now[p]) begin
+        if (pushable[p][l] && lane_age[p][l] >= oldest_age_now[p]) begin
           oldest_lane_now[p] = LANE_W'(l);
           oldest_age_now[p] = lane_age[p][l];
         end
@@ -447,7 +464,7 @@ module lzd_sched
       part_due <= '0;
     end else begin
       for (int p = 0; p < PARTS; p++)
-        part_due[p] <= lane_busy[p][oldest_lane_now[p]]
+        part_due[p] <= pushable[p][oldest_lane_now[p]]
                        && (admit && oldest_age_now[p] >= AGE_SLICE || oldest_age_now[p] == AGE_LONG);
     end
   end

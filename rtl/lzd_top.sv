@@ -224,6 +224,7 @@ module lzd_top
 
   // INPUT DISTRIBUTOR
   logic                                dist_req_valid;
+  logic [PARTS-1:0][LANES-1:0]         lane_input_open;
   logic [15:0]                         dropped_beats;
 
   lzd_in_dist u_in_dist (
@@ -248,6 +249,7 @@ module lzd_top
     .feed_data       (dist_feed_data),
     .feed_keep       (dist_feed_keep),
     .feed_last       (dist_feed_last),
+    .lane_input_open (lane_input_open),
     .dropped_beats   (dropped_beats)
   );
 
@@ -609,6 +611,7 @@ module lzd_top
     .restored_valid      (restored_valid),
     .restored_part       (restored_part),
     .part_drained        (part_drained),
+    .lane_input_open     (lane_input_open),
     .streams_in_progress (streams_in_progress),
     .restore_done        (restore_done),
     .restore_cycles      (restore_cycles),

@@ -423,6 +423,7 @@ module top_units_tb;
   logic [127:0]                    feed_data;
   logic [15:0]                     feed_keep;
   logic                            feed_last;
+  logic [PARTS-1:0][LANES-1:0]     lane_input_open;
   logic [15:0]                     dropped_beats;
 
   lzd_in_dist u_in_dist (
@@ -447,6 +448,7 @@ module top_units_tb;
     .feed_data       (feed_data),
     .feed_keep       (feed_keep),
     .feed_last       (feed_last),
+    .lane_input_open (lane_input_open),
     .dropped_beats   (dropped_beats)
   );
 
@@ -1276,6 +1278,7 @@ module top_units_tb;
     .restored_valid      (sd_restored_valid),
     .restored_part       (sd_restored_part),
     .part_drained        (sd_drained),
+    .lane_input_open     ('0),
     .streams_in_progress (sd_in_progress),
     .restore_done        (sd_restore_done),
     .restore_cycles      (sd_restore_cycles),
