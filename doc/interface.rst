@@ -407,22 +407,23 @@ Reset values apply after ``rst_n``.
      - ``REPORT_OFFSET_LO``
      - read
      - 0
-     - input offset ``[31:0]`` of the head entry
+     - input offset ``[31:0]`` of the head entry, 0 when the queue is empty
    * - 0x00B
      - ``REPORT_OFFSET_HI``
      - read
      - 0
-     - ``[15:0]`` input offset ``[47:32]``
+     - ``[15:0]`` input offset ``[47:32]``, 0 when the queue is empty
    * - 0x00C
      - ``REPORT_POS_LO``
      - read
      - 0
-     - output position ``[31:0]`` of the head entry
+     - output position ``[31:0]`` of the head entry, 0 when the queue is
+       empty
    * - 0x00D
      - ``REPORT_POS_HI``
      - read
      - 0
-     - ``[15:0]`` output position ``[47:32]``
+     - ``[15:0]`` output position ``[47:32]``, 0 when the queue is empty
    * - 0x00E
      - ``REPORT_POP``
      - write

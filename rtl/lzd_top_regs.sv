@@ -183,6 +183,7 @@ module lzd_top_regs
   logic                                   queue_push;
   logic                                   queue_pop;
   logic [4:0]                             count_next;
+  logic                                   queue_filled;     // count above 0, a flop for the read path
 
   assign queue_push = report_valid && report_ready;
   assign queue_pop = write_access && reg_addr == ADDR_REPORT_POP && queue_count != 5'd0;
@@ -195,6 +196,7 @@ module lzd_top_regs
       queue_head <= '0;
       queue_tail <= '0;
       queue_count <= '0;
+      queue_filled <= 1'b0;
       report_ready <= 1'b0;
     end else begin
       if (queue_push)
@@ -202,6 +204,7 @@ module lzd_top_regs
       if (queue_pop)
         queue_head <= queue_head + 4'd1;
       queue_count <= count_next;
+      queue_filled <= count_next != 5'd0;
       report_ready <= count_next != 5'(REPORT_DEPTH);
     end
   end
@@ -220,8 +223,9 @@ module lzd_top_regs
   logic [POS_W-1:0] head_offset;
   logic [POS_W-1:0] head_position;
 
-  assign head_offset = queue_offset[queue_head];
-  assign head_position = queue_position[queue_head];
+  // The entries have no reset, so the head's fields read 0 with the queue empty, as REPORT_HEAD does.
+  assign head_offset = queue_filled ? queue_offset[queue_head] : '0;
+  assign head_position = queue_filled ? queue_position[queue_head] : '0;
 
   always_comb begin
     read_mux = '0;
