@@ -154,6 +154,7 @@ module lzd_tb;
   bit    token_stalls = 1'b0;        // copy unit drops tready at random
   bit    history_random = 1'b0;      // history answers late and out of order
   bit    previous_late = 1'b0;       // the previous byte is answered after the match byte
+  bit    history_slow = 1'b0;        // history answers 200 to 400 cycles after the byte arrives
   bit    check_figures = 1'b0;
   bit    reuse_stopped = 1'b0;       // a stopped stream's entry is enabled again at once
   bit    restart_ended = 1'b0;       // every stream is enabled again at its first report
@@ -705,6 +706,18 @@ module lzd_tb;
     return (longint'(index) << 40) | position;
   endfunction
 
+  // SLOW HISTORY ANSWERS
+  // A request's delay starts once a token has brought its byte, so that a lane restored after a
+  // switch meets its next chunk header with the answers still out.
+  localparam longint HISTORY_UNTIMED = 64'h7FFF_FFFF_FFFF_FFFF;
+
+  function automatic void time_slow_answers();
+    for (int e = 0; e < MAX_HISTORY_WAITS; e++) begin
+      if (wait_used[e] && wait_due[e] == HISTORY_UNTIMED && wait_pos[e] < output_count[wait_stream[e]])
+        wait_due[e] = longint'(cycle) + 200 + random_below(201);
+    end
+  endfunction
+
   function automatic void take_history_request(int id, longint pos, int tag);
     int index;
     int free;
@@ -743,6 +756,8 @@ module lzd_tb;
       wait_due[free] += random_below(24);
     else if (previous_late && tag % 2 == 0)
       wait_due[free] += 8;
+    else if (history_slow)
+      wait_due[free] = HISTORY_UNTIMED;
   endfunction
 
   // The answer goes out in the cycle after the request, once the byte has arrived in a token.
@@ -786,6 +801,8 @@ module lzd_tb;
         take_history_request(int'(hist_req_stream), longint'(hist_req_pos), int'(hist_req_tag));
       end
 
+      if (history_slow)
+        time_slow_answers();
       if (wait_held < 0) begin
         entry = choose_history_answer();
         if (entry >= 0) begin
@@ -1973,6 +1990,11 @@ module lzd_tb;
       end
       "slowend": begin
         check_figures = 1'b1;
+      end
+      "dictreset": begin
+        round_names = '{"dictreset"};
+        many_test = 1'b1;
+        history_slow = 1'b1;
       end
       "reset": begin
       end

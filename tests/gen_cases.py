@@ -799,6 +799,29 @@ def case_nearmatch():
     return [((index * 11 + 5) % 64, 1 << 16, near_stream(index), STATUS_OK) for index in range(24)]
 
 
+# DICTIONARY RESET AFTER A SWITCH
+# More streams than can be in progress, so that admission pushes streams out of their lanes at chunk
+# boundaries and they come back from the store. Every chunk ends in a match from further back than the
+# lane's known tail bytes, so a restored lane asks the history port for the bytes of its restore point.
+# The next chunk resets the dictionary and starts with literals whose previous byte must be 0, and
+# those bytes from before the reset lie above 0x80, which gives the literals another context.
+def dict_reset_stream(index):
+    generator = random.Random(1500 + index)
+    symbols = [("literal", value) for value in (1, 2, 3, 4, 5)] * 8
+    symbols += [("literal", 0x80 | ((index + value) & 0x7F)) for value in range(24)]
+    symbols += [("match", 20, 4), ("match", 5, 29)]
+    writer = Lzma2Writer()
+    writer.uncompressed(bytes(0x80 | generator.getrandbits(7) for _ in range(64)), dict_reset=True)
+    writer.lzma(symbols, 2, 3, 0, 0)
+    for _ in range(3):
+        writer.lzma(symbols, 3, 3, 0, 0)
+    return writer.end()
+
+
+def case_dictreset():
+    return [(index, 1 << 20, dict_reset_stream(index), STATUS_OK) for index in range(26)]
+
+
 BUILDERS = {
     "basic": case_basic,
     "chunks": case_chunks,
@@ -811,6 +834,7 @@ BUILDERS = {
     "many": case_many,
     "nearmatch": case_nearmatch,
     "stops": case_stops,
+    "dictreset": case_dictreset,
 }
 
 

@@ -278,6 +278,27 @@ def test_slowend():
         assert data[0] == 0xE0 and data[5] == 3 + 45 * 2, label + ": not one LZMA chunk at lc 3, lp 0, pb 2"
         assert chunk_offsets(data) == [0, len(data) - 1], label + ": more than one chunk"
         assert [item[0] for item in items] == ["literal"] * 20 + ["end"], label + ": not 20 literals"
+def test_dictreset():
+    """Dictionary resets after chunks that end in a match past the known tail bytes (one from more than 16 bytes
+    back right after one longer than 16), with a last byte whose lc 3 context is not that of byte 0."""
+    cases = check_case("dictreset")
+    assert len(cases) > 20
+    for stream, dict_size, data, items, _, _ in cases:
+        label = "dictreset stream %d" % stream
+        controls = [data[offset] for offset in chunk_offsets(data)]
+        assert controls[:2] == [0x01, 0xC0] and controls[-1] == 0 and len(controls) >= 4, label
+        assert all(control == 0xE0 for control in controls[2:-1]), label + ": %s" % controls
+        assert all(data[offset + 5] == 3 for offset in chunk_offsets(data)[1:-1]), label + ": lc 3, lp 0, pb 0"
+        output = replay(items)
+        position = 0
+        far_ends = set()
+        for previous, item in zip([None] + items[:-2], items[:-1]):
+            position += 1 if item[0] == "literal" else item[1]
+            if item[0] == "match" and item[2] + 1 > 16 and previous and previous[0] == "match" and previous[1] > 16:
+                far_ends.add(position)
+        for boundary in chunk_boundaries(data)[1:-1]:
+            assert boundary in far_ends, label + ": the chunk ending at %d leaves known tail bytes" % boundary
+            assert output[boundary - 1] >= 0x20, label + ": byte %d gives the context of byte 0" % (boundary - 1)
 
 
 def main():
