@@ -354,6 +354,11 @@ aside (the lane bench's longest switch is 16). An idle lane swaps at once.
 The old set becomes the spare and is spilled if it holds a stream. Without
 the drain of step 1 a stream's tokens can leave out of order across the move.
 
+The resumed lane fetches the previous byte and the match byte of its restore
+point, from its tail or the history port, while it reads the next chunk
+header. A chunk that resets the dictionary waits for that fetch to end,
+because a byte taken after the reset would replace the previous byte of 0.
+
 Scheduling rules
 ----------------
 

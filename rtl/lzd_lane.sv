@@ -567,8 +567,10 @@ module lzd_lane
             lane_state <= LANE_CHECK;
           end
         end
+        // A restored lane can still wait on the history answers for its restore point. A dictionary reset
+        // waits for them, because an answer taken after it would replace the previous byte of 0.
         LANE_CHECK: begin
-          begin
+          if (!chunk_dict_reset || history_idle) begin
             end_offset <= chunk_offset;
             end_position <= position;
             if (control == 8'h00) begin
