@@ -78,7 +78,8 @@
       "+test=reset",
       "+test=farslots",
       "+test=lastbyte",
-      "+test=slowend"
+      "+test=slowend",
+      "+test=dictreset"
     ]
   },
   "spec": "doc/plan.rst",
