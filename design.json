@@ -79,7 +79,8 @@
       "+test=farslots",
       "+test=lastbyte",
       "+test=slowend",
-      "+test=dictreset"
+      "+test=dictreset",
+      "+test=beats"
     ]
   },
   "spec": "doc/plan.rst",

@@ -164,6 +164,7 @@ module lzd_tb;
   bit    ecc_test = 1'b0;
   bit    workload_test = 1'b0;
   bit    many_test = 1'b0;
+  bit    short_beats = 1'b0;         // source answers in beats of 1 to 16 bytes, junk past tkeep
   longint unsigned watchdog_cycles = 64'd3_000_000;
   longint unsigned stall_cycles = 64'd20_000;
 
@@ -547,8 +548,13 @@ module lzd_tb;
         end else begin
           index = stream_index[id];
           count = answer_left[id] < 16 ? answer_left[id] : 16;
+          if (short_beats)
+            count = 1 + random_below(count);
           for (int k = 0; k < 16; k++)
             s_axis_tdata[8*k +: 8] <= k < count ? input_bytes[input_first[index] + input_next[id] + k] : 8'h00;
+          if (short_beats)
+            for (int k = count; k < 16; k++)
+              s_axis_tdata[8*k +: 8] <= 8'(next_random());
           s_axis_tkeep <= 16'((32'd1 << count) - 1);
           s_axis_tid <= STREAM_W'(id);
           s_axis_tlast <= count == answer_left[id];
@@ -1997,6 +2003,11 @@ module lzd_tb;
         history_slow = 1'b1;
       end
       "reset": begin
+      end
+      "beats": begin
+        round_names = '{"beats"};
+        check_figures = 1'b1;
+        short_beats = 1'b1;
       end
       default: begin
         fail($sformatf("unknown test %s", test_name));

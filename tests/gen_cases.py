@@ -820,6 +820,39 @@ def dict_reset_stream(index):
 
 def case_dictreset():
     return [(index, 1 << 20, dict_reset_stream(index), STATUS_OK) for index in range(26)]
+# SHORT INPUT BEATS
+# Streams for a source that answers in beats of 1 to 16 bytes. Short chunks put many headers and data
+# requests of many sizes in each stream.
+def case_beats():
+    content = Content(1500)
+    generator = content.random
+
+    counting = Lzma2Writer()
+    counting.uncompressed(bytes(range(1, 65)), dict_reset=True)
+    streams = [(9, 1 << 20, counting.end(), STATUS_OK)]
+
+    for index in range(5):
+        data = content.text(400 + 90 * index) if index % 2 else content.runs(700 + 90 * index)
+        cuts = random_cuts(1510 + index, len(data), 20, 130)
+        reset_at = {cut: (2, MANY_RESET_PROPS[(index + step) % 4]) for step, cut in enumerate(cuts[1::3])}
+        streams.append((20 + 3 * index, 1 << 16, chunked_stream(data, 1 << 16, cuts, reset_at=reset_at), STATUS_OK))
+
+    # uncompressed and LZMA chunks of 1 to 40 bytes in turn, one LZMA state across them
+    writer = Lzma2Writer()
+    writer.uncompressed(content.text(5), dict_reset=True)
+    for step in range(12):
+        writer.lzma([("literal", value) for value in content.text(generator.randint(1, 40))], 0 if step else 2)
+        writer.uncompressed(content.noise(generator.randint(1, 40)))
+    streams.append((40, 1 << 16, writer.end(), STATUS_OK))
+
+    streams += [
+        (43, 1 << 16, xz_stream(content.noise(900), 1 << 16), STATUS_OK),
+        (46, 1 << 16, xz_stream(content.text(800), 1 << 16), STATUS_OK),
+        (49, 1 << 12, xz_stream(content.text(500), 1 << 12, lc=0, lp=2, pb=0, preset=1), STATUS_OK),
+        (52, 1 << 16, xz_stream(content.runs(3000), 1 << 16), STATUS_OK),
+        (55, 1 << 16, xz_stream(content.text(300) * 4, 1 << 16, lc=1, lp=1, pb=1), STATUS_OK),
+    ]
+    return streams
 
 
 BUILDERS = {
@@ -835,6 +868,7 @@ BUILDERS = {
     "nearmatch": case_nearmatch,
     "stops": case_stops,
     "dictreset": case_dictreset,
+    "beats": case_beats,
 }
 
 

@@ -299,6 +299,11 @@ def test_dictreset():
         for boundary in chunk_boundaries(data)[1:-1]:
             assert boundary in far_ends, label + ": the chunk ending at %d leaves known tail bytes" % boundary
             assert output[boundary - 1] >= 0x20, label + ": byte %d gives the context of byte 0" % (boundary - 1)
+def test_beats():
+    cases = check_case("beats")
+    assert cases[0][:3] == (9, 1 << 20, bytes([1, 0, 63]) + bytes(range(1, 65)) + bytes(1))
+    assert len({stream for stream, *_ in cases}) == len(cases) == 12
+    assert sum(len(chunk_offsets(data)) for _, _, data, *_ in cases) > 80
 
 
 def main():
