@@ -37,7 +37,7 @@ module lzd_feeder
   input  logic                 feed_last
 );
 
-  localparam int ENTRIES = 3;
+  localparam int ROWS = 3;        // 16 bytes each
 
   // PARSER STATES
   localparam logic [2:0] PARSE_IDLE = 3'd0;
@@ -46,14 +46,18 @@ module lzd_feeder
   localparam logic [2:0] PARSE_DATA = 3'd3;
   localparam logic [2:0] PARSE_DRAIN = 3'd4;
 
-  logic [127:0] entry_data [ENTRIES];
-  logic [4:0]   entry_count [ENTRIES];
-  logic [1:0]   head;
+  logic [127:0] row_data [ROWS];
+  logic [1:0]   head_row;
+  logic [3:0]   head_column;
+  logic [1:0]   head_entry;      // head row limited to the three rows
   logic [16:0]  packed_size;     // packed size of an LZMA chunk
-  logic [1:0]   head_entry;      // head limited to the three entries
-  logic [1:0]   tail;
-  logic [1:0]   occupied;
-  logic [3:0]   read_offset;
+  logic [1:0]   tail_row;
+  logic [3:0]   tail_column;
+  logic [4:0]   tail_sum;
+  logic [5:0]   occupied;        // bytes, 0 to 48
+  logic [127:0] rotated_data;    // beat turned to the tail column
+  logic [15:0]  rotated_keep;
+  logic [15:0]  below_tail;      // columns before the tail column
   logic         request_open;    // a request is accepted and its last beat has not come
   logic [2:0]   parse;
   logic [2:0]   header_index;
@@ -64,21 +68,18 @@ module lzd_feeder
   logic         buffer_valid;
   logic [7:0]   head_byte;
   logic         pop_byte;
-  logic         head_last;
   logic [4:0]   beat_count;
-  logic [1:0]   free_entries;
   logic [5:0]   data_piece;
   logic         push;
 
   function automatic logic [1:0] wrap(input logic [1:0] value);
-    return value == 2'(ENTRIES - 1) ? 2'd0 : value + 2'd1;
+    return value == 2'(ROWS - 1) ? 2'd0 : value + 2'd1;
   endfunction
 
   // BUFFER HEAD
-  assign buffer_valid = occupied != 2'd0;
-  assign head_entry = head == 2'd2 ? 2'd2 : {1'b0, head[0]};
-  assign head_byte = entry_data[head_entry][8*read_offset +: 8];
-  assign head_last = {1'b0, read_offset} + 5'd1 == entry_count[head_entry];
+  assign buffer_valid = occupied != 6'd0;
+  assign head_entry = head_row == 2'd2 ? 2'd2 : {1'b0, head_row[0]};
+  assign head_byte = row_data[head_entry][8*head_column +: 8];
   assign push = feed_valid && parse != PARSE_DRAIN && feed_keep[0];
 
   always_comb begin
@@ -98,50 +99,80 @@ module lzd_feeder
                     ((parse == PARSE_CONTROL || parse == PARSE_HEADER) && buffer_valid);
 
   // REQUESTS
-  assign free_entries = 2'(ENTRIES) - occupied;
-  assign data_piece = free_entries >= 2'd2 ? (data_request >= 17'd32 ? 6'd32 : data_request[5:0]) :
+  // A piece asks for no more bytes than the buffer has room for, so the answer fits whatever its beats.
+  assign data_piece = occupied <= 6'd16 ? (data_request >= 17'd32 ? 6'd32 : data_request[5:0]) :
                       (data_request >= 17'd16 ? 6'd16 : data_request[5:0]);
   assign req_stream = stream;
   always_comb begin
     req_valid = 1'b0;
     req_bytes = 6'd0;
     if (!request_open && header_request != 6'd0) begin
-      req_valid = occupied == 2'd0;
+      req_valid = occupied == 6'd0;
       req_bytes = header_request;
-    end else if (!request_open && parse == PARSE_DATA && data_request != 17'd0 && free_entries != 2'd0) begin
+    end else if (!request_open && parse == PARSE_DATA && data_request != 17'd0 && occupied <= 6'd32) begin
       req_valid = 1'b1;
       req_bytes = data_piece;
     end
   end
   assign idle = !request_open && header_request == 6'd0 && !buffer_valid;
 
+  // BEAT ALIGNMENT
+  // A beat lands at the tail column of the tail row and runs on into the next row.
+  always_comb begin
+    rotated_data = feed_data;
+    rotated_keep = feed_keep;
+    for (int stage = 0; stage < 4; stage++) begin
+      if (tail_column[stage]) begin
+        rotated_data = (rotated_data << (8 << stage)) | (rotated_data >> (128 - (8 << stage)));
+        rotated_keep = (rotated_keep << (1 << stage)) | (rotated_keep >> (16 - (1 << stage)));
+      end
+    end
+  end
+
+  assign below_tail = (16'd1 << tail_column) - 16'd1;
+  assign tail_sum = {1'b0, tail_column} + beat_count;
+
   // BUFFER
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      head <= 2'd0;
-      tail <= 2'd0;
-      occupied <= 2'd0;
-      read_offset <= 4'd0;
-    end else if (parse == PARSE_DRAIN) begin
-      head <= 2'd0;
-      tail <= 2'd0;
-      occupied <= 2'd0;
-      read_offset <= 4'd0;
-    end else begin
-      if (push) begin
-        entry_data[tail] <= feed_data;
-        entry_count[tail] <= beat_count;
-        tail <= wrap(tail);
-      end
-      if (pop_byte) begin
-        if (head_last) begin
-          head <= wrap(head);
-          read_offset <= 4'd0;
-        end else begin
-          read_offset <= read_offset + 4'd1;
+    if (push) begin
+      for (int column = 0; column < 16; column++) begin
+        if (rotated_keep[column] && !below_tail[column]) begin
+          row_data[tail_row][8*column +: 8] <= rotated_data[8*column +: 8];
+        end
+        if (rotated_keep[column] && below_tail[column]) begin
+          row_data[wrap(tail_row)][8*column +: 8] <= rotated_data[8*column +: 8];
         end
       end
-      occupied <= occupied + {1'b0, push} - {1'b0, pop_byte && head_last};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_row <= 2'd0;
+      head_column <= 4'd0;
+      tail_row <= 2'd0;
+      tail_column <= 4'd0;
+      occupied <= 6'd0;
+    end else if (parse == PARSE_DRAIN) begin
+      head_row <= 2'd0;
+      head_column <= 4'd0;
+      tail_row <= 2'd0;
+      tail_column <= 4'd0;
+      occupied <= 6'd0;
+    end else begin
+      if (push) begin
+        tail_column <= tail_sum[3:0];
+        if (tail_sum[4]) begin
+          tail_row <= wrap(tail_row);
+        end
+      end
+      if (pop_byte) begin
+        head_column <= head_column + 4'd1;
+        if (head_column == 4'd15) begin
+          head_row <= wrap(head_row);
+        end
+      end
+      occupied <= occupied + (push ? {1'b0, beat_count} : 6'd0) - {5'd0, pop_byte};
     end
   end
 
