@@ -88,7 +88,7 @@ the planned four-lane figures beside them.
      - Main content
    * - Lane (x4)
      - 12,000
-     - multiplier, 64-bit coder state, four rep distances, three-beat feeder
+     - multiplier, 64-bit coder state, four rep distances, 48-byte feeder
        FIFO, token beat, tail copier, 48-bit positions
    * - Set logic (x5)
      - 1,500
