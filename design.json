@@ -75,12 +75,7 @@
       "+test=many",
       "+test=ecc",
       "+test=slow",
-      "+test=reset",
-      "+test=farslots",
-      "+test=lastbyte",
-      "+test=slowend",
-      "+test=dictreset",
-      "+test=beats"
+      "+test=reset"
     ]
   },
   "spec": "doc/plan.rst",

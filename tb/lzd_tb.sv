@@ -1407,6 +1407,24 @@ module lzd_tb;
   endtask
 
   task automatic run_round(string name);
+    bit [5:0] run_settings;
+
+    // ROUND SETTINGS
+    // A round whose case stands for a port behaviour of its own takes that behaviour for the
+    // round alone, and the run's settings come back after it.
+    run_settings = {short_beats, last_piece_late, history_slow, history_random, token_stalls, token_long_stalls};
+    case (name)
+      "beats": short_beats = 1'b1;
+      "lastbyte": last_piece_late = 1'b1;
+      "dictreset": begin
+        history_slow = 1'b1;
+        history_random = 1'b0;
+        token_stalls = 1'b0;
+        token_long_stalls = 1'b0;
+      end
+      default: ;
+    endcase
+
     load_case(name);
     add_model_figures();
     clear_stream_state();
@@ -1431,6 +1449,7 @@ module lzd_tb;
     end
     end_round_checks();
     enable_rotation += 7;
+    {short_beats, last_piece_late, history_slow, history_random, token_stalls, token_long_stalls} = run_settings;
   endtask
 
   task automatic end_round_checks();
@@ -1924,15 +1943,15 @@ module lzd_tb;
 
     case (test_name)
       "basic": begin
-        round_names = '{"basic"};
+        round_names = '{"beats", "basic"};
         check_figures = 1'b1;
       end
       "chunks": begin
-        round_names = '{"chunks"};
+        round_names = '{"farslots", "chunks"};
         check_figures = 1'b1;
       end
       "props": begin
-        round_names = '{"props", "unsupported"};
+        round_names = '{"lastbyte", "props", "unsupported"};
         check_figures = 1'b1;
       end
       "corrupt": begin
@@ -1962,7 +1981,7 @@ module lzd_tb;
         workload_test = 1'b1;
       end
       "many": begin
-        round_names = '{"many"};
+        round_names = '{"dictreset", "many"};
         many_test = 1'b1;
         token_stalls = 1'b1;
         token_long_stalls = 1'b1;
@@ -1985,29 +2004,7 @@ module lzd_tb;
         restart_ended = 1'b1;
         token_long_holds = 1'b1;
       end
-      "farslots": begin
-        round_names = '{"farslots"};
-        check_figures = 1'b1;
-      end
-      "lastbyte": begin
-        round_names = '{"lastbyte"};
-        check_figures = 1'b1;
-        last_piece_late = 1'b1;
-      end
-      "slowend": begin
-        check_figures = 1'b1;
-      end
-      "dictreset": begin
-        round_names = '{"dictreset"};
-        many_test = 1'b1;
-        history_slow = 1'b1;
-      end
       "reset": begin
-      end
-      "beats": begin
-        round_names = '{"beats"};
-        check_figures = 1'b1;
-        short_beats = 1'b1;
       end
       default: begin
         fail($sformatf("unknown test %s", test_name));
@@ -2034,7 +2031,7 @@ module lzd_tb;
     check_ids();
     counter_control(32'd1);
 
-    if (test_name == "slowend")
+    if (test_name == "records")
       slowend_test();
     if (test_name == "reset") begin
       reset_test();
