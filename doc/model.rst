@@ -82,9 +82,9 @@ round-robin estimate is the largest load, and the balanced estimate is the total
 twelve, which is what a scheduler that keeps every lane busy would reach. Both are estimates. They ignore
 switches, restores and every stall, and the real scheduler moves streams between lanes at chunk boundaries.
 
-For the sustained workload (32 streams, 130,256 counted decisions) the model gives 521,024 lane cycles and
-no set rewrite, since every stream resets state only in its first chunk. The round-robin estimate is 52,352
-cycles (2,488 decisions per 1,000 cycles) and the balanced estimate 43,419 cycles (3,000 per 1,000
+For the sustained workload (32 streams, 744,827 counted decisions) the model gives 2,979,308 lane cycles and
+no set rewrite, since every stream resets state only in its first chunk. The round-robin estimate is 302,332
+cycles (2,464 decisions per 1,000 cycles) and the balanced estimate 248,276 cycles (3,000 per 1,000
 cycles).
 
 Stopping rules
@@ -221,11 +221,11 @@ chosen chunk boundaries, resets, distances or faults.
      - 14,772
    * - workload
      - 32
-     - 13,413
-     - 13,354
-     - 128,591
-     - 1,665
-     - 52,352
+     - 87,812
+     - 65,518
+     - 688,232
+     - 56,595
+     - 302,332
    * - many
      - 30
      - 6,164

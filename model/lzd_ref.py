@@ -273,12 +273,14 @@ class StreamDecoder:
         self.model = None
         self.known = 0
         self.after_literal = False
+        self.after_match = False
 
     def emit_literal(self, value):
         self.out.append(value)
         self.result.items.append(("literal", value))
         self.known = min(self.known + 1, TAIL_KNOWN_MAX)
         self.after_literal = True
+        self.after_match = False
 
     def emit_match(self, length, rep0, last_bit=1, chunk_end=0, lc=0):
         source = len(self.out) - rep0 - 1
@@ -287,6 +289,7 @@ class StreamDecoder:
         self.result.items.append(("match", length, rep0))
         self.track_tail(length, rep0, last_bit, len(self.out) < chunk_end, lc)
         self.after_literal = False
+        self.after_match = True
 
     def track_tail(self, length, rep0, last_bit, inside_chunk, lc):
         """Known bytes of the lane's window tail, and the matches after which the lane must not ask for the
@@ -308,7 +311,8 @@ class StreamDecoder:
         if last_bit == 0 and inside_chunk and (repeats or prefetched):
             self.result.tail_held.append(len(self.result.items) - 1)
 
-        if in_known and distance + length <= TAIL_KNOWN_MAX:
+        # A match right after another in its chunk can meet the copier still at work and is then not copied.
+        if in_known and distance + length <= TAIL_KNOWN_MAX and not self.after_match:
             self.known = TAIL_COPY_BYTES if length > TAIL_COPY_BYTES else min(self.known + length, TAIL_KNOWN_MAX)
         else:
             self.known = 0
@@ -356,6 +360,7 @@ class StreamDecoder:
             self.properties = None
             self.known = 0
         self.after_literal = False
+        self.after_match = False
 
         # uncompressed chunk
         if control < 0x80:

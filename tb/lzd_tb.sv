@@ -1988,7 +1988,7 @@ module lzd_tb;
         history_random = 1'b1;
       end
       "ecc": begin
-        round_names = '{"workload", "many"};
+        round_names = '{"spills", "many"};
         ecc_test = 1'b1;
         many_test = 1'b1;
       end

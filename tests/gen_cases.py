@@ -643,9 +643,57 @@ def random_cuts(seed, size, shortest, longest):
     return cuts
 
 
-# More streams than can be in progress, each with several chunk boundaries, so that lanes switch with a
-# full store while every lane has work.
-def case_workload():
+# SUSTAINED WORKLOAD
+# Shares of the symbols: literals, matches, short reps and rep matches. Matches take 2 bytes or 3 to 9,
+# from 17 to 2,048 bytes back.
+SUSTAINED_SHARES = (0.60, 0.25, 0.03, 0.12)
+SUSTAINED_CHUNK = (600, 1400)
+
+
+def sustained_stream(seed, size):
+    """Random symbols in the shares above, cut into LZMA chunks without state resets."""
+    generator = random.Random(seed)
+    reps = [0, 0, 0, 0]
+    symbols = []
+    cuts = []
+    out = 0
+    chunk_end = generator.randint(*SUSTAINED_CHUNK)
+
+    def length():
+        return 2 if generator.random() < 0.3 else generator.randint(3, 9)
+
+    while out < size:
+        pick = generator.random()
+        literal, match, short, _ = SUSTAINED_SHARES
+        if out < 64 or pick < literal:
+            symbols.append(("literal", generator.getrandbits(8)))
+        elif pick < literal + match:
+            rep0 = generator.randint(17, min(2048, out)) - 1
+            if rep0 in reps:
+                reps.remove(rep0)
+            else:
+                reps.pop()
+            reps.insert(0, rep0)
+            symbols.append(("match", length(), rep0))
+        elif pick < literal + match + short:
+            symbols.append(("match", 1, reps[0]))
+        else:
+            reps.insert(0, reps.pop(generator.randrange(4)))
+            symbols.append(("match", length(), reps[0]))
+        out += 1 if symbols[-1][0] == "literal" else symbols[-1][1]
+        if out >= chunk_end and out < size:
+            cuts.append(len(symbols))
+            chunk_end = out + generator.randint(*SUSTAINED_CHUNK)
+
+    writer = Lzma2Writer()
+    edges = [0] + cuts + [len(symbols)]
+    for begin, end in zip(edges, edges[1:]):
+        writer.lzma(symbols[begin:end], 3 if begin == 0 else 0)
+    return writer.end()
+
+
+# Short text streams for the ecc run, whose flips need frequent spills.
+def case_spills():
     streams = []
     for index in range(32):
         content = Content(800 + index)
@@ -654,6 +702,13 @@ def case_workload():
         cuts = random_cuts(900 + index, size, 100, 220)
         streams.append((index, 1 << 16, chunked_stream(data, 1 << 16, cuts), STATUS_OK))
     return streams
+
+
+# More streams than can be in progress, each with several chunk boundaries, so that lanes switch with a
+# full store while every lane has work. Every stream is long enough for its window tail to wrap.
+def case_workload():
+    return [(index, 1 << 16, sustained_stream(800 + index, 4000 + 300 * (index % 7)), STATUS_OK)
+            for index in range(32)]
 
 
 # Every stream resets its dictionary at every other boundary, with new properties, so that a stream moved
@@ -864,6 +919,7 @@ BUILDERS = {
     "farmatch": case_farmatch,
     "records": case_records,
     "workload": case_workload,
+    "spills": case_spills,
     "many": case_many,
     "nearmatch": case_nearmatch,
     "stops": case_stops,

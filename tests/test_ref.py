@@ -12,7 +12,7 @@ import lzd_ref  # noqa: E402
 # LZD_CASES points the checks at another copy of the cases, for example one with a planted fault.
 CASES = Path(os.environ.get("LZD_CASES", ROOT / "tests" / "cases"))
 CASE_NAMES = ["basic", "chunks", "props", "unsupported", "corrupt", "farmatch", "records", "workload", "many",
-              "nearmatch", "stops"]
+              "nearmatch", "stops", "spills"]
 
 CORRUPT_REASONS = [
     "packed size overrun",
@@ -206,6 +206,16 @@ def test_records():
 
 def test_workload():
     cases = check_case("workload")
+    assert len(cases) > 28
+    for stream, _, _, items, _, _ in cases:
+        output = sum(1 if item[0] == "literal" else item[1] for item in items if item[0] != "end")
+        reach = max(item[2] + 1 for item in items if item[0] == "match")
+        assert output >= 4000 and 2000 < reach <= 2048, "workload stream %d: %d bytes, reach %d" % (stream, output,
+                                                                                                   reach)
+
+
+def test_spills():
+    cases = check_case("spills")
     assert len(cases) > 28
 
 
