@@ -285,7 +285,15 @@ state word A records how many there are.
 - Of a match whose source lies wholly in the known region, the tail copier
   writes at most the last 16 bytes, and ``valid_from`` moves past the bytes
   it skipped. A longer match therefore leaves 16 known bytes in the tail.
-- Any other match moves ``valid_from`` to the match's end.
+- Any other match is not copied. It moves ``valid_from`` to the match's end,
+  but the known bytes before the row in which it starts stay in reach. A
+  later match of up to 16 bytes whose source lies wholly among them, at
+  least 16 bytes before that row, is copied, and the prefetch below reads
+  them too. The lane keeps one such group, and at the next match that is not
+  copied it keeps the larger of the old group and the bytes since.
+- A match that comes while the copier still runs is not copied, and the copy
+  goes on. A short rep there repeats the running copy's distance, so it
+  lengthens that copy by its byte instead.
 
 The plan allowed 64 copied bytes. We write 16 because the copier must finish
 before the earliest literal that can follow the match, nine decisions later,

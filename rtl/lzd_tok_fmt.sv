@@ -100,6 +100,25 @@ module lzd_tok_fmt
   localparam logic [10:0] KNOWN_MAX = 11'd2040;
   localparam int COPY_BYTES = 16;
 
+  // KNOWN BYTES BEFORE A GAP
+  // A match that is not copied leaves a gap of unknown bytes. The bytes before it stay known from
+  // hole_top up to known_top, both counted back from the position like known.
+  logic [10:0] hole_top;
+  logic [10:0] known_top;
+  logic [11:0] hole_reach;        // hole_top plus the longest copy
+  logic        copy_free;
+  logic        copy_start;
+  logic        copy_extend;
+  logic        copy_passed;       // a match was not copied while the copier ran
+  logic        keep_older;        // a new gap keeps the bytes before the old gap
+  logic [10:0] known_base;        // known bytes behind the match once the copier is done
+  logic        gap_pending;       // the counts above follow the last match a cycle late
+  logic        gap_kept;
+  logic [8:0]  gap_length;
+  logic [2:0]  gap_row_bytes;
+  logic [10:0] gap_base;
+  logic        extend_pending;
+
   // PREFETCH
   logic [1:0]  fetch_ok;
   logic [7:0]  prev_row_at [2];
@@ -281,11 +300,15 @@ module lzd_tok_fmt
     if (!rst_n) begin
       position <= '0;
       known <= 11'd0;
+      hole_top <= 11'd0;
+      known_top <= 11'd0;
       row <= 64'd0;
       old_row <= 64'd0;
     end else if (position_load) begin
       position <= position_value;
       known <= known_value > KNOWN_MAX ? KNOWN_MAX : known_value;
+      hole_top <= known_value > KNOWN_MAX ? KNOWN_MAX : known_value;
+      known_top <= known_value > KNOWN_MAX ? KNOWN_MAX : known_value;
     end else begin
       if (literal_valid) begin
         for (int i = 0; i < 8; i++) begin
@@ -295,6 +318,8 @@ module lzd_tok_fmt
         end
         position <= position + POS_W'(1);
         known <= known == KNOWN_MAX ? known : known + 11'd1;
+        hole_top <= hole_top == KNOWN_MAX ? hole_top : hole_top + 11'd1;
+        known_top <= known_top == KNOWN_MAX ? known_top : known_top + 11'd1;
       end else if (match_token) begin
         position <= position + POS_W'(match_length);
         known <= 11'd0;
@@ -305,13 +330,40 @@ module lzd_tok_fmt
             row[8*i +: 8] <= copy_row[8*i +: 8];
           end
         end
-        known <= copy_known;
-      end else if (copy_done) begin
+        if (!copy_passed) begin
+          known <= copy_known;
+        end
+      end else if (copy_done && !copy_passed) begin
         known <= copy_known;
       end
       if (restore_read) begin
         row <= tail_rdata;
       end
+      if (gap_pending && gap_kept) begin
+        hole_top <= saturated(hole_top, gap_length);
+        known_top <= saturated(known_top, gap_length);
+      end else if (gap_pending) begin
+        hole_top <= saturated({8'd0, gap_row_bytes}, gap_length);
+        known_top <= saturated(gap_base, gap_length);
+      end
+    end
+  end
+
+  // The gap counts are updated in the cycle after the match, which no token and no decision's D2 follows.
+  always_ff @(posedge clk) begin
+    if (!rst_n || position_load) begin
+      gap_pending <= 1'b0;
+    end else begin
+      gap_pending <= match_token;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (match_token) begin
+      gap_kept <= copy_start || copy_extend || keep_older;
+      gap_length <= match_length;
+      gap_row_bytes <= position[2:0];
+      gap_base <= known_base;
     end
   end
 
@@ -374,8 +426,10 @@ module lzd_tok_fmt
         back_prev = remainder == 12'd0 ? 12'd1 : distance - remainder + 12'd1;
         at_prev = position[11:0] - back_prev;
         at_match = position[11:0] - back_match;
-        fetch_ok[b] <= candidate_match[b] && rep0 < 32'd2040 && distance <= {1'b0, known} &&
-                       remainder != 12'hFFF;
+        fetch_ok[b] <= candidate_match[b] && rep0 < 32'd2040 && remainder != 12'hFFF &&
+                       (distance <= {1'b0, known} ||
+                        (!copy_passed && length <= 9'(COPY_BYTES) && distance <= {1'b0, known_top} &&
+                         distance > hole_reach));
         prev_row_at[b] <= at_prev[10:3];
         prev_byte_at[b] <= at_prev[2:0];
         prev_in_old[b] <= back_prev <= {9'd0, position[2:0]};
@@ -438,18 +492,46 @@ module lzd_tok_fmt
     end
   end
 
+  // COPY DECISION
+  function automatic logic [10:0] saturated(input logic [10:0] count, input logic [8:0] length);
+    return {1'b0, count} + {3'd0, length} > {1'b0, KNOWN_MAX} ? KNOWN_MAX : count + 11'(length);
+  endfunction
+
+  assign hole_reach = {1'b0, hole_top} + 12'(COPY_BYTES);
+  assign copy_free = copy == COPY_IDLE && !copy_merge && !copy_done;
+  always_comb begin
+    logic [11:0] distance;
+    distance = 12'(match_dist) + 12'd1;
+    copy_start = copy_free && match_dist < 32'd2040 &&
+                 {1'b0, distance} + {4'd0, match_length} <= {2'd0, KNOWN_MAX} &&
+                 (distance <= {1'b0, known} ||
+                  (match_length <= 9'(COPY_BYTES) && distance <= {1'b0, known_top} && distance > hole_reach));
+  end
+
+  // A short rep right after a copied match repeats the distance, so it lengthens that copy by one byte.
+  assign copy_extend = match_length == 9'd1 && !copy_passed &&
+                       (copy == COPY_DIVIDE || copy == COPY_RUN || copy == COPY_READ || copy == COPY_WRITE);
+
+  // A match that is not copied becomes the new gap. Its bytes and the row they start in are unknown, and
+  // of the known bytes behind it only the larger of the two groups is kept.
+  assign known_base = copy_free ? known : copy_known;
+  assign keep_older = copy_passed || {1'b0, known_top} > {1'b0, hole_top} + {1'b0, known_base};
+
   // TAIL COPIER
   // The copier writes at most the last 16 bytes of a match whose source is known. It then finishes before
   // the earliest literal after the match, nine decisions later, so the last partial row reaches the row
-  // register before any literal writes into it.
+  // register before any literal writes into it. A match that meets a running copy is not copied, and the
+  // copy goes on, so its bytes join the known bytes before the new gap.
   always_ff @(posedge clk) begin
     copy_merge <= 1'b0;
     copy_done <= 1'b0;
+    extend_pending <= match_token && copy_extend;
     if (!rst_n || position_load) begin
       copy <= COPY_IDLE;
+      copy_passed <= 1'b0;
       source_valid[0] <= 1'b0;
       source_valid[1] <= 1'b0;
-    end else if (match_token) begin
+    end else if (match_token && copy_free) begin
       logic [11:0] distance;
       logic [8:0]  count;
       distance = 12'(match_dist) + 12'd1;
@@ -465,15 +547,25 @@ module lzd_tok_fmt
       copy_step <= 4'd0;
       source_valid[0] <= 1'b0;
       source_valid[1] <= 1'b0;
-      copy_known <= match_length > 9'(COPY_BYTES) ? 11'(COPY_BYTES) :
-                    ({1'b0, known} + {2'd0, match_length} > {1'b0, KNOWN_MAX} ? KNOWN_MAX : known + 11'(match_length));
-      if (match_dist < 32'd2040 && distance <= {1'b0, known} &&
-          {1'b0, distance} + {4'd0, match_length} <= {2'd0, KNOWN_MAX}) begin
+      copy_known <= match_length > 9'(COPY_BYTES) ? 11'(COPY_BYTES) : saturated(known, match_length);
+      copy_passed <= 1'b0;
+      if (copy_start) begin
         copy <= match_length > 9'(COPY_BYTES) ? COPY_DIVIDE : COPY_RUN;
       end else begin
         copy <= COPY_IDLE;
       end
     end else begin
+      if (copy_merge || copy_done) begin
+        copy_passed <= 1'b0;
+      end
+      if (extend_pending) begin
+        copy_known <= saturated(copy_known, 9'd1);
+      end
+      if (match_token && copy_extend) begin
+        copy_left <= copy_left + 6'd1;
+      end else if (match_token) begin
+        copy_passed <= copy != COPY_IDLE;
+      end
       case (copy)
         COPY_DIVIDE: begin
           // remainder of the skipped length by the distance, one dividend bit a cycle
@@ -495,8 +587,8 @@ module lzd_tok_fmt
             end
             copy_dest <= copy_dest + 12'd1;
             copy_offset <= copy_offset + 12'd1 == copy_distance ? 12'd0 : copy_offset + 12'd1;
-            copy_left <= copy_left - 6'd1;
-            if (copy_left == 6'd1) begin
+            copy_left <= match_token && copy_extend ? copy_left : copy_left - 6'd1;
+            if (copy_left == 6'd1 && !(match_token && copy_extend)) begin
               if (copy_dest[2:0] == 3'd7) begin
                 copy <= COPY_LAST;
               end else begin
