@@ -1452,7 +1452,7 @@ The twelve lanes retire at most three decisions a cycle, 3,000 per 1,000
 cycles, and the goal leaves 5% for chunk headers, state resets and switches.
 The goal holds for any sustained workload whose ports answer within a few
 cycles and whose chunk headers, state resets and switches take under 5% of
-the lane cycles.
+the lane cycles. Only bytes more than 2 KB back may wait on the history port.
 The plan stated 3,800 for sixteen lanes, 95% of 4,000. The busy cycles and
 decisions come from the lanes' ``DECISIONS`` and ``BUSY_CYCLES`` counters,
 defined in the interface specification. On the rebanked macros the
