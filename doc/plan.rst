@@ -1126,9 +1126,7 @@ Port budgets
 ------------
 
 Every core port of both levels is registered next to its pin, with only
-buffers and the reset gating between pin and flop. The partition's feed beat
-is the exception, since it passes the partition's byte rotator, which turns
-it to the addressed lane's tail column, before its register. The top's budgets are the
+buffers and the reset gating between pin and flop. The top's budgets are the
 requirements'. The partition's split the period between the top's wire and
 the partition's inside. An input arrives 250 ps after the clock. An output
 leaves 400 ps to the top, since a far link's repeater, its crossing of the

@@ -32,11 +32,9 @@ module lzd_feeder
   output logic [STREAM_W-1:0]  req_stream,
   output logic [5:0]           req_bytes,
   input  logic                 feed_valid,
-  input  logic [127:0]         feed_data,       // turned to the tail column
-  input  logic [15:0]          feed_keep,       // turned with the data
-  input  logic [4:0]           feed_count,      // bytes of the beat, 0 without byte 0
-  input  logic                 feed_last,
-  output logic [3:0]           tail_next        // tail column after this edge
+  input  logic [127:0]         feed_data,
+  input  logic [15:0]          feed_keep,
+  input  logic                 feed_last
 );
 
   localparam int ROWS = 3;        // 16 bytes each
@@ -57,6 +55,8 @@ module lzd_feeder
   logic [3:0]   tail_column;
   logic [4:0]   tail_sum;
   logic [5:0]   occupied;        // bytes, 0 to 48
+  logic [127:0] rotated_data;    // beat turned to the tail column
+  logic [15:0]  rotated_keep;
   logic [15:0]  below_tail;      // columns before the tail column
   logic         request_open;    // a request is accepted and its last beat has not come
   logic [2:0]   parse;
@@ -68,6 +68,7 @@ module lzd_feeder
   logic         buffer_valid;
   logic [7:0]   head_byte;
   logic         pop_byte;
+  logic [4:0]   beat_count;
   logic [5:0]   data_piece;
   logic         push;
 
@@ -79,7 +80,16 @@ module lzd_feeder
   assign buffer_valid = occupied != 6'd0;
   assign head_entry = head_row == 2'd2 ? 2'd2 : {1'b0, head_row[0]};
   assign head_byte = row_data[head_entry][8*head_column +: 8];
-  assign push = feed_valid && parse != PARSE_DRAIN && feed_count != 5'd0;
+  assign push = feed_valid && parse != PARSE_DRAIN && feed_keep[0];
+
+  always_comb begin
+    beat_count = 5'd0;
+    for (int i = 0; i < 16; i++) begin
+      if (feed_keep[i]) begin
+        beat_count = 5'(i + 1);
+      end
+    end
+  end
 
   // CHUNK DATA
   assign byte_valid = parse == PARSE_DATA && buffer_valid && data_left != 17'd0;
@@ -107,34 +117,30 @@ module lzd_feeder
   assign idle = !request_open && header_request == 6'd0 && !buffer_valid;
 
   // BEAT ALIGNMENT
-  // A beat arrives turned to the tail column by the partition, which reads tail_next a cycle
-  // ahead, so tail_next must be exactly the D input of tail_column. The beat lands at the tail
-  // column of the tail row and runs on into the next row.
-  assign below_tail = (16'd1 << tail_column) - 16'd1;
-  assign tail_sum = {1'b0, tail_column} + feed_count;
-
+  // A beat lands at the tail column of the tail row and runs on into the next row.
   always_comb begin
-    tail_next = tail_column;
-    if (!rst_n || parse == PARSE_DRAIN) begin
-      tail_next = 4'd0;
-    end else if (push) begin
-      tail_next = tail_sum[3:0];
+    rotated_data = feed_data;
+    rotated_keep = feed_keep;
+    for (int stage = 0; stage < 4; stage++) begin
+      if (tail_column[stage]) begin
+        rotated_data = (rotated_data << (8 << stage)) | (rotated_data >> (128 - (8 << stage)));
+        rotated_keep = (rotated_keep << (1 << stage)) | (rotated_keep >> (16 - (1 << stage)));
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    tail_column <= tail_next;
-  end
+  assign below_tail = (16'd1 << tail_column) - 16'd1;
+  assign tail_sum = {1'b0, tail_column} + beat_count;
 
   // BUFFER
   always_ff @(posedge clk) begin
     if (push) begin
       for (int column = 0; column < 16; column++) begin
-        if (feed_keep[column] && !below_tail[column]) begin
-          row_data[tail_row][8*column +: 8] <= feed_data[8*column +: 8];
+        if (rotated_keep[column] && !below_tail[column]) begin
+          row_data[tail_row][8*column +: 8] <= rotated_data[8*column +: 8];
         end
-        if (feed_keep[column] && below_tail[column]) begin
-          row_data[wrap(tail_row)][8*column +: 8] <= feed_data[8*column +: 8];
+        if (rotated_keep[column] && below_tail[column]) begin
+          row_data[wrap(tail_row)][8*column +: 8] <= rotated_data[8*column +: 8];
         end
       end
     end
@@ -145,15 +151,20 @@ module lzd_feeder
       head_row <= 2'd0;
       head_column <= 4'd0;
       tail_row <= 2'd0;
+      tail_column <= 4'd0;
       occupied <= 6'd0;
     end else if (parse == PARSE_DRAIN) begin
       head_row <= 2'd0;
       head_column <= 4'd0;
       tail_row <= 2'd0;
+      tail_column <= 4'd0;
       occupied <= 6'd0;
     end else begin
-      if (push && tail_sum[4]) begin
-        tail_row <= wrap(tail_row);
+      if (push) begin
+        tail_column <= tail_sum[3:0];
+        if (tail_sum[4]) begin
+          tail_row <= wrap(tail_row);
+        end
       end
       if (pop_byte) begin
         head_column <= head_column + 4'd1;
@@ -161,7 +172,7 @@ module lzd_feeder
           head_row <= wrap(head_row);
         end
       end
-      occupied <= occupied + (push ? {1'b0, feed_count} : 6'd0) - {5'd0, pop_byte};
+      occupied <= occupied + (push ? {1'b0, beat_count} : 6'd0) - {5'd0, pop_byte};
     end
   end
 

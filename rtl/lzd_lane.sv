@@ -51,11 +51,9 @@ module lzd_lane
   output logic [STREAM_W-1:0]      feed_req_stream,
   output logic [5:0]               feed_req_bytes,
   input  logic                     feed_valid,
-  input  logic [127:0]             feed_data,      // turned to feed_tail of the cycle before
+  input  logic [127:0]             feed_data,
   input  logic [15:0]              feed_keep,
-  input  logic [4:0]               feed_count,     // bytes of the beat, 0 without byte 0
   input  logic                     feed_last,
-  output logic [3:0]               feed_tail,      // feeder's tail column after this edge
 
   // TOKENS
   output logic                     tok_valid,
@@ -296,9 +294,7 @@ module lzd_lane
     .feed_valid    (feed_valid && ready_out),
     .feed_data     (feed_data),
     .feed_keep     (feed_keep),
-    .feed_count    (feed_count),
-    .feed_last     (feed_last),
-    .tail_next     (feed_tail)
+    .feed_last     (feed_last)
   );
 
   lzd_range_dec u_range_dec (

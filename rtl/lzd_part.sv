@@ -111,9 +111,8 @@ module lzd_part
 
   // INPUT PORT REGISTERS
   // The link, feed and history response ports each end in a register next to the pin, so that
-  // the top's long wires meet no logic but the feed beat's rotator. The partition takes every
-  // restore message, feed beat and history answer at once, so these registers need no ready of
-  // their own.
+  // the top's long wires meet no logic. The partition takes every restore message, feed beat
+  // and history answer at once, so these registers need no ready of their own.
   logic                   restore_valid_q;
   logic [1:0]             restore_op_q;
   logic [LANE_W-1:0]      restore_lane_q;
@@ -123,57 +122,12 @@ module lzd_part
   logic [WORD_W-1:0]      restore_data_q;
   logic                   feed_valid_q;
   logic [LANE_W-1:0]      feed_lane_q;
-  logic [127:0]           feed_data_q;       // turned to the lane's tail column
+  logic [127:0]           feed_data_q;
   logic [15:0]            feed_keep_q;
-  logic [4:0]             feed_count_q;
   logic                   feed_last_q;
   logic                   hist_rsp_valid_q;
   logic [7:0]             hist_rsp_byte_q;
   logic [2:0]             hist_rsp_tag_q;
-
-  // FEED ALIGNMENT
-  // Only the addressed lane takes a beat, so the partition turns every beat once, ahead of the
-  // feed register, to the tail column that lane will have when the beat reaches it. The select
-  // comes from the lane's next tail column because the beat in the register may be pushed into
-  // the same lane in this cycle.
-  logic [LANES-1:0][3:0]  lane_feed_tail;
-  logic [3:0]             feed_tail;
-  logic [127:0]           feed_rotated_data;
-  logic [15:0]            feed_rotated_keep;
-  logic [4:0]             feed_count;
-
-  always_comb begin
-    feed_tail = 4'd0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (feed_lane == LANE_W'(lane)) begin
-        feed_tail = lane_feed_tail[lane];
-      end
-    end
-  end
-
-  always_comb begin
-    feed_rotated_data = feed_data;
-    feed_rotated_keep = feed_keep;
-    for (int stage = 0; stage < 4; stage++) begin
-      if (feed_tail[stage]) begin
-        feed_rotated_data = (feed_rotated_data << (8 << stage)) | (feed_rotated_data >> (128 - (8 << stage)));
-        feed_rotated_keep = (feed_rotated_keep << (1 << stage)) | (feed_rotated_keep >> (16 - (1 << stage)));
-      end
-    end
-  end
-
-  // A beat without byte 0 counts 0 bytes, and the feeder drops it.
-  always_comb begin
-    feed_count = 5'd0;
-    for (int i = 0; i < 16; i++) begin
-      if (feed_keep[i]) begin
-        feed_count = 5'(i + 1);
-      end
-    end
-    if (!feed_keep[0]) begin
-      feed_count = 5'd0;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -195,9 +149,8 @@ module lzd_part
     restore_last_q <= restore_last;
     restore_data_q <= restore_data;
     feed_lane_q <= feed_lane;
-    feed_data_q <= feed_rotated_data;
-    feed_keep_q <= feed_rotated_keep;
-    feed_count_q <= feed_count;
+    feed_data_q <= feed_data;
+    feed_keep_q <= feed_keep;
     feed_last_q <= feed_last;
     hist_rsp_byte_q <= hist_rsp_byte;
     hist_rsp_tag_q <= hist_rsp_tag;
@@ -311,9 +264,7 @@ module lzd_part
       .feed_valid      (lane_feed_valid[lane]),
       .feed_data       (feed_data_q),
       .feed_keep       (feed_keep_q),
-      .feed_count      (feed_count_q),
       .feed_last       (feed_last_q),
-      .feed_tail       (lane_feed_tail[lane]),
       .tok_valid       (lane_tok_valid[lane]),
       .tok_ready       (lane_tok_ready[lane]),
       .tok_data        (lane_tok_data[lane]),

@@ -48,9 +48,7 @@ module lane_tb;
   logic                  feed_valid;
   logic [127:0]          feed_data;
   logic [15:0]           feed_keep;
-  logic [4:0]            feed_count;
   logic                  feed_last;
-  logic [3:0]            feed_tail;
   logic                  tok_valid;
   logic                  tok_ready;
   logic [127:0]          tok_data;
@@ -182,25 +180,12 @@ module lane_tb;
       answer_delay <= answer_delay - 1;
     end else if (answer_left != 0) begin
       int count;
-      logic [127:0] data;
-      logic [15:0] keep;
       count = answer_left > 16 ? 16 : answer_left;
-      for (int i = 0; i < 16; i++) begin
-        data[8*i +: 8] = i < count && read_pointer + i < stream_length ? stream_bytes[read_pointer + i] : 8'hEE;
-        keep[i] = i < count;
-      end
-
-      // turned to the lane's next tail column, as the partition does ahead of its feed register
-      for (int stage = 0; stage < 4; stage++) begin
-        if (feed_tail[stage]) begin
-          data = (data << (8 << stage)) | (data >> (128 - (8 << stage)));
-          keep = (keep << (1 << stage)) | (keep >> (16 - (1 << stage)));
-        end
-      end
       feed_valid <= 1'b1;
-      feed_data <= data;
-      feed_keep <= keep;
-      feed_count <= 5'(count);
+      for (int i = 0; i < 16; i++) begin
+        feed_data[8*i +: 8] <= i < count && read_pointer + i < stream_length ? stream_bytes[read_pointer + i] : 8'hEE;
+        feed_keep[i] <= i < count;
+      end
       if (read_pointer + count > stream_length) begin
         $error("input request past the end of the stream");
       end
