@@ -74,9 +74,17 @@ The history requests left are mostly literals right after a match that was not c
 rep that extended a copy (whose copier still runs during the prefetch) and after a match that meets the
 copier. One group of known bytes is not enough to stop the losses on long streams. A Python count of
 these rules on one 16,000-byte chunk per stream leaves about 70% of the literals after a match
-without their bytes in the tail, against 97% before, so such streams can stay below the goal. Keeping
+without their bytes in the tail, against 97% before. Keeping
 every gap would leave about 19%, and would still lose to the distances of 2,041 to 2,048. Outside the row of
 the last switch the tail holds those bytes, but ``KNOWN_MAX`` keeps them out.
+
+A probe ran the run on longer streams: 16 streams of one LZMA chunk of 16,000 bytes each in the same
+mix (lc 3, lp 0, pb 2), every port ready as in the workload run, counters cleared about 15,000 cycles after
+the first enable and frozen 100,000 cycles later with no stream ending in between. On the RTL of 45a0d9b,
+whose formatter is this one, two seeds of the case read 2,889 and 2,893 decisions per 1,000 cycles, 4.000
+busy cycles per decision, and 6,366 and 6,188 history requests in the window. The probe's case (the
+generator's workload streams made one chunk each) and its copy of the bench, which clears and freezes by
+time because its 16 streams never reach the stream limit, were not committed.
 
 Every other run passes before and after in Verilator, and their history requests are unchanged except
 for basic (32 before, 4 after).
