@@ -6,7 +6,7 @@ RTL_FILES = $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*.sv)))
 export RTL_FILES SYNTH_LIBS SYNTH_DONT_USE
 
 .PHONY: all flow synth-part synth-top floorplan-part floorplan-top place-part place-top abstract-part \
-        cts-part route-part final-part picture-part cts-top route-top eco-top final-top flat-timing picture-top \
+        cts-part route-part eco-part final-part picture-part cts-top route-top eco-top final-top flat-timing picture-top \
         power-sources views check-memory-map check-memory-map-bad check-route-part check-route-top check-route-bad check-targets check-targets-bad check-floorplan check-floorplan-bad early early-part early-top picture model test signoff clean FORCE \
         test-model test-units bench-top bench-part ci
 all: flow
@@ -57,7 +57,8 @@ $(eval $(call layout_stage,lzd_part,floorplan,$(BUILD)/lzd_part/synth/synth.v,$(
 $(eval $(call layout_stage,lzd_part,place,$(BUILD)/lzd_part/floorplan/floorplan.odb,$(PART_FLOW)/setup.tcl $(PART_FLOW)/place.tcl $(SCAN_FLOW) constraints/lzd_part_func.sdc,$(PART_FLOW)/place.tcl))
 $(eval $(call layout_stage,lzd_part,cts,$(BUILD)/lzd_part/place/place.odb,$(PART_FLOW)/setup.tcl $(PART_FLOW)/settings.tcl $(PART_FLOW)/cts.tcl $(LAYOUT_HOOKS) constraints/lzd_part_func.sdc,$(PART_FLOW)/cts.tcl))
 $(eval $(call layout_stage,lzd_part,route,$(BUILD)/lzd_part/cts/cts.odb,$(PART_FLOW)/setup.tcl $(PART_FLOW)/settings.tcl $(PART_FLOW)/route.tcl $(LAYOUT_HOOKS) constraints/lzd_part_func.sdc,$(PART_FLOW)/route.tcl))
-$(eval $(call layout_stage,lzd_part,final,$(BUILD)/lzd_part/route/route.odb,$(PART_FLOW)/setup.tcl $(PART_FLOW)/settings.tcl $(PART_FLOW)/final.tcl constraints/lzd_part_func.sdc,$(PART_FLOW)/final.tcl))
+$(eval $(call layout_stage,lzd_part,eco,$(BUILD)/lzd_part/route/route.odb,$(PART_FLOW)/setup.tcl $(PART_FLOW)/settings.tcl $(PART_FLOW)/eco.tcl $(LAYOUT_HOOKS) constraints/lzd_part_func.sdc,$(PART_FLOW)/eco.tcl))
+$(eval $(call layout_stage,lzd_part,final,$(BUILD)/lzd_part/eco/eco.odb,$(PART_FLOW)/setup.tcl $(PART_FLOW)/settings.tcl $(PART_FLOW)/final.tcl constraints/lzd_part_func.sdc,$(PART_FLOW)/final.tcl))
 $(eval $(call layout_stage,lzd_part,abstract,$(BUILD)/lzd_part/final/final.odb,$(PART_FLOW)/setup.tcl $(PART_FLOW)/abstract.tcl $(PART_FLOW)/open_band.tcl $(PART_FLOW)/settings.tcl constraints/lzd_part_func.sdc,$(PART_FLOW)/abstract.tcl))
 
 # Skew and insertion delay of each clock at SS and FF, after the tree and on the routed layout.
@@ -188,6 +189,7 @@ floorplan-top: $(BUILD)/lzd_top/floorplan/floorplan.odb
 place-part: $(BUILD)/lzd_part/place/place.odb
 cts-part: $(BUILD)/lzd_part/cts/cts.odb $(BUILD)/lzd_part/cts/clock.rpt
 route-part: $(BUILD)/lzd_part/route/route.odb
+eco-part: $(BUILD)/lzd_part/eco/eco.odb
 final-part: $(BUILD)/lzd_part/final/final.odb $(BUILD)/lzd_part/final/clock.rpt $(BUILD)/lzd_part/final.gds
 abstract-part: $(PART_VIEWS) $(PART_CORNER_VIEWS)
 place-top: $(BUILD)/lzd_top/place/place.odb
@@ -230,7 +232,7 @@ define route_check
 endef
 
 check-route-part: final-part
-	$(call route_check,lzd_part,$(BUILD)/lzd_part/route/route_drc.rpt,signoff/pending)
+	$(call route_check,lzd_part,$(BUILD)/lzd_part/eco/eco_drc.rpt,signoff/pending)
 
 # The top's markers are those after its repair on the routed layout, fillers in.
 check-route-top: final-top
