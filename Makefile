@@ -42,6 +42,9 @@ synth-top: $(BUILD)/lzd_top/synth/synth.v
 # content of its inputs changes (its stamp), not their dates, so that a top-only RTL
 # change leaves the partition's layout alone.
 PART_FLOW = flow/part
+# Procedures that the partition's ECO stage alone sources, outside the other stages' inputs.
+ECO_HOOKS = tools/eco_hooks.tcl
+export ECO_HOOKS
 TOP_FLOW  = flow/top
 SCAN_FLOW = flow/scan.tcl
 
@@ -57,7 +60,7 @@ $(eval $(call layout_stage,lzd_part,floorplan,$(BUILD)/lzd_part/synth/synth.v,$(
 $(eval $(call layout_stage,lzd_part,place,$(BUILD)/lzd_part/floorplan/floorplan.odb,$(PART_FLOW)/setup.tcl $(PART_FLOW)/place.tcl $(SCAN_FLOW) constraints/lzd_part_func.sdc,$(PART_FLOW)/place.tcl))
 $(eval $(call layout_stage,lzd_part,cts,$(BUILD)/lzd_part/place/place.odb,$(PART_FLOW)/setup.tcl $(PART_FLOW)/settings.tcl $(PART_FLOW)/cts.tcl $(LAYOUT_HOOKS) constraints/lzd_part_func.sdc,$(PART_FLOW)/cts.tcl))
 $(eval $(call layout_stage,lzd_part,route,$(BUILD)/lzd_part/cts/cts.odb,$(PART_FLOW)/setup.tcl $(PART_FLOW)/settings.tcl $(PART_FLOW)/route.tcl $(LAYOUT_HOOKS) constraints/lzd_part_func.sdc,$(PART_FLOW)/route.tcl))
-$(eval $(call layout_stage,lzd_part,eco,$(BUILD)/lzd_part/route/route.odb,$(PART_FLOW)/setup.tcl $(PART_FLOW)/settings.tcl $(PART_FLOW)/eco.tcl $(LAYOUT_HOOKS) constraints/lzd_part_func.sdc,$(PART_FLOW)/eco.tcl))
+$(eval $(call layout_stage,lzd_part,eco,$(BUILD)/lzd_part/route/route.odb,$(PART_FLOW)/setup.tcl $(PART_FLOW)/settings.tcl $(PART_FLOW)/eco.tcl $(LAYOUT_HOOKS) $(ECO_HOOKS) constraints/lzd_part_func.sdc,$(PART_FLOW)/eco.tcl))
 $(eval $(call layout_stage,lzd_part,final,$(BUILD)/lzd_part/eco/eco.odb,$(PART_FLOW)/setup.tcl $(PART_FLOW)/settings.tcl $(PART_FLOW)/final.tcl constraints/lzd_part_func.sdc,$(PART_FLOW)/final.tcl))
 $(eval $(call layout_stage,lzd_part,abstract,$(BUILD)/lzd_part/final/final.odb,$(PART_FLOW)/setup.tcl $(PART_FLOW)/abstract.tcl $(PART_FLOW)/open_band.tcl $(PART_FLOW)/settings.tcl constraints/lzd_part_func.sdc,$(PART_FLOW)/abstract.tcl))
 

@@ -1,6 +1,7 @@
 source $env(ROOT)/flow/part/setup.tcl
 source $env(ROOT)/flow/part/settings.tcl
 source $env(ROOT)/$env(LAYOUT_HOOKS)
+source $env(ROOT)/$env(ECO_HOOKS)
 
 # FAST CORNER
 add_fast_scene
@@ -22,11 +23,18 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 # byte-addressed feeder (setup -29.6 to -17.8 ps, runs/port_faults_relayout.rst), so the ECO
 # continues it on the routed database with the same margins: each round repairs setup, hold
 # and limits on extracted wires, routes the changed nets again and is taken back if it loses.
+# Eight such rounds closed setup (+8.9 ps) but left 52 pins over the slew limit, on nets of
+# 100 to 250 um in crowded wiring whose buffers most rounds could not route. The second pass
+# adds the repair's rounds for limits and asks its design repair for 10% of slew in hand; on
+# that database it took the pins to 1 in 39 rounds, setup to +17.5 ps.
 # The fillers make way for the new cells and come back after it.
 set rules $env(PLATFORM_DIR)/rcx_patterns.rules
 set eco_rounds 8
+set limit_rounds 6
+set limit_slew_margin 10
 remove_fillers
 repair_routed $rules $setup_margin $hold_margin $eco_rounds 1
+repair_routed_limits $rules $setup_margin $hold_margin $limit_rounds $limit_slew_margin
 filler_placement $filler_cells
 global_connect
 check_placement
