@@ -42,9 +42,10 @@ synth-top: $(BUILD)/lzd_top/synth/synth.v
 # content of its inputs changes (its stamp), not their dates, so that a top-only RTL
 # change leaves the partition's layout alone.
 PART_FLOW = flow/part
-# Procedures that the partition's ECO stage alone sources, outside the other stages' inputs.
+# Procedures that each level's ECO stage alone sources, outside the other stages' inputs.
 ECO_HOOKS = tools/eco_hooks.tcl
-export ECO_HOOKS
+TOP_ECO_HOOKS = tools/top_eco_hooks.tcl
+export ECO_HOOKS TOP_ECO_HOOKS
 TOP_FLOW  = flow/top
 SCAN_FLOW = flow/scan.tcl
 
@@ -107,7 +108,7 @@ $(eval $(call layout_stage,lzd_top,place,$(BUILD)/lzd_top/floorplan/floorplan.od
 TOP_AFTER_PLACE = $(PART_VIEWS) $(PART_CORNER_VIEWS) $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/hold.tcl $(SCAN_FLOW) constraints/lzd_top_func.sdc
 $(eval $(call layout_stage,lzd_top,cts,$(BUILD)/lzd_top/place/place.odb,$(TOP_AFTER_PLACE) $(TOP_FLOW)/cts.tcl,$(TOP_FLOW)/cts.tcl))
 $(eval $(call layout_stage,lzd_top,route,$(BUILD)/lzd_top/cts/cts.odb,$(TOP_AFTER_PLACE) $(TOP_FLOW)/route.tcl,$(TOP_FLOW)/route.tcl))
-$(eval $(call layout_stage,lzd_top,eco,$(BUILD)/lzd_top/route/route.odb,$(TOP_AFTER_PLACE) $(LAYOUT_HOOKS) $(TOP_FLOW)/eco.tcl,$(TOP_FLOW)/eco.tcl))
+$(eval $(call layout_stage,lzd_top,eco,$(BUILD)/lzd_top/route/route.odb,$(TOP_AFTER_PLACE) $(LAYOUT_HOOKS) $(TOP_ECO_HOOKS) $(TOP_FLOW)/eco.tcl,$(TOP_FLOW)/eco.tcl))
 $(eval $(call layout_stage,lzd_top,final,$(BUILD)/lzd_top/eco/eco.odb,$(TOP_AFTER_PLACE) $(LAYOUT_HOOKS) $(TOP_FLOW)/final.tcl,$(TOP_FLOW)/final.tcl))
 
 # The top's GDS takes in the kit's cells and the partition's own GDS. The store and table
@@ -377,8 +378,8 @@ RESET_SOURCES_rtl  = tb/models/*.v $(RTL_FILES)
 RESET_SOURCES_part = $(CELL_MODELS) $(MACRO_MODELS) $(filter-out rtl/lzd_part.sv,$(RTL_FILES)) $(PART_NETLIST)
 RESET_SOURCES_top  = $(CELL_MODELS) $(MACRO_MODELS) $(PART_NETLIST) $(TOP_NETLIST)
 
-# Runs listed open in signoff/pending (reset_sim); any other failing run fails the target.
-RESET_OPEN = top_core
+# Runs listed open in signoff/pending under reset_sim (none at present); any other failing run fails the target.
+RESET_OPEN =
 
 reset-sim: final-part final-top $(CELL_MODELS)
 	@failed=0; \

@@ -15,6 +15,7 @@ foreach lib [concat $env(LAYOUT_LIBS_FF) $env(MACRO_LIBS) $part_views/lzd_part_F
 
 # DESIGN
 source $env(ROOT)/$env(LAYOUT_HOOKS)
+source $env(ROOT)/$env(TOP_ECO_HOOKS)
 read_db $env(IN_FILE)
 set ::clock_tree_built 1
 read_sdc $env(ROOT)/constraints/lzd_top_func.sdc
@@ -46,6 +47,15 @@ set part_clock_pins [get_pins u_part*/clk]
 set_clock_uncertainty -hold [expr {$base + $cts_hold_margin}] $part_clock_pins
 port_hold_margins $token_hold_margin $input_hold_margin
 repair_routed $env(PLATFORM_DIR)/rcx_patterns.rules $eco_setup_margin $eco_hold_margin $eco_rounds
+# On the routed top of the byte-addressed feeder the plain rounds stopped at -70.8 ps, on links
+# from a partition to its restore slice and from the input distributor to a partition's feed
+# request ready. A second pass with the repair's added rounds, tried on that database, reached
+# +4.8 ps in 14 rounds (runs/port_faults_relayout.rst). Its values stay here, since the
+# settings file is an input of the earlier stages.
+set limit_rounds 6
+set limit_slew_margin 10
+repair_routed_limits $env(PLATFORM_DIR)/rcx_patterns.rules $eco_setup_margin $eco_hold_margin \
+  $limit_rounds $limit_slew_margin
 port_hold_margins 0 0
 set_clock_uncertainty -hold $base $part_clock_pins
 
