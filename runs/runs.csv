@@ -74,3 +74,8 @@ part_333b041,lzd_part,3,final,,51.88,,14.1,,0,47941,clean build; 330 edge vias r
 top_cd5ec6d,lzd_top,3,final,,-3.72,,2.98,,0,320038,clean build; restore slice's skid load enable; 742 slew pins
 top_333b041,lzd_top,3,final,,-4.43,,3.04,,0,320038,skid entry loads when empty; u_part1 feed request to its slice's flags; 739 slew pins; built twice alike
 top_band_boxes,lzd_top,3,final,,-18.62,,2.93,,0,320038,experiment: far slices in boxes level with the near band; every repair round undone; not kept
+part_e43b97f_route,lzd_part,3,route,,-17.77,-1612.58,1.56,21% of die over; peak 147%,0,49067,byte-addressed feeder; 12 um edge channel; route stage's six routed repair rounds; 70 slew pins
+part_4f8508d,lzd_part,3,final,,13.42,0,5.84,,0,49067,ECO stage: eight plain rounds then added limit rounds; 3 slew pins in the flow; sign-off setup +21.2 hold +6.2; 1 slew pin
+top_e43b97f,lzd_top,3,eco,,-70.81,-5165.21,3.21,,0,322441,three plain ECO rounds on the routed top; 772 slew pins
+top_4f8508d,lzd_top,3,final,,5.68,,3.21,,0,322441,ECO with added rounds; 774 slew pins; sign-off setup -34.8 on the feed request link; die over its goal
+top_east_strip_28,lzd_top,3,eco,,-37.30,-1197.32,3.18,,0,320725,experiment: east strip 28 um for the die goal; not kept
