@@ -222,37 +222,37 @@ on the functional ports and gives the scan ports 4 ns.
      - ``clk``
      - 430 of 952
      - west, M4
-     - 339.0 to 360.2
+     - 339.0 to 387.6
    * - ``m_axis_*``
      - ``clk``
      - 380 of 952
      - east, M4
-     - 156.2 to 190.5
+     - 172.6 to 197.1
    * - ``hist_*``
      - ``clk``
      - 500 of 952
      - east, M4
-     - 172.8 to 187.7
+     - 157.6 to 183.6
    * - ``ring_in_*``
      - ``ring_clk``
      - 4,000 of 10,000
      - south, M5
-     - 130.3 to 160.6
+     - 57.5 to 129.1
    * - ``ring_out_*``
      - ``ring_clk``
      - 4,000 of 10,000
      - south, M5
-     - 775.3 to 780.3
+     - 781.3 to 786.5
    * - ``scan_in``, ``scan_out``, ``scan_en``
      - ``clk`` or ``ring_clk`` by chain
      - 250 in functional mode, 4,000 in shift mode
      - south, M5
-     - 33.3 to 158.2
+     - 33.3 to 160.7
    * - ``clk``
      -
      -
      - south, M5
-     - 494.8, below the vertical channel between the partition columns
+     - 497.8, below the vertical channel between the partition columns
    * - ``rst_n``, ``ring_clk``, ``ring_rst_n``
      -
      -
@@ -260,7 +260,7 @@ on the functional ports and gives the scan ports 4 ns.
      - under the west strip, as the LEF view gives them
 
 Positions are those of the top's pins in its layout and count from the block's south
-west corner. The outline is 805.248 x 397.440 um (layout of d90503e).
+west corner. The outline is 811.296 x 397.440 um (layout of 4f8508d).
 
 Supply connection
 =================
@@ -295,17 +295,19 @@ power and is an estimate.
      - Run
    * - ``lzd_part``
      - 1%
-     - 0.78%
+     - 0.86%
      - 0.77%
-     - whole sign-off of 333b041's layout
+     - whole sign-off of 4f8508d's layout
    * - ``lzd_top``
      - 2%
-     - 1.84% (cells); 4.09% at the partitions' centre nodes
-     - 2.36% (cells); 4.97% at the partitions' centre nodes
-     - drop check of 333b041's layout with the feed points of 0dd8d61
+     - 4.97% at the partitions' centre nodes
+     - 5.50% at the partitions' centre nodes
+     - whole sign-off of 4f8508d's layout
 
-The partition holds its share; the top misses its share on VSS at the foot of the vertical
-channel, and the check's nodes at each partition's centre read more (see Open items).
+The partition holds its share. At the top the check's nodes at each partition's centre read more
+than the top's share (see Open items); the top's own cells were not read apart on this layout
+(on 333b041's, 1.84% on VDD and 2.36% on VSS, which missed the share on VSS at the foot of the
+vertical channel).
 
 Hand-off views
 ==============
@@ -328,18 +330,12 @@ Open items
 
 The block is not signed off. These open items concern integration.
 
-- The top misses setup by 9.3 ps at SS on one end (``u_part1/feed_req_valid`` to its band
-  slice) in the sign-off of 333b041's layout; hold passes there (+1.66 ps at FF). Flat timing
-  reads setup -3.82 ps at SS and hold -1.80 ps at FF on the ``s_axis_tdata`` inputs, whose
-  input delay it takes at a mean clock arrival over the partitions' registers too. The timing
-  views carry these paths, so a chip run with them will show the same misses.
-- 869 pins of the top break the 320 ps slew limit at SS in the sign-off of 333b041's layout,
-  nearly all at the far ends of wires that cross a partition's M6 band; ``hist_rsp_valid`` and
-  ``m_axis_tready`` reach logic with no buffer. The partition has none.
-- The top's static drop misses its share on VSS (table above).
-- The top's drc check marks 34 M4.S.2 places inside ``u_part0`` at a store column's pin edge.
-- In the four-state reset simulation the top netlist leaves ``in_req_valid``, ``m_axis_tvalid``,
-  ``tlast``, ``tuser`` and ``hist_req_valid`` unknown after ``rst_n`` alone with the ring never
-  reset. The unknown comes from the top's ring node's ``hold_busy``, which keeps its power-up
-  state through the core reset in four-state simulation; the power-up order above, both resets
-  applied, avoids that case.
+- The top misses setup by 34.8 ps at SS on 7 ends (worst ``u_part1/feed_req_valid`` to its
+  band slice) and recovery by 5.9 ps on ``rst_n`` to the east reset synchronizer, in the
+  sign-off of 4f8508d's layout; hold passes there (+3.3 ps at FF). Flat timing reads setup
+  -4.11 ps at SS on ``rst_n`` to a partition's core reset synchronizer. The timing views carry
+  the link paths, so a chip run with them will show the same misses.
+- 877 pins of the top break the 320 ps slew limit at SS in the sign-off of 4f8508d's layout,
+  nearly all at the far ends of wires that cross a partition's M6 band. The partition has one.
+- The top's static drop misses its share (table above).
+- The top's die is 811.296 x 397.440 um, 322,441 um2, over the 321,000 um2 of the plan.

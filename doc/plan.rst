@@ -720,9 +720,12 @@ As built (runs/top_route_congestion.rst), the partitions came out at
 266.5 x 179.3 um and the die at 800.5 x 393.1 um (2.04:1). Its height is set
 by the store columns and the 56 um band above them, not by the partitions,
 whose rows leave a 23.7 um strip free above the north row. Since c64f476 the band
-is 60 um tall and the east strip 32 um, which makes the die 805.2 x 397.4 um
-(320,038 um2, with the partition at 267.4 x 179.3 um), because at 56 um the band's corner at the gap overflowed and
-its detours cost the DMA's and the scheduler's paths up to 134 ps. The store's
+is 60 um tall and the east strip 32 um, because at 56 um the band's corner at the gap overflowed and
+its detours cost the DMA's and the scheduler's paths up to 134 ps. The partition's die is sized
+from its cells at 62% utilization, and with the byte-addressed feeder it is 270.4 x 181.4 um,
+which makes the die 811.3 x 397.4 um (322,441 um2, build of 4f8508d), over the 321,000 um2 goal;
+an east strip of 28 um met the area but lost 43 ps of setup in the routed repair, so the miss
+is open (list of open items, lzd_top:goals). The store's
 read select stands in its own box at the foot of the band, and the corner is
 placed at 30% density (run record of the top's link ends and store band). The pair channels
 are sized from the store's own pins and words (store pair channels, below). Both are held
