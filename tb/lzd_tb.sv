@@ -244,6 +244,14 @@ module lzd_tb;
   int unsigned random_state = 32'h1234_5678;
   int     history_waits = 0;
   int     window_state = 0;
+
+  // TAIL RATE ROUND
+  bit     tail_round = 1'b0;
+  int     tail_state = 0;
+  longint unsigned tail_round_start = 0;
+  longint tail_requests = 0;
+  longint tail_start_cycles [0:PARTS-1];
+  longint tail_start_decisions [0:TOTAL_LANES-1];
   int     ecc_phase = 0;
   int     after_reset_outcome = RING_DROPPED;
   logic [31:0] in_progress = '0;
@@ -804,6 +812,8 @@ module lzd_tb;
 
       if (hist_req_valid && hist_req_ready) begin
         history_requests++;
+        if (tail_round)
+          tail_requests++;
         take_history_request(int'(hist_req_stream), longint'(hist_req_pos), int'(hist_req_tag));
       end
 
@@ -1277,6 +1287,47 @@ module lzd_tb;
     end
   endtask
 
+  // The window opens 15,000 cycles into the round and closes 100,000 cycles later, while every stream of
+  // 16,000 bytes still runs.
+  task automatic tailrate_step();
+    if (tail_state == 0 && cycle - tail_round_start >= 64'd15_000) begin
+      read_counters();
+      tail_start_cycles = snap_cycles;
+      tail_start_decisions = snap_decisions;
+      tail_state = 1;
+    end else if (tail_state == 1 && cycle - tail_round_start >= 64'd115_000) begin
+      real rate;
+      read_counters();
+      rate = 0.0;
+      for (int p = 0; p < PARTS; p++) begin
+        longint part_decisions;
+        part_decisions = 0;
+        for (int l = p * LANES; l < (p + 1) * LANES; l++)
+          part_decisions += snap_decisions[l] - tail_start_decisions[l];
+        if (snap_cycles[p] > tail_start_cycles[p])
+          rate += 1000.0 * real'(part_decisions) / real'(snap_cycles[p] - tail_start_cycles[p]);
+      end
+      $display("NOTE tailrate window of %0d cycles", snap_cycles[0] - tail_start_cycles[0]);
+      $display("FIGURE tailrate_decisions_per_kcycle %0d", longint'(rate));
+      if (unfinished_streams() != stream_count)
+        fail($sformatf("%0d streams ended inside the tailrate window", stream_count - unfinished_streams()));
+      if (rate < real'(GOAL_PER_KCYCLE))
+        fail($sformatf("tailrate: %0d decisions per 1,000 cycles, below the goal of %0d", longint'(rate),
+                       GOAL_PER_KCYCLE));
+      tail_state = 2;
+    end
+  endtask
+
+  // Every match of the tailrate case is at most 9 bytes long and at most 2,048 bytes back, so the tail
+  // holds every byte that a literal of the round needs.
+  task automatic report_tailrate();
+    $display("FIGURE tailrate_history_requests %0d", tail_requests);
+    if (tail_state != 2)
+      fail("the tailrate window never closed");
+    if (tail_requests != 0)
+      fail($sformatf("tailrate: %0d history requests for bytes that the window tail holds", tail_requests));
+  endtask
+
   task automatic report_workload();
     real rate;
     longint decisions;
@@ -1428,6 +1479,12 @@ module lzd_tb;
     load_case(name);
     add_model_figures();
     clear_stream_state();
+    if (name == "tailrate") begin
+      tail_round = 1'b1;
+      tail_state = 0;
+      tail_requests = 0;
+      tail_round_start = cycle;
+    end
     start_streams();
     if (ecc_test)
       disable_waiting_stream(stream_id[(stream_count - 1 + enable_rotation) % stream_count]);
@@ -1442,11 +1499,16 @@ module lzd_tb;
         if (in_progress == MAX_IN_PROGRESS && stored_at_limit < 0)
           count_stored_streams();
       end
-      if (workload_test)
+      if (tail_round)
+        tailrate_step();
+      else if (workload_test)
         workload_step();
       if (ecc_test)
         ecc_step();
     end
+    if (tail_round)
+      report_tailrate();
+    tail_round = 1'b0;
     end_round_checks();
     enable_rotation += 7;
     {short_beats, last_piece_late, history_slow, history_random, token_stalls, token_long_stalls} = run_settings;
@@ -1976,7 +2038,7 @@ module lzd_tb;
         many_test = 1'b1;
       end
       "workload": begin
-        round_names = '{"workload"};
+        round_names = '{"tailrate", "workload"};
         check_figures = 1'b1;
         workload_test = 1'b1;
       end

@@ -650,7 +650,7 @@ SUSTAINED_SHARES = (0.60, 0.25, 0.03, 0.12)
 SUSTAINED_CHUNK = (600, 1400)
 
 
-def sustained_stream(seed, size):
+def sustained_stream(seed, size, chunked=True):
     """Random symbols in the shares above, cut into LZMA chunks without state resets."""
     generator = random.Random(seed)
     reps = [0, 0, 0, 0]
@@ -681,7 +681,7 @@ def sustained_stream(seed, size):
             reps.insert(0, reps.pop(generator.randrange(4)))
             symbols.append(("match", length(), reps[0]))
         out += 1 if symbols[-1][0] == "literal" else symbols[-1][1]
-        if out >= chunk_end and out < size:
+        if chunked and out >= chunk_end and out < size:
             cuts.append(len(symbols))
             chunk_end = out + generator.randint(*SUSTAINED_CHUNK)
 
@@ -709,6 +709,13 @@ def case_spills():
 def case_workload():
     return [(index, 1 << 16, sustained_stream(800 + index, 4000 + 300 * (index % 7)), STATUS_OK)
             for index in range(32)]
+
+
+# One chunk of 16,000 bytes a stream, so that no chunk header or switch at a boundary breaks the window in
+# which the decision rate and the history requests are measured.
+def case_tailrate():
+    return [(index, 1 << 16, sustained_stream(1600 + index, 16000, chunked=False), STATUS_OK)
+            for index in range(16)]
 
 
 # Every stream resets its dictionary at every other boundary, with new properties, so that a stream moved
@@ -919,6 +926,7 @@ BUILDERS = {
     "farmatch": case_farmatch,
     "records": case_records,
     "workload": case_workload,
+    "tailrate": case_tailrate,
     "spills": case_spills,
     "many": case_many,
     "nearmatch": case_nearmatch,

@@ -214,6 +214,19 @@ def test_workload():
                                                                                                    reach)
 
 
+def test_tailrate():
+    cases = check_case("tailrate")
+    assert len(cases) == 16
+    for stream, _, data, items, _, _ in cases:
+        label = "tailrate stream %d" % stream
+        output = sum(1 if item[0] == "literal" else item[1] for item in items if item[0] != "end")
+        matches = [item for item in items if item[0] == "match"]
+        assert 16000 <= output < 16009, label + ": %d bytes" % output
+        assert len(chunk_offsets(data)) == 2 and data[0] == 0xE0, label + ": not one chunk with a state reset"
+        assert max(item[1] for item in matches) <= 9, label + ": a match longer than 9 bytes"
+        assert 2000 < max(item[2] + 1 for item in matches) <= 2048, label + ": reach beyond 2,048 or short"
+
+
 def test_spills():
     cases = check_case("spills")
     assert len(cases) > 28
