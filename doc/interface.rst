@@ -515,7 +515,9 @@ all counters of the partition in the same ``clk`` cycle.
 
 ``BUSY_CYCLES`` counts only the lane's cycles in the decision loop, for
 probability-coded decisions and direct bits, that are not stalled by input,
-tokens, the history port or a switch. Chunk headers, the range coder's
+tokens, history bytes (from the window tail after a copy or from the history
+port) or a switch. A match that waits for the tail copier counts as stalled by
+tokens. Chunk headers, the range coder's
 initialization, set initialization and the bytes of uncompressed chunks count
 in neither ``DECISIONS`` nor ``BUSY_CYCLES``. A lane whose loop never loses a
 cycle of its own therefore has exactly four busy cycles per decision. The

@@ -278,22 +278,33 @@ Window tail and history
 
 The window tail is a 2,048-byte circular buffer of the stream's output,
 written eight bytes at a time through one single-port macro without a write
-mask. The bytes from ``valid_from`` up to the current position are known, and
-state word A records how many there are.
+mask. Every write is a whole row. At a switch the lane first reads the row of
+its position and writes back its own bytes below the position with the
+tail's bytes above it, so the tail always holds the last 2,048 bytes. The
+bytes from ``valid_from`` up to the current position are known, and state
+word A records how many there are, at most 2,047. A full tail therefore
+comes back from a restore one byte short, until the next byte is written.
 
 - Literals are always written.
-- Of a match whose source lies wholly in the known region, the tail copier
-  writes at most the last 16 bytes, and ``valid_from`` moves past the bytes
-  it skipped. A longer match therefore leaves 16 known bytes in the tail.
+- Of a match whose source lies wholly in the known region, at most 2,048
+  bytes back, the tail copier writes at most the last 16 bytes, and
+  ``valid_from`` moves past the bytes it skipped. A longer match therefore
+  leaves 16 known bytes in the tail.
 - Any other match is not copied. It moves ``valid_from`` to the match's end,
   but the known bytes before the row in which it starts stay in reach. A
   later match of up to 16 bytes whose source lies wholly among them, at
   least 16 bytes before that row, is copied, and the prefetch below reads
   them too. The lane keeps one such group, and at the next match that is not
   copied it keeps the larger of the old group and the bytes since.
-- A match that comes while the copier still runs is not copied, and the copy
-  goes on. A short rep there repeats the running copy's distance, so it
-  lengthens that copy by its byte instead.
+- A match never meets a running copy. Its last decision waits in D3 until
+  the copier has finished, because a match left uncopied makes every later
+  match that copies from its bytes uncopied too, and the tail does not
+  recover. A short rep goes on at once while the copier still runs, since it
+  repeats the running copy's distance and lengthens that copy by its byte.
+
+So outside the bytes of a match longer than 16, and of a match whose source
+lies more than 2,048 bytes back or among such bytes, every byte within 2,048
+of the position is in the tail. The D3 wait counts as a token stall.
 
 The plan allowed 64 copied bytes. We write 16 because the copier must finish
 before the earliest literal that can follow the match, nine decisions later,
@@ -331,11 +342,11 @@ prefetches:
 - When the decision resolves, the lane selects the two bytes from the
   prefetched words.
 
-This meets the second review's case 4 only in part. Where the literal's
-previous byte or match byte is not in the two prefetched rows, the lane
-fetches it after the decision, from the tail when it is known there. A byte
-that the tail does not hold is asked of the history port, and that wait
-counts as a contended wait, outside the four-cycle loop.
+Where the literal's previous byte or match byte is not in the two
+prefetched rows, the lane fetches it after the decision. The fetch waits
+until the copier has finished and then reads the tail when the byte is known
+there. A byte that the tail does not hold is asked of the history port. Both
+waits count as contended waits, outside the four-cycle loop.
 
 Before its lane waits on the history port and at every chunk boundary, the
 token formatter sends its partly filled beat, and the token mergers forward
@@ -1431,7 +1442,8 @@ four-state runs.
      - An input source and a copy unit with random delays, including a
        stopped stream with input in flight whose number is reused at once.
 
-The workload run prints three figures from the ring's counters:
+The workload run prints five figures, the first four from the ring's
+counters:
 
 .. list-table::
    :header-rows: 1
@@ -1450,12 +1462,22 @@ The workload run prints three figures from the ring's counters:
    * - ``restore_cycles``
      - longest restore, scheduler command to spare ready
      - at most 1,000
+   * - ``tailrate_decisions_per_kcycle``
+     - decisions of the whole block per 1,000 core cycles, from 15,000 to
+       115,000 cycles into the tailrate round
+     - at least 2,850
+   * - ``tailrate_history_requests``
+     - history requests taken in the tailrate round
+     - 0
 
 The twelve lanes retire at most three decisions a cycle, 3,000 per 1,000
 cycles, and the goal leaves 5% for chunk headers, state resets and switches.
 The goal holds for any sustained workload whose ports answer within a few
 cycles and whose chunk headers, state resets and switches take under 5% of
 the lane cycles. Only bytes more than 2 KB back may wait on the history port.
+The tailrate round, first in the workload run, holds 16 streams of one
+16,000-byte chunk each, with matches of at most 9 bytes from 17 to 2,048
+bytes back, so every byte that its literals need is in the tail.
 The plan stated 3,800 for sixteen lanes, 95% of 4,000. The busy cycles and
 decisions come from the lanes' ``DECISIONS`` and ``BUSY_CYCLES`` counters,
 defined in the interface specification. On the rebanked macros the

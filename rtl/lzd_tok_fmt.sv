@@ -49,7 +49,7 @@ module lzd_tok_fmt
   output logic [7:0]           prev_byte,
   output logic                 match_valid,
   output logic [7:0]           match_byte,
-  output logic                 history_wait,   // waiting on the history port
+  output logic                 history_wait,   // waiting on history bytes, from the tail or the port
   output logic                 history_idle,   // no history request outstanding
 
   // TOKEN PORT
@@ -95,29 +95,40 @@ module lzd_tok_fmt
   logic [63:0] write_data;
 
   // WINDOW TAIL LIMITS
-  // Known bytes stop eight short of the tail size, because a partial row written whole can overwrite the
-  // seven bytes that follow the oldest known byte.
-  localparam logic [10:0] KNOWN_MAX = 11'd2040;
+  // Every row is written whole, so the tail holds exactly the last 2,048 bytes. A switch saves the partial
+  // row merged with the tail's own bytes above the position, which keep the oldest eight bytes.
+  localparam logic [11:0] KNOWN_MAX = 12'd2048;
   localparam int COPY_BYTES = 16;
+
+  // ROW SAVE
+  logic        save_read;
+  logic        save_merge;
 
   // KNOWN BYTES BEFORE A GAP
   // A match that is not copied leaves a gap of unknown bytes. The bytes before it stay known from
-  // hole_top up to known_top, both counted back from the position like known.
-  logic [10:0] hole_top;
-  logic [10:0] known_top;
-  logic [11:0] hole_reach;        // hole_top plus the longest copy
+  // hole_top up to known_top, both counted back from the position like tail_known.
+  logic [11:0] tail_known;        // known bytes before the position, up to the whole tail
+  logic [11:0] hole_top;
+  logic [11:0] known_top;
+  logic [12:0] hole_reach;        // hole_top plus the longest copy
   logic        copy_free;
   logic        copy_start;
   logic        copy_extend;
-  logic        copy_passed;       // a match was not copied while the copier ran
+  logic        copy_steady;       // the copier stays extendable into the next cycle
   logic        keep_older;        // a new gap keeps the bytes before the old gap
-  logic [10:0] known_base;        // known bytes behind the match once the copier is done
+  logic [11:0] known_base;        // known bytes behind the match once the copier is done
   logic        gap_pending;       // the counts above follow the last match a cycle late
   logic        gap_kept;
   logic [8:0]  gap_length;
   logic [2:0]  gap_row_bytes;
-  logic [10:0] gap_base;
+  logic [11:0] gap_base;
   logic        extend_pending;
+
+  // MATCH ENDINGS OF THE DECISION IN FLIGHT
+  logic [1:0]  ending_match;
+  logic [1:0]  ending_short;
+  logic [1:0]  ending_taken;
+  logic        copy_blocks;
 
   // PREFETCH
   logic [1:0]  fetch_ok;
@@ -161,7 +172,7 @@ module lzd_tok_fmt
   logic [11:0] copy_offset;
   logic [8:0]  copy_dividend;
   logic [3:0]  copy_step;
-  logic [10:0] copy_known;
+  logic [11:0] copy_known;
   logic        copy_merge;
   logic        copy_done;
   logic        copy_wants;
@@ -211,7 +222,7 @@ module lzd_tok_fmt
   assign literal_fits = (literal_count != 2'd0 && literal_count != 2'd3) || used < 3'd4;
   assign match_fits = used <= 3'd2;
   assign full = used == 3'd4 && (literal_count == 2'd0 || literal_count == 2'd3);
-  assign room = !tok_valid || used <= 3'd2;
+  assign room = (!tok_valid || used <= 3'd2) && !copy_blocks;
   assign start_new = (literal_valid && !literal_fits) || (match_token && !match_fits);
   assign send = !tok_valid || tok_ready;
   assign drained = !tok_valid && used == 3'd0;
@@ -299,16 +310,16 @@ module lzd_tok_fmt
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       position <= '0;
-      known <= 11'd0;
-      hole_top <= 11'd0;
-      known_top <= 11'd0;
+      tail_known <= 12'd0;
+      hole_top <= 12'd0;
+      known_top <= 12'd0;
       row <= 64'd0;
       old_row <= 64'd0;
     end else if (position_load) begin
       position <= position_value;
-      known <= known_value > KNOWN_MAX ? KNOWN_MAX : known_value;
-      hole_top <= known_value > KNOWN_MAX ? KNOWN_MAX : known_value;
-      known_top <= known_value > KNOWN_MAX ? KNOWN_MAX : known_value;
+      tail_known <= {1'b0, known_value};
+      hole_top <= {1'b0, known_value};
+      known_top <= {1'b0, known_value};
     end else begin
       if (literal_valid) begin
         for (int i = 0; i < 8; i++) begin
@@ -317,12 +328,12 @@ module lzd_tok_fmt
           end
         end
         position <= position + POS_W'(1);
-        known <= known == KNOWN_MAX ? known : known + 11'd1;
-        hole_top <= hole_top == KNOWN_MAX ? hole_top : hole_top + 11'd1;
-        known_top <= known_top == KNOWN_MAX ? known_top : known_top + 11'd1;
+        tail_known <= tail_known == KNOWN_MAX ? tail_known : tail_known + 12'd1;
+        hole_top <= hole_top == KNOWN_MAX ? hole_top : hole_top + 12'd1;
+        known_top <= known_top == KNOWN_MAX ? known_top : known_top + 12'd1;
       end else if (match_token) begin
         position <= position + POS_W'(match_length);
-        known <= 11'd0;
+        tail_known <= 12'd0;
         old_row <= row;
       end else if (copy_merge) begin
         for (int i = 0; i < 8; i++) begin
@@ -330,11 +341,9 @@ module lzd_tok_fmt
             row[8*i +: 8] <= copy_row[8*i +: 8];
           end
         end
-        if (!copy_passed) begin
-          known <= copy_known;
-        end
-      end else if (copy_done && !copy_passed) begin
-        known <= copy_known;
+        tail_known <= copy_known;
+      end else if (copy_done) begin
+        tail_known <= copy_known;
       end
       if (restore_read) begin
         row <= tail_rdata;
@@ -343,7 +352,7 @@ module lzd_tok_fmt
         hole_top <= saturated(hole_top, gap_length);
         known_top <= saturated(known_top, gap_length);
       end else if (gap_pending) begin
-        hole_top <= saturated({8'd0, gap_row_bytes}, gap_length);
+        hole_top <= saturated({9'd0, gap_row_bytes}, gap_length);
         known_top <= saturated(gap_base, gap_length);
       end
     end
@@ -367,20 +376,41 @@ module lzd_tok_fmt
     end
   end
 
+  // The state word keeps 11 bits, so a full tail is saved as 2,047 known bytes.
+  assign known = tail_known == KNOWN_MAX ? 11'd2047 : tail_known[10:0];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pending <= 1'b0;
       write_row <= 8'd0;
       write_data <= 64'd0;
-    end else if ((literal_valid && position[2:0] == 3'd7) || row_save) begin
+    end else if (literal_valid && position[2:0] == 3'd7) begin
       write_pending <= 1'b1;
       write_row <= position[10:3];
-      write_data <= row;
-      if (literal_valid) begin
-        write_data[63:56] <= literal_byte;
+      write_data <= {literal_byte, row[55:0]};
+    end else if (save_merge) begin
+      write_pending <= 1'b1;
+      write_row <= position[10:3];
+      for (int i = 0; i < 8; i++) begin
+        write_data[8*i +: 8] <= 3'(i) < position[2:0] ? row[8*i +: 8] : tail_rdata[8*i +: 8];
       end
     end else if (write_pending) begin
       write_pending <= 1'b0;
+    end
+  end
+
+  // A switch reads the row of the position first and writes back only the bytes below it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      save_read <= 1'b0;
+      save_merge <= 1'b0;
+    end else begin
+      save_merge <= save_read && !write_pending;
+      if (row_save) begin
+        save_read <= 1'b1;
+      end else if (!write_pending) begin
+        save_read <= 1'b0;
+      end
     end
   end
 
@@ -426,10 +456,9 @@ module lzd_tok_fmt
         back_prev = remainder == 12'd0 ? 12'd1 : distance - remainder + 12'd1;
         at_prev = position[11:0] - back_prev;
         at_match = position[11:0] - back_match;
-        fetch_ok[b] <= candidate_match[b] && rep0 < 32'd2040 && remainder != 12'hFFF &&
-                       (distance <= {1'b0, known} ||
-                        (!copy_passed && length <= 9'(COPY_BYTES) && distance <= {1'b0, known_top} &&
-                         distance > hole_reach));
+        fetch_ok[b] <= candidate_match[b] && rep0 < 32'd2048 && remainder != 12'hFFF &&
+                       (distance <= tail_known ||
+                        (length <= 9'(COPY_BYTES) && distance <= known_top && {1'b0, distance} > hole_reach));
         prev_row_at[b] <= at_prev[10:3];
         prev_byte_at[b] <= at_prev[2:0];
         prev_in_old[b] <= back_prev <= {9'd0, position[2:0]};
@@ -472,16 +501,17 @@ module lzd_tok_fmt
     end
   end
 
-  assign port_free = !write_pending && !restore_pending;
-  assign prefetch_first = candidate_d3 && first_valid && port_free;
+  // A match held for the copier reads nothing, because the copier needs the port to finish.
+  assign port_free = !write_pending && !restore_pending && !save_read;
+  assign prefetch_first = candidate_d3 && !copy_blocks && first_valid && port_free;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prefetch_second <= 1'b0;
       covered_held <= 2'b00;
     end else begin
-      prefetch_second <= candidate_d3 && second_valid && port_free;
-      if (candidate_d3) begin
+      prefetch_second <= candidate_d3 && !copy_blocks && second_valid && port_free;
+      if (candidate_d3 && !copy_blocks) begin
         covered_held <= port_free ? covered : 2'b00;
         first_held <= first_row;
         second_held <= second_row;
@@ -493,42 +523,57 @@ module lzd_tok_fmt
   end
 
   // COPY DECISION
-  function automatic logic [10:0] saturated(input logic [10:0] count, input logic [8:0] length);
-    return {1'b0, count} + {3'd0, length} > {1'b0, KNOWN_MAX} ? KNOWN_MAX : count + 11'(length);
+  function automatic logic [11:0] saturated(input logic [11:0] count, input logic [8:0] length);
+    return {1'b0, count} + {4'd0, length} > {1'b0, KNOWN_MAX} ? KNOWN_MAX : count + 12'(length);
   endfunction
 
-  assign hole_reach = {1'b0, hole_top} + 12'(COPY_BYTES);
+  assign hole_reach = {1'b0, hole_top} + 13'(COPY_BYTES);
   assign copy_free = copy == COPY_IDLE && !copy_merge && !copy_done;
   always_comb begin
     logic [11:0] distance;
     distance = 12'(match_dist) + 12'd1;
-    copy_start = copy_free && match_dist < 32'd2040 &&
-                 {1'b0, distance} + {4'd0, match_length} <= {2'd0, KNOWN_MAX} &&
-                 (distance <= {1'b0, known} ||
-                  (match_length <= 9'(COPY_BYTES) && distance <= {1'b0, known_top} && distance > hole_reach));
+    copy_start = copy_free && match_dist < 32'd2048 &&
+                 (distance <= tail_known ||
+                  (match_length <= 9'(COPY_BYTES) && distance <= known_top && {1'b0, distance} > hole_reach));
   end
 
   // A short rep right after a copied match repeats the distance, so it lengthens that copy by one byte.
-  assign copy_extend = match_length == 9'd1 && !copy_passed &&
+  assign copy_extend = match_length == 9'd1 &&
                        (copy == COPY_DIVIDE || copy == COPY_RUN || copy == COPY_READ || copy == COPY_WRITE);
+
+  // A match waits in D3 of its last decision until the copier can take it, so that no match of a known
+  // source is left uncopied. A short rep goes on while the copier will still run a cycle later.
+  assign copy_steady = copy == COPY_DIVIDE ||
+                       ((copy == COPY_RUN || copy == COPY_READ || copy == COPY_WRITE) && copy_left >= 6'd2);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ending_match <= 2'b00;
+      ending_short <= 2'b00;
+    end else if (candidate_d2) begin
+      ending_match <= candidate_match;
+      ending_short <= {candidate_length_one == 9'd1, candidate_length_zero == 9'd1};
+    end
+  end
+
+  assign ending_taken = {2{copy_free}} | (ending_short & {2{copy_steady}});
+  assign copy_blocks = candidate_d3 && (ending_match & ~ending_taken) != 2'b00;
 
   // A match that is not copied becomes the new gap. Its bytes and the row they start in are unknown, and
   // of the known bytes behind it only the larger of the two groups is kept.
-  assign known_base = copy_free ? known : copy_known;
-  assign keep_older = copy_passed || {1'b0, known_top} > {1'b0, hole_top} + {1'b0, known_base};
+  assign known_base = copy_free ? tail_known : copy_known;
+  assign keep_older = {1'b0, known_top} > {1'b0, hole_top} + {1'b0, known_base};
 
   // TAIL COPIER
   // The copier writes at most the last 16 bytes of a match whose source is known. It then finishes before
   // the earliest literal after the match, nine decisions later, so the last partial row reaches the row
-  // register before any literal writes into it. A match that meets a running copy is not copied, and the
-  // copy goes on, so its bytes join the known bytes before the new gap.
+  // register before any literal writes into it.
   always_ff @(posedge clk) begin
     copy_merge <= 1'b0;
     copy_done <= 1'b0;
     extend_pending <= match_token && copy_extend;
     if (!rst_n || position_load) begin
       copy <= COPY_IDLE;
-      copy_passed <= 1'b0;
       source_valid[0] <= 1'b0;
       source_valid[1] <= 1'b0;
     end else if (match_token && copy_free) begin
@@ -547,24 +592,18 @@ module lzd_tok_fmt
       copy_step <= 4'd0;
       source_valid[0] <= 1'b0;
       source_valid[1] <= 1'b0;
-      copy_known <= match_length > 9'(COPY_BYTES) ? 11'(COPY_BYTES) : saturated(known, match_length);
-      copy_passed <= 1'b0;
+      copy_known <= match_length > 9'(COPY_BYTES) ? 12'(COPY_BYTES) : saturated(tail_known, match_length);
       if (copy_start) begin
         copy <= match_length > 9'(COPY_BYTES) ? COPY_DIVIDE : COPY_RUN;
       end else begin
         copy <= COPY_IDLE;
       end
     end else begin
-      if (copy_merge || copy_done) begin
-        copy_passed <= 1'b0;
-      end
       if (extend_pending) begin
         copy_known <= saturated(copy_known, 9'd1);
       end
       if (match_token && copy_extend) begin
         copy_left <= copy_left + 6'd1;
-      end else if (match_token) begin
-        copy_passed <= copy != COPY_IDLE;
       end
       case (copy)
         COPY_DIVIDE: begin
@@ -633,19 +672,21 @@ module lzd_tok_fmt
   assign source_byte = source_in_old ? old_row[8*source_at[2:0] +: 8] : source_data[source_parity][8*source_at[2:0] +: 8];
 
   // TAIL PORT
-  // A completed row of literals is written first, then a switch restore, then the prefetch of a match's
-  // last decision, then a context fetch, and the copier takes what is left.
+  // A completed row is written first, then a switch's save or restore read, then the prefetch of a
+  // match's last decision, then a context fetch, and the copier takes what is left.
   assign port_prefetch = prefetch_first || prefetch_second;
   assign copy_wants = (copy == COPY_RUN && !source_hit) ||
                       copy == COPY_WRITE || copy == COPY_LAST;
-  assign copy_grant = copy_wants && !write_pending && !restore_pending && !port_prefetch && !fetch_read;
-  assign tail_en = write_pending || (restore_pending && !write_pending) || port_prefetch || fetch_read || copy_grant;
+  assign copy_grant = copy_wants && !write_pending && !restore_pending && !save_read && !port_prefetch &&
+                      !fetch_read;
+  assign tail_en = write_pending || ((restore_pending || save_read) && !write_pending) || port_prefetch ||
+                   fetch_read || copy_grant;
   assign tail_we = write_pending || (copy_grant && (copy == COPY_WRITE || copy == COPY_LAST));
   assign tail_wdata = write_pending ? write_data : copy_row;
   always_comb begin
     if (write_pending) begin
       tail_addr = write_row;
-    end else if (restore_pending) begin
+    end else if (restore_pending || save_read) begin
       tail_addr = position[10:3];
     end else if (prefetch_first) begin
       tail_addr = first_row;
@@ -659,7 +700,8 @@ module lzd_tok_fmt
       tail_addr = copy_dest[10:3] - 8'd1;
     end
   end
-  assign tail_idle = !write_pending && !restore_pending && !restore_read && copy == COPY_IDLE;
+  assign tail_idle = !write_pending && !restore_pending && !restore_read && !save_read && !save_merge &&
+                     copy == COPY_IDLE;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -676,18 +718,18 @@ module lzd_tok_fmt
   end
 
   // CONTEXT FETCH
-  assign prev_known = known != 11'd0;
-  assign match_known = {22'd0, known} >= match_distance;
+  assign prev_known = tail_known != 12'd0;
+  assign match_known = {21'd0, tail_known} >= match_distance;
   assign prev_in_row = prev_pos[POS_W-1:3] == position[POS_W-1:3];
   assign match_in_row = match_pos[POS_W-1:3] == position[POS_W-1:3];
   assign read_which = !(want[0] && prev_known);
-  assign fetch_read = fetch == FETCH_READ && !write_pending && !read_issued && !restore_pending && !restore_read &&
-                      !port_prefetch &&
+  assign fetch_read = fetch == FETCH_READ && copy_free && !write_pending && !read_issued && !restore_pending &&
+                      !restore_read && !port_prefetch &&
                       ((want[0] && prev_known && !prev_in_row) ||
                        (!(want[0] && prev_known) && want[1] && match_known && !match_in_row));
+  // A fetch from the tail after a copy also counts as a wait for history bytes, not as loop time.
   assign history_wait = fetch == FETCH_FLUSH || fetch == FETCH_ASK || fetch == FETCH_WAIT || pending || requeued ||
-                        ((fetch == FETCH_LOOK || fetch == FETCH_READ) &&
-                         ((want[0] && !prev_known) || (want[1] && !match_known)));
+                        ((fetch == FETCH_LOOK || fetch == FETCH_READ) && want != 2'b00);
   assign history_idle = fetch == FETCH_IDLE && !pending;
   assign hist_req_valid = fetch == FETCH_ASK && (want & ~asked) != 2'b00;
   assign hist_req_tag = want[0] && !asked[0] ? 1'b0 : 1'b1;
@@ -783,8 +825,9 @@ module lzd_tok_fmt
           match_pos <= position - POS_W'(match_distance);
           fetch <= FETCH_READ;
         end
+        // The bytes of the last match are known only once its copy has ended.
         FETCH_READ: begin
-          if (!read_issued && !fetch_read && !restore_pending && !restore_read) begin
+          if (copy_free && !read_issued && !fetch_read && !restore_pending && !restore_read) begin
             if (want[0] && prev_known) begin
               if (prev_in_row) begin
                 prev_delivered <= 1'b1;
@@ -843,6 +886,8 @@ module lzd_tok_fmt
         else $error("literal came while the tail copier still runs");
       assert (!((context_req || literal_valid || match_token) && pending))
         else $error("token or context request while a request is pending");
+      assert (!(match_token && !copy_free && !copy_extend))
+        else $error("match came while the tail copier could not take it");
     end
   end
 
