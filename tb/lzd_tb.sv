@@ -374,6 +374,7 @@ module lzd_tb;
   localparam longint HELD_ANSWER_DUE = 64'h4000_0000_0000_0000;
   bit end_hold = 1'b0;                // the source holds the answer to each end byte request
   bit end_held [0:STREAMS-1];
+  bit input_hold [0:STREAMS-1];       // the source holds every answer of the stream
 
   // INPUT SOURCE
   function automatic int input_byte(int id, int offset);
@@ -504,6 +505,8 @@ module lzd_tb;
       answer_due[id] = HELD_ANSWER_DUE;
       end_held[id] = 1'b1;
     end
+    if (input_hold[id])
+      answer_due[id] = HELD_ANSWER_DUE;
   endfunction
 
   function automatic int choose_answer();
@@ -1865,7 +1868,6 @@ module lzd_tb;
     logic [31:0] value;
     longint unsigned released;
     int waiting_id;
-    check_empty_report_fields("after reset");
     load_case("slowend");
     add_model_figures();
     clear_stream_state();
@@ -1921,6 +1923,121 @@ module lzd_tb;
     check_empty_report_fields("with the report queue empty");
   endtask
 
+  // PUSH-OUT WITH HELD INPUT ANSWERS
+  localparam int HELDINPUT_LONG = 16;                          // streams 0 to 15 fill the lanes and spares
+  localparam longint unsigned HELDINPUT_HOLD_AT = 6000;        // round cycle from which their answers are held
+  localparam longint unsigned HELDINPUT_RELEASE_AFTER = 2000;  // cycles of holding before one stream goes on
+  localparam longint unsigned HELDINPUT_END_LIMIT = 40000;
+  // From the released stream's final beat to a waiting stream leaving the waiting state. The END, the
+  // idle lane's swap and SWITCHED take well under 100 cycles and the NEW follows at once. The rest covers
+  // the 260-cycle refill of the spare and the host's reads of the four waiting streams over the ring.
+  localparam longint unsigned HELDINPUT_START_BOUND = 2000;
+  localparam longint unsigned HELDINPUT_POLL_LIMIT = 10000;
+
+  task automatic wait_first_request(int id);
+    longint unsigned start;
+    start = cycle;
+    while (!answer_open[id] && input_next[id] == 0 && cycle - start < 64'd20_000)
+      @(posedge clk);
+    if (!answer_open[id] && input_next[id] == 0)
+      fail($sformatf("stream %0d never asked for input", id));
+  endtask
+
+  task automatic release_input(int id);
+    input_hold[id] = 1'b0;
+    if (answer_open[id] && answer_due[id] == HELD_ANSWER_DUE)
+      answer_due[id] = longint'(cycle);
+  endtask
+
+  // Twelve long streams fill the lanes one at a time, the twelfth more than an age tick after the
+  // others, so that its lane is the youngest of its partition and is never pushed out. Four more fill
+  // the spares and four short ones wait, so that admission pushes out one lane of each partition. The
+  // pushed-out lanes stay far from their chunk boundary while the source holds every answer of the
+  // long streams. It then answers the twelfth stream alone, and once that stream has ended, a waiting
+  // stream must be started in the spare of its partition within the bound.
+  task automatic heldinput_test();
+    logic [31:0] value;
+    longint unsigned round_start;
+    longint unsigned released;
+    longint unsigned ended;
+    int released_id;
+    int started_id;
+    round_start = cycle;
+    load_case("heldinput");
+    add_model_figures();
+    clear_stream_state();
+    if (stream_count != HELDINPUT_LONG + 4) begin
+      fail($sformatf("case heldinput has %0d streams, the run needs %0d", stream_count, HELDINPUT_LONG + 4));
+      return;
+    end
+
+    for (int i = 0; i < TOTAL_LANES; i++) begin
+      if (i == TOTAL_LANES - 1)
+        wait_core_cycles(1100);
+      enable_stream(i);
+      wait_first_request(stream_id[i]);
+    end
+    for (int i = TOTAL_LANES; i < HELDINPUT_LONG; i++)
+      enable_stream(i);
+    for (int k = 0; k < 100 && in_progress != 32'(HELDINPUT_LONG); k++)
+      reg_read(0, REG_STREAMS_IN_PROGRESS, in_progress);
+    if (in_progress != 32'(HELDINPUT_LONG))
+      fail($sformatf("%0d streams in progress with the lanes and spares filled", in_progress));
+    for (int i = HELDINPUT_LONG; i < stream_count; i++)
+      enable_stream(i);
+    for (int i = HELDINPUT_LONG; i < stream_count; i++) begin
+      reg_read(0, REG_DESC_CTRL + 2 * stream_id[i], value);
+      if (value != 32'h3)
+        fail($sformatf("DESC_CTRL of stream %0d reads %08h with every lane and spare full", stream_id[i], value));
+    end
+
+    while (cycle - round_start < HELDINPUT_HOLD_AT)
+      @(posedge clk);
+    for (int i = 0; i < HELDINPUT_LONG; i++)
+      input_hold[stream_id[i]] = 1'b1;
+    $display("NOTE heldinput: answers of streams %0d to %0d held from cycle %0d of the round", stream_id[0],
+             stream_id[HELDINPUT_LONG - 1], cycle - round_start);
+    wait_core_cycles(int'(HELDINPUT_RELEASE_AFTER));
+
+    released_id = stream_id[TOTAL_LANES - 1];
+    release_input(released_id);
+    released = cycle;
+    while (tokens_ended[released_id] == 0 && cycle - released < HELDINPUT_END_LIMIT)
+      @(posedge clk);
+    ended = cycle;
+    if (tokens_ended[released_id] == 0)
+      fail($sformatf("stream %0d did not end within %0d cycles of its release", released_id, HELDINPUT_END_LIMIT));
+    $display("NOTE heldinput: stream %0d released at cycle %0d of the round, final beat %0d cycles later",
+             released_id, released - round_start, ended - released);
+
+    started_id = -1;
+    last_progress = cycle;
+    while (started_id < 0 && cycle - ended < HELDINPUT_POLL_LIMIT) begin
+      for (int i = HELDINPUT_LONG; i < stream_count && started_id < 0; i++) begin
+        reg_read(0, REG_DESC_CTRL + 2 * stream_id[i], value);
+        if (value[3:1] != 3'd1)
+          started_id = stream_id[i];
+      end
+    end
+    if (started_id < 0) begin
+      fail($sformatf("no waiting stream started within %0d cycles of the final beat of stream %0d",
+                     HELDINPUT_POLL_LIMIT, released_id));
+    end else begin
+      $display("NOTE heldinput: stream %0d left the waiting state %0d cycles after the final beat of stream %0d",
+               started_id, cycle - ended, released_id);
+      if (cycle - ended > HELDINPUT_START_BOUND)
+        fail($sformatf("stream %0d started %0d cycles after a lane went idle, more than %0d", started_id,
+                       cycle - ended, HELDINPUT_START_BOUND));
+    end
+
+    for (int i = 0; i < HELDINPUT_LONG; i++)
+      release_input(stream_id[i]);
+    last_progress = cycle;
+    while (!round_finished())
+      service_reports();
+    end_round_checks();
+  endtask
+
   // MAIN
   initial begin : main
     // The design's assertions describe a reset design, so they wait for the power-on reset;
@@ -1937,6 +2054,7 @@ module lzd_tb;
       stream_index[s] = -1;
       answer_open[s] = 1'b0;
       answer_left[s] = 0;
+      input_hold[s] = 1'b0;
     end
     for (int e = 0; e < MAX_HISTORY_WAITS; e++)
       wait_used[e] = 1'b0;
@@ -2031,8 +2149,11 @@ module lzd_tb;
     check_ids();
     counter_control(32'd1);
 
-    if (test_name == "records")
+    if (test_name == "records") begin
+      check_empty_report_fields("after reset");
+      heldinput_test();
       slowend_test();
+    end
     if (test_name == "reset") begin
       reset_test();
     end else begin

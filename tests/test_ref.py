@@ -288,6 +288,17 @@ def test_slowend():
         assert data[0] == 0xE0 and data[5] == 3 + 45 * 2, label + ": not one LZMA chunk at lc 3, lp 0, pb 2"
         assert chunk_offsets(data) == [0, len(data) - 1], label + ": more than one chunk"
         assert [item[0] for item in items] == ["literal"] * 20 + ["end"], label + ": not 20 literals"
+def test_heldinput():
+    cases = check_case("heldinput")
+    assert [stream for stream, *_ in cases] == list(range(16)) + list(range(20, 24))
+    for stream, dict_size, data, items, _, _ in cases:
+        label = "heldinput stream %d" % stream
+        assert data[0] == 0xE0 and data[5] == 3 + 45 * 2, label + ": not one LZMA chunk at lc 3, lp 0, pb 2"
+        assert chunk_offsets(data) == [0, len(data) - 1], label + ": more than one chunk"
+        literals = 700 if stream < 16 else 20
+        assert [item[0] for item in items] == ["literal"] * literals + ["end"], label
+
+
 def test_dictreset():
     """Dictionary resets after chunks that end in a match past the known tail bytes (one from more than 16 bytes
     back right after one longer than 16), with a last byte whose lc 3 context is not that of byte 0."""
