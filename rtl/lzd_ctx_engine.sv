@@ -48,6 +48,7 @@ module lzd_ctx_engine
   // LANES
   output logic [LANES-1:0]                switch_req,
   input  logic [LANES-1:0]                lane_swap,
+  input  logic [LANES-1:0][7:0]           lane_status,      // [4:0] lane state as read on the ring
   input  logic [LANES-1:0]                tok_pending,      // a beat of the lane has not left the tok port
   input  logic [LANES-1:0]                end_valid,
   output logic [LANES-1:0]                end_ready,
@@ -423,6 +424,39 @@ module lzd_ctx_engine
     end
   end
 
+  // SWITCH REBINDING
+  // The lane named by a SWITCH may still be decoding and wait long on an input answer before its
+  // chunk boundary. Until it begins its switch, a lane of the partition that goes idle takes the
+  // spare in its place, and SWITCHED names that lane. The lane takes its request only in the idle
+  // and boundary states, so a request withdrawn in any other state is never half taken.
+  localparam logic [4:0] LANE_IDLE = 5'd0;          // lane state codes of the ring's STATUS
+  localparam logic [4:0] LANE_HEADER = 5'd2;
+  localparam logic [4:0] LANE_REPORT = 5'd11;
+  localparam logic [4:0] LANE_STORED_END = 5'd23;
+  localparam logic [4:0] LANE_CHECK = 5'd24;
+
+  logic [LANES-1:0]  lane_idle;
+  logic [LANES-1:0]  lane_decoding;                 // in a chunk or ending, switch not begun
+  logic              idle_found;
+  logic [LANE_W-1:0] idle_lane;
+  logic              rebind;
+
+  always_comb begin
+    idle_found = 1'b0;
+    idle_lane = '0;
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      lane_idle[lane] = (lane_status[lane][4:0] == LANE_IDLE) && !switch_req[lane];
+      lane_decoding[lane] = ((lane_status[lane][4:0] >= LANE_HEADER) && (lane_status[lane][4:0] <= LANE_REPORT))
+                            || (lane_status[lane][4:0] == LANE_STORED_END) || (lane_status[lane][4:0] == LANE_CHECK);
+      if (lane_idle[lane]) begin
+        idle_found = 1'b1;
+        idle_lane = LANE_W'(lane);
+      end
+    end
+  end
+
+  assign rebind = (state == STATE_SWITCH_PENDING) && lane_decoding[lane_q] && idle_found;
+
   always_ff @(posedge clk) begin
     if (take_new || take_head) begin
       stream_q <= restore_stream;
@@ -430,6 +464,8 @@ module lzd_ctx_engine
     end
     if (take_switch)
       lane_q <= restore_lane;
+    else if (rebind)
+      lane_q <= idle_lane;
   end
 
   // SWITCH REQUESTS
@@ -439,6 +475,10 @@ module lzd_ctx_engine
         switch_req[lane] <= 1'b0;
       else if (take_switch && (restore_lane == LANE_W'(lane)))
         switch_req[lane] <= 1'b1;
+      else if (rebind && (idle_lane == LANE_W'(lane)))
+        switch_req[lane] <= 1'b1;
+      else if (rebind && (lane_q == LANE_W'(lane)))
+        switch_req[lane] <= 1'b0;
       else if (lane_swap[lane])
         switch_req[lane] <= 1'b0;
     end
@@ -542,6 +582,15 @@ module lzd_ctx_engine
 
   switch_only_when_ready : assert property (
     @(posedge clk) disable iff (!rst_n) take_switch |-> (state == STATE_READY)
+  );
+
+  // A swap by any other lane than the bound one means that the state codes above no longer match the lane's.
+  swap_by_the_bound_lane : assert property (
+    @(posedge clk) disable iff (!rst_n) (|lane_swap) |-> ((state == STATE_SWITCH_PENDING) && (lane_swap == LANES'(1) << lane_q))
+  );
+
+  one_switch_request : assert property (
+    @(posedge clk) disable iff (!rst_n) $onehot0(switch_req)
   );
 
 endmodule

@@ -494,6 +494,7 @@ module lzd_part
     .spare_stream      (spare_stream),
     .switch_req        (lane_switch_req),
     .lane_swap         (lane_swap),
+    .lane_status       (lane_status),
     .tok_pending       (tok_pending),
     .end_valid         (lane_end_valid),
     .end_ready         (lane_end_ready),

@@ -283,9 +283,8 @@ module lzd_sched
     end
   end
 
-  // A lane that waits on an input answer is not pushed out. Its SWITCH would bind the spare for as
-  // long as the source holds the answer, and a lane of the partition that ends meanwhile would stay
-  // idle. The distributor's flags come from the west edge and are registered first.
+  // A lane that waits on an input answer is not pushed out, because its switch would wait as long as
+  // the source holds the answer. The distributor's flags come from the west edge and are registered first.
   always_ff @(posedge clk) begin
     if (!rst_n)
       input_open <= '0;
@@ -702,6 +701,9 @@ module lzd_sched
                   restore_cycles <= restore_counter;
                 end
               end
+              // SWITCHED may name another lane than the SWITCH did. An idle lane of the partition
+              // then took the spare before the pushed-out lane reached its boundary, and that lane
+              // keeps its stream, so the reserved slot goes back as it was.
               SPILL_OP_SWITCHED: begin
                 lane_busy[event_choice][event_kind_lane] <= 1'b1;
                 lane_age[event_choice][event_kind_lane] <= '0;
@@ -842,7 +844,8 @@ module lzd_sched
       if (event_kind_op == SPILL_OP_READY)
         assert (spare_state[event_choice] == SPARE_PREPARING && spare_stream[event_choice] == event_kind_stream);
       if (event_kind_op == SPILL_OP_SWITCHED) begin
-        assert (spare_state[event_choice] == SPARE_SWITCHING && switch_lane[event_choice] == event_kind_lane);
+        assert (spare_state[event_choice] == SPARE_SWITCHING);
+        assert (switch_lane[event_choice] == event_kind_lane || switch_reserved[event_choice] && !event_kind_data[0]);
         assert (event_kind_data[0] == lane_busy[event_choice][event_kind_lane]);
         if (event_kind_data[0])
           assert (switch_reserved[event_choice] && lane_stream[event_choice][event_kind_lane] == event_kind_stream);

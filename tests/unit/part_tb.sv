@@ -899,6 +899,7 @@ module part_tb;
   logic [LANES-1:0][63:0]             e_tail_rdata;
   logic [LANES-1:0]                   e_swap = '0;
   logic [LANES-1:0]                   e_switch_req;
+  logic [LANES-1:0][7:0]              e_lane_status = '0;
   logic [LANES-1:0]                   e_tok_pending = '0;
   logic [LANES-1:0]                   e_end_valid = '0;
   logic [LANES-1:0]                   e_end_ready;
@@ -993,6 +994,7 @@ module part_tb;
     .spare_stream   (e_spare_stream),
     .switch_req     (e_switch_req),
     .lane_swap      (e_swap),
+    .lane_status    (e_lane_status),
     .tok_pending    (e_tok_pending),
     .end_valid      (e_end_valid),
     .end_ready      (e_end_ready),
@@ -1498,6 +1500,51 @@ module part_tb;
           "SWITCHED leaves before the held END");
     check(spilled.size() >= 1 && spilled[0].data[0] == 1'b0 && spilled[0].last, "lane 1's set was empty");
     check(e_end_valid[LANES-1] === 1'b0, $sformatf("lane %0d's END was taken", LANES - 1));
+    spilled.delete();
+
+    // SWITCH to lane 0 while it decodes: lane 1 ends and takes the spare instead
+    restore_send(RESTORE_OP_NEW, 0, 15, '0, 1'b0, 128'h0001_0000);
+    wait_message(SPILL_OP_READY, 400);
+    take_message(SPILL_OP_READY, message, found);
+    check(found && message.stream == 6'd15, "READY for the new stream 15");
+    for (int l = 0; l < LANES; l++)
+      e_lane_status[l] = {e_live[l], 7'd7};
+    restore_send(RESTORE_OP_SWITCH, 0, 0, '0, 1'b0, '0);
+    repeat (20) @(negedge clk);
+    check(e_switch_req == LANES'(1), "switch_req stays with lane 0 while no lane is idle");
+    @(negedge clk);
+    e_free[1] = 1'b1;
+    @(negedge clk);
+    e_free[1] = 1'b0;
+    e_lane_status[1] = '0;
+    repeat (2) @(negedge clk);
+    check(e_switch_req == LANES'(2), "idle lane 1 takes the request of lane 0");
+    lane_swap_on_request(1);
+    e_lane_status[1] = {1'b1, 7'd7};
+    wait_message(SPILL_OP_SWITCHED, 50);
+    take_message(SPILL_OP_SWITCHED, message, found);
+    check(found && message.lane == 2'd1 && message.data[0] == 1'b0 && message.last,
+          "SWITCHED of lane 1 with no image");
+    check(e_live[1] && e_stream[1] == 6'd15, "lane 1 runs stream 15");
+
+    // A lane at its boundary keeps its SWITCH although another lane is idle
+    restore_send(RESTORE_OP_NEW, 0, 16, '0, 1'b0, 128'h0001_0000);
+    wait_message(SPILL_OP_READY, 400);
+    take_message(SPILL_OP_READY, message, found);
+    @(negedge clk);
+    e_free[0] = 1'b1;
+    @(negedge clk);
+    e_free[0] = 1'b0;
+    e_lane_status[0] = 8'd1;
+    e_lane_status[LANES-1] = '0;
+    restore_send(RESTORE_OP_SWITCH, 0, 0, '0, 1'b0, '0);
+    repeat (2) @(negedge clk);
+    check(e_switch_req == LANES'(1), "lane 0 at its boundary keeps its request");
+    lane_swap_on_request(0);
+    wait_message(SPILL_OP_SWITCHED, 50);
+    take_message(SPILL_OP_SWITCHED, message, found);
+    check(found && message.lane == 2'd0 && message.data[0] == 1'b0, "SWITCHED of lane 0 at its boundary");
+    e_lane_status = '0;
     spilled.delete();
   endtask
 
