@@ -702,7 +702,8 @@ gives the layout.
        writing it the partition sets the meta register and sends READY.
    * - SWITCH
      - Lane ``restore_lane`` takes the spare at its next chunk boundary, or at
-       once if it is idle.
+       once if it is idle. Until that lane begins its switch, another lane of
+       the partition that goes idle takes the spare in its place.
 
 .. list-table:: Spill link, partition to top
    :header-rows: 1
@@ -713,7 +714,9 @@ gives the layout.
    * - READY
      - The spare holds ``spill_stream`` ready to run.
    * - SWITCHED
-     - Lane ``spill_lane`` took the spare. ``spill_data[0]`` is 1 when the
+     - Lane ``spill_lane`` took the spare. This is the lane that the SWITCH
+       named, or an idle lane of the partition that took the spare in its
+       place, with ``spill_data[0]`` at 0. ``spill_data[0]`` is 1 when the
        outgoing set held a stream (``spill_stream``), whose image follows as
        858 DATA messages. When it is 0, ``spill_last`` is 1 on this message.
        Sent only after every token beat of the outgoing stream has left the
@@ -750,6 +753,13 @@ Message order:
 - When the lane named by a pending SWITCH ends its stream, the partition sends
   END, the lane goes idle and takes the spare, and SWITCHED follows with
   ``spill_data[0]`` 0.
+- While the lane named by a pending SWITCH has not begun its switch, an idle
+  lane of the partition takes the spare in its place, the one with the lowest
+  number if there are several. SWITCHED names that lane, with
+  ``spill_data[0]`` 0, and follows its END. The named lane keeps its stream.
+  It begins its switch at its chunk boundary or when it goes idle, and keeps
+  the SWITCH from then on, also when another lane goes idle in the same
+  cycle.
 
 A message that its receiver does not expect is a protocol error, and the
 receiver's assertions fail on it.
@@ -758,7 +768,9 @@ receiver's assertions fail on it.
   is busy, DATA without HEAD, ``restore_last`` on any but the final word,
   SWITCH while the spare is not ready, and a second SWITCH before SWITCHED.
 - At the top: READY when no stream is being prepared or for another stream,
-  SWITCHED without a pending SWITCH or from another lane, SWITCHED with
+  SWITCHED without a pending SWITCH, SWITCHED from another lane than the
+  SWITCH named unless it has ``spill_data[0]`` 0 and the SWITCH named a lane
+  held busy, SWITCHED with
   ``spill_data[0]`` 1 from a lane held idle or naming another stream,
   SWITCHED with ``spill_data[0]`` 0 from a lane held busy, END from a lane
   held idle or naming another stream, and spill DATA without a spill, out of
@@ -800,7 +812,14 @@ Where requests meet
        every byte the copier wrote.
    * - A switch for a lane whose stream ends
      - END first, then the idle lane takes the spare (SWITCHED with data bit
-       0 at 0).
+       0 at 0), unless another lane of the partition went idle first, which
+       then takes it.
+   * - A switch for a lane that has not reached its chunk boundary and the
+       end of another lane's stream
+     - The lane that ends takes the spare once it has sent its END, and
+       SWITCHED names it. If the named lane reaches its boundary first, or in
+       the same cycle, it keeps the switch and the other lane waits for the
+       next spare.
    * - Tail prefetch after a match and the tail copier
      - The prefetch reads first and the copier waits.
    * - Input for a stopped stream and a new stream with the same number

@@ -55,10 +55,16 @@ The scheduler may prepare an unstarted stream with NEW, restore a stored stream 
 send SWITCH to either lane once the spare is READY. Which stream and which lane it picks is left free, so the
 model covers every choice that the rules allow.
 
+While a SWITCH waits on a lane that is inside a chunk or before its END, the context engine may move it to
+the other lane once that lane is idle. SWITCHED then names the idle lane with an empty set, and the lane that
+the SWITCH named keeps its stream.
+
 Input may stop at any time, for good, for every lane at its next chunk boundary. This stands for streams
-that run much longer than the others wait. From then on only the scheduler, the DMA and the switches can
-move, and they must keep every waiting stream moving. A separate run keeps input flowing and checks instead
-that every stream can still finish from every reachable state.
+that run much longer than the others wait. The source may also hold one lane's answer for good, inside a
+chunk or before END. From then on only the scheduler, the DMA and the switches can move, and they must keep
+every waiting stream moving. A state in which the spare is bound to a lane whose answer is held counts as
+stuck only while a lane is idle. A separate run keeps input flowing and checks instead that every stream can
+still finish from every reachable state.
 
 Checks
 ~~~~~~
@@ -81,12 +87,15 @@ Rules that the message model settled
 The model settled the scheduler's held-slot, reservation, ownership and
 stream-limit rules, the context engine's handling of the spare's live bit at
 NEW, HEAD and a spill, the lane's drain and swap at a chunk boundary, the
-priority of SWITCHED over END, and the list of unexpected messages. The
+priority of SWITCHED over END, the idle lane that takes a spare bound to a
+lane which has not begun its switch, and the list of unexpected messages. The
 plan states them under stream switching, scheduling rules and restore and
 spill, and the interface specification under link messages and tokens.
 Without the held slot for NEW the model deadlocks at once. Without the drain
 before a swap it finds tokens out of order, and with END allowed before
 SWITCHED the scheduler receives END from a lane that it holds as idle.
+Without the idle lane taking a bound spare, a held answer to the lane named
+by a SWITCH leaves the other lane idle for good while streams wait.
 
 With a single partition, either the held slot for NEW or the limit of streams in progress is enough to
 pass. The model has no other partition to take free slots, so it cannot tell the two apart, and we keep
@@ -96,9 +105,12 @@ Left out of the message model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Other partitions and their share of the store.
-- The input path. Feed requests, input answers, stopped streams and the restart of an ended stream are not
-  modelled, so the rule that a stopped stream waits for its outstanding input before END is checked only
-  by the testbench.
+- The input path. Feed requests, stopped streams and the restart of an ended stream are not modelled, and
+  a held input answer is a lane that stops for good, so the rule that a stopped stream waits for its
+  outstanding input before END is checked only by the testbench.
+- The lane states between a chunk boundary and the swap. The model's lane swaps in one step at its
+  boundary, so a move of the request in the cycle that the lane takes it is checked by the context
+  engine's assertions and the partition's unit bench, not here.
 - Data errors, unsupported chunks, ECC errors and a full report queue.
 - The second outstanding history request of a lane, and chunks that reset probabilities.
 - The partition's and the top's token mergers. The copy unit takes beats from either lane's output
@@ -174,29 +186,29 @@ reduction over streams, slots, lanes and sets.
      - time
      - result
    * - message model, input may stop
-     - 1,264,036
-     - 4,075,834
-     - 23 s
+     - 2,777,334
+     - 9,735,520
+     - 56 s
      - pass
    * - message model, every stream can finish
-     - 632,018
-     - 1,866,818
+     - 666,313
+     - 1,964,475
      - 39 s
      - pass
    * - message model, scheduler rule before the fix
-     - 226
-     - 539
-     - below 1 s
-     - deadlock after 49 steps, as expected
+     - 65,509
+     - 219,509
+     - 2 s
+     - deadlock, as expected
    * - table pipeline
      - 3,447,150
      - 82,731,600
      - 115 s
      - pass
 
-The state count at which the old rule fails varies between runs (from 226 to 34,615 so far), because two
-threads search in parallel. The counterexample is the same 49-step sequence each time. The whole of
-``make model`` took 3 minutes including the compilation of the verifiers, and ``make model-faults`` adds
+The state count at which the old rule fails varies between runs (from 226 to 65,509 so far), because two
+threads search in parallel. The whole of
+``make model`` took about 4 minutes including the compilation of the verifiers, and ``make model-faults`` adds
 about 1 minute.
 
 Each seeded fault of ``make model-faults`` removes one rule, and the target checks that the check named in
@@ -219,6 +231,8 @@ the table catches it.
      - ownership
    * - scheduler never restores
      - every stream can still finish
+   * - no idle lane takes a spare bound to a lane whose answer is held
+     - deadlock
    * - pipeline without the bypass from the last write
      - unknown read data used
    * - pipeline without the bypass from the write port
@@ -268,6 +282,17 @@ scheduler then receives END from a lane that it still holds as idle.
 
 Testbench run at the partition: switch a stream whose next control byte is 0x00 into an idle lane while
 ``spill_ready`` is held low, then release it. SWITCHED must come out before END.
+
+Spare bound to a lane whose answer is held
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scheduler sends SWITCH to a lane inside a chunk, and the source then holds that lane's answer. The
+other lane ends its stream and stays idle, because the spare waits for the named lane's boundary, and the
+streams that wait are never started.
+
+Testbench run: the heldinput round of the records run. Admission pushes out one lane of each partition, the
+source holds every answer of the long streams and then lets one of them finish in a lane that was not
+pushed out. A waiting stream must start within 2,000 cycles of that stream's final beat.
 
 Live bit set at HEAD
 ~~~~~~~~~~~~~~~~~~~~

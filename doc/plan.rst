@@ -362,6 +362,22 @@ aside (the lane bench's longest switch is 16). An idle lane swaps at once.
 The old set becomes the spare and is spilled if it holds a stream. Without
 the drain of step 1 a stream's tokens can leave out of order across the move.
 
+A SWITCH to a busy lane waits for that lane's chunk boundary, which is far
+off while the lane waits on an input answer that the source holds. Until the
+lane begins its switch, at its boundary or once it is idle, a lane of the
+partition that becomes idle takes the spare in its place. The context engine
+moves the switch request to that lane, which swaps at once, and sends
+SWITCHED naming it with ``spill_data[0]`` at 0, after its END. The lane named
+by the SWITCH goes on with its stream. The engine decides from the lanes'
+registered states, and a lane takes its request only in the idle and boundary
+states, so a request is never moved in the cycle that its lane takes it.
+
+- Of several idle lanes, the lowest-numbered takes the spare.
+- A named lane that reaches its boundary in the cycle that another lane goes
+  idle keeps the SWITCH.
+- A named lane that is ending its stream gives the spare to an idle lane, and
+  takes it itself only if it goes idle first.
+
 The resumed lane fetches the previous byte and the match byte of its restore
 point, from its tail or the history port, while it reads the next chunk
 header. A chunk that resets the dictionary waits for that fetch to end,
@@ -387,19 +403,21 @@ stream. A partition holds at most one slot.
 - A SWITCH to a lane that the scheduler holds as busy reserves the held slot
   for the outgoing stream, or a free slot if there is none. A SWITCH to an
   idle lane (its END received) reserves nothing. If SWITCHED then reports an
-  empty set, the reserved slot returns to held or free as it was.
+  empty set, the reserved slot returns to held or free as it was. SWITCHED
+  may then name another lane of the partition, one that the scheduler holds
+  idle. That lane takes the spare's stream, and the lane named by the SWITCH
+  keeps its own.
 - The spill is written into the reserved slot, and the scheduler marks the
   stream as stored only when the final spill DATA arrives.
 - Streams in progress, in a set, a slot or a message on a link, never exceed
   ``PARTS`` x ``SETS`` + 8 slots - ``PARTS`` held slots, 20 at three lanes.
-- A ready spare goes to an idle lane of its partition at once. Otherwise it
+- A ready spare goes to an idle lane of its partition at once, and so does a
+  spare bound to a SWITCH whose lane has not begun its switch. Otherwise it
   waits for a lane to end, and it pushes out a busy stream only in the cases
   of the switch policy below, always the one that has held its lane longest
   among the lanes with no input answer outstanding. The source may hold an
-  answer for as long as it likes, and a SWITCH to the lane that waits on it
-  would keep the spare from any lane of the partition that ends meanwhile.
-  A lane can still ask for input after its SWITCH has been sent, and a slow
-  answer then delays that switch.
+  answer for as long as it likes, which delays only the push-out of the lane
+  that waits on it.
 - An empty spare takes a waiting stream before a stored one, unless a stored
   stream has waited past its age limit. Waiting streams are taken round robin
   by stream number, starting after the last one taken.
@@ -420,11 +438,13 @@ held slot, all sets and slots fill with no slot held (28 streams at four
 lanes) and no lane can switch until a stream ends. The message model finds
 that deadlock at once and passes with these rules.
 
-A push-out leaves its partition without a ready spare for the rest of the
-outgoing stream's chunk, the spill of 858 words and the refill (about 260
-cycles for a new stream and 890 for a restore). In the workload that took
-4,500 cycles at the median and up to 8,000, and a lane of the partition that
-ends meanwhile stays idle until the spare is ready again. When every ready
+A push-out binds its partition's spare for the rest of the outgoing stream's
+chunk and then leaves the partition without a ready spare for the spill of
+858 words and the refill (about 260 cycles for a new stream and 890 for a
+restore). In the workload that took 4,500 cycles at the median and up to
+8,000. A lane of the partition that ends before the outgoing lane's boundary
+takes the bound spare, but one that ends during the spill or the refill stays
+idle until the spare is ready again. When every ready
 spare pushed out a stream at once, the workload lost 6.7% of its lane cycles
 to such idle lanes. The scheduler therefore pushes out a stream only in the
 cases below. Ages count ticks of 1,024 cycles, so an age of n ticks is

@@ -12,6 +12,7 @@ const
   DRAIN_BEFORE_SWAP: 1;
   SAVE_BEFORE_SWAP: 1;
   INPUT_CAN_STOP: 1;            -- 0 for the run that checks every stream can finish
+  IDLE_LANE_TAKES_SPARE: 1;     -- an idle lane takes a spare bound to a lane that has not begun its switch
 
 type
   Stream: scalarset(STREAM_COUNT);
@@ -122,6 +123,7 @@ var
     partial_first: Token;
     out: Beat;
     history_need: Token;
+    held: boolean;              -- the source holds the lane's input answer for good
   end;
 
   -- COPY UNIT AND CHECKS
@@ -300,6 +302,7 @@ begin
     lanes[l].switch_request := false;
     lanes[l].partial_count := 0;
     lanes[l].out.valid := false;
+    lanes[l].held := false;
   end;
   input_stopped := false;
 end;
@@ -409,6 +412,7 @@ rule "scheduler receives spill link"
   spill_link.valid
 ==>
 var s: Stream;
+var l: Lane;
 begin
   switch spill_link.op
   case S_READY:
@@ -416,19 +420,22 @@ begin
     if spill_link.stream != spare_stream then error "READY for another stream"; end;
     spare_view := V_READY;
 
+  -- Another lane than the SWITCH named may answer it with an empty set, when it went idle and took
+  -- the spare of a pushed-out lane. That lane keeps its stream.
   case S_SWITCHED:
+    l := spill_link.lane;
     if spare_view != V_SWITCHING then error "SWITCHED without a pending SWITCH"; end;
-    if spill_link.lane != switch_lane then error "SWITCHED from another lane"; end;
+    if l != switch_lane & (spill_link.live | !switch_reserved) then error "SWITCHED from another lane"; end;
     if spill_link.live then
-      if !lane_view[switch_lane].busy then error "spill from a lane the scheduler holds idle"; end;
-      if lane_view[switch_lane].stream != spill_link.stream then error "spill of an unexpected stream"; end;
+      if !lane_view[l].busy then error "spill from a lane the scheduler holds idle"; end;
+      if lane_view[l].stream != spill_link.stream then error "spill of an unexpected stream"; end;
       if !switch_reserved then error "spill without a reserved slot"; end;
       slots[switch_slot].state := SLOT_FILLING;
       slots[switch_slot].stream := spill_link.stream;
       spare_view := V_SPILLING;
       spill_next := 0;
     else
-      if lane_view[switch_lane].busy then error "empty SWITCHED from a busy lane"; end;
+      if lane_view[l].busy then error "empty SWITCHED from a busy lane"; end;
       if switch_reserved then
         if switch_slot_held then
           slots[switch_slot].state := SLOT_HELD;
@@ -440,8 +447,8 @@ begin
       end;
       spare_view := V_EMPTY;
     end;
-    lane_view[switch_lane].busy := true;
-    lane_view[switch_lane].stream := spare_stream;
+    lane_view[l].busy := true;
+    lane_view[l].stream := spare_stream;
     undefine spare_stream;
     undefine switch_lane;
     switch_reserved := false;
@@ -558,6 +565,24 @@ begin
   undefine engine.lane;
 end;
 
+-- The lane named by the SWITCH has not reached its chunk boundary, or it is ending its stream.
+ruleset k: Lane do
+  rule "idle lane takes the bound spare"
+    IDLE_LANE_TAKES_SPARE = 1
+    & engine.state = E_SWITCH_PENDING
+    & k != engine.lane
+    & lanes[k].phase = L_IDLE
+    & !lanes[k].switch_request
+    & lanes[engine.lane].phase != L_BOUNDARY
+    & lanes[engine.lane].phase != L_IDLE
+  ==>
+  begin
+    lanes[engine.lane].switch_request := false;
+    lanes[k].switch_request := true;
+    engine.lane := k;
+  end;
+end;
+
 rule "engine sends spill DATA"
   engine.state = E_SPILL & !spill_link.valid
 ==>
@@ -596,6 +621,7 @@ ruleset l: Lane do
   -- The match token is flushed before the history request, because the copy unit answers only after it.
   rule "request history"
     lanes[l].phase = L_MATCH
+    & !lanes[l].held
     & (FLUSH_BEFORE_HISTORY = 0 | !lanes[l].out.valid)
   ==>
   begin
@@ -627,6 +653,7 @@ ruleset l: Lane do
 
   rule "end chunk"
     lanes[l].phase = L_LITERAL
+    & !lanes[l].held
     & !lanes[l].out.valid
   ==>
   begin
@@ -661,6 +688,7 @@ ruleset l: Lane do
   -- END must not overtake the SWITCHED that brought the stream into this lane.
   rule "send END"
     lanes[l].phase = L_FINAL
+    & !lanes[l].held
     & drained(l)
     & !spill_link.valid
     & engine.state != E_SWITCHED_SEND
@@ -675,6 +703,16 @@ ruleset l: Lane do
     undefine sets[lane_set[l]].owner;
     undefine lanes[l].progress;
     lanes[l].phase := L_IDLE;
+  end;
+
+  -- In the middle of a chunk, or before END, which waits for every requested byte
+  rule "source holds an answer"
+    INPUT_CAN_STOP = 1
+    & !lanes[l].held
+    & (lanes[l].phase = L_MATCH | lanes[l].phase = L_LITERAL | lanes[l].phase = L_FINAL)
+  ==>
+  begin
+    lanes[l].held := true;
   end;
 
   rule "swap with spare"
@@ -729,19 +767,24 @@ begin
   input_stopped := true;
 end;
 
--- Nothing may be stuck while a stream waits outside the lanes, so the model stutters only when none does.
+-- Nothing may be stuck while a stream waits outside the lanes, so the model stutters only when none does,
+-- or when the spare is bound to a lane whose answer is held and no lane is idle to take it.
 rule "quiescent"
-  spare_view = V_EMPTY
-  & engine.state = E_EMPTY
-  & !dma.busy
+  !dma.busy
   & !restore_link.valid
   & !spill_link.valid
   & (forall l: Lane do !lanes[l].out.valid endforall)
   & (forall l: Lane do
-       lanes[l].phase = L_IDLE | (lanes[l].phase = L_BOUNDARY & input_stopped & !lanes[l].switch_request)
+       lanes[l].phase = L_IDLE | lanes[l].held
+       | (lanes[l].phase = L_BOUNDARY & input_stopped & !lanes[l].switch_request)
      endforall)
-  & (forall s: Stream do table[s].state != T_STORED endforall)
-  & (active_count() >= STREAM_LIMIT | forall s: Stream do table[s].state != T_WAITING endforall)
+  & ((spare_view = V_EMPTY
+      & engine.state = E_EMPTY
+      & (forall s: Stream do table[s].state != T_STORED endforall)
+      & (active_count() >= STREAM_LIMIT | forall s: Stream do table[s].state != T_WAITING endforall))
+     | (engine.state = E_SWITCH_PENDING
+        & lanes[engine.lane].held
+        & (forall l: Lane do lanes[l].phase != L_IDLE endforall)))
 ==>
 begin
 end;
@@ -770,3 +813,6 @@ cover "store full"
 
 cover "lane waits on history behind its own match"
   exists l: Lane do lanes[l].phase = L_HISTORY & lanes[l].out.valid endexists;
+
+cover "idle lane takes the spare of a held lane"
+  spill_link.valid & spill_link.op = S_SWITCHED & spill_link.lane != switch_lane;
