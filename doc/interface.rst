@@ -462,10 +462,16 @@ top, which is after the stream's final token beat has left the partition. The
 stream's state becomes ended at the same time. While the queue holds 16
 entries, an END that reaches the top waits there, and every later message of
 its partition's spill link (READY, SWITCHED, other ENDs and spill DATA) waits
-behind it. The lane that sent that END has freed its set, so its
-``STATUS[7]`` reads 0, while the partition's other ending lanes keep their
-sets and wait. A restore into that partition then ends only after the host
-pops, and ``RESTORE_MAX_CYCLES`` includes the wait.
+behind it. A lane frees its set when it sends its END, so its ``STATUS[7]``
+reads 0 while that END waits, and the lane stays idle until the END has
+entered the queue. The spill link and the top's registers in front of the
+scheduler hold at least eight messages of each partition, enough for the
+ENDs of all its lanes beside a READY and a SWITCHED at every lane count from
+2 to 4, so every ending lane of the partition sends its END and frees its
+set. Only the DATA of a spill under way can fill those places first, and a
+lane of that partition that ends then keeps its set until the queue has
+room. A restore into that partition ends only after the host pops, and
+``RESTORE_MAX_CYCLES`` includes the wait.
 
 .. list-table:: Registers of each partition's node
    :header-rows: 1
