@@ -1024,6 +1024,26 @@ def case_slowend():
 BUILDERS["slowend"] = case_slowend
 
 
+# Sixteen streams of 700 random literals in one chunk fill the lanes and the spares, so that a push-out
+# to a lane waits for its chunk boundary for most of the stream. Streams 20 to 23 are short and wait.
+HELDINPUT_LONG = list(range(16))
+HELDINPUT_WAITING = list(range(20, 24))
+
+
+def case_heldinput():
+    generator = random.Random(1700)
+    streams = []
+    for stream in HELDINPUT_LONG + HELDINPUT_WAITING:
+        count = 700 if stream in HELDINPUT_LONG else 20
+        writer = Lzma2Writer()
+        writer.lzma([("literal", generator.getrandbits(8)) for _ in range(count)], 3)
+        streams.append((stream, 1 << 16, writer.end(), STATUS_OK))
+    return streams
+
+
+BUILDERS["heldinput"] = case_heldinput
+
+
 # FILE WRITING
 
 def check_stream(name, stream, dict_size, data, status, result):
