@@ -429,12 +429,6 @@ module lzd_ctx_engine
   // chunk boundary. Until it begins its switch, a lane of the partition that goes idle takes the
   // spare in its place, and SWITCHED names that lane. The lane takes its request only in the idle
   // and boundary states, so a request withdrawn in any other state is never half taken.
-  localparam logic [4:0] LANE_IDLE = 5'd0;          // lane state codes of the ring's STATUS
-  localparam logic [4:0] LANE_HEADER = 5'd2;
-  localparam logic [4:0] LANE_REPORT = 5'd11;
-  localparam logic [4:0] LANE_STORED_END = 5'd23;
-  localparam logic [4:0] LANE_CHECK = 5'd24;
-
   logic [LANES-1:0]  lane_idle;
   logic [LANES-1:0]  lane_decoding;                 // in a chunk or ending, switch not begun
   logic              idle_found;
@@ -584,7 +578,7 @@ module lzd_ctx_engine
     @(posedge clk) disable iff (!rst_n) take_switch |-> (state == STATE_READY)
   );
 
-  // A swap by any other lane than the bound one means that the state codes above no longer match the lane's.
+  // Only the lane that holds the request swaps, after any rebinding.
   swap_by_the_bound_lane : assert property (
     @(posedge clk) disable iff (!rst_n) (|lane_swap) |-> ((state == STATE_SWITCH_PENDING) && (lane_swap == LANES'(1) << lane_q))
   );

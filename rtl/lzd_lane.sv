@@ -80,35 +80,6 @@ module lzd_lane
   output logic [7:0]               status          // lane state for the ring
 );
 
-  // LANE STATES
-  localparam logic [4:0] LANE_IDLE = 5'd0;
-  localparam logic [4:0] LANE_BOUNDARY = 5'd1;
-  localparam logic [4:0] LANE_HEADER = 5'd2;
-  localparam logic [4:0] LANE_STORED = 5'd3;
-  localparam logic [4:0] LANE_INIT = 5'd4;
-  localparam logic [4:0] LANE_CODER = 5'd5;
-  localparam logic [4:0] LANE_LAUNCH = 5'd6;
-  localparam logic [4:0] LANE_RUN = 5'd7;
-  localparam logic [4:0] LANE_FLUSH = 5'd8;
-  localparam logic [4:0] LANE_STOP = 5'd9;
-  localparam logic [4:0] LANE_FINAL = 5'd10;
-  localparam logic [4:0] LANE_REPORT = 5'd11;
-  localparam logic [4:0] LANE_DRAIN = 5'd12;
-  localparam logic [4:0] LANE_ROW_SAVE = 5'd13;
-  localparam logic [4:0] LANE_SAVE_A = 5'd14;
-  localparam logic [4:0] LANE_SAVE_B = 5'd15;
-  localparam logic [4:0] LANE_SWAP = 5'd16;
-  localparam logic [4:0] LANE_GAP = 5'd17;
-  localparam logic [4:0] LANE_READ_A = 5'd18;
-  localparam logic [4:0] LANE_READ_B = 5'd19;
-  localparam logic [4:0] LANE_TAKE_B = 5'd20;
-  localparam logic [4:0] LANE_APPLY = 5'd21;
-  localparam logic [4:0] LANE_RESUME = 5'd22;
-  localparam logic [4:0] LANE_STORED_END = 5'd23;
-  localparam logic [4:0] LANE_CHECK = 5'd24;
-  localparam logic [4:0] LANE_SAVE_C = 5'd25;
-  localparam logic [4:0] LANE_READ_C = 5'd26;
-
   // STATE WORD ADDRESSES
   localparam logic [SET_ADDR_W-1:0] ADDR_STATE_A = {8'd242, 2'd1};
   localparam logic [SET_ADDR_W-1:0] ADDR_STATE_B = {8'd242, 2'd2};

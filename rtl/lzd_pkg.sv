@@ -32,6 +32,35 @@ package lzd_pkg;
   localparam int RING_ADDR_W = 16;
   localparam int RING_DATA_W = 32;
 
+  // LANE STATES, as read in STATUS[4:0]
+  localparam logic [4:0] LANE_IDLE = 5'd0;
+  localparam logic [4:0] LANE_BOUNDARY = 5'd1;
+  localparam logic [4:0] LANE_HEADER = 5'd2;
+  localparam logic [4:0] LANE_STORED = 5'd3;
+  localparam logic [4:0] LANE_INIT = 5'd4;
+  localparam logic [4:0] LANE_CODER = 5'd5;
+  localparam logic [4:0] LANE_LAUNCH = 5'd6;
+  localparam logic [4:0] LANE_RUN = 5'd7;
+  localparam logic [4:0] LANE_FLUSH = 5'd8;
+  localparam logic [4:0] LANE_STOP = 5'd9;
+  localparam logic [4:0] LANE_FINAL = 5'd10;
+  localparam logic [4:0] LANE_REPORT = 5'd11;
+  localparam logic [4:0] LANE_DRAIN = 5'd12;
+  localparam logic [4:0] LANE_ROW_SAVE = 5'd13;
+  localparam logic [4:0] LANE_SAVE_A = 5'd14;
+  localparam logic [4:0] LANE_SAVE_B = 5'd15;
+  localparam logic [4:0] LANE_SWAP = 5'd16;
+  localparam logic [4:0] LANE_GAP = 5'd17;
+  localparam logic [4:0] LANE_READ_A = 5'd18;
+  localparam logic [4:0] LANE_READ_B = 5'd19;
+  localparam logic [4:0] LANE_TAKE_B = 5'd20;
+  localparam logic [4:0] LANE_APPLY = 5'd21;
+  localparam logic [4:0] LANE_RESUME = 5'd22;
+  localparam logic [4:0] LANE_STORED_END = 5'd23;
+  localparam logic [4:0] LANE_CHECK = 5'd24;
+  localparam logic [4:0] LANE_SAVE_C = 5'd25;
+  localparam logic [4:0] LANE_READ_C = 5'd26;
+
   // RESTORE LINK OPCODES
   localparam logic [1:0] RESTORE_OP_DATA = 2'd0;    // one word of a set image
   localparam logic [1:0] RESTORE_OP_NEW = 2'd1;     // spare starts a new stream
