@@ -5,7 +5,7 @@ set target_aspect 1.5
 # SETS
 # One block of two columns of four macros for each set, the smaller half of them west of
 # the lanes and the larger half east (two and three at five sets).
-set edge_channel 12.0
+set edge_channel 14.0
 set pin_channel 14.0
 
 # PINS
