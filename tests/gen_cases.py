@@ -1044,6 +1044,21 @@ def case_heldinput():
 BUILDERS["heldinput"] = case_heldinput
 
 
+# CORE RESETS INSIDE A RESTORE
+# The first streams of the many case, ten more than can be in progress. Once the waiting streams have
+# started, the next empty spare takes a stored stream, so the first restore comes after about eleven
+# streams have ended and the reset run can leave every report in the queue until then.
+STREAM_LIMIT = BLOCK_LANES + 8
+OVERLIMIT_STREAMS = STREAM_LIMIT + 10
+
+
+def case_overlimit():
+    return case_many()[:OVERLIMIT_STREAMS]
+
+
+BUILDERS["overlimit"] = case_overlimit
+
+
 # FILE WRITING
 
 def check_stream(name, stream, dict_size, data, status, result):

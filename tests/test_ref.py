@@ -8,6 +8,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 import lzd_ref  # noqa: E402
+from gen_cases import STREAM_LIMIT  # noqa: E402
 
 # LZD_CASES points the checks at another copy of the cases, for example one with a planted fault.
 CASES = Path(os.environ.get("LZD_CASES", ROOT / "tests" / "cases"))
@@ -32,6 +33,9 @@ CORRUPT_REASONS = [
     "distance beyond the output since the dictionary reset",
 ]
 UNSUPPORTED_STATUS = [2, 2, 2, 0]
+
+# Decisions that hold a lane through the short slice of three ticks
+SHORT_SLICE_DECISIONS = 3 * 1024 // 4
 
 
 def xz_decompress(data, dict_size):
@@ -236,6 +240,19 @@ def test_many():
     cases = check_case("many")
     assert len(cases) > 28
     assert len({stream for stream, *_ in cases}) == len(cases)
+
+
+def test_overlimit():
+    """The first streams of the many case, ten more than the stream limit. Four in five hold a lane past the
+    short slice, so admission stores streams while others wait, and about eleven streams end before the
+    waiting ones have all started."""
+    cases = check_case("overlimit")
+    many = load("many")
+    assert [case[:3] for case in cases] == [case[:3] for case in many[:len(cases)]], "not the first streams of many"
+    assert len(cases) == STREAM_LIMIT + 10, "%d streams against a limit of %d" % (len(cases), STREAM_LIMIT)
+    long = [stream for stream, *_, figure, _ in cases
+            if (figure & lzd_ref.MASK32) + (figure >> 32) > SHORT_SLICE_DECISIONS]
+    assert len(long) >= len(cases) * 4 // 5, "%d of %d streams outlast the short slice" % (len(long), len(cases))
 
 
 def test_corrupt():
