@@ -1768,6 +1768,7 @@ module lzd_tb;
   task automatic find_first_restore(input longint unsigned round_start, output longint not_ended,
                                     output longint seen, output logic [31:0] length);
     longint read_start;
+    logic [31:0] count;
     length = '0;
     not_ended = 0;
     while (length == 0 && cycle - round_start < 64'd100_000) begin
@@ -1778,7 +1779,13 @@ module lzd_tb;
     end
     seen = longint'(cycle - round_start);
     if (length == 0)
-      fail("no restore in the first 100,000 cycles of the many case");
+      fail("no restore in the first 100,000 cycles of the overlimit case");
+
+    // No report has been popped, so a count below 16 shows that no END waited on a full queue.
+    reg_read(0, REG_REPORT_COUNT, count);
+    $display("NOTE %0d reports in the queue when the first restore was seen", count);
+    if (count >= 16)
+      fail("the report queue filled before the first restore of the overlimit case");
   endtask
 
   task automatic reset_test();
@@ -1838,12 +1845,14 @@ module lzd_tb;
       service_reports();
     end_round_checks();
 
-    // Core resets inside a restore. Each round of the many case starts from a core reset and
-    // runs the same way up to its first restore, which goes to a far partition, so the first
-    // round places it. Its start lies at most its length before the read that saw it, and its
-    // end after the last read of 0, so resets spread between those two points fall inside it.
-    // Reports are left in the queue until the reset, since their pops would move the schedule.
-    load_case("many");
+    // Core resets inside a restore. Each round of the overlimit case starts from a core reset and
+    // runs the same way up to the first restore that RESTORE_MAX_CYCLES records, which goes to a
+    // far partition, so the first round places it. Its start lies at most its length before the
+    // read that saw it, and its end after the last read of 0, so resets spread between those two
+    // points fall inside it. Reports are left in the queue until then, so that the reads follow
+    // back to back. The case ends fewer streams than the queue holds before that restore, and the
+    // scheduler sees the queue only when it is full.
+    load_case("overlimit");
     core_reset_with_access();
     reg_read_retry(0, REG_ID, value);
     clear_stream_state();
@@ -1853,10 +1862,10 @@ module lzd_tb;
     read_span = restore_seen - not_ended;
     first_reset = restore_seen - longint'(restore_max) + RESTORE_RESET_MARGIN;
     last_reset = not_ended - RESTORE_RESET_MARGIN;
-    $display("NOTE many case: first restore of %0d cycles ended between %0d and %0d cycles into the round",
+    $display("NOTE overlimit case: first restore of %0d cycles ended between %0d and %0d cycles into the round",
              restore_max, not_ended, restore_seen);
     if (restore_max != 0 && last_reset <= first_reset)
-      fail($sformatf("the many case's first restore, %0d cycles seen by reads of %0d, leaves no room for resets",
+      fail($sformatf("the overlimit case's first restore, %0d cycles seen by reads of %0d, leaves no room for resets",
                      restore_max, read_span));
     for (int k = 0; k < RESTORE_RESETS && restore_max != 0 && last_reset > first_reset; k++) begin
       core_reset_with_access();
@@ -1871,11 +1880,11 @@ module lzd_tb;
         @(posedge clk);
       reg_read(0, REG_RESTORE_MAX_CYCLES, value);
       if (value != 0)
-        fail($sformatf("core reset %0d: the first restore had ended %0d cycles into the many case", k,
+        fail($sformatf("core reset %0d: the first restore had ended %0d cycles into the overlimit case", k,
                        cycle - round_start));
       while (longint'(cycle - round_start) < reset_at)
         @(posedge clk);
-      $display("NOTE core reset %0d cycles into the many case, %0d after its first restore started at the latest",
+      $display("NOTE core reset %0d cycles into the overlimit case, %0d after its first restore started at the latest",
                cycle - round_start, longint'(cycle - round_start) - restore_seen + longint'(restore_max));
     end
     core_reset_with_access();
