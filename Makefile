@@ -109,7 +109,9 @@ TOP_AFTER_PLACE = $(PART_VIEWS) $(PART_CORNER_VIEWS) $(TOP_FLOW)/settings.tcl $(
 $(eval $(call layout_stage,lzd_top,cts,$(BUILD)/lzd_top/place/place.odb,$(TOP_AFTER_PLACE) $(TOP_FLOW)/cts.tcl,$(TOP_FLOW)/cts.tcl))
 $(eval $(call layout_stage,lzd_top,route,$(BUILD)/lzd_top/cts/cts.odb,$(TOP_AFTER_PLACE) $(TOP_FLOW)/route.tcl,$(TOP_FLOW)/route.tcl))
 $(eval $(call layout_stage,lzd_top,eco,$(BUILD)/lzd_top/route/route.odb,$(TOP_AFTER_PLACE) $(LAYOUT_HOOKS) $(TOP_ECO_HOOKS) $(TOP_FLOW)/eco.tcl,$(TOP_FLOW)/eco.tcl))
-$(eval $(call layout_stage,lzd_top,final,$(BUILD)/lzd_top/eco/eco.odb,$(TOP_AFTER_PLACE) $(LAYOUT_HOOKS) $(TOP_FLOW)/final.tcl,$(TOP_FLOW)/final.tcl))
+# Threshold swap on the last paths, as read on the ECO's extracted wires; no wire changes.
+$(eval $(call layout_stage,lzd_top,swap,$(BUILD)/lzd_top/eco/eco.odb,$(TOP_AFTER_PLACE) $(LAYOUT_HOOKS) $(TOP_FLOW)/swap.tcl,$(TOP_FLOW)/swap.tcl))
+$(eval $(call layout_stage,lzd_top,final,$(BUILD)/lzd_top/swap/swap.odb,$(TOP_AFTER_PLACE) $(LAYOUT_HOOKS) $(TOP_FLOW)/final.tcl,$(TOP_FLOW)/final.tcl))
 
 # The top's GDS takes in the kit's cells and the partition's own GDS. The store and table
 # macros have no layout in the kit and stay empty cells.
@@ -200,6 +202,7 @@ place-top: $(BUILD)/lzd_top/place/place.odb
 cts-top: $(BUILD)/lzd_top/cts/cts.odb $(BUILD)/lzd_top/cts/clock.rpt
 route-top: $(BUILD)/lzd_top/route/route.odb
 eco-top: $(BUILD)/lzd_top/eco/eco.odb
+swap-top: $(BUILD)/lzd_top/swap/swap.odb
 final-top: $(BUILD)/lzd_top/final/final.odb $(BUILD)/lzd_top/final.gds
 
 # The top's clock tree, routing and GDS stay out of the flow, and out of CI, until the top routes
