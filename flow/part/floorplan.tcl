@@ -26,8 +26,7 @@ foreach inst [$block getInsts] {
 set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
 
 # Width on a grid of 0.432 um (sites and M5 tracks), height on 2.16 um (rows and M4 tracks).
-# The width is rounded down, since the height's rounding up already adds up to a row's area.
-set width [expr {0.432 * floor(sqrt($core_area * $target_aspect) / 0.432)}]
+set width [expr {0.432 * ceil(sqrt($core_area * $target_aspect) / 0.432)}]
 set height [expr {2.16 * ceil($core_area / $width / 2.16)}]
 puts "OUTLINE cells [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2, die [format %.3f $width] x [format %.3f $height] um"
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site asap7sc7p5t
