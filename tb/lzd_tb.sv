@@ -1788,6 +1788,25 @@ module lzd_tb;
       fail("the report queue filled before the first restore of the overlimit case");
   endtask
 
+  // POWER-ON RESET
+  // The ring's reset runs in a process of its own beside the core's, not in a fork of the main
+  // block, because the coverage build's simulator lost that fork's join state when it split the
+  // long main block into functions.
+  bit power_on_started = 1'b0;
+  bit power_on_ring_done = 1'b0;
+
+  initial begin
+    wait (power_on_started);
+    ring_reset();
+    power_on_ring_done = 1'b1;
+  end
+
+  task automatic power_on_reset();
+    power_on_started = 1'b1;
+    core_reset();
+    wait (power_on_ring_done);
+  endtask
+
   task automatic reset_test();
     longint unsigned round_start;
     longint not_ended;
@@ -2206,11 +2225,7 @@ module lzd_tb;
     void'($value$plusargs("token_stalls=%d", token_stalls));
     void'($value$plusargs("history_random=%d", history_random));
 
-    // Power-on reset of both domains
-    fork
-      core_reset();
-      ring_reset();
-    join
+    power_on_reset();
     $asserton;
     repeat (6) @(posedge ring_clk);
     reset_done = 1'b1;
