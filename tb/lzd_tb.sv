@@ -226,6 +226,8 @@ module lzd_tb;
   bit     reset_done = 1'b0;
   localparam int ECC_DOUBLE_FLIPS = 40;
   localparam longint unsigned ECC_FLIP_SPACING = 1000;   // cycles between double flips, above a spill's 858
+  localparam longint unsigned FLIP_WINDOW_LENGTH = 3000;
+  localparam longint unsigned FLIP_WINDOW_GAP = 2000;     // above four spills sharing the store's write port
   longint unsigned ecc_armed_cycle = 0;
   bit     ecc_stopped [0:STREAMS-1];      // the final beat carried status 3
   bit     ecc_reported [0:STREAMS-1];
@@ -233,6 +235,13 @@ module lzd_tb;
   int     ecc_stops = 0;
   int     ecc_reports = 0;
   int     ecc_armed = 0;
+  bit     flip_window_test = 1'b0;
+  bit     flip_window_open = 1'b0;
+  longint unsigned flip_window_next = 0;
+  int     flip_windows = 0;
+  int     ecc_reports_base = 0;           // stops, rows and corrections before the spaced flips
+  logic [31:0] ecc_rows_base = '0;
+  logic [31:0] ecc_corrected_base = '0;
   int     stored_at_limit = -1;      // streams in the store when the limit was first reached
   int     source_last = 0;
   int     token_beats = 0;
@@ -1395,6 +1404,55 @@ module lzd_tb;
     end
   endtask
 
+  // A double flip is pending only from its write until the single flip that closes its window replaces
+  // it, so it lands only in a spill that writes a row inside the window. A spill takes 858 link words,
+  // two to a store row, and shares the store's one write port with at most three others, so it ends
+  // within 1,716 cycles of its first row. The gap after each window is longer, so no spill takes rows
+  // of two windows. The single flips are corrected on restore and stop nothing.
+  task automatic flip_window_step();
+    if (flip_window_open && cycle >= flip_window_next) begin
+      reg_write(0, REG_ECC_INJECT, 32'd1);
+      flip_window_open = 1'b0;
+      flip_window_next = cycle + FLIP_WINDOW_GAP;
+    end else if (!flip_window_open && cycle >= flip_window_next && flip_windows < ECC_DOUBLE_FLIPS
+                 && stored_at_limit > 0 && unfinished_streams() > int'(in_progress)) begin
+      reg_write(0, REG_ECC_INJECT, 32'd2);
+      flip_window_open = 1'b1;
+      flip_windows++;
+      flip_window_next = cycle + FLIP_WINDOW_LENGTH;
+    end
+  endtask
+
+  // FLIP WINDOW ROUND
+  // Every row that the round counts comes from a spill of its own, and so from a restore of its own.
+  // The lane that loads that restore's state word A must stop the stream with status 3, so the round
+  // must count exactly as many rows as streams stopped.
+  task automatic flip_window_round(string name);
+    logic [31:0] rows_base;
+    logic [31:0] rows;
+    int reports_base;
+    reg_read(0, REG_ECC_UNCORRECTABLE, rows_base);
+    reports_base = ecc_reports;
+    flip_windows = 0;
+    flip_window_next = 0;
+    flip_window_test = 1'b1;
+    run_round(name);
+    flip_window_test = 1'b0;
+    if (flip_window_open)
+      reg_write(0, REG_ECC_INJECT, 32'd1);
+    flip_window_open = 1'b0;
+
+    reg_read(0, REG_ECC_UNCORRECTABLE, rows);
+    rows -= rows_base;
+    $display("NOTE flip window round: %0d windows, %0d streams stopped, %0d rows counted uncorrectable",
+             flip_windows, ecc_reports - reports_base, rows);
+    if (rows != 32'(ecc_reports - reports_base))
+      fail($sformatf("flip window round: %0d rows counted uncorrectable, but %0d streams stopped", rows,
+                     ecc_reports - reports_base));
+    if (rows == 0)
+      fail("flip window round: no double flip met a spill");
+  endtask
+
   task automatic count_stored_streams();
     logic [31:0] value;
     bit running_seen;
@@ -1506,7 +1564,9 @@ module lzd_tb;
         tailrate_step();
       else if (workload_test)
         workload_step();
-      if (ecc_test)
+      if (flip_window_test)
+        flip_window_step();
+      else if (ecc_test)
         ecc_step();
     end
     if (tail_round)
@@ -2243,6 +2303,19 @@ module lzd_tb;
     if (test_name == "reset") begin
       reset_test();
     end else begin
+      if (ecc_test) begin
+        flip_window_round("spills");
+        flip_window_round("many");
+
+        // The single flip replaces the last window's, which may still be pending, and the spaced
+        // flips start again from the stream limit.
+        reg_write(0, REG_ECC_INJECT, 32'd1);
+        ecc_phase = 1;
+        stored_at_limit = -1;
+        reg_read(0, REG_ECC_CORRECTED, ecc_corrected_base);
+        reg_read(0, REG_ECC_UNCORRECTABLE, ecc_rows_base);
+        ecc_reports_base = ecc_reports;
+      end
       foreach (round_names[r])
         run_round(round_names[r]);
       if (workload_test)
@@ -2256,20 +2329,24 @@ module lzd_tb;
     if (ecc_test) begin
       logic [31:0] corrected;
       logic [31:0] uncorrectable;
+      int stops;
       reg_read(0, REG_ECC_CORRECTED, corrected);
       reg_read(0, REG_ECC_UNCORRECTABLE, uncorrectable);
+      corrected -= ecc_corrected_base;
+      uncorrectable -= ecc_rows_base;
+      stops = ecc_reports - ecc_reports_base;
       // A flip armed after the last spill never lands, so only the stops are counted against the register.
       $display("NOTE %0d double flips armed, %0d streams stopped, %0d rows counted uncorrectable", ecc_armed,
-               ecc_reports, uncorrectable);
+               stops, uncorrectable);
       // The counter counts rows, and two flips can meet rows of one spill.
-      if (corrected != 1 || uncorrectable < 32'(ecc_reports) || uncorrectable > 32'(ecc_armed) || ecc_reports < 2)
+      if (corrected != 1 || uncorrectable < 32'(stops) || uncorrectable > 32'(ecc_armed) || stops < 2)
         fail($sformatf("ECC counters read %0d corrected and %0d uncorrectable, %0d streams stopped by %0d flips",
-                       corrected, uncorrectable, ecc_reports, ecc_armed));
+                       corrected, uncorrectable, stops, ecc_armed));
       // Flips are armed more than a spill's 858 cycles apart, and a flip that has not landed is replaced
       // by the next, so no three flips meet one spill. Every counted row belongs to a stream that must stop.
-      if (uncorrectable > 32'(2 * ecc_reports))
+      if (uncorrectable > 32'(2 * stops))
         fail($sformatf("%0d rows counted uncorrectable, more than two for each of the %0d stopped streams",
-                       uncorrectable, ecc_reports));
+                       uncorrectable, stops));
     end
 
     $display("NOTE %0d input beats, %0d token beats, %0d history answers, %0d reports, %0d entries reused",
