@@ -1406,9 +1406,10 @@ module lzd_tb;
 
   // A double flip is pending only from its write until the single flip that closes its window replaces
   // it, so it lands only in a spill that writes a row inside the window. A spill takes 858 link words,
-  // two to a store row, and shares the store's one write port with at most three others, so it ends
-  // within 1,716 cycles of its first row. The gap after each window is longer, so no spill takes rows
-  // of two windows. The single flips are corrected on restore and stop nothing.
+  // two to a store row, and shares the store's one write port with at most three others. With the
+  // write arbiter serving them in turn it ends within 1,716 cycles of its first row, and the gap after
+  // each window is longer, so no spill takes rows of two windows. The single flips are corrected on
+  // restore and stop nothing.
   task automatic flip_window_step();
     if (flip_window_open && cycle >= flip_window_next) begin
       reg_write(0, REG_ECC_INJECT, 32'd1);
