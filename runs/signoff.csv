@@ -1,22 +1,24 @@
 name,figure,value
-lzd_part,bench_cycles,306262
+lzd_part,bench_cycles,942816
 lzd_part,bench_decision_interval_cycles,4
-lzd_part,bench_decisions_per_kcycle,2900
-lzd_part,bench_history_requests_per_kdecision,18.6
+lzd_part,bench_decisions_per_kcycle,2972
+lzd_part,bench_history_requests_per_kdecision,0
 lzd_part,bench_restore_cycles,883
-lzd_part,cell_area_um2,13084.4
-lzd_part,core_area_um2,49067.2
-lzd_part,die_area_um2,49067.2
+lzd_part,bench_tailrate_decisions_per_kcycle,2989
+lzd_part,bench_tailrate_history_requests,0
+lzd_part,cell_area_um2,12588.8
+lzd_part,core_area_um2,49145.6
+lzd_part,die_area_um2,49145.6
 lzd_part,excepted_endpoints,232
 lzd_part,exceptions,18
-lzd_part,hold_slack_ns,0.006194
+lzd_part,hold_slack_ns,0.013197
 lzd_part,max_delays_ns,10.952
 lzd_part,period_ns,0.952
-lzd_part,power_mw,200.234
-lzd_part,setup_slack_ns,0.021182
-lzd_part,synth_cells,68071
-lzd_part,timed_endpoints,57402
-lzd_part,wire_length_um,1.17991e+06
+lzd_part,power_mw,200.22
+lzd_part,setup_slack_ns,0.04725
+lzd_part,synth_cells,68495
+lzd_part,timed_endpoints,57510
+lzd_part,wire_length_um,1.11363e+06
 lzd_top,bench_cycles,306262
 lzd_top,bench_decision_interval_cycles,4
 lzd_top,bench_decisions_per_kcycle,2900
