@@ -50,7 +50,7 @@ routed_8bffdc5,lzd_top,3,route,,,,,,0,,router reached 0 of its own violations; i
 routed_8bffdc5,lzd_top,3,final,,-162.89,,-30.57,,1768,,after the repair on the routed layout; clean extraction; sign-off setup -166.7 ps and hold -13.9 ps
 synth_56fa4e7,lzd_top,3,synth,35852,-53,,,,not routed,,synthesis estimate with the partition as a black box; 13558 registers; 50451.8 um2 of cells and macros
 links_5a252a4,lzd_top,3,synth,43370,-20,,,,not routed,,band and port slices; synthesis estimate; 16231 registers; 51593.6 um2 of cells and macros
-review_4f9a826,lzd_top,3,synth,47486,-21,,,,not routed,,post-freeze review fixes (row places, far restore slices, restart hold); synthesis estimate; 18051 registers; 52362.4 um2 of cells and macros
+review_4f9a826,lzd_top,3,synth,47486,-21,,,,not routed,,"post-freeze review fixes (row places, far restore slices, restart hold); synthesis estimate; 18051 registers; 52362.4 um2 of cells and macros"
 part_d34d116,lzd_part,3,route,,-8.2,,8.7,,0,,post-freeze partition RTL without the copy queue on the flow of 56fa4e7; flow's own extraction; sign-off setup -0.68 ps on 1 end and hold +6.9 ps
 part_copy_queue,lzd_part,3,route,,-241.25,-203164.54,-38.56,,0,,window tail copy queue (a16c2a7) on the flow of 56fa4e7; taken back out of the RTL
 top_slices_channel,lzd_top,3,cts,,-253,,,,not routed,,band slices by region in the vertical channel; 14696 hold buffers (runs/top_band_slices.rst)
@@ -79,3 +79,10 @@ part_4f8508d,lzd_part,3,final,,13.42,0,5.84,,0,49067,ECO stage: eight plain roun
 top_e43b97f,lzd_top,3,eco,,-70.81,-5165.21,3.21,,0,322441,three plain ECO rounds on the routed top; 772 slew pins
 top_4f8508d,lzd_top,3,final,,5.68,,3.21,,0,322441,ECO with added rounds; 774 slew pins; sign-off setup -34.8 on the feed request link; die over its goal
 top_east_strip_28,lzd_top,3,eco,,-37.30,-1197.32,3.18,,0,320725,experiment: east strip 28 um for the die goal; not kept
+part_3299b91_12um,lzd_part,3,route,,,,,"GRT-1285: 831 nets across the west channel, 779 tracks",not routed,49146,window tail and rebinding RTL; 12 um west edge channel; global route stopped
+part_3299b91_16um,lzd_part,3,route,,,,,"GRT-0116: 27% of the die over, peak 187%",not routed,49146,experiment: 16 um west edge channel; not kept
+part_3299b91_narrow,lzd_part,3,route,,,,,"GRT-0116: 1,883 nets past the west blocks, 1,831 tracks",not routed,49067,experiment: width rounded down to 270.432 um for the area goal; not kept
+part_3299b91_aspect,lzd_part,3,route,,,,,GRT-0116,not routed,48858,experiment: aspect 1.455 (266.112 x 183.600 um); not kept
+part_35e2ca0,lzd_part,3,final,,40.80,0,15.07,,0,49146,14 um west edge channel; ECO found nothing to repair; sign-off setup +47.3 hold +13.2; no pin over a limit
+top_35e2ca0_eco,lzd_top,3,eco,,-4.45,-4.99,3.11,,0,322786,ECO on the new partition views; sign-off slack check read setup -0.9 and recovery -5.7
+top_35e2ca0,lzd_top,3,final,,12.74,0,3.16,,0,322786,threshold swap of 722 cells to SLVT after the ECO; flat timing +12.74 / +3.16

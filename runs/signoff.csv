@@ -19,21 +19,23 @@ lzd_part,setup_slack_ns,0.04725
 lzd_part,synth_cells,68495
 lzd_part,timed_endpoints,57510
 lzd_part,wire_length_um,1.11363e+06
-lzd_top,bench_cycles,306262
+lzd_top,bench_cycles,942816
 lzd_top,bench_decision_interval_cycles,4
-lzd_top,bench_decisions_per_kcycle,2900
-lzd_top,bench_history_requests_per_kdecision,18.6
+lzd_top,bench_decisions_per_kcycle,2972
+lzd_top,bench_history_requests_per_kdecision,0
 lzd_top,bench_restore_cycles,883
-lzd_top,cell_area_um2,17178.2
-lzd_top,core_area_um2,322441
-lzd_top,die_area_um2,322441
+lzd_top,bench_tailrate_decisions_per_kcycle,2989
+lzd_top,bench_tailrate_history_requests,0
+lzd_top,cell_area_um2,17056.7
+lzd_top,core_area_um2,322785
+lzd_top,die_area_um2,322785
 lzd_top,excepted_endpoints,456
 lzd_top,exceptions,18
-lzd_top,hold_slack_ns,0.003348
+lzd_top,hold_slack_ns,0.002327
 lzd_top,max_delays_ns,10.952
 lzd_top,period_ns,0.952
-lzd_top,power_mw,1018.32
-lzd_top,setup_slack_ns,-0.034815
+lzd_top,power_mw,1016.96
+lzd_top,setup_slack_ns,0.018939
 lzd_top,synth_cells,50977
 lzd_top,timed_endpoints,94064
-lzd_top,wire_length_um,2.79129e+06
+lzd_top,wire_length_um,2.8051e+06
