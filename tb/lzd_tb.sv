@@ -239,6 +239,10 @@ module lzd_tb;
   bit     flip_window_open = 1'b0;
   longint unsigned flip_window_next = 0;
   int     flip_windows = 0;
+  localparam longint unsigned SPILL_FLIP_SPACING = 400;  // below a spill's 858 cycles
+  bit     spill_flip_test = 1'b0;
+  longint unsigned spill_flip_next = 0;
+  int     spill_flips = 0;
   int     ecc_reports_base = 0;           // stops, rows and corrections before the spaced flips
   logic [31:0] ecc_rows_base = '0;
   logic [31:0] ecc_corrected_base = '0;
@@ -1424,6 +1428,16 @@ module lzd_tb;
     end
   endtask
 
+  // A double flip is armed every 400 cycles, well inside a spill, so one is pending for nearly the
+  // whole round and almost every restore of the round stops its stream.
+  task automatic spill_flip_step();
+    if (cycle >= spill_flip_next) begin
+      reg_write(0, REG_ECC_INJECT, 32'd2);
+      spill_flips++;
+      spill_flip_next = cycle + SPILL_FLIP_SPACING;
+    end
+  endtask
+
   // FLIP WINDOW ROUND
   // Every row that the round counts comes from a spill of its own, and so from a restore of its own.
   // The lane that loads that restore's state word A must stop the stream with status 3, so the round
@@ -1452,6 +1466,34 @@ module lzd_tb;
                      ecc_reports - reports_base));
     if (rows == 0)
       fail("flip window round: no double flip met a spill");
+  endtask
+
+  // SPILL FLIP ROUND
+  // The lanes that take the restores are the scheduler's choice, so the round stops every stored stream
+  // to spread the stops over many lanes. A lane must report each stop with the restored offset.
+  task automatic spill_flip_round(string name);
+    logic [31:0] rows_base;
+    logic [31:0] rows;
+    int reports_base;
+    int stops;
+    reg_read(0, REG_ECC_UNCORRECTABLE, rows_base);
+    reports_base = ecc_reports;
+    spill_flips = 0;
+    spill_flip_next = 0;
+    spill_flip_test = 1'b1;
+    run_round(name);
+    spill_flip_test = 1'b0;
+
+    reg_read(0, REG_ECC_UNCORRECTABLE, rows);
+    rows -= rows_base;
+    stops = ecc_reports - reports_base;
+    $display("NOTE spill flip round: %0d double flips, %0d streams stopped, %0d rows counted uncorrectable",
+             spill_flips, stops, rows);
+    if (rows < 32'(stops))
+      fail($sformatf("spill flip round: %0d rows counted uncorrectable, fewer than the %0d streams stopped", rows,
+                     stops));
+    if (stops == 0)
+      fail("spill flip round: no stream stopped");
   endtask
 
   task automatic count_stored_streams();
@@ -1565,7 +1607,9 @@ module lzd_tb;
         tailrate_step();
       else if (workload_test)
         workload_step();
-      if (flip_window_test)
+      if (spill_flip_test)
+        spill_flip_step();
+      else if (flip_window_test)
         flip_window_step();
       else if (ecc_test)
         ecc_step();
@@ -2307,9 +2351,11 @@ module lzd_tb;
       if (ecc_test) begin
         flip_window_round("spills");
         flip_window_round("many");
+        spill_flip_round("nearmatch");
+        spill_flip_round("spills");
 
-        // The single flip replaces the last window's, which may still be pending, and the spaced
-        // flips start again from the stream limit.
+        // The single flip replaces the last round's double flip, which may still be pending, and the
+        // spaced flips start again from the stream limit.
         reg_write(0, REG_ECC_INJECT, 32'd1);
         ecc_phase = 1;
         stored_at_limit = -1;
