@@ -127,3 +127,12 @@ c605483)::
 Setup +18.9 ps at SS, hold +2.3 ps at FF, clock skew 65.6 ps, 1,017 mW (estimate). The bench, gate-level
 bench, coverage, equivalence, lvs and routing checks passed. The mutant check, one short, is now listed
 (``lzd_top:mutants``); a whole run with that row was not made.
+
+With the ecc run's spill flip rounds added after that run (09b34da), ``make bench-top`` caught 26 of 30
+of the general draw and 16 of 20 control, so the ``lzd_top:mutants`` row is gone::
+
+  FAIL  mutants      2 of 3 items passed, 906 s
+          fail pending/*: nothing fails under the pending row lzd_top:mutants: remove the row
+
+The survivors are 2 and 5, which only slow one lane, 6, a counter bit that no run reaches, and 12,
+equivalent at the ports by reading (``tb/README.rst``).

@@ -22,7 +22,8 @@ Figures come from runs on this machine (8 threads) and name the commit whose fil
 levels were laid out again for the window tail and spare rebinding repairs (`runs/tail_and_rebind_relayout.rst`);
 the layout's files are those of 35e2ca0, called the build of 35e2ca0 below, and later commits changed only
 the bench, its notes and the records. On that build the partition's whole `signoff run --record` ended in
-SIGNOFF OPEN and then the top's in SIGNOFF FAIL, on its mutant check alone (`runs/signoff.csv`, excerpts in the run record). Flat
+SIGNOFF OPEN and then the top's in SIGNOFF FAIL, on its mutant check alone, which the bench's later
+spill flip rounds close (`runs/signoff.csv`, excerpts in the run record). Flat
 timing, the scan, reset, equivalence, route and target checks ran on the same build. Bench figures are the
 sign-off's. Figures that rest on the abstract SRAM models (macro timing, power, drop) are estimates.
 
@@ -46,7 +47,7 @@ sign-off's. Figures that rest on the abstract SRAM models (macro timing, power, 
 | static IR drop | 1% partition, 2% top | partition 0.75% (5.2 mV, whole run); top 5.05% VDD and 5.53% VSS at the node at `u_part0`'s centre (whole run) (35e2ca0) | open at the top |
 | routing, DRC, LVS, GDS | clean | partition: router 0 violations, sign-off routing, drc and lvs pass; top: router 0 violations, sign-off routing, drc and lvs pass (35e2ca0) | met |
 | top-level bench | every run passes | 16 of 16 items in the sign-off's bench at both levels, 13 of 13 in `make sim`, 54 of 54 unit runs, 22 of 22 model self-tests, gate-level bench 24 of 24 at the partition and at the top (35e2ca0) | met |
-| mutants | 26 of 30, 14 of 20 control | partition 24 of 30 and 14 of 20 (`make bench-part`, bench of c605483; the whole run, made before the ecc run's flip window rounds, caught 23); top 25 of 30 and 16 of 20 (whole run, bench of c605483) | open at the partition |
+| mutants | 26 of 30, 14 of 20 control | partition 24 of 30 and 14 of 20 (`make bench-part`, bench of c605483; the whole run, made before the ecc run's flip window rounds, caught 23); top 26 of 30 and 16 of 20 (`make bench-top`, bench of 09b34da; the whole run, made before the ecc run's spill flip rounds, caught 25) | open at the partition |
 | coverage | lines and branches | partition 99.6% of lines and 98.2% of branches; sign-off coverage passes at both levels (35e2ca0) | met |
 | equivalence, scan, four-state reset | last netlists equal to the RTL, chains shift, no control output unknown | sign-off equivalence and rtl checks pass at both levels; `make equiv`, `make scan-sim-part`, `make scan-sim-top` and `make reset-sim` (all nine runs) pass on both routed netlists (35e2ca0) | met |
 
@@ -55,9 +56,9 @@ sign-off's. Figures that rest on the abstract SRAM models (macro timing, power, 
 Neither level is signed off on this build. The partition's whole run ended in SIGNOFF OPEN with 26
 checks passed: the mutant check (23 of 30 in that run, 24 with the current bench) and the die's area
 (46 um2 over) are open. The top's whole run ended in SIGNOFF FAIL with 25 checks passed: its mutant
-check caught 25 of 30, one short, and is now listed; ir, electrical, the die's area and the levels check
-(the partition is open) are open under their rows. A whole run of the top with the mutant row was not
-made. Each open item has its row in `signoff/pending`. RTL freeze stood at f9a7644 (`runs/rtl_freeze.rst`); the RTL
+check caught 25 of 30, one short; with the ecc run's spill flip rounds added after it, `make bench-top`
+catches 26 of 30. Ir, electrical, the die's area and the levels check (the partition is open) are open
+under their rows. A whole run of the top with the current bench was not made. Each open item has its row in `signoff/pending`. RTL freeze stood at f9a7644 (`runs/rtl_freeze.rst`); the RTL
 has since changed only for faults found at the ports, each with its test.
 
 Closed in this round:
@@ -74,7 +75,9 @@ Closed in this round:
 * The interface and integration notes say what a full report queue does to ending lanes: a lane frees
   its set when it sends its END and stays idle until the END has entered the queue.
 * The reset run's resets inside a restore take the overlimit case, whose first restore comes before the
-  report queue fills; the ecc run's flip window rounds stop exactly one stream for each counted row.
+  report queue fills. The ecc run's flip window rounds stop exactly one stream for each counted row, and
+  its spill flip rounds check the offset of almost every restored stream that a store error stops; with
+  them the top's mutant check reaches 26 of 30 (`make bench-top`).
 * The partition routes with a 14 um west edge channel and has no pin over a limit; the top's slack check
   and flat timing pass, with a threshold swap stage after the top's ECO (4a2335c). The partition's and
   the top's slew, slack and flat timing rows that no longer fail are out of `signoff/pending`.
@@ -89,8 +92,6 @@ Open, each with its row in `signoff/pending`:
 * The partition's mutant check, 24 of 30 with the current bench: five survivors are out of reach or
   equivalent by reading, and one (5) changes only speed, which no port shows (`tb/README.rst`). The
   ecc run's flip window rounds catch survivor 17 of the whole run's draw.
-* The top's mutant check, 25 of 30: one survivor is a counter bit that no run reaches, two only slow one
-  lane, and two (12, 26) sit in partition 3 where no run has reached them.
 * The top's slew limit, 879 pins at the far ends of wires across a partition's M6 band, and its static
   drop, 5.05% on VDD and 5.53% on VSS at the node at a partition's centre.
 * `RESTORE_MAX_CYCLES` can miss a restore whose READY comes after the next restore's command.
