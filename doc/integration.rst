@@ -66,7 +66,8 @@ Host software
 - Read and pop the report queue. Every stream end, OK included, leaves one
   entry. While 16 entries wait, a stream's end waits at the top, and the
   restores, switches and other ending streams of its partition wait behind
-  it. Their lanes stay idle until the host pops.
+  it. Their lanes stay idle until the host pops, except one that takes a
+  spare bound to a SWITCH.
 - Pop a stream's report before restarting its number.
 - A stream reported unsupported (lc+lp above 3) is resumed in software from
   the reported input offset, which is the control byte of the chunk that set

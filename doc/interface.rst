@@ -464,7 +464,8 @@ entries, an END that reaches the top waits there, and every later message of
 its partition's spill link (READY, SWITCHED, other ENDs and spill DATA) waits
 behind it. A lane frees its set when it sends its END, so its ``STATUS[7]``
 reads 0 while that END waits, and the lane stays idle until the END has
-entered the queue. The spill link and the top's registers in front of the
+entered the queue, unless it takes a spare bound to a SWITCH meanwhile (see
+SWITCH). The spill link and the top's registers in front of the
 scheduler hold at least eight messages of each partition, enough for the
 ENDs of all its lanes beside a READY and a SWITCHED at every lane count from
 2 to 4, so every ending lane of the partition sends its END and frees its

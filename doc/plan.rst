@@ -1493,8 +1493,10 @@ counters:
 The twelve lanes retire at most three decisions a cycle, 3,000 per 1,000
 cycles, and the goal leaves 5% for chunk headers, state resets and switches.
 The goal holds for any sustained workload whose ports answer within a few
-cycles and whose chunk headers, state resets and switches take under 5% of
-the lane cycles. Only bytes more than 2 KB back may wait on the history port.
+cycles, whose chunk headers, state resets and switches take under 5% of the
+lane cycles, and whose matches are at most 16 bytes long and come from at
+most 2,048 bytes back. Bytes that the window tail lacks (Window tail and
+history) wait on the history port, and the goal does not cover them.
 The tailrate round, first in the workload run, holds 16 streams of one
 16,000-byte chunk each, with matches of at most 9 bytes from 17 to 2,048
 bytes back, so every byte that its literals need is in the tail.
