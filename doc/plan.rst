@@ -434,7 +434,10 @@ stream. A partition holds at most one slot.
   by stream number, starting after the last one taken.
 - The scheduler runs one restore at a time. Each restore then has the store's
   read port to itself and meets its bound under load, unless a full report
-  queue holds back its READY.
+  queue holds back its READY. The next restore is commanded once the DMA has
+  sent the final DATA, often before the last one's READY, so the scheduler
+  keeps a restore timer for each partition, from its HEAD command to its
+  READY, and ``RESTORE_MAX_CYCLES`` takes the longest of them.
 - A stream is restored only after its spill has ended and neither the token
   merger nor a band slice holds a beat from the partition it left.
 - A stream number that has ended starts again only once the drained flag of

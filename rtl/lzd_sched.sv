@@ -249,9 +249,8 @@ module lzd_sched
   logic [1:0]                         restored_pending_part;
   logic                               restore_active;     // the DMA's restore engine is busy
   logic [2:0]                         restore_slot;
-  logic                               restore_timing;
-  logic [1:0]                         restore_timing_part;
-  logic [15:0]                        restore_counter;
+  logic [PARTS-1:0]                   restore_timing;     // a restore into the partition is being timed
+  logic [PARTS-1:0][15:0]             restore_counter;
   logic [5:0]                         in_progress;
 
   assign streams_in_progress = in_progress;
@@ -636,7 +635,7 @@ module lzd_sched
       spilled_pending <= '0;
       restored_pending <= 1'b0;
       restore_active <= 1'b0;
-      restore_timing <= 1'b0;
+      restore_timing <= '0;
       restore_done <= 1'b0;
       in_progress <= '0;
       report_valid <= 1'b0;
@@ -668,9 +667,11 @@ module lzd_sched
             slot_age[k] <= slot_age[k] + 5'd1;
       end
 
-      // Restore time, from the HEAD command to READY
-      if (restore_timing && restore_counter != '1)
-        restore_counter <= restore_counter + 16'd1;
+      // Restore time of each partition, from its HEAD command to its READY. A partition holds at
+      // most one restore, and restores into different partitions overlap.
+      for (int p = 0; p < PARTS; p++)
+        if (restore_timing[p] && restore_counter[p] != '1)
+          restore_counter[p] <= restore_counter[p] + 16'd1;
 
       case (control)
         CONTROL_IDLE: begin
@@ -695,10 +696,10 @@ module lzd_sched
             case (event_kind_op)
               SPILL_OP_READY: begin
                 spare_state[event_choice] <= SPARE_READY;
-                if (restore_timing && restore_timing_part == event_choice) begin
-                  restore_timing <= 1'b0;
+                if (restore_timing[event_choice]) begin
+                  restore_timing[event_choice] <= 1'b0;
                   restore_done <= 1'b1;
-                  restore_cycles <= restore_counter;
+                  restore_cycles <= restore_counter[event_choice];
                 end
               end
               // SWITCHED may name another lane than the SWITCH did. An idle lane of the partition
@@ -821,9 +822,8 @@ module lzd_sched
             control <= CONTROL_SETTLE;
             settle_count <= '0;
             if (cmd_op == RESTORE_OP_HEAD) begin
-              restore_timing <= 1'b1;
-              restore_timing_part <= cmd_part;
-              restore_counter <= '0;
+              restore_timing[cmd_part] <= 1'b1;
+              restore_counter[cmd_part] <= '0;
             end
           end
         end

@@ -1582,8 +1582,63 @@ module top_units_tb;
     end
   endtask
 
+  // RESTORE TIMES
+  // Each restore is timed from the scheduler's HEAD command to the READY that its partition then
+  // sends, as the scheduler takes it, however restores into different partitions overlap. The
+  // scheduler's restore_cycles must come one cycle after each such READY, with that restore's
+  // own count, and at no other time.
+  bit   restore_watch = 1'b0;
+  int   watch_cycle = 0;
+  bit   watch_open     [PARTS];
+  int   watch_start    [PARTS];
+  bit   watch_due = 1'b0;
+  int   watch_expect;
+  int   watch_heads;
+  int   watch_timed;
+  int   watch_longest;
+  int   watch_overlaps;
+
+  always @(posedge clk) begin
+    if (restore_watch) begin
+      watch_cycle++;
+      if (watch_due) begin
+        checks++;
+        if (!sd_restore_done)
+          fail("READY of a restore taken, but no restore_done after it");
+        else if (int'(sd_restore_cycles) != watch_expect)
+          fail($sformatf("restore_cycles %0d where the restore took %0d cycles from its command to its READY",
+                         sd_restore_cycles, watch_expect));
+      end else if (sd_restore_done) begin
+        fail($sformatf("restore_done with %0d cycles where no restore's READY was taken", sd_restore_cycles));
+      end
+      watch_due = 1'b0;
+      for (int p = 0; p < PARTS; p++)
+        if (sd_event_valid[p] && sd_event_ready[p] && sd_event_op[p] == SPILL_OP_READY && watch_open[p]) begin
+          watch_open[p] = 1'b0;
+          watch_due = 1'b1;
+          watch_expect = watch_cycle - watch_start[p] - 1;
+          if (watch_expect > 65535)
+            watch_expect = 65535;
+          if (watch_expect > watch_longest)
+            watch_longest = watch_expect;
+          watch_timed++;
+        end
+      if (sd_cmd_valid && sd_cmd_ready && sd_cmd_op == RESTORE_OP_HEAD) begin
+        if (watch_open[sd_cmd_part])
+          fail($sformatf("HEAD to partition %0d before the READY of its last restore", sd_cmd_part));
+        for (int p = 0; p < PARTS; p++)
+          if (watch_open[p])
+            watch_overlaps++;
+        watch_open[sd_cmd_part] = 1'b1;
+        watch_start[sd_cmd_part] = watch_cycle;
+        watch_heads++;
+      end
+    end
+  end
+
   task automatic test_sched_dma(input int stream_count, input int work_low, input int work_high,
-                                input bit inject_errors, input bit merger_busy, input bit link_stalls);
+                                input bit inject_errors, input bit merger_busy, input bit link_stalls,
+                                input bit report_hold);
     int errors_at_start;
     int limit_seen;
     int spillers;
@@ -1601,6 +1656,14 @@ module top_units_tb;
     spill_end_cycle = 0;
     spill_end_previous = 0;
     restore_stalls = link_stalls;
+    for (int p = 0; p < PARTS; p++)
+      watch_open[p] = 1'b0;
+    watch_due = 1'b0;
+    watch_heads = 0;
+    watch_timed = 0;
+    watch_longest = 0;
+    watch_overlaps = 0;
+    restore_watch = 1'b1;
     limit_seen = 0;
     cycle_count = 0;
     next_seed = 1000;
@@ -1648,6 +1711,10 @@ module top_units_tb;
           sd_drained = 4'($urandom_range(0, 15));
           sd_report_ready = ($urandom_range(0, 7) == 0);
         end
+        // A host that pops nothing for 4,000 cycles of every 6,000: ENDs wait at the full report
+        // queue, and a READY behind one of them waits with it while other restores are commanded.
+        if (report_hold)
+          sd_report_ready = (cycle_count % 6000) >= 4000;
         // Store faults: one flip at cycle 3000, then two flips in the row of state word C, which
         // is read after the row that carries the flag. The row after a row 492 is that row when
         // one spill has just left the partition models and no other spill runs or ended shortly before.
@@ -1699,6 +1766,13 @@ module top_units_tb;
     sd_drained = '1;
     sd_report_ready = 1'b1;
     wait_cycles(10);
+    restore_watch = 1'b0;
+    checks++;
+    if (watch_timed != watch_heads || watch_timed != restores)
+      fail($sformatf("%0d restores, %0d HEAD commands, %0d READYs timed", restores, watch_heads, watch_timed));
+    checks++;
+    if (sched_restore_longest != watch_longest)
+      fail($sformatf("longest restore_cycles %0d, longest restore %0d cycles", sched_restore_longest, watch_longest));
     if (inject_errors) begin
       checks++;
       if (corrected_rows != 1 || uncorrectable_rows != 1 || damaged_images != 1)
@@ -1720,9 +1794,9 @@ module top_units_tb;
     checks++;
     if (sd_in_progress != 6'd0)
       fail($sformatf("%0d streams still in progress at the end", sd_in_progress));
-    $display("scheduler and DMA: %0d streams, %0d restores, longest %0d cycles (scheduler %0d), at most %0d in progress, %0d corrected and %0d uncorrectable rows, %0d cycles, %0d errors",
-             stream_count, restores, restore_longest, sched_restore_longest, limit_seen, corrected_rows, uncorrectable_rows,
-             cycle_count, errors - errors_at_start);
+    $display("scheduler and DMA: %0d streams, %0d restores, longest %0d cycles to the final word, %0d to READY (scheduler %0d), %0d commanded while another was timed, at most %0d in progress, %0d corrected and %0d uncorrectable rows, %0d cycles, %0d errors",
+             stream_count, restores, restore_longest, watch_longest, sched_restore_longest, watch_overlaps, limit_seen,
+             corrected_rows, uncorrectable_rows, cycle_count, errors - errors_at_start);
   endtask
 
   // RESTART OF AN ENDED STREAM
@@ -2656,9 +2730,10 @@ module top_units_tb;
     test_tok_merge();
     test_hist_arb();
     test_top_regs();
-    test_sched_dma(3, 2000, 4000, 1'b0, 1'b0, 1'b0);
-    test_sched_dma(30, 3000, 9000, 1'b1, 1'b0, 1'b0);
-    test_sched_dma(64, 1000, 6000, 1'b0, 1'b1, 1'b1);
+    test_sched_dma(3, 2000, 4000, 1'b0, 1'b0, 1'b0, 1'b0);
+    test_sched_dma(30, 3000, 9000, 1'b1, 1'b0, 1'b0, 1'b0);
+    test_sched_dma(64, 1000, 6000, 1'b0, 1'b1, 1'b1, 1'b0);
+    test_sched_dma(64, 2000, 5000, 1'b0, 1'b0, 1'b0, 1'b1);
     test_sched_restart(4, 3000);
     test_dma_direct();
 

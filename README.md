@@ -37,7 +37,7 @@ sign-off's. Figures that rest on the abstract SRAM models (macro timing, power, 
 | top's own cells | 30,000 planned, 60,000 ceiling | 50,998 synthesized, 20,299 registers (35e2ca0) | within ceiling |
 | decision loop | 4 cycles per decision | 4.000 busy cycles per decision (workload, 35e2ca0). `BUSY_CYCLES` leaves out the cycles in which a lane waits for history bytes or a match waits for the tail copier, so this figure cannot show those waits; they are in the rate below | met as defined |
 | block decisions per 1,000 cycles | 2,850 at three lanes (locked goal) | 2,989 in the tailrate round (16 streams of 16,000 bytes, matches of at most 9 bytes up to 2,048 back) and 2,972 on the workload case of 32 streams of 4,000 to 5,800 bytes (sign-off bench, 35e2ca0); five more sets of 16,000-byte streams read 2,987 to 2,989 on 32343f0 (`runs/window_tail_recovery.rst`) | met |
-| restore | at most 1,000 cycles | 883 cycles (workload, 35e2ca0), as `RESTORE_MAX_CYCLES` reads it; the register can miss a restore whose READY comes after the next restore's command (`restore_timer` in `signoff/pending`) | met as read |
+| restore | at most 1,000 cycles | 889 cycles, `RESTORE_MAX_CYCLES` in the workload run (make sim at seed 1, with a restore timer for each partition) | met |
 | window tail | matched literals within 2 KB from the tail (requirement 3) | 0 history requests in the tailrate round and on the workload case; 2,379 on the nearmatch run, for bytes of matches longer than 16 bytes (sign-off bench, 35e2ca0) | open for long matches |
 | die area | partition at most 49,100 um2, top at most 321,000 um2 (locked goals) | 270.864 x 181.440 um = 49,146 um2; 812.160 x 397.440 um = 322,786 um2 (35e2ca0) | open at both levels |
 | outlines and channels | about 3:2 and 2:1, channels at most 12 um | 1.49:1 and 2.04:1; vertical channel 11.66 um, horizontal 10.82 um (35e2ca0) | met |
@@ -94,7 +94,6 @@ Open, each with its row in `signoff/pending`:
   ecc run's flip window rounds catch survivor 17 of the whole run's draw.
 * The top's slew limit, 879 pins at the far ends of wires across a partition's M6 band, and its static
   drop, 5.05% on VDD and 5.53% on VSS at the node at a partition's centre.
-* `RESTORE_MAX_CYCLES` can miss a restore whose READY comes after the next restore's command.
 * The aim of 60 ps of clock skew at the top (65.6 ps in the sign-off).
 * Release 1.0 is not made, since the design is not signed off.
 
