@@ -130,3 +130,24 @@ foreach corner {ss ff} {
     report_checks -path_delay $delay -corner $corner -group_path_count 10 -format full_clock_expanded > ${check}_$corner.rpt
   }
 }
+
+# The same worst slack split by where the path starts and ends. Port budgets refer to the
+# register nearest the mean clock arrival of every register that the session sees, and the
+# flattened partitions' registers move that reference away from the top's own; paths between
+# registers do not depend on it.
+proc flat_worst {delay corner args} {
+  set paths [find_timing_paths {*}$args -path_delay $delay -corner $corner -group_path_count 1 -sort_by_slack]
+  if {[llength $paths] == 0} {
+    return "-"
+  }
+  return [format %.2f [expr {[[lindex $paths 0] slack] * 1e12}]]
+}
+puts [format "%-6s %-6s %10s %10s %10s" check corner registers inputs outputs]
+foreach corner {ss ff} {
+  foreach {check delay} {setup max hold min} {
+    puts [format "%-6s %-6s %10s %10s %10s" $check $corner \
+            [flat_worst $delay $corner -from [all_registers] -to [all_registers]] \
+            [flat_worst $delay $corner -from [all_inputs]] \
+            [flat_worst $delay $corner -to [all_outputs]]]
+  }
+}
