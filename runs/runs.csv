@@ -86,3 +86,5 @@ part_3299b91_aspect,lzd_part,3,route,,,,,GRT-0116,not routed,48858,experiment: a
 part_35e2ca0,lzd_part,3,final,,40.80,0,15.07,,0,49146,14 um west edge channel; ECO found nothing to repair; sign-off setup +47.3 hold +13.2; no pin over a limit
 top_35e2ca0_eco,lzd_top,3,eco,,-4.45,-4.99,3.11,,0,322786,ECO on the new partition views; sign-off slack check read setup -0.9 and recovery -5.7
 top_35e2ca0,lzd_top,3,final,,12.74,0,3.16,,0,322786,threshold swap of 722 cells to SLVT after the ECO; flat timing +12.74 / +3.16
+top_c966d44_eco,lzd_top,3,eco,,9.57,0,3.11,,0,322786,new top layout for the restore timer of each partition; route stage ended at -227.9
+top_c966d44,lzd_top,3,final,,14.06,0,1.99,,0,322786,threshold swap of 1235 cells to SLVT; sign-off setup +17.7 hold +1.0 at FF; flat register paths as the top alone; flat port paths -4.16 setup and -10.87 hold on a moved port reference
