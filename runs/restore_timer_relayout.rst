@@ -36,6 +36,9 @@ On the RTL before the repair the bench stopped in its second case::
   %Error: top_units_tb.sv:16: Assertion failed in top_units_tb.fail: 33028000 READY of a restore taken,
   but no restore_done after it
 
+A copy of the bench that runs the fourth case alone (outside the repository) failed the same way on that
+RTL, 26,738 ns in, and passed on the repaired one.
+
 With the repair ``make test-units`` passes 54 of 54, and the top's unit bench reads::
 
   scheduler and DMA: 30 streams, 8 restores, longest 869 cycles to the final word, 882 to READY
