@@ -121,7 +121,7 @@ OpenROAD flow scripts, Verilator, Python 3 and the tools listed in `tools/README
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: model self-test, unit benches, the bench in both simulators, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the flow (both levels to GDS, with an ECO stage of repair on each level's routed layout), the floorplan, routed-layout (both levels) and target checks with their planted failures, `signoff run --early` on both placed designs, equivalence of both final netlists, and the scan and reset simulations on the final netlists. CI of the previous landing passed in 76 minutes (4,569 s). On this machine in this round `make flow` took 28 minutes with the partition's layout unchanged (its synthesis, the top's stages from synthesis to the threshold swap, and the GDS); the partition's flow to its views took 8 minutes in the round before. The aim of 30 minutes is missed. |
+| `make ci` | the test command of CI: model self-test, unit benches, the bench in both simulators, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the flow (both levels to GDS, with an ECO stage of repair on each level's routed layout), the floorplan, routed-layout (both levels) and target checks with their planted failures, `signoff run --early` on both placed designs, equivalence of both final netlists, and the scan and reset simulations on the final netlists. CI of the previous landing passed in 76 minutes (4,569 s), and a clean `.ci/run` of b8d4574 on this machine passed in 84 minutes. On this machine in this round `make flow` took 28 minutes with the partition's layout unchanged (its synthesis, the top's stages from synthesis to the threshold swap, and the GDS); the partition's flow to its views took 8 minutes in the round before. The aim of 30 minutes is missed. |
 | `make flow` | synthesis, floorplan with scan, placement, clock tree, routing and GDS of the partition, its views, then the same for the top |
 | `make final-top` | the top's clock tree, routing, repair on the routed layout (`eco-top`), threshold swap (`swap-top`), final stage and GDS; `make final-part` does the same for the partition (`eco-part`) |
 | `make model` | the two Murphi models, outside CI (needs the Debian package `rumur`) |
